@@ -2,6 +2,7 @@ module async_fifo_lut #(
   parameter int WIDTH         = 36,
   parameter int DEPTH         = 16,
   parameter int READ_PIPELINE = 0,
+  parameter bit LEVEL_AHEAD   = 0,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic                  wr_clk,
@@ -109,7 +110,19 @@ module async_fifo_lut #(
     .binary (rd_binary_in_wr)
   );
 
-  assign wr_level = wr_binary - rd_binary_in_wr;
+  // LEVEL_AHEAD registers the level from the pointer after this cycle's push,
+  // so that a write counts as soon as it would without the register and only
+  // the read side is seen a cycle later, which can only overstate the level
+  if (LEVEL_AHEAD) begin : level_registered
+    always_ff @(posedge wr_clk or posedge wr_reset)
+      if (wr_reset)
+        wr_level <= '0;
+      else
+        wr_level <= wr_binary + (ADDRESS_BITS + 1)'(wr_push) - rd_binary_in_wr;
+  end else begin : level_direct
+    assign wr_level = wr_binary - rd_binary_in_wr;
+  end
+
   assign wr_full  = wr_level[ADDRESS_BITS] || !wr_ready;
 
   // read side

@@ -82,10 +82,8 @@ module dec8b10b_reg
           joined_valid <= 1'b0;
         end else begin
           joined_valid <= enable;
-          if (enable) begin
-            head <= six_lookup(six);
-            tail <= four_lookup(four);
-          end
+          head         <= six_lookup(six);
+          tail         <= four_lookup(four);
         end
       end
 
@@ -97,8 +95,7 @@ module dec8b10b_reg
         code_valid <= 1'b0;
       end else begin
         code_valid <= joined_valid;
-        if (joined_valid)
-          code <= symbol_code(head, tail);
+        code       <= symbol_code(head, tail);
       end
     end
 

@@ -777,7 +777,10 @@ module link_tx
   logic [31:0] control_data;
 
   assign out_taken    = ml_tx_valid && advance;
-  assign edf_data     = {crc8_3(K_EDF, crc_next[15:8], crc_next[7:0]), crc_next[7:0], crc_next[15:8], K_EDF};
+  // The EDF takes its CRC bytes from the crc register on the way out, once
+  // the last data word has been added, which keeps the word-wide CRC-16 and
+  // the CRC-8 over its result out of one cycle.
+  assign edf_data     = {crc8_3(K_EDF, crc[15:8], crc[7:0]), crc[7:0], crc[15:8], K_EDF};
   assign control_data = {crc8_3(read_code, read_byte1, read_byte2), read_byte2, read_byte1, read_code};
 
   // the SDF word starts the frame's CRC-16, on a resend too
@@ -809,7 +812,7 @@ module link_tx
         out_first  <= read_first;
         out_vc     <= read_vc;
         out_parity <= read_word[35:32];
-        out_data   <= read_word[31:0] | ({32{read_kind == EDF}} & edf_data) |
+        out_data   <= read_word[31:0] | ({32{read_kind == EDF}} & 32'(K_EDF)) |
                       ({32{read_kind != DATA && read_kind != EDF}} & control_data);
       end
     end
@@ -818,7 +821,7 @@ module link_tx
   // the stalls but are not offered, so that packet tracking sees every word
   // read from a TX VC buffer.
   assign ml_tx_valid   = out_valid && (up || out_kind == LINK_RESET);
-  assign ml_tx_data    = out_data;
+  assign ml_tx_data    = out_kind == EDF ? edf_data : out_data;
   assign ml_tx_control = out_kind != DATA;
 
   // packet tracking on the words read from each TX VC buffer, done as they leave OUT

@@ -38,7 +38,7 @@ module ml_layer (
   // Either reset clears both sides of every deskew FIFO. The reader counts
   // the lanes as down until the write side is seen out of reset in
   // clk_core. The transmitter follows lane_active alone, so that its map
-  // changes with the set of active lanes and not a cycle before it.
+  // changes with the set of active lanes and never ahead of it.
   logic write_reset;
   logic read_reset;
   logic write_ready;
@@ -150,10 +150,21 @@ module ml_layer (
   );
 
   // transmit striping
+  // The ACTIVE flags come from lanes at the device edge, so the transmitter
+  // takes them a cycle late. A word written in that cycle to a lane that has
+  // just left ACTIVE is drained with the rest of its queue.
+  logic [3:0] lane_active_tx;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      lane_active_tx <= 4'd0;
+    else
+      lane_active_tx <= lane_active;
+
   ml_transmit transmit (
     .clk            (clk_core),
     .rst            (rst_core),
-    .lanes_up       (lane_active),
+    .lanes_up       (lane_active_tx),
     .lane_level     (lane_tx_level),
     .lane_write     (lane_tx_write),
     .lane_data      (lane_tx_data),

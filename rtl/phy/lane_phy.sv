@@ -45,6 +45,13 @@ module lane_phy #(
   output logic [3:0]  symbol_errors
 );
 
+  // reset leaves for the registers kept at this level
+  logic rst_rx_local;
+  logic rst_tx_local;
+
+  reset_leaf rx_reset (.clk(clk_rx), .rst_in(rst_rx), .rst_out(rst_rx_local));
+  reset_leaf tx_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(rst_tx_local));
+
   // lane init and its view of the receiver, all in clk_core
   logic        rx_in_reset_core;
   logic        tx_in_reset_core;
@@ -216,7 +223,7 @@ module lane_phy #(
   // level into clk_rx
   sync_bit active_to_rx (
     .clk (clk_rx),
-    .rst (rst_rx),
+    .rst (rst_rx_local),
     .d   (active),
     .q   (active_rx)
   );
@@ -235,8 +242,8 @@ module lane_phy #(
     if (los_event_rx)
       los_toggle <= !los_toggle;
 
-  always_ff @(posedge clk_rx or posedge rst_rx) begin
-    if (rst_rx) begin
+  always_ff @(posedge clk_rx or posedge rst_rx_local) begin
+    if (rst_rx_local) begin
       burst_pending <= 1'b0;
       burst_holdoff <= '0;
     end else if (burst_holdoff != 3'd0) begin
@@ -306,7 +313,7 @@ module lane_phy #(
     .src_ready (command_ready),
     .src_data  ({command_op, command_tag, command_tap, command_polarity}),
     .dst_clk   (clk_rx),
-    .dst_rst   (rst_rx),
+    .dst_rst   (rst_rx_local),
     .dst_valid (command_valid_rx),
     .dst_ready (1'b1),
     .dst_data  (command_rx)
@@ -316,8 +323,8 @@ module lane_phy #(
   logic result_pending;
   logic result_ready;
 
-  always_ff @(posedge clk_rx or posedge rst_rx) begin
-    if (rst_rx)
+  always_ff @(posedge clk_rx or posedge rst_rx_local) begin
+    if (rst_rx_local)
       result_pending <= 1'b0;
     else if (result_valid_rx)
       result_pending <= 1'b1;
@@ -329,7 +336,7 @@ module lane_phy #(
     .WIDTH (10)
   ) result_to_core (
     .src_clk   (clk_rx),
-    .src_rst   (rst_rx),
+    .src_rst   (rst_rx_local),
     .src_valid (result_pending),
     .src_ready (result_ready),
     .src_data  ({result_ok_rx, result_tag_rx, result_tap_rx, result_polarity_rx}),
@@ -347,8 +354,8 @@ module lane_phy #(
   logic       error_valid_core;
   logic [3:0] error_count_core;
 
-  always_ff @(posedge clk_rx or posedge rst_rx) begin
-    if (rst_rx)
+  always_ff @(posedge clk_rx or posedge rst_rx_local) begin
+    if (rst_rx_local)
       error_count <= '0;
     else if (error_count != 4'd0 && error_ready)
       error_count <= {3'b000, symbol_error_rx};
@@ -360,7 +367,7 @@ module lane_phy #(
     .WIDTH (4)
   ) errors_to_core (
     .src_clk   (clk_rx),
-    .src_rst   (rst_rx),
+    .src_rst   (rst_rx_local),
     .src_valid (error_count != 4'd0),
     .src_ready (error_ready),
     .src_data  (error_count),
@@ -409,14 +416,14 @@ module lane_phy #(
     .src_ready (mode_ready),
     .src_data  (tx_mode),
     .dst_clk   (clk_tx),
-    .dst_rst   (rst_tx),
+    .dst_rst   (rst_tx_local),
     .dst_valid (mode_valid_tx),
     .dst_ready (1'b1),
     .dst_data  (mode_data_tx)
   );
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx)
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local)
       mode_tx <= '0;
     else if (mode_valid_tx)
       mode_tx <= mode_data_tx;

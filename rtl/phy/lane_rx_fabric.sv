@@ -39,6 +39,15 @@ module lane_rx_fabric
   localparam logic [1:0] OP_TRAIN = 2'd2;
   localparam logic [1:0] OP_ABORT = 2'd3;
 
+  // reset leaves
+  logic rst_front;
+  logic rst_align;
+  logic rst_train;
+
+  reset_leaf front_reset (.clk(clk), .rst_in(rst), .rst_out(rst_front));
+  reset_leaf align_reset (.clk(clk), .rst_in(rst), .rst_out(rst_align));
+  reset_leaf train_reset (.clk(clk), .rst_in(rst), .rst_out(rst_train));
+
   logic       polarity;
   logic       los;
   logic       force_hunt;
@@ -49,8 +58,8 @@ module lane_rx_fabric
   logic       last_bit;
   logic [4:0] quiet;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front) begin
+    if (rst_front) begin
       group     <= '0;
       last_bit  <= 1'b0;
       quiet     <= '0;
@@ -83,8 +92,8 @@ module lane_rx_fabric
   assign window_next = {group, window};
   assign avail_next  = avail + 4'd4;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front) begin
+    if (rst_front) begin
       window       <= '0;
       avail        <= '0;
       slip_pending <= 1'b0;
@@ -125,7 +134,7 @@ module lane_rx_fabric
     .PIPELINE (DECODE_PIPELINE)
   ) decoder (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_front),
     .enable   (symbol_valid),
     .symbol   (symbol),
     .data     (decoded),
@@ -136,8 +145,8 @@ module lane_rx_fabric
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front) begin
+    if (rst_front) begin
       decode_valid <= '0;
       decode_comma <= '0;
     end else begin
@@ -155,8 +164,8 @@ module lane_rx_fabric
   logic       bad_symbol;
   logic [1:0] position;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front) begin
+    if (rst_front) begin
       sym_valid     <= 1'b0;
       sym_data      <= '0;
       sym_k         <= 1'b0;
@@ -194,8 +203,8 @@ module lane_rx_fabric
 
   assign sync_lost = loss_armed && bad_symbol;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_align) begin
+    if (rst_align) begin
       sync_state    <= HUNT;
       position      <= '0;
       commas        <= '0;
@@ -272,8 +281,8 @@ module lane_rx_fabric
   logic        word_mark;
   logic        word_mark_inverted;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_align) begin
+    if (rst_align) begin
       word_data          <= '0;
       word_k             <= '0;
       word_bad           <= 1'b0;
@@ -324,8 +333,8 @@ module lane_rx_fabric
   assign malformed     = word_control && !word_bad && !word_crc_ok && word_init_code;
   assign init_inverted = malformed && word_mark_inverted;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_align) begin
+    if (rst_align) begin
       rx_valid  <= 1'b0;
       rx_data   <= '0;
       rx_k      <= '0;
@@ -371,8 +380,8 @@ module lane_rx_fabric
 
   assign counting = sym_valid && sync_state == SYNC && !training;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_align) begin
+    if (rst_align) begin
       burst_errors  <= '0;
       good_run      <= '0;
       overflow_last <= 1'b0;
@@ -412,8 +421,8 @@ module lane_rx_fabric
   logic       tap_busy;
 
   // the compares lag one cycle, which the step phases and the settle time cover
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train) begin
+    if (rst_train) begin
       tap_differs <= 1'b0;
       tap_above   <= 1'b0;
     end else begin
@@ -424,8 +433,8 @@ module lane_rx_fabric
 
   assign tap_busy = tap_reload || tap_differs || step_phase != 2'd0;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train) begin
+    if (rst_train) begin
       tap             <= '0;
       step_phase      <= '0;
       stepping        <= 1'b0;
@@ -508,8 +517,8 @@ module lane_rx_fabric
 
   // these only change at the end of a tap, so they are taken from registers.
   // T_TALLY gives the last symbol of a tap a cycle to reach them.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train) begin
+    if (rst_train) begin
       tap_good             <= 1'b0;
       inverted             <= 1'b0;
       run_empty            <= 1'b1;
@@ -542,8 +551,8 @@ module lane_rx_fabric
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_train) begin
+    if (rst_train) begin
       train_state       <= T_IDLE;
       train_timer       <= '0;
       measured          <= '0;

@@ -27,6 +27,10 @@ module lane_tx_fabric
   localparam word_t INIT2 = init_word(2'd2, LANE);
   localparam word_t INIT3 = init_word(2'd3, LANE);
 
+  logic rst_gear;
+
+  reset_leaf gear_reset (.clk(clk), .rst_in(rst), .rst_out(rst_gear));
+
   // lane queue, clk_core to clk_tx
   logic        write_ready;
   logic [4:0]  write_level;
@@ -38,7 +42,8 @@ module lane_tx_fabric
   async_fifo_lut #(
     .WIDTH         (36),
     .DEPTH         (16),
-    .READ_PIPELINE (1)
+    .READ_PIPELINE (1),
+    .LEVEL_AHEAD   (1)
   ) queue (
     .wr_clk   (clk_core),
     .wr_rst   (rst_core),
@@ -81,8 +86,8 @@ module lane_tx_fabric
     endcase
 
   // word select, one word every ten cycles
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_gear) begin
+    if (rst_gear) begin
       phase       <= '0;
       head_valid  <= 1'b0;
       word_data   <= '0;
@@ -127,8 +132,8 @@ module lane_tx_fabric
   logic [ENCODE_PIPELINE:0] coding;
   logic [9:0] coded;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_gear) begin
+    if (rst_gear) begin
       byte_in    <= '0;
       byte_valid <= 1'b0;
     end else begin
@@ -147,7 +152,7 @@ module lane_tx_fabric
     .PIPELINE (ENCODE_PIPELINE)
   ) encoder (
     .clk    (clk),
-    .rst    (rst),
+    .rst    (rst_gear),
     .enable (byte_valid),
     .data   (byte_in[7:0]),
     .k      (byte_in[8]),
@@ -156,8 +161,8 @@ module lane_tx_fabric
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_gear) begin
+    if (rst_gear) begin
       coding  <= '0;
       staging <= '0;
     end else begin
@@ -170,8 +175,8 @@ module lane_tx_fabric
   end
 
   // 10 to 4 gearbox, bit a of byte 0 leaves first
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_gear) begin
+    if (rst_gear)
       shift <= '0;
     else if (phase == 4'd9)
       shift <= staging;

@@ -80,6 +80,10 @@ module xbar_edge (
     end
 
   // grant towards the link layer
+  // The arbiter holds a register with the same input for its tags. The keep
+  // stops synthesis from merging the two, which would leave the grant to
+  // cross the die from the middle unregistered.
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       grant    <= 1'b0;

@@ -10,7 +10,7 @@ cd "$root" || exit 1
 sources="rtl/common/router_pkg.sv rtl/common/code8b10b_pkg.sv rtl/common/dec8b10b.sv \
   rtl/common/dec8b10b_reg.sv rtl/common/enc8b10b.sv rtl/common/enc8b10b_reg.sv \
   rtl/common/async_fifo_lut.sv rtl/common/gray_counter.sv rtl/common/gray_to_binary.sv \
-  rtl/common/handshake_cdc.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/common/handshake_cdc.sv rtl/common/reset_sync.sv rtl/common/reset_leaf.sv rtl/common/sync_bit.sv \
   rtl/phy/lane_init.sv rtl/phy/lane_rx_fabric.sv rtl/phy/lane_rx.sv rtl/phy/lane_tx_fabric.sv \
   rtl/phy/lane_tx.sv rtl/phy/lane_phy.sv"
 

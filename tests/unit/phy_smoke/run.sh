@@ -22,10 +22,10 @@ done
 common=rtl/common
 coder_rtl="$common/code8b10b_pkg.sv $common/enc8b10b.sv $common/dec8b10b.sv
            $common/enc8b10b_reg.sv $common/dec8b10b_reg.sv"
-fifo_rtl="$common/sync_bit.sv $common/reset_sync.sv $common/gray_counter.sv
+fifo_rtl="$common/sync_bit.sv $common/reset_sync.sv $common/reset_leaf.sv $common/gray_counter.sv
           $common/gray_to_binary.sv $common/async_fifo_lut.sv"
 rx_rtl="$common/router_pkg.sv $common/code8b10b_pkg.sv $common/dec8b10b.sv
-        $common/dec8b10b_reg.sv rtl/phy/lane_rx_fabric.sv"
+        $common/dec8b10b_reg.sv $common/reset_leaf.sv rtl/phy/lane_rx_fabric.sv"
 tx_rtl="$common/router_pkg.sv $common/code8b10b_pkg.sv $common/enc8b10b.sv
         $common/enc8b10b_reg.sv $fifo_rtl rtl/phy/lane_tx_fabric.sv"
 lane_rtl="$common/router_pkg.sv $common/code8b10b_pkg.sv $common/dec8b10b.sv
