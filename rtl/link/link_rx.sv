@@ -515,12 +515,10 @@ module link_rx
     assign head_header[32*v +: 32] = head_word[v][31:0];
   end
 
-  // Stream to the crossbar. A VC holds its header at the RAM output while it
-  // waits for a grant, so header and payload take the same path, and the
-  // stream counts down the payload bytes of the header's length.
+  // stream to the crossbar, counting down the payload bytes of the header's length
   logic        accept;
   logic        stream_idle;
-  logic [7:0]  select;
+  logic [35:0] header_word;
   logic [7:0]  stream_vc;
   logic [10:0] stream_bytes;
   logic        stream_end;
@@ -528,16 +526,18 @@ module link_rx
   logic        stream_parity_error;
   logic [35:0] stream_word;
 
-  assign accept     = xin_grant && stream_idle && head_valid[xin_grant_vc];
-  assign start      = accept ? 8'(1) << xin_grant_vc : 8'd0;
-  assign select     = accept ? start : stream_vc;
-  assign stream_end = stream_bytes != '0 && stream_bytes <= 11'd4;
-  assign finish     = stream_end ? stream_vc : 8'd0;
+  assign accept      = xin_grant && stream_idle && head_valid[xin_grant_vc];
+  assign start       = accept ? 8'(1) << xin_grant_vc : 8'd0;
+  assign stream_end  = stream_bytes != '0 && stream_bytes <= 11'd4;
+  assign finish      = stream_end ? stream_vc : 8'd0;
+  assign header_word = head_word[xin_grant_vc];
 
+  // The header leaves from the VC's registered copy and the payload from the
+  // RAM outputs, so the grant never steers the wide select of the RAM words.
   always_comb begin
     stream_word = '0;
     for (int v = 0; v < 8; v++)
-      stream_word = stream_word | ({36{select[v]}} & read_data[v]);
+      stream_word = stream_word | ({36{stream_vc[v]}} & read_data[v]);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -552,11 +552,11 @@ module link_rx
       ev_packet_in  <= 1'b0;
     end else begin
       ev_packet_in  <= stream_end;
-      stream_parity <= stream_word[35:32];
-      xin_data      <= stream_word[31:0];
+      stream_parity <= stream_idle ? header_word[35:32] : stream_word[35:32];
+      xin_data      <= stream_idle ? header_word[31:0] : stream_word[31:0];
       if (accept) begin
         stream_idle  <= 1'b0;
-        stream_bytes <= stream_word[18:8];
+        stream_bytes <= header_word[18:8];
         stream_vc    <= start;
         xin_valid    <= 1'b1;
         xin_last     <= 1'b0;
