@@ -252,4 +252,9 @@ Lane reset while the lane trains                        training stops, settings
                                                         init restarts at WAIT
 Two outputs request one input in the same cycle         the output first in the rotating order wins;
                                                         the other tries again in the next cycle
+A route targets the self-test generator's VC while      not allowed; the packets of both mix in the
+the generator is on                                     TX VC buffer, so the host must clear such
+                                                        routes before setting bit 0
+Crossbar word and self-test word for one link layer     the crossbar word goes first; the generator
+in one cycle                                            waits for a free cycle
 ======================================================= ================================================

@@ -608,12 +608,40 @@ traced.
 Self-test
 ---------
 
-Each port has a PRBS packet generator that writes into one TX VC buffer of
-its port and a checker that reads one RX VC buffer, selected by register. The
-payload is a PRBS-31 sequence that continues across packets, and the header
-tag holds a packet count. The checker counts packets, word errors and gaps in
-the count. The generator and checker take over their VCs from the crossbar
-only while enabled.
+Each port has a packet generator and a checker in clk_core, placed between
+its link layer and the crossbar and reset with the port. Both are set by the
+port's SELFTEST_CONTROL register.
+
+The generator writes packets into one TX VC buffer of its own link layer
+(VC g, bits 3:1). Each packet has the destination of bits 27:20, the payload
+length of bits 18:8 (64 bytes if 0, 2,044 if above) and a tag that counts the
+packets sent since the generator was turned on, from 0 and modulo 256. The
+payload is a PRBS-31 sequence (x^31 + x^28 + 1) that starts from all ones
+when the generator is turned on and continues across packets. It advances
+32 bits per payload word, the first bit generated going to bit 31, and the
+bytes past the length are sent as zeros. A packet is started only when the
+TX VC buffer has room for all of it. The generator keeps that room itself
+from the words written into VC g and the room returned for VC g, counting
+from 512 words at reset whether it is on or not. Its words go into the
+link layer only in cycles without a crossbar word, so crossbar traffic is
+never held. Turning the generator off ends it after the packet in progress.
+The host must not route any packet to the generator's VC while the generator
+is on, because the two streams would mix in one buffer.
+
+The checker watches the packets of one RX VC (VC c, bits 7:5) as they
+stream from the link layer towards the crossbar. The route of VC c decides
+as usual whether those packets are also forwarded or discarded. The first
+packet after the checker is turned on, and the first after a gap in the tag
+count, sets the expected tag and, if its payload holds at least one whole
+word, loads the checker's PRBS state from its first payload word. From then
+on every payload word is compared with the checker's own sequence, only the
+bytes within the length. Every checked packet gives ev_selftest_packet.
+Every payload word that differs and every tag that is not the expected one
+gives ev_selftest_error, and a wrong tag sets the expected tag again from
+the packet that carried it.
+
+The unit registers the crossbar's words into the link layer, which adds one
+cycle to that path and none to the others.
 
 
 Lane loss and resume
@@ -795,6 +823,37 @@ rt_wdata[5:0]           in    valid in bit 5, output port in 4:3, output VC in 2
 rt_rdata[5:0]           out   entry rt_address, one cycle after it is presented
 ev_no_route[2:0]        out   strobe per input: packet discarded, invalid route
 ev_discard[2:0]         out   strobe per output: packet discarded, port down or no room
+======================= ===== ===========================================================
+
+Self-test (``selftest_port``, one per port)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All ports are in clk_core. The unit passes the link layer's xin and room
+groups to the crossbar unchanged and watches them.
+
+======================= ===== ===========================================================
+Port                    Dir   Meaning
+======================= ===== ===========================================================
+clk, rst                in    clk_core, port reset
+control[31:0]           in    the port's SELFTEST_CONTROL register
+xin_grant               in    the crossbar's grant to the link layer, watched
+xin_grant_vc[2:0]       in
+xin_valid               in    the link layer's stream to the crossbar, watched
+xin_data[31:0]          in
+xin_last                in
+room_valid              in    room returned by the link layer, watched
+room_vc[2:0]            in
+room_count[9:0]         in
+xbar_valid              in    the crossbar's words for the TX VC buffers
+xbar_vc[2:0]            in
+xbar_data[31:0]         in
+xbar_last               in
+xout_valid              out   words into the link layer, registered
+xout_vc[2:0]            out
+xout_data[31:0]         out
+xout_last               out
+ev_selftest_packet      out   strobe: a packet was checked
+ev_selftest_error       out   strobe: a payload word differed or a tag was out of order
 ======================= ===== ===========================================================
 
 Register bus
