@@ -64,6 +64,14 @@ port_rst[p]     rst_core, port reset sequence               clk_core, and clk_rx
                                                             the deskew FIFOs
 =============== =========================================== ==============================
 
+Each lane releases its own copies of rst_tx and rst_rx[p] through a
+synchronizer of its own, fed from the same sources as the clock block's
+synchronizer, because one register cannot reach the lanes on both sides of
+the die within a clk_tx cycle. Inside a lane, leaf registers one cycle deeper
+carry each reset to its groups of registers. Every lane therefore leaves
+reset two or three cycles after its sources clear, and two lanes can differ
+by one cycle, which the partner's deskew absorbs.
+
 At start, the transmit edge clocks are stopped with ECLKSYNCB STOP while the
 ODDRX2F gearing is reset and released, and are started last, so that every
 transmit lane starts on the same edge. The sequence runs in clk_osc after the

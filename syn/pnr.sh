@@ -9,6 +9,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constraints/pins.lpf \
   --placer static \
   --router router2 \
+  --tmg-ripup \
   --seed "$seed" \
   --textcfg "$out/router.config" \
   --report "$out/report.json" \

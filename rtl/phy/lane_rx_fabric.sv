@@ -420,18 +420,19 @@ module lane_rx_fabric
   logic       tap_above;
   logic       tap_busy;
 
-  // the compares lag one cycle, which the step phases and the settle time cover
+  // The compares lag one cycle and tap_busy one more, which the step phases
+  // and the settle time of at least 16 cycles cover.
   always_ff @(posedge clk or posedge rst_train) begin
     if (rst_train) begin
       tap_differs <= 1'b0;
       tap_above   <= 1'b0;
+      tap_busy    <= 1'b1;
     end else begin
       tap_differs <= tap != tap_target;
       tap_above   <= tap > tap_target;
+      tap_busy    <= tap_reload || tap_differs || step_phase != 2'd0;
     end
   end
-
-  assign tap_busy = tap_reload || tap_differs || step_phase != 2'd0;
 
   always_ff @(posedge clk or posedge rst_train) begin
     if (rst_train) begin

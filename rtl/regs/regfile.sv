@@ -125,7 +125,7 @@ module regfile #(
   logic        busy;
   logic        access;
   logic        access_write;
-  logic [14:0] access_address;
+  logic [7:0]  access_address;
   logic [31:0] access_wdata;
   logic [7:0]  slot;
   logic        accept;
@@ -143,13 +143,16 @@ module regfile #(
       access <= accept;
       if (accept) begin
         access_write   <= reg_write;
-        access_address <= reg_address;
+        access_address <= reg_address[7:0];
         access_wdata   <= reg_wdata;
         slot           <= counter_slot(reg_address);
       end
     end
 
   // routing table, one cycle ahead of the rest so its answer meets the others
+  // The keep holds rt_address apart from access_address, which has the same
+  // input, so that it can be placed at the table in the crossbar.
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rt_write   <= 1'b0;
@@ -164,27 +167,48 @@ module regfile #(
     end
 
   // decode
-  logic [6:0]  region;
+  // The region is decoded from the request into registers beside the
+  // address, so that no compare on the address lies in front of the registers
+  // it reaches across the die.
   logic [4:0]  global_offset;
   logic [1:0]  port;
   logic [5:0]  port_offset;
   logic [3:0]  lane;
   logic [3:0]  lane_offset;
+  logic        global_valid;
   logic        port_valid;
   logic        lane_valid;
   logic        protected_valid;
+  logic        trace_valid;
+  logic        trace_head_valid;
+  logic        route_valid;
   logic        do_write;
 
-  assign region          = access_address[14:8];
-  assign global_offset   = access_address[4:0];
-  assign port            = access_address[7:6];
-  assign port_offset     = access_address[5:0];
-  assign lane            = access_address[7:4];
-  assign lane_offset     = access_address[3:0];
-  assign port_valid      = region == REGION_PORT && port != 2'd3;
-  assign lane_valid      = region == REGION_LANE && lane < 4'd12;
-  assign protected_valid = region == REGION_PROTECTED && access_address[7:0] < 8'd12;
-  assign do_write        = access && access_write;
+  assign global_offset = access_address[4:0];
+  assign port          = access_address[7:6];
+  assign port_offset   = access_address[5:0];
+  assign lane          = access_address[7:4];
+  assign lane_offset   = access_address[3:0];
+  assign do_write      = access && access_write;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      global_valid     <= 1'b0;
+      port_valid       <= 1'b0;
+      lane_valid       <= 1'b0;
+      protected_valid  <= 1'b0;
+      trace_valid      <= 1'b0;
+      trace_head_valid <= 1'b0;
+      route_valid      <= 1'b0;
+    end else if (accept) begin
+      global_valid     <= reg_address[14:8] == REGION_GLOBAL;
+      port_valid       <= reg_address[14:8] == REGION_PORT && reg_address[7:6] != 2'd3;
+      lane_valid       <= reg_address[14:8] == REGION_LANE && reg_address[7:4] < 4'd12;
+      protected_valid  <= reg_address[14:8] == REGION_PROTECTED && reg_address[7:0] < 8'd12;
+      trace_valid      <= reg_address[14:8] == REGION_TRACE;
+      trace_head_valid <= reg_address[14:8] == REGION_TRACE && reg_address[7:0] == 8'h00;
+      route_valid      <= reg_address[14:8] == REGION_ROUTE;
+    end
 
   // registered event inputs
   logic [11:0] los_q;
@@ -342,7 +366,7 @@ module regfile #(
   logic [10:0] trace_level;
   logic        trace_overflow;
 
-  assign trace_pop = access && !access_write && region == REGION_TRACE && access_address[7:0] == 8'h00;
+  assign trace_pop = access && !access_write && trace_head_valid;
 
   event_trace u_trace (
     .clk                 (clk),
@@ -417,12 +441,12 @@ module regfile #(
       protected_write    <= '0;
 
       // an event in the cycle of its clear leaves the bit set
-      if (do_write && region == REGION_GLOBAL && global_offset == 5'h04)
+      if (do_write && global_valid && global_offset == 5'h04)
         events <= (events & ~access_wdata[7:0]) | event_set;
       else
         events <= events | event_set;
 
-      if (do_write && region == REGION_GLOBAL)
+      if (do_write && global_valid)
         case (global_offset)
           5'h02: begin
             port_reset_request <= access_wdata[6:4];
@@ -494,55 +518,49 @@ module regfile #(
 
   always_comb begin
     read_word = '0;
-    case (region)
-      REGION_GLOBAL:
-        case (global_offset)
-          5'h00: read_word = DEVICE_ID;
-          5'h01: read_word = MAP_VERSION;
-          5'h03: read_word = {22'd0, port_connected, port_clock_present, port_up, pll_locked_sync};
-          5'h04: read_word = {24'd0, events};
-          5'h05: read_word = {24'd0, event_enable};
-          5'h06: read_word = {16'd0, port_down_timeout};
-          5'h07: read_word = {16'd0, init_timeout};
-          5'h08: read_word = {16'd0, retry_timeout};
-          5'h09: read_word = {20'd0, lane_enable};
-          5'h0A: read_word = {20'd0, settings_lock};
-          5'h0B: read_word = scratch;
-          default: ;
-        endcase
-      REGION_PORT:
-        if (port_valid)
-          case (port_offset)
-            6'h00: read_word = {8'd0, lane_active[4*port +: 4], rx_epoch[4*port +: 4],
-                                tx_epoch[4*port +: 4], rx_map[4*port +: 4], tx_map[4*port +: 4],
-                                1'b0, port_clock_present[port], port_connected[port],
-                                port_up[port]};
-            6'h01: read_word = {16'd0, vc_priority[16*port +: 16]};
-            6'h02: read_word = vc_reserved[64*port +: 32];
-            6'h03: read_word = vc_reserved[64*port + 32 +: 32];
-            6'h04: read_word = selftest_control[32*port +: 32];
-            default: ;
-          endcase
-      REGION_LANE:
-        if (lane_valid)
-          case (lane_offset)
-            4'h1: read_word = {22'd0, lane_live_valid[lane], lane_live_polarity[lane], 1'b0,
-                               lane_live_tap[7*lane +: 7]};
-            4'h2: read_word = {26'd0, lane_attempts[2*lane +: 2], lane_active[lane],
-                               lane_state[3*lane +: 3]};
-            default: ;
-          endcase
-      REGION_PROTECTED:
-        if (protected_valid)
-          read_word = {22'd0, protected_settings[10*access_address[3:0] +: 10]};
-      REGION_TRACE:
-        case (access_address[7:0])
-          8'h01: read_word = {21'd0, trace_level};
-          8'h02: read_word = time_us;
-          default: ;
-        endcase
-      default: ;
-    endcase
+    if (global_valid)
+      case (global_offset)
+        5'h00: read_word = DEVICE_ID;
+        5'h01: read_word = MAP_VERSION;
+        5'h03: read_word = {22'd0, port_connected, port_clock_present, port_up, pll_locked_sync};
+        5'h04: read_word = {24'd0, events};
+        5'h05: read_word = {24'd0, event_enable};
+        5'h06: read_word = {16'd0, port_down_timeout};
+        5'h07: read_word = {16'd0, init_timeout};
+        5'h08: read_word = {16'd0, retry_timeout};
+        5'h09: read_word = {20'd0, lane_enable};
+        5'h0A: read_word = {20'd0, settings_lock};
+        5'h0B: read_word = scratch;
+        default: ;
+      endcase
+    else if (port_valid)
+      case (port_offset)
+        6'h00: read_word = {8'd0, lane_active[4*port +: 4], rx_epoch[4*port +: 4],
+                            tx_epoch[4*port +: 4], rx_map[4*port +: 4], tx_map[4*port +: 4],
+                            1'b0, port_clock_present[port], port_connected[port],
+                            port_up[port]};
+        6'h01: read_word = {16'd0, vc_priority[16*port +: 16]};
+        6'h02: read_word = vc_reserved[64*port +: 32];
+        6'h03: read_word = vc_reserved[64*port + 32 +: 32];
+        6'h04: read_word = selftest_control[32*port +: 32];
+        default: ;
+      endcase
+    else if (lane_valid)
+      case (lane_offset)
+        4'h1: read_word = {22'd0, lane_live_valid[lane], lane_live_polarity[lane], 1'b0,
+                           lane_live_tap[7*lane +: 7]};
+        4'h2: read_word = {26'd0, lane_attempts[2*lane +: 2], lane_active[lane],
+                           lane_state[3*lane +: 3]};
+        default: ;
+      endcase
+    else if (protected_valid)
+      read_word = {22'd0, protected_settings[10*access_address[3:0] +: 10]};
+    else if (trace_valid)
+      case (access_address[7:0])
+        8'h01: read_word = {21'd0, trace_level};
+        8'h02: read_word = time_us;
+        default: ;
+      endcase
   end
 
   // answer
@@ -562,7 +580,7 @@ module regfile #(
       reg_rdata    <= '0;
     end else begin
       answer_plain <= access && !counter_read;
-      answer_route <= access && !access_write && region == REGION_ROUTE;
+      answer_route <= access && !access_write && route_valid;
       answer_trace <= trace_pop;
       answer_word  <= access_write ? '0 : read_word;
 

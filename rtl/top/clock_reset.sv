@@ -23,6 +23,8 @@ module clock_reset #(
   output logic       tx_gear_rst,
   output logic [2:0] rst_rx,
   output logic [2:0] rx_gear_rst,
+  output logic       tx_hold,
+  output logic [2:0] rx_hold,
 
   output logic [2:0] rx_clock_present,
   output logic [2:0] ev_clock_lost,
@@ -125,7 +127,6 @@ module clock_reset #(
 
   // core and transmit resets
   logic core_hold;
-  logic tx_hold;
 
   assign core_hold = rst_osc || !locked || core_reset_req;
   assign tx_hold   = core_hold || tx_stop || tx_gear_rst;
@@ -136,7 +137,6 @@ module clock_reset #(
   // receive clocks, one edge clock and divider per port
   logic [2:0] rx_stop;
   logic [2:0] rx_div_rst;
-  logic [2:0] rx_hold;
 
   for (genvar p = 0; p < 3; p++) begin : g_port
     ECLKSYNCB rx_sync (.ECLKI(rx_clk_pin[p]), .STOP(rx_stop[p]), .ECLKO(eclk_rx[p]));

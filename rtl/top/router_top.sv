@@ -27,6 +27,8 @@ module router_top (
   logic       pll_locked;
   logic       rst_osc, rst_core, rst_tx, tx_gear_rst;
   logic [2:0] rst_rx, rx_gear_rst;
+  logic       tx_hold;
+  logic [2:0] rx_hold;
   logic [2:0] rx_clock_present, ev_clock_lost, ev_clock_returned;
   logic       core_reset_request;
   logic [2:0] rx_reset_request;
@@ -49,6 +51,8 @@ module router_top (
     .rst_tx(rst_tx),
     .tx_gear_rst(tx_gear_rst),
     .rst_rx(rst_rx),
+    .tx_hold(tx_hold),
+    .rx_hold(rx_hold),
     .rx_gear_rst(rx_gear_rst),
     .rx_clock_present(rx_clock_present),
     .ev_clock_lost(ev_clock_lost),
@@ -102,12 +106,13 @@ module router_top (
   for (genvar n = 0; n < 12; n++) begin : g_lane
     localparam int PORT = n / 4;
 
-    // local reset stages, so that each reset tree leaves its synchronizer as
-    // one short net per lane instead of hundreds of loads across the die
+    // Each lane synchronizes its own receive and transmit resets from their
+    // sources, because no single register reaches the lanes on both sides of
+    // the die within a clk_tx cycle.
     logic lane_rst_rx, lane_rst_tx, lane_rst_core;
 
-    reset_sync rx_reset (.clk(clk_rx[PORT]), .rst_in(rst_rx[PORT]), .rst_out(lane_rst_rx));
-    reset_sync tx_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(lane_rst_tx));
+    reset_sync rx_reset (.clk(clk_rx[PORT]), .rst_in(rx_hold[PORT]), .rst_out(lane_rst_rx));
+    reset_sync tx_reset (.clk(clk_tx), .rst_in(tx_hold), .rst_out(lane_rst_tx));
     reset_sync core_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(lane_rst_core));
 
     lane_phy #(.LANE(2'(n % 4))) phy (
