@@ -29,6 +29,9 @@ module spi_slave (
   localparam int          RESET_CYCLES   = 16;
 
   // pin synchronizers
+  // The pins are followed through rst_osc, so that a chip select already low
+  // when the reset ends marks a cut frame and one falling in the first cycle
+  // after it starts a new frame.
   logic sck;
   logic selected_n;
   logic mosi;
@@ -38,7 +41,7 @@ module spi_slave (
     .WIDTH (3)
   ) u_pins (
     .clk (clk_osc),
-    .rst (rst_osc),
+    .rst (1'b0),
     .d   ({spi_mosi, spi_cs_n, spi_sck}),
     .q   ({mosi, selected_n, sck})
   );

@@ -2,9 +2,10 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/tb/top
+build=${TB_BUILD:-$root/build/tb/top}
 partner=$root/tb/partner
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 cd "$root"
 
 # design sources: RTL_FILES if given, else rtl/files.f, else every file under rtl/ and sim/primitives/, packages first

@@ -2,10 +2,10 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/tb/top
+build=${TB_BUILD:-$root/build/tb/top}
 sim=$build/obj/tb_sim
 all="smoke rate64 rate65 standard lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors
-     reset_pin reset_core reset_rx reset_port reset_lane"
+     reset_pin reset_core reset_rx reset_port reset_lane neg_reset"
 
 scenarios=${*:-smoke}
 [ "$scenarios" = all ] && scenarios=$all
@@ -19,11 +19,27 @@ failed=0
 for scenario in $scenarios; do
   log=$build/$scenario.log
   start=$(date +%s)
-  "$sim" +scenario="$scenario" ${TB_ARGS:-} > "$log" 2>&1
+  # a hung simulator is killed and counts as a failure
+  timeout -k 30 "${TB_WALL_LIMIT:-7200}" "$sim" +scenario="$scenario" ${TB_ARGS:-} > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
   grep -E '^(PASS|FAIL) ' "$log"
-  if [ "$status" -eq 0 ] && grep -q "^PASS $scenario:" "$log"; then
+  [ "$status" -eq 124 ] || [ "$status" -eq 137 ] && echo "$scenario: killed after ${TB_WALL_LIMIT:-7200} s wall" >> "$log"
+  # a negative case passes when exactly its listed checks fail and it runs to the end
+  expected=""
+  [ "$scenario" = neg_reset ] && expected="neg_first_cycle neg_cut_frame neg_first_frame neg_reinit neg_resume neg_alone
+    neg_reset_reset_guard neg_reset_scoreboard"
+  if [ -n "$expected" ]; then
+    failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
+    wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)
+    if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && [ "$status" -ne 137 ] &&
+       grep -qE "^FAIL $scenario: [0-9]+ of [0-9]+ checks failed" "$log" && [ "$failed_checks" = "$wanted" ]; then
+      echo "== PASS $scenario, negative: $wanted failed as planted ($seconds s wall)"
+    else
+      echo "== FAIL $scenario, negative (exit $status, $seconds s wall): failed [$failed_checks], planted [$wanted]"
+      failed=$((failed + 1))
+    fi
+  elif [ "$status" -eq 0 ] && grep -q "^PASS $scenario:" "$log" && ! grep -qE '^(FAIL |%Error)' "$log"; then
     echo "== PASS $scenario ($seconds s wall)"
   else
     echo "== FAIL $scenario (exit $status, $seconds s wall, see $log)"

@@ -72,6 +72,35 @@ module tb_top;
     $display("%s %s: %s", pass ? "PASS" : "FAIL", name, figures);
   endtask
 
+  // transfers handed to a unit that is held in reset
+  int guard_hits = 0;
+  string guard_first = "none";
+
+  task automatic guard_hit(string what);
+    if (guard_hits == 0) guard_first = $sformatf("%s at %0.3f us", what, now_us());
+    guard_hits++;
+  endtask
+
+  // internal resets the cases wait on
+  wire        osc_in_reset = `TB_RST_OSC;
+  wire        core_in_reset = `TB_RST_CORE;
+  wire  [2:0] rx_in_reset = {`TB_RST_RX(2), `TB_RST_RX(1), `TB_RST_RX(0)};
+  wire  [2:0] port_in_reset = {`TB_PORT_RESET(2), `TB_PORT_RESET(1), `TB_PORT_RESET(0)};
+  wire [11:0] lane_reset_strobe = `TB_LANE_RESET(11:0);
+
+  always @(posedge `TB_CLK_CORE) begin
+    if (`TB_REG_REQUEST === 1'b1 && `TB_RST_REGISTERS === 1'b1) guard_hit("register access into the register file in reset");
+    if (|(`TB_XOUT_VALID & port_in_reset)) guard_hit($sformatf("crossbar word into a link layer in reset (ports %b)", `TB_XOUT_VALID & port_in_reset));
+    if (|(`TB_XIN_GRANT & port_in_reset)) guard_hit($sformatf("crossbar grant to a link layer in reset (ports %b)", `TB_XIN_GRANT & port_in_reset));
+    if (`TB_RST_FABRIC === 1'b1 && |(`TB_XIN_VALID | `TB_ROOM_VALID)) guard_hit("link layer word or room into the crossbar in reset");
+  end
+
+  // words written into a lane queue outside ACTIVE, reported only
+  int lane_writes_inactive = 0;
+
+  always @(posedge `TB_CLK_CORE)
+    if (|(`TB_LANE_TX_WRITE & ~`TB_LANE_ACTIVE)) lane_writes_inactive++;
+
   // spi master: mode 0, msb first, 5 MHz
   task automatic spi_frame(input int bits, input logic [55:0] mosi, output logic [55:0] miso);
     miso = '0;
@@ -242,6 +271,8 @@ module tb_top;
       run_us(10);
     end
     scoreboard_finish();
+    verdict({name, "_reset_guard"}, guard_hits == 0, $sformatf("%0d transfers into logic in reset, first: %s; %0d lane writes outside ACTIVE",
+                                                           guard_hits, guard_first, lane_writes_inactive));
     verdict({name, "_scoreboard"}, scoreboard_get("errors") == 0 && scoreboard_get("received") > 0 &&
             partner_healthy(0) == 1 && partner_healthy(1) == 1 && partner_healthy(2) == 1 && spi_errors == 0,
             $sformatf("%0.0f packets received, %0.0f lost within reset windows, %0.0f errors, %0d spi errors",
@@ -392,9 +423,11 @@ module tb_top;
         if (port == 0) partner0.lane_delay_ps[lane] = 120.0 * lane;
       end
     start_up(3000);
+    // the rates of the first 250 us after traffic starts lag by up to 0.2 Gb/s
+    // with or without skew, so the figure is taken once the buffers are full
     traffic(1, 1);
-    run_us(50);
-    measure(200);
+    run_us(100);
+    measure(400);
     verdict("skew16_rate", rates_above(1.6), rates());
     lane_kill(1, 0, 14, "skew16_lanekill");
     partner_set(1, "kill", 0, 0);
@@ -487,69 +520,286 @@ module tb_top;
     drain("bit_errors");
   endtask
 
+  // a write frame running beside the wait for a reset
+  bit write_done;
+
+  // figures of the partners before a reset, to show which ports it reached
+  real link_resets_before[3], lane_exits_before[3];
+
+  task automatic snapshot();
+    for (int port = 0; port < 3; port++) begin
+      link_resets_before[port] = get(port, "link_resets");
+      lane_exits_before[port] = get(port, "lane_left");
+    end
+  endtask
+
+  function automatic string reached();
+    string text = "";
+    for (int port = 0; port < 3; port++)
+      text = {text, $sformatf("%sport %0d: %0.0f link resets, %0.0f lane exits", port ? "; " : "", port,
+                              get(port, "link_resets") - link_resets_before[port], get(port, "lane_left") - lane_exits_before[port])};
+    return text;
+  endfunction
+
+  function automatic bit untouched(int port, bit lanes_only = 0);
+    return get(port, "lane_left") == lane_exits_before[port] &&
+           (lanes_only || get(port, "link_resets") == link_resets_before[port]);
+  endfunction
+
+  // answer to a read frame: status byte, ready turnaround and the data
+  function automatic bit read_answer(logic [55:0] miso, logic [31:0] expected);
+    return miso[55:51] == 5'b10100 && miso[39:32] == 8'hA5 && miso[31:0] == expected;
+  endfunction
+
+  // a lane reset takes exactly one lane of the port through reinit
+  function automatic bit one_reinit(logic [31:0] reinits_before[4], logic [31:0] reinits_after[4], int lane);
+    for (int other = 0; other < 4; other++)
+      if (reinits_after[other] - reinits_before[other] != (other == lane ? 1 : 0)) return 0;
+    return 1;
+  endfunction
+
+  // from a reset at released_us, the first good frame at each end of the port
+  function automatic bit resumed(int port, real released_us, output real here_us, output real far_us);
+    here_us = get(port, "rx_commit_time") > 0 ? get(port, "rx_commit_time") / 1e9 - released_us : 1e9;
+    far_us = get(port, "acked_time") > 0 ? get(port, "acked_time") / 1e9 - released_us : 1e9;
+    return get(port, "lane_left_time") > 0 && get(port, "rx_switch_time") > 0 && here_us <= 5 && far_us <= 5;
+  endfunction
+
+  // the partner still sending frames on all four lanes with its link up
+  function automatic bit partner_sending(int port);
+    return get(port, "up") == 1 && get(port, "lanes_active") == 15 && get(port, "tx_map") == 15 && get(port, "idle") == 0;
+  endfunction
+
+  // The partner resets its own link and sends a frame numbered 0 from before
+  // the reset right behind its LINK_RESET, and the scoreboard flags the packet
+  // if it is delivered. The router's clear on that LINK_RESET lands inside the
+  // frame, so the probe cannot show whether frames are refused until the
+  // handshake completes.
+  task automatic stale_probe(int port, string name);
+    real start = now_us();
+    while (get(port, "lanes_active") == 0 && now_us() - start < 3000) run_us(0.2);
+    verdict({name, "_stale_sent"}, get(port, "lanes_active") != 0,
+            $sformatf("port %0d partner sends LINK_RESET and a stale frame numbered 0 at %0.2f us", port, now_us()));
+    partner_set(port, "reset_link", 0, 1);
+  endtask
+
   // a reset alone in mid-traffic, then an access in the first cycle after it ends
   task automatic reset_case(string kind);
-    logic [31:0] value;
-    bit up, ready, aligned;
+    logic [31:0] value, reinits_before[4], reinits_after[4];
+    logic [55:0] miso;
+    bit up, ready, aligned, sending, in_time;
+    real released, here, far;
     start_up(3000);
     traffic(1, 1);
     run_us(50);
+    snapshot();
     aligned = 0;
     case (kind)
       "reset_pin": begin
 `ifdef TB_RST_OSC
+        // a read of ID whose chip select falls in the first cycle after rst_osc
         reset_n = 1'b0;
         run_us(1);
         reset_n = 1'b1;
-        @(negedge `TB_RST_OSC);
-        spi_read(15'h000, value, ready);
+        @(negedge osc_in_reset);
+        released = now_us();
+        spi_frame(56, {1'b1, 15'h000, 40'd0}, miso);
+        verdict("reset_pin_first_frame", read_answer(miso, 32'h534B5231),
+                $sformatf("frame from %0.3f us, rst_osc released at %0.3f us: status %02h, turnaround %02h, data %08h",
+                          released, released, miso[55:48], miso[39:32], miso[31:0]));
         aligned = 1;
+
+        // a second pin reset after the chip select has fallen: the write that
+        // follows from the first cycle after it belongs to a cut frame and is dropped
+        run_us(20);
+        spi_cs_n = 1'b0;
+        run_us(0.5);
+        reset_n = 1'b0;
+        run_us(1);
+        reset_n = 1'b1;
+        @(negedge osc_in_reset);
+        for (int i = 0; i < 48; i++) begin
+          spi_mosi = i < 16 ? (16'h000B >> (15 - i)) & 1 : (32'hC0DE_0001 >> (47 - i)) & 1;
+          #(SCK_HALF_PS);
+          spi_sck = 1'b1;
+          #(SCK_HALF_PS);
+          spi_sck = 1'b0;
+        end
+        #(SCK_HALF_PS);
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+        #(2 * SCK_HALF_PS);
+        spi_read(15'h00B, value, ready);
+        verdict("reset_pin_cut_frame", ready && value == 32'h0, $sformatf("SCRATCH %08h after a write frame cut by rst_osc", value));
 `endif
       end
       "reset_core": begin
 `ifdef TB_RST_CORE
-        spi_write(15'h002, 32'h1);
-        @(negedge `TB_RST_CORE);
-        spi_read(15'h00B, value, ready);
+        spi_write(15'h00B, 32'h5EC0_0C0E);
+        write_done = 0;
+        fork
+          begin
+            spi_write(15'h002, 32'h1);
+            write_done = 1;
+          end
+        join_none
+        @(posedge core_in_reset);
+        @(negedge core_in_reset);
+        released = now_us();
+        while (!write_done) #(SCK_HALF_PS);
+        // the frame starts in the first cycle, but its request reaches the
+        // register file only after bit 15, 3.4 us later
+        here = now_us();
+        spi_frame(56, {1'b1, 15'h00B, 40'd0}, miso);
+        verdict("reset_core_first_frame", read_answer(miso, 32'h0),
+                $sformatf("frame from %0.3f us, rst_core released at %0.3f us: status %02h, turnaround %02h, SCRATCH %08h",
+                          here, released, miso[55:48], miso[39:32], miso[31:0]));
         aligned = 1;
 `endif
       end
       "reset_rx": begin
 `ifdef TB_RST_RX
-        spi_write(15'h002, 32'h200);
-        @(negedge `TB_RST_RX(1));
-        spi_read(port_register(1, 0), value, ready);
+        write_done = 0;
+        fork
+          begin
+            spi_write(15'h002, 32'h200);
+            write_done = 1;
+          end
+        join_none
+        @(posedge rx_in_reset[1]);
+        @(negedge rx_in_reset[1]);
+        released = now_us();
+        sending = partner_sending(1);
+        while (!write_done) #(SCK_HALF_PS);
+        verdict("reset_rx_first_cycle", sending,
+                $sformatf("rst_rx[1] released at %0.3f us with the partner sending on all four lanes", released));
         aligned = 1;
 `endif
       end
       "reset_port": begin
 `ifdef TB_PORT_RESET
-        spi_write(15'h002, 32'h10);
-        @(negedge `TB_PORT_RESET(0));
-        spi_read(port_register(0, 0), value, ready);
+        for (int round = 0; round < 2; round++) begin
+          string name = round ? "reset_port_stale" : "reset_port_alone";
+          if (round) snapshot();
+          write_done = 0;
+          fork
+            begin
+              spi_write(15'h002, 32'h10);
+              write_done = 1;
+            end
+          join_none
+          @(posedge port_in_reset[0]);
+          @(negedge port_in_reset[0]);
+          released = now_us();
+          sending = partner_sending(0);
+          // in the second round the partner restarts its link as the port leaves reset
+          if (round) partner_set(0, "reset_link", 0, 1);
+          while (!write_done) #(SCK_HALF_PS);
+          verdict({name, "_first_cycle"}, sending,
+                  $sformatf("port reset released at %0.3f us with the partner sending frames on four lanes", released));
+          wait_up(300, 15, up);
+          verdict({name, "_rejoin"}, up, $sformatf("port 0 up again at %0.1f us", now_us()));
+          verdict({name, "_alone"}, untouched(0, 1) && untouched(1) && untouched(2), reached());
+          run_us(30);
+        end
         aligned = 1;
 `endif
       end
       "reset_lane": begin
 `ifdef TB_LANE_RESET
-        spi_write(lane_register(2, 1, 0), 32'h1);
-        @(negedge `TB_LANE_RESET(9));
-        spi_read(lane_register(2, 1, 2), value, ready);
+        for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_before[lane]);
+        partner_set(2, "mark", 0, 0);
+        write_done = 0;
+        fork
+          begin
+            spi_write(lane_register(2, 1, 0), 32'h1);
+            write_done = 1;
+          end
+        join_none
+        @(posedge lane_reset_strobe[9]);
+        @(negedge lane_reset_strobe[9]);
+        released = now_us();
+        sending = partner_sending(2);
+        while (!write_done) #(SCK_HALF_PS);
+        verdict("reset_lane_first_cycle", sending,
+                $sformatf("lane reset of lane 9 released at %0.3f us with the partner sending on all four lanes", released));
+        run_us(30);
+        in_time = resumed(2, released, here, far);
+        verdict("reset_lane_resume", in_time,
+                $sformatf("lane left the partner's map at %0.3f us, resume %0.2f us from the router, at most %0.2f us into it",
+                          get(2, "lane_left_time") / 1e9, here, far));
+        wait_up(300, 15, up);
+        for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_after[lane]);
+        verdict("reset_lane_reinit", one_reinit(reinits_before, reinits_after, 1),
+                $sformatf("REINIT_COUNT of port 2 lanes 0 to 3 rose by %0d %0d %0d %0d", reinits_after[0] - reinits_before[0],
+                          reinits_after[1] - reinits_before[1], reinits_after[2] - reinits_before[2], reinits_after[3] - reinits_before[3]));
+        verdict("reset_lane_alone", get(2, "lane_left") - lane_exits_before[2] == 1 && untouched(0) && untouched(1) &&
+                get(2, "link_resets") == link_resets_before[2] && scoreboard_get("lost_allowed") == 0, reached());
         aligned = 1;
 `endif
       end
       default: ;
     endcase
-    verdict({kind, "_access"}, aligned && ready, aligned ? $sformatf("access right after the reset returned %08h", value) :
-            "hierarchical name of this reset not defined in dut_paths.svh");
+    if (!aligned) verdict({kind, "_aligned"}, 0, "hierarchical name of this reset not defined in dut_paths.svh");
+
     if (kind == "reset_pin" || kind == "reset_core") begin
       while (status[0] !== 1'b1) run_us(1);
       program_routes();
+      for (int port = 0; port < 3; port++) stale_probe(port, $sformatf("%s_p%0d", kind, port));
+    end
+    if (kind == "reset_rx") begin
+      // the partner sees the lanes leave once INIT1 has crossed the link
+      run_us(20);
+      wait_up(300, 15, up);
+      verdict("reset_rx_alone", untouched(0) && untouched(2) && get(1, "lane_left") - lane_exits_before[1] == 4, reached());
     end
     wait_up(3000, 15, up);
     verdict({kind, "_rejoin"}, up, $sformatf("all ports up at %0.1f us", now_us()));
     run_us(50);
     drain(kind);
+  endtask
+
+  // Every check of the reset cases, shown failing on a bad input. The run
+  // script passes this case only when each of these checks fails.
+  task automatic neg_reset();
+    logic [31:0] value, reinits_before[4], reinits_after[4];
+    logic [55:0] miso;
+    bit ready, up, in_time;
+    real here, far;
+    start_up(3000);
+
+    // partner with nothing to send
+    verdict("neg_first_cycle", partner_sending(1), "partner 1 without traffic taken as sending");
+
+    traffic(1, 1);
+    run_us(50);
+
+    // a write that no reset cut
+    spi_write(15'h00B, 32'hC0DE_0001);
+    spi_read(15'h00B, value, ready);
+    verdict("neg_cut_frame", ready && value == 32'h0, $sformatf("SCRATCH %08h after a whole write frame", value));
+    spi_frame(56, {1'b1, 15'h00B, 40'd0}, miso);
+    verdict("neg_first_frame", read_answer(miso, 32'h0), $sformatf("SCRATCH %08h read without a core reset", miso[31:0]));
+
+    // no lane event at all
+    for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_before[lane]);
+    partner_set(2, "mark", 0, 0);
+    run_us(10);
+    for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_after[lane]);
+    verdict("neg_reinit", one_reinit(reinits_before, reinits_after, 1), "REINIT_COUNT without a lane reset");
+    in_time = resumed(2, now_us() - 10, here, far);
+    verdict("neg_resume", in_time, $sformatf("resume %0.2f and %0.2f us without a lane event", here, far));
+
+    // ports 0 and 1 reset together, without waiting for the crossbar to drain
+    snapshot();
+    force `TB_QUIESCED = 3'b111;
+    spi_write(15'h002, 32'h30);
+    run_us(5);
+    release `TB_QUIESCED;
+    wait_up(300, 15, up);
+    verdict("neg_alone", untouched(0, 1) && untouched(1) && untouched(2), reached());
+    run_us(30);
+    drain("neg_reset", 600);
   endtask
 
   initial begin
@@ -577,6 +827,7 @@ module tb_top;
       "imitate": imitate();
       "bit_errors": bit_errors();
       "reset_pin", "reset_core", "reset_rx", "reset_port", "reset_lane": reset_case(scenario);
+      "neg_reset": neg_reset();
       default: verdict("scenario", 0, {"unknown scenario ", scenario});
     endcase
 
