@@ -12,10 +12,15 @@ RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_UNITS))
 PRIMITIVES := $(sort $(wildcard sim/primitives/*.sv))
 LPF := constraints/pins.lpf
 
-.PHONY: ci pins lint unit top-smoke synth pack pnr seeds model ooc mutants release clean
+.PHONY: ci pins lint unit top-build top-check top-smoke synth pack pnr seeds model ooc mutants release clean
 
-# test command of the README
-ci: pins lint unit synth pack mutants top-smoke
+# test command of the README; the unit benches, synthesis and the testbench
+# build run side by side
+ci:
+	$(MAKE) --no-print-directory pins lint top-check
+	$(MAKE) --no-print-directory -j3 unit synth top-build
+	$(MAKE) --no-print-directory -j2 pack mutants
+	$(MAKE) --no-print-directory top-smoke
 
 pins:
 	bash tests/pins/run.sh
@@ -27,8 +32,13 @@ lint:
 unit:
 	bash tests/unit/run_all.sh
 
-top-smoke:
+top-build:
 	bash tb/top/build.sh
+
+top-check:
+	bash tb/top/check_run.sh
+
+top-smoke:
 	bash tb/top/run.sh smoke
 
 # whole design
@@ -58,9 +68,8 @@ ooc:
 mutants:
 	python3 scripts/mutate.py check
 
-release: pins lint unit synth pnr seeds model ooc mutants
+release: pins lint unit synth pnr seeds model ooc mutants top-build
 	COMMON_FAULTS=all bash tests/unit/common/run.sh
-	bash tb/top/build.sh
 	bash tb/top/run.sh all
 
 clean:
