@@ -49,6 +49,10 @@ for at least 80 ns between frames. The slave changes MISO 80 to 120 ns after
 each SCK rise, so that it is stable at the next one, and drives it low while
 CS_N is high.
 
+A frame whose CS_N falls in or after the first clk_osc cycle after rst_osc
+is released is served. A frame whose CS_N fell before that is ignored to its
+end, and so is a frame cut by rst_osc.
+
 Each frame, framed by CS_N, carries one access.
 
 ================ ============== ===================================================
@@ -136,7 +140,8 @@ Offset  Name                 Access Reset        Contents
 0x03    VC_RESERVED_HIGH     RW     0            eight bits per VC for VCs 4 to 7
 0x04    SELFTEST_CONTROL     RW     0            0 generator on, 3:1 its VC, 4 checker on,
                                                  7:5 its VC, 18:8 payload bytes (64 if 0),
-                                                 27:20 destination written in the header
+                                                 27:20 destination written in the header,
+                                                 31 generator packet in progress (read only)
 0x10    FRAMES_SENT          CW     0            first-time frames
 0x11    FRAMES_RESENT        CW     0            frames sent again
 0x12    NACKS_SENT           CW     0
@@ -253,8 +258,9 @@ Lane reset while the lane trains                        training stops, settings
 Two outputs request one input in the same cycle         the output first in the rotating order wins;
                                                         the other tries again in the next cycle
 A route targets the self-test generator's VC while      not allowed; the packets of both mix in the
-the generator is on                                     TX VC buffer, so the host must clear such
-                                                        routes before setting bit 0
+the generator is on or SELFTEST_CONTROL bit 31 is set   TX VC buffer, so the host must clear such
+                                                        routes before setting bit 0 and set them
+                                                        again only once bit 31 reads 0
 Crossbar word and self-test word for one link layer     the crossbar word goes first; the generator
 in one cycle                                            waits for a free cycle
 ======================================================= ================================================

@@ -610,38 +610,58 @@ Self-test
 
 Each port has a packet generator and a checker in clk_core, placed between
 its link layer and the crossbar and reset with the port. Both are set by the
-port's SELFTEST_CONTROL register.
+port's SELFTEST_CONTROL register, whose settings the unit keeps through a
+port reset.
 
 The generator writes packets into one TX VC buffer of its own link layer
 (VC g, bits 3:1). Each packet has the destination of bits 27:20, the payload
 length of bits 18:8 (64 bytes if 0, 2,044 if above) and a tag that counts the
-packets sent since the generator was turned on, from 0 and modulo 256. The
-payload is a PRBS-31 sequence (x^31 + x^28 + 1) that starts from all ones
-when the generator is turned on and continues across packets. It advances
-32 bits per payload word, the first bit generated going to bit 31, and the
-bytes past the length are sent as zeros. A packet is started only when the
-TX VC buffer has room for all of it. The generator keeps that room itself
-from the words written into VC g and the room returned for VC g, counting
-from 512 words at reset whether it is on or not. Its words go into the
-link layer only in cycles without a crossbar word, so crossbar traffic is
-never held. Turning the generator off ends it after the packet in progress.
-The host must not route any packet to the generator's VC while the generator
-is on, because the two streams would mix in one buffer.
+packets sent since the generator was turned on, from 0 and modulo 256. A
+change of VC, length or destination applies from the next packet.
+
+The payload is the PRBS-31 sequence b(n) = b(n-28) XOR b(n-31), with b(-1)
+to b(-31) all ones when the generator is turned on, continued across
+packets. Payload word w since the turn-on carries b(32w) in bit 31 down to
+b(32w+31) in bit 0, so the first words are 0x0000000E and 0x000000FC. The
+bytes past the length are sent as zeros but still use up their bits of the
+sequence.
+
+A packet is started only when the TX VC buffer has room for all of it. The
+generator keeps that room itself, per VC, from the words written and the
+room returned, counting from 512 words at reset whether it is on or not. Its
+words go into the link layer only in cycles without a crossbar word, so
+crossbar traffic is never held. A packet is in progress once its header has
+gone into the link layer. Turning the generator off ends it after the packet
+in progress, and a packet still waiting for a free cycle is dropped.
+SELFTEST_CONTROL bit 31 reads 1 while a packet is in progress. The host must
+not route any packet to the generator's VC while the generator is on or that
+bit is set, because the two streams would mix in one buffer.
+
+The room returned for the generator's words is not passed to the crossbar.
+The unit counts, per VC, the generator's words whose room has not come back,
+and a return for that VC pays them off before the rest goes on to the
+crossbar. The buffer frees words in the order they were written, so the
+crossbar's own count stays exact when it uses the VC again.
 
 The checker watches the packets of one RX VC (VC c, bits 7:5) as they
 stream from the link layer towards the crossbar. The route of VC c decides
 as usual whether those packets are also forwarded or discarded. The first
-packet after the checker is turned on, and the first after a gap in the tag
-count, sets the expected tag and, if its payload holds at least one whole
-word, loads the checker's PRBS state from its first payload word. From then
-on every payload word is compared with the checker's own sequence, only the
-bytes within the length. Every checked packet gives ev_selftest_packet.
-Every payload word that differs and every tag that is not the expected one
-gives ev_selftest_error, and a wrong tag sets the expected tag again from
-the packet that carried it.
+packet after the checker is turned on or moved to another VC, and the first
+after a tag out of order, sets the expected tag. If its payload holds at
+least one whole word, the checker loads its sequence state from bits 30:0
+of its first payload word, which is not compared. Otherwise the next whole
+first word of a later packet loads it. From then on every payload word is
+compared with the checker's own sequence, only the bytes within the length.
+The destination and the length are not checked.
 
-The unit registers the crossbar's words into the link layer, which adds one
-cycle to that path and none to the others.
+Every packet of VC c whose grant came while the checker was on gives
+ev_selftest_packet at its last word, the packets that set the tag included.
+Every payload word that differs and every tag other than the expected one
+(a gap, a repeat or a step back) gives ev_selftest_error.
+
+The unit registers the crossbar's words into the link layer and the room
+returns to the crossbar, which adds one cycle to each of those paths and
+none to the others.
 
 
 Lane loss and resume
@@ -828,8 +848,8 @@ ev_discard[2:0]         out   strobe per output: packet discarded, port down or 
 Self-test (``selftest_port``, one per port)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All ports are in clk_core. The unit passes the link layer's xin and room
-groups to the crossbar unchanged and watches them.
+All ports are in clk_core. The unit passes the link layer's xin group to
+the crossbar unchanged and watches it.
 
 ======================= ===== ===========================================================
 Port                    Dir   Meaning
@@ -841,9 +861,12 @@ xin_grant_vc[2:0]       in
 xin_valid               in    the link layer's stream to the crossbar, watched
 xin_data[31:0]          in
 xin_last                in
-room_valid              in    room returned by the link layer, watched
+room_valid              in    room returned by the link layer
 room_vc[2:0]            in
 room_count[9:0]         in
+xbar_room_valid         out   room passed on to the crossbar, registered
+xbar_room_vc[2:0]       out
+xbar_room_count[9:0]    out
 xbar_valid              in    the crossbar's words for the TX VC buffers
 xbar_vc[2:0]            in
 xbar_data[31:0]         in
@@ -852,6 +875,7 @@ xout_valid              out   words into the link layer, registered
 xout_vc[2:0]            out
 xout_data[31:0]         out
 xout_last               out
+generator_busy          out   level: a generator packet is in progress (SELFTEST_CONTROL bit 31)
 ev_selftest_packet      out   strobe: a packet was checked
 ev_selftest_error       out   strobe: a payload word differed or a tag was out of order
 ======================= ===== ===========================================================
