@@ -571,9 +571,15 @@ module link_rx
       end
     end
 
-  assign stream_parity_error = xin_valid &&
-                               stream_parity != {^xin_data[31:24], ^xin_data[23:16],
-                                                 ^xin_data[15:8], ^xin_data[7:0]};
+  // the stream's parity is checked a cycle after the word leaves, which keeps
+  // the check off the path into the drop arbitration and the RAM addresses
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stream_parity_error <= 1'b0;
+    else
+      stream_parity_error <= xin_valid &&
+                             stream_parity != {^xin_data[31:24], ^xin_data[23:16],
+                                               ^xin_data[15:8], ^xin_data[7:0]};
 
   // Malformed headers are dropped one VC at a time so that no count is lost.
   // A parity error of a dropped header waits while the stream reports one.
