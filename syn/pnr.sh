@@ -1,11 +1,12 @@
 #!/bin/bash
 set -euo pipefail
 seed=${1:-1}
-out=build/pnr/seed$seed
+out=${PNR_OUT:-build/pnr/seed$seed}
+json=${PNR_JSON:-build/synth/router.json}
 mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json build/synth/router.json \
+  --json "$json" \
   --lpf constraints/pins.lpf \
   --placer static \
   --router router2 \
