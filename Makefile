@@ -12,7 +12,7 @@ RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_UNITS))
 PRIMITIVES := $(sort $(wildcard sim/primitives/*.sv))
 LPF := constraints/pins.lpf
 
-.PHONY: ci pins lint unit top-build top-check top-smoke synth pack pnr seeds model ooc mutants release clean
+.PHONY: ci pins lint unit top-build top-check top-smoke synth pack pnr seeds crossings model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side
@@ -59,6 +59,9 @@ pnr: synth
 seeds: synth
 	$(MAKE) pnr SEED=1 & $(MAKE) pnr SEED=2 & $(MAKE) pnr SEED=3 & $(MAKE) pnr SEED=4 & wait
 
+crossings: pnr
+	python3 scripts/crossing_report.py $(BUILD)/pnr/seed$(SEED)
+
 model:
 	$(MAKE) -C models all
 
@@ -68,7 +71,7 @@ ooc:
 mutants:
 	python3 scripts/mutate.py check
 
-release: pins lint unit synth pnr seeds model ooc mutants top-build
+release: pins lint unit synth pnr seeds crossings model ooc mutants top-build
 	COMMON_FAULTS=all bash tests/unit/common/run.sh
 	bash tb/top/run.sh all
 

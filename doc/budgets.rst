@@ -98,6 +98,8 @@ with its method. A synchronised bit needs no bound beyond metastability, and a
 Gray-coded bus needs its bits' routed delays to differ by less than one period
 of the destination clock (13.3 ns for clk_core, 6.7 ns for clk_rx and clk_tx).
 A handshake holds its data stable from the request until the acknowledge
-returns, at least four destination cycles, so its data bits need a routed
-delay below four destination periods. The routed bounds are taken from the
-full place and route and recorded with it in runs/.
+returns, at least four destination cycles, so its data bits would tolerate a
+routed delay of four destination periods. The clocking reference asks for
+less than one period, which leaves that margin unused. The routed bounds are
+taken from the full place and route by ``scripts/crossing_report.py`` and
+recorded with it in runs/.

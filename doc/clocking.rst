@@ -57,7 +57,8 @@ Reset           Sources                                     Released in
 =============== =========================================== ==============================
 rst_osc         reset_n                                     clk_osc
 rst_core        rst_osc, PLL unlocked, CONTROL bit 0        clk_core
-rst_tx          rst_core, transmit start sequence           clk_tx
+rst_tx          rst_core, transmit start sequence           clk_tx, in each lane and each
+                                                            forwarded clock
 rst_rx[p]       rst_core, CONTROL receive reset, receive    clk_rx[p]
                 clock not present
 port_rst[p]     rst_core, port reset sequence               clk_core, and clk_rx[p] inside
@@ -65,9 +66,9 @@ port_rst[p]     rst_core, port reset sequence               clk_core, and clk_rx
 =============== =========================================== ==============================
 
 Each lane releases its own copies of rst_tx and rst_rx[p] through a
-synchronizer of its own, fed from the same sources as the clock block's
-synchronizer, because one register cannot reach the lanes on both sides of
-the die within a clk_tx cycle. Inside a lane, leaf registers one cycle deeper
+synchronizer of its own, fed from the sources in the table, because one
+register cannot reach the lanes on both sides of the die within a clk_tx
+cycle. rst_tx has no other copy, and each forwarded clock output has one. Inside a lane, leaf registers one cycle deeper
 carry each reset to its groups of registers. Every lane therefore leaves
 reset two or three cycles after its sources clear, and two lanes can differ
 by one cycle, which the partner's deskew absorbs.
@@ -108,8 +109,8 @@ lane words, 36 bits              clk_core, clk_tx      LUT FIFO, Gray pointers  
 transmit mode, 3 bits            clk_core, clk_tx      four-phase handshake         data held, below one clk_tx
                                                                                     period
 INIT3 count reached              clk_tx, clk_core      two-flop synchronizer        level
-lane commands (tap, polarity,    clk_core, clk_rx[p]   four-phase handshake         data held, below one clk_rx
-training), 11 bits                                                                  period
+lane commands, 11 bits           clk_core, clk_rx[p]   four-phase handshake         data held, below one clk_rx
+                                                                                    period
 training result, 10 bits         clk_rx[p], clk_core   four-phase handshake         data held, below one clk_core
                                                                                     period
 symbol error count, 4 bits       clk_rx[p], clk_core   four-phase handshake         data held, below one clk_core
@@ -120,6 +121,11 @@ in sync, data seen               clk_rx[p], clk_core   two-flop synchronizer    
 last INIT type, 2 bits           clk_rx[p], clk_core   two-flop per bit, taken when bit skew below one clk_core
                                                        two samples agree            period
 lane active                      clk_core, clk_rx[p]   two-flop synchronizer        level
+receive reset state              clk_rx[p], clk_core   two-flop synchronizer        level
+transmit reset state             clk_tx, clk_core      two-flop synchronizer        level
+transmit gearing reset, STOP     clk_osc, eclk         asynchronous, changed only   STOP high while they change
+                                                       while the edge clock is
+                                                       stopped
 deskew write pointer, 10 bits    clk_rx[p], clk_core   Gray code, two-flop          bit skew below one clk_core
                                                                                     period (1.14 ns routed out of
                                                                                     context)

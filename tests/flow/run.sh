@@ -28,5 +28,12 @@ else
   echo "ok   pnr_report fails on a log without routing"
 fi
 
+# the crossing report on its small designs and bad documents
+if bash "$root/tests/flow/crossings.sh" > "$work.crossings.log" 2>&1; then
+  echo "ok   crossing report cases"
+else
+  echo "MISS crossing report cases"; misses=$((misses + 1))
+fi
+
 [ "$misses" -eq 0 ] && echo "flow: all expectations met"
 [ "$misses" -eq 0 ]

@@ -83,6 +83,45 @@ Fix: each forwarded clock has its own run register and reset synchronizer.
 
 ## Not checked
 
-Hold time (nextpnr-ecp5 reports setup only), the pin timing, and the routed
-bounds of the clock-domain crossings, which are taken from this run in a
-separate record.
+Hold time: nextpnr-ecp5 prints only hold violations, with no slack, and
+takes global clock arcs as zero delay, so its silence is no proof. The pin
+timing. Seeds 1 and 3 wrote no routed netlist, so their crossings were not
+timed; seed 4 passed the same crossing check.
+
+## Crossings
+
+`scripts/crossing_report.py build/pnr/seed2` times every clock-domain crossing
+of seed 2 from the SDF that nextpnr-ecp5 writes from the routed netlist, and
+assigns each to a row of the clocking reference. Every row is within its
+bound. Three rows of the reference had to be mended first (the lane
+commands row was split in two, and the reset-state synchronizers and the
+transmit gearing reset and STOP from clk_osc had no row). Clock tree skew
+is not in these figures, because nextpnr gives global clock arcs no delay.
+
+    row                            from, to              nets  worst ns  skew ns  data ns  bound ns  result
+    PLL lock                       PLL, clk_osc             1      3.07        -        -         -  pass
+    PLL lock                       PLL, clk_core            1      3.06        -        -         -  pass
+    receive clock beat             clk_rx[p], clk_core      3      1.20        -        -         -  pass
+    lane words, 36 bits            clk_core, clk_tx       576      2.96     1.15        -      6.67  pass
+    transmit mode, 3 bits          clk_core, clk_tx        72      1.77        -     1.37      6.67  pass
+    INIT3 count reached            clk_tx, clk_core        12      1.57        -        -         -  pass
+    lane commands, 11 bits         clk_core, clk_rx[p]    168      2.09        -     2.06      6.67  pass
+    training result, 10 bits       clk_rx[p], clk_core    156      2.21        -     1.73     13.33  pass
+    symbol error count, 4 bits     clk_rx[p], clk_core     84      2.31        -     1.62     13.33  pass
+    loss of signal, error burst    clk_rx[p], clk_core     24      1.79        -        -         -  pass
+    in sync, data seen             clk_rx[p], clk_core     24      1.88        -        -         -  pass
+    last INIT type, 2 bits         clk_rx[p], clk_core     24      1.62     0.71        -     13.33  pass
+    lane active                    clk_core, clk_rx[p]     12      2.42        -        -         -  pass
+    receive reset state            clk_rx[p], clk_core     12      2.63        -        -         -  pass
+    transmit reset state           clk_tx, clk_core        12      2.14        -        -         -  pass
+    transmit gearing reset, STOP   clk_osc, eclk           17      7.49        -        -         -  pass
+    deskew write pointer, 10 bits  clk_rx[p], clk_core    120      1.42     0.69        -     13.33  pass
+    deskew read pointer, 10 bits   clk_core, clk_rx[p]    120      1.39     0.75        -      6.67  pass
+    deskew write side ready        clk_rx[p], clk_core      3      1.40        -        -         -  pass
+    SCK, CS_N, MOSI                pins, clk_osc            3      2.86        -        -         -  pass
+    core ready                     clk_core, clk_osc        1      1.22        -        -         -  pass
+    register request, 48 bits      clk_osc, clk_core       51      1.65        -     1.65     13.33  pass
+    register answer, 32 bits       clk_core, clk_osc       35      1.96        -     1.96     40.00  pass
+    core reset request             clk_osc, clk_core        2      2.19        -        -         -  pass
+    divider and gearing resets     clk_core, eclk          18      3.99        -        -         -  pass
+    reset releases                 any, any               320      8.81        -        -         -  pass
