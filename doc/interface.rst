@@ -141,7 +141,8 @@ Offset  Name                 Access Reset        Contents
 0x04    SELFTEST_CONTROL     RW     0            0 generator on, 3:1 its VC, 4 checker on,
                                                  7:5 its VC, 18:8 payload bytes (64 if 0),
                                                  27:20 destination written in the header,
-                                                 31 generator packet in progress (read only)
+                                                 31 generator busy: a packet in progress or
+                                                 its words still in the buffer (read only)
 0x10    FRAMES_SENT          CW     0            first-time frames
 0x11    FRAMES_RESENT        CW     0            frames sent again
 0x12    NACKS_SENT           CW     0

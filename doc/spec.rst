@@ -633,14 +633,19 @@ words go into the link layer only in cycles without a crossbar word, so
 crossbar traffic is never held. A packet is in progress once its header has
 gone into the link layer. Turning the generator off ends it after the packet
 in progress, and a packet still waiting for a free cycle is dropped.
-SELFTEST_CONTROL bit 31 reads 1 while a packet is in progress. The host must
-not route any packet to the generator's VC while the generator is on or that
-bit is set, because the two streams would mix in one buffer.
+SELFTEST_CONTROL bit 31 (generator_busy) reads 1 from the cycle after a
+header enters the link layer to the cycle of its last word, and while any
+generator word still holds room in a TX VC buffer, that is until its room
+has come back, one cycle late. The host must not route any packet to the
+generator's VC while the generator is on or that bit is set, because the two
+streams would mix in one buffer and the crossbar's room count would run
+ahead of the buffer.
 
 The room returned for the generator's words is not passed to the crossbar.
 The unit counts, per VC, the generator's words whose room has not come back,
-and a return for that VC pays them off before the rest goes on to the
-crossbar. The buffer frees words in the order they were written, so the
+from the cycle each enters the unit's output register, and a return for that
+VC pays them off before the rest goes on to the crossbar. xbar_room_count
+reads 0 while xbar_room_valid is low. The buffer frees words in the order they were written, so the
 crossbar's own count stays exact when it uses the VC again.
 
 The checker watches the packets of one RX VC (VC c, bits 7:5) as they
@@ -875,7 +880,7 @@ xout_valid              out   words into the link layer, registered
 xout_vc[2:0]            out
 xout_data[31:0]         out
 xout_last               out
-generator_busy          out   level: a generator packet is in progress (SELFTEST_CONTROL bit 31)
+generator_busy          out   level: a generator packet in progress or generator words in a buffer
 ev_selftest_packet      out   strobe: a packet was checked
 ev_selftest_error       out   strobe: a payload word differed or a tag was out of order
 ======================= ===== ===========================================================

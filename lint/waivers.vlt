@@ -16,4 +16,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/router_top.sv" -match "*ev_clock_los
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/router_top.sv" -match "*ev_clock_returned*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/router_top.sv" -match "*ev_disconnected*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/router_top.sv" -match "*ev_round_error*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/router_top.sv" -match "*selftest_control*"

@@ -83,6 +83,22 @@ module link_layer #(
   logic        rx_parity_error;
   logic        tx_parity_error;
 
+  // settings from the register file, copied at the port
+  logic [15:0] retry_timeout_local;
+  logic [15:0] vc_priority_local;
+  logic [63:0] vc_reserved_local;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      retry_timeout_local <= '0;
+      vc_priority_local   <= '0;
+      vc_reserved_local   <= '0;
+    end else begin
+      retry_timeout_local <= retry_timeout;
+      vc_priority_local   <= vc_priority;
+      vc_reserved_local   <= vc_reserved;
+    end
+
   link_session #(.FIRST_SESSION(FIRST_SESSION)) session (
     .clk                   (clk),
     .rst                   (rst),
@@ -186,9 +202,9 @@ module link_layer #(
     .answer_session        (answer_session),
     .request_sent          (request_sent),
     .answer_sent           (answer_sent),
-    .retry_timeout         (retry_timeout),
-    .vc_priority           (vc_priority),
-    .vc_reserved           (vc_reserved),
+    .retry_timeout         (retry_timeout_local),
+    .vc_priority           (vc_priority_local),
+    .vc_reserved           (vc_reserved_local),
     .ev_frame_sent         (ev_frame_sent),
     .ev_frame_resent       (ev_frame_resent),
     .ev_nack_sent          (ev_nack_sent),

@@ -52,6 +52,16 @@ module lane_phy #(
   reset_leaf rx_reset (.clk(clk_rx), .rst_in(rst_rx), .rst_out(rst_rx_local));
   reset_leaf tx_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(rst_tx_local));
 
+  // the timeout comes from the register file across the die, so each lane
+  // keeps its own copy a cycle behind
+  logic [15:0] init_timeout_local;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      init_timeout_local <= '0;
+    else
+      init_timeout_local <= init_timeout;
+
   // lane init and its view of the receiver, all in clk_core
   logic        rx_in_reset_core;
   logic        tx_in_reset_core;
@@ -78,7 +88,7 @@ module lane_phy #(
     .enable           (enable),
     .lane_reset       (lane_reset),
     .train_request    (train_request),
-    .init_timeout     (init_timeout),
+    .init_timeout     (init_timeout_local),
     .set_strobe       (set_strobe),
     .set_tap          (set_tap),
     .set_polarity     (set_polarity),

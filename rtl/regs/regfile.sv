@@ -78,6 +78,7 @@ module regfile #(
   input  logic [2:0]    ev_resync,
   input  logic [2:0]    rx_switch,
   input  logic [2:0]    ev_malformed,
+  input  logic [2:0]    selftest_busy,
   input  logic [2:0]    ev_selftest_packet,
   input  logic [2:0]    ev_selftest_error,
 
@@ -542,7 +543,7 @@ module regfile #(
         6'h01: read_word = {16'd0, vc_priority[16*port +: 16]};
         6'h02: read_word = vc_reserved[64*port +: 32];
         6'h03: read_word = vc_reserved[64*port + 32 +: 32];
-        6'h04: read_word = selftest_control[32*port +: 32];
+        6'h04: read_word = {selftest_busy[port], selftest_control[32*port +: 31]};
         default: ;
       endcase
     else if (lane_valid)

@@ -19,7 +19,6 @@ module clock_reset #(
   output logic       pll_locked,
   output logic       rst_osc,
   output logic       rst_core,
-  output logic       rst_tx,
   output logic       tx_gear_rst,
   output logic [2:0] rst_rx,
   output logic [2:0] rx_gear_rst,
@@ -132,7 +131,6 @@ module clock_reset #(
   assign tx_hold   = core_hold || tx_stop || tx_gear_rst;
 
   reset_sync core_reset (.clk(clk_core), .rst_in(core_hold), .rst_out(rst_core));
-  reset_sync tx_reset (.clk(clk_tx), .rst_in(tx_hold), .rst_out(rst_tx));
 
   // receive clocks, one edge clock and divider per port
   logic [2:0] rx_stop;

@@ -25,7 +25,7 @@ module router_top (
   logic       clk_osc, clk_core, clk_tx;
   logic [2:0] eclk_tx, eclk_rx, clk_rx;
   logic       pll_locked;
-  logic       rst_osc, rst_core, rst_tx, tx_gear_rst;
+  logic       rst_osc, rst_core, tx_gear_rst;
   logic [2:0] rst_rx, rx_gear_rst;
   logic       tx_hold;
   logic [2:0] rx_hold;
@@ -48,7 +48,6 @@ module router_top (
     .pll_locked(pll_locked),
     .rst_osc(rst_osc),
     .rst_core(rst_core),
-    .rst_tx(rst_tx),
     .tx_gear_rst(tx_gear_rst),
     .rst_rx(rst_rx),
     .tx_hold(tx_hold),
@@ -157,15 +156,19 @@ module router_top (
     );
   end
 
-  // forwarded transmit clocks, held low while the transmitters are in reset
-  logic [1:0] tx_clock_run;
-
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) tx_clock_run <= 2'b00;
-    else        tx_clock_run <= {tx_clock_run[0], 1'b1};
-  end
-
+  // forwarded transmit clocks, held low while the transmitters are in reset;
+  // each port has its own run register, placed at its output
   for (genvar p = 0; p < 3; p++) begin : g_tx_clock
+    logic       forward_rst;
+    logic [1:0] tx_clock_run;
+
+    reset_sync forward_reset (.clk(clk_tx), .rst_in(tx_hold), .rst_out(forward_rst));
+
+    always_ff @(posedge clk_tx or posedge forward_rst) begin
+      if (forward_rst) tx_clock_run <= 2'b00;
+      else             tx_clock_run <= {tx_clock_run[0], 1'b1};
+    end
+
     ODDRX2F forward (
       .SCLK(clk_tx),
       .ECLK(eclk_tx[p]),
@@ -197,6 +200,13 @@ module router_top (
   logic [2:0]   room_valid;
   logic [8:0]   room_vc;
   logic [29:0]  room_count;
+  logic [2:0]   xbar_out_valid, xbar_out_last;
+  logic [8:0]   xbar_out_vc;
+  logic [95:0]  xbar_out_data;
+  logic [2:0]   xbar_room_valid;
+  logic [8:0]   xbar_room_vc;
+  logic [29:0]  xbar_room_count;
+  logic [2:0]   selftest_busy, ev_selftest_packet, ev_selftest_error;
 
   for (genvar p = 0; p < 3; p++) begin : g_port
     logic        rst_port, rst_port_control, rst_port_rx;
@@ -301,6 +311,34 @@ module router_top (
       .ev_link_reset(ev_link_reset[p]),
       .ev_malformed(ev_malformed[p])
     );
+
+    selftest_port selftest (
+      .clk(clk_core),
+      .rst(rst_port),
+      .control(selftest_control[32*p +: 32]),
+      .xin_grant(xin_grant[p]),
+      .xin_grant_vc(xin_grant_vc[3*p +: 3]),
+      .xin_valid(xin_valid[p]),
+      .xin_data(xin_data[32*p +: 32]),
+      .xin_last(xin_last[p]),
+      .room_valid(room_valid[p]),
+      .room_vc(room_vc[3*p +: 3]),
+      .room_count(room_count[10*p +: 10]),
+      .xbar_room_valid(xbar_room_valid[p]),
+      .xbar_room_vc(xbar_room_vc[3*p +: 3]),
+      .xbar_room_count(xbar_room_count[10*p +: 10]),
+      .xbar_valid(xbar_out_valid[p]),
+      .xbar_vc(xbar_out_vc[3*p +: 3]),
+      .xbar_data(xbar_out_data[32*p +: 32]),
+      .xbar_last(xbar_out_last[p]),
+      .xout_valid(xout_valid[p]),
+      .xout_vc(xout_vc[3*p +: 3]),
+      .xout_data(xout_data[32*p +: 32]),
+      .xout_last(xout_last[p]),
+      .generator_busy(selftest_busy[p]),
+      .ev_selftest_packet(ev_selftest_packet[p]),
+      .ev_selftest_error(ev_selftest_error[p])
+    );
   end
 
   // crossbar
@@ -332,13 +370,13 @@ module router_top (
     .in0_valid(xin_valid[0]),
     .in0_data(xin_data[31:0]),
     .in0_last(xin_last[0]),
-    .out0_valid(xout_valid[0]),
-    .out0_vc(xout_vc[2:0]),
-    .out0_data(xout_data[31:0]),
-    .out0_last(xout_last[0]),
-    .out0_room_valid(room_valid[0]),
-    .out0_room_vc(room_vc[2:0]),
-    .out0_room_count(room_count[9:0]),
+    .out0_valid(xbar_out_valid[0]),
+    .out0_vc(xbar_out_vc[2:0]),
+    .out0_data(xbar_out_data[31:0]),
+    .out0_last(xbar_out_last[0]),
+    .out0_room_valid(xbar_room_valid[0]),
+    .out0_room_vc(xbar_room_vc[2:0]),
+    .out0_room_count(xbar_room_count[9:0]),
     .in1_head_valid(head_valid[15:8]),
     .in1_head_header(head_header[511:256]),
     .in1_grant(xin_grant[1]),
@@ -346,13 +384,13 @@ module router_top (
     .in1_valid(xin_valid[1]),
     .in1_data(xin_data[63:32]),
     .in1_last(xin_last[1]),
-    .out1_valid(xout_valid[1]),
-    .out1_vc(xout_vc[5:3]),
-    .out1_data(xout_data[63:32]),
-    .out1_last(xout_last[1]),
-    .out1_room_valid(room_valid[1]),
-    .out1_room_vc(room_vc[5:3]),
-    .out1_room_count(room_count[19:10]),
+    .out1_valid(xbar_out_valid[1]),
+    .out1_vc(xbar_out_vc[5:3]),
+    .out1_data(xbar_out_data[63:32]),
+    .out1_last(xbar_out_last[1]),
+    .out1_room_valid(xbar_room_valid[1]),
+    .out1_room_vc(xbar_room_vc[5:3]),
+    .out1_room_count(xbar_room_count[19:10]),
     .in2_head_valid(head_valid[23:16]),
     .in2_head_header(head_header[767:512]),
     .in2_grant(xin_grant[2]),
@@ -360,13 +398,13 @@ module router_top (
     .in2_valid(xin_valid[2]),
     .in2_data(xin_data[95:64]),
     .in2_last(xin_last[2]),
-    .out2_valid(xout_valid[2]),
-    .out2_vc(xout_vc[8:6]),
-    .out2_data(xout_data[95:64]),
-    .out2_last(xout_last[2]),
-    .out2_room_valid(room_valid[2]),
-    .out2_room_vc(room_vc[8:6]),
-    .out2_room_count(room_count[29:20])
+    .out2_valid(xbar_out_valid[2]),
+    .out2_vc(xbar_out_vc[8:6]),
+    .out2_data(xbar_out_data[95:64]),
+    .out2_last(xbar_out_last[2]),
+    .out2_room_valid(xbar_room_valid[2]),
+    .out2_room_vc(xbar_room_vc[8:6]),
+    .out2_room_count(xbar_room_count[29:20])
   );
 
   // lane supervisor
@@ -487,8 +525,9 @@ module router_top (
     .ev_resync(ev_resync),
     .rx_switch(rx_switch_event),
     .ev_malformed(ev_malformed),
-    .ev_selftest_packet(3'b000),
-    .ev_selftest_error(3'b000),
+    .selftest_busy(selftest_busy),
+    .ev_selftest_packet(ev_selftest_packet),
+    .ev_selftest_error(ev_selftest_error),
     .rt_write(rt_write),
     .rt_address(rt_address),
     .rt_wdata(rt_wdata),

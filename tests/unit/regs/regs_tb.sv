@@ -204,6 +204,7 @@ module regs_tb;
     .ev_resync(port_event[11]),
     .rx_switch(port_event[12]),
     .ev_malformed(port_event[13]),
+    .selftest_busy(3'b000),
     .ev_selftest_packet(port_event[14]),
     .ev_selftest_error(port_event[15]),
     .rt_write(rt_write),

@@ -106,6 +106,7 @@ module regs_smoke_tb;
   logic [47:0]  vc_priority;
   logic [191:0] vc_reserved;
   logic [95:0]  selftest_control;
+  logic [2:0]   selftest_busy = 3'b010;
   logic         rt_write;
   logic [7:0]   rt_address;
   logic [5:0]   rt_wdata;
@@ -181,6 +182,7 @@ module regs_smoke_tb;
     .ev_resync          (3'b0),
     .rx_switch          (3'b0),
     .ev_malformed       (3'b0),
+    .selftest_busy      (selftest_busy),
     .ev_selftest_packet (3'b0),
     .ev_selftest_error  (3'b0),
     .rt_write           (rt_write),
@@ -509,6 +511,12 @@ module regs_smoke_tb;
     direct = 1'b0;
     core_access(1'b0, port_register(0, 8'h19), 32'h0, data);
     check("packets out after a clear with an event in its cycle", data, 32'd1);
+
+    // self-test busy in bit 31 of SELFTEST_CONTROL
+    core_access(1'b0, port_register(1, 8'h04), 32'h0, data);
+    check("self-test busy of port 1", data[31], 1'b1);
+    core_access(1'b0, port_register(2, 8'h04), 32'h0, data);
+    check("self-test busy of port 2", data[31], 1'b0);
 
     // trace: two events in one cycle, then a third
     read_expect(TRACE_LEVEL, 32'd0);

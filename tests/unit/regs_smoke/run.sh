@@ -77,6 +77,7 @@ faults=(
   "verilator@scrub_uncounted@supervisor.sv@scrub_corrected[n] <= mismatch;@scrub_corrected[n] <= 1'b0;"
   "verilator@late_answer@spi_slave.sv@assign send          = pending && send_ready;@assign send          = pending && send_ready && (request_word[47] || bit_index > 6'd19);@FAIL answer later than 1 us"
   "icarus@enable_unreset@regfile.sv@lane_enable        <= 12'hFFF;@@FAIL unknown control output"
+  "verilator@busy_wrong_port@regfile.sv@{selftest_busy[port], selftest_control@{selftest_busy[0], selftest_control@FAIL self-test busy of port"
 )
 
 for fault in "${faults[@]}"; do
