@@ -260,8 +260,9 @@ Two outputs request one input in the same cycle         the output first in the 
                                                         the other tries again in the next cycle
 A route targets the self-test generator's VC while      not allowed; the packets of both mix in the
 the generator is on or SELFTEST_CONTROL bit 31 is set   TX VC buffer, so the host must clear such
-                                                        routes before setting bit 0 and set them
-                                                        again only once bit 31 reads 0
+                                                        routes before setting bit 0, set them
+                                                        again only once bit 31 reads 0, and
+                                                        leave bits 3:1 alone while bit 31 is set
 Crossbar word and self-test word for one link layer     the crossbar word goes first; the generator
 in one cycle                                            waits for a free cycle
 ======================================================= ================================================

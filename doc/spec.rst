@@ -637,9 +637,9 @@ SELFTEST_CONTROL bit 31 (generator_busy) reads 1 from the cycle after a
 header enters the link layer to the cycle of its last word, and while any
 generator word still holds room in a TX VC buffer, that is until its room
 has come back, one cycle late. The host must not route any packet to the
-generator's VC while the generator is on or that bit is set, because the two
-streams would mix in one buffer and the crossbar's room count would run
-ahead of the buffer.
+generator's VC while the generator is on or that bit is set, nor change the
+generator's VC while the bit is set, because the two streams would mix in
+one buffer and the crossbar's room count would run ahead of the buffer.
 
 The room returned for the generator's words is not passed to the crossbar.
 The unit counts, per VC, the generator's words whose room has not come back,

@@ -278,7 +278,7 @@ module selftest_port (
     end else begin
       xbar_room_valid <= room_valid && !absorbed;
       xbar_room_vc    <= room_vc;
-      xbar_room_count <= absorbed ? 10'd0 : passed_count;
+      xbar_room_count <= room_valid && !absorbed ? passed_count : 10'd0;
     end
 
   // checker: watched stream
