@@ -18,6 +18,7 @@ for seed in 1 2; do
   run bash syn/ooc/regs/run.sh "$seed"
   run bash syn/ooc/link_rx/run.sh "$seed"
   run bash syn/ooc/link/run.sh link_layer "$seed"
+  run bash syn/ooc/selftest/run.sh "$seed"
 done
 
 echo "ooc: $failed runs failed"
