@@ -695,9 +695,18 @@ Step                                                                      Time
 
 That is 4.34 us. A's own change round reaches B in parallel with steps 2 to
 4, and B's first good frame from A follows A's NACK-driven resend of B's
-frames, so the second end finishes within the same total. If the change round's
-first ALIGN is lost, the repeat 16 rows later adds 1.07 us on three lanes,
-which exceeds the budget; that case is measured and reported separately.
+frames, so the second end finishes within the same total. Each end's resume
+is its first frame committed after its own receive map switch. Frames
+committed between the declaration and the switch still come from the old map
+and do not count.
+
+On two surviving lanes step 7 takes 2.23 us, which brings the sum to
+5.08 us. The steps are budgeted separately and run shorter in practice (steps
+2 to 6 took 1.19 us instead of 2.20 us in the lane-kill cases of the
+top-level testbench), so the two-lane case is measured against 5 us rather
+than derived. If the change round's first ALIGN is lost, the repeat 16 rows
+later adds 1.07 us on three lanes; that case is measured and reported
+separately.
 
 
 After release 1.0

@@ -1,5 +1,5 @@
-// internal names inside router_top that the reset cases and the reset guard use;
-// a reset case whose name is missing fails instead of running unaligned
+// internal names inside router_top that the reset cases, the reset guard and the
+// lane-kill cases use; a reset case whose name is missing fails instead of running unaligned
 
 // resets as they leave clock_reset
 `define TB_RST_OSC       dut.rst_osc
@@ -24,3 +24,17 @@
 
 // planted fault of the negative case
 `define TB_QUIESCED      dut.quiesced
+
+// lane loss and resume, per port
+`define TB_TX_MAP           dut.tx_map
+`define TB_RX_MAP           dut.rx_map
+`define TB_RX_SWITCH(p)     dut.g_port[p].ml_rx_switch
+`define TB_LINK(p)          dut.g_port[p].link
+`define TB_EXPECTED_SEQ(p)  dut.g_port[p].link.expected_seq
+`define TB_RETRY_TIMEOUT    dut.ev_retry_timeout
+`define TB_RESYNC           dut.ev_resync
+
+// planted faults of the lane-kill negative case, on port 0
+`define TB_PLANT_EDF            dut.g_port[0].link.receive.word_edf
+`define TB_PLANT_RESEND_REQUEST dut.g_port[0].link.resend_request
+`define TB_PLANT_RX_NACK        dut.g_port[0].link.rx_nack

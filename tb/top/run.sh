@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TB_BUILD:-$root/build/tb/top}
 sim=$build/obj/tb_sim
 all="smoke rate64 rate65 standard lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors
-     reset_pin reset_core reset_rx reset_port reset_lane neg_reset"
+     reset_pin reset_core reset_rx reset_port reset_lane neg_reset neg_lanekill"
 
 scenarios=${*:-smoke}
 [ "$scenarios" = all ] && scenarios=$all
@@ -29,6 +29,8 @@ for scenario in $scenarios; do
   expected=""
   [ "$scenario" = neg_reset ] && expected="neg_first_cycle neg_cut_frame neg_first_frame neg_reinit neg_resume neg_alone
     neg_reset_reset_guard neg_reset_scoreboard"
+  [ "$scenario" = neg_lanekill ] && expected="neg_lanekill_edf_ignored_into_router neg_lanekill_no_resend_from_router
+    neg_lanekill_other_lane neg_lanekill_other_lane_from_router neg_lanekill_other_lane_into_router"
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)

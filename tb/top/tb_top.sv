@@ -101,6 +101,219 @@ module tb_top;
   always @(posedge `TB_CLK_CORE)
     if (|(`TB_LANE_TX_WRITE & ~`TB_LANE_ACTIVE)) lane_writes_inactive++;
 
+  // Lane loss and resume. Each end's resume is timed from the router's own
+  // declaration (the lane's ACTIVE flag falling) to the first frame that end
+  // commits after its receive map has switched. The events around it are kept
+  // for a timeline: the router's from its ports and pads, the partner's polled
+  // once a core cycle or taken from its own time stamps.
+  localparam real        UNIT_INTERVAL_PS = 1e6 / 600.0;
+  localparam real        NONE = 1e9;
+  localparam logic [9:0] K28_5_NEGATIVE = 10'b0011111010;
+  localparam logic [9:0] K28_5_POSITIVE = 10'b1100000101;
+  localparam logic [9:0] K28_1_NEGATIVE = 10'b0011111001;
+  localparam logic [9:0] K28_1_POSITIVE = 10'b1100000110;
+
+  wire [2:0]  pad_clock_out = {port2_tx_clk, port1_tx_clk, port0_tx_clk};
+  wire [11:0] pad_data_out  = {port2_tx_data, port1_tx_data, port0_tx_data};
+  wire [2:0]  pad_clock_in  = {port2_rx_clk, port1_rx_clk, port0_rx_clk};
+  wire [11:0] pad_data_in   = {port2_rx_data, port1_rx_data, port0_rx_data};
+
+  int          watch_port = -1;
+  int          watch_lane = 0;
+  real         watch_start_us;
+  real         declared_us, router_switch_us, router_commit_us;
+  bit          change_issued, partner_declared;
+  logic [11:0] active_before;
+  logic [3:0]  tx_map_before;
+  real         event_time[$];
+  string       event_text[$];
+  int          event_count[string];
+  real         partner_before[string];
+  string       partner_keys[10] = '{"nacks_sent", "nacks_received", "frames_resent", "retry_timeouts", "crc_errors",
+                                    "sequence_errors", "repeat_rounds", "resyncs", "round_errors", "frames_committed"};
+
+  function automatic void note_at(real time_us, string kind, int limit, string text);
+    if (!event_count.exists(kind)) event_count[kind] = 0;
+    if (event_count[kind] >= limit) return;
+    event_count[kind]++;
+    event_time.push_back(time_us);
+    event_text.push_back(text);
+  endfunction
+
+  function automatic void note(string kind, int limit, string text);
+    if (watch_port >= 0) note_at(now_us(), kind, limit, text);
+  endfunction
+
+  function automatic string partner_event(string key);
+    case (key)
+      "nacks_sent":       return "partner: NACK sent";
+      "nacks_received":   return "partner: NACK received, frame in progress aborted";
+      "frames_resent":    return "partner: resent frame starts (SDF)";
+      "retry_timeouts":   return "partner: retry timer expired";
+      "crc_errors":       return "partner: frame discarded at an erroneous word or a bad CRC";
+      "sequence_errors":  return "partner: sequence error";
+      "repeat_rounds":    return "partner: change round repeated";
+      "resyncs":          return "partner: receiver resynchronises";
+      "round_errors":     return "partner: change round discarded";
+      default:            return "partner: frame committed";
+    endcase
+  endfunction
+
+  task automatic watch_start(int port, int lane);
+    event_time.delete();
+    event_text.delete();
+    event_count.delete();
+    foreach (partner_keys[i]) partner_before[partner_keys[i]] = get(port, partner_keys[i]);
+    declared_us = -1;
+    router_switch_us = -1;
+    router_commit_us = -1;
+    change_issued = 0;
+    partner_declared = 0;
+    active_before = `TB_LANE_ACTIVE;
+    tx_map_before = 4'(`TB_TX_MAP >> (4 * port));
+    watch_start_us = now_us();
+    watch_lane = lane;
+    watch_port = port;
+  endtask
+
+  function automatic string figure(real us);
+    return us >= NONE ? "none within the watch" : $sformatf("%0.2f us", us);
+  endfunction
+
+  // exact figures from the router's declaration; NONE where an event is missing
+  function automatic void resume_figures(output real from_router, output real into_router);
+    real committed = get(watch_port, "rx_commit_time") / 1e9;
+    from_router = declared_us >= 0 && committed > 0 ? committed - declared_us : NONE;
+    into_router = declared_us >= 0 && router_commit_us >= 0 ? router_commit_us - declared_us : NONE;
+  endfunction
+
+  // the earlier upper bound: the partner's receipt of an ACK, from the kill plus 64 bit times
+  function automatic real old_bound(real kill_us);
+    real acked = get(watch_port, "acked_time") / 1e9;
+    return acked > 0 ? acked - (kill_us + 64 / 600.0) : NONE;
+  endfunction
+
+  // partner time stamps join the timeline, which is then printed in time order
+  task automatic watch_stop(string name);
+    real origin = declared_us >= 0 ? declared_us : watch_start_us;
+    string stamps[5] = '{"lane_left_time", "tx_change_time", "rx_switch_time", "rx_commit_time", "acked_time"};
+    string what[5] = '{"partner: lane leaves ACTIVE (partner's declaration)", "partner: change round issued",
+                       "partner: receive map switches", "partner: first frame committed after its switch",
+                       "partner: ACK received for a frame sent after its change round (old bound)"};
+    int order[$];
+    for (int i = 0; i < 5; i++) begin
+      real stamp = get(watch_port, stamps[i]);
+      if (stamp > 0) note_at(stamp / 1e9, stamps[i], 1, what[i]);
+    end
+    watch_port = -1;
+
+    for (int i = 0; i < event_time.size(); i++) begin
+      int at = 0;
+      while (at < order.size() && event_time[order[at]] <= event_time[i]) at++;
+      order.insert(at, i);
+    end
+    foreach (order[i]) begin
+      real offset = event_time[order[i]] - origin;
+      $display("timeline %s %s%0.3f us  %s", name, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, event_text[order[i]]);
+    end
+  endtask
+
+  // declaration, and any other lane of the port leaving or reaching ACTIVE
+  always @(`TB_LANE_ACTIVE) begin
+    int n;
+    if (watch_port >= 0)
+      for (int j = 0; j < 4; j++) begin
+        n = 4 * watch_port + j;
+        if (active_before[n] && !`TB_LANE_ACTIVE[n]) begin
+          if (j == watch_lane && declared_us < 0) declared_us = now_us();
+          note($sformatf("left%0d", j), 2, $sformatf("router: lane %0d leaves ACTIVE%s", n,
+                                                      j == watch_lane ? " (declaration)" : ""));
+        end
+        if (!active_before[n] && `TB_LANE_ACTIVE[n]) note($sformatf("back%0d", j), 1, $sformatf("router: lane %0d ACTIVE again", n));
+      end
+    active_before = `TB_LANE_ACTIVE;
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : g_watch
+    logic [9:0] sent [4];
+    logic [9:0] arrived [4];
+
+    always @(posedge `TB_RX_SWITCH(p))
+      if (watch_port == p) begin
+        note("router_switch", 3, $sformatf("router: receive map switches to %h, its transmitter at base %0d, next %0d",
+                                            `TB_RX_MAP[4*p +: 4], `TB_LINK(p).transmit.base, `TB_LINK(p).transmit.next));
+        if (declared_us >= 0 && router_switch_us < 0) router_switch_us = now_us();
+      end
+
+    // words leaving the link layer, by their link_tx kinds, and NACKs taken in
+    always @(posedge `TB_CLK_CORE)
+      if (watch_port == p) begin
+        if (`TB_LINK(p).transmit.out_taken) begin
+          if (`TB_LINK(p).transmit.out_kind == 4'd2)
+            note("router_nack", 3, $sformatf("router: NACK(%0d) leaves the link layer", `TB_LINK(p).transmit.out_data[15:8]));
+          if (`TB_LINK(p).transmit.out_kind == 4'd8)
+            note("router_abort", 2, "router: EDF_ABORT leaves the link layer");
+          if (`TB_LINK(p).transmit.out_kind == 4'd5 && !`TB_LINK(p).transmit.out_first)
+            note("router_resend", 3, $sformatf("router: resent frame %0d leaves the link layer (SDF)", `TB_LINK(p).transmit.out_data[23:16]));
+        end
+        if (`TB_LINK(p).rx_nack && `TB_LINK(p).up)
+          note("router_nack_in", 3, $sformatf("router: NACK(%0d) received", `TB_LINK(p).rx_ack_seq));
+      end
+
+    always @(`TB_EXPECTED_SEQ(p))
+      if (watch_port == p && router_switch_us >= 0 && router_commit_us < 0) begin
+        router_commit_us = now_us();
+        note("router_commit", 1, $sformatf("router: first frame committed after its switch (expects %0d next)", `TB_EXPECTED_SEQ(p)));
+      end
+
+    // K28.5 starts only INIT words and K28.1 only ALIGN words, so whole
+    // symbols on the pads mark both without decoding the lane. An ALIGN is
+    // taken as the change round's once that round has been issued, although a
+    // repeat round issued just before it can still be queued on the lane.
+    always @(pad_clock_out[p])
+      if (watch_port == p) begin
+        #(UNIT_INTERVAL_PS / 2);
+        for (int j = 0; j < 4; j++) begin
+          sent[j] = {sent[j][8:0], pad_data_out[4*p + j]};
+          if ((sent[j] == K28_5_NEGATIVE || sent[j] == K28_5_POSITIVE) && j == watch_lane && declared_us >= 0)
+            note("init_out", 1, $sformatf("router pad: lane %0d sends INIT (end of its K28.5)", 4*p + j));
+          if ((sent[j] == K28_1_NEGATIVE || sent[j] == K28_1_POSITIVE) && change_issued)
+            note($sformatf("align_out%0d", j), 1, $sformatf("router pad: lane %0d sends its change ALIGN (end of its K28.1)", 4*p + j));
+        end
+      end
+
+    always @(pad_clock_in[p])
+      if (watch_port == p) begin
+        #(UNIT_INTERVAL_PS / 2);
+        for (int j = 0; j < 4; j++) begin
+          arrived[j] = {arrived[j][8:0], pad_data_in[4*p + j]};
+          if ((arrived[j] == K28_1_NEGATIVE || arrived[j] == K28_1_POSITIVE) && partner_declared)
+            note($sformatf("align_in%0d", j), 1, $sformatf("router pad: partner's change ALIGN in on lane %0d (end of its K28.1)", 4*p + j));
+        end
+      end
+  end
+
+  // transmit map and strobes of the watched port, and the partner's counts
+  always @(posedge `TB_CLK_CORE)
+    if (watch_port >= 0) begin
+      int p;
+      logic [3:0] tx_map;
+      real value;
+      p = watch_port;
+      tx_map = 4'(`TB_TX_MAP >> (4 * p));
+      if (tx_map != tx_map_before && declared_us >= 0) change_issued = 1;
+      if (tx_map != tx_map_before) note("tx_map", 3, $sformatf("router: transmit map %h, change round issued", tx_map));
+      if (get(p, "lane_state", watch_lane) != 6) partner_declared = 1;
+      tx_map_before = tx_map;
+      if (`TB_RESYNC[p]) note("router_resync", 2, "router: receiver resynchronises");
+      if (`TB_RETRY_TIMEOUT[p]) note("router_retry", 2, "router: retry timer expired");
+      foreach (partner_keys[i]) begin
+        value = get(p, partner_keys[i]);
+        if (value != partner_before[partner_keys[i]]) note(partner_keys[i], 2, partner_event(partner_keys[i]));
+        partner_before[partner_keys[i]] = value;
+      end
+    end
+
   // spi master: mode 0, msb first, 5 MHz
   task automatic spi_frame(input int bits, input logic [55:0] mosi, output logic [55:0] miso);
     miso = '0;
@@ -279,24 +492,47 @@ module tb_top;
                       scoreboard_get("received"), scoreboard_get("lost_allowed"), scoreboard_get("errors"), spi_errors));
   endtask
 
-  // the far end declares at the kill plus 64 bit times; each end resumes at its first good frame
-  task automatic resume_times(int port, real kill_us, output real here_us, output real far_us);
-    real declared = kill_us + 64 / 600.0;
-    here_us = get(port, "rx_commit_time") > 0 ? get(port, "rx_commit_time") / 1e9 - declared : 1e9;
-    far_us = get(port, "acked_time") > 0 ? get(port, "acked_time") / 1e9 - declared : 1e9;
-  endtask
+  // Planted faults of neg_lanekill, all on port 0: the router's link receiver
+  // blind to EDF words, or its transmitter deaf to its own map switch and to
+  // NACKs, for 6 us from the kill, or the declaration watched on a lane that
+  // stays up.
+  localparam int PLANT_NONE = 0;
+  localparam int PLANT_EDF_IGNORED = 1;
+  localparam int PLANT_NO_RESEND = 2;
+  localparam int PLANT_OTHER_LANE = 3;
 
-  task automatic lane_kill(int port, int lane, int map, string name);
-    real kill, here, far;
+  task automatic lane_kill(int port, int lane, int map, string name, int plant = PLANT_NONE);
+    real kill, from_router, into_router;
     bit reduced;
     partner_set(port, "mark", 0, 0);
     kill = now_us();
+    watch_start(port, plant == PLANT_OTHER_LANE ? (lane + 2) % 4 : lane);
+    if (plant == PLANT_EDF_IGNORED) force `TB_PLANT_EDF = 1'b0;
+    if (plant == PLANT_NO_RESEND) begin
+      force `TB_PLANT_RESEND_REQUEST = 1'b0;
+      force `TB_PLANT_RX_NACK = 1'b0;
+    end
     partner_set(port, "kill", lane, 1);
-    run_us(30);
-    resume_times(port, kill, here, far);
+    run_us(6);
+    if (plant == PLANT_EDF_IGNORED) release `TB_PLANT_EDF;
+    if (plant == PLANT_NO_RESEND) begin
+      release `TB_PLANT_RESEND_REQUEST;
+      release `TB_PLANT_RX_NACK;
+    end
+    run_us(24);
+
+    resume_figures(from_router, into_router);
     reduced = get(port, "lanes_active") == map && get(port, "rx_map") == map && get(port, "tx_map") == map;
-    verdict(name, reduced && here <= 5 && far <= 5,
-            $sformatf("map %0h, resume %0.2f us from the router, at most %0.2f us into it", map, here, far));
+    verdict(name, reduced && declared_us >= 0,
+            declared_us >= 0 ? $sformatf("map %0h, lane %0d declared failed by the router %0.3f us after the kill", map,
+                                         4 * port + watch_lane, declared_us - kill)
+                             : $sformatf("map %0h, lane %0d never declared failed by the router", map, 4 * port + watch_lane));
+    verdict({name, "_from_router"}, from_router <= 5,
+            $sformatf("first good frame committed at the partner %s after the declaration", figure(from_router)));
+    verdict({name, "_into_router"}, into_router <= 5,
+            $sformatf("first good frame committed in the router %s after the declaration (old bound %s)",
+                      figure(into_router), figure(old_bound(kill))));
+    watch_stop(name);
   endtask
 
   task automatic lane_counter(int port, int lane, int offset, output logic [31:0] value);
@@ -379,11 +615,17 @@ module tb_top;
     start_up(3000);
     traffic(1, 0);
     run_us(50);
+    // The second round on port 2 kills lane 1 first, so that lanes 0 and 3,
+    // 159 bits apart, stay among the survivors of both kills.
     for (int round = 0; round < 2; round++) begin
       for (int port = 0; port < 3; port += 2) begin
-        lane_kill(port, 3, 7, $sformatf("lanekill_p%0d_4to3", port));
-        lane_kill(port, 2, 3, $sformatf("lanekill_p%0d_3to2", port));
-        partner_set(port, "kill", 3, 0);
+        int first;
+        string suffix;
+        first = round == 1 && port == 2 ? 1 : 3;
+        suffix = round == 1 && port == 2 ? "_skew16" : "";
+        lane_kill(port, first, 15 & ~(1 << first), $sformatf("lanekill_p%0d_4to3%s", port, suffix));
+        lane_kill(port, 2, 11 & ~(1 << first), $sformatf("lanekill_p%0d_3to2%s", port, suffix));
+        partner_set(port, "kill", first, 0);
         partner_set(port, "kill", 2, 0);
         wait_up(200, 15, up);
         verdict($sformatf("lanekill_p%0d_restore", port), up, $sformatf("four lanes again at %0.1f us", now_us()));
@@ -429,8 +671,9 @@ module tb_top;
     run_us(100);
     measure(400);
     verdict("skew16_rate", rates_above(1.6), rates());
-    lane_kill(1, 0, 14, "skew16_lanekill");
-    partner_set(1, "kill", 0, 0);
+    // lanes 0 and 3, 159 bits apart, survive the kill
+    lane_kill(1, 2, 11, "skew16_lanekill");
+    partner_set(1, "kill", 2, 0);
     wait_up(200, 15, up);
     verdict("skew16_restore", up, "");
     drain("skew16");
@@ -508,12 +751,15 @@ module tb_top;
     end
     partner_set(0, "mark", 0, 0);
     kill = now_us();
+    watch_start(0, 3);
     partner_set(0, "flip_change_align", 0, 1);
     partner_set(0, "kill", 3, 1);
     run_us(60);
-    resume_times(0, kill, here, far);
-    verdict("bit_error_change_align", get(0, "flips_done", 0) >= 1 && here < 1e6 && far < 1e6,
-            $sformatf("first change ALIGN lost: resume %0.2f us from the router, at most %0.2f us into it (reported, not held to 5 us)", here, far));
+    resume_figures(here, far);
+    verdict("bit_error_change_align", get(0, "flips_done", 0) >= 1 && here < NONE && far < NONE,
+            $sformatf("first change ALIGN lost: resume %s from the router and %s into it after the declaration, old bound %s (reported, not held to 5 us)",
+                      figure(here), figure(far), figure(old_bound(kill))));
+    watch_stop("bit_error_change_align");
     partner_set(0, "kill", 3, 0);
     wait_up(200, 15, up);
     verdict("bit_errors_no_loss", up && scoreboard_get("lost_allowed") == 0, "");
@@ -558,10 +804,9 @@ module tb_top;
     return 1;
   endfunction
 
-  // from a reset at released_us, the first good frame at each end of the port
-  function automatic bit resumed(int port, real released_us, output real here_us, output real far_us);
-    here_us = get(port, "rx_commit_time") > 0 ? get(port, "rx_commit_time") / 1e9 - released_us : 1e9;
-    far_us = get(port, "acked_time") > 0 ? get(port, "acked_time") / 1e9 - released_us : 1e9;
+  // the first good frame at each end of the watched port, from the router's declaration
+  function automatic bit resumed(int port, output real here_us, output real far_us);
+    resume_figures(here_us, far_us);
     return get(port, "lane_left_time") > 0 && get(port, "rx_switch_time") > 0 && here_us <= 5 && far_us <= 5;
   endfunction
 
@@ -709,6 +954,7 @@ module tb_top;
 `ifdef TB_LANE_RESET
         for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_before[lane]);
         partner_set(2, "mark", 0, 0);
+        watch_start(2, 1);
         write_done = 0;
         fork
           begin
@@ -724,10 +970,12 @@ module tb_top;
         verdict("reset_lane_first_cycle", sending,
                 $sformatf("lane reset of lane 9 released at %0.3f us with the partner sending on all four lanes", released));
         run_us(30);
-        in_time = resumed(2, released, here, far);
+        in_time = resumed(2, here, far);
         verdict("reset_lane_resume", in_time,
-                $sformatf("lane left the partner's map at %0.3f us, resume %0.2f us from the router, at most %0.2f us into it",
-                          get(2, "lane_left_time") / 1e9, here, far));
+                $sformatf("declared by the router at %0.3f us, left the partner's map at %0.3f us, resume %s from the router and %s into it after the declaration (old bound %s from the reset)",
+                          declared_us, get(2, "lane_left_time") / 1e9, figure(here), figure(far),
+                          figure(get(2, "acked_time") > 0 ? get(2, "acked_time") / 1e9 - released : NONE)));
+        watch_stop("reset_lane");
         wait_up(300, 15, up);
         for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_after[lane]);
         verdict("reset_lane_reinit", one_reinit(reinits_before, reinits_after, 1),
@@ -784,11 +1032,13 @@ module tb_top;
     // no lane event at all
     for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_before[lane]);
     partner_set(2, "mark", 0, 0);
+    watch_start(2, 1);
     run_us(10);
     for (int lane = 0; lane < 4; lane++) lane_counter(2, lane, 6, reinits_after[lane]);
     verdict("neg_reinit", one_reinit(reinits_before, reinits_after, 1), "REINIT_COUNT without a lane reset");
-    in_time = resumed(2, now_us() - 10, here, far);
-    verdict("neg_resume", in_time, $sformatf("resume %0.2f and %0.2f us without a lane event", here, far));
+    in_time = resumed(2, here, far);
+    verdict("neg_resume", in_time, $sformatf("resume %s and %s without a lane event", figure(here), figure(far)));
+    watch_stop("neg_resume");
 
     // ports 0 and 1 reset together, without waiting for the crossbar to drain
     snapshot();
@@ -800,6 +1050,27 @@ module tb_top;
     verdict("neg_alone", untouched(0, 1) && untouched(1) && untouched(2), reached());
     run_us(30);
     drain("neg_reset", 600);
+  endtask
+
+  // Every check of the lane-kill cases, shown failing on a bad input. The run
+  // script passes this case only when each of these checks fails.
+  task automatic neg_lanekill();
+    string names[3] = '{"neg_lanekill_edf_ignored", "neg_lanekill_no_resend", "neg_lanekill_other_lane"};
+    int plants[3] = '{PLANT_EDF_IGNORED, PLANT_NO_RESEND, PLANT_OTHER_LANE};
+    bit up;
+    start_up(3000);
+    // a resend held back waits for a retry timer, shortened at both ends to 8 us so that it falls inside the watch
+    spi_write(15'h008, 32'd600);
+    partner_set(0, "retry_ticks", 0, 120);
+    traffic(1, 0);
+    run_us(50);
+    for (int i = 0; i < 3; i++) begin
+      lane_kill(0, 3, 7, names[i], plants[i]);
+      partner_set(0, "kill", 3, 0);
+      wait_up(200, 15, up);
+      verdict({names[i], "_restore"}, up, $sformatf("four lanes again at %0.1f us", now_us()));
+    end
+    drain("neg_lanekill");
   endtask
 
   initial begin
@@ -828,6 +1099,7 @@ module tb_top;
       "bit_errors": bit_errors();
       "reset_pin", "reset_core", "reset_rx", "reset_port", "reset_lane": reset_case(scenario);
       "neg_reset": neg_reset();
+      "neg_lanekill": neg_lanekill();
       default: verdict("scenario", 0, {"unknown scenario ", scenario});
     endcase
 
