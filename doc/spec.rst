@@ -854,7 +854,7 @@ quiesced[2:0]           out   level: no transfer to or from the port in progress
 rt_write                in    strobe: write the routing table entry rt_address
 rt_address[7:0]         in
 rt_wdata[5:0]           in    valid in bit 5, output port in 4:3, output VC in 2:0
-rt_rdata[5:0]           out   entry rt_address, one cycle after it is presented
+rt_rdata[5:0]           out   entry rt_address, two cycles after it is presented
 ev_no_route[2:0]        out   strobe per input: packet discarded, invalid route
 ev_discard[2:0]         out   strobe per output: packet discarded, port down or no room
 ======================= ===== ===========================================================

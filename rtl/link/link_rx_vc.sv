@@ -57,14 +57,16 @@ module link_rx_vc (
 
   assign event_request = state[3];
 
-  // The next pointer is kept ready so that a grant only switches the read
-  // address. In EMPTY the RAM reads the pointer, so the word read on the edge
-  // after the boundary is seen to move is already written. While a packet
-  // streams, the pointer runs two words ahead of the output and their room
-  // counts as free a little early, which is safe because a credit takes far
-  // longer than that to come back as a frame.
+  // In EMPTY the RAM reads the pointer, so the word read on the edge after
+  // the boundary is seen to move is already written. The header leaves from
+  // head_word, so in READY the RAM already reads the first payload word and a
+  // grant never reaches the read address. While a packet streams, the
+  // pointer runs two words ahead of the output and their room counts as free
+  // a little early, which is safe because a credit takes far longer than that
+  // to come back as a frame.
   assign advance      = start || state == STREAM || (state == DROP && event_grant);
-  assign read_address = advance ? pointer_next[9:0] : read_pointer[9:0];
+  assign read_address = state == READY || state == STREAM || (state == DROP && event_grant)
+                        ? pointer_next[9:0] : read_pointer[9:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -552,6 +552,22 @@ module lane_rx_fabric
     end
   end
 
+  // The training takes the sync state a cycle late, because symbols come at
+  // least two cycles apart. A forced hunt is remembered for that cycle, so
+  // that the sync from before the hunt is never taken for a new one.
+  logic synced;
+  logic hunt_forced;
+
+  always_ff @(posedge clk or posedge rst_train) begin
+    if (rst_train) begin
+      synced      <= 1'b0;
+      hunt_forced <= 1'b0;
+    end else begin
+      synced      <= sync_state == SYNC;
+      hunt_forced <= force_hunt;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst_train) begin
     if (rst_train) begin
       train_state       <= T_IDLE;
@@ -591,7 +607,7 @@ module lane_rx_fabric
           end
 
         T_ALIGN:
-          if (sync_state == SYNC && !force_hunt) begin
+          if (synced && !force_hunt && !hunt_forced) begin
             measured          <= '0;
             tap_errors        <= 1'b0;
             tap_symbol_errors <= 1'b0;
@@ -606,7 +622,7 @@ module lane_rx_fabric
         T_MEASURE: begin
           if (sym_valid) begin
             measured <= measured + 1'b1;
-            if (bad_symbol || sync_state != SYNC)
+            if (bad_symbol || !synced)
               tap_errors <= 1'b1;
             if (bad_symbol)
               tap_symbol_errors <= 1'b1;

@@ -150,7 +150,7 @@ module regfile #(
       end
     end
 
-  // routing table, one cycle ahead of the rest so its answer meets the others
+  // routing table, addressed at accept; its answer comes two cycles later
   // The keep holds rt_address apart from access_address, which has the same
   // input, so that it can be placed at the table in the crossbar.
   (* keep *)
@@ -566,26 +566,31 @@ module regfile #(
 
   // answer
   logic        answer_plain;
+  logic        route_pending;
   logic        answer_route;
   logic        answer_trace;
   logic [31:0] answer_word;
 
+  // a routing table read is answered a cycle later than the rest, when the
+  // table's registered answer has arrived
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      answer_plain <= 1'b0;
-      answer_route <= 1'b0;
+      answer_plain  <= 1'b0;
+      route_pending <= 1'b0;
+      answer_route  <= 1'b0;
       answer_trace <= 1'b0;
       answer_word  <= '0;
       busy         <= 1'b0;
       reg_done     <= 1'b0;
       reg_rdata    <= '0;
     end else begin
-      answer_plain <= access && !counter_read;
-      answer_route <= access && !access_write && route_valid;
+      answer_plain  <= access && !counter_read && !(route_valid && !access_write);
+      route_pending <= access && !access_write && route_valid;
+      answer_route  <= route_pending;
       answer_trace <= trace_pop;
       answer_word  <= access_write ? '0 : read_word;
 
-      reg_done <= answer_plain || counter_done;
+      reg_done <= answer_plain || answer_route || counter_done;
       if (answer_route)
         reg_rdata <= {26'd0, rt_rdata};
       else if (answer_trace)
@@ -597,7 +602,7 @@ module regfile #(
 
       if (accept)
         busy <= 1'b1;
-      else if (answer_plain || counter_done)
+      else if (answer_plain || answer_route || counter_done)
         busy <= 1'b0;
     end
 

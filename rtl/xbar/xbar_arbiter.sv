@@ -120,12 +120,15 @@ module xbar_arbiter (
     .read_data     (table_entry)
   );
 
-  assign table_address[31:24] = rt_address;
+  // The host reads through the registered address, because the register
+  // file sits across the die from the table, so its answer comes two cycles
+  // after the address. A write in the cycle of the read returns the new entry.
+  assign table_address[31:24] = rt_address_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       rt_rdata <= '0;
-    else if (rt_write_q && rt_address_q == rt_address)
+    else if (rt_write_q)
       rt_rdata <= rt_wdata_q;
     else
       rt_rdata <= table_entry[23:18];

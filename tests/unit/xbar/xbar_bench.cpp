@@ -831,16 +831,16 @@ void Bench::cycle() {
   top_->clk = 0;
   top_->eval();
 
-  // routing table read-back, one cycle after the address
-  if (!level_.rst && !last_rst_ && now > reset_release_) {
-    int read = broken("rtread") ? (last_address_ + 1) & 0xFF : last_address_;
-    uint8_t expected = table_value(read, now - 1);
+  // routing table read-back, two cycles after the address
+  if (!level_.rst && !last_rst_ && !prior_rst_ && now > reset_release_ + 1) {
+    int read = broken("rtread") ? (prior_address_ + 1) & 0xFF : prior_address_;
+    uint8_t expected = table_value(read, now - 2);
     uint8_t seen = top_->rt_rdata;
-    if (last_write_ && last_write_dest_ == last_address_) {
-      if (seen == last_write_value_ && seen != expected) read_during_write_new++;
-      else if (seen == expected && seen != last_write_value_) read_during_write_old++;
-      else if (seen != expected && seen != last_write_value_) fail("rt_rdata", "entry %d read during its write gave 0x%02x, expected 0x%02x or 0x%02x", read, seen,
-                expected, last_write_value_);
+    if (prior_write_ && prior_write_dest_ == prior_address_) {
+      if (seen == prior_write_value_ && seen != expected) read_during_write_new++;
+      else if (seen == expected && seen != prior_write_value_) read_during_write_old++;
+      else if (seen != expected && seen != prior_write_value_) fail("rt_rdata", "entry %d read during its write gave 0x%02x, expected 0x%02x or 0x%02x", read, seen,
+                expected, prior_write_value_);
     } else if (seen != expected) {
       fail("rt_rdata", "entry %d read 0x%02x, expected 0x%02x", read, seen, expected);
     }
@@ -916,6 +916,12 @@ void Bench::cycle() {
     }
   }
 
+  prior_write_ = last_write_;
+  prior_write_dest_ = last_write_dest_;
+  prior_write_value_ = prior_last_write_value_;
+  prior_last_write_value_ = last_write_value_;
+  prior_address_ = last_address_;
+  prior_rst_ = last_rst_;
   last_write_ = writing;
   last_write_dest_ = address;
   last_address_ = address;

@@ -237,6 +237,13 @@ class Bench {
   int last_write_dest_ = 0;
   uint8_t last_write_value_ = 0;
   int last_address_ = 0;
+  // the routing table answers two cycles after the address
+  bool prior_write_ = false;
+  int prior_write_dest_ = 0;
+  uint8_t prior_write_value_ = 0;
+  uint8_t prior_last_write_value_ = 0;
+  int prior_address_ = 0;
+  bool prior_rst_ = true;
   bool last_rst_ = true;
 
   int64_t returned_[kPorts][kVcs] = {};

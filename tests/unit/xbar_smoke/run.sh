@@ -146,7 +146,7 @@ mutant stale_route xbar_input.sv \
   "  assign keep = cached & head_valid & ~grant_late & {8{!table_write}};" \
   "  assign keep = cached & head_valid & ~grant_late;" route
 mutant read_bypass xbar_arbiter.sv \
-  "    else if (rt_write_q && rt_address_q == rt_address)" \
+  "    else if (rt_write_q)" \
   "    else if (1'b0)" table
 mutant drop_kept xbar_input.sv \
   "!(short_refilled && short_vc == 3'(v))" \

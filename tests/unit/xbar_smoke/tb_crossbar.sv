@@ -675,11 +675,12 @@ module tb_crossbar;
     rt_write = 1'b0;
   endtask
 
-  // rt_rdata shows the entry one cycle after its address
+  // rt_rdata shows the entry two cycles after its address
   task automatic table_check(input string name);
     for (int a = 0; a < 256; a++) begin
       @(negedge clk);
       rt_address = 8'(a);
+      @(negedge clk);
       @(negedge clk);
       if (rt_rdata !== table_copy[a])
         fail("table", $sformatf("%s: entry %0d reads %h, expected %h", name, a, rt_rdata, table_copy[a]));
@@ -733,7 +734,7 @@ module tb_crossbar;
       table_write(d, {1'b1, 2'd3, 3'(d)});
     table_check("written");
 
-    // a read presented in the cycle after a write returns the new entry
+    // the answer to the address of a write shows the new entry
     @(negedge clk);
     rt_write   = 1'b1;
     rt_address = 8'd7;
