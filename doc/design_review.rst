@@ -207,10 +207,14 @@ the design and pass: the multi-lane bench cases ``imitate``, ``kflags``,
 (DR-04, DR-07, R2-4); the message model (DR-08, R2-1, R2-2, R2-3); the clock
 plan run and the whole-image place and route (DR-06); the block RAM check of
 the synthesis report (DR-02); and the top-level ``smoke`` scenario with a
-port reset in mid-traffic (R2-4). The top-level scenarios ``rate64``,
-``rate65``, ``standard``, ``credit_withhold``, ``lanekill``, ``clockstop``,
-``bit_errors``, ``imitate`` and the reset scenarios exist in the testbench but
-have not all been run against the router; the README lists which have. The
+port reset in mid-traffic (R2-4). Every top-level scenario has run against
+the router and passes: ``rate64`` and ``rate65`` (DR-03), ``standard``,
+``credit_withhold`` (DR-04), ``lanekill`` and ``skew16`` (DR-05, DR-09 timing),
+``clockstop`` (R2-5), ``bit_errors`` (DR-10), ``imitate`` (DR-01),
+``burst255`` and ``burst256``, and the five reset scenarios (R2-4); the
+README gives their figures and commit. In ``bit_errors`` the case of DR-09,
+a change round whose first ALIGN is lost, resumes 5.13 us after the
+declaration from the router, above 5 us, and is listed as a known issue. The
 restart order of R2-5 is checked by an assertion in the clock block in every
 top-level run, and its silicon failure cannot be shown by the behavioural
 models.
