@@ -576,6 +576,7 @@ module tb_top;
     drain("smoke");
   endtask
 
+  // fixed payloads on four lanes, then on three
   task automatic rate(int length);
     bit up;
     start_up(3000);
@@ -583,6 +584,16 @@ module tb_top;
     run_us(50);
     measure(200);
     verdict($sformatf("rate%0d", length), rates_above(1.6), rates());
+    traffic(0);
+    run_us(50);
+    spi_write(15'h009, 32'h777);
+    for (int port = 0; port < 3; port++) partner_set(port, "lane_enable", 3, 0);
+    wait_up(200, 7, up);
+    verdict($sformatf("rate%0d_three_lanes", length), up, $sformatf("maps 7 at %0.1f us", now_us()));
+    traffic(1, 0, length);
+    run_us(50);
+    measure(200);
+    verdict($sformatf("rate%0d_3_lanes", length), rates_above(1.2), rates());
     drain($sformatf("rate%0d", length));
   endtask
 
