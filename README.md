@@ -163,3 +163,12 @@ Open: see the known issues.
 14. SELFTEST_CONTROL bit 31 stays set for as long as a link layer holds back
     the room of generator words, for example on a port that is down; the
     host has no timeout for it.
+15. The striper takes the lanes' ACTIVE flags a cycle late, so a few words
+    (up to 8 seen) enter a lane queue after the lane has left ACTIVE. They are
+    drained with the queue; the testbench counts them but checks nothing
+    about them.
+16. The stale-frame check of `reset_port` cannot show that frames are refused
+    until the handshake completes: the partner sends its stale frame right
+    behind its LINK_RESET, and the router's clear lands inside that frame.
+    The reset guard does not cover the lane-to-deskew, link-to-multi-lane and
+    multi-lane-to-lane-queue transfers.
