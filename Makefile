@@ -12,7 +12,7 @@ RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_UNITS))
 PRIMITIVES := $(sort $(wildcard sim/primitives/*.sv))
 LPF := constraints/pins.lpf
 
-.PHONY: ci pins lint unit top-build top-check top-smoke synth pack pnr seeds crossings model ooc mutants release clean
+.PHONY: ci pins lint unit top-build top-check top-smoke fourstate synth pack pnr seeds crossings model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side
@@ -40,6 +40,9 @@ top-check:
 
 top-smoke:
 	bash tb/top/run.sh smoke
+
+fourstate:
+	bash tb/fourstate/run.sh
 
 # whole design
 synth:
@@ -71,7 +74,7 @@ ooc:
 mutants:
 	python3 scripts/mutate.py check
 
-release: pins lint unit synth pnr seeds crossings model ooc mutants top-build
+release: pins lint unit synth pnr seeds crossings model ooc mutants fourstate top-build
 	COMMON_FAULTS=all bash tests/unit/common/run.sh
 	bash tb/top/run.sh all
 

@@ -133,6 +133,7 @@ module clock_reset #(
   reset_sync core_reset (.clk(clk_core), .rst_in(core_hold), .rst_out(rst_core));
 
   // receive clocks, one edge clock and divider per port
+  typedef enum logic [2:0] {RUNNING, LOST, RETURNING, STOPPING, DIVIDER, STARTING, SETTLING} restart_t;
   logic [2:0] rx_stop;
   logic [2:0] rx_div_rst;
 
@@ -141,7 +142,9 @@ module clock_reset #(
     CLKDIVF #(.DIV("2.0")) rx_div (.CLKI(eclk_rx[p]), .RST(rx_div_rst[p]), .ALIGNWD(1'b0), .CDIVX(clk_rx[p]));
 
     // clock monitor: a slow toggle in clk_rx, watched from clk_core
-    logic [3:0] beat;
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0] beat = '0;
+    /* verilator lint_on PROCASSINIT */
     always_ff @(posedge clk_rx[p]) beat <= beat + 4'd1;
 
     logic beat_core;
@@ -154,7 +157,6 @@ module clock_reset #(
     always_ff @(posedge clk_core) beat_seen <= beat_core;
 
     // restart: stop the edge clock, reset divider and gearing, release, start
-    typedef enum logic [2:0] {RUNNING, LOST, RETURNING, STOPPING, DIVIDER, STARTING, SETTLING} restart_t;
     restart_t phase;
     logic [4:0] wait_count;
 
@@ -240,7 +242,7 @@ module clock_reset #(
 `ifndef SYNTHESIS
     // restart order: divider reset changes only with the edge clock stopped
     always_ff @(posedge clk_core) begin
-      if (!rst_core && phase inside {DIVIDER, STARTING})
+      if (!rst_core && (phase == DIVIDER || phase == STARTING))
         assert (rx_stop[p]) else $error("port %0d divider reset moved while the edge clock ran", p);
     end
 `endif

@@ -52,6 +52,7 @@ Full-size runs are make targets outside CI:
 | `make crossings` | routed bounds of every clock-domain crossing on the committed seed |
 | `make ooc` | each unit placed and routed out of context at 4/3 of its clock |
 | `make model` | the Murphi models of the link protocol (about 30 minutes) |
+| `make fourstate` | the whole design in Icarus, four-state, from reset to 40 us |
 | `make release` | all of the above and every top-level scenario (`tb/top/run.sh all`) |
 
 Stages whose inputs' content has not changed are kept in `build/`, which may
@@ -80,6 +81,14 @@ Met:
 - Every clock-domain crossing of the routed image of seed 1 is timed from
   nextpnr's SDF by `scripts/crossing_report.py` and is within the bound of the
   clocking reference (`runs/2026-12-21-pnr-full-6`).
+- The four-state run of the whole design in Icarus (`make fourstate`) shows
+  no unknown value on any output from 1 us after power-up, through reset
+  (released at 2 us), to 40 us, reads the ID register over SPI, and fails on
+  each of three planted missing resets.
+  It needed two changes to the clock block after 7819a7f (an enumeration
+  declared outside the generate loop, the receive clock monitor's counter
+  given its power-up value); the synthesized netlist is the same as at
+  7819a7f apart from source-line attributes.
 - Out of context every unit meets 4/3 of its clock on seeds 1 and 2
   (`runs/2026-12-21-ooc`, commit d784eb3): lane receiver 219.6 and 236.4 MHz
   against 200, link layer 104.0 and 104.8 against 100.
@@ -136,8 +145,8 @@ Open: see the known issues.
    about 5,300 against 2,000; the self-test unit takes about 1,000 per port
    against 1,200 (out of context, d784eb3). The design was neither padded nor
    cut to the estimates. Block RAMs are 99 against 110.
-5. Line coverage, the netlist smoke test and the four-state Icarus run of the
-   whole design have not been run.
+5. Line coverage and the smoke test on the synthesized netlist have not been
+   run.
 6. The self-test units are checked by their unit benches only; no top-level
    scenario turns them on.
 7. A frame whose retry-buffer word is upset is delivered with that word
