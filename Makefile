@@ -12,7 +12,7 @@ RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_UNITS))
 PRIMITIVES := $(sort $(wildcard sim/primitives/*.sv))
 LPF := constraints/pins.lpf
 
-.PHONY: ci pins lint unit top-build top-check top-smoke fourstate synth pack pnr seeds crossings model ooc mutants release clean
+.PHONY: ci pins lint unit top-build top-check top-smoke fourstate netlist synth pack pnr seeds crossings model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side
@@ -43,6 +43,9 @@ top-smoke:
 
 fourstate:
 	bash tb/fourstate/run.sh
+
+netlist:
+	bash tb/netlist/run.sh
 
 # whole design
 synth:

@@ -53,6 +53,7 @@ Full-size runs are make targets outside CI:
 | `make ooc` | each unit placed and routed out of context at 4/3 of its clock |
 | `make model` | the Murphi models of the link protocol (about 30 minutes) |
 | `make fourstate` | the whole design in Icarus, four-state, from reset to 40 us |
+| `make netlist` | the smoke scenario on the synthesized netlist (about 100 minutes) |
 | `make release` | all of the above and every top-level scenario (`tb/top/run.sh all`) |
 
 Stages whose inputs' content has not changed are kept in `build/`, which may
@@ -145,8 +146,13 @@ Open: see the known issues.
    about 5,300 against 2,000; the self-test unit takes about 1,000 per port
    against 1,200 (out of context, d784eb3). The design was neither padded nor
    cut to the estimates. Block RAMs are 99 against 110.
-5. Line coverage and the smoke test on the synthesized netlist have not been
-   run.
+5. Line coverage has not been run. The smoke scenario passed on the
+   synthesized netlist of d784eb3 (`make netlist`, 85 minutes of simulation,
+   with the project's own DP16KD model, itself checked against three planted
+   faults); it has not been rerun on the final netlist. Five inner signals
+   that synthesis removed are held at zero in the netlist view, so the checks
+   built on them, such as the register-bus part of the reset guard, cannot
+   fail there.
 6. The self-test units are checked by their unit benches only; no top-level
    scenario turns them on.
 7. A frame whose retry-buffer word is upset is delivered with that word
