@@ -146,13 +146,13 @@ Open: see the known issues.
    about 5,300 against 2,000; the self-test unit takes about 1,000 per port
    against 1,200 (out of context, d784eb3). The design was neither padded nor
    cut to the estimates. Block RAMs are 99 against 110.
-5. Line coverage has not been run. The smoke scenario passed on the
-   synthesized netlist of d784eb3 (`make netlist`, 85 minutes of simulation,
-   with the project's own DP16KD model, itself checked against three planted
-   faults); it has not been rerun on the final netlist. Five inner signals
-   that synthesis removed are held at zero in the netlist view, so the checks
-   built on them, such as the register-bus part of the reset guard, cannot
-   fail there.
+5. Line coverage has not been run. The smoke scenario passes on the
+   synthesized netlist of 72a5a50 (`make netlist`, 110 minutes, with the
+   project's own DP16KD model, itself checked against three planted faults).
+   Inner signals that synthesis removed are held at zero in the netlist view
+   (reg_request, xout_valid, lane_reset, quiesced, tx_map, rx_map,
+   lane_state and ten inside the link layer), so two of the four reset-guard
+   conditions cannot fail there, and the netlist run has no negative case.
 6. The self-test units are checked by their unit benches only; no top-level
    scenario turns them on.
 7. A frame whose retry-buffer word is upset is delivered with that word
