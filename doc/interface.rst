@@ -285,6 +285,9 @@ Code    Event
 0x32    receive clock returned
 ======= ===============================================
 
+Code 0x32 is recorded only when a receive clock comes back after a loss. Its
+first presence after rst_core records nothing.
+
 
 Concurrent requests
 -------------------

@@ -297,6 +297,12 @@ Leaving ACTIVE for any reason other than the lane being disabled starts a
 reinit, which keeps the capture settings. After three failed attempts in a
 row the supervisor reloads the lane's capture settings from its protected copy
 and clears the attempt count. An attempt that reaches ACTIVE clears it too.
+When three more attempts fail after a reload without the lane reaching ACTIVE,
+the protected copy is taken as bad as well and the lane is left failed. Lane
+init keeps retrying with the same settings, but the supervisor does not reload
+again until the lane reaches ACTIVE, a training succeeds, or the host writes
+the lane's settings, its protected copy or its lane reset. The register
+reference gives what the host reads in this state.
 
 
 Multi-lane layer

@@ -215,6 +215,13 @@ module regfile #(
       route_valid      <= reg_address[14:8] == REGION_ROUTE;
     end
 
+  // a lane the supervisor has left failed retries without being traced
+  logic [11:0] lane_given_up;
+
+  always_comb
+    for (int n = 0; n < 12; n++)
+      lane_given_up[n] = lane_attempts[2*n +: 2] == 2'd3;
+
   // registered event inputs
   logic [11:0] los_q;
   logic [11:0] burst_q;
@@ -262,7 +269,7 @@ module regfile #(
       burst_q        <= ev_burst;
       symbol_q       <= ev_symbol_errors;
       symbol_count_q <= symbol_errors;
-      failed_q       <= attempt_failed;
+      failed_q       <= attempt_failed & ~lane_given_up;
       reload_q       <= reload;
       scrub_q        <= scrub_corrected;
       active_q       <= lane_active;
@@ -282,6 +289,16 @@ module regfile #(
       primed         <= {primed[0], 1'b1};
     end
 
+  // A receive clock that has not been present since the reset cannot have
+  // returned, so its first presence after a core reset is not traced.
+  logic [2:0] clock_known;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      clock_known <= '0;
+    else
+      clock_known <= clock_known | clock_q;
+
   // level changes, ignored in the first cycle after reset
   logic [11:0] left_active;
   logic [11:0] reached_active;
@@ -295,7 +312,7 @@ module regfile #(
   assign went_up        = {3{primed[1]}} & ~up_last & up_q;
   assign disconnected   = {3{primed[1]}} & connected_last & ~connected_q;
   assign clock_lost     = {3{primed[1]}} & clock_last & ~clock_q;
-  assign clock_returned = {3{primed[1]}} & ~clock_last & clock_q;
+  assign clock_returned = {3{primed[1]}} & ~clock_last & clock_q & clock_known;
 
   // port strobe k of port p is port_events_q[3*k + p]
   function automatic logic port_event(input logic [47:0] events, input int p, input int k);

@@ -94,15 +94,38 @@ module supervisor #(
       end
 
     // failed attempts in a row
-    assign reload_now = attempt_failed[n] && !lane_active[n] && attempts[2*n +: 2] == 2'd2;
+    // A reload followed by three more failed attempts without ACTIVE did not
+    // help, so the lane is left failed (attempts read 3) instead of being
+    // reloaded again. A training or a host write to the lane's settings,
+    // protected copy or lane reset releases it and allows a reload again.
+    logic reloaded;
+    logic give_up;
+    logic release_lane;
+
+    assign release_lane = trained[n] || host_set_strobe[n] || protected_write[n] || host_lane_reset[n];
+    assign reload_now   = attempt_failed[n] && !lane_active[n] && attempts[2*n +: 2] == 2'd2 && !reloaded;
+    assign give_up      = attempt_failed[n] && !lane_active[n] && attempts[2*n +: 2] == 2'd2 && reloaded;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
         attempts[2*n +: 2] <= 2'd0;
       else if (lane_active[n] || reload_now)
         attempts[2*n +: 2] <= 2'd0;
-      else if (attempt_failed[n])
+      else if (give_up)
+        attempts[2*n +: 2] <= 2'd3;
+      else if (attempts[2*n +: 2] == 2'd3) begin
+        if (release_lane)
+          attempts[2*n +: 2] <= 2'd0;
+      end else if (attempt_failed[n])
         attempts[2*n +: 2] <= attempts[2*n +: 2] + 2'd1;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        reloaded <= 1'b0;
+      else if (lane_active[n] || release_lane)
+        reloaded <= 1'b0;
+      else if (reload_now)
+        reloaded <= 1'b1;
 
     // live settings to the lane phy
     // A reload and a host write in the same cycle give one strobe with the

@@ -74,7 +74,6 @@
 
   for (genvar p = 0; p < 3; p++) begin : g_event_pins
     logic [3:0] last_bits;
-
     real        gap;
 
     always @(pad_clock_in[p])
@@ -163,6 +162,9 @@
     gaps_before[port] = clock_gaps[port];
   endfunction
 
+  // the trace holds 1,024 entries, so a drain that reads more never ends
+  int trace_unfinished = 0;
+
   task automatic trace_drain();
     logic [31:0] entry;
     for (int i = 0; i < 1100; i++) begin
@@ -170,6 +172,7 @@
       if (!entry[31]) return;
       trace_log.push_back(entry);
     end
+    trace_unfinished++;
   endtask
 
   task automatic read_counters(int port, output logic [31:0] counts[16], output logic [31:0] lanes[4][5],
@@ -250,7 +253,7 @@
     endcase
   endfunction
 
-  // a stamp from start to stop, in microseconds modulo the 16 bits of an entry
+  // whether an entry's 16-bit TIME stamp lies from start to stop
   function automatic bit entry_in_window(logic [15:0] stamp, logic [31:0] start, logic [31:0] stop);
     logic [15:0] back = stop[15:0] - stamp;
     return 32'(back) <= stop - start;
@@ -272,6 +275,7 @@
     string summary;
 
     event_misses.delete();
+    expect_equal("trace drains that found no end", trace_unfinished, 0);
 
     // deltas, from zero after a core reset
     for (int k = 0; k < 16; k++) dp[k] = longint'(port_after[port][k]) - (reset_seen ? 0 : longint'(port_before[port][k]));

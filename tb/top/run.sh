@@ -6,7 +6,7 @@ build=${TB_BUILD:-$root/build/tb/top}
 sim=$build/obj/tb_sim
 all="smoke rate64 rate65 standard rate64_vc1 rate65_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors
      reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce
-     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror"
+     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events"
 
 scenarios=${*:-smoke}
 [ "$scenarios" = all ] && scenarios=$all

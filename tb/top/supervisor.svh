@@ -1,13 +1,16 @@
   // supervised lane: port 0, lane 1
-  localparam int SUPERVISED_PORT = 0;
-  localparam int SUPERVISED_LANE = 1;
-  localparam int SUPERVISED      = 4 * SUPERVISED_PORT + SUPERVISED_LANE;
-  localparam int STATE_STARTED   = 3;
+  localparam int  SUPERVISED_PORT    = 0;
+  localparam int  SUPERVISED_LANE    = 1;
+  localparam int  SUPERVISED         = 4 * SUPERVISED_PORT + SUPERVISED_LANE;
+  localparam int  STATE_STARTED      = 3;
+  localparam int  INIT_TIMEOUT_SHORT = 1500;
+  localparam real CORE_PERIOD_US     = 1.0 / 75;
 
   // lane events inside the router, used for timing and for the same-cycle case only
   int  failures_seen = 0;
   int  reloads_seen = 0;
   int  failures_at_reload = 0;
+  int  host_strobes = 0;
   real started_us = -1, failed_us = -1, host_strobe_us = -1;
   bit  same_cycle = 0;
   logic [2:0] state_last = '0;
@@ -21,7 +24,10 @@
       failures_seen++;
       failed_us = now_us();
     end
-    if (`TB_HOST_SET_STROBE[SUPERVISED] === 1'b1) host_strobe_us = now_us();
+    if (`TB_HOST_SET_STROBE[SUPERVISED] === 1'b1) begin
+      host_strobes++;
+      host_strobe_us = now_us();
+    end
     if (`TB_RELOAD_NOW(SUPERVISED) === 1'b1) begin
       reloads_seen++;
       failures_at_reload = failures_seen;
@@ -83,7 +89,7 @@
 
     verdict(name, left && back && reloads_seen - reloads_before_seen == 1 && failures_at_reload - failures_before == 3 &&
             reloads_after - reloads_before == 1 && settings == good && lane_status[3] && lane_status[5:4] == 0,
-            $sformatf("%s: lane %0d left ACTIVE %0.1f us after, %0d failed attempts before the reload, back in ACTIVE at %0.1f us; RELOAD_COUNT +%0d, LANE_SETTINGS %03h (protected %03h), LANE_STATUS %02h",
+            $sformatf("%s: lane %0d left ACTIVE %0.1f us after it, %0d failed attempts before the reload, back in ACTIVE at %0.1f us; RELOAD_COUNT +%0d, LANE_SETTINGS %03h (protected %03h), LANE_STATUS %02h",
                       upset ? $sformatf("live tap upset from %0d to %0d", good[6:0], bad_tap) : "host wrote the inverted polarity",
                       SUPERVISED, declared_us >= 0 ? declared_us - start : -1.0, failures_at_reload - failures_before,
                       now_us() - 20, reloads_after - reloads_before, settings, good, lane_status));
@@ -94,22 +100,30 @@
   endtask
 
   // A host write of the capture setting in the cycle of the reload. The
-  // write is timed from the failures of the first two attempts and from the
-  // latency of the write that broke the lane, so it lands in the reload's
-  // cycle about one time in three; a trial that misses is repeated.
+  // write is timed from the second attempt and from the latency of the write
+  // that broke the lane. Writes land on the 25 MHz grid of the SPI slave, so
+  // the third attempt is lengthened by 0, 1 or 2 clk_core cycles in turn
+  // until one lands in the reload's cycle.
   task automatic same_cycle_write(logic [31:0] good, output int trials, output bit hit, output logic [31:0] settings);
     logic [31:0] host_value = {good[31:7], good[6:0] < 7'd127 ? good[6:0] + 7'd1 : good[6:0] - 7'd1};
     real latency, attempt_us, target, written;
+    int strobes_before;
     hit = 0;
     trials = 0;
     settings = 0;
     while (!hit && trials < 12) begin
       int reloads_before = reloads_seen;
+      int stretch = trials % 3;
       real deadline = now_us() + 1000;
       trials++;
       same_cycle = 0;
+      spi_write(15'h007, INIT_TIMEOUT_SHORT);
+
+      // the write reaches the lane as its frame ends, sometimes just after
+      strobes_before = host_strobes;
       written = now_us();
       spi_write(settings_register(), good ^ 32'h100);
+      while (host_strobes == strobes_before && now_us() < deadline) run_us(0.01);
       latency = host_strobe_us - written;
 
       // second attempt: its length from STARTED to the failure
@@ -117,9 +131,10 @@
       while (`TB_ATTEMPTS[2*SUPERVISED +: 2] != 2'd2 && now_us() < deadline) run_us(0.1);
       attempt_us = failed_us - started_us;
 
-      // third attempt: the write lands where the failure will
-      while (`TB_LANE_STATE[3*SUPERVISED +: 3] != STATE_STARTED && now_us() < deadline) run_us(0.05);
-      target = started_us + attempt_us - latency;
+      // third attempt, stretched; the write lands where its failure will
+      while (started_us < failed_us && now_us() < deadline) run_us(0.05);
+      if (stretch > 0) spi_write(15'h007, INIT_TIMEOUT_SHORT + stretch);
+      target = started_us + attempt_us + stretch * CORE_PERIOD_US - latency;
       if (target > now_us()) #((target - now_us()) * 1e6);
       spi_write(settings_register(), host_value);
 
@@ -127,8 +142,9 @@
       run_us(60);
       spi_read_checked(settings_register(), settings);
       hit = same_cycle;
-      $display("supervisor: same-cycle trial %0d: %s, LANE_SETTINGS %03h", trials,
-               hit ? "host write in the reload's cycle" : $sformatf("host write %0.3f us after the third failure", host_strobe_us - failed_us),
+      $display("supervisor: same-cycle trial %0d, third attempt %0d cycles longer: %s, LANE_SETTINGS %03h", trials, stretch,
+               hit ? "host write in the reload's cycle" : $sformatf("host write %0.0f cycles after the third failure",
+                                                                     (host_strobe_us - failed_us) / CORE_PERIOD_US),
                settings);
       if (now_us() >= deadline) break;
     end
@@ -138,7 +154,7 @@
 
   task automatic supervisor();
     logic [31:0] good, protected_value, settings, lane_status, reloads_before, reloads_after;
-    int trials, reloads_before_seen;
+    int trials, trial_reloads, reloads_before_seen;
     bit hit, up;
     real start;
     string codes;
@@ -167,8 +183,9 @@
 
     // a host write in the reload's cycle, then a protected copy that is bad too
     events_begin(SUPERVISED_PORT);
-    spi_write(15'h007, 32'd1500);
+    trial_reloads = reloads_seen;
     same_cycle_write(good, trials, hit, settings);
+    trial_reloads = reloads_seen - trial_reloads;
     verdict("supervisor_same_cycle", hit,
             $sformatf("host write of LANE_SETTINGS in the reload's cycle after %0d trials: LANE_SETTINGS %03h, host wrote %03h, protected %03h",
                       trials, settings, {good[31:7], good[6:0] < 7'd127 ? good[6:0] + 7'd1 : good[6:0] - 7'd1}, good));
@@ -179,6 +196,7 @@
     // protected copy bad as well: one reload, then the failed state, watched for four more reload periods
     spi_read_checked(lane_register(SUPERVISED_PORT, SUPERVISED_LANE, 7), reloads_before);
     reloads_before_seen = reloads_seen;
+    trace_drain();
     from = trace_log.size();
     spi_write(15'(32'h300 + SUPERVISED), good ^ 32'h100);
     spi_write(settings_register(), good ^ 32'h100);
@@ -195,7 +213,8 @@
             $sformatf("protected copy %03h bad too, over %0.0f us: RELOAD_COUNT +%0d, LANE_STATUS %02h, LANE_SETTINGS %03h, lane %0d trace codes %s; partner lanes %0.0f",
                       good ^ 32'h100, now_us() - start, reloads_after - reloads_before, lane_status, settings, SUPERVISED, codes,
                       get(SUPERVISED_PORT, "lanes_active")));
-    planted_reloads[SUPERVISED] = trials + 1;
+    // the trials' reloads are taken as seen inside the router, the failed case's from its plan
+    planted_reloads[SUPERVISED] = trial_reloads + 1;
 
     // released by the host
     spi_write(15'(32'h300 + SUPERVISED), good);

@@ -1326,11 +1326,17 @@
     ev_discard[2] = 1'b0;
     expect_one_entry(8'h21, 8'h12, "discard at output 2");
 
+    // a clock first present after the reset has not returned
     next_cycle();
     port_clock_present[0] = 1'b1;
-    expect_one_entry(8'h32, 8'h10, "port 0 receive clock returned");
+    cycles(10);
+    read_trace(items);
+    if (items.size() != 0)
+      error("trace code", $sformatf("port 0 receive clock first present left %0d trace entries", items.size()));
     port_clock_present[0] = 1'b0;
     expect_one_entry(8'h31, 8'h10, "port 0 receive clock lost");
+    port_clock_present[0] = 1'b1;
+    expect_one_entry(8'h32, 8'h10, "port 0 receive clock returned");
 
     // strobes that have no trace code
     next_cycle();
@@ -1612,14 +1618,33 @@
     foreach (items[i]) if (items[i][31:16] == 16'h8504) found = 1;
     if (!found) error("reload", "no trace entry 05 for lane 4");
 
-    // the count starts again
+    // the count starts again, and three more failures without ACTIVE leave the lane failed
     fail_attempt(4);
     fail_attempt(4);
     cycles(100);
     if (reloads.size() != reload_base + 1) error("reload", "a reload after two further failed attempts");
     fail_attempt(4);
     cycles(100);
-    if (reloads.size() != reload_base + 2) error("reload", "no second reload after three further failed attempts");
+    if (reloads.size() != reload_base + 1) error("reload", "a second reload after three further failed attempts");
+    expect_reg(lane_reg(4, RELOAD_COUNT), 1, "reload", "RELOAD_COUNT4 of a lane left failed");
+    expect_reg(lane_reg(4, LANE_STATUS), 32'h31, "reload", "LANE_STATUS4 of a lane left failed");
+    read_trace(items);
+    fail_attempt(4);
+    fail_attempt(4);
+    fail_attempt(4);
+    cycles(100);
+    if (reloads.size() != reload_base + 1) error("reload", "a reload of a lane left failed");
+    read_trace(items);
+    foreach (items[i]) if (items[i][31:16] == 16'h8604) error("reload", "a failed attempt of a lane left failed traced");
+
+    // a host write of its settings releases it
+    write_reg(lane_reg(4, LANE_SETTINGS), settings(7'h15, 1'b0));
+    expect_reg(lane_reg(4, LANE_STATUS), 32'h01, "reload", "LANE_STATUS4 after the host released it");
+    fail_attempt(4);
+    fail_attempt(4);
+    fail_attempt(4);
+    cycles(100);
+    if (reloads.size() != reload_base + 2) error("reload", "no reload after the host released the lane");
     expect_reg(lane_reg(4, RELOAD_COUNT), 2, "reload", "RELOAD_COUNT4 after two reloads");
   endtask
 
