@@ -47,6 +47,8 @@ def main():
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF"):
         if cell in usage:
             lines.append(f"{cell:13s} {usage[cell]}")
+    if (folder / "ripup_stopped").exists():
+        lines.append("router: timing-driven rip-up stopped, routed again without it")
     if fabric_eclk:
         failed.append("edge clock on fabric routing")
     lines.append("timing: " + ("met on every clock" if not failed else "not met: " + ", ".join(failed)))

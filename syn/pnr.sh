@@ -15,19 +15,53 @@ else
   stage=(--textcfg "$out/router.config")
   netlist=routed.json
 fi
-rm -f "$out/router.config" "$out/router.bit" "$out/$netlist" "$out/report.json" "$out/nextpnr.log"
+rm -f "$out/router.config" "$out/router.bit" "$out/$netlist" "$out/report.json" "$out/nextpnr.log" "$out/nextpnr.ripup.log" "$out/ripup_stopped"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json "$json" \
-  --lpf constraints/pins.lpf \
-  --placer static \
-  --router router2 \
-  --tmg-ripup \
-  --seed "$seed" \
-  "${stage[@]}" \
-  --report "$out/report.json" \
-  --write "$out/$netlist" \
-  --log "$out/nextpnr.log"
+# Timing-driven rip-up does not stop while timing fails, so a seed that
+# cannot meet timing never finishes. After PNR_RIPUP_LIMIT router iterations
+# the run is stopped and the seed routed again without rip-up, which gives
+# the same placement and a finished report.
+route() {
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json "$json" \
+    --lpf constraints/pins.lpf \
+    --placer static \
+    --router router2 \
+    "$@" \
+    --seed "$seed" \
+    "${stage[@]}" \
+    --report "$out/report.json" \
+    --write "$out/$netlist" \
+    --log "$out/nextpnr.log"
+}
+
+ripup_limit=${PNR_RIPUP_LIMIT:-300}
+route --tmg-ripup > "$out/nextpnr.out" 2>&1 &
+router=$!
+while kill -0 "$router" 2> /dev/null; do
+  sleep 10
+  iterations=$(grep -c ' iter=' "$out/nextpnr.log" 2> /dev/null || true)
+  if [ "${iterations:-0}" -gt "$ripup_limit" ]; then
+    kill "$router"
+    echo "pnr: timing-driven rip-up stopped after $ripup_limit router iterations" | tee "$out/ripup_stopped"
+  fi
+done
+status=0
+wait "$router" || status=$?
+if [ -f "$out/ripup_stopped" ]; then
+  status=0
+  mv "$out/nextpnr.log" "$out/nextpnr.ripup.log"
+  route > "$out/nextpnr.out" 2>&1 || status=$?
+fi
+cat "$out/nextpnr.out"
+
+# a routed seed that misses timing still gets its figures reported
+if [ "$status" -ne 0 ]; then
+  if [ "$pack_only" != 1 ] && grep -q "Routing complete" "$out/nextpnr.log"; then
+    python3 scripts/pnr_report.py "$out" || true
+  fi
+  exit "$status"
+fi
 
 # a packed run hands ecppack a configuration naming the device alone
 if [ "$pack_only" = 1 ]; then

@@ -49,6 +49,23 @@ else
   echo "ok   pnr_report fails on a log without routing"
 fi
 
+# a rip-up that does not end is stopped and the seed routed again without it
+tree=$work/ripup
+rm -rf "$tree" && mkdir -p "$tree/syn" "$tree/scripts" "$tree/bin"
+cp "$root/syn/pnr.sh" "$tree/syn/"
+cp "$root/scripts/pnr_report.py" "$tree/scripts/"
+cp "$root/tests/cases/flow/ripup/nextpnr-ecp5" "$tree/bin/"
+printf '#!/bin/bash\ntouch "${@: -1}"\n' > "$tree/bin/ecppack"
+printf '#!/bin/bash\n' > "$tree/scripts/placement_png.py"
+chmod +x "$tree/bin/ecppack"
+if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_RIPUP_LIMIT=20 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup.log" 2>&1 &&
+   grep -q "rip-up stopped after 20 router iterations" "$work.ripup.log" &&
+   grep -q "routed again without it" "$work.ripup.log" && grep -q "met on every clock" "$work.ripup.log"; then
+  echo "ok   endless rip-up stopped and routed again"
+else
+  echo "MISS endless rip-up not stopped and routed again (see $work.ripup.log)"; misses=$((misses + 1))
+fi
+
 # the crossing report on its small designs and bad documents
 if bash "$root/tests/flow/crossings.sh" > "$work.crossings.log" 2>&1; then
   echo "ok   crossing report cases"
