@@ -35,7 +35,13 @@ def op_lt_to_le(line):
         return None
     return line[:match.start()] + "<=" + line[match.end():]
 
+# A wider declaration leaves its extra bits unused, which gave only
+# equivalent rows, so declarations are left to the other operators.
+DECLARATION = re.compile(r"^\s*(input|output|inout|logic|wire|reg)\b")
+
 def op_constant_off_by_one(line):
+    if DECLARATION.match(line):
+        return None
     match = re.search(r"(\d+)'d(\d+)", line)
     if match:
         value = int(match.group(2))
