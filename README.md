@@ -59,9 +59,11 @@ Full-size runs are make targets outside CI:
 | `make ooc` | each unit placed and routed out of context at 4/3 of its clock |
 | `make model` | the Murphi models of the link protocol (about 30 minutes) |
 | `make fourstate` | the whole design in Icarus, four-state, from reset to 40 us |
-| `make netlist` | the smoke scenario on the synthesized netlist (about 100 minutes) |
+| `make netlist` | the smoke scenario on the synthesized netlist (about 100 minutes), after a short run with a planted fault at its SPI output that must fail |
 | `make coverage` | line coverage of the RTL by every top-level scenario (about 30 minutes) |
-| `make release` | all of the above and every top-level scenario (`tb/top/run.sh all`) |
+| `make top-all` | every top-level scenario, seven side by side (`TB_JOBS` in `tb/top/run.sh`) |
+| `make rates` | the rate scenarios (64, 65 and 1,024 bytes and the standard sizes, eight VCs and one) with 2,000 us windows, and their table |
+| `make release` | all of the above from committed files, with its record in `runs/` (`scripts/release.sh`) |
 
 Stages whose inputs' content has not changed are kept in `build/`, which may
 be a link to a cache folder.
@@ -92,7 +94,7 @@ Met:
 - Line coverage of the RTL by the top-level testbench was 96.3% on 3bfb471
   (3,320 of 3,449 lines, `doc/coverage.rst`), against 90%; it has not been
   run on 9ddc534.
-- Planted faults: rows 1 to 6, 8 and 9 are caught, the faults in `syn/` by the
+- Planted faults: rows 1 to 6, 8, 9, 15 and 16 are caught, the faults in `syn/` by the
   pack step that they change (`syn/pnr.sh` with `PNR_PACK_ONLY=1`).
 - The transmit phase of clk_tx is set at run time from TX_PHASE (reset value
   6, derived in `doc/budgets.rst` from assumed insertion delays), and every
@@ -207,13 +209,13 @@ Open: see the known issues.
     9ddc534. Its waivers are by line number; they were moved to the
     simulation-only blocks of 9ddc534 by hand, and the report fails if a
     waived block moves again.
-13. No planted fault in `rtl/xbar` is caught yet. Rows 7, 10, 11 and 12 were
-    drawn there, and each widens a declaration or a replication by one bit
-    that is never read, so each passes the crossbar bench and is proven
-    equivalent (Yosys, every equivalence cell proven; `scripts/mutant_equiv.sh`,
-    which fails with 30 unproven cells on a non-equivalent crossbar). They stay
-    listed. The off-by-one operator takes the first number of a line, which in
-    this code is mostly a width. The next row for `rtl/xbar` is still to be drawn.
+13. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
+    widen a declaration or a replication by one bit that is never read, so
+    each passes the crossbar bench and is proven equivalent (Yosys, every
+    equivalence cell proven; `scripts/mutant_equiv.sh`, which fails with 30
+    unproven cells on a non-equivalent crossbar). They stay listed. The
+    off-by-one operator now leaves declarations alone; rows 15 and 16, drawn
+    after that change, are caught by the crossbar bench.
 14. A frame whose retry-buffer word is upset is delivered with that word
     (parity error counted and traced); the protocol cannot recover the data.
 15. The DELAYF tap step, the capture-window figures, the clock insertion
