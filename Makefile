@@ -13,7 +13,7 @@ RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_UNITS))
 PRIMITIVES := $(sort $(wildcard sim/primitives/*.sv))
 LPF := constraints/pins.lpf
 
-.PHONY: ci pins lint unit top-build top-check top-smoke fourstate netlist coverage synth pack pnr seeds crossings hold model ooc mutants release clean
+.PHONY: ci pins lint unit top-build top-check top-smoke top-all rates fourstate netlist coverage synth pack pnr seeds crossings hold model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side, then packing, the planted faults and the smoke run.
@@ -45,6 +45,18 @@ top-check:
 
 top-smoke:
 	bash tb/top/run.sh smoke
+
+# every top-level scenario, side by side
+TOP_JOBS ?= 7
+top-all:
+	TB_JOBS=$(TOP_JOBS) bash tb/top/run.sh all
+
+# rate scenarios with windows of 2,000 us, so that each figure's bound is
+# below 0.1% of the target
+RATE_SCENARIOS := rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1
+rates:
+	TB_BUILD=$(abspath $(BUILD))/tb/top TB_JOBS=8 TB_ARGS=+rate_window_us=2000 bash tb/top/run.sh $(RATE_SCENARIOS) | tee $(BUILD)/rates.txt
+	python3 scripts/rate_table.py $(BUILD)/tb/top $(RATE_SCENARIOS) | tee $(BUILD)/rates_table.txt
 
 fourstate:
 	bash tb/fourstate/run.sh
@@ -98,9 +110,9 @@ ooc:
 mutants: synth
 	python3 scripts/mutate.py check --jobs $(MUTANT_JOBS)
 
-release: pins lint unit synth seeds model ooc mutants fourstate netlist coverage top-build
-	COMMON_FAULTS=all bash tests/unit/common/run.sh
-	bash tb/top/run.sh all
+# every result from committed files, with its record in runs/
+release:
+	bash scripts/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

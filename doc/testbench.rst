@@ -7,8 +7,8 @@ in C++ and called through DPI (``tb/partner``), which implements the lane,
 multi-lane and link layers of the specification bit for bit. The testbench
 also plays the SPI host and the oscillator, and a scoreboard follows every
 packet from the partner that sent it to the partner that receives it. It is
-built by ``tb/top/build.sh`` with Verilator and run one scenario at a time by
-``tb/top/run.sh``.
+built by ``tb/top/build.sh`` with Verilator and run by ``tb/top/run.sh``,
+one scenario per simulator process, ``TB_JOBS`` of them side by side.
 
 
 Partner model
@@ -164,6 +164,11 @@ and for the rate out 4 bytes per data word of the frame the partner has in
 progress. A frame carries at most 64 data words, so the bound never exceeds
 256 bytes, which is 0.005 Gb/s over a 400 us window and 0.010 Gb/s over
 200 us, 0.3% and 0.6% of the 1.6 Gb/s target.
+
+The full-length runs (``make rates``) give every window 2,000 us with
+``+rate_window_us=2000``, which brings the bound to 0.001 Gb/s, below 0.1% of
+the target. ``scripts/rate_table.py`` tables the lowest figure of each case
+beside its bound and fails on a missing log, an unparsed figure or a miss.
 
 Resume
 ~~~~~~

@@ -25,13 +25,25 @@ module router_top (
   output logic [3:0] port2_tx_data
 );
 
+  // +netlist_fault=miso inverts the netlist's SPI output, the planted fault
+  // that the negative netlist run must fail on
+  logic miso_netlist;
+  logic miso_fault = 1'b0;
+
+  initial begin
+    string fault;
+    if ($value$plusargs("netlist_fault=%s", fault)) miso_fault = fault == "miso";
+  end
+
+  assign spi_miso = miso_netlist ^ miso_fault;
+
   router_netlist netlist (
     .osc_clk       (osc_clk),
     .reset_n       (reset_n),
     .spi_sck       (spi_sck),
     .spi_cs_n      (spi_cs_n),
     .spi_mosi      (spi_mosi),
-    .spi_miso      (spi_miso),
+    .spi_miso      (miso_netlist),
     .status        (status),
     .port0_rx_clk  (port0_rx_clk),
     .port0_rx_data (port0_rx_data),

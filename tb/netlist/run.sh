@@ -71,4 +71,12 @@ RTL_FILES="$out/router_netlist.v tb/netlist/router_view.sv tb/netlist/DP16KD.sv 
 TB_BUILD=$out/tb TB_DEFINES="-I$cells -CFLAGS -O0" bash tb/top/build.sh || fail "testbench does not build"
 echo "netlist testbench built in $(( $(date +%s) - start )) s"
 
+# the planted fault first, which must fail the ID read within 60 us
+timeout 3600 "$out/tb/obj/tb_sim" +scenario=smoke +netlist_fault=miso +limit_us=60 > "$out/smoke_fault.log" 2>&1
+if grep -q '^FAIL id: ' "$out/smoke_fault.log" && ! grep -q '^PASS smoke:' "$out/smoke_fault.log"; then
+  echo "planted fault caught: $(grep '^FAIL id: ' "$out/smoke_fault.log")"
+else
+  fail "the planted SPI output fault was not caught, see $out/smoke_fault.log"
+fi
+
 TB_BUILD=$out/tb TB_WALL_LIMIT=${NETLIST_WALL_LIMIT:-28800} bash tb/top/run.sh smoke

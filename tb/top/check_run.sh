@@ -21,7 +21,7 @@ failures=0
 
 try() {
   local name=$1 want=$2 scenario=$3 got
-  TB_BUILD=$work TB_WALL_LIMIT=${limit:-60} bash "$here/run.sh" "$scenario" > "$work/$name.out" 2>&1
+  TB_BUILD=$work TB_JOBS=${jobs:-1} TB_WALL_LIMIT=${limit:-60} bash "$here/run.sh" "$scenario" > "$work/$name.out" 2>&1
   [ $? -eq 0 ] && got=pass || got=fail
   if [ "$got" = "$want" ]; then
     echo "ok   $name: run.sh reports $got"
@@ -51,6 +51,12 @@ try crash fail smoke
 
 stand_in 'echo "PASS core_ready: ok"; sleep 20; echo "PASS smoke: 3 checks at 1.0 us"'
 limit=2 try wall_time_out fail smoke
+
+# side by side: every scenario's verdict counts
+stand_in 'case "$1" in +scenario=smoke) sleep 1; echo "PASS smoke: 3 checks at 1.0 us"; exit 0 ;; *) echo "FAIL $1"; exit 1 ;; esac'
+jobs=2 try parallel_one_fails fail "smoke rate64"
+stand_in 'echo "PASS ${1#+scenario=}: 3 checks at 1.0 us"; exit 0'
+jobs=2 try parallel_all_pass pass "smoke rate64 rate65"
 
 rm -f "$work/obj/tb_sim"
 try missing_simulator fail smoke

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TB_BUILD:-$root/build/tb/top}
 sim=$build/obj/tb_sim
-all="smoke rate64 rate65 standard rate64_vc1 rate65_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors
+all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors
      reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce
      mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events"
 
@@ -16,15 +16,16 @@ if [ ! -x "$sim" ]; then
   exit 1
 fi
 
-failed=0
-for scenario in $scenarios; do
-  log=$build/$scenario.log
+# one scenario; its verdict line goes to NAME.verdict
+run_one() {
+  local scenario=$1
+  local log=$build/$scenario.log
+  local start seconds status expected failed_checks wanted verdict
   start=$(date +%s)
   # a hung simulator is killed and counts as a failure
   timeout -k 30 "${TB_WALL_LIMIT:-7200}" "$sim" +scenario="$scenario" ${TB_ARGS:-} > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
-  grep -E '^(PASS|FAIL) ' "$log"
   [ "$status" -eq 124 ] || [ "$status" -eq 137 ] && echo "$scenario: killed after ${TB_WALL_LIMIT:-7200} s wall" >> "$log"
   # a negative case passes when exactly its listed checks fail and it runs to the end
   expected=""
@@ -40,17 +41,37 @@ for scenario in $scenarios; do
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)
     if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && [ "$status" -ne 137 ] &&
        grep -qE "^FAIL $scenario: [0-9]+ of [0-9]+ checks failed" "$log" && [ "$failed_checks" = "$wanted" ]; then
-      echo "== PASS $scenario, negative: $wanted failed as planted ($seconds s wall)"
+      verdict="== PASS $scenario, negative: $wanted failed as planted ($seconds s wall)"
     else
-      echo "== FAIL $scenario, negative (exit $status, $seconds s wall): failed [$failed_checks], planted [$wanted]"
-      failed=$((failed + 1))
+      verdict="== FAIL $scenario, negative (exit $status, $seconds s wall): failed [$failed_checks], planted [$wanted]"
     fi
   elif [ "$status" -eq 0 ] && grep -q "^PASS $scenario:" "$log" && ! grep -qE '^(FAIL |%Error)' "$log"; then
-    echo "== PASS $scenario ($seconds s wall)"
+    verdict="== PASS $scenario ($seconds s wall)"
   else
-    echo "== FAIL $scenario (exit $status, $seconds s wall, see $log)"
-    failed=$((failed + 1))
+    verdict="== FAIL $scenario (exit $status, $seconds s wall, see $log)"
   fi
+  { grep -E '^(PASS|FAIL) ' "$log"; echo "$verdict"; } > "$build/$scenario.verdict"
+}
+
+# TB_JOBS scenarios run side by side; the verdicts are printed in list order
+jobs=${TB_JOBS:-1}
+for scenario in $scenarios; do
+  rm -f "$build/$scenario.verdict"
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  run_one "$scenario" &
+done
+wait
+
+failed=0
+for scenario in $scenarios; do
+  if [ -f "$build/$scenario.verdict" ]; then
+    cat "$build/$scenario.verdict"
+  else
+    echo "== FAIL $scenario (no verdict written)"
+  fi
+  grep -q "^== PASS $scenario" "$build/$scenario.verdict" 2> /dev/null || failed=$((failed + 1))
 done
 
 if [ "$failed" -ne 0 ]; then

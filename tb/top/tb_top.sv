@@ -663,6 +663,13 @@ module tb_top;
   endfunction
 
   // fixed payloads on four lanes, then on three, with both destination patterns
+  // +rate_window_us lengthens every rate window for the full-length runs
+  function automatic real rate_window(real standard_us);
+    real window_us;
+    if ($value$plusargs("rate_window_us=%f", window_us)) return window_us;
+    return standard_us;
+  endfunction
+
   task automatic rate(int length, int vc_mask = 'hff);
     bit up;
     string name = $sformatf("rate%0d", length);
@@ -681,7 +688,7 @@ module tb_top;
       for (int pattern = 0; pattern < 2; pattern++) begin
         traffic(1, pattern, length);
         run_us(50);
-        measure(200);
+        measure(rate_window(200));
         verdict($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes),
                 rates_above(lanes == 4 ? 1.6 : 1.2), rates());
       end
@@ -707,7 +714,7 @@ module tb_top;
       for (int pattern = 0; pattern < 2; pattern++) begin
         traffic(1, pattern, 0);
         run_us(100);
-        measure(400);
+        measure(rate_window(400));
         verdict($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes),
                 rates_above(lanes == 4 ? 1.6 : 1.2), rates());
       end
@@ -1252,9 +1259,11 @@ module tb_top;
       "smoke": smoke();
       "rate64": rate(64);
       "rate65": rate(65);
+      "rate1024": rate(1024);
       "standard": standard();
       "rate64_vc1": rate(64, 'h01);
       "rate65_vc1": rate(65, 'h01);
+      "rate1024_vc1": rate(1024, 'h01);
       "standard_vc1": standard('h01);
       "lanekill": lanekill();
       "burst255": burst(255);

@@ -66,6 +66,15 @@ else
   echo "MISS endless rip-up not stopped and routed again (see $work.ripup.log)"; misses=$((misses + 1))
 fi
 
+# the rate table passes good figures and refuses a slow figure or a missing log
+if python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/good" rate64 > "$work.rates.log" 2>&1 &&
+   ! python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/slow" rate64 >> "$work.rates.log" 2>&1 &&
+   ! python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/good" rate64 rate65 >> "$work.rates.log" 2>&1; then
+  echo "ok   rate table cases"
+else
+  echo "MISS rate table cases (see $work.rates.log)"; misses=$((misses + 1))
+fi
+
 # the crossing report on its small designs and bad documents
 if bash "$root/tests/flow/crossings.sh" > "$work.crossings.log" 2>&1; then
   echo "ok   crossing report cases"
