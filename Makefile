@@ -13,10 +13,12 @@ RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_UNITS))
 PRIMITIVES := $(sort $(wildcard sim/primitives/*.sv))
 LPF := constraints/pins.lpf
 
-.PHONY: ci pins lint unit top-build top-check top-smoke top-all rates fourstate netlist coverage synth pack pnr seeds crossings hold model ooc mutants release clean
+.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates fourstate netlist coverage synth pack pnr seeds crossings hold model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
-# build run side by side, then packing, the planted faults and the smoke run.
+# build run side by side, and each later step starts as soon as its inputs
+# are there: packing after synthesis, the smoke run after the build, and the
+# planted faults after the unit benches, whose passing runs they reuse.
 # Verilator builds go through ccache, so the copies that the planted faults
 # make of a bench compile only what the fault changed.
 ci: export OBJCACHE := $(if $(shell command -v ccache),ccache)
@@ -24,8 +26,13 @@ ci: export CCACHE_DIR := $(abspath $(BUILD))/ccache
 ci: export CCACHE_BASEDIR := $(CURDIR)
 ci:
 	$(MAKE) --no-print-directory pins lint top-check
-	$(MAKE) --no-print-directory -j3 unit synth top-build
-	$(MAKE) --no-print-directory -j3 pack mutants top-smoke
+	$(MAKE) --no-print-directory -j4 ci-mutants pack ci-smoke
+
+ci-mutants: unit synth
+	python3 scripts/mutate.py check --jobs $(MUTANT_JOBS)
+
+ci-smoke: top-build
+	bash tb/top/run.sh smoke
 
 pins:
 	bash tests/pins/run.sh

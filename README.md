@@ -41,11 +41,12 @@ The test command is:
 
     make ci
 
-It runs the pin-plan checker, Verilator lint of the whole design, the check
-of the testbench runner, then the unit benches, synthesis of the whole design
-with `synth_ecp5` and the testbench build side by side, then, side by side,
-packing through `syn/pnr.sh` with `PNR_PACK_ONLY=1` and its checks, the
-planted-fault check and the short top-level run (`smoke`). `.ci/run` installs
+It runs the pin-plan checker, Verilator lint of the whole design and the
+check of the testbench runner, then the unit benches, synthesis of the whole
+design with `synth_ecp5` and the testbench build side by side. Packing through
+`syn/pnr.sh` with `PNR_PACK_ONLY=1` and its checks follows synthesis, the
+short top-level run (`smoke`) follows the build, and the planted-fault check
+follows the unit benches. `.ci/run` installs
 what it needs and calls `make ci`.
 
 Full-size runs are make targets outside CI:
