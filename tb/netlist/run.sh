@@ -68,7 +68,7 @@ printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > "$out/cells.v"
 # minutes each.
 start=$(date +%s)
 RTL_FILES="$out/router_netlist.v tb/netlist/router_view.sv tb/netlist/DP16KD.sv $out/cells.v $(ls sim/primitives/*.sv | xargs)" \
-TB_BUILD=$out/tb TB_DEFINES="-I$cells -CFLAGS -O0" bash tb/top/build.sh || fail "testbench does not build"
+TB_BUILD=$out/tb TB_DEFINES="-I$cells +define+TB_NETLIST -CFLAGS -O0" bash tb/top/build.sh || fail "testbench does not build"
 echo "netlist testbench built in $(( $(date +%s) - start )) s"
 
 # the planted fault first, which must fail the ID read within 60 us

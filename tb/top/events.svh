@@ -634,6 +634,7 @@
   longint      race_values[$];
   int          race_clear_hits = 0;
 
+`ifndef TB_NETLIST
   always @(posedge `TB_CLK_CORE)
     if (race_slot >= 0) begin
       longint increment;
@@ -654,6 +655,8 @@
         if (`TB_REG_DONE === 1'b1) race_reading = 0;
       end
     end
+
+`endif
 
   // one read, with a burst of symbol errors armed to arrive around its request when burst_at_us is set
   task automatic race_read(logic [14:0] address, real burst_at_us, output bit held, output bit moved,
@@ -750,12 +753,16 @@
     end
 
     events_begin(0);
+`ifndef TB_NETLIST
     force `TB_LOS_EVENTS = '0;
+`endif
     partner_set(0, "kill", 3, 1);
     run_us(30);
     partner_set(0, "kill", 3, 0);
     wait_up(200, 15, up);
+`ifndef TB_NETLIST
     release `TB_LOS_EVENTS;
+`endif
     window_call(3, "", 0);
     window_call(4, "", 0);
     verdict("neg_events_los_not_counted", rejudged_misses > 0,

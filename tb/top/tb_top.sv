@@ -1239,10 +1239,20 @@ module tb_top;
   endtask
 
 `include "events.svh"
+
+  // The netlist run (TB_NETLIST) has only the smoke scenario, and the other
+  // scenario groups look at nets that synthesis does not keep.
+`ifndef TB_NETLIST
 `include "supervisor.svh"
 `include "selftest.svh"
 `include "mirror.svh"
 `include "coverage.svh"
+`else
+  task automatic supervisor_dispatch(string name, inout bit known); endtask
+  task automatic selftest_dispatch(string name, inout bit known); endtask
+  task automatic mirror_dispatch(string name, inout bit known); endtask
+  task automatic coverage_dispatch(string name, inout bit known); endtask
+`endif
 
   initial begin
     int seed;
