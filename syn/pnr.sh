@@ -21,22 +21,19 @@ rm -f "$out/router.config" "$out/router.bit" "$out/$netlist" "$out/report.json" 
 # cannot meet timing never finishes. After PNR_RIPUP_LIMIT router iterations
 # the run is stopped and the seed routed again without rip-up, which gives
 # the same placement and a finished report.
-route() {
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-    --json "$json" \
-    --lpf constraints/pins.lpf \
-    --placer static \
-    --router router2 \
-    "$@" \
-    --seed "$seed" \
-    "${stage[@]}" \
-    --report "$out/report.json" \
-    --write "$out/$netlist" \
-    --log "$out/nextpnr.log"
-}
+options=(--85k --package CABGA554 --speed 8
+  --json "$json"
+  --lpf constraints/pins.lpf
+  --placer static
+  --router router2
+  --seed "$seed"
+  "${stage[@]}"
+  --report "$out/report.json"
+  --write "$out/$netlist"
+  --log "$out/nextpnr.log")
 
 ripup_limit=${PNR_RIPUP_LIMIT:-300}
-route --tmg-ripup > "$out/nextpnr.out" 2>&1 &
+nextpnr-ecp5 "${options[@]}" --tmg-ripup > "$out/nextpnr.out" 2>&1 &
 router=$!
 while kill -0 "$router" 2> /dev/null; do
   sleep 10
@@ -51,7 +48,7 @@ wait "$router" || status=$?
 if [ -f "$out/ripup_stopped" ]; then
   status=0
   mv "$out/nextpnr.log" "$out/nextpnr.ripup.log"
-  route > "$out/nextpnr.out" 2>&1 || status=$?
+  nextpnr-ecp5 "${options[@]}" > "$out/nextpnr.out" 2>&1 || status=$?
 fi
 cat "$out/nextpnr.out"
 

@@ -60,7 +60,8 @@ printf '#!/bin/bash\n' > "$tree/scripts/placement_png.py"
 chmod +x "$tree/bin/ecppack"
 if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_RIPUP_LIMIT=20 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup.log" 2>&1 &&
    grep -q "rip-up stopped after 20 router iterations" "$work.ripup.log" &&
-   grep -q "routed again without it" "$work.ripup.log" && grep -q "met on every clock" "$work.ripup.log"; then
+   grep -q "routed again without it" "$work.ripup.log" && grep -q "met on every clock" "$work.ripup.log" &&
+   ! pgrep -f "$tree/bin/nextpnr-ecp5" > /dev/null; then
   echo "ok   endless rip-up stopped and routed again"
 else
   echo "MISS endless rip-up not stopped and routed again (see $work.ripup.log)"; misses=$((misses + 1))

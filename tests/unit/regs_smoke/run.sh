@@ -73,7 +73,7 @@ faults=(
   "verilator@ready_ignored@spi_slave.sv@assign can_issue     = ready && !waiting;@assign can_issue     = !waiting;"
   "verilator@clear_loses_event@counter_bank.sv@count <= WIDTH'(increment[4*i +: 4]);@count <= '0;"
   "verilator@trace_order@event_trace.sv@lane_burst, lane_los, lane_reached_active@lane_los, lane_burst, lane_reached_active"
-  "verilator@reload_after_two@supervisor.sv@attempts[2*n +: 2] == 2'd2@attempts[2*n +: 2] == 2'd1"
+  "verilator@reload_after_two@supervisor.sv@attempts[2*n +: 2] == 2'd2 && !reloaded;@attempts[2*n +: 2] == 2'd1 && !reloaded;"
   "verilator@scrub_uncounted@supervisor.sv@scrub_corrected[n] <= mismatch;@scrub_corrected[n] <= 1'b0;"
   "verilator@late_answer@spi_slave.sv@assign send          = pending && send_ready;@assign send          = pending && send_ready && (request_word[47] || bit_index > 6'd19);@FAIL answer later than 1 us"
   "icarus@enable_unreset@regfile.sv@lane_enable        <= 12'hFFF;@@FAIL unknown control output"
