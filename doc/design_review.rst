@@ -217,11 +217,16 @@ for loss, duplication and order, and the findings below.
        partner's E, the repeated NACK arrives about 1.15 us into the resend
        of frame E and restarts it. Derived resume 5.73 us on two lanes.
      - serious
-     - Proposed, not built: mark the repeated NACK (byte 2 bit 1) and let
-       the transmitter ignore a marked NACK(n) once it has selected SDF n
-       since its last resend request.
-     - link bench ``reported``; top-level ``lanekill`` and
-       ``mirror_lanekill`` measure the resume
+     - The repeated NACK is sent with the repeat bit (byte 2 bit 1) unless
+       another NACK request is merged into it. A transmitter takes a marked
+       NACK(n) as an ACK(n) once it has selected SDF n since its last resend
+       request (``link_rx``, ``link_tx``, partner model).
+     - message model runs ``msg_rounds*`` with and without the retry timer,
+       and three planted variants that fail; link smoke cases
+       ``marked_ignored``, ``marked_obeyed``, ``unmarked_obeyed``,
+       ``mark_sent``, ``report_alone``, ``report_with_switch`` and
+       ``mark_received``; top-level ``lanekill`` (worst 4.36 us, was
+       5.09 us) and ``mirror_lanekill`` (worst 4.15 us)
    * - NR-2
      - Either simpler refinement (a receiver condition on SDF E, or a
        transmitter that ignores every NACK(n) while resending n) leaves a
@@ -287,9 +292,13 @@ declaration from the router at 7819a7f. With the NACK repeated at the
 partner's epoch report (9ddc534) it resumes in 4.44 us from the router and
 3.71 us into it, and the mirror case (``mirror_bit_errors``, the router's
 ALIGN lost at the partner) in 3.62 and 4.31 us; both are now held to 5 us.
-The same rule costs the clean lane kill a restart of the frame being resent
+The same rule cost the clean lane kill a restart of the frame being resent
 (NR-1): ``lanekill`` measured 5.09 us into the router on two lanes with
-skew, a listed miss. The
+skew. With the repeat bit, ``lanekill`` passes with every resume between
+2.24 and 4.36 us, ``mirror_lanekill`` resumes between 0.82 and 4.15 us (it
+still fails its event check, which is older), ``bit_errors`` resumes in
+3.37 us from the router and 3.72 us into it, and ``mirror_bit_errors`` in
+3.69 and 4.08 us. The
 restart order of R2-5 is checked by an assertion in the clock block in every
 top-level run, and its silicon failure cannot be shown by the behavioural
 models.

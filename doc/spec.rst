@@ -164,7 +164,7 @@ SDF         K28.0    VC in 2:0                       sequence number            
 EDF         K28.2    CRC-16 bits 15:8                CRC-16 bits 7:0               link
 EDF_ABORT   K28.6    0                               0                             link
 ACK         K28.4    sequence number                 0                             link
-NACK        K28.4    sequence number                 1                             link
+NACK        K28.4    sequence number                 repeat in 1, 1 in 0           link
 FCT         K23.7    VC in 2:0                       credit count                  link
 LINK_RESET  K27.7    session in 3:2, answer in 1,    0                             link
                      step in 0
@@ -427,7 +427,8 @@ Data word outside a frame, SDF inside a frame    discard, NACK(E) unless one is 
 EDF_ABORT                                        discard, no NACK
 Lane map switch                                  discard frame in progress, NACK(E) at once,
                                                  and resend from base as on a NACK(base)
-Partner first reports the new transmit epoch     NACK(E) at once, even if one is outstanding
+Partner first reports the new transmit epoch     NACK(E) marked as a repeat, at once, even if
+                                                 one is outstanding
 ================================================ ===========================================
 
 A frame is discarded at its first erroneous word, and the rest of it is
@@ -448,6 +449,12 @@ ALIGN words first report the current transmit epoch as received after a
 change. At that point the partner's receiver has switched, and the link layer
 sends NACK(E) again so that the partner resends from E at once.
 
+This NACK has the repeat bit set (bit 1 of byte 2). Where a NACK for another
+reason is still waiting to be sent when the report comes, or comes while the
+repeat waits, the two leave as one NACK without the repeat bit, because the
+partner must then obey it. The transmitter rule for a repeat is given under
+Transmitter and retry.
+
 A NACK is outstanding from when it is sent until a frame numbered E is
 committed. Frames are dropped while one is outstanding, except that
 duplicates still get ACK(E). The retry timer of the partner covers a lost
@@ -462,7 +469,21 @@ next new number). An ACK(n) or NACK(n) with n between base and next
 acknowledges every frame before n. One with n outside that range is stale and
 ignored. On a NACK the transmitter ends the frame in progress with an
 EDF_ABORT and resends every frame from n to next - 1, in order, before any new
-frame. The retry timer runs while base differs from next, restarts whenever
+frame.
+
+A NACK(n) with the repeat bit set is taken as an ACK(n) if the transmitter
+has selected SDF n since its last resend request (NACK, map switch or retry
+timer). Every other NACK is obeyed. That last request came after the
+partner's receiver switched. Either the partner's switch NACK reached this
+end and was the request, or this end was resynchronising when it arrived and
+its own switch came later. An SDF n selected since then therefore reaches the
+partner after its switch and in order, and obeying the repeat would only
+restart frame n. Ignoring a NACK cannot lose, duplicate or reorder a frame,
+because the receiver commits only frame E. A partner that does not set the
+bit sends plain NACKs, which are always obeyed. An SDF selected in the cycle
+of a resend request does not count, because the request aborts its frame.
+
+The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register
 (default 2,400 clk_core cycles, 32 us).
 
@@ -851,10 +872,12 @@ change round corrupted).
 
 Note that at these figures B's NACK reaches A 2.20 us after A's switch, when
 A's resend of one stale frame (1.89 us with its start) is already over. If
-B's ACK(E) for the stale frame has moved A on to frame E by then, the NACK
-aborts frame E and starts it again, so step 6 can throw away up to 0.31 us
-of the good frame. The NACK gains time only when its round trip is shorter
-than the stale frames that A sends from its base.
+B's ACK(E) for the stale frame has moved A on to frame E by then, A has
+selected SDF E since its switch and takes the repeat as an ACK, so frame E
+goes on. The NACK gains time only when its round trip is shorter than the
+stale frames that A sends from its base. In the clean lane kill, where A's
+base already equals B's E, the repeat reaches A about 1.1 us after A selected
+SDF E and is ignored in the same way.
 
 
 After release 1.0
@@ -967,7 +990,8 @@ clk, rst                in    clk_core, rst_core or port reset
 disconnect              in    level: clock lost or port-down timeout; clears link state
 up                      out   LINK_RESET handshake complete (the end is up)
 ml_tx_*, ml_rx_*        both  the multi-lane layer ports above, names prefixed
-ml_tx_reported          in    strobe: send NACK(E) at once, even with one outstanding
+ml_tx_reported          in    strobe: send NACK(E) marked as a repeat at once, even with one
+                              outstanding
 head_valid[7:0]         out   VC's head packet complete, header below valid
 head_header[255:0]      out   header word of each VC's head packet
 xin_grant               in    strobe: stream the head packet of xin_grant_vc

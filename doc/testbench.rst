@@ -55,9 +55,12 @@ gets NACK(E) there unless one is outstanding. A switch of its receive map
 discards the frame in progress, sends NACK(E) at once and resends from base.
 Its multi-lane transmitter signals the link layer when the router's ALIGN
 words first report the partner's current transmit epoch after a change, and
-the link layer then sends NACK(E) again, even if one is outstanding. That
+the link layer then sends NACK(E) again, even if one is outstanding, with
+the repeat bit set unless a NACK for another reason was still waiting. That
 report is taken from the rounds that the model's own receiver consumes, as
-the router takes it. When its receiver switches to a new epoch the model
+the router takes it. A repeat NACK(n) that reaches the model after it has
+selected SDF n since its last resend request is taken as an ACK(n) and
+counted (``repeat_nacks_ignored``), and every other NACK is obeyed. When its receiver switches to a new epoch the model
 sends one round without changing its map or epoch, 12 rows after the last
 round at the earliest.
 
@@ -73,6 +76,13 @@ of its source or destination port closed. A window opens when a partner's
 link layer clears and closes when it is up again, and for the destination
 port a margin of 5 us is added, because the router comes up a little after
 the partner.
+
+A port of the router without an active lane has a window of its own, which
+covers only packets routed to that port. The crossbar discards such a packet
+when it finds no room (see the crossbar section of the specification), and
+the link layers need not clear, as after a receive reset whose lanes return
+within the port-down timeout. At the end of a run the packets lost in these
+windows alone must not outnumber the port's DISCARD_COUNT.
 
 
 Faults
@@ -181,9 +191,36 @@ reach the router before the router declares. The router's switch then counts
 from the start of the watch, and a frame it commits before its own
 declaration gives a negative resume into the router.
 
+``lanekill``, ``mirror_lanekill`` and ``reset_lane`` run the permutation
+load, in which every output is fed at full rate by one input. Under the
+uniform load an output can go several microseconds without a whole packet to
+send (port 2 had none for 6.5 us around the lane reset), and the resume
+would count that time. The kills of ``skew16`` and ``mirror_skew16`` still
+run under the uniform load.
+
 
 Checks
 ------
+
+The reset guard watches, in every clk_core cycle, for a transfer handed to a
+unit in reset: a crossbar word or grant into a port whose port reset is
+asserted, a word from the port's self-test unit into its link layer, a
+register access into the register file in reset, and a word or room return
+into the crossbar while it is in reset. The crossbar's words are taken at
+its own output, because the self-test unit between it and the link layer is
+reset with the port and shows nothing in reset.
+
+The event check of a scenario sets the router's counters and trace against
+the faults planted in its window. A fault at the partner's receiver that
+takes a partner lane out of ACTIVE (a cut lane, a burst of 256 symbols or a
+stopped clock) counts as an exit planted on that lane, because the partner's
+lane then sends INIT1 and the router's lane in ACTIVE must leave it too. A
+stopped clock also makes the router's port disconnect, once per stop, since
+its lanes stay down for the stop and the partner's 2 us in WAIT. Symbol
+errors at the partner's receiver alone may move only the router's NACKs
+received, frames resent and retry timeouts. The last follow from the
+specification's outstanding NACK, which leaves a resend that is hit again
+to the retry timer.
 
 The stale-frame probe restarts the partner's link and holds a frame numbered
 0, from before the restart, until the router has answered the partner's

@@ -50,6 +50,11 @@ message-runs: tool
 	-$(RUN) msg_rounds_no_report_nack $(MSG) "fail:NACK discarded in resynchronisation not sent again" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 NACK_AT_REPORT=false
 	-$(RUN) msg_rounds_fault_nack_at_change $(MSG) "fail:NACK of the report discarded by a receiver not yet switched" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 FAULT=7
 	-$(RUN) msg_rounds_fault_nack_once $(MSG) "fail:NACK discarded in resynchronisation not sent again" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 FAULT=8
+	-$(RUN) msg_rounds_no_timer $(MSG) pass TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false
+	-$(RUN) msg_rounds_two_vc_no_timer $(MSG) pass TRAFFIC=3 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false
+	-$(RUN) msg_rounds_fault_ignore_resend $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=9
+	-$(RUN) msg_rounds_fault_ignore_unmarked $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=10
+	-$(RUN) msg_rounds_fault_merged_mark $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=11
 
 pipeline-runs: tool
 	-$(RUN) pipe $(PIPE) pass

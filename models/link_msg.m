@@ -39,9 +39,18 @@ const
   -- NACK(E) again when the partner first reports the new transmit epoch
   NACK_AT_REPORT: true;
 
+  -- that NACK is marked, and a transmitter ignores a marked NACK(n) once it has
+  -- selected SDF n since its last resend request
+  MARKED_NACK: true;
+
+  -- retry timer; with rounds and no other word fault, every recovery must come from NACKs
+  RETRY_TIMER: true;
+
   -- planted fault: 0 none, 1 duplicate answered by NACK, 2 one-step LINK_RESET, 3 session ignored,
   -- 4 replay pointer left behind by ACK, 5 RX tail kept on clearing, 6 new frame without credit,
-  -- 7 repeat NACK sent at the own map change, 8 repeat NACK only when none is outstanding
+  -- 7 repeat NACK sent at the own map change, 8 repeat NACK only when none is outstanding,
+  -- 9 any NACK(n) ignored while resending n, 10 any NACK(n) ignored once SDF n was selected,
+  -- 11 a NACK due for another reason keeps the mark of the report
   FAULT: 0;
 
 type
@@ -87,6 +96,8 @@ type
     first: pos_t;
     len: len_t;
     upset: array [0..FMAX-1] of boolean;
+    -- with rounds: SDF selected since the last resend request
+    picked: boolean;
   end;
 
   rxbuf_t: record
@@ -346,6 +357,34 @@ begin
   return dist(node[e].base, s) < dist(node[e].base, node[e].next);
 end;
 
+-- SDF s selected since the last resend request, s in the window or in progress
+function picked(e: end_t; s: seq_t): boolean;
+begin
+  alias n: node[e] do
+    if !(in_window(e, s) | n.tx_in & n.tx_seq = s) then return false; end;
+    return n.ft[s % W].picked;
+  end;
+end;
+
+procedure resend_request(e: end_t);
+begin
+  if ROUNDS then
+    for i := 0 to W - 1 do
+      if !isundefined(node[e].ft[i].picked) then node[e].ft[i].picked := false; end;
+    end;
+  end;
+end;
+
+function ignored(e: end_t; w: word_t): boolean;
+begin
+  alias n: node[e] do
+    if !ROUNDS then return false; end;
+    if FAULT = 9 then return n.tx_in & n.tx_replay & n.tx_seq = w.seq; end;
+    if FAULT = 10 then return picked(e, w.seq); end;
+    return MARKED_NACK & w.repeat & picked(e, w.seq);
+  end;
+end;
+
 procedure end_frame(e: end_t);
 begin
   alias n: node[e] do
@@ -416,6 +455,7 @@ begin
     if !n.waiting then
       n.nack_due := true;
       n.waiting := true;
+      if FAULT != 11 then n.nack_repeat := false; end;
     end;
   end;
 end;
@@ -521,6 +561,8 @@ begin
   nack_once(e);
   node[e].nack_due := true;
   node[e].waiting := true;
+  if FAULT != 11 then node[e].nack_repeat := false; end;
+  resend_request(e);
 
   -- the partner's NACK may have gone with the lost words, so resend as on NACK(base)
   node[e].replay := node[e].base;
@@ -557,9 +599,10 @@ begin
     if n.repeating & w.ack = n.tx_epoch then
       n.repeating := false;
       if is_up(e) & NACK_AT_REPORT & FAULT != 7 & (FAULT != 8 | !n.waiting) then
+        -- a NACK already due for another reason goes out unmarked
+        n.nack_repeat := !n.nack_due | n.nack_repeat | FAULT = 11;
         n.nack_due := true;
         n.waiting := true;
-        n.nack_repeat := true;
       end;
       assert !(is_up(e) & is_up(1 - e) & node[1 - e].nack_dropped & !node[1 - e].resync) | n.nack_due
         "NACK discarded in resynchronisation not sent again";
@@ -633,9 +676,14 @@ begin
       if dist(n.base, w.seq) > dist(n.base, n.next) then
         error "NACK outside [base, next]";
       end;
-      advance(e, w.seq);
-      n.replay := w.seq;
-      if n.tx_in then n.tx_abort := true; end;
+      if ignored(e, w) then
+        advance(e, w.seq);
+      else
+        advance(e, w.seq);
+        n.replay := w.seq;
+        if n.tx_in then n.tx_abort := true; end;
+        resend_request(e);
+      end;
       if ROUNDS then n.nack_dropped := false; end;
 
     case FCT:
@@ -665,6 +713,7 @@ begin
         if !n.waiting then
           n.nack_due := true;
           n.waiting := true;
+          if FAULT != 11 then n.nack_repeat := false; end;
         end;
       end;
 
@@ -868,6 +917,7 @@ ruleset e: end_t do
         n.tx_sent := 0;
         n.replay := (s + 1) % SEQ_MOD;
         n.ctl_sent := false;
+        if ROUNDS then n.ft[s % W].picked := true; end;
 
       case C_NEW:
         v := n.rr;
@@ -882,6 +932,7 @@ ruleset e: end_t do
         n.ft[n.next % W].vc := v;
         n.ft[n.next % W].first := n.rd[v];
         n.ft[n.next % W].len := len;
+        if ROUNDS then n.ft[n.next % W].picked := true; end;
         n.tx_in := true;
         n.tx_replay := false;
         n.tx_abort := false;
@@ -978,10 +1029,11 @@ ruleset e: end_t do
   -- the retry period is longer than a window and its ACK, so it expires only with
   -- nothing in progress and no resend pending
   rule "retry timer"
-    is_up(e) & node[e].base != node[e].next & !node[e].tx_in & node[e].replay = node[e].next
+    RETRY_TIMER & is_up(e) & node[e].base != node[e].next & !node[e].tx_in & node[e].replay = node[e].next
   ==>
   begin
     node[e].replay := node[e].base;
+    resend_request(e);
   end;
 
   -- the 4 us repeat is longer than a round trip, so one own request is in flight at most
@@ -1162,6 +1214,12 @@ cover "NACK of the report on its way to an end that discarded the switch NACK"
   !ROUNDS | ALIGN_LOSSES = 0 | !NACK_AT_REPORT | FAULT = 7 | FAULT = 8 |
   exists e: end_t do
     node[1 - e].nack_dropped & repeat_nack_in_flight(e)
+  end;
+
+cover "marked NACK reaches a transmitter that selected its SDF since the last resend request"
+  !ROUNDS | !MARKED_NACK | !NACK_AT_REPORT | FAULT != 0 |
+  exists e: end_t do
+    chan[e].n > 0 & chan[e].w[0].kind = NACK & chan[e].w[0].repeat & picked(1 - e, chan[e].w[0].seq)
   end;
 
 cover "frame waits for credit"

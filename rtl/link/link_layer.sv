@@ -69,6 +69,7 @@ module link_layer #(
   logic        ack_due;
   logic        ack_sent;
   logic        nack_request;
+  logic        nack_repeat;
   logic        resend_request;
   logic [63:0] granted;
   logic [7:0]  fct_due;
@@ -76,6 +77,7 @@ module link_layer #(
   logic [2:0]  fct_sent_vc;
   logic        rx_ack;
   logic        rx_nack;
+  logic        rx_nack_repeat;
   logic [7:0]  rx_ack_seq;
   logic        rx_fct;
   logic [2:0]  rx_fct_vc;
@@ -143,6 +145,7 @@ module link_layer #(
     .ack_due               (ack_due),
     .ack_sent              (ack_sent),
     .nack_request          (nack_request),
+    .nack_repeat           (nack_repeat),
     .resend_request        (resend_request),
     .granted               (granted),
     .fct_due               (fct_due),
@@ -150,6 +153,7 @@ module link_layer #(
     .fct_sent_vc           (fct_sent_vc),
     .rx_ack                (rx_ack),
     .rx_nack               (rx_nack),
+    .rx_nack_repeat        (rx_nack_repeat),
     .rx_ack_seq            (rx_ack_seq),
     .rx_fct                (rx_fct),
     .rx_fct_vc             (rx_fct_vc),
@@ -185,6 +189,7 @@ module link_layer #(
     .ack_due               (ack_due),
     .ack_sent              (ack_sent),
     .nack_request          (nack_request),
+    .nack_repeat           (nack_repeat),
     .resend_request        (resend_request),
     .granted               (granted),
     .fct_due               (fct_due),
@@ -192,6 +197,7 @@ module link_layer #(
     .fct_sent_vc           (fct_sent_vc),
     .rx_ack                (rx_ack),
     .rx_nack               (rx_nack),
+    .rx_nack_repeat        (rx_nack_repeat),
     .rx_ack_seq            (rx_ack_seq),
     .rx_fct                (rx_fct),
     .rx_fct_vc             (rx_fct_vc),

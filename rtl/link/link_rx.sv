@@ -25,6 +25,7 @@ module link_rx
   output logic         ack_due,
   input  logic         ack_sent,
   output logic         nack_request,
+  output logic         nack_repeat,
   output logic         resend_request,
   output logic [63:0]  granted,
   output logic [7:0]   fct_due,
@@ -33,6 +34,7 @@ module link_rx
 
   output logic         rx_ack,
   output logic         rx_nack,
+  output logic         rx_nack_repeat,
   output logic [7:0]   rx_ack_seq,
   output logic         rx_fct,
   output logic [2:0]   rx_fct_vc,
@@ -150,6 +152,7 @@ module link_rx
     if (rst) begin
       rx_ack                <= 1'b0;
       rx_nack               <= 1'b0;
+      rx_nack_repeat        <= 1'b0;
       rx_ack_seq            <= '0;
       rx_fct                <= 1'b0;
       rx_fct_vc             <= '0;
@@ -161,6 +164,7 @@ module link_rx
     end else begin
       rx_ack                <= up && word_ack && !word[16];
       rx_nack               <= up && word_ack && word[16];
+      rx_nack_repeat        <= up && word_ack && word[16] && word[17];
       rx_ack_seq            <= word[15:8];
       rx_fct                <= up && word_fct;
       rx_fct_vc             <= word[10:8];
@@ -350,8 +354,12 @@ module link_rx
   // new epoch go out even while one is outstanding, because the partner may
   // have discarded the earlier one while it resynchronised.
   logic nack_now;
+  logic nack_other;
 
   assign nack_now = up && (word_switch || word_reported || (nack_needed && !nack_outstanding));
+
+  // the NACK of the report alone is marked as a repeat
+  assign nack_other = word_switch || (nack_needed && !nack_outstanding);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -359,9 +367,11 @@ module link_rx
       nack_outstanding <= 1'b0;
       ack_due          <= 1'b0;
       nack_request     <= 1'b0;
+      nack_repeat      <= 1'b0;
       resend_request   <= 1'b0;
     end else begin
       nack_request   <= nack_now && !session_clear;
+      nack_repeat    <= up && word_reported && !nack_other && !session_clear;
       resend_request <= up && word_switch && !session_clear;
       if (session_clear) begin
         expected         <= '0;

@@ -23,6 +23,7 @@ module link_tx
   input  logic         ack_due,
   output logic         ack_sent,
   input  logic         nack_request,
+  input  logic         nack_repeat,
   input  logic         resend_request,
   input  logic [63:0]  granted,
   input  logic [7:0]   fct_due,
@@ -31,6 +32,7 @@ module link_tx
 
   input  logic         rx_ack,
   input  logic         rx_nack,
+  input  logic         rx_nack_repeat,
   input  logic [7:0]   rx_ack_seq,
   input  logic         rx_fct,
   input  logic [2:0]   rx_fct_vc,
@@ -61,6 +63,8 @@ module link_tx
   localparam int FRAME_WORDS = 64;
   localparam int MAX_LENGTH  = 2044;
   localparam int REFRESH     = 300;
+
+  localparam logic [7:0] NACK_REPEAT = 8'h02;
 
   localparam logic [3:0] NONE       = 4'd0;
   localparam logic [3:0] LINK_RESET = 4'd1;
@@ -111,6 +115,7 @@ module link_tx
   logic        abort;
   logic        control_sent;
   logic        nack_pending;
+  logic        nack_pending_repeat;
   logic        prefer_fct;
   logic [7:0]  refresh_pending;
   logic        clear_wait;
@@ -383,12 +388,17 @@ module link_tx
   logic        new_frame;
   logic        frames_waiting;
   logic        nack_wanted;
+  logic        nack_wanted_repeat;
 
   // fewer than 24 frames unacknowledged, decoded without a carry chain
   assign window_open    = in_flight[7:5] == '0 && in_flight[4:3] != 2'b11;
   assign new_frame      = chosen_valid && replay == next && window_open;
   assign frames_waiting = frame_active || replay != next || new_frame;
   assign nack_wanted    = nack_pending || nack_request;
+
+  // a NACK keeps the repeat mark only if every request merged into it was a repeat
+  assign nack_wanted_repeat = nack_request ? nack_repeat && (!nack_pending || nack_pending_repeat)
+                                           : nack_pending_repeat;
 
   logic [3:0]  pick;
   logic        pick_first;
@@ -470,7 +480,7 @@ module link_tx
           pick       = NACK;
           pick_code  = K_ACK;
           pick_byte1 = expected_seq;
-          pick_byte2 = NACK_MARK;
+          pick_byte2 = nack_wanted_repeat ? NACK_MARK | NACK_REPEAT : NACK_MARK;
         end else if (frame_active && abort) begin
           // cut a first-time frame to the words issued, or withdraw it
           pick         = ABORT;
@@ -570,6 +580,8 @@ module link_tx
   // The pick moves replay_seq by one at most, so both outcomes of the
   // comparison with the acknowledged number are formed beside it.
   logic       acknowledge;
+  logic       nack_taken;
+  logic       resend_now;
   logic [7:0] in_flight_acknowledged;
   logic       passes_replay;
   logic       passes_replay_step;
@@ -584,6 +596,14 @@ module link_tx
   assign passes_replay      = 8'(replay - base) < 8'(rx_ack_seq - base);
   assign passes_replay_step = 8'(replay + 8'd1 - base) < 8'(rx_ack_seq - base);
 
+  // Frames whose SDF was selected since the last resend request, by table
+  // index. A repeat NACK for one of them is taken as an ACK, because that
+  // SDF left after the partner's switch.
+  logic [31:0] selected;
+
+  assign nack_taken = rx_nack && !(rx_nack_repeat && selected[rx_ack_seq[4:0]]);
+  assign resend_now = (acknowledge && nack_taken) || (running && (timer_expired || resend_request));
+
   always_comb begin
     base_next   = base;
     replay_next = replay_select;
@@ -593,7 +613,7 @@ module link_tx
       if (replay_step ? passes_replay_step : passes_replay)
         replay_next = rx_ack_seq;
     end
-    if (acknowledge && rx_nack) begin
+    if (acknowledge && nack_taken) begin
       replay_next = rx_ack_seq;
       abort_next  = abort_select || frame_active_select;
     end else if (running && (timer_expired || resend_request)) begin
@@ -601,6 +621,20 @@ module link_tx
       abort_next  = abort_select || frame_active_select;
     end
   end
+
+  // The slot of the next new frame is cleared as next advances onto it, so
+  // that a NACK(next) never finds the flag of the frame 32 numbers earlier.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      selected <= '0;
+    else if (clearing || resend_now)
+      selected <= '0;
+    else begin
+      if (next_step)
+        selected[5'(next[4:0] + 5'd1)] <= 1'b0;
+      if (pick == SDF)
+        selected[frame_seq_select[4:0]] <= 1'b1;
+    end
 
   // retry timer, counting down from the register value
   logic [15:0] timer;
@@ -633,6 +667,7 @@ module link_tx
       abort         <= 1'b0;
       control_sent  <= 1'b0;
       nack_pending  <= 1'b0;
+      nack_pending_repeat <= 1'b0;
       prefer_fct    <= 1'b0;
       fct_pointer   <= '0;
       round_robin   <= '0;
@@ -650,6 +685,7 @@ module link_tx
       abort         <= 1'b0;
       control_sent  <= 1'b0;
       nack_pending  <= 1'b0;
+      nack_pending_repeat <= 1'b0;
       in_flight     <= '0;
       for (int v = 0; v < 8; v++) begin
         credit[v]       <= '0;
@@ -672,6 +708,7 @@ module link_tx
       abort         <= abort_next;
       control_sent  <= control_sent_select;
       nack_pending  <= nack_wanted && pick != NACK;
+      nack_pending_repeat <= nack_wanted_repeat && pick != NACK;
       if (ack_sent || fct_sent)
         prefer_fct <= ack_sent;
       if (fct_sent)

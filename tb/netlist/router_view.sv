@@ -69,6 +69,7 @@ module router_top (
   wire [2:0]  xin_grant        = netlist.xin_grant;
   wire [2:0]  xin_valid        = netlist.xin_valid;
   wire [2:0]  room_valid       = netlist.room_valid;
+  wire [2:0]  xbar_room_valid  = netlist.xbar_room_valid;
   wire [11:0] lane_tx_write    = netlist.lane_tx_write;
   wire [383:0] lane_tx_data    = netlist.lane_tx_data;
   wire [47:0] lane_tx_k        = netlist.lane_tx_k;
@@ -80,6 +81,7 @@ module router_top (
   // removed by synthesis
   wire        reg_request = 1'b0;
   wire [2:0]  xout_valid  = 3'b000;
+  wire [2:0]  xbar_out_valid = 3'b000;
   wire [11:0] lane_reset  = 12'h000;
   wire [2:0]  quiesced    = 3'b000;
   wire [11:0] tx_map      = 12'h000;

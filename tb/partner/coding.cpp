@@ -223,7 +223,7 @@ Word sdf_word(int vc, int sequence) { return control_word(K28_0, vc & 7, sequenc
 Word edf_word(uint16_t crc) { return control_word(K28_2, crc >> 8, crc & 255); }
 Word edf_abort_word() { return control_word(K28_6, 0, 0); }
 Word ack_word(int sequence) { return control_word(K28_4, sequence & 255, 0); }
-Word nack_word(int sequence) { return control_word(K28_4, sequence & 255, 1); }
+Word nack_word(int sequence, bool repeat) { return control_word(K28_4, sequence & 255, repeat ? 3 : 1); }
 Word fct_word(int vc, int count) { return control_word(K23_7, vc & 7, count & 255); }
 Word link_reset_word(bool answer, int step, int session) {
   return control_word(K27_7, ((session & 3) << 2) | (answer << 1) | (step & 1), 0);

@@ -66,7 +66,7 @@ Word sdf_word(int vc, int sequence);
 Word edf_word(uint16_t crc);
 Word edf_abort_word();
 Word ack_word(int sequence);
-Word nack_word(int sequence);
+Word nack_word(int sequence, bool repeat = false);
 Word fct_word(int vc, int count);
 Word link_reset_word(bool answer, int step, int session);
 int link_reset_session(const Word& word);

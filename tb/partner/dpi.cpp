@@ -71,6 +71,8 @@ double scoreboard_get(const char* key) {
   if (name == "lost_allowed") return board.packets_lost_allowed;
   if (name == "outstanding") return board.outstanding();
   if (name == "stale_delivered") return board.stale_delivered;
+  for (int port = 0; port < 4; port++)
+    if (name == "lost_no_lane" + std::to_string(port)) return board.packets_lost_no_lane[port];
   board.error("unknown figure " + name);
   return -1;
 }
@@ -78,6 +80,13 @@ double scoreboard_get(const char* key) {
 void scoreboard_open_window(int port) { global_scoreboard().open_window(port, now_fs()); }
 
 void scoreboard_close_window(int port) { global_scoreboard().close_window(port, now_fs()); }
+
+void scoreboard_output_lanes(int port, int up) {
+  if (up)
+    global_scoreboard().close_window(port, now_fs(), true);
+  else
+    global_scoreboard().open_window(port, now_fs(), true);
+}
 
 void scoreboard_finish() { global_scoreboard().finish(now_fs()); }
 

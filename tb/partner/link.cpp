@@ -61,7 +61,8 @@ void Link::clear_state() {
     rx_held[vc] -= int(rx_assembly[vc].size());
     rx_assembly[vc].clear();
   }
-  nack_due = ack_due = refresh_due = false;
+  nack_due = nack_repeat = ack_due = refresh_due = false;
+  for (bool& flag : selected) flag = false;
   fct_dirty = 0;
   expected = 0;
   nack_outstanding = false;
@@ -94,11 +95,7 @@ void Link::tick(int active_lanes) {
       if (++retry_timer >= config.retry_ticks) {
         stats.retry_timeouts++;
         retry_timer = 0;
-        if (in_frame) {
-          abort_due = true;
-          in_frame = false;
-        }
-        resend = base;
+        resend_from(base);
       }
     } else {
       retry_timer = 0;
@@ -150,7 +147,8 @@ bool Link::next_word(Word& word, Kind& kind) {
   if (nack_due) {
     nack_due = false;
     stats.nacks_sent++;
-    word = nack_word(expected);
+    word = nack_word(expected, nack_repeat);
+    nack_repeat = false;
     kind = Kind::nack;
     return true;
   }
@@ -198,6 +196,7 @@ bool Link::next_word(Word& word, Kind& kind) {
     current = retry[(resend - base) & 255];
     resend = (resend + 1) & 255;
     stats.frames_resent++;
+    selected[current.sequence] = true;
   } else if (can_start_new(vc)) {
     Frame frame;
     frame.vc = vc;
@@ -219,7 +218,9 @@ bool Link::next_word(Word& word, Kind& kind) {
       }
     }
     if (retry.empty()) retry_timer = 0;
+    selected[next] = true;
     next = (next + 1) & 255;
+    selected[next] = false;
     resend = next;
     consumed[vc] = (consumed[vc] + 1) & 255;
     vc_turn = (vc + 1) & 7;
@@ -237,10 +238,21 @@ bool Link::next_word(Word& word, Kind& kind) {
   return true;
 }
 
-void Link::acknowledge(int sequence, bool negative) {
+void Link::resend_from(int sequence) {
+  if (in_frame) {
+    abort_due = true;
+    in_frame = false;
+  }
+  resend = sequence;
+  for (bool& flag : selected) flag = false;
+}
+
+void Link::acknowledge(int sequence, bool negative, bool repeat) {
   int span = (next - base) & 255;
   int offset = (sequence - base) & 255;
   if (offset > span) return;
+  // a repeat NACK(n) is taken as an ACK once SDF n has left after the last resend request
+  bool ignored = negative && repeat && selected[sequence];
   int resend_offset = (resend - base) & 255;
   if (offset > 0) retry_timer = 0;
   for (int i = 0; i < offset; i++) {
@@ -252,13 +264,12 @@ void Link::acknowledge(int sequence, bool negative) {
   }
   base = sequence;
   if (resend_offset < offset) resend = sequence;
-  if (negative) {
+  if (ignored) {
     stats.nacks_received++;
-    if (in_frame) {
-      abort_due = true;
-      in_frame = false;
-    }
-    resend = sequence;
+    stats.repeat_nacks_ignored++;
+  } else if (negative) {
+    stats.nacks_received++;
+    resend_from(sequence);
   } else {
     stats.acks_received++;
   }
@@ -267,6 +278,7 @@ void Link::acknowledge(int sequence, bool negative) {
 void Link::request_nack() {
   if (nack_outstanding) return;
   nack_due = true;
+  nack_repeat = false;
   nack_outstanding = true;
 }
 
@@ -313,7 +325,7 @@ void Link::receive(const Word& word, Kind kind) {
   switch (kind) {
     case Kind::ack:
     case Kind::nack:
-      acknowledge(word.byte(1), kind == Kind::nack);
+      acknowledge(word.byte(1), kind == Kind::nack, word.byte(2) & 2);
       break;
     case Kind::fct: {
       int vc = word.byte(1) & 7;
@@ -476,19 +488,18 @@ void Link::map_switch() {
   }
   rx_duplicate = false;
   nack_due = true;
+  nack_repeat = false;
   nack_outstanding = true;
 
   // resend from base as on a NACK(base)
-  if (in_frame) {
-    abort_due = true;
-    in_frame = false;
-  }
-  resend = base;
+  resend_from(base);
   stats.switch_resends++;
 }
 
 void Link::epoch_reported() {
   if (!up()) return;
+  // merged into a NACK already due for another reason, it goes out unmarked
+  nack_repeat = !nack_due || nack_repeat;
   nack_due = true;
   nack_outstanding = true;
   stats.epoch_nacks++;

@@ -57,6 +57,7 @@ struct LinkStats {
   long rx_payload_committed = 0;
   long switch_resends = 0;
   long epoch_nacks = 0;
+  long repeat_nacks_ignored = 0;
   long stale_frames = 0;
   long stale_commits = 0;
   long violations = 0;
@@ -117,6 +118,8 @@ class Link {
   Frame current;
   size_t position = 0;
   bool abort_due = false;
+  // SDF selected since the last resend request, by sequence number
+  bool selected[256] = {};
   int retry_timer = 0;
   int vc_turn = 0;
 
@@ -124,6 +127,7 @@ class Link {
   std::deque<Word> link_reset_queue;
   int request_timer = 0;
   bool nack_due = false;
+  bool nack_repeat = false;
   bool ack_due = false;
   uint8_t fct_dirty = 0;
   int refresh_timer = 0;
@@ -161,7 +165,8 @@ class Link {
   void clear_state();
   void next_session();
   void send_request();
-  void acknowledge(int sequence, bool negative);
+  void acknowledge(int sequence, bool negative, bool repeat = false);
+  void resend_from(int sequence);
   bool can_start_new(int& vc);
   bool duplicate(int sequence) const;
   const Frame* retry_frame(int sequence) const;

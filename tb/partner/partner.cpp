@@ -363,9 +363,15 @@ void Partner::set(const std::string& key, int index, double value) {
   else if (key == "rx_flip_data") lane_rx[index].arm_flip(Corruption::data, number);
   else if (key == "rx_flip_change_align") lane_rx[index].arm_flip(Corruption::change_align, number);
   else if (key == "rx_burst") lane_rx[index].faults.burst_left = number;
-  else if (key == "rx_kill") rx_killed[index] = number != 0;
+  else if (key == "rx_kill") {
+    if (number != 0 && !rx_killed[index]) rx_kills[index]++;
+    rx_killed[index] = number != 0;
+  }
   else if (key == "rx_skew_bits") rx_delay[index].resize(size_t(number), false);
-  else if (key == "rx_clock_stop") rx_clock_stopped = number != 0;
+  else if (key == "rx_clock_stop") {
+    if (number != 0 && !rx_clock_stopped) rx_clock_stops++;
+    rx_clock_stopped = number != 0;
+  }
   else if (key == "router_expected") link.router_expected(number);
   else if (key == "trace_flush") trace_flush();
   else if (key == "withhold") link.withhold[index] = number != 0;
@@ -419,6 +425,7 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "duplicates") return stats.duplicates;
   if (key == "switch_resends") return stats.switch_resends;
   if (key == "epoch_nacks") return stats.epoch_nacks;
+  if (key == "repeat_nacks_ignored") return stats.repeat_nacks_ignored;
   if (key == "report_rounds") return ml_tx.report_rounds;
   if (key == "stale_frames") return stats.stale_frames;
   if (key == "stale_commits") return stats.stale_commits;
@@ -427,6 +434,8 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "rx_flips_done") return lane_rx[index].faults.flips_done;
   if (key == "rx_burst_done") return lane_rx[index].faults.burst_done;
   if (key == "rx_burst_left") return lane_rx[index].faults.burst_left;
+  if (key == "rx_kills") return rx_kills[index];
+  if (key == "rx_clock_stops") return rx_clock_stops;
   if (key == "trace_checked" || key == "trace_unobserved" || key == "trace_failures" || key == "trace_late") {
     long total = 0;
     for (const LaneTrace& lane_trace : trace)

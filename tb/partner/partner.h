@@ -102,6 +102,8 @@ class Partner {
   bool rx_clock_present = false;
   bool rx_clock_stopped = false;
   bool rx_killed[4] = {false, false, false, false};
+  long rx_kills[4] = {0, 0, 0, 0};
+  long rx_clock_stops = 0;
   std::deque<bool> rx_delay[4];
   LaneTrace trace[4];
   std::vector<std::string> trace_faults;

@@ -15,6 +15,7 @@ package partner_pkg;
   import "DPI-C" function real scoreboard_get(input string key);
   import "DPI-C" function void scoreboard_open_window(input int port);
   import "DPI-C" function void scoreboard_close_window(input int port);
+  import "DPI-C" function void scoreboard_output_lanes(input int port, input int up);
   import "DPI-C" function void scoreboard_finish();
   import "DPI-C" function void scoreboard_report();
 

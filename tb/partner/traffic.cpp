@@ -102,29 +102,47 @@ void Scoreboard::launched(int source_port, int source_vc, int destination, uint3
   if (found != pending.end() && found->second == UINT64_MAX) found->second = now;
 }
 
-// only a packet already launched when a window on either of its ports closed may be lost
-bool Scoreboard::lossable(const FlowKey& key, uint64_t launch_time, uint64_t now) const {
-  if (launch_time == UINT64_MAX) return false;
+// Only a packet already launched when a window on either of its ports
+// closed may be lost. A window of an output without an active lane covers
+// only packets to that output, which the router discards when they find no
+// room.
+Scoreboard::Loss Scoreboard::lossable(const FlowKey& key, uint64_t launch_time, uint64_t now) const {
+  bool no_lane = false;
+  if (launch_time == UINT64_MAX) return Loss::error;
   for (const LossWindow& window : windows) {
     if (window.opened > now) continue;
-    if (window.port == -1 || window.port == key.source_port) {
-      if (launch_time < window.closed) return true;
+    if (window.output_only) {
+      if (window.port == key.out_port && launch_time < window.closed) no_lane = true;
+    } else if (window.port == -1 || window.port == key.source_port) {
+      if (launch_time < window.closed) return Loss::reset;
     } else if (window.port == key.out_port) {
-      if (window.closed == UINT64_MAX || launch_time < window.closed + out_margin) return true;
+      if (window.closed == UINT64_MAX || launch_time < window.closed + out_margin) return Loss::reset;
     }
   }
-  return false;
+  return no_lane ? Loss::no_lane : Loss::error;
 }
 
-void Scoreboard::open_window(int port, uint64_t now) {
-  for (LossWindow& window : windows)
-    if (window.port == port && window.closed == UINT64_MAX) return;
-  windows.push_back({port, now, UINT64_MAX});
+void Scoreboard::lost(const FlowKey& key, uint32_t sequence, uint64_t launch_time, uint64_t now, const char* how) {
+  char text[200];
+  Loss loss = lossable(key, launch_time, now);
+  if (loss == Loss::error) {
+    snprintf(text, sizeof text, "flow %s: packet %u %s", key.text().c_str(), sequence, how);
+    error(text);
+    return;
+  }
+  packets_lost_allowed++;
+  if (loss == Loss::no_lane && key.out_port >= 0 && key.out_port < 4) packets_lost_no_lane[key.out_port]++;
 }
 
-void Scoreboard::close_window(int port, uint64_t when) {
+void Scoreboard::open_window(int port, uint64_t now, bool output_only) {
   for (LossWindow& window : windows)
-    if (window.port == port && window.closed == UINT64_MAX) window.closed = when;
+    if (window.port == port && window.output_only == output_only && window.closed == UINT64_MAX) return;
+  windows.push_back({port, now, UINT64_MAX, output_only});
+}
+
+void Scoreboard::close_window(int port, uint64_t when, bool output_only) {
+  for (LossWindow& window : windows)
+    if (window.port == port && window.output_only == output_only && window.closed == UINT64_MAX) window.closed = when;
 }
 
 void Scoreboard::received(int port, int vc, const std::vector<uint32_t>& packet, uint64_t now) {
@@ -178,13 +196,10 @@ void Scoreboard::received(int port, int vc, const std::vector<uint32_t>& packet,
   for (uint32_t missing = flow.expected; missing < id.sequence; missing++) {
     auto found = flow.pending.find(missing);
     if (found == flow.pending.end()) continue;
-    if (lossable(key, found->second, now)) {
-      packets_lost_allowed++;
-    } else {
-      snprintf(text, sizeof text, "flow %s: packet %u lost (next arrived %u)", key.text().c_str(), missing, id.sequence);
-      error(text);
-      flow.missed.insert(missing);
-    }
+    long errors_before = errors;
+    snprintf(text, sizeof text, "lost (next arrived %u)", id.sequence);
+    lost(key, missing, found->second, now, text);
+    if (errors != errors_before) flow.missed.insert(missing);
     flow.pending.erase(found);
   }
   if (!flow.pending.count(id.sequence)) {
@@ -203,16 +218,8 @@ long Scoreboard::outstanding() const {
 }
 
 void Scoreboard::finish(uint64_t now) {
-  char text[160];
   for (auto& entry : flows) {
-    for (auto& pending : entry.second.pending) {
-      if (lossable(entry.first, pending.second, now)) {
-        packets_lost_allowed++;
-      } else {
-        snprintf(text, sizeof text, "flow %s: packet %u never arrived", entry.first.text().c_str(), pending.first);
-        error(text);
-      }
-    }
+    for (auto& pending : entry.second.pending) lost(entry.first, pending.first, pending.second, now, "never arrived");
     entry.second.pending.clear();
   }
 }

@@ -39,6 +39,7 @@ struct LossWindow {
   int port;
   uint64_t opened;
   uint64_t closed;
+  bool output_only;
 };
 
 class Scoreboard {
@@ -51,8 +52,8 @@ class Scoreboard {
   // the first word of the packet left its partner
   void launched(int source_port, int source_vc, int destination, uint32_t sequence, uint64_t now);
   void received(int port, int vc, const std::vector<uint32_t>& packet, uint64_t now);
-  void open_window(int port, uint64_t now);
-  void close_window(int port, uint64_t when);
+  void open_window(int port, uint64_t now, bool output_only = false);
+  void close_window(int port, uint64_t when, bool output_only = false);
   // every packet still outstanding is lost unless a window allows it
   void finish(uint64_t now);
   void error(const std::string& text);
@@ -64,6 +65,8 @@ class Scoreboard {
   long packets_sent = 0;
   long packets_received = 0;
   long packets_lost_allowed = 0;
+  // lost while the router's output had no active lane, for the discard count to cover
+  long packets_lost_no_lane[4] = {0, 0, 0, 0};
   long stale_delivered = 0;
   long errors = 0;
   std::vector<std::string> messages;
@@ -76,7 +79,9 @@ class Scoreboard {
     std::map<uint32_t, uint64_t> pending;
     std::set<uint32_t> missed;
   };
-  bool lossable(const FlowKey& key, uint64_t launch_time, uint64_t now) const;
+  enum class Loss { error, reset, no_lane };
+  Loss lossable(const FlowKey& key, uint64_t launch_time, uint64_t now) const;
+  void lost(const FlowKey& key, uint32_t sequence, uint64_t launch_time, uint64_t now, const char* how);
   FlowKey key_of(int source_port, int source_vc, int destination) const;
   std::map<FlowKey, Flow> flows;
 };

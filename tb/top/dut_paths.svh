@@ -19,6 +19,8 @@
 `define TB_XIN_GRANT     dut.xin_grant
 `define TB_XIN_VALID     dut.xin_valid
 `define TB_ROOM_VALID    dut.room_valid
+`define TB_XBAR_OUT_VALID  dut.xbar_out_valid
+`define TB_XBAR_ROOM_VALID dut.xbar_room_valid
 `define TB_LANE_TX_WRITE dut.lane_tx_write
 `define TB_LANE_ACTIVE   dut.lane_active
 

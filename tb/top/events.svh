@@ -3,8 +3,8 @@
   // 2 us without an edge, because the router may need 1 us to notice.
   localparam int  LOS_BITS        = 68;
   localparam real CLOCK_STOP_US   = 2.0;
-  localparam int  PARTNER_FIGURES = 14;
-  localparam int  LANE_FIGURES    = 3;
+  localparam int  PARTNER_FIGURES = 15;
+  localparam int  LANE_FIGURES    = 6;
 
   string port_counter_name[16] = '{"FRAMES_SENT", "FRAMES_RESENT", "NACKS_SENT", "NACKS_RECEIVED", "CRC_ERRORS",
                                    "SEQUENCE_ERRORS", "RETRY_TIMEOUTS", "PARITY_ERRORS", "PACKETS_IN", "PACKETS_OUT",
@@ -13,8 +13,10 @@
   string lane_counter_name[5] = '{"LOS_COUNT", "BURST_COUNT", "SYMBOL_ERRORS", "REINIT_COUNT", "RELOAD_COUNT"};
   string partner_figure[PARTNER_FIGURES] = '{"nacks_sent", "nacks_received", "frames_resent", "retry_timeouts",
                                              "link_resets", "change_rounds", "repeat_rounds", "switches", "lane_left",
-                                             "tx_packets", "rx_packets", "frames_sent", "crc_errors", "sequence_errors"};
-  string partner_lane_figure[LANE_FIGURES] = '{"reinits", "burst_done", "flips_done"};
+                                             "tx_packets", "rx_packets", "frames_sent", "crc_errors", "sequence_errors",
+                                             "rx_clock_stops"};
+  string partner_lane_figure[LANE_FIGURES] = '{"reinits", "burst_done", "flips_done", "rx_kills", "rx_burst_done",
+                                               "rx_flips_done"};
 
   // port counter offsets
   localparam int C_RESENT = 1, C_NACKS_SENT = 2, C_NACKS_RECEIVED = 3, C_CRC = 4, C_SEQUENCE = 5, C_RETRY = 6,
@@ -24,8 +26,8 @@
   localparam int L_LOS = 0, L_BURST = 1, L_SYMBOLS = 2, L_REINIT = 3, L_RELOAD = 4;
   // partner figures
   localparam int P_NACKS_SENT = 0, P_NACKS_RECEIVED = 1, P_RESENT = 2, P_RETRY = 3, P_LINK_RESETS = 4,
-                 P_CHANGE_ROUNDS = 5, P_SWITCHES = 7;
-  localparam int P_REINITS = 0, P_BURST_SYMBOLS = 1, P_FLIPS = 2;
+                 P_CHANGE_ROUNDS = 5, P_SWITCHES = 7, P_RX_CLOCK_STOPS = 14;
+  localparam int P_REINITS = 0, P_BURST_SYMBOLS = 1, P_FLIPS = 2, P_RX_KILLS = 3, P_RX_BURST_SYMBOLS = 4, P_RX_FLIPS = 5;
 
   // trace entries in the order read, every source
   logic [31:0] trace_log[$];
@@ -270,8 +272,9 @@
     int traced[int];
     int any_code[int];
     bit reset_seen = core_resets_in_window[port] > 0;
-    bit exit_cause[4], symbol_cause[4], lane_cause_any, port_cause;
+    bit exit_cause[4], symbol_cause[4], far_exit[4], lane_cause_any, port_cause, far_symbols;
     int exits_caused = 0;
+    int far_stops;
     string summary;
 
     event_misses.delete();
@@ -339,6 +342,7 @@
       "reload": reloads[0]++;
       "lane_reset": lane_resets[0]++;
       "port_reset": port_resets++;
+      "rx_kill": pl[0][P_RX_KILLS]++;
       default: ;
     endcase
 
@@ -370,10 +374,17 @@
     port_cause = stops > 0 || port_resets > 0 || rx_resets > 0 || reset_seen;
     restarts = stops + port_resets + rx_resets + (reset_seen ? 1 : 0);
     lane_cause_any = 0;
+    far_symbols = 0;
+    far_stops = int'(pd[P_RX_CLOCK_STOPS]);
     for (int lane = 0; lane < 4; lane++) begin
+      // A lane that leaves ACTIVE at the partner's receiver sends INIT1, and
+      // the router's lane in ACTIVE must then leave too, so such a fault
+      // counts as an exit planted on that lane.
+      far_exit[lane] = pl[lane][P_RX_KILLS] > 0 || pl[lane][P_RX_BURST_SYMBOLS] >= 256 || far_stops > 0;
+      far_symbols |= pl[lane][P_RX_BURST_SYMBOLS] > 0 || pl[lane][P_RX_FLIPS] > 0;
       exit_cause[lane] = los[lane] > 0 || pl[lane][P_BURST_SYMBOLS] >= 256 || lane_resets[lane] > 0 ||
                          settings_writes[lane] > 0 || disables[lane] > 0 || reloads[lane] > 0 ||
-                         stops > 0 || rx_resets > 0;
+                         stops > 0 || rx_resets > 0 || far_exit[lane];
       symbol_cause[lane] = los[lane] > 0 || pl[lane][P_BURST_SYMBOLS] > 0 || pl[lane][P_FLIPS] > 0 ||
                            settings_writes[lane] > 0 || reloads[lane] > 0 || stops > 0 ||
                            rx_resets > 0 || reset_seen;
@@ -451,7 +462,9 @@
       expect_equal({at, " trace 0x32 (receive clock returned)"},
                    traced.exists('h3200 + source) ? traced['h3200 + source] : 0, returns);
       expect_equal({at, " clock stops too short to judge"}, gaps, 0);
-      expect_equal({at, " trace 0x11 (disconnected)"}, disconnects, reset_seen ? 0 : stops + port_resets);
+      // a stop at the partner's receiver keeps every lane of the router out of ACTIVE for the stop and the
+      // partner's 2 us in WAIT, above the port-down timeout for every stop the scenarios plant (5 us or more)
+      expect_equal({at, " trace 0x11 (disconnected)"}, disconnects, reset_seen ? 0 : stops + port_resets + far_stops);
       expect_equal({at, " trace 0x10 against LINK_RESETS"}, ups, dp[C_LINK_RESETS]);
       expect_equal({at, " LINK_RESETS against the partner's"}, dp[C_LINK_RESETS], pd[P_LINK_RESETS]);
       expect_true($sformatf("%s LINK_RESETS %0d, fewer than the %0d disconnects", at, dp[C_LINK_RESETS], disconnects),
@@ -463,15 +476,20 @@
       expect_true($sformatf("%s MAP_SWITCHES %0d above %0d change rounds, %0d resyncs and %0d restarts", at,
                             dp[C_SWITCHES], pd[P_CHANGE_ROUNDS], dp[C_RESYNCS], restarts),
                   dp[C_SWITCHES] <= pd[P_CHANGE_ROUNDS] + dp[C_RESYNCS] + restarts);
+      // Symbol errors at the partner's receiver leave the router's receiver
+      // alone. The partner's NACKs make the router resend, and a resend hit
+      // again while that NACK is outstanding waits for the retry timer.
       if (!lane_cause_any && !port_cause) begin
         expect_equal({at, " RESYNCS with nothing planted"}, dp[C_RESYNCS], 0);
-        expect_equal({at, " RETRY_TIMEOUTS with nothing planted"}, dp[C_RETRY], 0);
         expect_equal({at, " CRC_ERRORS with nothing planted"}, dp[C_CRC], 0);
         expect_equal({at, " SEQUENCE_ERRORS with nothing planted"}, dp[C_SEQUENCE], 0);
         expect_equal({at, " NACKS_SENT with nothing planted"}, dp[C_NACKS_SENT], 0);
-        expect_equal({at, " NACKS_RECEIVED with nothing planted"}, dp[C_NACKS_RECEIVED], 0);
-        expect_equal({at, " FRAMES_RESENT with nothing planted"}, dp[C_RESENT], 0);
         expect_equal({at, " DISCARD_COUNT with nothing planted"}, d_discard, 0);
+        if (!far_symbols) begin
+          expect_equal({at, " RETRY_TIMEOUTS with nothing planted"}, dp[C_RETRY], 0);
+          expect_equal({at, " NACKS_RECEIVED with nothing planted"}, dp[C_NACKS_RECEIVED], 0);
+          expect_equal({at, " FRAMES_RESENT with nothing planted"}, dp[C_RESENT], 0);
+        end
       end
       expect_true($sformatf("%s NACKS_SENT %0d below the %0d the partner received", at, dp[C_NACKS_SENT],
                             pd[P_NACKS_RECEIVED]), dp[C_NACKS_SENT] >= pd[P_NACKS_RECEIVED]);
@@ -734,7 +752,7 @@
   // that were never planted, and a lane kill whose LOS strobe is held off
   // on its way into the counters and the trace.
   task automatic neg_events();
-    string phantoms[6] = '{"los", "burst", "clock", "reload", "lane_reset", "port_reset"};
+    string phantoms[7] = '{"los", "burst", "clock", "reload", "lane_reset", "port_reset", "rx_kill"};
     bit up;
     start_up(3000);
     traffic(1, 0);

@@ -90,10 +90,27 @@ module tb_top;
 
   always @(posedge `TB_CLK_CORE) begin
     if (`TB_REG_REQUEST === 1'b1 && `TB_RST_REGISTERS === 1'b1) guard_hit("register access into the register file in reset");
-    if (|(`TB_XOUT_VALID & port_in_reset)) guard_hit($sformatf("crossbar word into a link layer in reset (ports %b)", `TB_XOUT_VALID & port_in_reset));
+    // the self-test unit sits between the crossbar and the link layer and is reset with the port, so its
+    // output register is low in reset and the crossbar's own output is where a word meets the reset
+    if (|(`TB_XBAR_OUT_VALID & port_in_reset)) guard_hit($sformatf("crossbar word into a port in reset (ports %b)", `TB_XBAR_OUT_VALID & port_in_reset));
+    if (|(`TB_XOUT_VALID & port_in_reset)) guard_hit($sformatf("self-test unit word into a link layer in reset (ports %b)", `TB_XOUT_VALID & port_in_reset));
     if (|(`TB_XIN_GRANT & port_in_reset)) guard_hit($sformatf("crossbar grant to a link layer in reset (ports %b)", `TB_XIN_GRANT & port_in_reset));
-    if (`TB_RST_FABRIC === 1'b1 && |(`TB_XIN_VALID | `TB_ROOM_VALID)) guard_hit("link layer word or room into the crossbar in reset");
+    if (`TB_RST_FABRIC === 1'b1 && |(`TB_XIN_VALID | `TB_XBAR_ROOM_VALID | `TB_ROOM_VALID))
+      guard_hit("link layer word or room into the crossbar in reset");
   end
+
+  // Ports without an active lane, to which the crossbar may discard packets
+  // that find no room. The scoreboard lets packets to such a port be lost,
+  // and drain holds those losses against the router's discard count.
+  logic [2:0] output_lanes_traced = '0;
+
+  always @(posedge `TB_CLK_CORE)
+    for (int port = 0; port < 3; port++) begin
+      logic up;
+      up = (|`TB_LANE_ACTIVE[4*port +: 4]) === 1'b1;
+      if (up != output_lanes_traced[port]) scoreboard_output_lanes(port, int'(up));
+      output_lanes_traced[port] = up;
+    end
 
   // Words written into a lane queue after the lane has left ACTIVE. Every
   // write and every change of ACTIVE goes to the partner, which sets what was
@@ -548,7 +565,9 @@ module tb_top;
   endfunction
 
   task automatic drain(string name, real limit_us = 3000);
-    real start = now_us(), still = 0, last = -1;
+    real start = now_us(), still = 0, last = -1, no_lane_lost = 0;
+    logic [31:0] discards;
+    bit discards_cover = 1;
     traffic(0);
     while (scoreboard_get("outstanding") > 0 && now_us() - start < limit_us && !(still >= 200 && partners_idle())) begin
       still = scoreboard_get("outstanding") == last ? still + 10 : 0;
@@ -556,13 +575,19 @@ module tb_top;
       run_us(10);
     end
     scoreboard_finish();
+    for (int port = 0; port < 3; port++) begin
+      spi_read_checked(15'(32'h013 + port), discards);
+      no_lane_lost += scoreboard_get($sformatf("lost_no_lane%0d", port));
+      if (scoreboard_get($sformatf("lost_no_lane%0d", port)) > discards) discards_cover = 0;
+    end
     verdict({name, "_reset_guard"}, guard_hits == 0, $sformatf("%0d transfers into logic in reset, first: %s; %0d lane writes outside ACTIVE",
                                                            guard_hits, guard_first, lane_writes_inactive));
     lane_queue_verdict(name);
-    verdict({name, "_scoreboard"}, scoreboard_get("errors") == 0 && scoreboard_get("received") > 0 &&
+    verdict({name, "_scoreboard"}, scoreboard_get("errors") == 0 && scoreboard_get("received") > 0 && discards_cover &&
             partner_healthy(0) == 1 && partner_healthy(1) == 1 && partner_healthy(2) == 1 && spi_errors == 0,
-            $sformatf("%0.0f packets received, %0.0f lost within reset windows, %0.0f errors, %0d spi errors",
-                      scoreboard_get("received"), scoreboard_get("lost_allowed"), scoreboard_get("errors"), spi_errors));
+            $sformatf("%0.0f packets received, %0.0f lost within reset windows (%0.0f of them to a port without lanes, %s), %0.0f errors, %0d spi errors",
+                      scoreboard_get("received"), scoreboard_get("lost_allowed"), no_lane_lost,
+                      discards_cover ? "within DISCARD_COUNT" : "above DISCARD_COUNT", scoreboard_get("errors"), spi_errors));
   endtask
 
   // Planted faults of neg_lanekill, all on port 0: the router's link receiver
@@ -988,7 +1013,10 @@ module tb_top;
     bit up, ready, aligned, sending, in_time;
     real released, here, far;
     start_up(3000);
-    traffic(1, 1);
+    // The lane reset is timed as a lane loss, under the load of the lanekill case.
+    // Under the uniform load an output can go several microseconds without a
+    // whole packet to send, which the resume would count.
+    traffic(1, kind == "reset_lane" ? 0 : 1);
     run_us(50);
     snapshot();
     aligned = 0;

@@ -11,7 +11,7 @@ export COMMON_FAULTS=${COMMON_FAULTS:-sample}
 logs=$root/build/unit
 mkdir -p "$logs"
 
-suites=(link_tx_smoke phy_smoke common selftest_smoke xbar_smoke regs_smoke clock_smoke link_rx_smoke ml_smoke regs partner link ml xbar selftest flow pins)
+suites=(link_tx_smoke phy_smoke common selftest_smoke xbar_smoke regs_smoke clock_smoke link_rx_smoke link_smoke ml_smoke regs partner link ml xbar selftest flow pins)
 
 run_suite() {
   local name=$1 script

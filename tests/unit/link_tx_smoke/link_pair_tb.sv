@@ -392,7 +392,7 @@ module link_pair_tb;
   endtask
 
   task automatic report_watch(input logic [31:0] data, input bit control);
-    if (report_cycle < 0 || !control || data[7:0] != K_ACK || data[23:16] != NACK_MARK)
+    if (report_cycle < 0 || !control || data[7:0] != K_ACK || (data[23:16] & 8'hFD) != NACK_MARK)
       return;
     if (report_nacks == 0 && (data[15:8] != report_expected && data[15:8] != ends[0].dut.receive.expected))
       fail("report", $sformatf("NACK of %0d after the report, E was %0d", data[15:8], report_expected));

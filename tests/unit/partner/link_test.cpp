@@ -258,10 +258,55 @@ void retry_case(double drop, double spoil, long least, const char* name) {
   if (!ok) wire.board.print_summary();
 }
 
+// repeat NACK: marked only when due for the report alone, ignored once its SDF left after the last resend request
+void repeat_nack_cases() {
+  Wire wire;
+  wire.run(40);
+  Link& sender = wire.ends[1];
+  Word word;
+  Kind kind;
+  sender.epoch_reported();
+  bool sent = sender.next_word(word, kind);
+  check(sent && kind == Kind::nack && word.byte(2) == 3, "NACK due for the report alone carries the repeat mark");
+  sender.map_switch();
+  sender.epoch_reported();
+  sent = sender.next_word(word, kind);
+  check(sent && kind == Kind::nack && word.byte(2) == 1, "NACK due for a switch and the report goes out unmarked");
+
+  Link& link = wire.ends[0];
+  wire.traffic = true;
+  wire.run(200);
+  link.map_switch();
+  for (int i = 0; i < 100 && !link.selected[link.base]; i++) wire.step();
+  int base = link.base;
+  long ignored = link.stats.repeat_nacks_ignored;
+  int resend = link.resend;
+  link.receive(nack_word(base, true), Kind::nack);
+  check(link.stats.repeat_nacks_ignored == ignored + 1 && link.resend == resend && !link.abort_due,
+        "marked NACK(n) ignored after SDF n left since the last resend request");
+
+  link.receive(nack_word(base, false), Kind::nack);
+  check(link.stats.repeat_nacks_ignored == ignored + 1 && link.resend == base,
+        "unmarked NACK(n) obeyed after SDF n left since the last resend request");
+
+  for (int i = 0; i < 100 && !link.selected[link.base]; i++) wire.step();
+  base = link.base;
+  link.map_switch();
+  long received = link.stats.nacks_received;
+  link.receive(nack_word(base, true), Kind::nack);
+  check(link.stats.repeat_nacks_ignored == ignored + 1 && link.stats.nacks_received == received + 1 && link.resend == base,
+        "marked NACK(n) obeyed when SDF n left only before the last resend request");
+
+  wire.traffic = false;
+  bool ok = wire.drain();
+  check(ok && wire.board.packets_lost_allowed == 0, "repeat NACK cases: scoreboard clean after draining");
+}
+
 }
 
 int main() {
   handshake_cases();
+  repeat_nack_cases();
   retry_case(0.0005, 0.0005, 1000, "retry");
   retry_case(0.005, 0.005, 100, "heavy retry");
   printf("link: %d failed\n", failures);

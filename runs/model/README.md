@@ -364,3 +364,84 @@ specification's resume budget instead), the 12-row spacing of rounds,
 periodic rounds other than one that reports an epoch the partner still
 waits for, lane changes at one end only, lost or corrupted words other than
 ALIGN words, and resets and traffic both ways together with rounds.
+
+## Repeat bit on the NACK of the report
+
+In a clean lane kill the NACK sent at the partner's report reached a
+transmitter that was already resending frame E and restarted it, which cost
+the two-lane case its 5 us bound. The NACK of the report now carries the
+repeat bit, and a transmitter takes a repeat NACK(n) as an ACK(n) when it has
+selected SDF n since its last resend request (NACK obeyed, map switch or
+retry timer). A NACK due for another reason when the report comes, or asked
+for while the repeat waits, goes out without the bit.
+
+In link_msg.m (constant MARKED_NACK) each frame table entry records whether
+its SDF was selected since the last resend request, and every resend request
+clears the records. The NACK word's `repeat` field, until now a checker-only
+label, is the bit itself. The earlier runs without rounds do not keep the
+records, so their state counts are unchanged.
+
+The model has no time and cannot show the restart that the bit removes. What
+it can show is that no recovery depends on a NACK that the rule ignores. With
+rounds the only faults are the lane change and the loss of ALIGN words, so
+after the change every lost frame must be recovered by the NACKs alone. The
+constant RETRY_TIMER turns the timer off, and "traffic drains" then fails
+wherever a needed NACK is ignored. Three planted variants do that:
+
+- FAULT=9 ignores any NACK(n) that arrives while frame n is being resent (the
+  transmitter refinement as first worded),
+- FAULT=10 applies the selection rule to every NACK, marked or not,
+- FAULT=11 keeps the mark when the switch NACK and the report NACK merge.
+
+`make -C models message` ran the 23 message runs of the Makefile and the five
+below, and every run ended as expected (`28 runs as expected`, 35 minutes with
+the C compiles, on a machine shared with other runs). The earlier runs that
+pass gave the same state counts as before, except msg_rounds and
+msg_rounds_two_vc, which now carry the selection records.
+
+| Run | Traffic | Timer | Variant | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|---|---|
+| msg_rounds | 1 | on | | 1,402,338 | 4,782,744 | 72.3 s | pass |
+| msg_rounds_two_vc | 3 | on | | 2,470,615 | 8,934,242 | 126.4 s | pass |
+| msg_rounds_no_timer | 1 | off | | 871,080 | 2,882,725 | 42.0 s | pass |
+| msg_rounds_two_vc_no_timer | 3 | off | | 1,736,653 | 6,085,551 | 96.4 s | pass |
+| msg_rounds_fault_ignore_resend | 1 | off | FAULT=9 | 885,498 | 2,925,258 | 42.6 s | must fail, fails: "traffic drains" violated |
+| msg_rounds_fault_ignore_unmarked | 1 | off | FAULT=10 | 742,104 | 2,471,855 | 34.7 s | must fail, fails: "traffic drains" violated |
+| msg_rounds_fault_merged_mark | 1 | off | FAULT=11 | 803,804 | 2,662,072 | 40.4 s | must fail, fails: "traffic drains" violated |
+
+All rounds runs have one lane change and one ALIGN loss. The three earlier
+rounds variants (msg_rounds_no_report_nack, msg_rounds_fault_nack_at_change,
+msg_rounds_fault_nack_once) still fail with their own errors. A cover requires
+a marked NACK to reach a transmitter that has selected its SDF since the last
+resend request, so the ignored case is reached in every passing rounds run.
+
+The trace of msg_rounds_fault_merged_mark shows why the merge must drop the
+bit. End 1 loses the first ALIGN of end 0's change round. End 0 switches on
+end 1's round and resends frames 0 and 1, which end 1 discards while it
+resynchronises. End 0's repeat round then switches end 1 and reports end 1's
+epoch in the same round, so the switch NACK and the report NACK are one word.
+With the bit kept, end 0, which has selected SDF 0 since its own switch,
+ignores it, and nothing asks for frames 0 and 1 again.
+
+Runs made once with one checker thread, outside the Makefile, all with
+traffic 1, one lane change and one ALIGN loss:
+
+| Setting | States | Time | Result |
+|---|---|---|---|
+| repeat bit off (every NACK obeyed), timer off | 902,631 | 67 s | pass |
+| FAULT=9, timer on | 1,396,710 | 104 s | pass |
+| FAULT=10, timer on | 1,269,973 | 97 s | pass |
+| FAULT=11, timer on | 1,292,251 | 85 s | pass |
+
+With the timer on, the three variants recover through it and pass, so they
+are caught only by the runs with the timer off. The rule without the bit
+also passes with the timer off, because obeying a NACK is always safe; the
+bit is there for time, which the model does not have.
+
+Left out as before: a second lane change before the report, traffic both
+ways and resets together with rounds, and word faults other than ALIGN loss.
+In particular a resend of frame E that is corrupted after the partner's
+switch is not modelled. Under the old rule the report NACK could restart such
+a frame by chance. Under the new one a repeat that finds SDF E selected is
+ignored, so the corrupted frame waits for the retry timer whenever a NACK is
+still outstanding at the receiver.
