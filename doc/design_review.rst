@@ -257,9 +257,14 @@ for loss, duplication and order, and the findings below.
      - A resend of frame E corrupted while the switch NACK is outstanding
        waits for the retry timer (32 us).
      - minor
-     - Older than the rule. A change to the outstanding rule needs its own
-       review.
-     - none yet
+     - Older than the rule. A NACK that stops being outstanding at the SDF
+       of frame E, so that a corrupted resend gets NACK(E) again, is
+       proposed; it needs a message-model run with the repeat bit and its
+       own review. The repeat bit makes the case slightly more likely,
+       because a marked NACK no longer rescues a resend corrupted after it
+       was selected.
+     - top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
+       after a 255-symbol burst at the partner's receiver)
    * - NR-7
      - The strobe also fires when the partner's reported epoch returns to
        the current one without a change, for example after its reset.

@@ -175,6 +175,13 @@ progress. A frame carries at most 64 data words, so the bound never exceeds
 256 bytes, which is 0.005 Gb/s over a 400 us window and 0.010 Gb/s over
 200 us, 0.3% and 0.6% of the 1.6 Gb/s target.
 
+Each pattern starts from an empty router. Traffic is stopped, and the next
+pattern starts only when every packet sent has been received (the check
+named after the case with ``_start``, within 2,000 us). Otherwise the
+packets still queued at the partners and in the RX VC buffers, several
+hundred microseconds of a three-lane line, would carry the destinations of
+the pattern before into the window.
+
 The full-length runs (``make rates``) give every window 2,000 us with
 ``+rate_window_us=2000``, which brings the bound to 0.001 Gb/s, below 0.1% of
 the target. ``scripts/rate_table.py`` tables the lowest figure of each case

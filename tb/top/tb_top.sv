@@ -695,6 +695,24 @@ module tb_top;
     return standard_us;
   endfunction
 
+  // Packets of the pattern before are still queued at the partners and held
+  // in the router when traffic stops, enough for hundreds of microseconds of
+  // a three-lane line. They are let out before the next pattern starts, so
+  // that each window carries its own pattern only. A short +settle_limit_us
+  // leaves packets outstanding and fails the check.
+  task automatic settle(string name);
+    real start = now_us();
+    real limit_us = 2000;
+    real left;
+    if ($value$plusargs("settle_limit_us=%f", limit_us)) ;
+    traffic(0);
+    left = scoreboard_get("outstanding");
+    while (scoreboard_get("outstanding") > 0 && now_us() - start < limit_us) run_us(5);
+    verdict({name, "_start"}, scoreboard_get("outstanding") == 0,
+            $sformatf("%0.0f packets outstanding at the stop, %0.0f after %0.1f us", left,
+                      scoreboard_get("outstanding"), now_us() - start));
+  endtask
+
   task automatic rate(int length, int vc_mask = 'hff);
     bit up;
     string name = $sformatf("rate%0d", length);
@@ -711,6 +729,7 @@ module tb_top;
         verdict({name, "_three_lanes"}, up, $sformatf("maps 7 at %0.1f us", now_us()));
       end
       for (int pattern = 0; pattern < 2; pattern++) begin
+        settle($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes));
         traffic(1, pattern, length);
         run_us(50);
         measure(rate_window(200));
@@ -737,6 +756,7 @@ module tb_top;
         verdict({name, "_three_lanes"}, up, $sformatf("maps 7 at %0.1f us", now_us()));
       end
       for (int pattern = 0; pattern < 2; pattern++) begin
+        settle($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes));
         traffic(1, pattern, 0);
         run_us(100);
         measure(rate_window(400));
