@@ -37,9 +37,10 @@ nextpnr-ecp5 "${options[@]}" --tmg-ripup > "$out/nextpnr.out" 2>&1 &
 router=$!
 while kill -0 "$router" 2> /dev/null; do
   sleep 10
-  iterations=$(grep -c ' iter=' "$out/nextpnr.log" 2> /dev/null || true)
+  # the static placer prints iter= lines too; router lines also give wires=
+  iterations=$(grep -cE ' iter=[0-9]+ wires=' "$out/nextpnr.log" 2> /dev/null || true)
   if [ "${iterations:-0}" -gt "$ripup_limit" ]; then
-    kill "$router"
+    kill "$router" 2> /dev/null || true
     echo "pnr: timing-driven rip-up stopped after $ripup_limit router iterations" | tee "$out/ripup_stopped"
   fi
 done

@@ -66,6 +66,12 @@ if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_RIPUP_LIMIT=20 PNR_OUT=out timeout 1
 else
   echo "MISS endless rip-up not stopped and routed again (see $work.ripup.log)"; misses=$((misses + 1))
 fi
+if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_RIPUP_LIMIT=20 RIPUP_CONVERGES=5 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup_ends.log" 2>&1 &&
+   ! grep -q "rip-up stopped" "$work.ripup_ends.log" && grep -q "met on every clock" "$work.ripup_ends.log"; then
+  echo "ok   rip-up that ends after the placer's iterations is kept"
+else
+  echo "MISS rip-up that ends was stopped or failed (see $work.ripup_ends.log)"; misses=$((misses + 1))
+fi
 
 # the rate table passes good figures and refuses a slow figure or a missing log
 if python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/good" rate64 > "$work.rates.log" 2>&1 &&
