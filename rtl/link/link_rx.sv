@@ -507,6 +507,7 @@ module link_rx
   // RX VC buffers
   logic [7:0]  start;
   logic [7:0]  finish;
+  logic [7:0]  finish_next;
   logic [35:0] head_word [8];
   logic [35:0] read_data [8];
   logic [7:0]  event_request;
@@ -525,6 +526,7 @@ module link_rx
       .head_word     (head_word[v]),
       .start         (start[v]),
       .finish        (finish[v]),
+      .finish_next   (finish_next[v]),
       .read_data     (read_data[v]),
       .read_pointer  (read_pointer[v]),
       .event_request (event_request[v]),
@@ -545,15 +547,20 @@ module link_rx
   logic [3:0]  stream_parity;
   logic        stream_parity_error;
   logic [35:0] stream_word;
+  logic        stream_end_next;
 
   assign accept      = xin_grant && stream_idle && head_valid[xin_grant_vc];
-  assign start       = accept ? 8'(1) << xin_grant_vc : 8'd0;
-  assign stream_end  = stream_bytes != '0 && stream_bytes <= 11'd4;
   assign finish      = stream_end ? stream_vc : 8'd0;
+  assign finish_next = stream_end_next ? stream_vc : 8'd0;
   assign header_word = head_word[xin_grant_vc];
 
+  // start reaches the RAM addresses, so each VC decodes its own grant
+  always_comb
+    for (int v = 0; v < 8; v++)
+      start[v] = xin_grant && stream_idle && xin_grant_vc == 3'(v) && head_valid[v];
+
   // The header leaves from the VC's registered copy and the payload from the
-  // RAM outputs, so the grant never steers the wide select of the RAM words.
+  // registered RAM words, so the grant never steers the wide select.
   always_comb begin
     stream_word = '0;
     for (int v = 0; v < 8; v++)
@@ -562,18 +569,29 @@ module link_rx
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stream_idle   <= 1'b1;
-      stream_bytes  <= '0;
-      stream_vc     <= '0;
-      stream_parity <= '0;
-      xin_valid     <= 1'b0;
-      xin_data      <= '0;
-      xin_last      <= 1'b0;
-      ev_packet_in  <= 1'b0;
+      stream_idle     <= 1'b1;
+      stream_bytes    <= '0;
+      stream_end      <= 1'b0;
+      stream_end_next <= 1'b0;
+      stream_vc       <= '0;
+      stream_parity   <= '0;
+      xin_valid       <= 1'b0;
+      xin_data        <= '0;
+      xin_last        <= 1'b0;
+      ev_packet_in    <= 1'b0;
     end else begin
       ev_packet_in  <= stream_end;
       stream_parity <= stream_idle ? header_word[35:32] : stream_word[35:32];
       xin_data      <= stream_idle ? header_word[31:0] : stream_word[31:0];
+      // the last two words of a stream are flagged from the byte count a cycle ahead
+      if (accept) begin
+        stream_end      <= header_word[18:8] != '0 && header_word[18:8] <= 11'd4;
+        stream_end_next <= header_word[18:8] > 11'd4 && header_word[18:8] <= 11'd8;
+      end else begin
+        stream_end      <= stream_bytes > 11'd4 && stream_bytes <= 11'd8;
+        stream_end_next <= stream_bytes > 11'd8 && stream_bytes <= 11'd12;
+      end
+
       if (accept) begin
         stream_idle  <= 1'b0;
         stream_bytes <= header_word[18:8];
@@ -622,6 +640,9 @@ module link_rx
   always @(posedge clk or posedge rst)
     if (!rst && xin_grant && !accept)
       $error("link_rx: grant of vc %0d refused (stream busy or no head)", xin_grant_vc);
+  always @(posedge clk or posedge rst)
+    if (!rst && stream_end != (stream_bytes != '0 && stream_bytes <= 11'd4))
+      $error("link_rx: stream end flag wrong at %0d bytes", stream_bytes);
 `endif
 
 endmodule

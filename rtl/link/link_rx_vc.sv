@@ -11,6 +11,7 @@ module link_rx_vc (
   output logic [35:0] head_word,
   input  logic        start,
   input  logic        finish,
+  input  logic        finish_next,
   output logic [35:0] read_data,
   output logic [10:0] read_pointer,
 
@@ -29,7 +30,10 @@ module link_rx_vc (
 
   logic [6:0]  state;
   logic [10:0] pointer_next;
+  logic [10:0] pointer_after;
   logic [9:0]  read_address;
+  logic [35:0] ram_data;
+  logic [10:0] boundary_seen;
   logic        advance;
 
   // Two 1,024 x 18 blocks. Split by address into two 512 x 36 halves, the
@@ -43,20 +47,22 @@ module link_rx_vc (
     .rclk  (clk),
     .ren   (1'b1),
     .raddr (read_address),
-    .rdata (read_data)
+    .rdata (ram_data)
   );
 
-  // header checks on the registered head word
-  logic [15:0] length;
-  logic        malformed;
-  logic        parity_error;
-  logic [10:0] head_words;
+  // The RAM is read a cycle early and its word registered beside the block,
+  // so read_data carries the same word in the same cycle as an unregistered
+  // read would, without the block's clock to output. The boundary is seen a
+  // cycle late, which keeps every read of a complete packet at least one
+  // edge after its last write, as before.
+  always_ff @(posedge clk)
+    read_data <= ram_data;
 
-  assign length       = head_word[23:8];
-  assign malformed    = length == 16'd0 || length > 16'd2044;
-  assign parity_error = head_word[35:32] != {^head_word[31:24], ^head_word[23:16],
-                                             ^head_word[15:8], ^head_word[7:0]};
-  assign head_words   = 11'((12'(head_word[18:8]) + 12'd7) >> 2);
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      boundary_seen <= '0;
+    else
+      boundary_seen <= boundary;
 
   assign event_request = state == DROP;
 
@@ -75,20 +81,55 @@ module link_rx_vc (
   logic        offer;
   logic        tail_ahead;
 
+  // Header checks. The length check and the position of the header after
+  // the head are registered as the head word loads, for CHECK and the first
+  // STREAM cycle, which are the only states that use them.
+  logic [15:0] length;
+  logic [10:0] incoming_pointer;
+  logic        malformed;
+  logic        parity_error;
+  logic [10:0] ahead_target;
+
+  assign length           = state == FETCH || ahead_here ? read_data[23:8] : ahead_word[23:8];
+  assign incoming_pointer = state == FETCH ? read_pointer : ahead_pointer;
+  assign parity_error     = head_word[35:32] != {^head_word[31:24], ^head_word[23:16],
+                                                 ^head_word[15:8], ^head_word[7:0]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      malformed    <= 1'b0;
+      ahead_target <= '0;
+    end else begin
+      malformed    <= length == 16'd0 || length > 16'd2044;
+      ahead_target <= incoming_pointer + 11'((12'(length[10:0]) + 12'd7) >> 2);
+    end
+
   assign tail_ahead = state == STREAM && finish && offer;
   assign ahead_read = state == AHEAD || tail_ahead;
 
-  // In EMPTY the RAM reads the pointer, so the word read on the edge after
-  // the boundary is seen to move is already written. The header leaves from
-  // head_word, so in READY the RAM already reads the first payload word and a
-  // grant never reaches the read address. While a packet streams, the
-  // pointer runs two words ahead of the output and their room counts as free
-  // a little early, which is safe because a credit takes far longer than that
-  // to come back as a frame.
-  assign advance      = start || state == STREAM || (state == DROP && event_grant);
-  assign read_address = ahead_read ? ahead_pointer[9:0] :
-                        state == READY || state == STREAM || (state == DROP && event_grant)
-                        ? pointer_next[9:0] : read_pointer[9:0];
+  // The address is the one that the next cycle reads (see read_data). In
+  // EMPTY that is the pointer, so the word FETCH takes was read after the
+  // boundary was seen to move. The header leaves from head_word, so READY
+  // already reads the first payload word and STREAM the following ones. A
+  // grant meets only the last multiplexer before the address. A read in DROP
+  // is used only after a drop grant, so it always takes the word after the
+  // pointer. While a packet streams, the pointer runs two words ahead of the
+  // output and their room counts as free a little early, which is safe
+  // because a credit takes far longer than that to come back as a frame.
+  logic [9:0]  ahead_pointer_next;
+  logic        ahead_read_next;
+  logic [9:0]  waiting_address;
+
+  assign advance            = start || state == STREAM || (state == DROP && event_grant);
+  assign ahead_pointer_next = state == CHECK || (state == STREAM && loaded) ? ahead_target[9:0]
+                                                                            : ahead_pointer[9:0];
+  assign ahead_read_next    = (state == CHECK && !malformed) ||
+                              (state == STREAM && finish_next && (loaded ? !malformed : offer));
+  assign waiting_address    = ahead_read_next ? ahead_pointer_next :
+                              state == STREAM && (!finish || offer) ? pointer_after[9:0] :
+                              state == STREAM || state == DROP || state == AHEAD || state == READY
+                              ? pointer_next[9:0] : read_pointer[9:0];
+  assign read_address       = start ? pointer_after[9:0] : waiting_address;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -97,6 +138,7 @@ module link_rx_vc (
       head_word     <= '0;
       read_pointer  <= '0;
       pointer_next  <= 11'd1;
+      pointer_after <= 11'd2;
       head_pointer  <= '0;
       ahead_pointer <= '0;
       ahead_here    <= 1'b0;
@@ -106,12 +148,13 @@ module link_rx_vc (
       offer         <= 1'b0;
     end else begin
       if (advance) begin
-        read_pointer <= pointer_next;
-        pointer_next <= pointer_next + 11'd1;
+        read_pointer  <= pointer_next;
+        pointer_next  <= pointer_after;
+        pointer_after <= pointer_after + 11'd1;
       end
 
       // the word read ahead is a header only if its packet is complete
-      ahead_here <= ahead_read && boundary != ahead_pointer;
+      ahead_here <= ahead_read && boundary_seen != ahead_pointer;
       if (ahead_here && !start) begin
         ahead_word  <= read_data;
         ahead_valid <= 1'b1;
@@ -119,7 +162,7 @@ module link_rx_vc (
 
       case (state)
         EMPTY:
-          if (boundary != read_pointer)
+          if (boundary_seen != read_pointer)
             state <= FETCH;
 
         FETCH: begin
@@ -130,7 +173,7 @@ module link_rx_vc (
 
         CHECK: begin
           event_parity  <= parity_error;
-          ahead_pointer <= head_pointer + head_words;
+          ahead_pointer <= ahead_target;
           ahead_valid   <= 1'b0;
           state         <= malformed ? DROP : AHEAD;
         end
@@ -158,7 +201,7 @@ module link_rx_vc (
           loaded <= 1'b0;
           if (loaded) begin
             offer         <= !malformed;
-            ahead_pointer <= head_pointer + head_words;
+            ahead_pointer <= ahead_target;
           end
           if (finish) begin
             offer <= 1'b0;
@@ -172,5 +215,28 @@ module link_rx_vc (
     end
 
   assign head_valid = state == READY || (state == STREAM && offer);
+
+  // contract checks: the registered next header position, and every word
+  // taken equal to what an unregistered read of the previous cycle's
+  // address would give
+`ifndef SYNTHESIS
+  logic [9:0] check_address;
+
+  always @(posedge clk or posedge rst)
+    if (!rst && (state == CHECK || (state == STREAM && loaded)) &&
+        ahead_target != head_pointer + 11'((12'(head_word[18:8]) + 12'd7) >> 2))
+      $error("link_rx_vc: next header position %0d registered for head at %0d", ahead_target,
+             head_pointer);
+
+  always_ff @(posedge clk)
+    check_address <= ahead_read ? ahead_pointer[9:0] :
+                     state == READY || state == STREAM ? pointer_next[9:0] : read_pointer[9:0];
+
+  always @(posedge clk or posedge rst)
+    if (!rst && (state == FETCH || state == STREAM || ahead_here) &&
+        read_data !== buffer.memory[check_address])
+      $error("link_rx_vc: read word %h differs from word %h at %0d", read_data,
+             buffer.memory[check_address], check_address);
+`endif
 
 endmodule

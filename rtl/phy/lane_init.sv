@@ -67,6 +67,9 @@ module lane_init (
   localparam int TIMER_BITS = 18;
 
   logic [TIMER_BITS-1:0] timer;
+  logic                  wait_done;
+  logic                  timer_full;
+  logic                  timed_out;
   logic [2:0]            next_state;
   logic                  restart_timer;
   logic                  failed;
@@ -89,7 +92,7 @@ module lane_init (
           next_state = WAIT;
 
       WAIT:
-        if (timer == TIMER_BITS'(WAIT_CYCLES - 1))
+        if (wait_done)
           next_state = live_valid ? STARTED : TRAINING;
 
       TRAINING:
@@ -98,13 +101,13 @@ module lane_init (
         else if (take_result) begin
           next_state = result_ok ? STARTED : WAIT;
           failed     = !result_ok;
-        end else if (&timer) begin
+        end else if (timer_full) begin
           next_state = WAIT;
           failed     = 1'b1;
         end
 
       STARTED, CONNECTING, CONNECTED: begin
-        if (timer >= TIMER_BITS'(init_timeout)) begin
+        if (timed_out) begin
           next_state = WAIT;
           failed     = 1'b1;
         end
@@ -154,6 +157,23 @@ module lane_init (
       timer          <= restart_timer ? '0 : (&timer ? timer : timer + 1'b1);
       active         <= next_state == ACTIVE;
       attempt_failed <= failed;
+    end
+  end
+
+  // Timer compares are made on the next count and registered, so that the
+  // compare, the next state and the restart are not one path. The timeout
+  // compare sees init_timeout a cycle late, which shifts a timeout only in
+  // the cycle after a write of the register.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wait_done  <= 1'b0;
+      timer_full <= 1'b0;
+      timed_out  <= 1'b0;
+    end else begin
+      wait_done  <= !restart_timer && timer == TIMER_BITS'(WAIT_CYCLES - 2);
+      timer_full <= !restart_timer && &timer[TIMER_BITS-1:1];
+      timed_out  <= restart_timer ? init_timeout == '0 :
+                                    (TIMER_BITS+1)'(timer) + 1'b1 >= (TIMER_BITS+1)'(init_timeout);
     end
   end
 

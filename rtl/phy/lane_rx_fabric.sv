@@ -210,8 +210,6 @@ module lane_rx_fabric
       commas        <= '0;
       hunt_count    <= '0;
       slip_request  <= 1'b0;
-      error_history <= '0;
-      window_errors <= '0;
       loss_armed    <= 1'b0;
     end else begin
       slip_request <= 1'b0;
@@ -243,19 +241,11 @@ module lane_rx_fabric
               hunt_count <= '0;
             end else if (sym_comma) begin
               commas <= commas + 1'b1;
-              if (&commas) begin
-                sync_state    <= SYNC;
-                error_history <= '0;
-                window_errors <= '0;
-              end
+              if (&commas)
+                sync_state <= SYNC;
             end
 
           default: begin
-            error_history <= {error_history[62:0], bad_symbol};
-            if (bad_symbol && !error_history[63])
-              window_errors <= window_errors + 7'd1;
-            else if (!bad_symbol && error_history[63])
-              window_errors <= window_errors - 7'd1;
             if (sync_lost) begin
               sync_state <= HUNT;
               hunt_count <= '0;
@@ -263,6 +253,25 @@ module lane_rx_fabric
           end
         endcase
       end
+    end
+  end
+
+  // The error window counts only in SYNC and is cleared in every other
+  // state, so it needs neither the hunt request nor the loss of signal. A
+  // count made in the cycle that leaves SYNC is cleared before it is read.
+  always_ff @(posedge clk or posedge rst_align) begin
+    if (rst_align) begin
+      error_history <= '0;
+      window_errors <= '0;
+    end else if (sync_state != SYNC) begin
+      error_history <= '0;
+      window_errors <= '0;
+    end else if (sym_valid) begin
+      error_history <= {error_history[62:0], bad_symbol};
+      if (bad_symbol && !error_history[63])
+        window_errors <= window_errors + 7'd1;
+      else if (!bad_symbol && error_history[63])
+        window_errors <= window_errors - 7'd1;
     end
   end
 
