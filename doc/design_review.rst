@@ -220,13 +220,18 @@ for loss, duplication and order, and the findings below.
      - The repeated NACK is sent with the repeat bit (byte 2 bit 1) unless
        another NACK request is merged into it. A transmitter takes a marked
        NACK(n) as an ACK(n) once it has selected SDF n since its last resend
-       request (``link_rx``, ``link_tx``, partner model).
+       request (``link_rx``, ``link_tx``, partner model). A second review
+       worked eight cases and found the rule sound for loss, duplication and
+       order and the RTL matching it (NR-8 to NR-10).
      - message model runs ``msg_rounds*`` with and without the retry timer,
        and three planted variants that fail; link smoke cases
        ``marked_ignored``, ``marked_obeyed``, ``unmarked_obeyed``,
        ``mark_sent``, ``report_alone``, ``report_with_switch`` and
-       ``mark_received``; top-level ``lanekill`` (worst 4.36 us, was
-       5.09 us) and ``mirror_lanekill`` (worst 4.15 us)
+       ``mark_received``; independent link bench ``marked_ignored``,
+       ``marked_obeyed``, ``unmarked_obeyed``, ``mark_sent`` and
+       ``reported`` (switch at B to first commit 187 cycles with and without
+       the report, 267 before the mark); top-level ``lanekill`` (worst
+       4.36 us, was 5.09 us) and ``mirror_lanekill`` (worst 4.15 us)
    * - NR-2
      - Either simpler refinement (a receiver condition on SDF E, or a
        transmitter that ignores every NACK(n) while resending n) leaves a
@@ -270,6 +275,28 @@ for loss, duplication and order, and the findings below.
        the current one without a change, for example after its reset.
      - minor
      - None while the link being up gates the NACK.
+     - none
+   * - NR-8
+     - A lane kill where A's resend of E is corrupted after A selected it.
+       B's switch NACK is outstanding and the marked NACK acts as an ACK, so
+       frame E waits for the retry timer, 33.1 us after the report.
+     - minor (two faults)
+     - Proposed: end the outstanding NACK when an SDF numbered E arrives,
+       after a model run with a word fault among the rounds. Until then the
+       specification states the 32 us case.
+     - link bench ``reported_timer``
+   * - NR-9
+     - The rule's argument covered only the partner's switches before its
+       repeat. The text did not say that only an obeyed NACK is a request or
+       that a link reset clears the record.
+     - minor
+     - The three sentences are in the specification (Transmitter and retry).
+     - none (reasoning in the review)
+   * - NR-10
+     - NACKS_RECEIVED counts a marked NACK taken as an ACK, and the register
+       reference did not say so.
+     - minor
+     - Stated in the register reference.
      - none
 
 Status of the covering tests

@@ -186,7 +186,8 @@ Offset  Name                 Access Reset        Contents
 0x10    FRAMES_SENT          CW     0            first-time frames
 0x11    FRAMES_RESENT        CW     0            frames sent again
 0x12    NACKS_SENT           CW     0
-0x13    NACKS_RECEIVED       CW     0
+0x13    NACKS_RECEIVED       CW     0            every NACK received, a repeat taken
+                                                 as an ACK included
 0x14    CRC_ERRORS           CW     0            frames discarded for a bad CRC-16 or an
                                                  erroneous word
 0x15    SEQUENCE_ERRORS      CW     0            frames discarded for their number or framing

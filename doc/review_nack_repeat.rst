@@ -357,3 +357,306 @@ bandwidth is lost or two faults are needed.
      - None needed while ``up`` gates the NACK. Otherwise clear the edge
        register only at a change of ``epoch``.
      - none
+
+Review of the marked NACK
+-------------------------
+
+The fix of F1 marks the repeated NACK with bit 1 of byte 2, and a
+transmitter takes a marked NACK(n) as an ACK(n) when it has selected SDF n
+since its last resend request. The specification's link layer (Receiver, and
+Transmitter and retry), the message model and its run record (link protocol
+models, section Repeat bit on the NACK of the report) and the RTL change in
+``link_rx``, ``link_tx`` and ``link_layer`` were read. The cases below were
+worked from the specification's text alone. The link bench was given cases
+written from the same text, and they ran on the RTL. The Murphi model and
+the top-level testbench were not rerun for this review, so their figures
+below are those of the change's own run record.
+
+Timelines use the figures table above on three lanes, two lanes in
+parentheses, from the declaration at end A (t = 0). As in the
+specification's resume budget, a resend starts when its request takes effect.
+Frames from A to B are numbered from 38, and B's E is 40 unless a case says
+otherwise. The record is the set of SDF numbers that A has selected since its
+last resend request.
+
+Clean lane kill, base equal to E
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ==================================================================
+Time (us) Event
+========= ==================================================================
+0.15      A's change round leaves; frame 40 goes on in its first sending
+0.75      B switches on A's round, discards frame 40 and sends NACK(40)
+          without the mark
+1.45      A switches on B's round (a request), aborts the frame in
+          progress and resends from 40; record {40}
+1.65      B's NACK(40) reaches A and is obeyed (a request); record cleared,
+          EDF_ABORT and SDF 40 at once; record {40}
+2.1       A's answer round reports B's epoch; B strobes
+3.0       marked NACK(40) reaches A; 40 is in the record, so it acts as
+          ACK(40) and frame 40 goes on
+3.64      B commits 40 (4.38 us on two lanes)
+========= ==================================================================
+
+No frame is lost, duplicated or reordered. Before the mark the same NACK
+restarted frame 40 at 3.0 us and B committed at 4.99 us (5.73 us). The
+unmarked pair of A's own switch and B's switch NACK still costs up to 0.2 us
+of frame 40, as it did before the repeated NACK existed. The link bench case ``reported``
+now gives 187 cycles from a switch at B to its first commit both with and
+without a strobe 80 cycles after the switch (267 cycles before the mark).
+The change's own record gives ``lanekill`` a worst resume of 4.36 us into
+the router on two lanes. The rule's text is enough to build this case from.
+
+Lost first ALIGN at the router and at the partner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the router, A loses the first ALIGN of B's change round and base is 39,
+because B's ACK(40) reached A while A was resynchronising.
+
+========= ==================================================================
+Time (us) Event
+========= ==================================================================
+0.75      B switches and sends NACK(40); it reaches A at 1.65 and is
+          discarded while A resynchronises
+2.52      A switches on B's repeat (a request) and resends from 39;
+          record {39}
+4.01      A selects SDF 40 in its go-back-N resend; record {39, 40}
+4.72      marked NACK(40) reaches A and acts as ACK(40)
+6.00      B commits 40
+========= ==================================================================
+
+With base at 38, SDF 40 is not yet selected at 4.72 us, so the marked NACK is
+obeyed and B commits at 6.71 us, the specification's figure, instead of
+7.49 us without it. The mark therefore keeps the resend that the repeated
+NACK exists for. Both figures exceed 5 us, as the specification's resume
+section says, and the case is measured there (``bit_errors``, 3.37 and
+3.72 us in the change's record).
+
+At the partner, B loses the first ALIGN of A's round and switches on A's
+repeat at 1.82 us. Its switch NACK(40) reaches A at 2.72 us and is obeyed,
+since A's receiver switched at 1.45 us and is no longer resynchronising. A's
+answer round reaches B after B's switch, and the marked NACK(40) reaches A at
+about 3.0 us with 40 in the record, so it acts as an ACK. B commits at
+about 4.7 us, as without the repeated NACK. Where A's answer round instead
+completes B's resynchronisation, B switches and sees the report in one round,
+the two NACK requests merge and the NACK leaves unmarked, as the text asks.
+No frame is lost, duplicated or reordered in either direction.
+
+SDF n selected before the last request only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the lost-ALIGN case with base at 38. Frame 40 was sent for the first
+time before the kill and discarded by B at its switch. A's switch at 2.52 us
+clears the record, and at 4.72 us A is resending 39. The marked NACK(40) is
+obeyed, A ends 39 with EDF_ABORT and resends from 40. Ignoring it would have
+been wrong, because the only SDF 40 that A had selected reached B before
+B's switch. The link bench case ``marked_obeyed`` forges this on the line
+with a NACK and with a map switch as the request.
+
+Two lane losses before the epoch report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane X is declared at 0 and lane Y at 0.5 us. A takes its second epoch at
+0.95 us (12 rows after its first round), B at 1.65 us.
+
+========= ==================================================================
+Time (us) Event
+========= ==================================================================
+0.5       A's receiver loses lane Y of its map and resynchronises; B's
+          first round (with lane Y) cannot complete at A
+0.75      B switches to A's first epoch, NACK(40), discarded at A at 1.65
+1.55      B switches to A's second epoch, discards frame 40, NACK(40)
+2.25      A switches to B's second epoch (a request); record {40}
+2.45      B's second NACK(40) is obeyed; record {40}
+2.9       A's round reports B's current epoch; B strobes
+3.8       marked NACK(40) acts as ACK(40)
+4.44      B commits 40, 3.94 us after the second declaration
+========= ==================================================================
+
+A report of B's first epoch gives no strobe, because B has moved on. If A
+declares lane Y late and takes its second epoch at 2.6 us, the marked
+NACK(40) still acts as ACK(40) at 3.8 us, but B's switch to that epoch at
+3.2 us has already discarded the SDF 40 that A selected at 2.25 us. B's
+switch NACK, unmarked, reaches A at 4.1 us and is obeyed, so nothing is
+lost. The specification justifies the rule with "that last request came
+after the partner's receiver switched", and this case shows that it holds
+only for the switches made before the partner sent its repeat. The rule is
+still sound, because every later switch sends its own unmarked NACK. This is
+finding F9. Neither the message model (its run with two lane changes is left
+out) nor a bench case has two changes before a report.
+
+Marked and unmarked NACKs of other numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One direction of a link delivers in order, and B's NACK numbers never fall
+within a session, so a marked NACK can only follow or precede an unmarked one
+with a number at least as high. An unmarked NACK(40) followed by a marked
+NACK(42), after B committed 40 and 41, is taken as ACK(42) if SDF 42 is in
+the record and otherwise obeyed, which skips the resend of 41 that B already
+holds. A marked NACK(40) followed by an unmarked NACK(41) for a bad frame 41
+leaves the second always obeyed. A marked NACK one behind E (a frame
+committed between the pick and the departure) costs at most one duplicate
+frame, as for any NACK. When the report and another NACK request meet before
+the word leaves, one unmarked NACK goes out. The bench case ``mark_sent``
+checks that in the same cycle and in both orders while B's line is stalled.
+Both ends changing together (F3) then leaves either one unmarked NACK or an
+unmarked NACK followed a few cycles later by a marked one, which is ignored
+once A has selected SDF E, so F3's restart is at most a few words.
+
+Marked NACK lost on the wire
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Taking the lost-ALIGN case with base at 38, A resends 38 and 39, which B
+drops as duplicates with ACK(40), and then 40 itself. B commits at about
+7.5 us. No retry timer is needed, because a go-back-N resend from base
+always reaches E. Without stale frames the loss costs nothing. The case needs
+a second fault. The bench cannot drop a marked NACK on purpose, because the
+line's NACK drop matches byte 2 equal to 1 only, and the message model has no
+word loss with rounds.
+
+Retry timer and a full window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A retry timeout is a resend request and clears the record. With B's ACKs
+lost and the window full, A resends from base after the timeout, and a
+marked NACK(base) arriving during that resend acts as an ACK. The bench
+case ``marked_ignored`` shows this with a timeout as the request.
+
+The weakness of F6 grows with the mark. After B's switch its NACK(40) stays
+outstanding until 40 commits. If A's resend of 40 is corrupted after A
+selected it, B sends no NACK, and the marked NACK of the report now acts as
+an ACK, so only A's retry timer recovers frame 40. Before the mark, the
+repeated NACK restarted the frame whenever the error came before the
+report. The link bench case ``reported_timer`` measured B's next commit
+2,485 to 2,486 cycles (33.1 us) after the strobe, one timeout each, in three
+rounds. With the mark planted away (every NACK obeyed), the same case
+commits 157 cycles after the strobe. The behaviour follows from the
+specification's rules for an outstanding NACK and for a marked NACK, but
+its resume section does not state it. It needs a bit error in the resent
+frame as well as the lane loss. This is finding F8.
+
+Link reset in between
+~~~~~~~~~~~~~~~~~~~~~
+
+A link reset clears link state and numbers restart at 0. If the record
+survived the reset, a SDF 3 selected before the reset would make a marked
+NACK(3) of the new session act as an ACK before A had sent the new frame 3,
+and that frame would wait for the retry timer. ``link_tx`` clears the record
+with the rest of the session. The specification does not list the record
+among the state that a reset clears. A strobe while the link is down gives
+no NACK, since the new session starts from E = 0 (F7). This is part of
+finding F9.
+
+Message model coverage of these cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ========================================
+Case                                         In the message model
+============================================ ========================================
+Clean lane kill                              yes, without time
+Lost first ALIGN at either end               yes, one ALIGN loss per run
+SDF n selected before the last request only  reachable with a stale frame, no cover
+Two lane losses before the report            no, the run is left out
+Marked and unmarked NACKs, merged requests   merge yes (FAULT=11 fails without it)
+Marked NACK lost on the wire                 no word loss with rounds
+Retry timer, full window                     window of 2, timer on and off
+Resend of E corrupted after selection (F8)   no, said in the run record
+Link reset in between                        no, the reset run was not decided
+============================================ ========================================
+
+RTL of the marked NACK
+~~~~~~~~~~~~~~~~~~~~~~
+
+``link_rx`` marks the NACK of a report alone. A switch or a NACK of an
+erroneous frame in the same cycle removes the mark, and ``link_tx`` keeps it
+on a pending NACK only while every request merged into it was a report.
+``link_tx`` keeps a 32-bit record indexed by the low five bits of the
+sequence number. The record is set at the pick of any SDF, cleared whole at
+an obeyed in-range NACK, a map switch, a retry timeout or a session clear,
+and the slot of next is cleared as next advances onto it. With a window of
+24 a set slot can only belong to the frame that carries that number. An SDF
+picked in the cycle of a request is not recorded, and a marked NACK taken as
+an ACK moves base and the resend pointer as an ACK does. This matches the
+rule. One difference from the documents was found. ``ev_nack_received``
+also counts a marked NACK taken as an ACK, and the register reference says
+nothing on whether NACKS_RECEIVED includes it (F10). The timing of the new
+32-to-1 select on the acknowledge path was not looked at.
+
+Bench cases
+~~~~~~~~~~~
+
+The link bench's transmitter monitor now follows the rule. It keeps the
+SDFs sent since the last NACK it saw obeyed, map switch or retry timeout,
+takes a marked NACK for one of them as an ACK, and accepts either outcome
+within the abort grace of a request, where the pipeline hides the order.
+The first part of the case ``reported`` strobed the report with no request
+at A, which the specification excludes. A's ALIGN words report B's epoch only
+after A's receiver switched, and that switch is a resend request at A, so the
+part now sends a switch to A 80 cycles before the strobe. Its strobes under
+load still come without a switch at A, which is harmless there because they
+check only when B's NACK leaves. The weakness that the old premise showed is kept
+as ``reported_timer``, which checks the behaviour that the rules give (F8).
+
+=================== ================================================ =========== =========================
+Case                Stimulus                                         Result      Planted edit that fails it
+=================== ================================================ =========== =========================
+``marked_ignored``  marked NACK(n) with SDF n selected since a NACK, 15 of 15    every NACK obeyed
+                    a map switch, a retry timeout or in its first    ignored
+                    sending
+``marked_obeyed``   marked NACK(base + 2) during the resend of base  10 of 10    record not cleared at a
+                    after a NACK or a map switch                     obeyed      request
+``unmarked_obeyed`` unmarked NACK(n) with SDF n selected since the   12 of 12    the record applied to
+                    last request                                     obeyed      unmarked NACKs
+``mark_sent``       report alone, switch alone, both in one cycle,   18 of 18    mark never sent; switch
+                    each while the other waits, report with an       as given    in the same cycle keeps
+                    error NACK outstanding                                       it; a merge keeps it
+``reported_timer``  resend of E corrupted after a switch at B, then  33.1 us,    every NACK obeyed; mark
+                    the report                                       1 timeout   never sent
+=================== ================================================ =========== =========================
+
+Each planted edit was made in a copy of ``rtl/link`` and failed the case
+named with the case's own check. The whole bench, with the five cases added
+to its list, passed (27 cases and 35 negative checks).
+
+Findings on the marked NACK
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Proposed fix
+     - Test or run
+   * - F8
+     - Lane kill with A's resend of E corrupted after A selected it. B's
+       switch NACK is outstanding and the marked NACK acts as an ACK, so
+       frame E waits for the retry timer (33.1 us from the report). Before
+       the mark the repeated NACK recovered it when the error came before
+       the report.
+     - minor (two faults)
+     - End the outstanding NACK when an SDF numbered E arrives, so that a
+       bad resend of E gets a NACK at once. A duplicate is still never
+       answered with a NACK, so the full-window deadlock stays closed. Model
+       it first with a word fault among the rounds. Until then, state the
+       32 us case in the resume section.
+     - link bench ``reported_timer``
+   * - F9
+     - The text's argument covers only the partner's switches before its
+       repeat (two lane losses, A's second change late), does not say that
+       an ignored or stale NACK is not a request, and does not say that a
+       link reset clears the record.
+     - minor
+     - Add to the rule that every later switch of the partner sends its own
+       unmarked NACK, that a request is a NACK obeyed, and that a link reset
+       clears the record.
+     - none (reasoning above)
+   * - F10
+     - NACKS_RECEIVED and ``ev_nack_received`` count a marked NACK taken as
+       an ACK, and the register reference does not say so.
+     - minor
+     - Say in the register reference that every NACK received is counted,
+       a repeat taken as an ACK included.
+     - none

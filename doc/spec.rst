@@ -482,6 +482,15 @@ restart frame n. Ignoring a NACK cannot lose, duplicate or reorder a frame,
 because the receiver commits only frame E. A partner that does not set the
 bit sends plain NACKs, which are always obeyed. An SDF selected in the cycle
 of a resend request does not count, because the request aborts its frame.
+Only a NACK that is obeyed is a resend request. A stale NACK, or a repeat
+taken as an ACK, is none. Every later switch of the partner sends its own
+unmarked NACK, and a link reset clears the record of selected SDFs.
+
+A resend of frame E that is corrupted after it was selected, while the
+partner's switch NACK is still outstanding, is not rescued by the repeat,
+which is taken as an ACK. The partner sends no further NACK until a frame E
+is committed, so frame E waits for the retry timer (32 us). This needs two
+faults, a lane loss and a corruption of the resend.
 
 The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register

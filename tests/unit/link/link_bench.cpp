@@ -543,6 +543,9 @@ void Sink::observe(Port &port, int64_t cycle) {
 
 void TxMonitor::reset() {
   base = next = 0;
+  std::fill(std::begin(selected_at), std::end(selected_at), -1);
+  resend_at = -1;
+  marked_watch = -1;
   std::fill(std::begin(granted), std::end(granted), 0);
   std::fill(std::begin(consumed), std::end(consumed), 0);
   in_frame = false;
@@ -656,6 +659,7 @@ void TxMonitor::sent(const Word &word, int64_t cycle, bool up) {
                                              std::to_string(consumed[frame_vc]) + ")");
         consumed[frame_vc]++;
         next++;
+        selected_at[next] = -1;
         first_frames++;
         first_vc[frame_vc]++;
         first_time = true;
@@ -681,6 +685,13 @@ void TxMonitor::sent(const Word &word, int64_t cycle, bool up) {
         report->error(cycle, "sequence", name + " SDF numbered " + std::to_string(number) + " with base " +
                                              std::to_string(base) + " and next " + std::to_string(next));
         first_time = false;
+      }
+      selected_at[number] = cycle;
+      if (number == marked_watch && cycle <= marked_until) {
+        // this SDF was selected before the NACK reached the transmitter, so ignoring it is also right
+        marked_obeyed--;
+        marked_doubtful++;
+        marked_watch = -1;
       }
       if (sdf_after >= 0 && cycle > sdf_after) {
         sdf_seen.push_back({cycle, number});
@@ -761,6 +772,22 @@ void TxMonitor::received(const Word &word, int64_t cycle, bool up) {
     if (nack) nacks_clean++;
     if (uint8_t(byte1 - base) <= uint8_t(next - base)) {
       base = byte1;
+      if (nack && (byte2 & 2) && selected_since(byte1)) {
+        // a marked NACK(n) is an ACK(n) once SDF n was selected since the last resend request
+        nacks_in_range++;
+        if (selected_at[byte1] - resend_at > kAbortGrace) {
+          marked_ignored++;
+        } else {
+          marked_doubtful++;
+          armed = true;
+        }
+        return;
+      }
+      if (nack && (byte2 & 2)) {
+        marked_obeyed++;
+        marked_watch = byte1;
+        marked_until = cycle + kAbortGrace;
+      }
       if (nack) {
         nacks_in_range++;
         trigger(cycle);
@@ -781,6 +808,8 @@ void TxMonitor::received(const Word &word, int64_t cycle, bool up) {
 }
 
 void TxMonitor::trigger(int64_t cycle) {
+  std::fill(std::begin(selected_at), std::end(selected_at), -1);
+  resend_at = cycle;
   if (break_mode == "sequence") return;
   if (pending_resend >= 0 && cycle - pending_resend <= kAbortGrace)
     pending_resend = -1;
@@ -914,6 +943,7 @@ void RxMonitor::sent(const Word &word, int64_t cycle) {
     report->error(cycle, "ack", name + (nack ? " NACK(" : " ACK(") + std::to_string(number) +
                                     ") ahead of the frames committed (E = " + std::to_string(expected) + ")");
   if (nack) {
+    nacks.push_back({cycle, number, byte_of(word.data, 2)});
     if (!cause)
       report->error(cycle, "dup_nack", name + " NACK(" + std::to_string(number) +
                                            ") without an erroneous word, bad frame, framing error or map switch "

@@ -281,6 +281,7 @@ class Sink {
 // mirror of one end's transmitter, from the words it sends and the ACK, NACK and FCT it receives
 class TxMonitor {
  public:
+  TxMonitor() { reset(); }
   std::string name;
   Report *report = nullptr;
   std::string break_mode;
@@ -298,6 +299,12 @@ class TxMonitor {
   int64_t watch_from = -1;
   int fcts_taken = 0;
 
+  // marked NACKs, judged against the SDFs sent since the last resend request
+  int64_t marked_ignored = 0, marked_obeyed = 0, marked_doubtful = 0;
+  int64_t resend_at = -1;
+  int64_t selected_at[256];
+  bool selected_since(uint8_t number) const { return selected_at[number] >= 0; }
+
   // LINK_RESET sessions, kept across resets
   int session = -1;
   int session_events = 0;
@@ -311,6 +318,8 @@ class TxMonitor {
   void sent(const Word &word, int64_t cycle, bool up);
   void received(const Word &word, int64_t cycle, bool up);
   int frame_words() const { return in_frame ? words : -1; }
+  int frame_number() const { return in_frame ? seq : -1; }
+  bool frame_first() const { return in_frame && first_time; }
   void trigger(int64_t cycle);
   void tick(int64_t cycle);
   int upset_allowance = 0;
@@ -323,6 +332,8 @@ class TxMonitor {
   int64_t nack_at = -1, nack_words = 0, sent_words = 0;
   bool replaying = false, armed = false;
   int64_t pending_resend = -1;
+  int marked_watch = -1;
+  int64_t marked_until = -1;
   std::vector<uint32_t> first_words[256];
   bool first_complete[256] = {};
   int first_vc_of[256] = {};
@@ -343,6 +354,11 @@ class RxMonitor {
   int64_t duplicates_acked = 0;
   int64_t report_at = -1, nack_after_report = -1;
   int nack_after_report_seq = -1, expected_at_nack = -1, expected_at_report = -1;
+  struct SentNack {
+    int64_t cycle;
+    uint8_t number, byte2;
+  };
+  std::vector<SentNack> nacks;
 
   void reset();
   void received(const Word &word, int64_t cycle);

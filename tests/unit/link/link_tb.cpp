@@ -769,6 +769,10 @@ static bool reported(Bench &bench, const std::string &name) {
   if (!bench.rx[1].nack_out || bench.tx[1].nacks_sent != nacks + 1)
     bench.report.error(bench.cycle, "scenario", "B has no single NACK outstanding before the strobe");
   int64_t commits = bench.rx[1].commits;
+
+  // A's receiver switches before its ALIGN words can report B's epoch, so a resend request comes first
+  bench.channel[1].forge_switch(bench.cycle);
+  bench.run(80);
   int64_t at = strobe_reported(bench);
   bench.run_until([&] { return bench.rx[1].nack_after_report >= 0; }, 200);
   int64_t outstanding_nack = bench.rx[1].nack_after_report >= 0 ? bench.rx[1].nack_after_report - at : -1;
@@ -846,6 +850,369 @@ static bool reported(Bench &bench, const std::string &name) {
                         delivery_text(bench).c_str()));
 }
 
+// marked NACK at A's transmitter, forged on B's line
+
+static uint32_t nack_word(uint8_t number, bool marked) { return control_word(code_ack, number, marked ? 3 : 1); }
+
+// wait until A is inside frame n with at least the given words, first sending or resend as asked
+static int frame_in_progress(Bench &bench, int words, int first, int number = -1) {
+  const TxMonitor &tx = bench.tx[0];
+  bool seen = bench.run_until(
+      [&] {
+        return tx.frame_words() >= words && (first < 0 || tx.frame_first() == bool(first)) &&
+               (number < 0 || tx.frame_number() == number);
+      },
+      6000);
+  return seen ? tx.frame_number() : -1;
+}
+
+struct Reaction {
+  int64_t aborts = 0;
+  int first_sdf = -1;
+  bool again = false;  // SDF n sent again
+};
+
+// long packets from A only, so that most frames have 64 data words
+static void long_frames(Bench &bench) {
+  bench.source[0].config.min_length = bench.source[0].config.max_length = kMaxLength;
+  bench.source[1].config.enabled = false;
+}
+
+// what A does in the cycles after a forged NACK
+static Reaction forge_and_watch(Bench &bench, uint32_t word, int64_t cycles) {
+  TxMonitor &tx = bench.tx[0];
+  Reaction reaction;
+  int64_t from = bench.cycle;
+  uint8_t number = uint8_t(word >> 8);
+  int64_t aborts = tx.aborts;
+  tx.sdf_seen.clear();
+  tx.sdf_after = bench.cycle;
+  bench.channel[1].forge(word, bench.cycle);
+  bench.run(cycles);
+  reaction.aborts = tx.aborts - aborts;
+  // an SDF that reaches the line within the abort grace was selected before the NACK took effect
+  for (const auto &seen : tx.sdf_seen)
+    if (reaction.first_sdf < 0 && (seen.first - from > kAbortGrace + 2 || &seen == &tx.sdf_seen.back()))
+      reaction.first_sdf = seen.second;
+    else if (reaction.first_sdf < 0 && seen.second == number)
+      reaction.first_sdf = seen.second;
+  reaction.again = tx.selected_at[number] > from;
+  tx.sdf_after = -1;
+  return reaction;
+}
+
+static void request_at_a(Bench &bench, int kind) {
+  if (kind == 0)
+    bench.channel[1].forge(nack_word(bench.tx[0].base, false), bench.cycle);
+  else
+    bench.channel[1].forge_switch(bench.cycle);
+}
+
+static const char *const kRequestNames[2] = {"NACK", "map switch"};
+
+static bool marked_ignored(Bench &bench, const std::string &name) {
+  long_frames(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(3000);
+  int rounds = 0, ignored = 0;
+  int64_t marked_before = bench.tx[0].marked_ignored, doubtful_before = bench.tx[0].marked_doubtful;
+
+  // a first-time frame, long after the last resend request
+  for (int round = 0; round < 6; round++, rounds++) {
+    int number = frame_in_progress(bench, 8 + 7 * round, 1);
+    if (number < 0 || bench.cycle - bench.tx[0].resend_at < 200) {
+      bench.report.error(bench.cycle, "scenario", format("round %d: no first-time frame in progress", round));
+      continue;
+    }
+    Reaction reaction = forge_and_watch(bench, nack_word(number, true), 400);
+    if (reaction.aborts || reaction.again)
+      bench.report.error(bench.cycle, "marked",
+                         format("marked NACK(%d) in its first sending: %lld EDF_ABORT, SDF %d sent again %d",
+                                number, (long long)reaction.aborts, number, reaction.again));
+    else
+      ignored++;
+    bench.run(500);
+  }
+
+  // the resend of frame n after a NACK and after a map switch
+  for (int kind = 0; kind < 2; kind++)
+    for (int round = 0; round < 4; round++, rounds++) {
+      int number = frame_in_progress(bench, 40, 1);
+      if (kind == 0)
+        bench.channel[1].forge(nack_word(uint8_t(number), false), bench.cycle);
+      else
+        request_at_a(bench, kind);
+      number = frame_in_progress(bench, 4 + 8 * round, 0, number);
+      if (number < 0) {
+        bench.report.error(bench.cycle, "scenario",
+                           format("round %d: frame not resent after the %s", round, kRequestNames[kind]));
+        continue;
+      }
+      Reaction reaction = forge_and_watch(bench, nack_word(number, true), 400);
+      if (reaction.aborts || reaction.again)
+        bench.report.error(bench.cycle, "marked",
+                           format("marked NACK(%d) during its resend after a %s: %lld EDF_ABORT, SDF %d sent again %d",
+                                  number, kRequestNames[kind], (long long)reaction.aborts, number, reaction.again));
+      else
+        ignored++;
+      bench.run(800);
+    }
+
+  // the resend of base after the retry timer, with B's ACKs lost
+  {
+    int64_t timeouts = bench.events[0][ev_retry_timeout];
+    bench.channel[1].drop_acks = true;
+    bench.run_until([&] { return bench.events[0][ev_retry_timeout] > timeouts; }, 4000);
+    int number = frame_in_progress(bench, 12, 0, bench.tx[0].base);
+    rounds++;
+    if (number < 0 || bench.events[0][ev_retry_timeout] == timeouts) {
+      bench.report.error(bench.cycle, "scenario", "no resend of base after the retry timer");
+    } else {
+      Reaction reaction = forge_and_watch(bench, nack_word(number, true), 60);
+      if (reaction.aborts || reaction.again)
+        bench.report.error(bench.cycle, "marked",
+                           format("marked NACK(%d) during its resend after the retry timer: %lld EDF_ABORT, "
+                                  "SDF %d sent again %d", number, (long long)reaction.aborts, number, reaction.again));
+      else
+        ignored++;
+    }
+    bench.channel[1].drop_acks = false;
+  }
+
+  bench.drain(20000);
+  bench.finish();
+  Expect expect;
+  expect.timeouts_min[0] = 1;
+  expect.timeouts_max[0] = 3;
+  general_counters(bench, expect);
+  return verdict(bench, name,
+                 format("%d marked NACK(n) after SDF n was selected since the last resend request (first "
+                        "sending, resend after a NACK, a map switch and the retry timer): %d taken as ACK(n) "
+                        "without EDF_ABORT or resend (monitor: %lld ignored, %lld within the abort grace of the "
+                        "request); %s",
+                        rounds, ignored, (long long)(bench.tx[0].marked_ignored - marked_before),
+                        (long long)(bench.tx[0].marked_doubtful - doubtful_before),
+                        delivery_text(bench).c_str()));
+}
+
+static bool marked_obeyed(Bench &bench, const std::string &name) {
+  long_frames(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(3000);
+  int rounds = 0, obeyed = 0;
+  for (int kind = 0; kind < 2; kind++)
+    for (int round = 0; round < 5; round++, rounds++) {
+      // B's ACKs lost, so A keeps frames base to base + 3 and more
+      bench.channel[1].drop_acks = true;
+      bench.run_until([&] { return uint8_t(bench.tx[0].next - bench.tx[0].base) >= 5; }, 4000);
+      uint8_t base = bench.tx[0].base;
+      request_at_a(bench, kind);
+      int number = frame_in_progress(bench, 4 + 10 * round, 0, base);
+      if (number < 0 || !bench.tx[0].selected_since(base) || bench.tx[0].selected_since(uint8_t(base + 2))) {
+        bench.report.error(bench.cycle, "scenario",
+                           format("round %d: A is not resending frame %d after the %s", round, base,
+                                  kRequestNames[kind]));
+        bench.channel[1].drop_acks = false;
+        bench.run(3000);
+        continue;
+      }
+      uint8_t target = base + 2;
+      Reaction reaction = forge_and_watch(bench, nack_word(target, true), 120);
+      if (reaction.aborts < 1 || reaction.first_sdf != target)
+        bench.report.error(bench.cycle, "marked",
+                           format("marked NACK(%d) with SDF %d selected only before the %s: %lld EDF_ABORT, next "
+                                  "SDF %d",
+                                  target, target, kRequestNames[kind], (long long)reaction.aborts,
+                                  reaction.first_sdf));
+      else
+        obeyed++;
+      bench.channel[1].drop_acks = false;
+      bench.run(3000);
+    }
+  bench.drain(20000);
+  bench.finish();
+  Expect expect;
+  expect.timeouts_max[0] = 4;
+  general_counters(bench, expect);
+  return verdict(bench, name,
+                 format("%d marked NACK(base + 2) during the resend of base after a NACK or a map switch: %d "
+                        "obeyed (EDF_ABORT, then SDF base + 2); %s",
+                        rounds, obeyed, delivery_text(bench).c_str()));
+}
+
+static bool unmarked_obeyed(Bench &bench, const std::string &name) {
+  long_frames(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(3000);
+  int rounds = 0, obeyed = 0;
+  for (int kind = -1; kind < 2; kind++)
+    for (int round = 0; round < 4; round++, rounds++) {
+      int number;
+      if (kind < 0) {
+        number = frame_in_progress(bench, 8 + 12 * round, 1);
+      } else {
+        number = frame_in_progress(bench, 40, 1);
+        if (kind == 0)
+          bench.channel[1].forge(nack_word(uint8_t(number), false), bench.cycle);
+        else
+          request_at_a(bench, kind);
+        number = frame_in_progress(bench, 4 + 8 * round, 0, number);
+      }
+      if (number < 0 || !bench.tx[0].selected_since(number)) {
+        bench.report.error(bench.cycle, "scenario", format("round %d: no frame in progress", round));
+        continue;
+      }
+      Reaction reaction = forge_and_watch(bench, nack_word(number, false), 120);
+      if (!reaction.again || reaction.first_sdf != number)
+        bench.report.error(bench.cycle, "unmarked",
+                           format("NACK(%d) without the mark, SDF %d selected since the last request: SDF %d "
+                                  "sent again %d, next SDF %d",
+                                  number, number, number, reaction.again, reaction.first_sdf));
+      else
+        obeyed++;
+      bench.run(800);
+    }
+  bench.drain(20000);
+  bench.finish();
+  Expect expect;
+  general_counters(bench, expect);
+  return verdict(bench, name,
+                 format("%d NACK(n) without the mark while frame n is sent for the first time, resent after a "
+                        "NACK or resent after a map switch: %d obeyed (SDF n sent again next); %s",
+                        rounds, obeyed, delivery_text(bench).c_str()));
+}
+
+// the mark on B's NACKs: the report alone is marked, a NACK for any other reason is not
+
+static std::vector<RxMonitor::SentNack> nacks_since(Bench &bench, int64_t from) {
+  std::vector<RxMonitor::SentNack> found;
+  for (const auto &nack : bench.rx[1].nacks)
+    if (nack.cycle >= from) found.push_back(nack);
+  return found;
+}
+
+static bool mark_sent(Bench &bench, const std::string &name) {
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  const char *const kinds[6] = {"report alone",
+                                "map switch alone",
+                                "switch and report in one cycle",
+                                "report while the switch NACK waits",
+                                "switch while the repeat waits",
+                                "report with an error NACK outstanding"};
+  const int expect_mark[6] = {1, 0, 0, 0, 0, 1};
+  int checked = 0;
+  for (int kind = 0; kind < 6; kind++)
+    for (int round = 0; round < 3; round++) {
+      bench.run_until([&] { return bench.tx[0].frame_words() >= 10 + 15 * round; }, 5000);
+      if (kind == 5) {
+        int64_t nacks = bench.tx[1].nacks_sent;
+        bench.channel[0].corrupt_data = 1;
+        bench.run_until([&] { return bench.tx[1].nacks_sent > nacks; }, 2000);
+        bench.run(2);
+        if (!bench.rx[1].nack_out) bench.report.error(bench.cycle, "scenario", "no NACK outstanding at B");
+      }
+      int64_t from = bench.cycle;
+      switch (kind) {
+        case 0:
+        case 5:
+          bench.report_pulse[1] = true;
+          break;
+        case 1:
+          bench.channel[0].forge_switch(bench.cycle);
+          break;
+        case 2:
+          bench.channel[0].forge_switch(bench.cycle);
+          bench.report_pulse[1] = true;
+          break;
+        case 3:
+          bench.channel[1].hold_ready = 12 + round;
+          bench.channel[0].forge_switch(bench.cycle);
+          bench.run(3 + round * 3);
+          bench.report_pulse[1] = true;
+          break;
+        case 4:
+          bench.channel[1].hold_ready = 12 + round;
+          bench.report_pulse[1] = true;
+          bench.run(3 + round * 3);
+          bench.channel[0].forge_switch(bench.cycle);
+          break;
+      }
+      bench.run(60);
+      auto found = nacks_since(bench, from);
+      int marked = 0;
+      for (const auto &nack : found) marked += (nack.byte2 & 2) ? 1 : 0;
+      if (found.size() != 1 || marked != expect_mark[kind])
+        bench.report.error(bench.cycle, "mark",
+                           format("%s: B sent %zu NACKs in 60 cycles, %d of them marked, expected one %s", kinds[kind],
+                                  found.size(), marked, expect_mark[kind] ? "marked" : "unmarked"));
+      else
+        checked++;
+      bench.run(2500);
+    }
+  bench.drain(20000);
+  bench.finish();
+  Expect expect;
+  expect.timeouts_max[0] = expect.timeouts_max[1] = 10;
+  general_counters(bench, expect);
+  return verdict(bench, name,
+                 format("18 strobes and switches at B (report alone, switch alone, both in one cycle, each while "
+                        "the other's NACK waits at a stalled channel, report with an error NACK outstanding): %d "
+                        "gave exactly one NACK with the expected mark; %s",
+                        checked, delivery_text(bench).c_str()));
+}
+
+// the resend of B's E corrupted after A selected it, with B's switch NACK outstanding: the marked NACK is
+// taken as an ACK and only A's retry timer recovers the frame
+static bool reported_timer(Bench &bench, const std::string &name) {
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(6000);
+  int64_t worst = 0, best = -1;
+  const int rounds = 3;
+  for (int round = 0; round < rounds; round++) {
+    bench.run_until([&] { return bench.tx[0].frame_words() >= 20; }, 5000);
+    int64_t previous = bench.rx[1].switch_at;
+    bench.channel[0].lane_switch(bench.cycle, 6);
+    bench.run_until([&] { return bench.rx[1].switch_at != previous; }, 500);
+    uint8_t expected = bench.rx[1].expected;
+    int number = frame_in_progress(bench, 3, 0, expected);
+    bench.channel[0].corrupt_data = 1;
+    bench.run(20);
+    int64_t timeouts = bench.events[0][ev_retry_timeout];
+    int64_t commits = bench.rx[1].commits;
+    int64_t ignored = bench.tx[0].marked_ignored;
+    bool outstanding = bench.rx[1].nack_out;
+    int64_t at = strobe_reported(bench);
+    bench.run_until([&] { return bench.rx[1].commits > commits; }, 3600);
+    int64_t resumed = bench.rx[1].commits > commits ? bench.cycle - at : -1;
+    if (number < 0 || !outstanding || bench.tx[0].marked_ignored != ignored + 1)
+      bench.report.error(bench.cycle, "scenario",
+                         format("round %d: resend of %d %s, NACK outstanding %d, marked NACKs taken as ACK %lld",
+                                round, expected, number < 0 ? "not seen" : "seen", outstanding,
+                                (long long)(bench.tx[0].marked_ignored - ignored)));
+    if (resumed < 0 || bench.events[0][ev_retry_timeout] != timeouts + 1)
+      bench.report.error(bench.cycle, "timer",
+                         format("round %d: B committed %lld cycles after the strobe, A's retry timer expired %lld "
+                                "times",
+                                round, (long long)resumed, (long long)(bench.events[0][ev_retry_timeout] - timeouts)));
+    worst = std::max(worst, resumed);
+    best = best < 0 ? resumed : std::min(best, resumed);
+    bench.run(3000);
+  }
+  bench.drain(20000);
+  bench.finish();
+  Expect expect;
+  expect.timeouts_min[0] = rounds;
+  expect.timeouts_max[0] = rounds + 2;
+  expect.timeouts_max[1] = 2;
+  general_counters(bench, expect);
+  return verdict(bench, name,
+                 format("%d resends of B's E corrupted after a switch at B, then the report: B's next commit %lld "
+                        "to %lld cycles after the strobe (%.1f us at worst), each after one retry timeout at A; %s",
+                        rounds, (long long)best, (long long)worst, worst / double(kMicro),
+                        delivery_text(bench).c_str()));
+}
+
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
   std::string name = "clean", mode;
@@ -872,6 +1239,11 @@ int main(int argc, char **argv) {
   else if (name == "lost_nack") pass = lost_nack(bench, name);
   else if (name == "switch") pass = lane_switch(bench, name);
   else if (name == "reported") pass = reported(bench, name);
+  else if (name == "reported_timer") pass = reported_timer(bench, name);
+  else if (name == "marked_ignored") pass = marked_ignored(bench, name);
+  else if (name == "marked_obeyed") pass = marked_obeyed(bench, name);
+  else if (name == "unmarked_obeyed") pass = unmarked_obeyed(bench, name);
+  else if (name == "mark_sent") pass = mark_sent(bench, name);
   else if (name == "withhold") pass = withhold(bench, name);
   else if (name == "reset_a") pass = one_sided(bench, name, 0, true, false);
   else if (name == "reset_b") pass = one_sided(bench, name, 1, true, false);
