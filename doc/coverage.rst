@@ -14,7 +14,10 @@ Method
 (``build/coverage``), so that the line numbers of the report stay those of
 the run while the checkout changes, and writes the commit and any uncommitted
 change to ``source.txt``. It builds the top-level testbench with
-``--coverage-line`` and the waiver file ``tb/coverage/waivers.vlt``, runs
+``--coverage-line`` and a copy of the waiver file ``tb/coverage/waivers.vlt``
+to which ``scripts/coverage_waivers.py`` adds the line range of every
+```ifndef SYNTHESIS`` block under rtl/, found in the copied sources (it fails
+on an unbalanced ```ifdef``, ```else`` or ```endif``), runs
 every scenario with its own data file, five side by side, merges the files
 with ``verilator_coverage`` and passes the merged data to
 ``scripts/coverage_report.py`` with a threshold of 90%.

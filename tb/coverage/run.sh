@@ -28,7 +28,11 @@ tree=$work/tree
 } > "$work/source.txt"
 cat "$work/source.txt"
 
-TB_BUILD=$work/tb TB_DEFINES="--coverage-line -CFLAGS -DVL_USER_STOP $tree/tb/coverage/waivers.vlt $tree/tb/coverage/coverage_stop.cpp ${TB_DEFINES:-}" \
+cp "$tree/tb/coverage/waivers.vlt" "$work/waivers.vlt"
+python3 scripts/coverage_waivers.py "$tree" "$work/waivers.vlt" > /dev/null ||
+  { echo "coverage: FAIL waivers of the simulation-only blocks"; exit 1; }
+
+TB_BUILD=$work/tb TB_DEFINES="--coverage-line -CFLAGS -DVL_USER_STOP $work/waivers.vlt $tree/tb/coverage/coverage_stop.cpp ${TB_DEFINES:-}" \
   bash "$tree/tb/top/build.sh" || { echo "coverage: FAIL testbench build"; exit 1; }
 
 # scenarios side by side, each writing its own data
@@ -61,7 +65,7 @@ verilator_coverage --write "$work/merged.dat" "$work"/data/*.dat &&
   verilator_coverage --write-info "$work/merged.info" "$work/merged.dat" ||
   { echo "coverage: FAIL merge"; exit 1; }
 python3 scripts/coverage_report.py "$work/merged.dat" --root "$tree" --info "$work/merged.info" \
-  --waivers "$tree/tb/coverage/waivers.vlt" --no-points "$tree/tb/coverage/no_points.txt" \
+  --waivers "$work/waivers.vlt" --no-points "$tree/tb/coverage/no_points.txt" \
   --threshold "$threshold" > "$work/report.txt"
 status=$?
 cat "$work/report.txt"
