@@ -99,9 +99,11 @@ Packet         n       n + 13 cycles (head shown     n + 6 cycles (no crossbar  
 
 The figures are 75 M/turn packets per second times the payload. Against the
 line budget of 1.717 and 1.647 Gb/s only the n + 1 turn leaves the line as
-the limit. The link layer shows the next head only after the last word, so
-a single VC on four lanes stays at the n + 13 figures. On three lanes the line budget (1.286 and 1.234 Gb/s) is met at
-n + 13 under the permutation.
+the limit. The link layer therefore shows the next head while the packet
+before it streams (Crossbar, below), so that one VC turns in n + 1 cycles and
+the line is the limit under the permutation on four and three lanes. Without
+that, four lanes would stay at the n + 13 figures; on three lanes the line
+budget (1.286 and 1.234 Gb/s) would be met at n + 13 too.
 
 Under the uniform pattern each input has a single head, and a head for a
 busy output blocks the packets behind it. Per packet slot the three heads
