@@ -4,6 +4,9 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TB_BUILD:-$root/build/tb/top}
 sim=$build/obj/tb_sim
+# logs and verdicts go to TB_LOGS, so that two runs of one build keep theirs apart
+logs=${TB_LOGS:-$build}
+mkdir -p "$logs"
 all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors
      reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce
      mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events"
@@ -19,7 +22,7 @@ fi
 # one scenario; its verdict line goes to NAME.verdict
 run_one() {
   local scenario=$1
-  local log=$build/$scenario.log
+  local log=$logs/$scenario.log
   local start seconds status expected failed_checks wanted verdict
   start=$(date +%s)
   # a hung simulator is killed and counts as a failure
@@ -50,13 +53,13 @@ run_one() {
   else
     verdict="== FAIL $scenario (exit $status, $seconds s wall, see $log)"
   fi
-  { grep -E '^(PASS|FAIL) ' "$log"; echo "$verdict"; } > "$build/$scenario.verdict"
+  { grep -E '^(PASS|FAIL) ' "$log"; echo "$verdict"; } > "$logs/$scenario.verdict"
 }
 
 # TB_JOBS scenarios run side by side; the verdicts are printed in list order
 jobs=${TB_JOBS:-1}
 for scenario in $scenarios; do
-  rm -f "$build/$scenario.verdict"
+  rm -f "$logs/$scenario.verdict"
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
@@ -66,12 +69,12 @@ wait
 
 failed=0
 for scenario in $scenarios; do
-  if [ -f "$build/$scenario.verdict" ]; then
-    cat "$build/$scenario.verdict"
+  if [ -f "$logs/$scenario.verdict" ]; then
+    cat "$logs/$scenario.verdict"
   else
     echo "== FAIL $scenario (no verdict written)"
   fi
-  grep -q "^== PASS $scenario" "$build/$scenario.verdict" 2> /dev/null || failed=$((failed + 1))
+  grep -q "^== PASS $scenario" "$logs/$scenario.verdict" 2> /dev/null || failed=$((failed + 1))
 done
 
 if [ "$failed" -ne 0 ]; then
