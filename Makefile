@@ -62,7 +62,7 @@ top-all:
 # below 0.1% of the target
 RATE_SCENARIOS := rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1
 rates:
-	set -o pipefail; TB_BUILD=$(abspath $(BUILD))/tb/top TB_LOGS=$(abspath $(BUILD))/rates TB_JOBS=8 TB_ARGS=+rate_window_us=2000 bash tb/top/run.sh $(RATE_SCENARIOS) | tee $(BUILD)/rates.txt; status=$$?; \
+	set -o pipefail; TB_BUILD=$(abspath $(BUILD))/tb/top TB_LOGS=$(abspath $(BUILD))/rates TB_JOBS=8 bash tb/top/run.sh $(RATE_SCENARIOS) | tee $(BUILD)/rates.txt; status=$$?; \
 	python3 scripts/rate_table.py $(BUILD)/rates $(RATE_SCENARIOS) | tee $(BUILD)/rates_table.txt && [ $$status -eq 0 ]
 
 fourstate:

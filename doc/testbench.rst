@@ -172,8 +172,15 @@ each figure is the larger of the two, rounded up. For the rate into a port it
 is the payload of the frame the router expects next, as held by the partner,
 and for the rate out 4 bytes per data word of the frame the partner has in
 progress. A frame carries at most 64 data words, so the bound never exceeds
-256 bytes, which is 0.005 Gb/s over a 400 us window and 0.010 Gb/s over
-200 us, 0.3% and 0.6% of the 1.6 Gb/s target.
+256 bytes, which is 0.001 Gb/s over the 2,000 us window, below 0.1% of the
+target.
+
+Every window is 2,000 us. Under the uniform pattern the rate a port gets
+varies over a few hundred microseconds with the destinations drawn: with
+the testbench of 387b467, rate65 uniform on four lanes gave 1.552 Gb/s on
+one port over 200 us and 1.626 Gb/s over 1,000 us. A shorter window can be
+asked for with ``+rate_window_us`` for a quick look; its figures do not
+count as rates.
 
 Each pattern starts from an empty router. Traffic is stopped, and the next
 pattern starts only when every packet sent has been received (the check
@@ -182,10 +189,9 @@ packets still queued at the partners and in the RX VC buffers, several
 hundred microseconds of a three-lane line, would carry the destinations of
 the pattern before into the window.
 
-The full-length runs (``make rates``) give every window 2,000 us with
-``+rate_window_us=2000``, which brings the bound to 0.001 Gb/s, below 0.1% of
-the target. ``scripts/rate_table.py`` tables the lowest figure of each case
-beside its bound and fails on a missing log, an unparsed figure or a miss.
+``make rates`` runs the eight rate scenarios into their own log folder, and
+``scripts/rate_table.py`` tables the lowest figure of each case beside its
+bound and fails on a missing log, an unparsed figure or a miss.
 
 Resume
 ~~~~~~

@@ -688,11 +688,13 @@ module tb_top;
   endfunction
 
   // fixed payloads on four lanes, then on three, with both destination patterns
-  // +rate_window_us lengthens every rate window for the full-length runs
-  function automatic real rate_window(real standard_us);
+  // Under the uniform pattern a port's rate varies over a few hundred
+  // microseconds with the drawn destinations, so every window is 2,000 us;
+  // +rate_window_us gives a shorter one for a quick look.
+  function automatic real rate_window();
     real window_us;
     if ($value$plusargs("rate_window_us=%f", window_us)) return window_us;
-    return standard_us;
+    return 2000;
   endfunction
 
   // Packets of the pattern before are still queued at the partners and held
@@ -732,7 +734,7 @@ module tb_top;
         settle($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes));
         traffic(1, pattern, length);
         run_us(50);
-        measure(rate_window(200));
+        measure(rate_window());
         verdict($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes),
                 rates_above(lanes == 4 ? 1.6 : 1.2), rates());
       end
@@ -759,7 +761,7 @@ module tb_top;
         settle($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes));
         traffic(1, pattern, 0);
         run_us(100);
-        measure(rate_window(400));
+        measure(rate_window());
         verdict($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes),
                 rates_above(lanes == 4 ? 1.6 : 1.2), rates());
       end
