@@ -321,16 +321,14 @@ the router and passes: ``rate64`` and ``rate65`` (DR-03), ``standard``,
 README gives their figures and commit. In ``bit_errors`` the case of DR-09,
 a change round whose first ALIGN is lost, resumed 5.13 us after the
 declaration from the router at 7819a7f. With the NACK repeated at the
-partner's epoch report (9ddc534) it resumes in 4.44 us from the router and
-3.71 us into it, and the mirror case (``mirror_bit_errors``, the router's
-ALIGN lost at the partner) in 3.62 and 4.31 us; both are now held to 5 us.
-The same rule cost the clean lane kill a restart of the frame being resent
-(NR-1): ``lanekill`` measured 5.09 us into the router on two lanes with
-skew. With the repeat bit, ``lanekill`` passes with every resume between
-2.24 and 4.36 us, ``mirror_lanekill`` resumes between 0.82 and 4.15 us (it
-still fails its event check, which is older), ``bit_errors`` resumes in
-3.37 us from the router and 3.72 us into it, and ``mirror_bit_errors`` in
-3.69 and 4.08 us. The
+partner's epoch report (9ddc534) it resumed in 4.44 us, but the same rule
+cost the clean lane kill a restart of the frame being resent (NR-1), and
+``lanekill`` measured 5.09 us into the router on two lanes with skew. With
+the repeat bit, at 9700e8e, every top-level scenario but the rate cases of
+one VC under the uniform pattern passes: ``lanekill`` resumes between 2.24
+and 4.36 us, ``mirror_lanekill`` between 0.82 and 4.15 us, ``bit_errors``
+in 3.37 us from the router and 3.72 us into it, ``mirror_bit_errors`` in
+3.69 and 4.08 us, and ``reset_lane`` in 2.65 and 2.97 us. The
 restart order of R2-5 is checked by an assertion in the clock block in every
 top-level run, and its silicon failure cannot be shown by the behavioural
 models.
