@@ -72,165 +72,153 @@ be a link to a cache folder.
 ## Status
 
 Figures name the run and commit that made them. The design is that of commit
-9ddc534 and the testbench that of 0ea3745 unless a line says otherwise.
+9700e8e unless a line says otherwise; later commits changed the testbench's
+rate window default, the flow's planted-fault table and the documents.
+
+| Requirement | Figure | Run | Result |
+|---|---|---|---|
+| 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.001); one VC: permutation lowest 1.647, uniform down to 1.405 (standard_vc1) | `make rates`, 2,000 us windows, 9700e8e | met on eight VCs and on one VC under the permutation; one VC uniform missed in 3 of 4 cases |
+| 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform down to 1.040 (standard_vc1) | same | met on eight VCs; one VC uniform missed in 2 of 4 cases |
+| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | worst 4.36 us (lanekill, two lanes with skew, into the router) over every fault scenario | `tb/top/run.sh`, 9700e8e | met |
+| Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass | same | met |
+| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | seed 3 meets every clock (clk_core 77.04); seeds 1, 2 and 4 miss clk_core (74.93, 74.79, 68.31) | `runs/2026-12-22-pnr-full-8`, 9700e8e | not met |
+| Hold on every clock | seed 3 fails two clk_core paths by 0.098 ns under the assumed skew | same | not met |
+| Every clock crossing listed, synchronized and bounded | every row within its bound on seed 3 | same | met on seed 3 |
+| Line coverage 90% | see below | `make coverage` | see below |
+| Smoke on the synthesized netlist | see below | `make netlist` | see below |
+| No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
+| Bitstream packs | seed 3 packed | `runs/2026-12-22-pnr-full-8` | met on seed 3 |
+| About 45,600 LUTs and 110 block RAMs | 45,199 LUT4 and 6,274 CCU2C (about 57,750 LUT4), 99 block RAMs | synthesis of 9700e8e | LUTs above the estimate |
 
 Met:
 - The pin plan is committed and frozen; its checker passes on it and fails on
   each of eighteen bad plans.
-- The Murphi message model has the repeated NACK (below) and passes, with its
-  planted faults caught, among them the old behaviour against the new check
-  (`runs/model`).
+- The Murphi message and pipeline models pass, with every planted fault
+  caught (`make model` on this machine at 9700e8e, 65 runs as expected,
+  about 25 minutes).
 - Every unit has its RTL, its own smoke test and an independent bench written
-  from the specification. The repeated NACK has new cases in both the
-  multi-lane and the link bench, each seen failing on a bad input.
-- On the committed seed the whole image meets every clock, crossings and hold
-  included (`runs/2026-12-22-pnr-full-7`, 9ddc534): clk_core 76.60 MHz against
-  75, clk_tx 164.02, the receive clocks 155.98 to 161.26 against 150. Every
-  edge clock is on dedicated routing. About 56,000 LUT4 (43,568 LUT4 and 6,073
-  CCU2C), 32,415 FF and 99 block RAMs.
-- Hold is now computed outside nextpnr from its SDF (`scripts/hold_report.py`),
+  from the specification. At 9700e8e 17 of the 18 unit suites pass; see the
+  known issues for link_tx_smoke.
+- Each unit meets 4/3 of its clock out of context on both seeds (`make ooc`
+  at 9700e8e): every clk_core unit between 108.9 and 238 MHz against 100
+  (the register file 121.5 and 116.6, lane init 148.7 and 178.8), the lane
+  receive and transmit halves 244 to 265 MHz against 200.
+- Every top-level scenario passes at 9700e8e except the rate cases of one VC
+  under the uniform pattern (table below).
+- Hold is computed outside nextpnr from its SDF (`scripts/hold_report.py`),
   with the clock-tree skew figures of `doc/budgets.rst`, which are assumed.
-  Every clock meets hold on the committed seed. The check fails on twenty bad
-  inputs in the flow tests.
-- Line coverage of the RTL by the top-level testbench was 96.3% on 3bfb471
-  (3,320 of 3,449 lines, `doc/coverage.rst`), against 90%; it has not been
-  run on 9ddc534.
-- Planted faults: rows 1 to 6, 8, 9, 15 and 16 are caught, the faults in `syn/` by the
-  pack step that they change (`syn/pnr.sh` with `PNR_PACK_ONLY=1`).
+  The check fails on twenty bad inputs in the flow tests.
+- Planted faults: rows 1 to 6, 8, 9, 15 and 16 are caught, the faults in
+  `syn/` by the pack step that they change (`syn/pnr.sh` with
+  `PNR_PACK_ONLY=1`); rows 5 and 9 were checked again after the script's
+  options became one array.
 - The transmit phase of clk_tx is set at run time from TX_PHASE (reset value
   6, derived in `doc/budgets.rst` from assumed insertion delays), and every
   external interface has its budget with the assumed figures marked.
-- The rule that a link layer sends NACK(E) again when the partner first
-  reports its new epoch brings the case of a lost first ALIGN within 5 us at
-  both ends: 4.44 us from the router and 3.71 us into it (`bit_errors`), and
-  3.62 and 4.31 us in the mirror case, where the router's ALIGN is lost at the
-  partner (`mirror_bit_errors`). It was 5.13 us. The rule was reviewed by
-  working ten cases through it (`doc/review_nack_repeat.rst`); its findings
-  are rows NR-1 to NR-7 of `doc/design_review.rst`.
-- The partner model now follows the specification where it departed from it
-  before (resend on its own switch, answer round, duplicates acknowledged at
-  their SDF), and faults can be injected at its receiver, in the router's
+- The marked repeated NACK (review rows NR-1 and NR-8 to NR-10) holds every
+  resume to 5 us: the lost first ALIGN resumes in 3.37 us from the router
+  and 3.72 us into it (`bit_errors`), and 3.69 and 4.08 us in the mirror
+  case (`mirror_bit_errors`).
+- The partner model follows the specification where it departed from it
+  before, and faults can be injected at its receiver, in the router's
   transmit direction. `doc/testbench.rst` lists what still departs and why.
-- Rates are measured per payload word with the error bound printed beside
-  each figure (0.006 Gb/s over 400 us, 0.010 over 200 us).
+- Rates are measured per payload word over 2,000 us windows, with the error
+  bound printed beside each figure (0.001 to 0.002 Gb/s).
 
-Top-level scenarios (`tb/top/run.sh all`, run on the design of 9ddc534 before
-its routing-table address change, which only gates when that register loads,
-with the testbench of 0ea3745 before its last three edits: the resume of the
-lost first ALIGN held to 5 us, the names of three checks and the list of
-`neg_lanekill`). `standard`, `standard_vc1`, `rate64`, `skew16`, `clockstop`,
-`lanekill`, `mirror_lanekill` and `mirror_clockstop`, run again on 0ea3745,
-gave the same verdicts and the same figures to the last digit:
+Top-level scenarios (`tb/top/run.sh`, nine side by side, design and
+testbench of 9700e8e; the rate rows are from `make rates` on the same
+commit with 2,000 us windows, the default of the testbench since):
 
 | Scenario | Result and figures |
 |---|---|
-| `standard` | pass; 4 lanes out 1.783 to 1.820 (permutation), 1.645 to 1.817 (uniform); 3 lanes out 1.273 to 1.367 Gb/s |
-| `rate64` | pass; 4 lanes out 1.663 to 1.708, 3 lanes 1.276 to 1.292 Gb/s, both patterns |
-| `rate65` | fail on uniform, 4 lanes: out 1.631, 1.595, 1.627 +- 0.009 Gb/s; permutation 1.641, 3 lanes 1.212 to 1.246 pass |
-| `rate64_vc1`, `rate65_vc1`, `standard_vc1` | permutation passes on 4 and 3 lanes (1.715 to 1.722 at 64 bytes); uniform fails, down to 1.487 (65 bytes) and 0.931 Gb/s (standard, 3 lanes) |
-| `lanekill` | fail in one of 16 resumes: 3.10 to 4.71 us, and 5.09 us into the router on two lanes with skew |
-| `mirror_lanekill` | every resume 2.76 to 4.44 us; fails on its event check |
-| `skew16`, `mirror_skew16` | kill resumes 3.57/4.17 and 3.36/3.56 us; the mirror fails on its event check |
-| `bit_errors`, `mirror_bit_errors` | see above; the mirror fails on its event check |
-| `burst255`, `burst256` | pass |
-| `mirror_burst255`, `mirror_burst256` | fail on their event checks (a retry timeout after 255 errors; a lane reinit counted at the router) |
-| `clockstop` | pass; `mirror_clockstop` fails on its event check |
-| `credit_withhold`, `imitate`, `smoke` | pass |
+| `rate64`, `rate65`, `rate1024`, `standard` | pass; four lanes out 1.630 to 1.813 Gb/s, three lanes 1.217 to 1.358 Gb/s, both patterns |
+| `rate64_vc1` | pass; uniform 1.630 (four lanes) and 1.264 (three lanes) |
+| `rate65_vc1` | fail on uniform, four lanes: 1.566 Gb/s; three lanes 1.215 and the permutation pass |
+| `rate1024_vc1` | fail on uniform: 1.545 (four lanes), 1.083 (three lanes); permutation 1.817 and 1.361 |
+| `standard_vc1` | fail on uniform: 1.405 (four lanes), 1.040 (three lanes); permutation 1.789 and 1.349 |
+| `lanekill`, `mirror_lanekill` | pass; every resume 2.24 to 4.36 us and 0.82 to 4.15 us |
+| `bit_errors`, `mirror_bit_errors` | pass; see above |
+| `skew16`, `mirror_skew16`, `burst255`, `burst256`, `mirror_burst255`, `mirror_burst256` | pass |
+| `clockstop`, `mirror_clockstop`, `clock_bounce` | pass |
+| `reset_pin`, `reset_core`, `reset_rx`, `reset_port`, `reset_lane` | pass; `reset_lane` resumes in 2.65 us from the router and 2.97 us into it; `reset_rx` loses one packet, to a port without lanes, within DISCARD_COUNT |
+| `supervisor` | pass, 21 checks: reload after the third failed reinit on a host write and on an upset, resume 2.17 to 2.95 us, the concurrent write and reload, the failed state |
 | `selftest` | pass: generators of all three ports checked, port 2 looped, one planted word reported |
-| `counter_race`, `register_sweep`, `clock_bounce` | pass |
-| `supervisor` | fails 3 of 21: the concurrent write and reload, the failed state (reloads go on) |
-| `reset_port` | pass, with the stale frame now held until the router's clear |
-| `reset_rx` | fails: 2 packets lost on port 1's output |
-| `reset_lane` | fails: resume 5.95 us into the router |
-| `reset_core`, `reset_pin` | fail on their event check (trace 0x32 unexpected) |
-| `neg_mirror` | pass: its eight planted checks fail |
-| `neg_lanekill` | one more check fails than planted before the list was updated |
-| `neg_reset` | fails: the planted reset of two ports no longer trips the reset guard |
+| `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
+| `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
 
 Open: see the known issues.
 
 ## Known issues
 
-1. Timing closes on the committed seed only. At 9ddc534 clk_core is 76.60 MHz
-   on seed 1 and 74.69 on seed 4 (clk_rx[0] 149.25 there). Seeds 2 and 3
-   were still in timing-driven rip-up, 26 and 338 end points failing, when
-   they were stopped after 834 and 706 router iterations; `syn/pnr.sh` has no
-   iteration limit for that rip-up (`runs/2026-12-22-pnr-full-7`). The worst
-   paths left run from a VC buffer's block RAM through the link receiver's
-   stream select (seed 1) and through a lane init timer into its next state
-   (seed 4). Synthesis had merged the routing-table address with the register
-   read address in spite of a keep attribute, which put the register read
-   multiplexer on the worst path of seeds 1 and 3 before 9ddc534. The 5%
-   margin on clk_core wanted for the broadcast change (78.75 MHz on every
-   seed) is not reached.
+1. Timing closes on no seed at 9700e8e. Seed 3 meets every clock (clk_core
+   77.04 MHz) but fails hold; the committed seed, 1, misses clk_core at 74.93
+   MHz, seed 2 at 74.79 and seed 4 at 68.31 (`runs/2026-12-22-pnr-full-8`).
+   The worst paths are 10.8 to 12.8 ns of routing and 7 to 13 LUT levels:
+   supervisor reload into the trace pop, the link transmit retry timer into
+   ack_sent, and the link receive word into in_reported and back through the
+   transmit pick. Every unit has at least a third in hand out of context, so
+   the whole device takes the margin back in routing; the placement splits
+   the crossbar and port 0's link layer. The rip-up of seeds 1 and 2
+   converged with no failing end point in the router's estimate, which the
+   final analysis did not confirm. The 5% margin on clk_core wanted for the
+   broadcast change (78.75 MHz on every seed) is not reached.
 2. Hold is checked against assumed clock-tree skew figures (25 to 500 ps by
-   level, `doc/budgets.rst`). Under them seed 1 of 7819a7f failed one clk_core
-   path by 0.098 ns (`runs/2026-12-22-hold`); seed 1 of 9ddc534 passes. The
-   transfer inside each ODDRX2F (eclk_tx to clk_tx) is not checked.
-3. Repeated NACK, finding NR-1: in a clean lane kill the repeated NACK can
-   restart a resend already at E. The derived resume is 5.73 us on two lanes,
-   and `lanekill` measured 5.09 us into the router on two lanes with skew. A
-   marked repeated NACK, ignored by a transmitter that has already selected
-   SDF n since its last resend request, is proposed and not built. The
-   specification's step budget for a lost first ALIGN gives 6.71 us one way
-   and 5.41 us the other even with the rule, so the measured 4.44 and 3.71 us
-   rest on steps running shorter than budgeted.
-4. `reset_lane` resumes 5.95 us into the router, above 5 us; the cause has
-   not been traced.
-5. `reset_rx` loses two packets on port 1's output after rst_rx[1]. The same
-   happens with the RTL of 3bfb471 and the new partner model, so the change
-   that exposed it is in the partner model; whether router or partner is at
-   fault has not been traced.
-6. The event checks expect no REINIT_COUNT without an exit planted at the
-   router, so every mirror scenario fails them: a fault at the partner's
-   receiver makes the router's lane reinit too. `mirror_burst255` also shows
-   a retry timeout (finding NR-6), and `reset_core` and `reset_pin` a
-   receive-clock-returned trace entry the check does not expect.
-7. Supervisor: a host write of the capture setting in the reload's cycle did
-   not give the documented outcome, and a lane whose protected copy is bad
-   goes on reloading (7 reloads in 2,468 us) instead of ending in the failed
-   state.
-8. `neg_reset`: the reset guard no longer catches two ports reset together
-   without waiting for the crossbar to drain.
-9. One VC: the link layer now shows the next header while a packet streams
-   and the crossbar grants one VC back to back, so the permutation pattern
-   meets the targets on one VC. Under the uniform pattern a single head per
-   input caps an input at 0.932 of the line at 64 bytes and 1.539 Gb/s at
-   65 bytes (derived in the specification's rate budget), so `rate65_vc1` and
-   `standard_vc1` uniform stay below 1.6 and 1.2 Gb/s. `rate65` uniform on
-   eight VCs misses by 0.005 Gb/s on one port.
-10. Resources exceed the estimates: about 56,000 LUT4 against 45,600. The
-    design was neither padded nor cut to the estimates. Block RAMs are 99
-    against 110.
-11. `make ci` passed in 1,505 s on a clean clone of 1afc8c0 (this machine,
-    shared, 15 cores), above the 1,200 s aim; an earlier run pinned to four
-    cores took 1,987 s. The unit benches (link_tx_smoke about 1,280 s,
-    selftest_smoke about 1,000 s) hold it there.
-12. Line coverage was measured on 3bfb471 (96.3%) and has not been run on
-    9ddc534. Its waivers are by line number; they were moved to the
-    simulation-only blocks of 9ddc534 by hand, and the report fails if a
-    waived block moves again.
-13. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
-    widen a declaration or a replication by one bit that is never read, so
-    each passes the crossbar bench and is proven equivalent (Yosys, every
-    equivalence cell proven; `scripts/mutant_equiv.sh`, which fails with 30
-    unproven cells on a non-equivalent crossbar). They stay listed. The
-    off-by-one operator now leaves declarations alone; rows 15 and 16, drawn
-    after that change, are caught by the crossbar bench.
-14. A frame whose retry-buffer word is upset is delivered with that word
+   level, `doc/budgets.rst`). Under them seed 3 of 9700e8e fails two
+   flip-flop to flip-flop paths across a quadrant boundary by 0.098 ns (0.40
+   ns without the skew term), as seed 1 of 7819a7f did. The transfer inside
+   each ODDRX2F (eclk_tx to clk_tx) is not checked.
+3. One VC under the uniform pattern misses the rate in 5 of 8 cases
+   (`make rates` at 9700e8e): rate65_vc1 1.566 Gb/s on four lanes,
+   rate1024_vc1 1.545 and 1.083, standard_vc1 1.405 and 1.040. With one VC
+   each input has one head, and a head for a busy output blocks the packets
+   behind it; the specification's rate budget derives 1.539 Gb/s at 65
+   bytes from that alone. Packets of 1,024 bytes and more add the wait for
+   room in a 512-word TX VC buffer, which holds one such packet and part of
+   another. FIFO order within a VC and the 512-word buffers of the
+   requirements leave the crossbar no remedy; a crossbar faster than the
+   line would be an architecture change. On eight VCs and under the
+   permutation every case is met.
+4. The specification's step budget for a lost first ALIGN gives 6.71 us one
+   way and 5.41 us the other, so the measured 3.37 to 4.08 us rest on steps
+   running shorter than budgeted. Review rows NR-4 (whole answer round lost,
+   up to 68 us), NR-5 (first ALIGN lost at both ends, about 5.4 and 5.6 us
+   derived), NR-6 (a resend of frame E corrupted while the switch NACK is
+   outstanding waits for the retry timer, seen once in `mirror_burst255`)
+   and NR-8 (the same with a marked NACK, 33.1 us in the link bench case
+   `reported_timer`) are open; each needs two faults.
+5. link_tx_smoke: the planted fault `clear_keeps_words` (unissued words of
+   the frame in progress dropped at a session clear) is no longer caught by
+   the link pair bench since the receive VC buffer reads a cycle early
+   (a4dcfca), so the suite fails.
+6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
+   CCU2C) against 45,600. The design was neither padded nor cut to the
+   estimates. Block RAMs are 99 against 110.
+7. `make ci` passed in 1,505 s on a clean clone of 1afc8c0 (this machine,
+   shared, 15 cores), above the 1,200 s aim. The unit benches (link_tx_smoke
+   about 1,280 s, selftest_smoke about 1,000 s) hold it there.
+8. Line coverage was 96.3% on 3bfb471. The waivers of the simulation-only
+   blocks are now found in the sources at each run.
+9. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
+   widen a declaration or a replication by one bit that is never read, so
+   each passes the crossbar bench and is proven equivalent (Yosys, every
+   equivalence cell proven; `scripts/mutant_equiv.sh`, which fails with 30
+   unproven cells on a non-equivalent crossbar). They stay listed. The
+   off-by-one operator now leaves declarations alone; rows 15 and 16, drawn
+   after that change, are caught by the crossbar bench.
+10. A frame whose retry-buffer word is upset is delivered with that word
     (parity error counted and traced); the protocol cannot recover the data.
-15. The DELAYF tap step, the capture-window figures, the clock insertion
+11. The DELAYF tap step, the capture-window figures, the clock insertion
     delays behind the TX_PHASE reset value and the clock-tree skew are
     assumed. Training accepts an 8-tap eye where the budget needs 10.
-16. The register file counter bank clears its pending counts synchronously
+12. The register file counter bank clears its pending counts synchronously
     while reset is held, and the link layer's session register and two edge
     flags have no reset on purpose; every other reset asserts asynchronously.
-17. Trace code 0x06 is recorded for every failed lane init attempt, not only
+13. Trace code 0x06 is recorded for every failed lane init attempt, not only
     for a failed training, because the lane PHY does not tell them apart.
-18. The self-test checkers of ports 0 and 1 see generator traffic only in
+14. The self-test checkers of ports 0 and 1 see generator traffic only in
     their unit benches, because the partner model cannot send self-test
     packets; port 2 is looped onto itself at the top level. SELFTEST_CONTROL
     bit 31 has no time limit by design; the host ends a wait with a port
     reset (specification, Self-test).
-19. The netlist run has no negative case, and the four-state and netlist runs
-    were not repeated on 9ddc534.
+15. The release run (`make release`) has not been run end to end; its parts
+    ran one by one on 9700e8e as given above.
