@@ -10,6 +10,7 @@ module link_pair_tb;
   localparam int REPORT_AT   = 10500;
   localparam int RESET_AT    = 15000;
   localparam int RESET_CYCLES = 40;
+  localparam int HOLD_LIMIT   = 300;
 
   logic clk = 1'b0;
   always #5 clk = ~clk;
@@ -115,12 +116,14 @@ module link_pair_tb;
   typedef struct {
     int  length;
     int  written;
+    int  start;
     bit  must_arrive;
     bit  delivered;
   } packet_t;
 
   packet_t packets [2][8][$];
   int      last_serial [2][8];
+  int      words_written [2][8];
   int      at_risk_before = -1;
 
   // crossbar output model: whole packets, one word per cycle, within the room held per VC
@@ -156,14 +159,18 @@ module link_pair_tb;
     if (!busy[e]) begin
       int length;
       int vc;
+      bit long_one;
       if (!sources_on && !(e == 1 && first_after_reset))
         return;
       vc     = (source_rr[e] + 1) % 8;
       length = random_length();
-      if (long_packet[e]) begin
+      // the other VCs go on while the long packet waits for an empty VC 7
+      long_one = long_packet[e] && room[e][7] == 512;
+      if (long_one) begin
         vc     = 7;
         length = 2044;
-      end
+      end else if (long_packet[e] && vc == 7)
+        vc = 0;
       if (room[e][vc] < 1 + (length + 3) / 4)
         return;
       source_rr[e]     = vc;
@@ -173,9 +180,10 @@ module link_pair_tb;
       source_words[e]  = 1 + (length + 3) / 4;
       source_header[e] = {8'(source_serial[e]), 16'(length), 8'(source_serial[e] >> 8)};
       room[e][vc]     -= source_words[e];
-      packets[e][vc].push_back('{length, cycle, e == 1 && first_after_reset, 1'b0});
+      packets[e][vc].push_back('{length, cycle, words_written[e][vc],
+                                 (e == 1 && first_after_reset) || (e == 0 && clears != 0), 1'b0});
       busy[e]          = 1'b1;
-      long_packet[e]   = 1'b0;
+      long_packet[e]   = long_packet[e] && !long_one;
       first_after_reset = 1'b0;
     end
     xout_valid[e] = 1'b1;
@@ -190,6 +198,7 @@ module link_pair_tb;
         xout_data[e] &= (32'd1 << (8 * (length % 4))) - 32'd1;
     end
     source_word[e]++;
+    words_written[e][source_vc[e]]++;
     if (source_word[e] == source_words[e]) begin
       xout_last[e] = 1'b1;
       busy[e]      = 1'b0;
@@ -232,6 +241,11 @@ module link_pair_tb;
         packets[source][vc][serial].delivered) begin
       fail("order", $sformatf("end %0d VC %0d: packet %0d (header %h) after packet %0d", e, vc, serial,
                               words[0], last_serial[source][vc]));
+      return;
+    end
+    if (fault == "kept" && !broken && source == 0 && packets[0][vc][serial].must_arrive &&
+        packets[0][vc][serial].written < at_risk_before) begin
+      broken = 1'b1;
       return;
     end
     for (int s = last_serial[source][vc] + 1; s < serial; s++)
@@ -351,6 +365,8 @@ module link_pair_tb;
     rx_data[far]    = '0;
     rx_control[far] = 1'b0;
     rx_error[far]   = 1'b0;
+    if (e == 1 && hold_request && request_due())
+      return;
     if (line[e].size() != 0 && line[e][0].due <= cycle) begin
       line_t word;
       word = line[e].pop_front();
@@ -401,6 +417,76 @@ module link_pair_tb;
       report_number = data[15:8];
     end
     report_nacks++;
+  endtask
+
+  // Session clear of end 0 while a new frame has a packet header among the
+  // words it has yet to issue. The first request of end 1 after its reset is
+  // held on the line until end 0's transmitter is in such a frame, and end 0
+  // then stalls until the clear reaches its transmitter, because the arrival
+  // otherwise falls wherever the frame timing puts it. The hold ends before
+  // the repeated request is due, so that the two clears stay apart. Every
+  // packet of end 0 with no word read at the clear must arrive, once.
+  bit hold_request = 1'b0;
+  int hold_since;
+  bit hold_transmit = 1'b0;
+  int clears = 0;
+
+  function automatic bit request_due();
+    return line[1].size() != 0 && line[1][0].due <= cycle && line[1][0].control &&
+           line[1][0].data[7:0] == K_LINK_RESET && !line[1][0].data[9];
+  endfunction
+
+  function automatic int words_read(input int vc);
+    return words_written[0][vc] -
+           int'(10'(ends[0].dut.transmit.write_pointer[vc] - ends[0].dut.transmit.read_pointer[vc]));
+  endfunction
+
+  function automatic bit packet_starts(input int vc, input int low, input int high);
+    for (int s = packets[0][vc].size() - 1; s >= 0 && packets[0][vc][s].start >= low; s--)
+      if (packets[0][vc][s].start < high)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic clear_step();
+    int vc;
+    int read;
+    int left;
+    bit frame_ready;
+    vc          = ends[0].dut.transmit.frame_vc;
+    read        = words_read(vc);
+    left        = ends[0].dut.transmit.frame_left;
+    frame_ready = ends[0].dut.transmit.frame_active && !ends[0].dut.transmit.frame_resend &&
+                  !ends[0].dut.transmit.abort && packet_starts(vc, read, read + left) && fault != "clear";
+    if (hold_request && request_due()) begin
+      if (frame_ready) begin
+        hold_request = 1'b0;
+        hold_transmit = 1'b1;
+      end else if (cycle - hold_since >= HOLD_LIMIT) begin
+        fail("scenario", $sformatf("end 0 had no new frame with a packet header unissued within %0d cycles",
+                                   HOLD_LIMIT));
+        hold_request = 1'b0;
+      end
+    end
+    if (cycle <= RESET_AT || !ends[0].dut.transmit.clearing)
+      return;
+    clears++;
+    if (clears == 2 && ends[0].dut.transmit.skip[7] == '0)
+      fail("scenario", "the repeated clear of end 0 found the discard of VC 7 finished");
+    if (clears != 1)
+      return;
+    hold_transmit = 1'b0;
+    if (!frame_ready)
+      fail("scenario", "end 0 cleared without a new frame whose unissued words hold a packet header");
+    else
+      $display("clear at cycle %0d: new frame on VC %0d, %0d words issued, %0d left", cycle, vc,
+               ends[0].dut.transmit.frame_issued, left);
+    for (int v = 0; v < 8; v++) begin
+      read = words_read(v);
+      for (int s = 0; s < packets[0][v].size(); s++)
+        if (packets[0][v][s].start >= read)
+          packets[0][v][s].must_arrive = 1'b1;
+    end
   endtask
 
   // Session numbers. The ends start from 0 and 2 and take the next number at
@@ -492,6 +578,7 @@ module link_pair_tb;
   // one cycle: outputs are sampled and inputs set between the clock edges
   task automatic step();
     @(negedge clk);
+    clear_step();
     for (int e = 0; e < 2; e++) begin
       if (tx_valid[e] && tx_ready[e]) begin
         if (e == 0 && cycle - report_cycle <= 40)
@@ -512,6 +599,8 @@ module link_pair_tb;
       source_step(e);
       channel_ready(e);
     end
+    if (hold_transmit)
+      tx_ready[0] = 1'b0;
     for (int e = 0; e < 2; e++)
       channel_deliver(e);
     report_step();
@@ -521,8 +610,10 @@ module link_pair_tb;
   task automatic reset_end(input int e, input int cycles);
     rst[e] = 1'b1;
     busy[e] = 1'b0;
-    for (int v = 0; v < 8; v++)
+    for (int v = 0; v < 8; v++) begin
       room[e][v] = 512;
+      words_written[e][v] = 0;
+    end
     repeat (cycles) step();
     rst[e] = 1'b0;
     session_reset(e);
@@ -554,6 +645,7 @@ module link_pair_tb;
       for (int v = 0; v < 8; v++) begin
         room[e][v] = (fault == "room" && e == 0 && v == 3) ? 513 : 512;
         last_serial[e][v] = -1;
+        words_written[e][v] = 0;
       end
       for (int k = 0; k < 12; k++)
         count[e][k] = 0;
@@ -588,12 +680,15 @@ module link_pair_tb;
           step();
         if (ends[0].dut.transmit.remaining[7] < 9'd310)
           fail("scenario", "the packet of 512 words on VC 7 was never being read at the reset");
-        // Only whole packets written before the link is back may be lost. The
+        // Packets of the reset end written before the link is back may be
+        // lost, and of end 0 only those with a word read before its clear. The
         // first answer to the reset end is lost, so that its repeated request
         // clears the other end twice.
         // Both answers of the last handshake are still on the line when the
         // reset ends, and must be ignored for their old session number.
         lose_answer[0] = 1'b1;
+        hold_request   = 1'b1;
+        hold_since     = cycle;
         reset_end(1, RESET_CYCLES);
         line[0].push_front('{link_reset_word(1'b1, 1'b1, session[1] - 2'd1).data, 1'b1, 1'b0, 1'b0, cycle + 3});
         line[0].push_front('{link_reset_word(1'b0, 1'b1, session[1] - 2'd1).data, 1'b1, 1'b0, 1'b0, cycle + 2});
@@ -602,6 +697,8 @@ module link_pair_tb;
           step();
         if (!(up[0] && up[1]))
           fail("scenario", "the link is not up again 4,000 cycles after the reset");
+        if (clears == 0)
+          fail("scenario", "end 0 was not cleared after the reset of end 1");
         at_risk_before = cycle;
       end
       step();

@@ -70,6 +70,7 @@ for name in $cases; do
 done
 
 # two ends back to back: stalls, a corrupted word, a lost word, a map switch, a one-sided reset
+# that clears the other end during a frame
 for seed in 1 2 3; do
   log=$out/pair_seed$seed.log
   if run_ok "$out/link_pair/link_pair" "$log" link_pair +seed=$seed; then
@@ -101,6 +102,8 @@ framing framing
 crc crc
 code code
 scenario scenario
+clear scenario
+kept lost
 report report
 EOF
 
