@@ -97,8 +97,11 @@ Met:
   caught (`make model` on this machine at 9700e8e, 65 runs as expected,
   about 25 minutes).
 - Every unit has its RTL, its own smoke test and an independent bench written
-  from the specification. At 9700e8e 17 of the 18 unit suites pass; see the
-  known issues for link_tx_smoke.
+  from the specification. At 9700e8e 17 of the 18 unit suites passed; the
+  link pair bench no longer reached a session clear inside a new frame, so
+  it missed its planted fault `clear_keeps_words`. It now holds the clear
+  until such a frame is in progress and catches all 23 of its planted faults
+  (61c644a).
 - Each unit meets 4/3 of its clock out of context on both seeds (`make ooc`
   at 9700e8e): every clk_core unit between 108.9 and 238 MHz against 100
   (the register file 121.5 and 116.6, lane init 148.7 and 178.8), the lane
@@ -186,10 +189,10 @@ Open: see the known issues.
    outstanding waits for the retry timer, seen once in `mirror_burst255`)
    and NR-8 (the same with a marked NACK, 33.1 us in the link bench case
    `reported_timer`) are open; each needs two faults.
-5. link_tx_smoke: the planted fault `clear_keeps_words` (unissued words of
-   the frame in progress dropped at a session clear) is no longer caught by
-   the link pair bench since the receive VC buffer reads a cycle early
-   (a4dcfca), so the suite fails.
+5. The link pair bench (link_tx_smoke) lets the reset end lose packets it
+   writes after its own reset, other than the first, until the link is back,
+   where the specification (Link layer, Link reset) lets only the rest of a
+   partly sent packet go. The other end's packets are held to that rule.
 6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
