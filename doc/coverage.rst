@@ -101,68 +101,61 @@ continuous assignments.
 Results
 -------
 
-The figures below are from the RTL of commit 3bfb471, with no uncommitted
-change under rtl/, and the testbench of that commit with
-``tb/top/coverage.svh`` added. The 27 scenarios were smoke, rate64, rate65,
-standard, rate64_vc1, rate65_vc1, standard_vc1, lanekill, burst255, burst256,
-skew16, clockstop, credit_withhold, imitate, bit_errors, the five reset
-cases, supervisor, selftest, counter_race, register_sweep, clock_bounce,
-neg_reset and neg_lanekill. The run took 28 minutes of wall time (about 4 to
-build, 24 for the scenarios) on a shared machine.
+The figures below are from the RTL of commit 9700e8e, run at afdb9ca with no
+change under rtl/, and the testbench of that commit. All 37 scenarios of the
+top-level list ran, five side by side; the scenarios took 39 minutes of wall
+time on a shared machine, after a build of about 7.
 
-rate64_vc1, rate65_vc1 and standard_vc1 failed their rate checks with all
-traffic on one VC (rate64_vc1 on four lanes delivered 1.157 to 1.280 Gb/s
-against 1.6). supervisor, selftest and counter_race
-are not built yet and stop at time zero, so they add nothing. Every other
-scenario passed, and both negative scenarios failed exactly their planted
-checks.
+The rate scenarios still measured over 200 us windows in that testbench.
+rate65, rate1024 and the four one-VC cases failed their rate checks there
+(the full-length figures are in the README). Every other scenario passed,
+and the four negative scenarios failed exactly their planted checks.
 
-The total is 3,320 of 3,449 lines, **96.3%**. Without the two negative
-scenarios it is 3,318 lines (96.2%), and without register_sweep and
-clock_bounce it was 3,243 lines (94.0%, same commit, separate run).
+The total is 3,557 of 3,652 lines, **97.4%**, against 96.3% (3,320 of
+3,449) on 3bfb471.
 
-================================= ======= ========= ======
-File                              Covered Coverable      %
-================================= ======= ========= ======
-``rtl/common/async_fifo_lut.sv``       21        21  100.0
-``rtl/common/dec8b10b_reg.sv``         31        31  100.0
-``rtl/common/enc8b10b_reg.sv``         31        31  100.0
-``rtl/common/gray_counter.sv``          7         7  100.0
-``rtl/common/gray_to_binary.sv``        4         4  100.0
-``rtl/common/handshake_cdc.sv``        23        23  100.0
-``rtl/common/ram_sdp.sv``               6         6  100.0
-``rtl/common/reset_leaf.sv``            4         4  100.0
-``rtl/common/reset_sync.sv``            4         4  100.0
-``rtl/common/sync_bit.sv``              8         8  100.0
-``rtl/link/link_layer.sv``             16        16  100.0
-``rtl/link/link_rx.sv``               294       300   98.0
-``rtl/link/link_rx_vc.sv``             28        33   84.8
-``rtl/link/link_session.sv``           85        85  100.0
-``rtl/link/link_tx.sv``               469       469  100.0
-``rtl/ml/ml_deskew.sv``               114       125   91.2
-``rtl/ml/ml_layer.sv``                 13        13  100.0
-``rtl/ml/ml_receive.sv``              126       126  100.0
-``rtl/ml/ml_transmit.sv``              93        93  100.0
-``rtl/phy/lane_init.sv``              109       113   96.5
-``rtl/phy/lane_phy.sv``                85        85  100.0
-``rtl/phy/lane_rx_fabric.sv``         388       396   98.0
-``rtl/phy/lane_tx_fabric.sv``          57        57  100.0
-``rtl/regs/counter_bank.sv``           86        86  100.0
-``rtl/regs/event_trace.sv``            46        61   75.4
-``rtl/regs/regfile.sv``               256       270   94.8
-``rtl/regs/spi_slave.sv``             115       123   93.5
-``rtl/selftest/selftest_port.sv``     130       184   70.7
-``rtl/sup/supervisor.sv``              48        50   96.0
-``rtl/top/clock_reset.sv``             75        76   98.7
-``rtl/top/port_control.sv``            42        43   97.7
-``rtl/top/router_top.sv``               3         3  100.0
-``rtl/xbar/route_table.sv``            11        11  100.0
-``rtl/xbar/xbar_arbiter.sv``          236       236  100.0
-``rtl/xbar/xbar_edge.sv``              66        66  100.0
-``rtl/xbar/xbar_input.sv``            162       162  100.0
-``rtl/xbar/xbar_switch.sv``            28        28  100.0
-Total                                3320      3449   96.3
-================================= ======= ========= ======
+================================== ======= ========= ======
+File                               Covered Coverable      %
+================================== ======= ========= ======
+``rtl/common/async_fifo_lut.sv``        21        21  100.0
+``rtl/common/dec8b10b_reg.sv``          31        31  100.0
+``rtl/common/enc8b10b_reg.sv``          31        31  100.0
+``rtl/common/gray_counter.sv``           7         7  100.0
+``rtl/common/gray_to_binary.sv``         4         4  100.0
+``rtl/common/handshake_cdc.sv``         23        23  100.0
+``rtl/common/ram_sdp.sv``                6         6  100.0
+``rtl/common/reset_leaf.sv``             4         4  100.0
+``rtl/common/reset_sync.sv``             4         4  100.0
+``rtl/common/sync_bit.sv``               8         8  100.0
+``rtl/link/link_layer.sv``              16        16  100.0
+``rtl/link/link_rx.sv``                315       319   98.7
+``rtl/link/link_rx_vc.sv``              76        81   93.8
+``rtl/link/link_session.sv``            85        85  100.0
+``rtl/link/link_tx.sv``                507       507  100.0
+``rtl/ml/ml_deskew.sv``                114       125   91.2
+``rtl/ml/ml_layer.sv``                  13        13  100.0
+``rtl/ml/ml_receive.sv``               126       126  100.0
+``rtl/ml/ml_transmit.sv``              100       100  100.0
+``rtl/phy/lane_init.sv``               119       123   96.7
+``rtl/phy/lane_phy.sv``                 85        85  100.0
+``rtl/phy/lane_rx_fabric.sv``          392       400   98.0
+``rtl/phy/lane_tx_fabric.sv``           57        57  100.0
+``rtl/regs/counter_bank.sv``            86        86  100.0
+``rtl/regs/event_trace.sv``             46        61   75.4
+``rtl/regs/regfile.sv``                264       280   94.3
+``rtl/regs/spi_slave.sv``              115       123   93.5
+``rtl/selftest/selftest_port.sv``      176       184   95.7
+``rtl/sup/supervisor.sv``               62        62  100.0
+``rtl/top/clock_reset.sv``             123       138   89.1
+``rtl/top/port_control.sv``             42        43   97.7
+``rtl/top/router_top.sv``                3         3  100.0
+``rtl/xbar/route_table.sv``             11        11  100.0
+``rtl/xbar/xbar_arbiter.sv``           234       234  100.0
+``rtl/xbar/xbar_edge.sv``               64        64  100.0
+``rtl/xbar/xbar_input.sv``             159       159  100.0
+``rtl/xbar/xbar_switch.sv``             28        28  100.0
+Total                                 3557      3652   97.4
+================================== ======= ========= ======
 
 
 Uncovered lines
@@ -179,31 +172,34 @@ Uncovered lines
    * - Not counted by Verilator (elaboration-time functions, and arms that
        end in return)
      - 45
-     - ml_deskew.sv 53-62, 64 (crc_masks), regfile.sv 339-345
-       (wide_slots), regfile.sv 115-120, 122 (counter_slot), event_trace.sv
+     - ml_deskew.sv 53-62, 64 (crc_masks), regfile.sv 119-124, 126
+       (counter_slot), regfile.sv 360-366 (wide_slots), event_trace.sv
        60-74 (code_and_source), selftest_port.sv 62-66 (byte_mask)
-     - None. The last three functions run in every scenario, and a result
+     - None. The last four functions run in every scenario, and a result
        variable in place of return would make them countable.
-   * - Self-test generator and checker, never turned on
-     - 49
-     - selftest_port.sv 44-52, 54, 128-129, 144-158, 160-166, 201, 270,
-       350-354, 359-365, 367
-     - selftest (not built)
-   * - Supervisor reload after three failed attempts
-     - 2
-     - supervisor.sv 126-127
-     - supervisor (not built)
+   * - Transmit phase changed by the host
+     - 15
+     - clock_reset.sv 209, 224-227, 229-233, 236-238 (stepping the clk_tx
+       phase towards a new TX_PHASE), regfile.sv 485 and 558 (TX_PHASE
+       write and read)
+     - None. No scenario writes or reads TX_PHASE; register_sweep leaves it
+       out.
+   * - Self-test generator stopped inside a packet
+     - 3
+     - selftest_port.sv 154-156
+     - None.
    * - Link errors that the partner never sends
-     - 9
-     - link_rx.sv 258-259 (frame number neither next nor a duplicate), 280
-       (malformed header at the end of its frame), 300-302 (EDF with no
-       frame open), link_rx_vc.sv 99-101 (malformed header dropped)
-     - None. The partner can send a packet longer than 2,044 bytes, but its
-       scoreboard counts the dropped packet as lost.
+     - 7
+     - link_rx.sv 291 (malformed header at the end of its frame), 311-313
+       (CRC mismatch in a frame whose every word decoded), link_rx_vc.sv
+       185-187 (malformed header dropped)
+     - None. The partner's faults are symbol faults, which the lane and
+       multi-lane layers flag before the CRC is checked, and a packet longer
+       than 2,044 bytes would be counted lost by its scoreboard.
    * - Lane training that goes wrong
      - 9
-     - lane_init.sv 102-103 (training timer runs out), lane_rx_fabric.sv 633
-       (malformed word while a tap is measured), 635 and 643-647 (INIT words
+     - lane_init.sv 105-106 (training timer runs out), lane_rx_fabric.sv 642
+       (malformed word while a tap is measured), 644 and 652-656 (INIT words
        received inverted, polarity flipped)
      - None. It needs a partner lane with swapped polarity, or one that
        never trains.
@@ -215,9 +211,9 @@ Uncovered lines
        the testbench cannot stop the oscillator. register_sweep reaches a
        refused read at power-up, but a write frame outlasts that wait.
    * - Default arms of fully decoded states and commands
-     - 7
-     - lane_init.sv 126-127, link_rx_vc.sv 111-112, lane_rx_fabric.sv 727,
-       clock_reset.sv 232, port_control.sv 72
+     - 8
+     - lane_init.sv 129-130, link_rx_vc.sv 212-213, lane_rx_fabric.sv 736,
+       clock_reset.sv 242 and 344, port_control.sv 72
      - None.
 
 

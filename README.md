@@ -84,7 +84,7 @@ rate window default, the flow's planted-fault table and the documents.
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | seed 3 meets every clock (clk_core 77.04); seeds 1, 2 and 4 miss clk_core (74.93, 74.79, 68.31) | `runs/2026-12-22-pnr-full-8`, 9700e8e | not met |
 | Hold on every clock | seed 3 fails two clk_core paths by 0.098 ns under the assumed skew | same | not met |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on seed 3 | same | met on seed 3 |
-| Line coverage 90% | see below | `make coverage` | see below |
+| Line coverage 90% | 97.4% (3,557 of 3,652 lines) | `make coverage`, 9700e8e (`doc/coverage.rst`) | met |
 | Smoke on the synthesized netlist | see below | `make netlist` | see below |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
 | Bitstream packs | seed 3 packed | `runs/2026-12-22-pnr-full-8` | met on seed 3 |
@@ -199,8 +199,11 @@ Open: see the known issues.
 7. `make ci` passed in 1,505 s on a clean clone of 1afc8c0 (this machine,
    shared, 15 cores), above the 1,200 s aim. The unit benches (link_tx_smoke
    about 1,280 s, selftest_smoke about 1,000 s) hold it there.
-8. Line coverage was 96.3% on 3bfb471. The waivers of the simulation-only
-   blocks are now found in the sources at each run.
+8. Line coverage leaves 95 lines, listed in `doc/coverage.rst`. Among them
+   no scenario writes TX_PHASE, so the stepping of the clk_tx phase is not
+   run at the top level, and no frame reaches the CRC check with a
+   mismatch, because the partner's faults are symbol faults caught before
+   it.
 9. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
    widen a declaration or a replication by one bit that is never read, so
    each passes the crossbar bench and is proven equivalent (Yosys, every
