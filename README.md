@@ -196,9 +196,11 @@ Open: see the known issues.
 6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
-7. `make ci` passed in 1,505 s on a clean clone of 1afc8c0 (this machine,
-   shared, 15 cores), above the 1,200 s aim. The unit benches (link_tx_smoke
-   about 1,280 s, selftest_smoke about 1,000 s) hold it there.
+7. `.ci/run` (`make ci`) passed in 794 s on a clean clone of e60f3ff with an
+   empty HOME, all 18 unit suites and the ten planted faults included, on
+   this machine while other runs used about half of its 15 cores. The aim
+   is 1,200 s; the unit benches link_tx_smoke and selftest_smoke are the
+   longest parts.
 8. Line coverage leaves 95 lines, listed in `doc/coverage.rst`. Among them
    no scenario writes TX_PHASE, so the stepping of the clk_tx phase is not
    run at the top level, and no frame reaches the CRC check with a
