@@ -60,7 +60,7 @@ Full-size runs are make targets outside CI:
 | `make ooc` | each unit placed and routed out of context at 4/3 of its clock |
 | `make model` | the Murphi models of the link protocol (about 30 minutes) |
 | `make fourstate` | the whole design in Icarus, four-state, from reset to 40 us |
-| `make netlist` | the smoke scenario on the synthesized netlist (about 100 minutes), after a short run with a planted fault at its SPI output that must fail |
+| `make netlist` | the smoke scenario on the synthesized netlist (about 210 minutes on a shared machine), after a short run with a planted fault at its SPI output that must fail |
 | `make coverage` | line coverage of the RTL by every top-level scenario (about 30 minutes) |
 | `make top-all` | every top-level scenario, seven side by side (`TB_JOBS` in `tb/top/run.sh`) |
 | `make rates` | the rate scenarios (64, 65 and 1,024 bytes and the standard sizes, eight VCs and one) with 2,000 us windows, and their table |
@@ -85,7 +85,7 @@ rate window default, the flow's planted-fault table and the documents.
 | Hold on every clock | seed 3 fails two clk_core paths by 0.098 ns under the assumed skew | same | not met |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on seed 3 | same | met on seed 3 |
 | Line coverage 90% | 97.4% (3,557 of 3,652 lines) | `make coverage`, 9700e8e (`doc/coverage.rst`) | met |
-| Smoke on the synthesized netlist | see below | `make netlist` | see below |
+| Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist`, 9700e8e, 12,507 s wall | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
 | Bitstream packs | seed 3 packed | `runs/2026-12-22-pnr-full-8` | met on seed 3 |
 | About 45,600 LUTs and 110 block RAMs | 45,199 LUT4 and 6,274 CCU2C (about 57,750 LUT4), 99 block RAMs | synthesis of 9700e8e | LUTs above the estimate |
@@ -125,6 +125,9 @@ Met:
 - The partner model follows the specification where it departed from it
   before, and faults can be injected at its receiver, in the router's
   transmit direction. `doc/testbench.rst` lists what still departs and why.
+- `.ci/run` (`make ci`) passed in 794 s on a clean clone of e60f3ff with an
+  empty HOME, all 18 unit suites and the ten planted faults included, against
+  the aim of 1,200 s.
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
@@ -164,7 +167,14 @@ Open: see the known issues.
    the crossbar and port 0's link layer. The rip-up of seeds 1 and 2
    converged with no failing end point in the router's estimate, which the
    final analysis did not confirm. The 5% margin on clk_core wanted for the
-   broadcast change (78.75 MHz on every seed) is not reached.
+   broadcast change (78.75 MHz on every seed) is not reached. An
+   exploratory run of a change not yet on main, which registers the register
+   read answer and the event trace entry a cycle later, gave clk_core 73.68,
+   80.22, 81.74 and 75.02 MHz on seeds 1 to 4, with clk_rx[0] (148.54) and
+   clk_tx (147.62) missed on seeds 2 and 4 and the same 0.096 ns hold miss on
+   seed 3; its worst clk_core path ran from the link receiver through the
+   transmit pick and back. Region constraints for the link layers and the
+   crossbar are being tried and are not on main.
 2. Hold is checked against assumed clock-tree skew figures (25 to 500 ps by
    level, `doc/budgets.rst`). Under them seed 3 of 9700e8e fails two
    flip-flop to flip-flop paths across a quadrant boundary by 0.098 ns (0.40
@@ -196,37 +206,32 @@ Open: see the known issues.
 6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
-7. `.ci/run` (`make ci`) passed in 794 s on a clean clone of e60f3ff with an
-   empty HOME, all 18 unit suites and the ten planted faults included, on
-   this machine while other runs used about half of its 15 cores. The aim
-   is 1,200 s; the unit benches link_tx_smoke and selftest_smoke are the
-   longest parts.
-8. Line coverage leaves 95 lines, listed in `doc/coverage.rst`. Among them
+7. Line coverage leaves 95 lines, listed in `doc/coverage.rst`. Among them
    no scenario writes TX_PHASE, so the stepping of the clk_tx phase is not
    run at the top level, and no frame reaches the CRC check with a
    mismatch, because the partner's faults are symbol faults caught before
    it.
-9. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
+8. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
    widen a declaration or a replication by one bit that is never read, so
    each passes the crossbar bench and is proven equivalent (Yosys, every
    equivalence cell proven; `scripts/mutant_equiv.sh`, which fails with 30
    unproven cells on a non-equivalent crossbar). They stay listed. The
    off-by-one operator now leaves declarations alone; rows 15 and 16, drawn
    after that change, are caught by the crossbar bench.
-10. A frame whose retry-buffer word is upset is delivered with that word
+9. A frame whose retry-buffer word is upset is delivered with that word
     (parity error counted and traced); the protocol cannot recover the data.
-11. The DELAYF tap step, the capture-window figures, the clock insertion
+10. The DELAYF tap step, the capture-window figures, the clock insertion
     delays behind the TX_PHASE reset value and the clock-tree skew are
     assumed. Training accepts an 8-tap eye where the budget needs 10.
-12. The register file counter bank clears its pending counts synchronously
+11. The register file counter bank clears its pending counts synchronously
     while reset is held, and the link layer's session register and two edge
     flags have no reset on purpose; every other reset asserts asynchronously.
-13. Trace code 0x06 is recorded for every failed lane init attempt, not only
+12. Trace code 0x06 is recorded for every failed lane init attempt, not only
     for a failed training, because the lane PHY does not tell them apart.
-14. The self-test checkers of ports 0 and 1 see generator traffic only in
+13. The self-test checkers of ports 0 and 1 see generator traffic only in
     their unit benches, because the partner model cannot send self-test
     packets; port 2 is looped onto itself at the top level. SELFTEST_CONTROL
     bit 31 has no time limit by design; the host ends a wait with a port
     reset (specification, Self-test).
-15. The release run (`make release`) has not been run end to end; its parts
+14. The release run (`make release`) has not been run end to end; its parts
     ran one by one on 9700e8e as given above.
