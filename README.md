@@ -72,8 +72,8 @@ be a link to a cache folder.
 ## Status
 
 Figures name the run and commit that made them. The design is that of commit
-9700e8e unless a line says otherwise; later commits changed the testbench's
-rate window default, the flow's planted-fault table and the documents.
+9700e8e unless a line says otherwise; later commits changed no RTL, only
+testbenches, scripts, the planted-fault table and the documents.
 
 | Requirement | Figure | Run | Result |
 |---|---|---|---|
