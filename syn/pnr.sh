@@ -24,13 +24,19 @@ rm -f "$out/router.config" "$out/router.bit" "$out/$netlist" "$out/report.json" 
 options=(--85k --package CABGA554 --speed 8
   --json "$json"
   --lpf constraints/pins.lpf
-  --placer static
+  --placer "${PNR_PLACER:-static}"
   --router router2
   --seed "$seed"
   "${stage[@]}"
   --report "$out/report.json"
   --write "$out/$netlist"
   --log "$out/nextpnr.log")
+
+# PNR_FLOORPLAN names a region script run before placement (syn/floorplan.py)
+# and PNR_PLACER the placer (static unless set); both are for exploratory runs
+if [ -n "${PNR_FLOORPLAN:-}" ]; then
+  options+=(--pre-place "$PNR_FLOORPLAN")
+fi
 
 ripup_limit=${PNR_RIPUP_LIMIT:-300}
 nextpnr-ecp5 "${options[@]}" --tmg-ripup > "$out/nextpnr.out" 2>&1 &
