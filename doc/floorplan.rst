@@ -70,9 +70,22 @@ Self-test, port 2            Crossbar     111    6.0   17
 Region constraints
 ------------------
 
-None are used. The worst clk_core paths of the last full run lie inside
-units: from a VC buffer's block RAM through the receive stream select of a
-link layer (seed 1) and through one lane's init timer into its next state
-(seed 4). No report has yet shown a region that would help. nextpnr-ecp5
-reads no region constraint from the LPF; a region would have to be set
-through its Python interface.
+None are used. The worst clk_core paths of ``runs/2026-12-22-pnr-full-8``
+are 80 to 88% routing, and its seed 3 splits the crossbar and port 0's link
+layer across the die, so boxes that keep each port's multi-lane and link
+layers near its bank and the crossbar between them were tried
+(``syn/floorplan.py``, switched on by ``PNR_FLOORPLAN`` in ``syn/pnr.sh``;
+``runs/2026-12-22-pnr-floorplan``). nextpnr-ecp5 reads no region constraint
+from the LPF, so the boxes are set through its Python interface before
+placement.
+
+The boxes made the image harder to route. On four seeds with the static
+placer and two with the analytic (heap) placer, the router's overused wires
+rose again after 9 to 13 iterations, to 12,600 to 32,700 against about 1,100
+without regions at iteration 9, and the wire count grew to 1.19 million
+against 1.08 million. Under the static placer the estimate of clk_rx[0]
+fell to 84 to 99 MHz, because port 0's box pulled its multi-lane layer away
+from its lanes. The logic is about 77% full, and boxes raise the local
+density further; the crossbar's box also overlaps all three port boxes.
+The runs were stopped in routing. The switches stay in the script, off by
+default.
