@@ -91,7 +91,7 @@ pack: synth
 	BUILD=$(BUILD) bash tests/flow/pack_cases.sh
 
 pnr: synth
-	scripts/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/router.json $(LPF) syn/pnr.sh -- \
+	scripts/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/router.json $(LPF) syn/pnr.sh syn/floorplan.py -- \
 		bash syn/pnr.sh $(SEED)
 
 # each seed is routed, then its crossings and hold are checked; a failing seed fails the target

@@ -8,12 +8,30 @@
 # synthesis takes from the hierarchy. Cells named after nets of another unit
 # stay unconstrained.
 
-REGIONS = {
-    "port0": (0, 0, 75, 47, ["g_port[0].link.", "g_port[0].multilane.", "g_port[0].selftest."]),
-    "port1": (0, 40, 58, 93, ["g_port[1].link.", "g_port[1].multilane.", "g_port[1].selftest."]),
-    "port2": (62, 44, 126, 93, ["g_port[2].link.", "g_port[2].multilane.", "g_port[2].selftest."]),
-    "crossbar": (45, 20, 105, 70, ["switch_fabric."]),
+import os
+
+# Two sets of boxes. "halves", the one in use, keeps each link layer in the
+# half of the die on its bank's side (port 0 upper, port 1 lower, port 2
+# right), with the other units free. "boxes", tried first, keeps each port's
+# link, multi-lane and self-test units near its bank and the crossbar between
+# them; it routed worse. PNR_REGIONS picks another set for exploratory runs.
+SETS = {
+    "boxes": {
+        "port0": (0, 0, 75, 47, ["g_port[0].link.", "g_port[0].multilane.", "g_port[0].selftest."]),
+        "port1": (0, 40, 58, 93, ["g_port[1].link.", "g_port[1].multilane.", "g_port[1].selftest."]),
+        "port2": (62, 44, 126, 93, ["g_port[2].link.", "g_port[2].multilane.", "g_port[2].selftest."]),
+        "crossbar": (45, 20, 105, 70, ["switch_fabric."]),
+    },
+    "halves": {
+        "port0": (0, 0, 126, 46, ["g_port[0].link."]),
+        "port1": (0, 47, 126, 93, ["g_port[1].link."]),
+        "port2": (63, 0, 126, 93, ["g_port[2].link."]),
+    },
 }
+CHOICE = os.environ.get("PNR_REGIONS", "halves")
+if CHOICE not in SETS:
+    raise RuntimeError("floorplan: no box set %r" % CHOICE)
+REGIONS = SETS[CHOICE]
 
 # the legaliser searches without end for a cell that has no free site in its
 # box, so block RAM sites are counted first

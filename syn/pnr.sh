@@ -32,10 +32,16 @@ options=(--85k --package CABGA554 --speed 8
   --write "$out/$netlist"
   --log "$out/nextpnr.log")
 
-# PNR_FLOORPLAN names a region script run before placement (syn/floorplan.py)
-# and PNR_PLACER the placer (static unless set); both are for exploratory runs
-if [ -n "${PNR_FLOORPLAN:-}" ]; then
-  options+=(--pre-place "$PNR_FLOORPLAN")
+# The region script runs before placement (doc/floorplan.rst). For
+# exploratory runs, PNR_FLOORPLAN names another script or none, PNR_REGIONS
+# picks another box set of syn/floorplan.py, and PNR_PLACER another placer.
+floorplan=${PNR_FLOORPLAN:-syn/floorplan.py}
+if [ "$pack_only" != 1 ] && [ "$floorplan" != none ]; then
+  if [ ! -f "$floorplan" ]; then
+    echo "pnr: no region script $floorplan"
+    exit 1
+  fi
+  options+=(--pre-place "$floorplan")
 fi
 
 ripup_limit=${PNR_RIPUP_LIMIT:-300}
@@ -58,6 +64,12 @@ if [ -f "$out/ripup_stopped" ]; then
   nextpnr-ecp5 "${options[@]}" > "$out/nextpnr.out" 2>&1 || status=$?
 fi
 cat "$out/nextpnr.out"
+
+# the region script prints one line per box; without them the boxes were not set
+if [ "$pack_only" != 1 ] && [ "$floorplan" != none ] && ! grep -q '^floorplan: region' "$out/nextpnr.out"; then
+  echo "pnr: the region script $floorplan left no record in $out/nextpnr.out"
+  exit 1
+fi
 
 # a routed seed that misses timing still gets its figures reported
 if [ "$status" -ne 0 ]; then

@@ -58,7 +58,7 @@ cp "$root/tests/cases/flow/ripup/nextpnr-ecp5" "$tree/bin/"
 printf '#!/bin/bash\ntouch "${@: -1}"\n' > "$tree/bin/ecppack"
 printf '#!/bin/bash\n' > "$tree/scripts/placement_png.py"
 chmod +x "$tree/bin/ecppack"
-if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_RIPUP_LIMIT=20 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup.log" 2>&1 &&
+if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_FLOORPLAN=none PNR_RIPUP_LIMIT=20 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup.log" 2>&1 &&
    grep -q "rip-up stopped after 20 router iterations" "$work.ripup.log" &&
    grep -q "routed again without it" "$work.ripup.log" && grep -q "met on every clock" "$work.ripup.log" &&
    ! pgrep -f "$tree/bin/nextpnr-ecp5" > /dev/null; then
@@ -66,11 +66,27 @@ if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_RIPUP_LIMIT=20 PNR_OUT=out timeout 1
 else
   echo "MISS endless rip-up not stopped and routed again (see $work.ripup.log)"; misses=$((misses + 1))
 fi
-if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_RIPUP_LIMIT=20 RIPUP_CONVERGES=5 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup_ends.log" 2>&1 &&
+if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_FLOORPLAN=none PNR_RIPUP_LIMIT=20 RIPUP_CONVERGES=5 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup_ends.log" 2>&1 &&
    ! grep -q "rip-up stopped" "$work.ripup_ends.log" && grep -q "met on every clock" "$work.ripup_ends.log"; then
   echo "ok   rip-up that ends after the placer's iterations is kept"
 else
   echo "MISS rip-up that ends was stopped or failed (see $work.ripup_ends.log)"; misses=$((misses + 1))
+fi
+
+# the region script is run by default: a missing script fails, and so does a
+# run whose log holds none of the lines the script prints for its boxes
+if ( cd "$tree" && PATH=$tree/bin:$PATH RIPUP_CONVERGES=5 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.noregions.log" 2>&1 ||
+   ! grep -q "no region script syn/floorplan.py" "$work.noregions.log"; then
+  echo "MISS a missing region script does not fail (see $work.noregions.log)"; misses=$((misses + 1))
+else
+  echo "ok   a missing region script fails"
+fi
+cp "$root/syn/floorplan.py" "$tree/syn/"
+if ( cd "$tree" && PATH=$tree/bin:$PATH RIPUP_CONVERGES=5 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.unset.log" 2>&1 ||
+   ! grep -q "left no record" "$work.unset.log"; then
+  echo "MISS a run without the region lines passes (see $work.unset.log)"; misses=$((misses + 1))
+else
+  echo "ok   a run without the region lines fails"
 fi
 
 # the rate table passes good figures and refuses a slow figure or a missing log
