@@ -73,7 +73,9 @@ be a link to a cache folder.
 
 Figures name the run and commit that made them. The design is that of commit
 9700e8e unless a line says otherwise; later commits changed no RTL, only
-testbenches, scripts, the planted-fault table and the documents.
+testbenches, scripts, the planted-fault table, the documents and, in
+a8052e2, the place-and-route flow, which now keeps each link layer on its
+bank's half of the die (`doc/floorplan.rst`).
 
 | Requirement | Figure | Run | Result |
 |---|---|---|---|
@@ -81,13 +83,13 @@ testbenches, scripts, the planted-fault table and the documents.
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform down to 1.040 (standard_vc1) | same | met on eight VCs; one VC uniform missed in 2 of 4 cases |
 | Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | worst 4.36 us (lanekill, two lanes with skew, into the router) over every fault scenario | `tb/top/run.sh`, 9700e8e | met |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass | same | met |
-| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | seed 3 meets every clock (clk_core 77.04); seeds 1, 2 and 4 miss clk_core (74.93, 74.79, 68.31) | `runs/2026-12-22-pnr-full-8`, 9700e8e | not met |
-| Hold on every clock | seed 3 fails two clk_core paths by 0.098 ns under the assumed skew | same | not met |
-| Every clock crossing listed, synchronized and bounded | every row within its bound on seed 3 | same | met on seed 3 |
+| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 75.64, 78.83, 75.19, 76.39 MHz on seeds 1 to 4 (without the regions: 74.93, 74.79, 77.04, 68.31) | `runs/2026-12-22-pnr-regions-halves`, netlist of 9700e8e, flow of a8052e2 | met |
+| Hold on every clock | every clock but clk_core passes on all four seeds; clk_core fails one or two paths between quadrants by 0.091 to 0.094 ns under the assumed 500 ps skew, 0.317 ns of slack without it | same | not met under the assumed skew |
+| Every clock crossing listed, synchronized and bounded | every row within its bound on all four seeds | same | met |
 | Line coverage 90% | 97.4% (3,557 of 3,652 lines) | `make coverage`, 9700e8e (`doc/coverage.rst`) | met |
 | Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist`, 9700e8e, 12,507 s wall | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
-| Bitstream packs | seed 3 packed | `runs/2026-12-22-pnr-full-8` | met on seed 3 |
+| Bitstream packs | all four seeds packed | `runs/2026-12-22-pnr-regions-halves` | met |
 | About 45,600 LUTs and 110 block RAMs | 45,199 LUT4 and 6,274 CCU2C (about 57,750 LUT4), 99 block RAMs | synthesis of 9700e8e | LUTs above the estimate |
 
 Met:
@@ -156,30 +158,33 @@ Open: see the known issues.
 
 ## Known issues
 
-1. Timing closes on no seed at 9700e8e. Seed 3 meets every clock (clk_core
-   77.04 MHz) but fails hold; the committed seed, 1, misses clk_core at 74.93
-   MHz, seed 2 at 74.79 and seed 4 at 68.31 (`runs/2026-12-22-pnr-full-8`).
-   The worst paths are 10.8 to 12.8 ns of routing and 7 to 13 LUT levels:
-   supervisor reload into the trace pop, the link transmit retry timer into
-   ack_sent, and the link receive word into in_reported and back through the
-   transmit pick. Every unit has at least a third in hand out of context, so
-   the whole device takes the margin back in routing; the placement splits
-   the crossbar and port 0's link layer. The rip-up of seeds 1 and 2
-   converged with no failing end point in the router's estimate, which the
-   final analysis did not confirm. The 5% margin on clk_core wanted for the
-   broadcast change (78.75 MHz on every seed) is not reached. An
-   exploratory run of a change not yet on main, which registers the register
-   read answer and the event trace entry a cycle later, gave clk_core 73.68,
-   80.22, 81.74 and 75.02 MHz on seeds 1 to 4, with clk_rx[0] (148.54) and
-   clk_tx (147.62) missed on seeds 2 and 4 and the same 0.096 ns hold miss on
-   seed 3; its worst clk_core path ran from the link receiver through the
-   transmit pick and back. Region constraints for the link layers and the
-   crossbar are being tried and are not on main.
+1. The 5% margin on clk_core that the broadcast change needs (78.75 MHz on
+   every seed) is reached on seed 2 only. With each link layer kept on its
+   bank's half of the die every clock meets on all four seeds, and clk_core
+   reaches 75.64, 78.83, 75.19 and 76.39 MHz on seeds 1 to 4
+   (`runs/2026-12-22-pnr-regions-halves`); the lowest, 75.19 MHz, is the
+   best figure for every seed. Three attempts have been made: the unit
+   margin changes (`runs/2026-12-22-ooc-margin`; every unit a third faster
+   than its clock out of context, yet 74.93, 74.79, 77.04 and 68.31 MHz on
+   the whole device without regions), a change that registers the register
+   read answer and the event trace entry a cycle later (exploratory, not on
+   main: 73.68, 80.22, 81.74 and 75.02 MHz, with clk_rx[0] and clk_tx missed
+   on seeds 2 and 4), and region constraints (tight boxes per port routed
+   worse, `runs/2026-12-22-pnr-floorplan`; half-die boxes for the link
+   layers are the flow now). The worst paths are 83 to 86% routing, through
+   lane 8's init spread across the middle of the die on seeds 1 and 2 and
+   inside one link layer on seeds 3 and 4; the logic is about 77% full. A
+   further box set that also held the lane init logic did not finish
+   placement.
 2. Hold is checked against assumed clock-tree skew figures (25 to 500 ps by
-   level, `doc/budgets.rst`). Under them seed 3 of 9700e8e fails two
-   flip-flop to flip-flop paths across a quadrant boundary by 0.098 ns (0.40
-   ns without the skew term), as seed 1 of 7819a7f did. The transfer inside
-   each ODDRX2F (eclk_tx to clk_tx) is not checked.
+   level, `doc/budgets.rst`). Under them clk_core fails on every seed of the
+   flow with regions, by 0.091 to 0.094 ns on one or two direct flip-flop to
+   flip-flop paths whose ends lie in different quadrants, where 500 ps is
+   assumed; without the skew term the slack is 0.317 ns, so the image holds
+   with up to about 317 ps of skew between quadrants. Without regions seed 2
+   passed hold and seeds 1, 3 and 4 failed in the same way. No published
+   figure for the ECP5 primary clock skew was found to replace the assumed
+   one. The transfer inside each ODDRX2F (eclk_tx to clk_tx) is not checked.
 3. One VC under the uniform pattern misses the rate in 5 of 8 cases
    (`make rates` at 9700e8e): rate65_vc1 1.566 Gb/s on four lanes,
    rate1024_vc1 1.545 and 1.083, standard_vc1 1.405 and 1.040. With one VC
