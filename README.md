@@ -129,7 +129,9 @@ Met:
   transmit direction. `doc/testbench.rst` lists what still departs and why.
 - `.ci/run` (`make ci`) passed in 794 s on a clean clone of e60f3ff with an
   empty HOME, all 18 unit suites and the ten planted faults included, against
-  the aim of 1,200 s.
+  the aim of 1,200 s. On a clean clone of a8052e2 it passed in 1,360 s on a
+  machine that was also running the release run and four place-and-route
+  runs.
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
@@ -180,8 +182,9 @@ Open: see the known issues.
    level, `doc/budgets.rst`). Under them clk_core fails on every seed of the
    flow with regions, by 0.091 to 0.094 ns on one or two direct flip-flop to
    flip-flop paths whose ends lie in different quadrants, where 500 ps is
-   assumed; without the skew term the slack is 0.317 ns, so the image holds
-   with up to about 317 ps of skew between quadrants. Without regions seed 2
+   assumed. Without the skew term the least clk_core slack is 0.317 ns, so
+   the image holds wherever the skew between two registers is below 317 ps;
+   the failing paths themselves hold up to 406 to 409 ps. Without regions seed 2
    passed hold and seeds 1, 3 and 4 failed in the same way. No published
    figure for the ECP5 primary clock skew was found to replace the assumed
    one. The transfer inside each ODDRX2F (eclk_tx to clk_tx) is not checked.

@@ -85,9 +85,9 @@ exploratory runs of seeds 1, 2 and 4 with `--timing-allow-fail`, made only
 to obtain their routed netlists for these two reports (the routing is the
 same as without the option: identical frequencies), gave clk_core -0.091,
 +0.034 and -0.091 ns, and on seed 4 also clk_osc -0.098 ns; their crossings
-all pass. So the image tolerates about 317 ps of clock skew between
-quadrants on every seed, and whether it meets hold rests on the assumed
-figure.
+all pass. Without the skew term the least clk_core slack is 0.317 ns on
+every seed with regions, and the failing paths hold up to 406 to 409 ps of
+skew, so whether the image meets hold rests on the assumed figure.
 
 ## Placement of seed 1
 
