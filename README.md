@@ -156,6 +156,15 @@ commit with 2,000 us windows, the default of the testbench since):
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
 
+Release run: `make release` on a clean clone of a8052e2 (design of
+9700e8e, flow with regions; `runs/2026-12-22-release-a8052e2`, 4.0 hours)
+passed checks, unit (18 suites), synthesis, models, four-state, common
+faults, planted faults (10 caught), out-of-context runs, coverage (97.4%)
+and the netlist smoke (11 checks, 4,333 packets, planted SPI fault caught),
+and reproduced the four seeds, the top-level scenarios and the rates above
+exactly. It failed in seeds 1 to 4 on hold and in top-all and rates on the
+one-VC uniform cases (known issues 2 and 3).
+
 Open: see the known issues.
 
 ## Known issues
@@ -241,5 +250,10 @@ Open: see the known issues.
     packets; port 2 is looped onto itself at the top level. SELFTEST_CONTROL
     bit 31 has no time limit by design; the host ends a wait with a port
     reset (specification, Self-test).
-14. The release run (`make release`) has not been run end to end; its parts
-    ran one by one on 9700e8e as given above.
+14. The release run (`make release` on a clean clone of a8052e2,
+    `runs/2026-12-22-release-a8052e2`) failed in seeds 1 to 4, top-all and
+    rates, for the reasons of known issues 2 and 3 only: every seed meets
+    every clock and passes its crossings, and fails clk_core hold under the
+    assumed skew; top-all and rates fail on the one-VC uniform cases. Every
+    other part passed, the netlist smoke among them (14,324 s wall). Version
+    1.0 is not declared.
