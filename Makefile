@@ -13,6 +13,10 @@ RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_UNITS))
 PRIMITIVES := $(sort $(wildcard sim/primitives/*.sv))
 LPF := constraints/pins.lpf
 
+# verilator through scripts/bin/verilator, which deletes each build's
+# precompiled headers when the build ends (disk use; see that script)
+export PATH := $(CURDIR)/scripts/bin:$(PATH)
+
 .PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates fourstate netlist coverage synth pack pnr seeds crossings hold model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench

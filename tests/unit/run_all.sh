@@ -2,6 +2,9 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
+# verilator through scripts/bin/verilator, which deletes each build's
+# precompiled headers when it ends (disk use; see that script)
+export PATH=$root/scripts/bin:$PATH
 known=$root/tests/known_failures.txt
 passed=0
 failed=0
