@@ -10,11 +10,13 @@
 
 import os
 
-# Two sets of boxes. "halves", the one in use, keeps each link layer in the
-# half of the die on its bank's side (port 0 upper, port 1 lower, port 2
-# right), with the other units free. "boxes", tried first, keeps each port's
-# link, multi-lane and self-test units near its bank and the crossbar between
-# them; it routed worse. PNR_REGIONS picks another set for exploratory runs.
+# Box sets. "halves" keeps each link layer in the half of the die on its
+# bank's side (port 0 upper, port 1 lower, port 2 right), with the other
+# units free. "boxes", tried first, keeps each port's link, multi-lane and
+# self-test units near its bank and the crossbar between them; it routed
+# worse. "halves_ffgutter4", the one in use, is "halves" with the flip-flop
+# gutter below; "halves_gutter2" has a narrower gutter for all logic cells.
+# PNR_REGIONS picks another set for exploratory runs.
 SETS = {
     "boxes": {
         "port0": (0, 0, 75, 47, ["g_port[0].link.", "g_port[0].multilane.", "g_port[0].selftest."]),
@@ -28,7 +30,23 @@ SETS = {
         "port2": (63, 0, 126, 93, ["g_port[2].link."]),
     },
 }
-CHOICE = os.environ.get("PNR_REGIONS", "halves")
+# Gutters: bels of the listed cell types on the listed columns and rows are
+# left out of every region, and every cell of those types is given a region,
+# so that no two such cells sit on tiles either side of a boundary between
+# quadrants of the primary clock (columns 67 and 68, rows 46 and 47 on the
+# LFE5U-85F). Two registers there are a short route apart on clock trees
+# that divide at the centre of the die (doc/budgets.rst, Hold time).
+# Flip-flops outside a gutter of four columns and four rows are at least
+# five tiles apart across a boundary, so a path between them needs more
+# routing than between neighbours. The hold check of each routed seed still
+# decides.
+SETS["halves_gutter2"] = dict(SETS["halves"])
+SETS["halves_ffgutter4"] = dict(SETS["halves"])
+GUTTERS = {
+    "halves_gutter2": ((67, 68), (46, 47), ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")),
+    "halves_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
+}
+CHOICE = os.environ.get("PNR_REGIONS", "halves_ffgutter4")
 if CHOICE not in SETS:
     raise RuntimeError("floorplan: no box set %r" % CHOICE)
 REGIONS = SETS[CHOICE]
@@ -53,6 +71,46 @@ for bel in ctx.getBels():
     for name, (x0, y0, x1, y1, prefixes) in REGIONS.items():
         if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
             sites[name][bel_type] += 1
+
+gutter = GUTTERS.get(CHOICE)
+if gutter:
+    columns, rows, types = gutter
+    REGIONS = dict(REGIONS)
+    REGIONS["fabric"] = (0, 0, 10000, 10000, [])
+    members["fabric"] = []
+    given = set(cell_name for name in members for cell_name, cell_type in members[name])
+    for cell_name, cell in ctx.cells:
+        if cell.type in types and cell_name not in given:
+            members["fabric"].append((cell_name, cell.type))
+    sites["fabric"] = {t: 0 for t in COUNTED}
+    for name in REGIONS:
+        # an empty box; the bels are added one by one below
+        ctx.createRectangularRegion(name, 1, 1, 0, 0)
+    kept = {name: 0 for name in REGIONS}
+    for bel in ctx.getBels():
+        bel_type = ctx.getBelType(bel)
+        loc = ctx.getBelLocation(bel)
+        if bel_type in types and (loc.x in columns or loc.y in rows):
+            continue
+        for name, (x0, y0, x1, y1, prefixes) in REGIONS.items():
+            if name == "fabric":
+                if bel_type in types:
+                    ctx.addBelToRegion(name, bel)
+                    kept[name] += 1
+            elif x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                ctx.addBelToRegion(name, bel)
+                kept[name] += 1
+    for name in REGIONS:
+        print("floorplan: region %s holds %d cells on %d bels, gutter columns %s rows %s for %s" %
+              (name, len(members[name]), kept[name], columns, rows, "/".join(types)))
+        for bel_type in COUNTED:
+            used = sum(1 for cell_name, cell_type in members[name] if cell_type == bel_type)
+            if used > sites[name][bel_type]:
+                raise RuntimeError("floorplan: region %s needs %d %s sites and has %d" %
+                                   (name, used, bel_type, sites[name][bel_type]))
+        for cell_name, cell_type in members[name]:
+            ctx.constrainCellToRegion(cell_name, name)
+    REGIONS = {}
 
 for name, (x0, y0, x1, y1, prefixes) in REGIONS.items():
     if not members[name]:
