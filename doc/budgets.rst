@@ -354,14 +354,20 @@ to carry (5, 15, 40 and 65 %). The script also gives the least slack with no
 skew at all, which is the skew the image tolerates, so a published figure can
 be compared with a run record without a new run.
 
-On the four seeds of the flow with regions (``runs/2026-12-22-pnr-regions-halves``,
-design of 9700e8e) every clock but clk_core meets hold under these figures.
-clk_core fails on one or two direct flip-flop to flip-flop paths per seed
-whose two ends lie in different quadrants, by 0.091 to 0.094 ns, and has
-fails under the assumed 500 ps. Without the skew term the least slack of
-clk_core is 0.317 ns, so the image meets hold wherever the skew between two
-of its registers is below 317 ps; the failing paths themselves hold up to
-406 to 409 ps.
+On the four seeds of the flow with the half-die regions alone
+(``runs/2026-12-22-pnr-regions-halves``, design of 9700e8e) clk_core failed
+by 0.091 to 0.094 ns on one or two direct flip-flop to flip-flop paths per
+seed whose two ends lay on neighbouring tiles in different quadrants; the
+failing paths held up to 406 to 409 ps of skew. The flow now keeps every
+flip-flop out of a gutter of four columns and four rows around the quadrant
+boundaries (``doc/floorplan.rst``). On the four seeds with the gutter
+(``runs/2026-12-23-pnr-gutter``, design of 9700e8e) every clock meets hold
+under these figures. The least clk_core slack is 0.077 to 0.087 ns, on paths
+between spines of one quadrant (325 ps assumed); paths between quadrants
+keep 0.102 to 0.123 ns, and 0.602 to 0.623 ns without the skew term. The
+least slack of clk_core without any skew term is 0.317 ns, so the image
+holds wherever the skew between two of its registers is below 317 ps, and
+between quadrants below about 600 ps.
 
 Three kinds of figure come from the Project Trellis timing database for speed
 grade 8 instead of the SDF. An IDDRX2F word output is taken 353 ps after its

@@ -4,8 +4,9 @@ Floorplan
 The pins fix the ends of each port: port 0 enters and leaves on bank 7
 (upper left), port 1 on bank 6 (lower left) and port 2 on bank 3 (lower
 right), and the PLL sits in the upper-left corner. One region constraint per
-port keeps its link layer in the half of the die on its bank's side (Region
-constraints, below). The placer spreads each port's lanes, multi-lane layer
+port keeps its link layer in the half of the die on its bank's side, and no
+flip-flop is placed within two tiles of a boundary between the quadrants of
+the primary clock (Region constraints, below). The placer spreads each port's lanes, multi-lane layer
 and link layer from its bank towards the crossbar, which settles in the
 centre of the die, between the three link layers.
 
@@ -13,8 +14,8 @@ Placement of the committed seed
 -------------------------------
 
 The figures below are from ``scripts/floorplan_report.py`` on the routed
-netlist of seed 1 with the regions, on the design of 9700e8e
-(``runs/2026-12-22-pnr-regions-halves``, with the placement picture).
+netlist of seed 1 with the regions and the flip-flop gutter, on the design of
+9700e8e (``runs/2026-12-23-pnr-gutter``, with the placement picture).
 Coordinates are tiles of the 127 by 94 grid, x to the right and y downwards.
 The box spans the 5th to the 95th percentile of a unit's cells, so that a
 few stray cells do not stretch it. Cells are given to a unit by their
@@ -24,32 +25,32 @@ unit are counted under another or under "other".
 ==================== ====== =========== =========== ========
 Unit                 Cells  x           y           Centre
 ==================== ====== =========== =========== ========
-Lanes, port 0        9,385  2 to 26     3 to 48     13, 25
-Lanes, port 1        9,185  3 to 28     54 to 92    14, 74
-Lanes, port 2        10,143 51 to 123   52 to 92    101, 72
-Multi-lane, port 0   3,222  12 to 44    6 to 29     24, 20
-Multi-lane, port 1   3,111  16 to 38    67 to 92    30, 80
-Multi-lane, port 2   3,181  103 to 120  55 to 84    111, 71
-Link layer, port 0   10,137 33 to 92    3 to 38     63, 14
-Link layer, port 1   10,291 41 to 93    60 to 92    70, 80
-Link layer, port 2   10,199 74 to 123   6 to 52     109, 30
-Self-test, port 0    1,237  47 to 82    12 to 37    59, 21
-Self-test, port 1    1,491  44 to 82    54 to 79    62, 70
-Self-test, port 2    1,648  41 to 119   3 to 49     95, 23
-Crossbar             12,655 38 to 99    23 to 69    71, 41
-Register file        4,569  29 to 67    40 to 64    46, 52
-SPI slave            449    25 to 41    36 to 47    31, 41
-Supervisor           2,394  16 to 95    43 to 65    46, 53
-Clock block          252    2 to 96     41 to 52    24, 48
+Lanes, port 0        9,385  3 to 27     3 to 49     13, 24
+Lanes, port 1        9,185  2 to 27     52 to 91    13, 71
+Lanes, port 2        10,143 36 to 123   36 to 91    99, 70
+Multi-lane, port 0   3,222  11 to 38    6 to 28     24, 19
+Multi-lane, port 1   3,111  13 to 39    65 to 91    29, 76
+Multi-lane, port 2   3,181  102 to 122  48 to 81    113, 67
+Link layer, port 0   10,137 36 to 89    3 to 29     64, 14
+Link layer, port 1   10,291 31 to 94    56 to 93    63, 83
+Link layer, port 2   10,199 74 to 123   4 to 47     108, 24
+Self-test, port 0    1,237  48 to 73    18 to 33    58, 27
+Self-test, port 1    1,491  44 to 73    67 to 75    58, 71
+Self-test, port 2    1,648  52 to 105   28 to 50    86, 38
+Crossbar             12,655 57 to 103   24 to 76    81, 49
+Register file        4,569  27 to 63    28 to 56    43, 42
+SPI slave            449    41 to 57    35 to 43    51, 40
+Supervisor           2,394  19 to 86    43 to 65    39, 56
+Clock block          252    2 to 117    44 to 53    30, 49
 ==================== ====== =========== =========== ========
 
 Paths across the die
 --------------------
 
 The crossbar sits between the three link layers, so the connections from
-each link layer to it average 9.8 to 11.6 tiles, and from the self-test
-units 5.5 to 10.0. The longest connections are those from each multi-lane
-layer to its link layer, 21.9 to 32.2 tiles on average and up to 102,
+each link layer to it average 11.3 to 14.8 tiles, and from the self-test
+units 5.0 to 10.5. The longest connections are those from each multi-lane
+layer to its link layer, 17.8 to 28.6 tiles on average and up to 107,
 because the multi-lane layer stays near its bank while the link layer is
 pulled towards the crossbar. Those paths are registered at both ends and
 carry no logic between the two units, so their length costs routing delay
@@ -60,21 +61,22 @@ well.
 ============================ ============ ====== ===== =====
 From                         To           Arcs   Mean  Max
 ============================ ============ ====== ===== =====
-Multi-lane, port 0           Link, port 0 1,002  21.9  72
-Multi-lane, port 1           Link, port 1 789    27.8  79
-Multi-lane, port 2           Link, port 2 1,099  32.2  102
-Link, port 0                 Crossbar     1,857  9.8   49
-Link, port 1                 Crossbar     1,772  10.5  50
-Link, port 2                 Crossbar     1,772  11.6  51
-Self-test, port 0            Crossbar     194    5.6   34
-Self-test, port 1            Crossbar     111    10.0  38
-Self-test, port 2            Crossbar     300    5.5   36
+Multi-lane, port 0           Link, port 0 1,002  17.8  63
+Multi-lane, port 1           Link, port 1 789    23.3  70
+Multi-lane, port 2           Link, port 2 1,099  28.6  107
+Link, port 0                 Crossbar     1,857  12.2  52
+Link, port 1                 Crossbar     1,772  11.3  64
+Link, port 2                 Crossbar     1,772  14.8  74
+Self-test, port 0            Crossbar     194    5.0   30
+Self-test, port 1            Crossbar     111    10.5  48
+Self-test, port 2            Crossbar     300    6.0   27
 ============================ ============ ====== ===== =====
 
-The worst clk_core paths of the four seeds are 83 to 86% routing. On seeds
-1 and 2 it runs through the lane init of lane 8 (port 2), which is spread
-from x 35 to 101 in the middle of the die; on seeds 3 and 4 it stays inside
-one link layer.
+The worst clk_core paths of the four seeds are 80 to 85% routing. On seed 1
+it runs from the supervisor's reload state to the register file's trace
+read; on seeds 2 and 4 from port 0's link transmit replay state to the
+enable of its read pointer, 25 to 40 tiles away; on seed 3 from port 0's link
+receive reset, one net of 5.56 ns, into its transmit table data.
 
 Region constraints
 ------------------
@@ -93,7 +95,13 @@ Region       Tiles (x0, y0 to x1, y1)   Cells
 port0        0, 0 to 126, 46            ``g_port[0].link.``
 port1        0, 47 to 126, 93           ``g_port[1].link.``
 port2        63, 0 to 126, 93           ``g_port[2].link.``
+fabric       the whole die              every other flip-flop
 ============ ========================== ======================
+
+Every region leaves out the flip-flop sites of columns 66 to 69 and rows 45
+to 48, the gutter, which straddles the boundaries between the four quadrants
+of the primary clock (columns 67 and 68, rows 46 and 47 in the Trellis
+database). The set is ``halves_ffgutter4``.
 
 Why: without regions, the committed seed placed the link layer of port 0 at
 the bottom of the die and that of port 1 at the top, each on the other
@@ -103,6 +111,21 @@ reaches 75.64, 78.83, 75.19 and 76.39 MHz on seeds 1 to 4, every other clock
 meets on every seed, the routed wires fall from about 1.087 to 1.074 to 1.078
 million, and rip-up converges on every seed
 (``runs/2026-12-22-pnr-regions-halves``).
+
+Why the gutter: with the half-die boxes alone, clk_core failed hold on
+every seed by 0.091 to 0.094 ns (``runs/2026-12-22-pnr-regions-halves``).
+Each failing path was a flip-flop driving another flip-flop's M pin on the
+neighbouring tile across a quadrant boundary, where the clock trees divide
+at the centre of the die and 500 ps of skew is assumed (``doc/budgets.rst``,
+Clock tree model). Flip-flops outside the gutter are at least five tiles
+apart across a boundary. With the gutter every clock meets setup and hold
+and every crossing passes on all four seeds; clk_core reaches 83.76, 76.24,
+77.06 and 77.23 MHz, and the least clk_core hold slack of a path between
+quadrants is 0.102 to 0.123 ns. A gutter of two columns and two rows for
+every logic cell (``halves_gutter2``) also met hold on all four seeds, with
+clk_core down to 75.39 MHz (``runs/2026-12-23-pnr-gutter``). The gutter
+makes a short route between quadrants unlikely but does not rule it out; the
+hold check of each routed seed decides.
 
 Tighter boxes were tried first (``PNR_REGIONS=boxes``): each port's link,
 multi-lane and self-test units in a box near its bank and the crossbar in a

@@ -74,8 +74,9 @@ be a link to a cache folder.
 Figures name the run and commit that made them. The design is that of commit
 9700e8e unless a line says otherwise; later commits changed no RTL, only
 testbenches, scripts, the planted-fault table, the documents and, in
-a8052e2, the place-and-route flow, which now keeps each link layer on its
-bank's half of the die (`doc/floorplan.rst`).
+a8052e2 and 2186123, the place-and-route flow, which now keeps each link
+layer on its bank's half of the die and every flip-flop off the quadrant
+boundaries of the primary clock (`doc/floorplan.rst`).
 
 | Requirement | Figure | Run | Result |
 |---|---|---|---|
@@ -83,13 +84,13 @@ bank's half of the die (`doc/floorplan.rst`).
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform down to 1.040 (standard_vc1) | same | met on eight VCs; one VC uniform missed in 2 of 4 cases |
 | Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | worst 4.36 us (lanekill, two lanes with skew, into the router) over every fault scenario | `tb/top/run.sh`, 9700e8e | met |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass | same | met |
-| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 75.64, 78.83, 75.19, 76.39 MHz on seeds 1 to 4 (without the regions: 74.93, 74.79, 77.04, 68.31) | `runs/2026-12-22-pnr-regions-halves`, netlist of 9700e8e, flow of a8052e2 | met |
-| Hold on every clock | every clock but clk_core passes on all four seeds; clk_core fails one or two paths between quadrants by 0.091 to 0.094 ns under the assumed 500 ps skew, 0.317 ns of slack without it | same | not met under the assumed skew |
+| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 83.76, 76.24, 77.06, 77.23 MHz on seeds 1 to 4 (half-die regions alone: 75.64, 78.83, 75.19, 76.39; no regions: 74.93, 74.79, 77.04, 68.31) | `runs/2026-12-23-pnr-gutter`, netlist of 9700e8e, flow of 2186123 | met |
+| Hold on every clock | every clock met on all four seeds under the assumed clock-tree skew; least slack 0.077 to 0.087 ns (clk_core, between spines of one quadrant), 0.317 ns without the skew term | same | met under assumed skew figures |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on all four seeds | same | met |
 | Line coverage 90% | 97.4% (3,557 of 3,652 lines) | `make coverage`, 9700e8e (`doc/coverage.rst`) | met |
 | Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist`, 9700e8e, 12,507 s wall | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
-| Bitstream packs | all four seeds packed | `runs/2026-12-22-pnr-regions-halves` | met |
+| Bitstream packs | all four seeds packed | `runs/2026-12-23-pnr-gutter` | met |
 | About 45,600 LUTs and 110 block RAMs | 45,199 LUT4 and 6,274 CCU2C (about 57,750 LUT4), 99 block RAMs | synthesis of 9700e8e | LUTs above the estimate |
 
 Met:
@@ -112,7 +113,9 @@ Met:
   under the uniform pattern (table below).
 - Hold is computed outside nextpnr from its SDF (`scripts/hold_report.py`),
   with the clock-tree skew figures of `doc/budgets.rst`, which are assumed.
-  The check fails on twenty bad inputs in the flow tests.
+  The check fails on twenty bad inputs in the flow tests. Every clock meets
+  it on all four seeds since the flip-flop gutter (2186123); before, clk_core
+  failed by 0.091 to 0.094 ns on every seed.
 - Planted faults: rows 1 to 6, 8, 9, 15 and 16 are caught, the faults in
   `syn/` by the pack step that they change (`syn/pnr.sh` with
   `PNR_PACK_ONLY=1`); rows 5 and 9 were checked again after the script's
@@ -131,7 +134,12 @@ Met:
   empty HOME, all 18 unit suites and the ten planted faults included, against
   the aim of 1,200 s. On a clean clone of a8052e2 it passed in 1,360 s on a
   machine that was also running the release run and four place-and-route
-  runs.
+  runs. Run on the CI machine, that commit ran out of disk: every Verilator
+  build kept two precompiled headers of about 74 MB, and build/ reached
+  24 GB. Since 7672468 the headers are deleted when each build ends
+  (`scripts/bin/verilator`); on a clean clone of 7672468 `.ci/run` passed in
+  1,262 s beside eight place-and-route runs, with build/ at about 4 GB at
+  most.
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
@@ -170,33 +178,35 @@ Open: see the known issues.
 ## Known issues
 
 1. The 5% margin on clk_core that the broadcast change needs (78.75 MHz on
-   every seed) is reached on seed 2 only. With each link layer kept on its
-   bank's half of the die every clock meets on all four seeds, and clk_core
-   reaches 75.64, 78.83, 75.19 and 76.39 MHz on seeds 1 to 4
-   (`runs/2026-12-22-pnr-regions-halves`); the lowest, 75.19 MHz, is the
-   best figure for every seed. Three attempts have been made: the unit
-   margin changes (`runs/2026-12-22-ooc-margin`; every unit a third faster
-   than its clock out of context, yet 74.93, 74.79, 77.04 and 68.31 MHz on
-   the whole device without regions), a change that registers the register
-   read answer and the event trace entry a cycle later (exploratory, not on
-   main: 73.68, 80.22, 81.74 and 75.02 MHz, with clk_rx[0] and clk_tx missed
-   on seeds 2 and 4), and region constraints (tight boxes per port routed
-   worse, `runs/2026-12-22-pnr-floorplan`; half-die boxes for the link
-   layers are the flow now). The worst paths are 83 to 86% routing, through
-   lane 8's init spread across the middle of the die on seeds 1 and 2 and
-   inside one link layer on seeds 3 and 4; the logic is about 77% full. A
-   further box set that also held the lane init logic did not finish
-   placement.
+   every seed) is reached on seed 1 only. With the flow of 2186123 (half-die
+   regions and the flip-flop gutter) clk_core reaches 83.76, 76.24, 77.06 and
+   77.23 MHz on seeds 1 to 4 (`runs/2026-12-23-pnr-gutter`); the lowest,
+   76.24 MHz, is the best figure for every seed. Three attempts have been
+   made: the unit margin changes (`runs/2026-12-22-ooc-margin`; every unit
+   a third faster than its clock out of context, yet 74.93, 74.79, 77.04
+   and 68.31 MHz on the whole device without regions), a change that
+   registers the register read answer and the event trace entry a cycle
+   later (exploratory, not on main: 73.68, 80.22, 81.74 and 75.02 MHz, with
+   clk_rx[0] and clk_tx missed on seeds 2 and 4), and region constraints
+   (tight boxes per port routed worse, `runs/2026-12-22-pnr-floorplan`;
+   half-die boxes for the link layers, then the gutter, are the flow now).
+   The worst paths are 80 to 85% routing: on seeds 2 and 4 port 0's link
+   transmit replay state into the enable of its read pointer, 25 to 40
+   tiles away beside the buffer RAMs; on seed 3 port 0's link receive reset
+   (one net of 5.56 ns) into transmit logic; on seed 1 the supervisor into
+   the trace read. The logic is about 77% full.
 2. Hold is checked against assumed clock-tree skew figures (25 to 500 ps by
-   level, `doc/budgets.rst`). Under them clk_core fails on every seed of the
-   flow with regions, by 0.091 to 0.094 ns on one or two direct flip-flop to
-   flip-flop paths whose ends lie in different quadrants, where 500 ps is
-   assumed. Without the skew term the least clk_core slack is 0.317 ns, so
-   the image holds wherever the skew between two registers is below 317 ps;
-   the failing paths themselves hold up to 406 to 409 ps. Without regions seed 2
-   passed hold and seeds 1, 3 and 4 failed in the same way. No published
-   figure for the ECP5 primary clock skew was found to replace the assumed
-   one. The transfer inside each ODDRX2F (eclk_tx to clk_tx) is not checked.
+   level, `doc/budgets.rst`); no published figure for the ECP5 primary clock
+   skew was found. Under them every clock meets hold on all four seeds of the
+   flow of 2186123, which keeps flip-flops out of a four-tile gutter around
+   the quadrant boundaries; with the half-die regions alone clk_core failed
+   on every seed by 0.091 to 0.094 ns, on neighbouring flip-flops across a
+   boundary. Without the skew term the least clk_core slack is 0.317 ns, so
+   the image holds wherever the skew between two registers is below 317 ps,
+   and between quadrants below about 600 ps. The gutter makes a short route
+   between quadrants unlikely but does not rule it out; each seed's check
+   decides. The transfer inside each ODDRX2F (eclk_tx to clk_tx) is not
+   checked.
 3. One VC under the uniform pattern misses the rate in 5 of 8 cases
    (`make rates` at 9700e8e): rate65_vc1 1.566 Gb/s on four lanes,
    rate1024_vc1 1.545 and 1.083, standard_vc1 1.405 and 1.040. With one VC
