@@ -47,7 +47,11 @@ design with `synth_ecp5` and the testbench build side by side. Packing through
 `syn/pnr.sh` with `PNR_PACK_ONLY=1` and its checks follows synthesis, the
 short top-level run (`smoke`) follows the build, and the planted-fault check
 follows the unit benches. `.ci/run` installs
-what it needs and calls `make ci`.
+what it needs and calls `make ci`. The Makefile and `tests/unit/run_all.sh`
+call Verilator through `scripts/bin/verilator`, which passes every argument
+and the exit code through and deletes the build's precompiled headers when
+it ends, so that the hundred-odd bench and planted-fault builds of a CI run
+stay within about 4 GB of disk.
 
 Full-size runs are make targets outside CI:
 
