@@ -100,6 +100,28 @@ the assumed 325 ps. The skew figures are still assumed (known issue 2 of the
 README), and the gutter does not prove a lower bound on the routing between
 two flip-flops; the hold check of each routed seed decides.
 
+## Seeds 5 to 8 of the default set
+
+Four more seeds of the committed flow, from an export of 2186123 (the
+default set, no variable), to see whether the hold result holds beyond the
+four seeds that chose it:
+
+| Seed | clk_core | clk_tx | clk_rx[0..2] | Worst hold, ns | Between quadrants, ns | Crossings |
+|---|---|---|---|---|---|---|
+| 5 | 81.62 | 169.89 | 157.98, 172.68, 162.89 | 0.079 | 0.186 | pass |
+| 6 | 78.35 | **149.19** | 160.67, 168.41, 162.39 | 0.101 | 0.102 | pass |
+| 7 | 77.98 | 166.36 | 170.42, 165.26, 168.35 | 0.077 | 0.118 | pass |
+| 8 | 77.50 | 184.13 | 169.09, 157.85, 169.92 | 0.059 | 0.102 | pass |
+
+Hold passes on all four, and no path between quadrants comes within
+0.10 ns. Seed 6 misses clk_tx by 0.03 ns (6.70 ns against 6.67): a path of
+seven LUT levels in lane 8's transmit encoder, 1.65 ns logic and 5.05 ns
+routing inside tiles 121 to 124, 67 to 72, at the right edge beside bank 3,
+away from the gutter. With seeds 1 to 4, every clock meets on 7 of the 8
+seeds, and clk_core reaches 78.75 MHz on seeds 1 and 5.
+
+    timing: not met: clk_tx        (seed 6)
+
 ## Decision
 
 `halves_ffgutter4` became the default: it meets setup, hold and crossings
