@@ -70,6 +70,8 @@ void Link::clear_state() {
   rx_skipping = false;
   rx_duplicate = false;
   stale_left = 0;
+  corrupt_kind = -1;
+  corrupt_outstanding = false;
   grant();
   if (on_clear) on_clear();
 }
@@ -123,6 +125,12 @@ bool Link::can_start_new(int& vc) {
 }
 
 bool Link::next_word(Word& word, Kind& kind) {
+  if (!pick_word(word, kind)) return false;
+  corrupt(word, kind);
+  return true;
+}
+
+bool Link::pick_word(Word& word, Kind& kind) {
   if (!link_reset_queue.empty()) {
     word = link_reset_queue.front();
     link_reset_queue.pop_front();
@@ -194,6 +202,8 @@ bool Link::next_word(Word& word, Kind& kind) {
   if (resend != next) {
     retry[(resend - base) & 255].sent_tick = ticks;
     current = retry[(resend - base) & 255];
+    current_first = false;
+    if (corrupt_outstanding && current.sequence == corrupt_sequence) stats.corrupted_resent++;
     resend = (resend + 1) & 255;
     stats.frames_resent++;
     selected[current.sequence] = true;
@@ -226,6 +236,7 @@ bool Link::next_word(Word& word, Kind& kind) {
     vc_turn = (vc + 1) & 7;
     retry.push_back(frame);
     current = frame;
+    current_first = true;
     stats.frames_sent++;
   } else {
     return false;
@@ -233,9 +244,63 @@ bool Link::next_word(Word& word, Kind& kind) {
   in_frame = true;
   position = 0;
   control_budget = 1;
+  choose_corruption();
   word = sdf_word(current.vc, current.sequence);
   kind = Kind::sdf;
   return true;
+}
+
+// An armed fault takes the next first-time frame on its VC, and only while
+// no corrupted frame is unacknowledged, so that the far end judges every
+// corrupted frame as the one it expects and counts each once.
+void Link::choose_corruption() {
+  corrupt_kind = -1;
+  if (!current_first || corrupt_outstanding || current.words.empty()) return;
+  for (int kind = corrupt_data; kind <= corrupt_inserted; kind++)
+    if (corrupt_armed[kind][current.vc] > 0) {
+      corrupt_kind = kind;
+      break;
+    }
+  if (corrupt_kind == corrupt_data) corrupt_position = size_t(17 * stats.corrupted[corrupt_data]) % current.words.size();
+}
+
+// The word is altered after the frame's CRC-16 or its own CRC-8 was taken
+// and before it is coded, so every symbol is still a valid code with the
+// right running disparity. With corrupt_recompute the CRC-16 is taken over
+// the altered data word, and only its byte 3 is flipped, so that a header
+// keeps its length.
+void Link::corrupt(Word& word, Kind kind) {
+  if (corrupt_kind < 0) return;
+  long done = stats.corrupted[corrupt_kind];
+  bool hit = false;
+  if (corrupt_kind == corrupt_data && kind == Kind::data && position - 1 == corrupt_position) {
+    uint32_t mask = corrupt_recompute ? 1u << (24 + done % 8) : 1u << ((11 * done + 3) % 32);
+    word.data ^= mask;
+    if (corrupt_recompute) current.words[corrupt_position] ^= mask;
+    hit = true;
+  } else if ((corrupt_kind == corrupt_edf && kind == Kind::edf) ||
+             (corrupt_kind == corrupt_inserted && in_frame && (kind == Kind::ack || kind == Kind::fct))) {
+    // one bit of byte 1, 2 or 3 in turn, the K character kept
+    word.data ^= 1u << (8 * (1 + done % 3) + (3 * done) % 8);
+    hit = true;
+  }
+  if (hit) {
+    corrupt_armed[corrupt_kind][current.vc]--;
+    stats.corrupted[corrupt_kind]++;
+    stats.corrupted_vcs |= 1 << current.vc;
+    corrupt_outstanding = true;
+    corrupt_sequence = current.sequence;
+    corrupt_kind = -1;
+  } else if (kind == Kind::edf || kind == Kind::edf_abort) {
+    corrupt_kind = -1;
+  }
+}
+
+int Link::corruptions_pending() const {
+  int pending = corrupt_outstanding ? 1 : 0;
+  for (const auto& kind : corrupt_armed)
+    for (int count : kind) pending += count;
+  return pending;
 }
 
 void Link::resend_from(int sequence) {
@@ -257,6 +322,7 @@ void Link::acknowledge(int sequence, bool negative, bool repeat) {
   if (offset > 0) retry_timer = 0;
   for (int i = 0; i < offset; i++) {
     Frame& frame = retry.front();
+    if (corrupt_outstanding && frame.sequence == corrupt_sequence) corrupt_outstanding = false;
     stats.tx_payload_acked += frame.payload_bytes;
     stats.tx_packets_acked += frame.packets;
     if (on_acked) on_acked(frame);

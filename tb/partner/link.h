@@ -61,7 +61,13 @@ struct LinkStats {
   long stale_frames = 0;
   long stale_commits = 0;
   long violations = 0;
+  long corrupted[3] = {0, 0, 0};
+  long corrupted_resent = 0;
+  uint8_t corrupted_vcs = 0;
 };
+
+// words altered at this end's transmitter after their CRC was taken
+enum ContentFault { corrupt_data = 0, corrupt_edf = 1, corrupt_inserted = 2 };
 
 class Link {
  public:
@@ -84,6 +90,8 @@ class Link {
   bool up() const { return own_step == 2 && peer_step != 1; }
   int tx_queued(int vc) const { return int(tx_words[vc].size()); }
   void violation(const std::string& text);
+  void arm_corruption(int kind, int vc, int count) { corrupt_armed[kind][vc & 7] = count; }
+  int corruptions_pending() const;
 
   LinkConfig config;
   LinkStats stats;
@@ -122,6 +130,15 @@ class Link {
   bool selected[256] = {};
   int retry_timer = 0;
   int vc_turn = 0;
+  bool current_first = false;
+
+  // content faults, one frame at a time until that frame is acknowledged
+  int corrupt_armed[3][8] = {};
+  bool corrupt_recompute = false;
+  int corrupt_kind = -1;
+  size_t corrupt_position = 0;
+  bool corrupt_outstanding = false;
+  int corrupt_sequence = 0;
 
   // control words
   std::deque<Word> link_reset_queue;
@@ -162,6 +179,9 @@ class Link {
   uint64_t ticks = 0;
 
  private:
+  bool pick_word(Word& word, Kind& kind);
+  void choose_corruption();
+  void corrupt(Word& word, Kind kind);
   void clear_state();
   void next_session();
   void send_request();

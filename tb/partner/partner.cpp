@@ -358,6 +358,10 @@ void Partner::set(const std::string& key, int index, double value) {
   else if (key == "flip_idle") lane_tx[index].arm_flip(Corruption::idle, number);
   else if (key == "flip_data") lane_tx[index].arm_flip(Corruption::data, number);
   else if (key == "flip_change_align") lane_tx[index].arm_flip(Corruption::change_align, number);
+  else if (key == "corrupt_data") link.arm_corruption(corrupt_data, index, number);
+  else if (key == "corrupt_edf") link.arm_corruption(corrupt_edf, index, number);
+  else if (key == "corrupt_inserted") link.arm_corruption(corrupt_inserted, index, number);
+  else if (key == "corrupt_recompute") link.corrupt_recompute = number != 0;
   else if (key == "clock_stop") clock_stopped = number != 0;
   else if (key == "rx_flip_idle") lane_rx[index].arm_flip(Corruption::idle, number);
   else if (key == "rx_flip_data") lane_rx[index].arm_flip(Corruption::data, number);
@@ -454,6 +458,13 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "nacks_sent") return stats.nacks_sent;
   if (key == "nacks_received") return stats.nacks_received;
   if (key == "crc_errors") return stats.crc_errors;
+  if (key == "corrupted_data") return stats.corrupted[corrupt_data];
+  if (key == "corrupted_edf") return stats.corrupted[corrupt_edf];
+  if (key == "corrupted_inserted") return stats.corrupted[corrupt_inserted];
+  if (key == "corrupted") return stats.corrupted[0] + stats.corrupted[1] + stats.corrupted[2];
+  if (key == "corrupted_vcs") return stats.corrupted_vcs;
+  if (key == "corrupted_resent") return stats.corrupted_resent;
+  if (key == "corruptions_pending") return link.corruptions_pending();
   if (key == "sequence_errors") return stats.sequence_errors;
   if (key == "retry_timeouts") return stats.retry_timeouts;
   if (key == "violations") return stats.violations;
@@ -498,6 +509,11 @@ void Partner::report() const {
          stats.frames_committed, stats.duplicates, stats.nacks_sent, stats.nacks_received, stats.crc_errors,
          stats.sequence_errors, stats.retry_timeouts, stats.link_resets, ml_rx.switches, ml_rx.resyncs,
          ml_rx.round_errors, lane_left_count, stats.violations);
+  if (stats.corrupted_vcs)
+    printf("partner %d: words corrupted after their CRC: %ld data, %ld EDF, %ld ACK or FCT in a frame, on VCs %02x; "
+           "%ld of their frames resent\n",
+           port, stats.corrupted[corrupt_data], stats.corrupted[corrupt_edf], stats.corrupted[corrupt_inserted],
+           stats.corrupted_vcs, stats.corrupted_resent);
   for (const std::string& fault : link.faults) printf("partner %d: %s\n", port, fault.c_str());
   for (const std::string& fault : trace_faults) printf("partner %d: lane queue trace, %s\n", port, fault.c_str());
 }
