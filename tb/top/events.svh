@@ -3,7 +3,7 @@
   // 2 us without an edge, because the router may need 1 us to notice.
   localparam int  LOS_BITS        = 68;
   localparam real CLOCK_STOP_US   = 2.0;
-  localparam int  PARTNER_FIGURES = 15;
+  localparam int  PARTNER_FIGURES = 16;
   localparam int  LANE_FIGURES    = 6;
 
   string port_counter_name[16] = '{"FRAMES_SENT", "FRAMES_RESENT", "NACKS_SENT", "NACKS_RECEIVED", "CRC_ERRORS",
@@ -14,7 +14,7 @@
   string partner_figure[PARTNER_FIGURES] = '{"nacks_sent", "nacks_received", "frames_resent", "retry_timeouts",
                                              "link_resets", "change_rounds", "repeat_rounds", "switches", "lane_left",
                                              "tx_packets", "rx_packets", "frames_sent", "crc_errors", "sequence_errors",
-                                             "rx_clock_stops"};
+                                             "rx_clock_stops", "corrupted"};
   string partner_lane_figure[LANE_FIGURES] = '{"reinits", "burst_done", "flips_done", "rx_kills", "rx_burst_done",
                                                "rx_flips_done"};
 
@@ -26,7 +26,8 @@
   localparam int L_LOS = 0, L_BURST = 1, L_SYMBOLS = 2, L_REINIT = 3, L_RELOAD = 4;
   // partner figures
   localparam int P_NACKS_SENT = 0, P_NACKS_RECEIVED = 1, P_RESENT = 2, P_RETRY = 3, P_LINK_RESETS = 4,
-                 P_CHANGE_ROUNDS = 5, P_SWITCHES = 7, P_RX_CLOCK_STOPS = 14;
+                 P_CHANGE_ROUNDS = 5, P_SWITCHES = 7, P_RX_CLOCK_STOPS = 14,
+                 P_CORRUPTED = 15;
   localparam int P_REINITS = 0, P_BURST_SYMBOLS = 1, P_FLIPS = 2, P_RX_KILLS = 3, P_RX_BURST_SYMBOLS = 4, P_RX_FLIPS = 5;
 
   // trace entries in the order read, every source
@@ -479,11 +480,15 @@
       // Symbol errors at the partner's receiver leave the router's receiver
       // alone. The partner's NACKs make the router resend, and a resend hit
       // again while that NACK is outstanding waits for the retry timer.
+      // Each frame that the partner corrupts after its CRC is discarded and
+      // answered by one NACK, and the frames it sent behind that one, at
+      // most a window of 24, are discarded for their number.
       if (!lane_cause_any && !port_cause) begin
         expect_equal({at, " RESYNCS with nothing planted"}, dp[C_RESYNCS], 0);
-        expect_equal({at, " CRC_ERRORS with nothing planted"}, dp[C_CRC], 0);
-        expect_equal({at, " SEQUENCE_ERRORS with nothing planted"}, dp[C_SEQUENCE], 0);
-        expect_equal({at, " NACKS_SENT with nothing planted"}, dp[C_NACKS_SENT], 0);
+        expect_equal({at, " CRC_ERRORS against the frames corrupted at the partner"}, dp[C_CRC], pd[P_CORRUPTED]);
+        expect_true($sformatf("%s SEQUENCE_ERRORS %0d above 24 for each of %0d frames corrupted", at, dp[C_SEQUENCE],
+                              pd[P_CORRUPTED]), dp[C_SEQUENCE] <= 24 * pd[P_CORRUPTED]);
+        expect_equal({at, " NACKS_SENT against the frames corrupted at the partner"}, dp[C_NACKS_SENT], pd[P_CORRUPTED]);
         expect_equal({at, " DISCARD_COUNT with nothing planted"}, d_discard, 0);
         if (!far_symbols) begin
           expect_equal({at, " RETRY_TIMEOUTS with nothing planted"}, dp[C_RETRY], 0);
@@ -540,9 +545,9 @@
     for (int lane = 0; lane < 4; lane++) summary = {summary, $sformatf(" %0d/%0d", dl[lane][L_REINIT], pl[lane][P_REINITS])};
     summary = {summary, ", reloads"};
     for (int lane = 0; lane < 4; lane++) summary = {summary, $sformatf(" %0d", dl[lane][L_RELOAD])};
-    summary = {summary, $sformatf(", map switches %0d/%0d, resyncs %0d, resent %0d, NACKs %0d/%0d sent %0d/%0d received, CRC %0d, sequence %0d, retry timeouts %0d, link resets %0d/%0d, discards %0d, clock stops %0d, trace entries %0d, EVENTS %02h",
+    summary = {summary, $sformatf(", map switches %0d/%0d, resyncs %0d, resent %0d, NACKs %0d/%0d sent %0d/%0d received, CRC %0d/%0d, sequence %0d, retry timeouts %0d, link resets %0d/%0d, discards %0d, clock stops %0d, trace entries %0d, EVENTS %02h",
                                   dp[C_SWITCHES], pd[P_CHANGE_ROUNDS], dp[C_RESYNCS], dp[C_RESENT], dp[C_NACKS_SENT],
-                                  pd[P_NACKS_RECEIVED], dp[C_NACKS_RECEIVED], pd[P_NACKS_SENT], dp[C_CRC], dp[C_SEQUENCE],
+                                  pd[P_NACKS_RECEIVED], dp[C_NACKS_RECEIVED], pd[P_NACKS_SENT], dp[C_CRC], pd[P_CORRUPTED], dp[C_SEQUENCE],
                                   dp[C_RETRY], dp[C_LINK_RESETS], pd[P_LINK_RESETS], d_discard, stops,
                                   trace_log.size() - trace_from[port], events_after[port][7:0])};
     return summary;

@@ -7,9 +7,9 @@ sim=$build/obj/tb_sim
 # logs and verdicts go to TB_LOGS, so that two runs of one build keep theirs apart
 logs=${TB_LOGS:-$build}
 mkdir -p "$logs"
-all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors
+all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors crc_errors
      reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce
-     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events"
+     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors"
 
 scenarios=${*:-smoke}
 [ "$scenarios" = all ] && scenarios=$all
@@ -39,6 +39,8 @@ run_one() {
   [ "$scenario" = neg_mirror ] && expected="neg_mirror_bit_error neg_mirror_change_align neg_mirror_burst
     neg_mirror_lanekill_other_lane neg_mirror_lanekill_other_lane_from_router neg_mirror_lanekill_other_lane_into_router
     neg_mirror_clockstop_down neg_mirror_clockstop_alone"
+  [ "$scenario" = neg_crc_errors ] && expected="neg_crc_errors_p0_crc_count neg_crc_errors_p0_resend neg_crc_errors_p0_events
+    neg_crc_errors_scoreboard"
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)

@@ -1297,11 +1297,13 @@ module tb_top;
 `include "selftest.svh"
 `include "mirror.svh"
 `include "coverage.svh"
+`include "crc_errors.svh"
 `else
   task automatic supervisor_dispatch(string name, inout bit known); endtask
   task automatic selftest_dispatch(string name, inout bit known); endtask
   task automatic mirror_dispatch(string name, inout bit known); endtask
   task automatic coverage_dispatch(string name, inout bit known); endtask
+  task automatic crc_dispatch(string name, inout bit known); endtask
 `endif
 
   initial begin
@@ -1343,6 +1345,7 @@ module tb_top;
         selftest_dispatch(scenario, known);
         mirror_dispatch(scenario, known);
         coverage_dispatch(scenario, known);
+        crc_dispatch(scenario, known);
         if (!known) verdict("scenario", 0, {"unknown scenario ", scenario});
       end
     endcase
