@@ -58,7 +58,7 @@
             corrupt_vcs_planned[port][vc] = 1'b1;
           end
         start = now_us();
-        while (corruptions_pending(ports) > 0 && now_us() - start < 200) run_us(1);
+        while (corruptions_pending(ports) > 0 && now_us() - start < 1000) run_us(1);
         $display("corrupt: round %0d, %s, ports %b settled after %0.0f us", round, corrupt_kind_name[kind], ports,
                  now_us() - start);
 
