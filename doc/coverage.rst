@@ -193,9 +193,12 @@ Uncovered lines
      - link_rx.sv 291 (malformed header at the end of its frame), 311-313
        (CRC mismatch in a frame whose every word decoded), link_rx_vc.sv
        185-187 (malformed header dropped)
-     - None. The partner's faults are symbol faults, which the lane and
-       multi-lane layers flag before the CRC is checked, and a packet longer
-       than 2,044 bytes would be counted lost by its scoreboard.
+     - None in this run. The partner's faults were symbol faults, which the
+       lane and multi-lane layers flag before the CRC is checked, and a
+       packet longer than 2,044 bytes would be counted lost by its
+       scoreboard. The later scenario ``crc_errors`` sends frames whose every
+       word decodes and whose CRC-16 fails, aimed at link_rx.sv 311-313, but
+       coverage has not been taken again since.
    * - Lane training that goes wrong
      - 9
      - lane_init.sv 105-106 (training timer runs out), lane_rx_fabric.sv 642

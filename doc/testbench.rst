@@ -112,6 +112,13 @@ rx_flip_change_align   one bit flipped in byte 1 of the next n ALIGN words recei
                        with a new epoch on that lane, the first of a change round
 rx_skew_bits           receive lane delayed by n bit times, set before the lanes start
 rx_clock_stop          edges of the router's forwarded clock ignored (0 takes them again)
+corrupt_data           one data word altered in each of the next n first-time frames on
+                       the VC given as index, after the frame's CRC-16 was taken
+corrupt_edf            the EDF of each of the next n first-time frames on the VC altered
+                       after its CRC-8 was taken
+corrupt_inserted       the next n ACK or FCT words sent inside a first-time frame on the
+                       VC altered after their CRC-8 was taken
+corrupt_recompute      the CRC-16 of a frame taken over its altered data word (1)
 ====================== ================================================================
 
 A flipped bit is one of the first four bits of the symbol. The receiver
@@ -119,6 +126,20 @@ prefers a bit that makes the decoder flag that symbol, so that the word
 itself is the erroneous one, and never one that makes a comma. An invalid
 code keeps the disparity of the original, so that a burst of n gives n
 symbol errors.
+
+The corrupt keys act in the partner's link layer on the word as it leaves
+for the multi-lane layer. The lane codes the altered byte as a valid symbol
+with the right running disparity, so only a CRC can catch the fault. A data
+word has one bit flipped, and the word and bit move on with each fault. A
+control word has one bit of byte 1, 2 or 3 flipped in turn, and its K
+character is kept. An EDF flipped in byte 3 keeps its CRC-16, and an ACK or
+FCT is not covered by the CRC-16, so these faults are caught by the CRC-8
+alone. An armed fault waits for a first-time frame on its VC while no
+corrupted frame of the port is unacknowledged, so that the router judges
+each corrupted frame as the one it expects next and must count each once.
+The retry store keeps the frame as it was before the fault, and the resend
+is good. With ``corrupt_recompute`` only byte 3 of the data word is flipped,
+so that a header keeps its length.
 
 
 Mirror scenarios
@@ -145,6 +166,37 @@ The lane cuts of ``mirror_lanekill`` start after 250 us of traffic. Early in
 a run whole packets complete in bursts, and the router can have nothing to
 send to a port for several microseconds, which would be measured as resume
 time.
+
+
+Word faults
+~~~~~~~~~~~
+
+==================== ================================================================
+Scenario             Faults at the partner's link transmitter
+==================== ================================================================
+crc_errors           under the uniform load at full rate, four rounds on every port of
+                     a corrupted data word, EDF, and ACK or FCT inside a frame, each
+                     on a VC of its own, 12 faults per port over all eight VCs
+neg_crc_errors       four corrupted data words on port 0 with the CRC-16 taken over
+                     the altered word, which the router commits
+==================== ================================================================
+
+Each round waits up to 1,000 us for its faults to land and for their frames
+to be acknowledged. A fault that has found no frame by then is disarmed and
+counts as missing. For each port, CRC_ERRORS and NACKS_SENT must rise by
+exactly the number of words that the partner corrupted. The partner must
+have received as many NACKs and resent every corrupted frame, and neither
+end's retry timer may expire. The interface reference (Protected copy,
+routing table and trace) gives no trace code for a CRC error, so the event
+check of each port requires the trace to hold none of that port's entries,
+and every lane counter to stay still, SYMBOL_ERRORS included. After the
+faults the rate over 400 us must reach 1.6 Gb/s in both directions of every
+port, no lane or link may have restarted, and the scoreboard must find no
+packet lost, duplicated, reordered or corrupted.
+
+In ``neg_crc_errors`` the router commits the altered frames. The CRC count,
+the NACK and resend check, the event check of port 0 and the scoreboard must
+fail, and the run script passes the case only when exactly these four do.
 
 
 Figures
@@ -233,7 +285,9 @@ its lanes stay down for the stop and the partner's 2 us in WAIT. Symbol
 errors at the partner's receiver alone may move only the router's NACKs
 received, frames resent and retry timeouts. The last follow from the
 specification's outstanding NACK, which leaves a resend that is hit again
-to the retry timer.
+to the retry timer. A word that the partner corrupts after its CRC counts
+as one CRC error and one NACK sent, and the frames sent behind it, at most
+a window of 24, may count as sequence errors.
 
 The stale-frame probe restarts the partner's link and holds a frame numbered
 0, from before the restart, until the router has answered the partner's

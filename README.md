@@ -131,6 +131,15 @@ Met:
   resume to 5 us: the lost first ALIGN resumes in 3.37 us from the router
   and 3.72 us into it (`bit_errors`), and 3.69 and 4.08 us in the mirror
   case (`mirror_bit_errors`).
+- Words corrupted after their CRC reach the router's CRC checks
+  (`crc_errors`, testbench of 430517b, `runs/2026-12-23-crc-errors`). Each
+  partner alters 12 words under the uniform load at full rate, 4 data
+  words, 4 EDFs and 4 ACK or FCT words inside a frame, over all eight VCs. On every port CRC_ERRORS and
+  NACKS_SENT rose by 12, every corrupted frame was resent without a retry
+  timeout, no symbol error or trace entry was recorded, no packet was lost,
+  and the rates afterwards were 1.81 to 1.82 Gb/s each way. With the CRC-16
+  taken over the altered word (`neg_crc_errors`) the router commits the
+  frames, and exactly the four planted checks fail.
 - The partner model follows the specification where it departed from it
   before, and faults can be injected at its receiver, in the router's
   transmit direction. `doc/testbench.rst` lists what still departs and why.
@@ -239,9 +248,10 @@ Open: see the known issues.
    estimates. Block RAMs are 99 against 110.
 7. Line coverage leaves 95 lines, listed in `doc/coverage.rst`. Among them
    no scenario writes TX_PHASE, so the stepping of the clk_tx phase is not
-   run at the top level, and no frame reaches the CRC check with a
-   mismatch, because the partner's faults are symbol faults caught before
-   it.
+   run at the top level. The CRC mismatch lines were left because the
+   partner's faults were then symbol faults, caught before the CRC. The
+   later `crc_errors` sends frames that fail only the CRC, but coverage has
+   not been taken again since.
 8. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
    widen a declaration or a replication by one bit that is never read, so
    each passes the crossbar bench and is proven equivalent (Yosys, every
