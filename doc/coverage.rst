@@ -197,8 +197,10 @@ Uncovered lines
        lane and multi-lane layers flag before the CRC is checked, and a
        packet longer than 2,044 bytes would be counted lost by its
        scoreboard. The later scenario ``crc_errors`` sends frames whose every
-       word decodes and whose CRC-16 fails, aimed at link_rx.sv 311-313, but
-       coverage has not been taken again since.
+       word decodes and whose CRC-16 fails. A line-coverage build of 692e808
+       running ``crc_errors`` alone reached link_rx.sv 311-313, and left 291
+       and link_rx_vc.sv 185-187 at zero. The full coverage run has not been
+       repeated, so the figures above are still those of 9700e8e.
    * - Lane training that goes wrong
      - 9
      - lane_init.sv 105-106 (training timer runs out), lane_rx_fabric.sv 642

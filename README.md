@@ -250,8 +250,9 @@ Open: see the known issues.
    no scenario writes TX_PHASE, so the stepping of the clk_tx phase is not
    run at the top level. The CRC mismatch lines were left because the
    partner's faults were then symbol faults, caught before the CRC. The
-   later `crc_errors` sends frames that fail only the CRC, but coverage has
-   not been taken again since.
+   later `crc_errors` sends frames that fail only the CRC, and a
+   line-coverage build of 692e808 running it alone reached those lines
+   (link_rx.sv 311-313); the full coverage run has not been repeated.
 8. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
    widen a declaration or a replication by one bit that is never read, so
    each passes the crossbar bench and is proven equivalent (Yosys, every

@@ -46,10 +46,20 @@ From the crc_errors log, port 0 (ports 1 and 2 give the same counts):
 
 ## Not checked
 
-Coverage was not taken again, so the CRC mismatch lines still stand as
-uncovered in the coverage list. Only one corrupted frame per port is in
-flight at a time, so a corrupted resend, two corrupted frames in one window,
-a corrupted SDF, NACK or LINK_RESET, and an ACK or FCT corrupted between
-frames, which the receiver ignores, are not run. SEQUENCE_ERRORS is only
-bounded, at 24 per corrupted frame. The negative case plants only data
-words; the control-word faults share its checks.
+The full coverage run was not repeated. A line-coverage build of 692e808
+(`TB_DEFINES=--coverage-line`) running `crc_errors` alone, 725 s of CPU,
+reached the CRC mismatch lines that the coverage list of 9700e8e gives as
+uncovered:
+
+     875168             commit = 1'b1;
+     000824           else begin
+     000824             crc_error   = 1'b1;
+     000824             nack_needed = 1'b1;
+
+The malformed-header lines of the same row (link_rx.sv 291, link_rx_vc.sv
+185-187) stayed at zero. Only one corrupted frame per port is in flight at a
+time, so a corrupted resend, two corrupted frames in one window, a corrupted
+SDF, NACK or LINK_RESET, and an ACK or FCT corrupted between frames, which
+the receiver ignores, are not run. SEQUENCE_ERRORS is only bounded, at 24
+per corrupted frame. The negative case plants only data words; the
+control-word faults share its checks.
