@@ -176,6 +176,7 @@ commit with 2,000 us windows, the default of the testbench since):
 | `selftest` | pass: generators of all three ports checked, port 2 looped, one planted word reported |
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
+| `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
 
 Release run: `make release` on a clean clone of a8052e2 (design of
 9700e8e, flow with regions; `runs/2026-12-22-release-a8052e2`, 4.0 hours)
