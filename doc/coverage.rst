@@ -114,6 +114,14 @@ and the four negative scenarios failed exactly their planted checks.
 The total is 3,557 of 3,652 lines, **97.4%**, against 96.3% (3,320 of
 3,449) on 3bfb471.
 
+``make coverage`` on a clean clone of 8b398f3 (RTL of 9700e8e, testbench
+with ``crc_errors`` and ``neg_crc_errors``, 39 scenarios, 4,204 s wall)
+covers 3,560 of the 3,652 lines, **97.5%**. The only change is
+``rtl/link/link_rx.sv``, 318 of 319 lines, with 311 to 313 (CRC mismatch)
+now covered by ``crc_errors``. The one-VC rate cases failed as in the
+release run and every other scenario passed. The table and the list below
+are those of the earlier run.
+
 ================================== ======= ========= ======
 File                               Covered Coverable      %
 ================================== ======= ========= ======

@@ -91,7 +91,7 @@ boundaries of the primary clock (`doc/floorplan.rst`).
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 83.76, 76.24, 77.06, 77.23 MHz on seeds 1 to 4 (half-die regions alone: 75.64, 78.83, 75.19, 76.39; no regions: 74.93, 74.79, 77.04, 68.31); of four more seeds, seed 6 misses clk_tx at 149.19 MHz | `runs/2026-12-23-pnr-gutter`, netlist of 9700e8e, flow of 2186123 | met |
 | Hold on every clock | every clock met on all four seeds under the assumed clock-tree skew; least slack 0.077 to 0.087 ns (clk_core, between spines of one quadrant), 0.317 ns without the skew term | same | met under assumed skew figures |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on all four seeds | same | met |
-| Line coverage 90% | 97.4% (3,557 of 3,652 lines) | `make coverage`, 9700e8e (`doc/coverage.rst`) | met |
+| Line coverage 90% | 97.5% (3,560 of 3,652 lines) with `crc_errors`; 97.4% in the release run of 2186123 | `make coverage` on 8b398f3, RTL of 9700e8e (`doc/coverage.rst`) | met |
 | Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist`, 9700e8e, 12,507 s wall | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
 | Bitstream packs | all four seeds packed | `runs/2026-12-23-pnr-gutter` | met |
@@ -176,7 +176,7 @@ commit with 2,000 us windows, the default of the testbench since):
 | `selftest` | pass: generators of all three ports checked, port 2 looped, one planted word reported |
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
-| `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
+| `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone and again in `make coverage` on 8b398f3, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
 
 Release run: `make release` on a clean clone of a8052e2 (design of
 9700e8e, flow with regions; `runs/2026-12-22-release-a8052e2`, 4.0 hours)
@@ -247,13 +247,12 @@ Open: see the known issues.
 6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
-7. Line coverage leaves 95 lines, listed in `doc/coverage.rst`. Among them
+7. Line coverage left 95 lines at 9700e8e, listed in `doc/coverage.rst`. Among them
    no scenario writes TX_PHASE, so the stepping of the clk_tx phase is not
    run at the top level. The CRC mismatch lines were left because the
    partner's faults were then symbol faults, caught before the CRC. The
-   later `crc_errors` sends frames that fail only the CRC, and a
-   line-coverage build of 692e808 running it alone reached those lines
-   (link_rx.sv 311-313); the full coverage run has not been repeated.
+   later `crc_errors` sends frames that fail only the CRC; `make coverage`
+   on 8b398f3 covers link_rx.sv 311-313 and leaves 92 lines (97.5%).
 8. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
    widen a declaration or a replication by one bit that is never read, so
    each passes the crossbar bench and is proven equivalent (Yosys, every
