@@ -88,11 +88,11 @@ boundaries of the primary clock (`doc/floorplan.rst`).
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform down to 1.040 (standard_vc1) | same | met on eight VCs; one VC uniform missed in 2 of 4 cases |
 | Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | worst 4.36 us (lanekill, two lanes with skew, into the router) over every fault scenario | `tb/top/run.sh`, 9700e8e | met |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass | same | met |
-| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 83.76, 76.24, 77.06, 77.23 MHz on seeds 1 to 4 (half-die regions alone: 75.64, 78.83, 75.19, 76.39; no regions: 74.93, 74.79, 77.04, 68.31); of four more seeds, seed 6 misses clk_tx at 149.19 MHz | `runs/2026-12-23-pnr-gutter`, netlist of 9700e8e, flow of 2186123 | met |
+| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 83.76, 76.24, 77.06, 77.23 MHz on seeds 1 to 4 (half-die regions alone: 75.64, 78.83, 75.19, 76.39; no regions: 74.93, 74.79, 77.04, 68.31); of four more seeds, seed 6 misses clk_tx at 149.19 MHz | `runs/2026-12-23-pnr-gutter`, repeated exactly in `runs/2026-12-23-release-2186123`; netlist of 9700e8e, flow of 2186123 | met |
 | Hold on every clock | every clock met on all four seeds under the assumed clock-tree skew; least slack 0.077 to 0.087 ns (clk_core, between spines of one quadrant), 0.317 ns without the skew term | same | met under assumed skew figures |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on all four seeds | same | met |
 | Line coverage 90% | 97.5% (3,560 of 3,652 lines) with `crc_errors`; 97.4% in the release run of 2186123 | `make coverage` on 8b398f3, RTL of 9700e8e (`doc/coverage.rst`) | met |
-| Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist`, 9700e8e, 12,507 s wall | met |
+| Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 2186123 (RTL of 9700e8e), 15,048 s wall | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
 | Bitstream packs | all four seeds packed | `runs/2026-12-23-pnr-gutter` | met |
 | About 45,600 LUTs and 110 block RAMs | 45,199 LUT4 and 6,274 CCU2C (about 57,750 LUT4), 99 block RAMs | synthesis of 9700e8e | LUTs above the estimate |
@@ -178,14 +178,18 @@ commit with 2,000 us windows, the default of the testbench since):
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
 | `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone and again in `make coverage` on 8b398f3, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
 
-Release run: `make release` on a clean clone of a8052e2 (design of
-9700e8e, flow with regions; `runs/2026-12-22-release-a8052e2`, 4.0 hours)
-passed checks, unit (18 suites), synthesis, models, four-state, common
-faults, planted faults (10 caught), out-of-context runs, coverage (97.4%)
-and the netlist smoke (11 checks, 4,333 packets, planted SPI fault caught),
-and reproduced the four seeds, the top-level scenarios and the rates above
-exactly. It failed in seeds 1 to 4 on hold and in top-all and rates on the
-one-VC uniform cases (known issues 2 and 3).
+Release run: `make release` on a clean clone of 2186123 (design of
+9700e8e, flow with the half-die regions and the flip-flop gutter;
+`runs/2026-12-23-release-2186123`, 4.2 hours) passed checks, unit (18
+suites), synthesis, models, four-state, common faults, planted faults (10
+caught), out-of-context runs, seeds 1 to 4 (every clock, hold and crossing
+met on each, the figures of `runs/2026-12-23-pnr-gutter` reproduced
+exactly), coverage (97.4%) and the netlist smoke (11 checks, 4,333 packets,
+planted SPI fault caught, 15,048 s wall). It failed in top-all and rates on
+the one-VC uniform cases only (known issue 3): 34 of 37 scenarios passed
+and the rate table is that of 9700e8e. The commits after 2186123 change the
+testbench (`crc_errors`), the documents and the run records, no RTL and no
+flow script.
 
 Open: see the known issues.
 
@@ -275,10 +279,7 @@ Open: see the known issues.
     packets; port 2 is looped onto itself at the top level. SELFTEST_CONTROL
     bit 31 has no time limit by design; the host ends a wait with a port
     reset (specification, Self-test).
-14. The release run (`make release` on a clean clone of a8052e2,
-    `runs/2026-12-22-release-a8052e2`) failed in seeds 1 to 4, top-all and
-    rates, for the reasons of known issues 2 and 3 only: every seed meets
-    every clock and passes its crossings, and fails clk_core hold under the
-    assumed skew; top-all and rates fail on the one-VC uniform cases. Every
-    other part passed, the netlist smoke among them (14,324 s wall). Version
-    1.0 is not declared.
+14. The release run (`make release` on a clean clone of 2186123,
+    `runs/2026-12-23-release-2186123`) failed in top-all and rates, for the
+    reason of known issue 3 only: the one-VC uniform cases. Every other part
+    passed, every seed among them. Version 1.0 is not declared.

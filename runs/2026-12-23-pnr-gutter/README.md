@@ -7,7 +7,8 @@ became the default in 2186123. The runs were made from an export of
 7672468 with the region script of 2186123, whose set names the commit
 changed (`halves_ffgutter` and `halves_gutter` then); the placement code is
 the same. The release run of 2186123 repeats the four default seeds from
-committed files. No allow-fail or allow-unconstrained option.
+committed files and got the same figures (`runs/2026-12-23-release-2186123`).
+No allow-fail or allow-unconstrained option.
 
     PNR_REGIONS=<set> PNR_OUT=build/pnr/seedN bash syn/pnr.sh N      (N = 1..4)
     python3 scripts/crossing_report.py build/pnr/seedN
