@@ -87,7 +87,7 @@ boundaries of the primary clock (`doc/floorplan.rst`).
 | 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.001); one VC: permutation lowest 1.647, uniform down to 1.405 (standard_vc1) | `make rates`, 2,000 us windows, 9700e8e | met on eight VCs and on one VC under the permutation; one VC uniform missed in 3 of 4 cases |
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform down to 1.040 (standard_vc1) | same | met on eight VCs; one VC uniform missed in 2 of 4 cases |
 | Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | worst 4.36 us (lanekill, two lanes with skew, into the router) over every fault scenario | `tb/top/run.sh`, 9700e8e | met |
-| Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass | same | met |
+| Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass, again in the release run of 2186123; `crc_errors` (words corrupted after their CRC) and its negative run pass on the testbench of 430517b | same | met |
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 83.76, 76.24, 77.06, 77.23 MHz on seeds 1 to 4 (half-die regions alone: 75.64, 78.83, 75.19, 76.39; no regions: 74.93, 74.79, 77.04, 68.31); of four more seeds, seed 6 misses clk_tx at 149.19 MHz | `runs/2026-12-23-pnr-gutter`, repeated exactly in `runs/2026-12-23-release-2186123`; netlist of 9700e8e, flow of 2186123 | met |
 | Hold on every clock | every clock met on all four seeds under the assumed clock-tree skew; least slack 0.077 to 0.087 ns (clk_core, between spines of one quadrant), 0.317 ns without the skew term | same | met under assumed skew figures |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on all four seeds | same | met |
