@@ -17,7 +17,7 @@ LPF := constraints/pins.lpf
 # precompiled headers when the build ends (disk use; see that script)
 export PATH := $(CURDIR)/scripts/bin:$(PATH)
 
-.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates fourstate netlist coverage synth pack pnr seeds crossings hold model ooc mutants release clean
+.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates fourstate netlist coverage synth pack pnr seeds crossings hold model rate-model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side, and each later step starts as soon as its inputs
@@ -113,6 +113,11 @@ hold: pnr
 
 model:
 	$(MAKE) -C models all
+
+# the one-VC rate model, about five minutes
+rate-model:
+	mkdir -p $(BUILD)
+	set -o pipefail; python3 models/rate_one_vc.py --jobs 8 | tee $(BUILD)/rate_model.txt
 
 ooc:
 	bash syn/ooc/run_all.sh

@@ -313,7 +313,7 @@ Host writes PROTECTED_n while the scrub writes it       the host write wins; the
                                                         runs again in its next pass
 Training completes while the host writes PROTECTED_n    the host write wins in the same cycle
 Two trace events in one cycle                           recorded in the order of their codes
-One event again before its first entry is written      one entry for both; the counters count both
+One event again before its first entry is written       one entry for both; the counters count both
 (entries are written one per clk_core cycle)
 Host reads TRACE_DATA as an event is added              the read removes the oldest entry only
 Port reset and receive reset of one port together       the port reset sequence runs; the receive

@@ -133,11 +133,51 @@ buffer drain in less than those 90 cycles, which is above about 443 words
 
 Under the uniform standard load the waits for room add to the blocking. A
 head of up to 512 words waits for room in a TX VC buffer that the other
-input keeps filling, and the packets behind it wait too. The uniform
-standard load on one VC misses the target on both lane counts in the
-top-level testbench. FIFO order within a VC and 512-word TX VC buffers leave
-the crossbar no remedy for it. At full offered load larger TX VC buffers
-would reduce the blocking without removing it.
+input keeps filling, and the packets behind it wait too, even while their own
+output has nothing to send.
+
+The one-VC rate model (``models/rate_one_vc.py``, ``make rate-model``) plays
+these rules cycle by cycle at full offered load under the uniform pattern:
+RX VC buffers of 1,024 words filled at the line rate, a packet grantable 13
+cycles after it is complete, one word per cycle per transfer and one idle
+cycle after it, round-robin grants only with room for the whole packet, and
+room back at the crossbar 12 cycles after the framer reads the word. Each
+figure below is the lowest in or out rate of the three ports over seeds 1 to
+4, each 2,000 us long, as in the testbench. Each variant changes one rule or
+one size.
+
+=========================== ======== ======== ======== ======== ======== ========
+Gb/s                        4 lanes                    3 lanes
+--------------------------- -------------------------- --------------------------
+Variant                     65 B     1,024 B  standard 65 B     1,024 B  standard
+=========================== ======== ======== ======== ======== ======== ========
+Testbench, this design      1.566    1.545    1.405    1.215    1.083    1.040
+Model, this design          1.495    1.506    1.395    1.195    1.151    1.021
+No idle cycle               1.603    1.502    1.392    1.197    1.151    0.957
+Crossbar twice as fast      1.601    1.516    1.463    1.204    1.120    0.834
+Two heads per input         1.520    1.579    1.455    1.206    1.161    1.041
+TX VC buffer 1,024 words    1.495    1.584    1.486    1.214    1.124    1.160
+TX VC buffer 4,096 words    1.495    1.629    1.574    1.217    1.224    1.199
+TX VC buffer 8,192 words    1.495    1.643    1.585    1.217    1.261    1.232
+4,096 words, two heads, x2  1.622    1.725    1.607    1.217    1.252    1.212
+Target                      1.6      1.6      1.6      1.2      1.2      1.2
+=========================== ======== ======== ======== ======== ======== ========
+
+On this design the model reads between 4.5% below and 6.3% above the
+testbench. "Two heads per
+input" lets an input send the first packet for its other output past a
+blocked head, which keeps the order of each flow but not of the VC.
+
+The 65-byte case on four lanes is limited by the slots of the crossbar, and
+either removing the idle cycle or a crossbar twice as fast reaches the
+target. The 1,024-byte and standard cases are limited by room. They need
+more transmit buffer for the one VC than the 4,096 words that a port has
+for all eight (Buffers, below), and the standard load on four lanes reaches
+1.6 Gb/s only with the three changes together. With the buffers of this
+specification one VC under the uniform pattern therefore misses the rate
+target at 1,024 bytes and under the standard load, whatever the crossbar
+does. Eight VCs meet it, because every VC has its own head at each input and
+its own TX VC buffer at each output.
 
 
 Words and codes
@@ -171,7 +211,7 @@ FCT         K23.7    VC in 2:0                       credit count               
 LINK_RESET  K27.7    session in 3:2, answer in 1,    0                             link
                      step in 0
 BC          K29.7    reserved for broadcast                                        link
-ERR         K30.7    any byte position, set by the receiver only
+ERR         K30.7    any byte position               set by the receiver only
 =========== ======== =============================== ============================= ===========
 
 K28.7 is never sent. K28.5 and K28.1 contain the comma and appear only in
