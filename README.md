@@ -68,6 +68,7 @@ Full-size runs are make targets outside CI:
 | `make coverage` | line coverage of the RTL by every top-level scenario (about 30 minutes) |
 | `make top-all` | every top-level scenario, seven side by side (`TB_JOBS` in `tb/top/run.sh`) |
 | `make rates` | the rate scenarios (64, 65 and 1,024 bytes and the standard sizes, eight VCs and one) with 2,000 us windows, and their table |
+| `make rate-model` | the cycle model of the crossbar and its buffers with one VC, the design and seven variants (about a minute) |
 | `make release` | all of the above from committed files, with its record in `runs/` (`scripts/release.sh`) |
 
 Stages whose inputs' content has not changed are kept in `build/`, which may
@@ -228,14 +229,23 @@ Open: see the known issues.
 3. One VC under the uniform pattern misses the rate in 5 of 8 cases
    (`make rates` at 9700e8e): rate65_vc1 1.566 Gb/s on four lanes,
    rate1024_vc1 1.545 and 1.083, standard_vc1 1.405 and 1.040. With one VC
-   each input has one head, and a head for a busy output blocks the packets
-   behind it; the specification's rate budget derives 1.539 Gb/s at 65
-   bytes from that alone. Packets of 1,024 bytes and more add the wait for
-   room in a 512-word TX VC buffer, which holds one such packet and part of
-   another. FIFO order within a VC and the 512-word buffers of the
-   requirements leave the crossbar no remedy; a crossbar faster than the
-   line would be an architecture change. On eight VCs and under the
-   permutation every case is met.
+   each input has one head, and a head for a busy output, or for a TX VC
+   buffer without room for all of it, blocks the packets behind it. The
+   one-VC rate model (`make rate-model`, `runs/2026-12-23-rate-model`, within
+   4.5% low to 6.3% high of the testbench on this design) separates two
+   limits. The 65-byte case on four lanes is limited by the crossbar's slots;
+   removing the idle cycle between transfers (1.603 in the model) or a
+   crossbar twice as fast (1.601) would reach the target, and neither is
+   built, because either changes the handshake between the link layer and
+   the crossbar and needs its own review, benches and closure. The
+   1,024-byte and standard cases are limited by room in the one TX VC
+   buffer. No crossbar change moves them past the target; they need more
+   transmit buffer for the one VC than the 4,096 words a port has for all
+   eight VCs, and the standard load on four lanes reaches 1.6 Gb/s in the
+   model only with 4,096 words for the one VC, two heads per input and a
+   crossbar twice as fast together. With the buffers of the specification
+   these cases stay missed. On eight VCs and under the permutation every
+   case is met.
 4. The specification's step budget for a lost first ALIGN gives 6.71 us one
    way and 5.41 us the other, so the measured 3.37 to 4.08 us rest on steps
    running shorter than budgeted. Review rows NR-4 (whole answer round lost,
