@@ -66,8 +66,9 @@ The crossbar moves one word per cycle per input and per output, 75 M words/s.
 Under the uniform pattern each input sends half its load to each of the other
 two outputs, so an input serves both outputs in turn. The crossbar needs
 57.02 M words/s per input, which leaves 24% of the input's cycles for the
-arbitration gaps between transfers (one idle cycle per transfer at most, so at
-least 17-word transfers keep it below 6%).
+gaps between transfers. A transfer of n words holds its input for n cycles,
+but at least three, so an input with a packet ready for a free output sends
+it without a gap.
 
 The standard load is random payload lengths from 64 to 2,044 bytes on all
 eight VCs, with every port sending at full rate. It runs with two destination
@@ -83,25 +84,27 @@ last word has left it (EMPTY, FETCH and CHECK of the RX VC buffer), and the
 crossbar grants a head ten cycles after it is shown (the port and middle
 registers, the lookup, the route cache with the select register, scan,
 check, the ready flag, the pick, the resolve into the grant register and the
-port's grant register). One VC therefore moves a packet every n + 13 cycles. Even without logic between the crossbar's three register
-stages it would take n + 6 cycles, below the line budget at 65 bytes. Full
-rate needs the next head shown while the packet before it streams. The
-crossbar looks such a head up and checks its room during the stream, and
-grants it in the input's idle cycle, so a VC then turns in n + 1 cycles.
+port's grant register). One VC therefore moves a packet every n + 13 cycles.
+Even without logic between the crossbar's three register stages it would
+take n + 6 cycles, below the line budget at 65 bytes. Full rate needs the
+next head shown while the packet before it streams. The crossbar looks such
+a head up and checks its room during the stream, and grants it so that its
+first word follows the last word of the packet before, so a VC then turns
+in n cycles.
 
 ============== ======= ============================= ============================= ============
-Packet         n       n + 13 cycles (head shown     n + 6 cycles (no crossbar     n + 1 cycles
+Packet         n       n + 13 cycles (head shown     n + 6 cycles (no crossbar     n cycles
                        after the last word)          logic)
 ============== ======= ============================= ============================= ============
-64 bytes       17      1.280 Gb/s                    1.670 Gb/s                    2.133 Gb/s
-65 bytes       18      1.258 Gb/s                    1.625 Gb/s                    2.053 Gb/s
+64 bytes       17      1.280 Gb/s                    1.670 Gb/s                    2.259 Gb/s
+65 bytes       18      1.258 Gb/s                    1.625 Gb/s                    2.167 Gb/s
 ============== ======= ============================= ============================= ============
 
 The figures are 75 M/turn packets per second times the payload. Against the
-line budget of 1.717 and 1.647 Gb/s only the n + 1 turn leaves the line as
-the limit. The link layer therefore shows the next head while the packet
-before it streams (Crossbar, below), so that one VC turns in n + 1 cycles and
-the line is the limit under the permutation on four and three lanes. Without
+line budget of 1.717 and 1.647 Gb/s only the n turn leaves the line as the
+limit. The link layer therefore shows the next head while the packet before
+it streams (Crossbar, below), so that one VC turns in n cycles and the line
+is the limit under the permutation on four and three lanes. Without
 that, four lanes would stay at the n + 13 figures; on three lanes the line
 budget (1.286 and 1.234 Gb/s) would be met at n + 13 too.
 
@@ -110,14 +113,13 @@ busy output blocks the packets behind it. Per packet slot the three heads
 form a permutation with probability 1/4, whatever the previous slot left
 (the loser of a collision keeps its output, and the two winners draw again),
 so 2.25 of the three inputs move per slot and each input gets 3/4 of the
-slots. At full offered load and with the n + 1 turn an input then carries
-0.75 x 75/57.02 x n/(n + 1) of the four-lane line, which is 0.932 of it at
-64 bytes (1.600 Gb/s) and 0.935 at 65 bytes (1.539 Gb/s). The TX VC buffers
-let an output keep sending while its inputs wait, so the real figures can
-lie a little above these. Even so the 65-byte case is expected to stay below
-1.6 Gb/s on one VC on four lanes, and the 64-byte case has no margin. On
-three lanes the same product is 1.24 times the line, so the line is the
-limit.
+slots. At full offered load and with the n turn an input then carries
+0.75 x 75/57.02 = 0.987 of the four-lane line, which is 1.694 Gb/s at 64
+bytes and 1.625 Gb/s at 65 bytes. The TX VC buffers let an output keep
+sending while its inputs wait, so the real figures can lie a little above
+these. With an idle cycle after every transfer the same product is 1.600 and
+1.539 Gb/s, below the target at 65 bytes. On three lanes the product is 1.32
+times the line, so the line is the limit.
 
 A TX VC buffer holds 512 words, exactly one packet of the largest size, so
 on one VC such a packet is granted only when its buffer is empty. The output
@@ -688,8 +690,9 @@ A granted VC's head_valid is low in the cycle after the grant. From the
 cycle after that the VC may show its next head, also while the granted
 packet still streams. The crossbar ignores the VC from the grant until it
 sees head_valid low, and then looks up and checks any head it shows, so that
-the next packet of the same VC can be granted in the input's idle cycle
-after the last word.
+the next packet of the same VC can be granted so that its first word
+follows the last word of the packet before. A grant reaches the link layer
+while no packet streams or in the cycle of the last word (xin_last).
 
 Each output grants one packet at a time, round-robin over the inputs and VCs,
 and only when the target TX VC buffer has room for the whole packet. A transfer
@@ -1045,7 +1048,8 @@ ml_tx_reported          in    strobe: send NACK(E) marked as a repeat at once, e
                               outstanding
 head_valid[7:0]         out   VC's head packet complete, header below valid
 head_header[255:0]      out   header word of each VC's head packet
-xin_grant               in    strobe: stream the head packet of xin_grant_vc
+xin_grant               in    strobe: stream the head packet of xin_grant_vc; while no
+                              packet streams or with the last word of one
 xin_grant_vc[2:0]       in
 xin_valid               out   streamed word, one per cycle from the cycle after the grant
 xin_data[31:0]          out

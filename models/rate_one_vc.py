@@ -30,7 +30,7 @@ def payload_bytes(rng, size):
     return rng.randint(64, 2044) if size == "standard" else size
 
 
-def simulate(lanes, size, cycles, seed, rx_words=1024, tx_words=512, speedup=1, idle=1, lookahead=False):
+def simulate(lanes, size, cycles, seed, rx_words=1024, tx_words=512, speedup=1, idle=0, lookahead=False):
     rng = random.Random(seed)
     line = DATA_WORDS[lanes] / CORE_MHZ
     warmup = cycles // 10
@@ -125,7 +125,7 @@ def simulate(lanes, size, cycles, seed, rx_words=1024, tx_words=512, speedup=1, 
 
 VARIANTS = {
     "design": {},
-    "no idle cycle": {"idle": 0},
+    "idle cycle after a transfer": {"idle": 1},
     "crossbar x2": {"speedup": 2},
     "two heads per input": {"lookahead": True},
     "TX 1,024 words": {"tx_words": 1024},

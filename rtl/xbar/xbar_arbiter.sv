@@ -222,9 +222,9 @@ module xbar_arbiter (
     );
   end
 
-  // An input is busy for the length of its packet and one idle cycle, an
-  // output for the length alone but at least four cycles. The free flags
-  // (free in this cycle) and soon flags (free in the next) are registers.
+  // An input is busy for the length of its packet but at least three cycles,
+  // an output for the length but at least four. The free flags (free in this
+  // cycle) and soon flags (free in the next) are registers.
   logic [9:0] in_busy [3];
   logic [9:0] out_busy [3];
   logic [2:0] in_free;
@@ -430,7 +430,7 @@ module xbar_arbiter (
     end else begin
       for (int p = 0; p < 3; p++) begin
         if (grant[p])
-          in_busy[p] <= detail_words[p] - 10'd1;
+          in_busy[p] <= detail_words[p] <= 10'd2 ? 10'd0 : detail_words[p] - 10'd2;
         else if (in_busy[p] != 10'd0)
           in_busy[p] <= in_busy[p] - 10'd1;
         if (taken[p])
@@ -440,7 +440,7 @@ module xbar_arbiter (
 
         in_free[p]  <= !won[p] && !quiesce_m[p] && !grant[p] && in_busy[p] <= 10'd1;
         in_soon[p]  <= !won[p] && !quiesce_m[p] &&
-                       (grant[p] ? detail_words[p] <= 10'd2 : in_busy[p] <= 10'd2);
+                       (grant[p] ? detail_words[p] <= 10'd3 : in_busy[p] <= 10'd2);
         out_free[p] <= !out_granted[p] && !out_grant_q[p] && !quiesce_m[p] && !taken[p] &&
                        out_busy[p] <= 10'd1;
         out_soon[p] <= !out_granted[p] && !out_grant_q[p] && !quiesce_m[p] &&

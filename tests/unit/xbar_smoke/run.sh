@@ -123,8 +123,11 @@ mutant data_bit xbar_switch.sv \
   "({32{select[o][1]}} & word_data[32 +: 32])" \
   "({32{select[o][1]}} & (word_data[32 +: 32] ^ 32'h00010000))" integrity
 mutant output_vc xbar_edge.sv \
-  "      word_vc_q        <= tag_vc;" \
-  "      word_vc_q        <= tag_vc ^ 3'd1;" route
+  "      word_vc_q        <= tag_vc_q;" \
+  "      word_vc_q        <= tag_vc_q ^ 3'd1;" route
+mutant tag_undelayed xbar_edge.sv \
+  "      word_port_q      <= tag_port_q;" \
+  "      word_port_q      <= tag_port;" route
 mutant no_route_count xbar_arbiter.sv \
   "      ev_no_route <= no_route_now;" \
   "      ev_no_route <= '0;" no_route
@@ -135,11 +138,11 @@ mutant port_state_ignored xbar_input.sv \
   "check_usable && connected[check_port] && check_fits;" \
   "check_usable && check_fits;" disconnected
 mutant input_gap xbar_arbiter.sv \
-  "          in_busy[p] <= detail_words[p] - 10'd1;" \
+  "          in_busy[p] <= detail_words[p] <= 10'd2 ? 10'd0 : detail_words[p] - 10'd2;" \
   "          in_busy[p] <= detail_words[p] + 10'd7;" throughput
 mutant early_grant xbar_arbiter.sv \
-  "          in_busy[p] <= detail_words[p] - 10'd1;" \
-  "          in_busy[p] <= detail_words[p] - 10'd2;" contract
+  "          in_busy[p] <= detail_words[p] <= 10'd2 ? 10'd0 : detail_words[p] - 10'd2;" \
+  "          in_busy[p] <= detail_words[p] <= 10'd3 ? 10'd0 : detail_words[p] - 10'd3;" contract
 mutant quiesced_early xbar_arbiter.sv \
   "      quiet[p] = quiesce_m[p] && quiesce_last[p] && active_in[p] == 3'd0 && active_out[p] == 3'd0;" \
   "      quiet[p] = quiesce_m[p] && quiesce_last[p];" quiesce

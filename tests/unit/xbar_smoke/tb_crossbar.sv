@@ -299,8 +299,8 @@ module tb_crossbar;
 
       // grant seen in the cycle that ends now
       if (!rst && grant[p]) begin
-        // a grant must come after the cycle of the last word
-        if (streaming[p] || xin_valid[p])
+        // a grant may come in the cycle of the last word, not before
+        if (streaming[p] || (xin_valid[p] && !xin_last[p]))
           fail("contract", $sformatf("input %0d granted during a stream", p));
         else if (!shown[p][grant_vc[p]])
           fail("contract", $sformatf("input %0d granted vc %0d without a head", p, grant_vc[p]));
