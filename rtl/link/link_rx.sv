@@ -559,6 +559,22 @@ module link_rx
     for (int v = 0; v < 8; v++)
       start[v] = xin_grant && stream_idle && xin_grant_vc == 3'(v) && head_valid[v];
 
+  // The length flags of every head are formed before the grant selects one,
+  // to keep the length compare off the path from the grant to the RAM
+  // addresses.
+  logic [7:0]  head_short;
+  logic [7:0]  head_middle;
+  logic [10:0] start_bytes;
+
+  always_comb begin
+    start_bytes = '0;
+    for (int v = 0; v < 8; v++) begin
+      head_short[v]  = head_word[v][18:8] != '0 && head_word[v][18:8] <= 11'd4;
+      head_middle[v] = head_word[v][18:8] > 11'd4 && head_word[v][18:8] <= 11'd8;
+      start_bytes    = start_bytes | ({11{start[v]}} & head_word[v][18:8]);
+    end
+  end
+
   // The header leaves from the VC's registered copy and the payload from the
   // registered RAM words, so the grant never steers the wide select.
   always_comb begin
@@ -585,8 +601,8 @@ module link_rx
       xin_data      <= stream_idle ? header_word[31:0] : stream_word[31:0];
       // the last two words of a stream are flagged from the byte count a cycle ahead
       if (accept) begin
-        stream_end      <= header_word[18:8] != '0 && header_word[18:8] <= 11'd4;
-        stream_end_next <= header_word[18:8] > 11'd4 && header_word[18:8] <= 11'd8;
+        stream_end      <= |(start & head_short);
+        stream_end_next <= |(start & head_middle);
       end else begin
         stream_end      <= stream_bytes > 11'd4 && stream_bytes <= 11'd8;
         stream_end_next <= stream_bytes > 11'd8 && stream_bytes <= 11'd12;
@@ -594,7 +610,7 @@ module link_rx
 
       if (accept) begin
         stream_idle  <= 1'b0;
-        stream_bytes <= header_word[18:8];
+        stream_bytes <= start_bytes;
         stream_vc    <= start;
         xin_valid    <= 1'b1;
         xin_last     <= 1'b0;

@@ -448,19 +448,36 @@ module xbar_arbiter (
       end
     end
 
+  // The tags leave two cycles after the grant, so that a tag reaches the
+  // input register of its edge in the cycle of its stream's first word. Two
+  // grants of one input can then be as far apart as the first packet is
+  // long, and its last word still passes under its own tag.
+  logic [2:0] tag_valid_early;
+  logic [5:0] tag_port_early;
+  logic [8:0] tag_vc_early;
+  logic [2:0] tag_drop_early;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tag_valid     <= '0;
-      tag_port      <= '0;
-      tag_vc        <= '0;
-      tag_drop      <= '0;
+      tag_valid_early <= '0;
+      tag_port_early  <= '0;
+      tag_vc_early    <= '0;
+      tag_drop_early  <= '0;
+      tag_valid       <= '0;
+      tag_port        <= '0;
+      tag_vc          <= '0;
+      tag_drop        <= '0;
     end else begin
-      tag_valid <= grant;
-      tag_drop  <= grant_drop_q;
+      tag_valid_early <= grant;
+      tag_drop_early  <= grant_drop_q;
       for (int i = 0; i < 3; i++) begin
-        tag_port[2*i +: 2]      <= detail_route[i][4:3];
-        tag_vc[3*i +: 3]        <= detail_route[i][2:0];
+        tag_port_early[2*i +: 2] <= detail_route[i][4:3];
+        tag_vc_early[3*i +: 3]   <= detail_route[i][2:0];
       end
+      tag_valid <= tag_valid_early;
+      tag_port  <= tag_port_early;
+      tag_vc    <= tag_vc_early;
+      tag_drop  <= tag_drop_early;
     end
 
   // drop counts; discards of one output from several inputs are queued so

@@ -91,40 +91,19 @@ module xbar_edge (
       grant_vc <= core_grant_vc;
     end
 
-  // The destination of a stream arrives one cycle after its grant and waits
-  // a cycle here, so that it takes over in the cycle of the stream's first
-  // word in the input register. Two grants of one input can then be as far
-  // apart as the first packet is long, and its last word still passes under
-  // its own tag.
-  logic       tag_valid_q;
-  logic [1:0] tag_port_q;
-  logic [2:0] tag_vc_q;
-  logic       tag_drop_q;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tag_valid_q <= 1'b0;
-      tag_port_q  <= '0;
-      tag_vc_q    <= '0;
-      tag_drop_q  <= 1'b1;
-    end else begin
-      tag_valid_q <= tag_valid;
-      if (tag_valid) begin
-        tag_port_q <= tag_port;
-        tag_vc_q   <= tag_vc;
-        tag_drop_q <= tag_drop;
-      end
-    end
-
+  // The destination of the stream arrives one cycle after this grant and is
+  // held until the next one. The link layer starts a stream the cycle after
+  // its grant, so the first word meets the new tag in the input register, and
+  // the last word of the stream before, a cycle earlier, the old one.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       word_port_q      <= '0;
       word_vc_q        <= '0;
       word_drop_q      <= 1'b1;
-    end else if (tag_valid_q) begin
-      word_port_q      <= tag_port_q;
-      word_vc_q        <= tag_vc_q;
-      word_drop_q      <= tag_drop_q;
+    end else if (tag_valid) begin
+      word_port_q      <= tag_port;
+      word_vc_q        <= tag_vc;
+      word_drop_q      <= tag_drop;
     end
 
   // stream input

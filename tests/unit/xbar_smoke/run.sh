@@ -123,11 +123,11 @@ mutant data_bit xbar_switch.sv \
   "({32{select[o][1]}} & word_data[32 +: 32])" \
   "({32{select[o][1]}} & (word_data[32 +: 32] ^ 32'h00010000))" integrity
 mutant output_vc xbar_edge.sv \
-  "      word_vc_q        <= tag_vc_q;" \
-  "      word_vc_q        <= tag_vc_q ^ 3'd1;" route
-mutant tag_undelayed xbar_edge.sv \
-  "      word_port_q      <= tag_port_q;" \
-  "      word_port_q      <= tag_port;" route
+  "      word_vc_q        <= tag_vc;" \
+  "      word_vc_q        <= tag_vc ^ 3'd1;" route
+mutant tag_undelayed xbar_arbiter.sv \
+  "      tag_port  <= tag_port_early;" \
+  "      tag_port  <= {detail_route[2][4:3], detail_route[1][4:3], detail_route[0][4:3]};" route
 mutant no_route_count xbar_arbiter.sv \
   "      ev_no_route <= no_route_now;" \
   "      ev_no_route <= '0;" no_route
