@@ -136,7 +136,7 @@ module link_pair_tb;
   int          source_rr [2];
   bit          sources_on = 1'b1;
   logic [31:0] source_header [2];
-  bit          first_after_reset = 1'b0;
+  int          reset_released = -1;
   bit          long_packet [2];
 
   function automatic int random_length();
@@ -160,10 +160,16 @@ module link_pair_tb;
       int length;
       int vc;
       bit long_one;
-      if (!sources_on && !(e == 1 && first_after_reset))
+      if (!sources_on)
+        return;
+      if (e == 1 && ((fault == "first_cycle" && cycle == reset_released) ||
+                     (fault == "down_idle" && reset_released >= 0 && cycle > reset_released && at_risk_before < 0)))
         return;
       vc     = (source_rr[e] + 1) % 8;
       length = random_length();
+      // short packets while end 1 is down, so that many are written before it is up
+      if (e == 1 && reset_released >= 0 && at_risk_before < 0 && length > 80)
+        length = 1 + (length - 1) % 80;
       // the other VCs go on while the long packet waits for an empty VC 7
       long_one = long_packet[e] && room[e][7] == 512;
       if (long_one) begin
@@ -181,10 +187,9 @@ module link_pair_tb;
       source_header[e] = {8'(source_serial[e]), 16'(length), 8'(source_serial[e] >> 8)};
       room[e][vc]     -= source_words[e];
       packets[e][vc].push_back('{length, cycle, words_written[e][vc],
-                                 (e == 1 && first_after_reset) || (e == 0 && clears != 0), 1'b0});
+                                 (e == 1 && reset_released >= 0) || (e == 0 && clears != 0), 1'b0});
       busy[e]          = 1'b1;
       long_packet[e]   = long_packet[e] && !long_one;
-      first_after_reset = 1'b0;
     end
     xout_valid[e] = 1'b1;
     xout_vc[e]    = 3'(source_vc[e]);
@@ -245,6 +250,11 @@ module link_pair_tb;
     end
     if (fault == "kept" && !broken && source == 0 && packets[0][vc][serial].must_arrive &&
         packets[0][vc][serial].written < at_risk_before) begin
+      broken = 1'b1;
+      return;
+    end
+    if (fault == "written_down" && !broken && source == 1 && reset_released >= 0 &&
+        packets[1][vc][serial].written > reset_released && packets[1][vc][serial].written < at_risk_before) begin
       broken = 1'b1;
       return;
     end
@@ -610,6 +620,10 @@ module link_pair_tb;
   task automatic reset_end(input int e, input int cycles);
     rst[e] = 1'b1;
     busy[e] = 1'b0;
+    // withdraw the offers of the last cycle, which the next edge would find in reset
+    xout_valid[e] = 1'b0;
+    xout_last[e]  = 1'b0;
+    xin_grant[e]  = 1'b0;
     for (int v = 0; v < 8; v++) begin
       room[e][v] = 512;
       words_written[e][v] = 0;
@@ -680,19 +694,20 @@ module link_pair_tb;
           step();
         if (ends[0].dut.transmit.remaining[7] < 9'd310)
           fail("scenario", "the packet of 512 words on VC 7 was never being read at the reset");
-        // Packets of the reset end written before the link is back may be
-        // lost, and of end 0 only those with a word read before its clear. The
-        // first answer to the reset end is lost, so that its repeated request
-        // clears the other end twice.
+        // Of end 1, only packets written before its reset may be lost, and of
+        // end 0 only those with a word read before its clear. End 1 writes from
+        // the first cycle after its reset, while its handshake runs. The first
+        // answer to end 1 is lost, so that its repeated request clears end 0
+        // twice.
         // Both answers of the last handshake are still on the line when the
         // reset ends, and must be ignored for their old session number.
         lose_answer[0] = 1'b1;
         hold_request   = 1'b1;
         hold_since     = cycle;
         reset_end(1, RESET_CYCLES);
+        reset_released = cycle;
         line[0].push_front('{link_reset_word(1'b1, 1'b1, session[1] - 2'd1).data, 1'b1, 1'b0, 1'b0, cycle + 3});
         line[0].push_front('{link_reset_word(1'b0, 1'b1, session[1] - 2'd1).data, 1'b1, 1'b0, 1'b0, cycle + 2});
-        first_after_reset = 1'b1;
         for (int i = 0; i < 4000 && !(up[0] && up[1]); i++)
           step();
         if (!(up[0] && up[1]))
@@ -730,6 +745,36 @@ module link_pair_tb;
         if (room[e][v] != 512)
           fail("room", $sformatf("end %0d VC %0d ends with room %0d", e, v, room[e][v]));
       end
+
+    // end 1 wrote on every VC while its link was down
+    begin
+      int down_packets;
+      int down_words;
+      int down_vcs;
+      bit first_cycle;
+      down_packets = 0;
+      down_words   = 0;
+      down_vcs     = 0;
+      first_cycle  = 1'b0;
+      for (int v = 0; v < 8; v++) begin
+        int earlier;
+        earlier = down_packets;
+        for (int s = 0; s < packets[1][v].size(); s++)
+          if (packets[1][v][s].written >= reset_released && packets[1][v][s].written < at_risk_before) begin
+            down_packets++;
+            down_words += 1 + (packets[1][v][s].length + 3) / 4;
+            first_cycle = first_cycle || packets[1][v][s].written == reset_released;
+          end
+        down_vcs += int'(down_packets != earlier);
+      end
+      if (!first_cycle)
+        fail("scenario", "end 1 wrote no packet in the first cycle after its reset");
+      if (down_vcs != 8)
+        fail("scenario", $sformatf("end 1 wrote %0d packets on %0d VCs between its reset and the link coming back",
+                                   down_packets, down_vcs));
+      $display("reset of end 1: down from %0d to %0d, %0d packets of %0d words written on %0d VCs", reset_released,
+               at_risk_before, down_packets, down_words, down_vcs);
+    end
 
     // each fault had its effect
     if (count[1][CRC_ERROR] == 0)

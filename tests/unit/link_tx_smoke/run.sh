@@ -74,7 +74,7 @@ done
 for seed in 1 2 3; do
   log=$out/pair_seed$seed.log
   if run_ok "$out/link_pair/link_pair" "$log" link_pair +seed=$seed; then
-    pass "back to back, seed $seed ($(grep -c '^end' "$log") ends: $(grep '^end 1' "$log"))"
+    pass "back to back, seed $seed ($(grep -c '^end' "$log") ends: $(grep '^end 1' "$log"); $(grep '^reset of end 1' "$log"))"
   else
     miss "back to back, seed $seed (see $log)"
     grep -m 5 '^ERROR' "$log"
@@ -103,7 +103,10 @@ crc crc
 code code
 scenario scenario
 clear scenario
+first_cycle scenario
+down_idle scenario
 kept lost
+written_down lost
 report report
 EOF
 
