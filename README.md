@@ -254,10 +254,16 @@ Open: see the known issues.
    outstanding waits for the retry timer, seen once in `mirror_burst255`)
    and NR-8 (the same with a marked NACK, 33.1 us in the link bench case
    `reported_timer`) are open; each needs two faults.
-5. The link pair bench (link_tx_smoke) lets the reset end lose packets it
-   writes after its own reset, other than the first, until the link is back,
-   where the specification (Link layer, Link reset) lets only the rest of a
-   partly sent packet go. The other end's packets are held to that rule.
+5. Closed by f6a2d7d. The link pair bench (link_tx_smoke) now requires every
+   packet that the reset end writes after its own reset to arrive once and in
+   order, as the specification (Link layer, Link reset) lets only the rest of
+   a partly sent packet go and the reset end sends nothing before it is up.
+   The reset end writes short packets from the first cycle after its reset
+   until the link is back (32 to 39 packets on all eight VCs in seeds 1 to 3),
+   and a bad input that drops one of them is caught as lost. Packets that
+   the reset end wrote before its reset may still be lost, because the reset
+   empties its TX VC buffers and the specification does not say whether
+   complete packets survive a link layer reset.
 6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
