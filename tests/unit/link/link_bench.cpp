@@ -477,11 +477,44 @@ void Source::room_return(int target, int count, int64_t cycle) {
 
 // sink
 
+void Sink::grant(Port &port, int64_t cycle, int chosen, bool follows) {
+  Transfer transfer;
+  transfer.vc = chosen;
+  transfer.granted = cycle;
+  transfer.follows = follows;
+  transfer.header = (*port.head_header)[chosen];
+  int length = (transfer.header >> 8) & 0xFFFF;
+  if (length == 0 || length > (break_mode == "head" ? 1000 : kMaxLength))
+    report->error(cycle, "head", "VC " + std::to_string(chosen) + " head header " + hex(transfer.header) +
+                                     " has a malformed length");
+  transfer.expected = (length + 3) / 4 + 1;
+  transfers.push_back(transfer);
+  ignored |= 1 << chosen;
+  if (excused) {
+    excused_until = cycle;
+    late_latency = std::max(late_latency, cycle - last_grant[chosen]);
+  }
+  last_size[chosen] = transfer.expected;
+  last_grant[chosen] = cycle;
+  bool again = std::find(plan.begin(), plan.end(), chosen) != plan.end();
+  lead_due[chosen] = run_open && again && transfer.expected >= 12 ? cycle + transfer.expected - kHeadToGrant : -1;
+  if (break_mode == "lead" && lead_due[chosen] >= 0) lead_due[chosen] = cycle + 1;
+  excused = false;
+  grants++;
+  *port.xin_grant = 1;
+  *port.xin_grant_vc = chosen;
+}
+
 void Sink::drive(Port &port, int64_t cycle) {
   *port.xin_grant = 0;
   *port.xin_grant_vc = 0;
-  if (active || hold || cycle < ready_at) return;
-  uint8_t valid = *port.head_valid & ~withheld;
+  if (hold || cycle < ready_at) return;
+  if (!plan.empty()) {
+    drive_plan(port, cycle);
+    return;
+  }
+  if (!transfers.empty()) return;
+  uint8_t valid = *port.head_valid & ~withheld & ~ignored;
   if (!valid) return;
   if (gap_chance > 0 && std::uniform_real_distribution<double>(0, 1)(rng) < gap_chance) return;
   int chosen = 0;
@@ -493,50 +526,132 @@ void Sink::drive(Port &port, int64_t cycle) {
     }
   }
   rr = chosen;
-  header = (*port.head_header)[chosen];
-  int length = (header >> 8) & 0xFFFF;
-  if (length == 0 || length > (break_mode == "head" ? 1000 : kMaxLength))
-    report->error(cycle, "head", "VC " + std::to_string(chosen) + " head header " + hex(header) +
-                                     " has a malformed length");
-  expected = (length + 3) / 4 + 1;
-  *port.xin_grant = 1;
-  *port.xin_grant_vc = chosen;
-  active = true;
-  vc = chosen;
-  granted = cycle;
-  words.clear();
+  grant(port, cycle, chosen, false);
+}
+
+// The next grant of a run goes out in the cycle of the last word on xin, as
+// the crossbar sends it, and is worked out from the header's length.
+void Sink::drive_plan(Port &port, int64_t cycle) {
+  int wanted = plan.front();
+  bool shown = (*port.head_valid >> wanted & 1) && !(ignored >> wanted & 1);
+  if (transfers.empty()) {
+    if (!shown) return;
+    if (!run_open) {
+      run_open = true;
+      run_start = cycle + 1;
+      std::fill(std::begin(last_size), std::end(last_size), 0);
+      std::fill(std::begin(lead_due), std::end(lead_due), -1);
+    }
+    plan.pop_front();
+    grant(port, cycle, wanted, false);
+    return;
+  }
+  if (transfers.size() > 1 || break_mode == "followgap") return;
+  const Transfer &before = transfers.back();
+  int64_t due = before.granted + before.expected - (break_mode == "followearly" ? 1 : 0);
+  if (cycle != due) return;
+  // The next head of a VC whose last packet had two words is not held to
+  // that packet's stream, because the crossbar holds an input for three
+  // cycles at least and never follows such a packet at its last word. A head
+  // shown later is counted and its gap excused.
+  if (!shown && last_size[wanted] == 2) {
+    if (!excused) late_heads++;
+    excused = true;
+    return;
+  }
+  if (!shown) {
+    report->error(cycle, "follow", "VC " + std::to_string(wanted) + " shows no head in the cycle of the last word of "
+                                   "the VC " + std::to_string(before.vc) + " packet granted at cycle " +
+                                   std::to_string(before.granted) + ", with " + std::to_string(plan.size()) +
+                                   " packets of the run complete at this end");
+    return;
+  }
+  plan.pop_front();
+  followed++;
+  if (before.expected == 2) followed_short++;
+  grant(port, cycle, wanted, true);
 }
 
 void Sink::observe(Port &port, int64_t cycle) {
+  uint8_t heads = *port.head_valid;
   bool valid = *port.xin_valid;
-  int64_t first = granted + (break_mode == "stream" ? 2 : 1);
-  if (!active || cycle < first) {
+  bool last = *port.xin_last;
+
+  // head_valid low in the cycle after each grant
+  for (const Transfer &transfer : transfers)
+    if (cycle == transfer.granted + (break_mode == "headlow" ? 0 : 1)) {
+      low_checked++;
+      if (heads >> transfer.vc & 1)
+        report->error(cycle, "head_low", "VC " + std::to_string(transfer.vc) + " head_valid high in the cycle after "
+                                         "its grant at cycle " + std::to_string(transfer.granted));
+    }
+  ignored &= heads;
+
+  // a next head that the crossbar can still grant with the last word
+  for (int vc = 0; vc < kVcs; vc++)
+    if (lead_due[vc] == cycle) {
+      lead_checked++;
+      if (!(heads >> vc & 1) || (ignored >> vc & 1))
+        report->error(cycle, "lead", "VC " + std::to_string(vc) + " shows no next head " +
+                                         std::to_string(kHeadToGrant) + " cycles before the last word of its packet "
+                                         "granted at cycle " + std::to_string(last_grant[vc]) + " (" +
+                                         std::to_string(last_size[vc]) + " words)");
+    }
+
+  // a run turns one packet of n words in n cycles
+  if (run_open && cycle >= run_start) {
+    run_cycles++;
+    if (valid)
+      run_words++;
+    else if (excused || cycle <= excused_until)
+      excused_cycles++;
+    else
+      report->error(cycle, "turn", "no word on xin in cycle " + std::to_string(cycle - run_start) +
+                                       " of a back-to-back run, " + std::to_string(plan.size()) +
+                                       " packets still to grant");
+  }
+
+  bool follow_now = transfers.size() == 2 && transfers.back().follows && transfers.back().granted == cycle;
+  if (follow_now && !last)
+    report->error(cycle, "follow", "grant of VC " + std::to_string(transfers.back().vc) + " met no xin_last, word " +
+                                       std::to_string(transfers.front().words.size() + (valid ? 1 : 0)) + " of " +
+                                       std::to_string(transfers.front().expected) + " of the VC " +
+                                       std::to_string(transfers.front().vc) + " packet on xin");
+
+  int64_t first = transfers.empty() ? 0 : transfers.front().granted + (break_mode == "stream" ? 2 : 1);
+  if (transfers.empty() || cycle < first) {
     if (valid) report->error(cycle, "stream", "xin_valid without a granted packet in progress");
-    return;
+  } else if (!valid) {
+    Transfer &transfer = transfers.front();
+    report->error(cycle, "stream", "no word in cycle " + std::to_string(cycle - transfer.granted) +
+                                       " after the grant of VC " + std::to_string(transfer.vc));
+    if (cycle - transfer.granted > transfer.expected + 64) transfers.pop_front();
+  } else if (break_mode == "followdrop" && transfers.front().follows && transfers.front().words.empty() &&
+             board->delivered >= 20) {
+    break_mode.clear();
+  } else {
+    Transfer &transfer = transfers.front();
+    uint32_t data = *port.xin_data;
+    transfer.words.push_back(data);
+    if (transfer.words.size() == 1 && data != transfer.header)
+      report->error(cycle, "stream", "first word " + hex(data) + " differs from head_header " + hex(transfer.header));
+    if (last) {
+      if (int(transfer.words.size()) != transfer.expected)
+        report->error(cycle, "stream", "xin_last after " + std::to_string(transfer.words.size()) + " words, header " +
+                                           hex(transfer.header) + " gives " + std::to_string(transfer.expected));
+      ready_at = cycle + 1;
+      if (break_mode == "length" && board->delivered == 20 && transfer.words.size() > 2) transfer.words.pop_back();
+      board->deliver(transfer.vc, transfer.words, cycle);
+      transfers.pop_front();
+    } else if (int(transfer.words.size()) == transfer.expected) {
+      report->error(cycle, "stream", "no xin_last on word " + std::to_string(transfer.expected) + " of " +
+                                         hex(transfer.header));
+    } else if (int(transfer.words.size()) > transfer.expected + 64) {
+      transfers.pop_front();
+    }
   }
-  if (!valid) {
-    report->error(cycle, "stream", "no word in cycle " + std::to_string(cycle - granted) +
-                                       " after the grant of VC " + std::to_string(vc));
-    if (cycle - granted > expected + 64) active = false;
-    return;
-  }
-  uint32_t data = *port.xin_data;
-  words.push_back(data);
-  if (words.size() == 1 && data != header)
-    report->error(cycle, "stream", "first word " + hex(data) + " differs from head_header " + hex(header));
-  if (*port.xin_last) {
-    if (int(words.size()) != expected)
-      report->error(cycle, "stream", "xin_last after " + std::to_string(words.size()) + " words, header " +
-                                         hex(header) + " gives " + std::to_string(expected));
-    active = false;
-    ready_at = cycle + 1;
-    if (break_mode == "length" && board->delivered == 20 && words.size() > 2) words.pop_back();
-    board->deliver(vc, words, cycle);
-  } else if (int(words.size()) == expected) {
-    report->error(cycle, "stream", "no xin_last on word " + std::to_string(expected) + " of " + hex(header));
-  } else if (int(words.size()) > expected + 64) {
-    active = false;
-  }
+
+  if (run_open && plan.empty() && transfers.empty()) run_open = false;
 }
 
 // transmitter mirror

@@ -29,6 +29,9 @@ constexpr int64_t kAbortGrace = 6;      // NACK received to the frame in progres
 constexpr int64_t kDupAckWindow = 300;  // duplicate frame to the next ACK
 constexpr int64_t kRepeatSlack = 15;    // tolerance on the 4 us LINK_RESET repeat
 
+// the crossbar grants a head ten cycles after it is shown
+constexpr int64_t kHeadToGrant = 10;
+
 enum Code : uint8_t {
   code_sdf = 0x1C,
   code_edf = 0x5C,
@@ -252,6 +255,15 @@ class Source {
 };
 
 // crossbar input model: grants head packets and checks the stream
+struct Transfer {
+  int vc = 0;
+  int64_t granted = 0;
+  int expected = 0;
+  uint32_t header = 0;
+  bool follows = false;  // granted in the cycle of the last word before it
+  std::vector<uint32_t> words;
+};
+
 class Sink {
  public:
   Report *report = nullptr;
@@ -262,20 +274,33 @@ class Sink {
   bool hold = false;
   double gap_chance = 0;
 
-  void reset() { active = false; }
-  bool idle() const { return !active; }
+  // back-to-back run: the VCs to grant in order, each in the cycle of the last word before it
+  std::deque<int> plan;
+  int64_t followed = 0, followed_short = 0, run_words = 0, run_cycles = 0;
+  int64_t grants = 0, low_checked = 0, lead_checked = 0, late_heads = 0, late_latency = 0, excused_cycles = 0;
+
+  void reset() {
+    transfers.clear();
+    ignored = 0;
+    run_open = false;
+  }
+  bool idle() const { return transfers.empty() && !run_open; }
   void drive(Port &port, int64_t cycle);
   void observe(Port &port, int64_t cycle);
 
  private:
-  bool active = false;
-  int vc = 0;
-  int64_t granted = 0;
+  std::deque<Transfer> transfers;  // the stream on xin, then one granted with its last word
+  uint8_t ignored = 0;             // granted VCs whose head_valid has not yet been seen low
   int64_t ready_at = 0;
-  int expected = 0;
-  uint32_t header = 0;
-  std::vector<uint32_t> words;
   int rr = 0;
+  bool run_open = false;
+  bool excused = false;
+  int64_t run_start = 0, excused_until = -1;
+  int last_size[kVcs] = {};
+  int64_t last_grant[kVcs] = {};
+  int64_t lead_due[kVcs] = {-1, -1, -1, -1, -1, -1, -1, -1};
+  void grant(Port &port, int64_t cycle, int vc, bool follows);
+  void drive_plan(Port &port, int64_t cycle);
 };
 
 // mirror of one end's transmitter, from the words it sends and the ACK, NACK and FCT it receives

@@ -643,6 +643,131 @@ static bool back_to_back(Bench &bench, const std::string &name) {
                         (long long)bench.rx[1].duplicates, delivery_text(bench).c_str()));
 }
 
+// Runs of packets are held at B until they are complete in its RX VC
+// buffers, and then granted back to back: on one VC, alternating between two
+// VCs, or over all eight in a random order.
+enum Follow { follow_same, follow_other, follow_mixed };
+
+static bool follow(Bench &bench, const std::string &name, Follow kind) {
+  static const int lengths[] = {4, 5, 7, 8, 9, 13, 64, 65, 100, 257, 1021, 2044};
+  const int budget = 800;
+  const int rounds = kind == follow_mixed ? 10 : 16;
+  Sink &sink = bench.sink[1];
+  std::mt19937_64 &rng = sink.rng;
+  for (int e = 0; e < 2; e++) bench.source[e].config.enabled = false;
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.drain(20000);
+
+  int64_t packets = 0, shortest = kMaxLength, longest = 0, same_vc = 0, other_vc = 0;
+  int64_t followed = sink.followed, late = sink.late_heads;
+  for (int round = 0; round < rounds; round++) {
+    std::vector<int> vcs;
+    if (kind == follow_same) vcs = {round % kVcs};
+    if (kind == follow_other) vcs = {round % kVcs, (round + 3) % kVcs};
+    if (kind == follow_mixed)
+      for (int vc = 0; vc < kVcs; vc++) vcs.push_back(vc);
+
+    // packets of each VC, a short one and a long one first
+    std::vector<std::deque<int>> queued(kVcs);
+    for (int vc : vcs) {
+      int words = 0;
+      for (int k = 0;; k++) {
+        int length = k == 0 ? 4 : k == 1 ? 2044 : lengths[rng() % (sizeof lengths / sizeof lengths[0])];
+        if (k > 1 && rng() % 3 == 0) length = 4 + int(rng() % 9);
+        int size = (length + 3) / 4 + 1;
+        if (words + size > budget) break;
+        words += size;
+        queued[vc].push_back(length);
+      }
+    }
+    if (kind == follow_other) {
+      size_t pairs = std::min(queued[vcs[0]].size(), queued[vcs[1]].size());
+      queued[vcs[0]].resize(pairs);
+      queued[vcs[1]].resize(pairs);
+    }
+
+    // written in VC order, granted in the plan's order
+    sink.hold = true;
+    std::deque<int> plan;
+    size_t total = 0;
+    for (int vc : vcs) total += queued[vc].size();
+    std::vector<size_t> taken(kVcs, 0);
+    int previous = -1;
+    while (plan.size() < total) {
+      int vc;
+      if (kind == follow_same)
+        vc = vcs[0];
+      else if (kind == follow_other)
+        vc = previous == vcs[0] ? vcs[1] : vcs[0];
+      else
+        do vc = vcs[rng() % vcs.size()];
+        while (taken[vc] == queued[vc].size());
+      int length = queued[vc][taken[vc]++];
+      bench.source[0].script.push_back({vc, length});
+      plan.push_back(vc);
+      if (previous == vc) same_vc++;
+      else if (previous >= 0) other_vc++;
+      previous = vc;
+      shortest = std::min<int64_t>(shortest, length);
+      longest = std::max<int64_t>(longest, length);
+    }
+    packets += int64_t(plan.size());
+
+    // every packet complete at B before the first grant
+    bool written = bench.run_until(
+        [&] {
+          if (!bench.source[0].script.empty() || !bench.source[0].idle() || bench.channel[0].in_flight()) return false;
+          for (int vc = 0; vc < kVcs; vc++)
+            if (bench.source[0].room[vc] != kTxRoom) return false;
+          return true;
+        },
+        40000);
+    bench.run(1000);
+    if (!written) {
+      std::string rooms;
+      for (int vc = 0; vc < kVcs; vc++) rooms += format(" %d", bench.source[0].room[vc]);
+      bench.report.error(bench.cycle, "follow",
+                         format("round %d: %zu packets not written and TX room%s after 40000 cycles", round,
+                                bench.source[0].script.size(), rooms.c_str()));
+    }
+
+    sink.plan = plan;
+    sink.hold = false;
+    bool done = bench.run_until([&] { return sink.plan.empty() && sink.idle(); }, 40000);
+    if (!done) {
+      bench.report.error(bench.cycle, "follow", format("round %d: %zu packets of the run not granted", round,
+                                                       sink.plan.size()));
+      sink.plan.clear();
+    }
+    bench.run(200);
+  }
+
+  followed = sink.followed - followed;
+  late = sink.late_heads - late;
+  if (followed + late + rounds != packets)
+    bench.report.error(bench.cycle, "follow", format("%lld of %lld packets granted with the last word before them, "
+                                                     "%lld after a late head, %d first of a run",
+                                                     (long long)followed, (long long)packets, (long long)late, rounds));
+  bench.drain(20000);
+  bench.finish();
+  general_counters(bench, Expect{});
+  if (sink.late_heads)
+    printf("  note %lld heads after a two-word packet of their VC came after its last word, at most %lld cycles after "
+           "its grant\n",
+           (long long)sink.late_heads, (long long)sink.late_latency);
+  return verdict(bench, name,
+                 format("%d runs of %lld packets of %lld to %lld bytes held at B, %lld of them granted in the cycle "
+                        "of the last word before them, %lld of those the last word of a two-word packet (%lld follow "
+                        "their own VC, %lld another); xin carried a word in %lld of %lld run cycles; %lld heads after "
+                        "a two-word packet of their VC shown after its last word, %lld idle cycles; %lld next heads "
+                        "shown ten cycles before a last word; head_valid low after %lld of %lld grants; %s",
+                        rounds, (long long)packets, (long long)shortest, (long long)longest,
+                        (long long)followed, (long long)sink.followed_short, (long long)same_vc, (long long)other_vc,
+                        (long long)sink.run_words, (long long)sink.run_cycles, (long long)sink.late_heads,
+                        (long long)sink.excused_cycles, (long long)sink.lead_checked, (long long)sink.low_checked,
+                        (long long)sink.grants, delivery_text(bench).c_str()));
+}
+
 // answers of the start-up handshake delivered again right after a one-sided reset
 static bool stale_answer(Bench &bench, const std::string &name) {
   if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
@@ -1255,6 +1380,9 @@ int main(int argc, char **argv) {
   else if (name == "abort_cut") pass = abort_cut(bench, name);
   else if (name == "back_to_back") pass = back_to_back(bench, name);
   else if (name == "splice") pass = splice(bench, name);
+  else if (name == "follow_same") pass = follow(bench, name, follow_same);
+  else if (name == "follow_other") pass = follow(bench, name, follow_other);
+  else if (name == "follow_mixed") pass = follow(bench, name, follow_mixed);
   else if (name == "stale_answer") pass = stale_answer(bench, name);
   else if (name == "upset") return upset(bench, name);
   else {
