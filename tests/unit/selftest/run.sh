@@ -91,6 +91,9 @@ no_late_load     chk_short        errors
 load_compared    chk_short        errors
 move_keeps       chk_move         errors
 packet_at_header chk_basic        packets
+b2b_gap          chk_back_to_back b2b
+skip_last_word   chk_back_to_back errors
+late_vc          chk_back_to_back packets
 busy_packet_only gen_busy         busy
 busy_prompt      gen_busy         busy
 busy_gap         gen_busy         busy

@@ -287,10 +287,17 @@ void Bench::drive_xin() {
   }
 
   if (streaming_ || streams_.empty() || now < checker_quiet_until_) return;
+  if (ended && broken("b2b_gap")) return;
   int idle = ended ? 0 : idle_cycles_;
   if (idle < streams_.front().gap) return;
 
   // grant
+  GeneratorConfig config = decode_control(control_);
+  if (ended) {
+    bool before = config.checker_on && current_.vc == config.checker_vc;
+    bool after = config.checker_on && streams_.front().vc == config.checker_vc;
+    follow_grants[before][after]++;
+  }
   current_ = streams_.front();
   streams_.pop_front();
   streaming_ = true;
@@ -300,8 +307,10 @@ void Bench::drive_xin() {
   if (now == reset_end_)
     printf("  note cycle %lld: grant of vc %d in the first cycle after reset\n", (long long)now, current_.vc);
 
-  GeneratorConfig config = decode_control(control_);
-  bool watched = current_.vc == config.checker_vc || broken("all_vcs");
+  // late_vc takes the vc of the grant that comes with the packet's last word
+  int decided_by = current_.vc;
+  if (broken("late_vc") && !streams_.empty() && streams_.front().gap == 0) decided_by = streams_.front().vc;
+  bool watched = decided_by == config.checker_vc || broken("all_vcs");
   if (!config.checker_on || !watched) return;
   bool first = !checker_.synchronised;
   std::vector<int> errors = checker_.check(current_.words);

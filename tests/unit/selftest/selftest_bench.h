@@ -118,6 +118,8 @@ class Bench {
   size_t generator_remaining() const { return in_packet_ ? expected_.size() - index_ : 0; }
   bool room_settled() const;
   bool xin_busy() const { return streaming_ || !streams_.empty(); }
+  // grants in the cycle of a last word, by whether the packets before and after are checked
+  int64_t follow_grants[2][2] = {};
   bool xbar_busy() const { return !script_.empty() || xbar_remaining_ > 0; }
   bool xbar_busy_on(int vc) const { return xbar_remaining_ > 0 && xbar_vc_ == vc; }
   int owed(int vc) const { return filter_.owed[vc]; }

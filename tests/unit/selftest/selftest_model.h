@@ -143,6 +143,10 @@ struct CheckerModel {
     }
     if (!loaded) first = words.size();
     for (size_t k = first; k < words.size(); k++) {
+      if (broken("skip_last_word") && k + 1 == words.size()) {
+        prbs.next_word();
+        continue;
+      }
       uint32_t mask = broken("compare_padding") ? 0xFFFFFFFF : valid_mask(length, int(k) - 1);
       uint32_t expected = prbs.next_word();
       if ((words[k] ^ expected) & mask) {

@@ -637,6 +637,99 @@ static std::string case_chk_ignore(Bench &bench) {
                 (long long)bench.errors_track.seen());
 }
 
+// Every packet is granted with the last word of the one before it, so its
+// header follows that word in the next cycle.
+static std::string case_chk_back_to_back(Bench &bench) {
+  const int vc = 5;
+  static const int lengths[] = {1, 2, 3, 4, 5, 7, 8, 9, 63, 64, 65, 100, 2044};
+  auto length = [&] { return lengths[bench.rng() % (sizeof lengths / sizeof lengths[0])]; };
+  auto other_vc = [&] { return (vc + 1 + int(bench.rng() % (kVcs - 1))) % kVcs; };
+  bench.set_control(make_control(false, 0, 0, 0, true, vc));
+  Partner partner(bench, 0xF0);
+  Partner other(bench, 0x20);
+  int checked = 0, streams = 0;
+  auto send = [&](int target, const std::vector<uint32_t> &words) {
+    bench.stream(target, words, 0);
+    streams++;
+    if (target == vc) checked++;
+  };
+
+  // the checked vc after itself
+  for (int k = 0; k < 24; k++) send(vc, partner.make(0x31, length()));
+
+  // after and before other vcs, one of them carrying the next checked packet
+  for (int k = 0; k < 32; k++) {
+    int size = length();
+    switch (k % 4) {
+      case 0:
+        stream_garbage(bench, other_vc(), 0);
+        streams++;
+        send(vc, partner.make(0x31, size));
+        break;
+      case 1: {
+        Partner copy = partner;
+        send(other_vc(), copy.make(0x31, size));
+        send(vc, partner.make(0x31, size));
+        break;
+      }
+      case 2:
+        send(vc, partner.make(0x31, size));
+        send(other_vc(), other.make(0x32, length()));
+        stream_garbage(bench, other_vc(), 0);
+        streams++;
+        break;
+      default:
+        send(vc, partner.make(0x31, size));
+        break;
+    }
+  }
+
+  // planted errors: a last word before another vc, a first payload word
+  // after another vc and after the checked vc, a tag gap, and the only word
+  // of a one-byte packet
+  std::vector<uint32_t> words = partner.make(0x31, 100);
+  corrupt(bench, words, 24, true);
+  send(vc, words);
+  stream_garbage(bench, other_vc(), 0);
+  streams++;
+  words = partner.make(0x31, 64);
+  corrupt(bench, words, 0, true);
+  send(vc, words);
+  send(vc, partner.make(0x31, 9));
+  words = partner.make(0x31, 65);
+  corrupt(bench, words, 0, true);
+  send(vc, words);
+  partner.tag++;
+  send(vc, partner.make(0x31, 64));
+  words = partner.make(0x31, 1);
+  corrupt(bench, words, 0, true);
+  send(vc, words);
+  for (int k = 0; k < 4; k++) {
+    send(vc, partner.make(0x31, length()));
+    send(other_vc(), other.make(0x32, length()));
+  }
+  send(vc, partner.make(0x31, 8));
+
+  wait_xin_idle(bench);
+  bench.settle();
+  int64_t follows = 0;
+  for (auto &row : bench.follow_grants)
+    for (int64_t count : row) follows += count;
+  expect_count(bench, "b2b", "grants in the cycle of a last word", follows, streams - 1);
+  if (!bench.follow_grants[1][1] || !bench.follow_grants[0][1] || !bench.follow_grants[1][0])
+    bench.fail("b2b", "checked after checked %lld, checked after other %lld, other after checked %lld",
+               (long long)bench.follow_grants[1][1], (long long)bench.follow_grants[0][1],
+               (long long)bench.follow_grants[1][0]);
+  expect_count(bench, "packets", "ev_selftest_packet", bench.packets_track.seen(), checked);
+  expect_count(bench, "errors", "ev_selftest_error", bench.errors_track.seen(), 5);
+  return format("%d packets of 1 to 2,044 bytes, %d on vc %d, each granted with the last word before it (%lld checked "
+                "after checked, %lld checked after other, %lld other after checked); %lld packet strobes, %lld error "
+                "strobes for 5 planted errors",
+                streams, checked, vc, (long long)bench.follow_grants[1][1], (long long)bench.follow_grants[0][1],
+                (long long)bench.follow_grants[1][0], (long long)bench.packets_track.seen(),
+                (long long)bench.errors_track.seen());
+}
+
 // generator into checker
 
 static std::string case_loopback(Bench &bench) {
@@ -1119,6 +1212,7 @@ static const Case cases[] = {
     {"chk_padding", case_chk_padding},
     {"chk_ignore", case_chk_ignore},
     {"chk_move", case_chk_move},
+    {"chk_back_to_back", case_chk_back_to_back},
     {"loopback", case_loopback},
     {"reset_gen", case_reset_gen},
     {"reset_check", case_reset_check},
