@@ -713,8 +713,12 @@
       if (clears)
         fork
           spi_write(address, 0);
+          // The SPI and core clocks come from one oscillator and port 0's
+          // partner runs at the nominal rate, so a fixed delay would meet the
+          // increments at one phase in every round. The delay moves by
+          // 11.1 ns a round to sweep the phases.
           if (bursts) begin
-            run_us(8.5);
+            run_us(8.5 + 0.0111 * round);
             partner_set(0, "burst", 1, 200);
           end
         join
