@@ -10,13 +10,20 @@ namespace {
 
 const double unit_interval_ps = 1e6 / 600.0;
 
+// looped packets are not the scoreboard's
+const uint64_t untracked = ~uint64_t(0);
+
+uint32_t fold(uint32_t hash, uint32_t word) { return (hash ^ word) * 16777619u; }
+
 }
 
 Partner::Partner(int port_number, Scoreboard* board) : port(port_number), scoreboard(board), random(1234 + port_number) {
   link.deliver = [this](int vc, std::vector<uint32_t>& packet) { deliver(vc, packet); };
   link.on_clear = [this] { scoreboard->open_window(port, now); };
   link.on_up = [this] { scoreboard->close_window(port, now); };
-  link.on_launch = [this](int vc, uint64_t tag) { scoreboard->launched(port, vc, int(tag >> 32), uint32_t(tag), now); };
+  link.on_launch = [this](int vc, uint64_t tag) {
+    if (tag != untracked) scoreboard->launched(port, vc, int(tag >> 32), uint32_t(tag), now);
+  };
   link.on_commit = [this](const Frame&) {
     if (measure.mark && measure.rx_switch && !measure.rx_commit) measure.rx_commit = now;
   };
@@ -89,6 +96,8 @@ void Partner::tick() {
     if (after) active |= 1 << lane;
   }
   lanes_active = active;
+  // the loop holds its packets in the receive buffer, and so withholds credit, while its send queue is full
+  if (loopback.from >= 0) link.sink_stalled[loopback.from] = link.tx_queued(loopback.to) >= traffic.queue_words;
   link.tick(active);
   generate();
   Row row = ml_tx.row(active, ml_rx.epoch, [this](Word& word, Kind& kind) { return link.next_word(word, kind); });
@@ -326,6 +335,16 @@ void Partner::generate() {
 }
 
 void Partner::deliver(int vc, std::vector<uint32_t>& packet) {
+  if (vc == loopback.from) {
+    send_back(packet);
+    return;
+  }
+  if (capture[vc].on) {
+    capture[vc].packets++;
+    capture[vc].words += long(packet.size());
+    for (uint32_t word : packet) capture[vc].hash = fold(capture[vc].hash, word);
+    return;
+  }
   if (drop_next > 0) {
     drop_next--;
     return;
@@ -345,6 +364,21 @@ void Partner::deliver(int vc, std::vector<uint32_t>& packet) {
     scoreboard->received(port, vc, swapped, now);
     swapped_vc = -1;
   }
+}
+
+// A planted word is altered before the frame's CRC is taken, so the far
+// end's link layer commits it and only a payload check can find it.
+void Partner::send_back(std::vector<uint32_t>& packet) {
+  if (loopback.plant_word >= 0 && int(packet.size()) > loopback.plant_word) {
+    packet[loopback.plant_word] ^= 1u << loopback.plant_bit;
+    loopback.planted++;
+    loopback.planted_packet = loopback.packets;
+    loopback.plant_word = -1;
+  }
+  loopback.packets++;
+  loopback.words += long(packet.size());
+  for (uint32_t word : packet) loopback.hash = fold(loopback.hash, word);
+  link.queue_packet(loopback.to, packet, int((packet[0] >> 8) & 0xFFFF), untracked);
 }
 
 void Partner::set(const std::string& key, int index, double value) {
@@ -380,6 +414,16 @@ void Partner::set(const std::string& key, int index, double value) {
   else if (key == "trace_flush") trace_flush();
   else if (key == "withhold") link.withhold[index] = number != 0;
   else if (key == "sink_stall") link.sink_stalled[index] = number != 0;
+  else if (key == "loopback") {
+    if (loopback.from >= 0) link.sink_stalled[loopback.from] = false;
+    loopback.from = number < 0 ? -1 : index & 7;
+    loopback.to = number & 7;
+  }
+  else if (key == "loop_plant") {
+    loopback.plant_word = index;
+    loopback.plant_bit = number & 31;
+  }
+  else if (key == "capture") capture[index & 7].on = number != 0;
   else if (key == "lane_enable") lane_enabled[index] = number != 0;
   else if (key == "lane_reset") lane_init[index].request_reset();
   else if (key == "hold_init1") init_config.hold_init1 = number != 0;
@@ -489,6 +533,14 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "rx_held") return link.rx_held[index];
   if (key == "deepest") return double(ml_rx.deepest);
   if (key == "packets_generated") return packets_generated;
+  if (key == "looped_packets") return loopback.packets;
+  if (key == "looped_words") return loopback.words;
+  if (key == "looped_hash") return loopback.hash;
+  if (key == "loop_planted") return loopback.planted;
+  if (key == "loop_planted_packet") return loopback.planted_packet;
+  if (key == "captured_packets") return capture[index & 7].packets;
+  if (key == "captured_words") return capture[index & 7].words;
+  if (key == "captured_hash") return capture[index & 7].hash;
   if (key == "mark") return double(measure.mark);
   if (key == "lane_left_time") return double(measure.lane_left);
   if (key == "rx_switch_time") return double(measure.rx_switch);

@@ -52,6 +52,28 @@ struct LaneTrace {
   long failures = 0;
 };
 
+// Packets received on one VC are sent back on another, unchanged and in
+// order, under this end's own credit and retry rules.
+struct Loopback {
+  int from = -1;
+  int to = 0;
+  int plant_word = -1;
+  int plant_bit = 0;
+  long packets = 0;
+  long words = 0;
+  uint32_t hash = 2166136261u;
+  long planted = 0;
+  long planted_packet = -1;
+};
+
+// packets of a VC counted and hashed instead of going to the scoreboard
+struct Capture {
+  bool on = false;
+  long packets = 0;
+  long words = 0;
+  uint32_t hash = 2166136261u;
+};
+
 struct Measure {
   uint64_t mark = 0;
   uint64_t rx_switch = 0;
@@ -92,6 +114,8 @@ class Partner {
   MultiLaneRx ml_rx;
   Link link;
   TrafficConfig traffic;
+  Loopback loopback;
+  Capture capture[8];
   Measure measure;
 
   bool lane_enabled[4] = {true, true, true, true};
@@ -128,6 +152,7 @@ class Partner {
   void tick();
   void generate();
   void deliver(int vc, std::vector<uint32_t>& packet);
+  void send_back(std::vector<uint32_t>& packet);
   void trace_status(int lane);
   void trace_received(int lane, const Word& word);
   void trace_compare(int lane);
