@@ -2,6 +2,9 @@
   localparam int         SELFTEST_WORDS = 17;
   localparam logic [7:0] SELFTEST_UNROUTED = 8'h40;
   localparam int         SELFTEST_PLANT_BIT = 9;
+  localparam int         LOOP_VC = 6;
+  localparam int         FORWARD_VC = 7;
+  localparam int         LOOP_PLANT_WORD = 3;
 
   string       selftest_faults = "";
   logic [31:0] selftest_control [3] = '{default: '0};
@@ -46,6 +49,23 @@
   real         strobe_error_times [$];
   int          started_before_down = -1;
 
+  // loop phase: each generator's words, then the same words at its own checker
+  bit          loop_phase;
+  logic [32:0] loop_sent0 [$];
+  logic [32:0] loop_sent1 [$];
+  logic [32:0] loop_sent2 [$];
+  int          loop_packets [3];
+  int          loop_words [3];
+  logic [31:0] loop_hash [3] = '{default: 32'h811C_9DC5};
+  int          loop_mismatches [3];
+  string       loop_first_mismatch [3] = '{default: "none"};
+  string       loop_mismatch_place [3] = '{default: "none"};
+  real         loop_mismatch_time [3];
+  bit          loop_single_bit [3] = '{default: 1};
+  int          loop_strobe_packets [3];
+  int          loop_strobe_errors [3];
+  real         loop_error_time [3];
+
   function automatic bit selftest_fault(string name);
     string list = {",", selftest_faults, ","};
     string item = {",", name, ","};
@@ -77,8 +97,9 @@
     return length == 0 ? 64 : length > 2044 ? 2044 : length;
   endfunction
 
-  function automatic logic [31:0] selftest_word(bit generating, bit checking, int length, logic [7:0] destination);
-    return {4'd0, destination, 1'b0, 11'(length), 3'(SELFTEST_VC), checking, 3'(SELFTEST_VC), generating};
+  function automatic logic [31:0] selftest_word(bit generating, bit checking, int length, logic [7:0] destination,
+                                                int checker_vc = SELFTEST_VC);
+    return {4'd0, destination, 1'b0, 11'(length), 3'(checker_vc), checking, 3'(SELFTEST_VC), generating};
   endfunction
 
   function automatic void generated_error(int port, string text);
@@ -91,7 +112,7 @@
     logic [31:0] expected;
     logic [30:0] history;
     int length;
-    if (port == 2) generated_loop.push_back({last, data});
+    if (port == 2 && !loop_phase) generated_loop.push_back({last, data});
     if (!generated_open[port]) begin
       if (generated_restart[port]) begin
         generated_tag[port] = 8'd0;
@@ -148,6 +169,64 @@
     end
   endfunction
 
+  // separate queues, because this simulator loses the entries of an array of queues
+  function automatic void loop_push(int port, logic [32:0] word);
+    case (port)
+      0: loop_sent0.push_back(word);
+      1: loop_sent1.push_back(word);
+      default: loop_sent2.push_back(word);
+    endcase
+  endfunction
+
+  function automatic int loop_left(int port);
+    case (port)
+      0: return loop_sent0.size();
+      1: return loop_sent1.size();
+      default: return loop_sent2.size();
+    endcase
+  endfunction
+
+  function automatic logic [32:0] loop_pop(int port);
+    case (port)
+      0: return loop_sent0.pop_front();
+      1: return loop_sent1.pop_front();
+      default: return loop_sent2.pop_front();
+    endcase
+  endfunction
+
+  // the partner's hash of the words it captured or sent back
+  function automatic logic [31:0] loop_fold(logic [31:0] hash, logic [31:0] word);
+    return (hash ^ word) * 32'd16777619;
+  endfunction
+
+  function automatic void loop_mismatch(int port, string place, string text);
+    if (loop_mismatches[port] == 0) begin
+      loop_first_mismatch[port] = text;
+      loop_mismatch_place[port] = place;
+      loop_mismatch_time[port] = now_us();
+    end
+    loop_mismatches[port]++;
+  endfunction
+
+  // a port's checked words against its generator's, in order
+  function automatic void loop_arrived(int port, logic [31:0] data, bit last);
+    logic [32:0] sent;
+    string place = $sformatf("packet %0d word %0d", loop_packets[port], arrival_index[port]);
+    loop_words[port]++;
+    loop_hash[port] = loop_fold(loop_hash[port], data);
+    if (last) loop_packets[port]++;
+    if (loop_left(port) == 0) begin
+      loop_single_bit[port] = 0;
+      loop_mismatch(port, place, {place, ": word never generated"});
+      return;
+    end
+    sent = loop_pop(port);
+    if (sent !== {last, data}) begin
+      if (sent[32] != last || (sent[31:0] ^ data) != 32'h1 << SELFTEST_PLANT_BIT) loop_single_bit[port] = 0;
+      loop_mismatch(port, place, $sformatf("%s: %08h arrived, %08h sent", place, data, sent[31:0]));
+    end
+  endfunction
+
   // The upset is planted in a word of port 2's RX VC 5 buffer while its
   // packet waits, complete, for the grant, so both the link's parity check and
   // the checker must see it. A force on the stream register is not used: the
@@ -184,6 +263,7 @@
         data = `TB_XOUT_DATA[32 * port +: 32];
         last = `TB_XOUT_LAST[port];
         selftest_generated(port, data, last);
+        if (loop_phase) loop_push(port, {last, data});
         if (port == 2 && selftest_fault("generator_word") && !generator_plant_done && generated_packets[2] == 20 &&
             generated_bytes[2] >= 40) begin
           if (data[4]) force `TB_XOUT_DATA[64 + 4] = 1'b0;
@@ -206,21 +286,29 @@
         last = `TB_XIN_LAST[port];
         if (!arrival_open[port]) begin
           arrival_open[port] = 1;
-          arrival_checked[port] = arrival_vc[port] == SELFTEST_VC;
+          arrival_checked[port] = arrival_vc[port] == (loop_phase ? LOOP_VC : SELFTEST_VC);
           arrival_index[port] = 0;
         end
         if (arrival_checked[port]) begin
-          if (port == 2) selftest_arrived(data, last);
+          if (loop_phase) loop_arrived(port, data, last);
+          else if (port == 2) selftest_arrived(data, last);
           arrival_index[port]++;
           if (last) arrival_packets[port]++;
         end
         if (last) arrival_open[port] = 0;
       end
 
-      if (`TB_SELFTEST_PACKET[port]) strobe_packets[port]++;
+      if (`TB_SELFTEST_PACKET[port]) begin
+        strobe_packets[port]++;
+        if (loop_phase) loop_strobe_packets[port]++;
+      end
       if (`TB_SELFTEST_ERROR[port]) begin
         strobe_errors[port]++;
-        if (port == 2) strobe_error_times.push_back(now_us());
+        if (port == 2 && !loop_phase) strobe_error_times.push_back(now_us());
+        if (loop_phase) begin
+          loop_strobe_errors[port]++;
+          loop_error_time[port] = now_us();
+        end
       end
     end
 
@@ -506,7 +594,182 @@
             $sformatf("VC 5 idle on ports 0 and 1: SELFTEST_PACKETS %0d %0d, SELFTEST_ERRORS %0d %0d, %0d and %0d packets seen",
                       packets[0], packets[1], errors[0], errors[1], arrival_packets[0], arrival_packets[1]));
 
+    selftest_loop();
     drain("selftest");
+  endtask
+
+  function automatic logic [7:0] loop_destination(int port);
+    return 8'h41 + 8'(port);
+  endfunction
+
+  // every loop has come back to its checker and gone on to the next partner
+  function automatic bit loops_drained();
+    for (int port = 0; port < 3; port++)
+      if (loop_left(port) != 0 || get(port, "rx_held", SELFTEST_VC) != 0 || get(port, "tx_queued", LOOP_VC) != 0 ||
+          get(port, "looped_packets") != loop_packets[port] ||
+          get((port + 1) % 3, "captured_packets", FORWARD_VC) != loop_packets[port])
+        return 0;
+    return 1;
+  endfunction
+
+  // Each partner sends the packets of its port's generator back on VC 6, so
+  // that every checker sees its own generator's stream after both directions
+  // of its link, with ordinary traffic on VCs 0 to 4 beside it. The crossbar
+  // forwards the checked packets round the ring to the next port's partner,
+  // which captures them on VC 7.
+  task automatic selftest_loop();
+    logic [31:0] events_before, events_after, crc_before, crc_after, errors_before[3], errors_after[3], packets[3], errors[3];
+    logic [31:0] no_route_before[3], no_route[3], discard_before[3], discard[3];
+    int lengths[3] = '{0, 257, 2044};
+    int generated_before[3], generator_errors_before[3];
+    logic [31:0] level_before, level_after;
+    bit up, idle, all_idle, others_still, drained, error_in_place;
+    real start, waited, held;
+    string plant_place, forward_text;
+
+    // packets that partners 0 and 1 held on VC 5 are let out uncounted
+    for (int port = 0; port < 2; port++) begin
+      partner_set(port, "capture", SELFTEST_VC, 1);
+      partner_set(port, "sink_stall", SELFTEST_VC, 0);
+    end
+    run_us(2);
+    held = get(0, "rx_held", SELFTEST_VC) + get(1, "rx_held", SELFTEST_VC);
+    for (int port = 0; port < 2; port++) partner_set(port, "capture", SELFTEST_VC, 0);
+
+    // port 2 off its own pins and onto its partner
+    release port2_rx_clk;
+    release port2_rx_data;
+    for (int lane = 0; lane < 4; lane++) partner_set(2, "lane_enable", lane, 1);
+    wait_up(3000, 15, up);
+    verdict("selftest_loop_links_up", up && held == 0,
+            $sformatf("every port up with its partner at %0.1f us, %0.0f words of the first phase left at partners 0 and 1",
+                      now_us(), held));
+
+    for (int port = 0; port < 3; port++) begin
+      logic [31:0] route = 32'h20 | 32'(((port + 1) % 3) << 3) | FORWARD_VC;
+      if (port == 0 && selftest_fault("loop_wrong_route")) route[2:0] = 3'(LOOP_VC);
+      spi_write(15'h400 + 15'(loop_destination(port)), route);
+    end
+    for (int port = 0; port < 3; port++) begin
+      partner_set(port, "loopback", SELFTEST_VC, LOOP_VC);
+      partner_set(port, "capture", FORWARD_VC, 1);
+      partner_set(port, "vc_mask", 0, 'h1F);
+      partner_set(port, "min_length", 0, 64);
+      partner_set(port, "max_length", 0, 512);
+      partner_set(port, "pattern", 0, 1);
+      partner_set(port, "length", 0, 0);
+      partner_set(port, "rate_gbps", 0, 0.6);
+      partner_set(port, "traffic", 0, 1);
+    end
+    run_us(20);
+
+    // counters cleared, checkers moved to VC 6, then the generators on
+    for (int port = 0; port < 3; port++) begin
+      spi_write(port_register(port, 'h1E), 32'h0);
+      spi_write(port_register(port, 'h1F), 32'h0);
+      spi_read_checked(15'(32'h010 + port), no_route_before[port]);
+      spi_read_checked(15'(32'h013 + port), discard_before[port]);
+      generated_before[port] = generated_packets[port];
+      generator_errors_before[port] = generated_errors[port];
+    end
+    loop_phase = 1;
+    for (int port = 0; port < 3; port++)
+      selftest_set(port, selftest_word(0, 1, lengths[port], loop_destination(port), LOOP_VC));
+    for (int port = 0; port < 3; port++)
+      selftest_set(port, selftest_word(1, 1, lengths[port], loop_destination(port), LOOP_VC));
+    run_us(100);
+
+    // one word altered in each partner's loop, ahead of its CRC, one port at a time
+    for (int port = 0; port < 3; port++) begin
+      // The unrouted packets of the first phase filled the trace, and reading
+      // it empty over SPI takes 12 ms, so an entry added here shows as a
+      // higher TRACE_LEVEL or, in a full trace, as EVENTS bit 4 set again.
+      spi_read_checked(15'h501, level_before);
+      spi_write(15'h004, 32'hFF);
+      spi_read_checked(15'h004, events_before);
+      for (int other = 0; other < 3; other++) spi_read_checked(port_register(other, 'h1F), errors_before[other]);
+      spi_read_checked(port_register(port, 'h14), crc_before);
+      if (!selftest_fault("no_loop_plant")) partner_set(port, "loop_plant", LOOP_PLANT_WORD, SELFTEST_PLANT_BIT);
+      start = now_us();
+      while ((get(port, "loop_planted") < 1 || loop_strobe_errors[port] < 1) && now_us() - start < 200) run_us(1);
+      run_us(5);
+      for (int other = 0; other < 3; other++) spi_read_checked(port_register(other, 'h1F), errors_after[other]);
+      spi_read_checked(port_register(port, 'h14), crc_after);
+      spi_read_checked(15'h004, events_after);
+      spi_read_checked(15'h501, level_after);
+      others_still = 1;
+      for (int other = 0; other < 3; other++)
+        if (other != port && errors_after[other] != errors_before[other]) others_still = 0;
+      verdict($sformatf("selftest_loop_p%0d_plant", port),
+              get(port, "loop_planted") == 1 && errors_after[port] - errors_before[port] == 1 && others_still && !events_before[7] &&
+              events_after[7] && !events_after[4] && level_after == level_before && crc_after == crc_before,
+              $sformatf("%0.0f word altered by partner %0d; SELFTEST_ERRORS %0d to %0d (ports %0d %0d %0d after), EVENTS %02h to %02h, TRACE_LEVEL %0d to %0d, CRC_ERRORS %0d to %0d",
+                        get(port, "loop_planted"), port, errors_before[port], errors_after[port], errors_after[0], errors_after[1], errors_after[2],
+                        events_before[7:0], events_after[7:0], level_before, level_after, crc_before, crc_after));
+    end
+    run_us(20);
+
+    // generators off, then every loop and forward drained
+    for (int port = 0; port < 3; port++)
+      selftest_set(port, selftest_word(0, 1, lengths[port], loop_destination(port), LOOP_VC));
+    all_idle = 1;
+    for (int port = 0; port < 3; port++) begin
+      selftest_wait_idle(port, 300, idle, waited);
+      all_idle &= idle;
+    end
+    start = now_us();
+    while (!loops_drained() && now_us() - start < 500) run_us(5);
+    drained = loops_drained();
+    run_us(10);
+    for (int port = 0; port < 3; port++) begin
+      spi_read_checked(port_register(port, 'h1E), packets[port]);
+      spi_read_checked(port_register(port, 'h1F), errors[port]);
+      spi_read_checked(15'(32'h010 + port), no_route[port]);
+      spi_read_checked(15'(32'h013 + port), discard[port]);
+    end
+    verdict("selftest_loop_drained", all_idle && drained,
+            $sformatf("bit 31 %s on every port, loops %s %0.1f us after the generators stopped",
+                      selftest_said(all_idle, "clear", "still set"), selftest_said(drained, "drained", "not drained"),
+                      now_us() - start));
+
+    for (int port = 0; port < 3; port++) begin
+      int sent = generated_packets[port] - generated_before[port];
+      int receiver = (port + 1) % 3;
+      plant_place = $sformatf("packet %0.0f word %0d", get(port, "loop_planted_packet"), LOOP_PLANT_WORD);
+
+      verdict($sformatf("selftest_loop_p%0d_generator", port),
+              generated_errors[port] == generator_errors_before[port] && sent > 0 && !generated_open[port],
+              $sformatf("%0d packets as specified, %0d departures", sent, generated_errors[port] - generator_errors_before[port]));
+
+      verdict($sformatf("selftest_loop_p%0d_arrival", port),
+              loop_left(port) == 0 && loop_packets[port] == sent && get(port, "looped_packets") == loop_packets[port] &&
+              longint'(get(port, "looped_hash")) == longint'(loop_hash[port]) && get(port, "loop_planted") == 1 &&
+              loop_mismatches[port] == 1 && loop_mismatch_place[port] == plant_place && loop_single_bit[port],
+              $sformatf("%0d packets back at the checker of %0d sent and %0.0f looped by the partner, %0d words left over, hash %08h against the partner's %08h; %0d words differ (first: %s), planted at %s",
+                        loop_packets[port], sent, get(port, "looped_packets"), loop_left(port), loop_hash[port],
+                        32'(longint'(get(port, "looped_hash"))), loop_mismatches[port], loop_first_mismatch[port], plant_place));
+
+      error_in_place = loop_strobe_errors[port] == 1 && loop_mismatches[port] == 1 &&
+                       loop_error_time[port] >= loop_mismatch_time[port] &&
+                       loop_error_time[port] <= loop_mismatch_time[port] + 0.1;
+      verdict($sformatf("selftest_loop_p%0d_counts", port),
+              packets[port] == loop_packets[port] && loop_strobe_packets[port] == loop_packets[port] && errors[port] == 1 &&
+              error_in_place,
+              $sformatf("SELFTEST_PACKETS %0d and SELFTEST_ERRORS %0d for %0d packets checked and 1 word planted; strobes %0d and %0d, error at %0.3f us, corrupted word at %0.3f us",
+                        packets[port], errors[port], loop_packets[port], loop_strobe_packets[port], loop_strobe_errors[port],
+                        loop_error_time[port], loop_mismatch_time[port]));
+
+      forward_text = $sformatf("partner %0d captured %0.0f packets and %0.0f words on VC %0d, hash %08h, of %0d packets and %0d words from checker %0d, hash %08h; NO_ROUTE_COUNT%0d up by %0d, DISCARD_COUNT%0d up by %0d",
+                               receiver, get(receiver, "captured_packets", FORWARD_VC), get(receiver, "captured_words", FORWARD_VC),
+                               FORWARD_VC, 32'(longint'(get(receiver, "captured_hash", FORWARD_VC))), loop_packets[port],
+                               loop_words[port], port, loop_hash[port], port, no_route[port] - no_route_before[port],
+                               receiver, discard[receiver] - discard_before[receiver]);
+      verdict($sformatf("selftest_loop_p%0d_forwarded", port),
+              get(receiver, "captured_packets", FORWARD_VC) == loop_packets[port] &&
+              get(receiver, "captured_words", FORWARD_VC) == loop_words[port] &&
+              longint'(get(receiver, "captured_hash", FORWARD_VC)) == longint'(loop_hash[port]) &&
+              no_route[port] == no_route_before[port] && discard[receiver] == discard_before[receiver], forward_text);
+    end
   endtask
 
   task automatic selftest_dispatch(string name, inout bit known);
