@@ -677,6 +677,10 @@
       selftest_set(port, selftest_word(0, 1, lengths[port], loop_destination(port), LOOP_VC));
     for (int port = 0; port < 3; port++)
       selftest_set(port, selftest_word(1, 1, lengths[port], loop_destination(port), LOOP_VC));
+    if (selftest_fault("loop_length_off")) begin
+      selftest_length_before[1] = lengths[1] - 1;
+      selftest_length_now[1] = lengths[1] - 1;
+    end
     run_us(100);
 
     // one word altered in each partner's loop, ahead of its CRC, one port at a time
@@ -690,6 +694,7 @@
       for (int other = 0; other < 3; other++) spi_read_checked(port_register(other, 'h1F), errors_before[other]);
       spi_read_checked(port_register(port, 'h14), crc_before);
       if (!selftest_fault("no_loop_plant")) partner_set(port, "loop_plant", LOOP_PLANT_WORD, SELFTEST_PLANT_BIT);
+      if (port == 0 && selftest_fault("loop_traced_event")) spi_write(lane_register(0, 1, 0), 32'h1);
       start = now_us();
       while ((get(port, "loop_planted") < 1 || loop_strobe_errors[port] < 1) && now_us() - start < 200) run_us(1);
       run_us(5);
