@@ -46,6 +46,8 @@ Link            framing, CRC-8 and CRC-16, go-back-N retry with a window of
 Traffic         packets of a fixed or random length on chosen VCs, with the
                 permutation, uniform and single-VC patterns, at full rate or
                 at a set rate
+Loopback        packets received on one VC sent back on another, and packets
+                of a VC captured outside the scoreboard
 =============== ==============================================================
 
 The model follows the receiver event table of the specification. A frame is
@@ -63,6 +65,34 @@ selected SDF n since its last resend request is taken as an ACK(n) and
 counted (``repeat_nacks_ignored``), and every other NACK is obeyed. When its receiver switches to a new epoch the model
 sends one round without changing its map or epoch, 12 rows after the last
 round at the earliest.
+
+Loopback and capture
+~~~~~~~~~~~~~~~~~~~~
+
+The ``loopback`` key makes a partner send back every packet that it receives
+on one VC (the index) on another VC (the value), unchanged and in the order
+received. The packets join the partner's own transmit queue of that VC and
+leave under its usual credit, framing and retry rules. While that queue holds
+700 words or more, the received packets stay in the partner's RX VC buffer,
+so the partner grants no more credit on the first VC and the router's sender
+waits for room. ``loop_plant`` flips one bit (the value) of one word (the
+index) of the next looped packet before it is queued, so the frame's CRC-16
+is taken over the altered word and the router's link layer commits it. With
+``capture`` set on a VC, the partner counts the packets of that VC and folds
+their words, in order, into a 32-bit FNV-1a hash instead of passing them to
+the scoreboard. Looped and captured packets are not scoreboard packets.
+
+The loopback was chosen over a partner that generates self-test packets
+itself. With the loopback, each port's own generator drives the stream, which
+crosses the transmit direction of the link, meets the partner's credit and
+retry, and comes back through the receive direction to the port's checker and
+on through the crossbar. That covers the generator's room keeping against a
+real link, both directions of the link and the checker in one stream. A
+partner-side generator would reach only the receive direction and the
+checker. Its one gain, a second reading of the packet format, is covered
+because the testbench checks every generator word against its own model of
+the format (tag, length, PRBS-31 and zero padding), and the checker must
+accept that stream without an error while it flags each planted word.
 
 Scoreboard
 ~~~~~~~~~~
@@ -197,6 +227,66 @@ packet lost, duplicated, reordered or corrupted.
 In ``neg_crc_errors`` the router commits the altered frames. The CRC count,
 the NACK and resend check, the event check of port 0 and the scoreboard must
 fail, and the run script passes the case only when exactly these four do.
+
+
+Self-test
+~~~~~~~~~
+
+``selftest`` has two phases. In the first, port 2 is looped onto itself at
+its pins. Its generator's packets come back to its own checker, the crossbar
+discards them for their invalid route, and one word of a packet that waits in
+its RX VC buffer is upset. Ports 0 and 1 send their generators' packets to
+partners that withhold credit on VC 5 or hold what arrives, and generator_busy
+is checked while the link stalls, goes down and is reset.
+
+In the second phase port 2 is taken off its pins and joined to its partner,
+and every partner loops VC 5 back on VC 6. Each generator sends on VC 5
+(64 bytes on port 0, 257 on port 1 and 2,044 on port 2), and each checker
+watches VC 6. The routing table sends the checked packets of port p on to VC 7
+of port p + 1 (modulo 3), whose partner captures them. Every partner sends
+ordinary traffic at 0.6 Gb/s on VCs 0 to 4 under the uniform pattern. After
+100 us each partner in turn flips bit 9 of word 3 of one looped packet.
+
+============================ ==================================================================
+Check                        Condition
+============================ ==================================================================
+selftest_loop_p<p>_plant     SELFTEST_ERRORS of port p rises by exactly 1 and that of no other
+                             port moves, EVENTS bit 7 is set, and neither TRACE_LEVEL nor
+                             CRC_ERRORS of port p moves and EVENTS bit 4 stays clear
+selftest_loop_p<p>_arrival   the words at the checker's input equal the generator's words in
+                             order, except the planted word, which differs in bit 9 alone;
+                             the partner's count and hash of what it sent back agree
+selftest_loop_p<p>_counts    SELFTEST_PACKETS equals the packets that the checker's input
+                             carried and its packet strobes, SELFTEST_ERRORS is 1, and its
+                             strobe follows the altered word within 0.1 us
+selftest_loop_p<p>_forwarded the capture of VC 7 at the next partner equals the checked stream
+                             in packets, words and hash, with no invalid-route discard at p
+                             and no discard at the next port
+selftest_loop_p<p>_generator the generator's words in this phase follow the packet format
+selftest_loop_drained        bit 31 clear on every port and every loop drained after the
+                             generators stop
+============================ ==================================================================
+
+The interface reference (Port registers) gives SELFTEST_ERRORS the EVENTS
+bit 7 and no trace code, so the plant check requires no trace entry. The
+trace is full by then, from the discards of the first phase, and is not read
+empty, because that would take 12 ms of SPI reads. An entry added in the plant
+window would therefore raise TRACE_LEVEL or set EVENTS bit 4 again after it
+was cleared. CRC_ERRORS stays still because the partner alters the word before
+its CRC, so the checker alone can find it.
+
+Each of these checks fails under one of four planted variants, set with
+``+selftest_fault``.
+
+===================== ============================================== ==========================================
+Variant               Bad input                                      Checks that fail
+===================== ============================================== ==========================================
+no_loop_plant         no word altered in the loops                   plant, arrival and counts of every port
+loop_wrong_route      port 0's checked packets routed to VC 6 of     selftest_loop_p0_forwarded,
+                      port 1 instead of VC 7                         selftest_loop_drained, the scoreboard
+loop_traced_event     a lane reset of port 0 in its plant window     selftest_loop_p0_plant
+loop_length_off       port 1's length expected one byte short        selftest_loop_p1_generator
+===================== ============================================== ==========================================
 
 
 Figures

@@ -173,7 +173,7 @@ commit with 2,000 us windows, the default of the testbench since):
 | `clockstop`, `mirror_clockstop`, `clock_bounce` | pass |
 | `reset_pin`, `reset_core`, `reset_rx`, `reset_port`, `reset_lane` | pass; `reset_lane` resumes in 2.65 us from the router and 2.97 us into it; `reset_rx` loses one packet, to a port without lanes, within DISCARD_COUNT |
 | `supervisor` | pass, 21 checks: reload after the third failed reinit on a host write and on an upset, resume 2.17 to 2.95 us, the concurrent write and reload, the failed state |
-| `selftest` | pass: generators of all three ports checked, port 2 looped, one planted word reported |
+| `selftest` | pass (testbench of 0097444 and 6a7ae98, `runs/2026-12-23-selftest-loop`): generators of all three ports checked; port 2 looped at its pins with one upset word reported; then every port's generator looped by its partner into its own checker, one altered word per port reported in SELFTEST_ERRORS and EVENTS bit 7, checked packets forwarded through the crossbar and matched at the next partner |
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
 | `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone and again in `make coverage` on 8b398f3, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
@@ -274,11 +274,17 @@ Open: see the known issues.
     flags have no reset on purpose; every other reset asserts asynchronously.
 12. Trace code 0x06 is recorded for every failed lane init attempt, not only
     for a failed training, because the lane PHY does not tell them apart.
-13. The self-test checkers of ports 0 and 1 see generator traffic only in
-    their unit benches, because the partner model cannot send self-test
-    packets; port 2 is looped onto itself at the top level. SELFTEST_CONTROL
-    bit 31 has no time limit by design; the host ends a wait with a port
-    reset (specification, Self-test).
+13. SELFTEST_CONTROL bit 31 has no time limit by design, and the host ends a
+    wait with a port reset (specification, Self-test). Until 0097444 the
+    self-test checkers of ports 0 and 1 saw generator traffic only in their
+    unit benches. Since that commit the partner model can loop a VC back
+    (780291d), and `selftest` has every port's generator looped through its
+    partner into its own checker, under ordinary traffic on VCs 0 to 4, with
+    the checked packets forwarded through the crossbar to the next port's
+    partner and one altered word reported by each checker. A checker is still
+    not run at the top level on a stream with a lost, repeated or reordered
+    packet, nor on a stream that another port's generator sent through the
+    crossbar.
 14. The release run (`make release` on a clean clone of 2186123,
     `runs/2026-12-23-release-2186123`) failed in top-all and rates, for the
     reason of known issue 3 only: the one-VC uniform cases. Every other part
