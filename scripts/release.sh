@@ -88,7 +88,8 @@ excerpt() {
     echo "Result: every part passed."
   fi
 } > "$record/README.md"
-[ -f "$build/pnr/seed1/placement.png" ] && cp "$build/pnr/seed1/placement.png" "$record/placement.png"
+committed=$(make -s --no-print-directory print-seed)
+[ -f "$build/pnr/seed$committed/placement.png" ] && cp "$build/pnr/seed$committed/placement.png" "$record/placement.png"
 
 cat "$work/parts.txt"
 echo "release record: $record/README.md"
