@@ -91,7 +91,7 @@ pack: synth
 	python3 scripts/check_flow.py --synth $(BUILD)/synth
 	scripts/stage.sh $(BUILD)/pack $(BUILD)/synth/router.json $(LPF) syn/pnr.sh -- \
 		env PNR_PACK_ONLY=1 PNR_OUT=$(BUILD)/pack PNR_JSON=$(BUILD)/synth/router.json bash syn/pnr.sh $(SEED)
-	python3 scripts/check_flow.py --pack $(BUILD)/pack
+	python3 scripts/check_flow.py --pack $(BUILD)/pack --seed $(SEED)
 	BUILD=$(BUILD) bash tests/flow/pack_cases.sh
 
 pnr: synth

@@ -24,7 +24,6 @@ SETTINGS = {
 # clocks derived from the PLL and the forwarded receive clocks, in MHz
 DERIVED = {"clk_core": 75.0, "clk_tx": 150.0, "clk_rx[0]": 150.0, "clk_rx[1]": 150.0, "clk_rx[2]": 150.0}
 
-SEED = 1
 IDCODE_85F = 0x41113043
 
 # ecppack opcodes with a fixed length in bytes, and the two frame writes
@@ -140,7 +139,7 @@ def synth(run, failures):
             failures.append(f"router.json: no {needed}")
 
 
-def pack(root, run, failures):
+def pack(root, run, expected_seed, failures):
     log = run / "nextpnr.log"
     netlist = run / "packed.json"
     for file in (log, netlist):
@@ -164,8 +163,8 @@ def pack(root, run, failures):
         if settings.get(name) != wanted:
             failures.append(f"setting {name} is {settings.get(name)!r}, expected {wanted!r}")
     seed = top.get("settings", {}).get("seed", "")
-    if not re.fullmatch(r"[01]{64}", seed) or int(seed, 2) != seeded_state(SEED):
-        failures.append(f"setting seed is not the state of seed {SEED}")
+    if not re.fullmatch(r"[01]{64}", seed) or int(seed, 2) != seeded_state(expected_seed):
+        failures.append(f"setting seed is not the state of seed {expected_seed}")
 
     # pins and buffers
     try:
@@ -223,12 +222,13 @@ def main():
     parser.add_argument("root", nargs="?", type=Path, default=ROOT)
     parser.add_argument("--pack", type=Path, help="output folder of syn/pnr.sh with PNR_PACK_ONLY=1")
     parser.add_argument("--synth", type=Path, help="output folder of syn/synth.sh")
+    parser.add_argument("--seed", type=int, default=1, help="seed the pack-only run was given")
     args = parser.parse_args()
     failures = []
     if args.synth:
         synth(args.synth, failures)
     if args.pack:
-        pack(args.root, args.pack, failures)
+        pack(args.root, args.pack, args.seed, failures)
     if not args.synth and not args.pack:
         policy(args.root, failures)
     for failure in failures:
