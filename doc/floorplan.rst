@@ -15,7 +15,10 @@ Placement of the committed seed
 
 The figures below are from ``scripts/floorplan_report.py`` on the routed
 netlist of seed 1 with the regions and the flip-flop gutter, on the design of
-9700e8e (``runs/2026-12-23-pnr-gutter``, with the placement picture).
+9700e8e (``runs/2026-12-23-pnr-gutter``, with the placement picture), which
+was then the committed seed. Since ff52c63 the committed seed is 4, with the
+same regions and gutter; its placement picture is in
+``runs/2026-12-23-turn``, and the report below has not been run on it.
 Coordinates are tiles of the 127 by 94 grid, x to the right and y downwards.
 The box spans the 5th to the 95th percentile of a unit's cells, so that a
 few stray cells do not stretch it. Cells are given to a unit by their

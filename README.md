@@ -76,27 +76,32 @@ be a link to a cache folder.
 
 ## Status
 
-Figures name the run and commit that made them. The design is that of commit
-9700e8e unless a line says otherwise; later commits changed no RTL, only
-testbenches, scripts, the planted-fault table, the documents and, in
-a8052e2 and 2186123, the place-and-route flow, which now keeps each link
-layer on its bank's half of the die and every flip-flop off the quadrant
-boundaries of the primary clock (`doc/floorplan.rst`).
+Figures name the run and commit that made them. The design on main is that
+of ff52c63, in which the crossbar turns an input in n cycles instead of
+n + 1 (`runs/2026-12-23-turn`). Rates, top-level scenarios, unit benches
+and place and route have run on it. The netlist smoke, the four-state
+run, coverage and the release run have not, and their figures below are of
+the design of 9700e8e, which differs only in the crossbar arbiter and in
+how the link receiver forms two length flags (proven equivalent). The
+place-and-route flow is that of 2186123, which keeps each link layer on its
+bank's half of the die and every flip-flop off the quadrant boundaries of
+the primary clock (`doc/floorplan.rst`). The committed seed is 4 since
+dd13a46.
 
 | Requirement | Figure | Run | Result |
 |---|---|---|---|
-| 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.001); one VC: permutation lowest 1.647, uniform down to 1.405 (standard_vc1) | `make rates`, 2,000 us windows, 9700e8e | met on eight VCs and on one VC under the permutation; one VC uniform missed in 3 of 4 cases |
-| 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform down to 1.040 (standard_vc1) | same | met on eight VCs; one VC uniform missed in 2 of 4 cases |
+| 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.002); one VC: permutation lowest 1.647, uniform rate64_vc1 1.681, rate65_vc1 1.617, rate1024_vc1 1.548, standard_vc1 1.346 | every top-level scenario with 2,000 us windows, ff52c63 (`runs/2026-12-23-turn`) | met on eight VCs, on one VC under the permutation and on one VC uniform at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes (known issue 3) |
+| 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform rate65_vc1 1.211, rate1024_vc1 1.056, standard_vc1 1.057 | same | met on eight VCs and on one VC at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes |
 | Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | worst 4.36 us (lanekill, two lanes with skew, into the router) over every fault scenario | `tb/top/run.sh`, 9700e8e | met |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass, again in the release run of 2186123; `crc_errors` (words corrupted after their CRC) and its negative run pass on the testbench of 430517b | same | met |
-| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on all four seeds; clk_core 83.76, 76.24, 77.06, 77.23 MHz on seeds 1 to 4 (half-die regions alone: 75.64, 78.83, 75.19, 76.39; no regions: 74.93, 74.79, 77.04, 68.31); of four more seeds, seed 6 misses clk_tx at 149.19 MHz | `runs/2026-12-23-pnr-gutter`, repeated exactly in `runs/2026-12-23-release-2186123`; netlist of 9700e8e, flow of 2186123 | met |
-| Hold on every clock | every clock met on all four seeds under the assumed clock-tree skew; least slack 0.077 to 0.087 ns (clk_core, between spines of one quadrant), 0.317 ns without the skew term | same | met under assumed skew figures |
-| Every clock crossing listed, synchronized and bounded | every row within its bound on all four seeds | same | met |
+| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | ff52c63: every clock met on seeds 4 (committed, clk_core 80.08 MHz) and 2 (77.56); seeds 1 and 3 meet clk_core (76.68, 75.19) and miss clk_rx[2] (126.47, 141.10 MHz, lane 8 decoder). 9700e8e: every clock met on seeds 1 to 4, clk_core 83.76, 76.24, 77.06, 77.23 | `make seeds`, `runs/2026-12-23-turn`; before, `runs/2026-12-23-pnr-gutter` and `runs/2026-12-23-release-2186123` | met on the committed seed and one other; two of four seeds miss clk_rx[2] (known issue 15) |
+| Hold on every clock | ff52c63: met on seeds 2 and 4 under the assumed clock-tree skew, least slack 0.079 ns (clk_core, seed 4), 0.317 ns without the skew term; not run on seeds 1 and 3, whose routing failed. 9700e8e: met on all four seeds | same | met under assumed skew figures on the seeds that route |
+| Every clock crossing listed, synchronized and bounded | ff52c63: every row within its bound on seeds 2 and 4; 9700e8e: on all four seeds | same | met |
 | Line coverage 90% | 97.5% (3,560 of 3,652 lines) with `crc_errors`; 97.4% in the release run of 2186123 | `make coverage` on 8b398f3, RTL of 9700e8e (`doc/coverage.rst`) | met |
 | Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 2186123 (RTL of 9700e8e), 15,048 s wall | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
-| Bitstream packs | all four seeds packed | `runs/2026-12-23-pnr-gutter` | met |
-| About 45,600 LUTs and 110 block RAMs | 45,199 LUT4 and 6,274 CCU2C (about 57,750 LUT4), 99 block RAMs | synthesis of 9700e8e | LUTs above the estimate |
+| Bitstream packs | ff52c63: seeds 2 and 4 packed; 9700e8e: all four | `runs/2026-12-23-turn`, `runs/2026-12-23-pnr-gutter` | met |
+| About 45,600 LUTs and 110 block RAMs | 45,415 LUT4 and 6,441 CCU2C (about 58,297 LUT4), 99 block RAMs | synthesis of ff52c63 | LUTs above the estimate |
 
 Met:
 - The pin plan is committed and frozen; its checker passes on it and fails on
@@ -157,17 +162,18 @@ Met:
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
-Top-level scenarios (`tb/top/run.sh`, nine side by side, design and
-testbench of 9700e8e; the rate rows are from `make rates` on the same
-commit with 2,000 us windows, the default of the testbench since):
+Top-level scenarios (`tb/top/run.sh all`, seven side by side, RTL of ff52c63
+and testbench of 86e9cad, 2,000 us rate windows, `runs/2026-12-23-turn`; 37
+of 39 pass. The rows without figures kept those of 9700e8e, and the
+`selftest` row is of its own run before the crossbar change):
 
 | Scenario | Result and figures |
 |---|---|
 | `rate64`, `rate65`, `rate1024`, `standard` | pass; four lanes out 1.630 to 1.813 Gb/s, three lanes 1.217 to 1.358 Gb/s, both patterns |
-| `rate64_vc1` | pass; uniform 1.630 (four lanes) and 1.264 (three lanes) |
-| `rate65_vc1` | fail on uniform, four lanes: 1.566 Gb/s; three lanes 1.215 and the permutation pass |
-| `rate1024_vc1` | fail on uniform: 1.545 (four lanes), 1.083 (three lanes); permutation 1.817 and 1.361 |
-| `standard_vc1` | fail on uniform: 1.405 (four lanes), 1.040 (three lanes); permutation 1.789 and 1.349 |
+| `rate64_vc1` | pass; uniform 1.681 (four lanes) and 1.267 (three lanes) |
+| `rate65_vc1` | pass; uniform 1.617 (four lanes) and 1.211 (three lanes), was 1.566 and 1.215 with the idle cycle |
+| `rate1024_vc1` | fail on uniform: 1.548 (four lanes), 1.056 (three lanes); permutation 1.817 and 1.361 |
+| `standard_vc1` | fail on uniform: 1.346 (four lanes), 1.057 (three lanes); permutation 1.790 and 1.349 |
 | `lanekill`, `mirror_lanekill` | pass; every resume 2.24 to 4.36 us and 0.82 to 4.15 us |
 | `bit_errors`, `mirror_bit_errors` | pass; see above |
 | `skew16`, `mirror_skew16`, `burst255`, `burst256`, `mirror_burst255`, `mirror_burst256` | pass |
@@ -190,14 +196,16 @@ planted SPI fault caught, 15,048 s wall). It failed in top-all and rates on
 the one-VC uniform cases only (known issue 3): 34 of 37 scenarios passed
 and the rate table is that of 9700e8e. The commits after 2186123 change the
 testbench (`crc_errors`), the documents and the run records, no RTL and no
-flow script.
+flow script, up to ff52c63, which changes the crossbar (known issue 14).
 
 Open: see the known issues.
 
 ## Known issues
 
 1. The 5% margin on clk_core that the broadcast change needs (78.75 MHz on
-   every seed) is reached on seed 1 only. With the flow of 2186123 (half-die
+   every seed) is not reached on every seed. On ff52c63 clk_core reaches
+   76.68, 77.56, 75.19 and 80.08 MHz on seeds 1 to 4 (`runs/2026-12-23-turn`),
+   so only the committed seed 4 has the margin. With the flow of 2186123 (half-die
    regions and the flip-flop gutter) clk_core reaches 83.76, 76.24, 77.06 and
    77.23 MHz on seeds 1 to 4 (`runs/2026-12-23-pnr-gutter`); the lowest,
    76.24 MHz, is the best figure for every seed. Three attempts have been
@@ -226,26 +234,23 @@ Open: see the known issues.
    between quadrants unlikely but does not rule it out; each seed's check
    decides. The transfer inside each ODDRX2F (eclk_tx to clk_tx) is not
    checked.
-3. One VC under the uniform pattern misses the rate in 5 of 8 cases
-   (`make rates` at 9700e8e): rate65_vc1 1.566 Gb/s on four lanes,
-   rate1024_vc1 1.545 and 1.083, standard_vc1 1.405 and 1.040. With one VC
-   each input has one head, and a head for a busy output, or for a TX VC
-   buffer without room for all of it, blocks the packets behind it. The
-   one-VC rate model (`make rate-model`, `runs/2026-12-23-rate-model`, within
-   4.5% low to 6.3% high of the testbench on this design) separates two
-   limits. The 65-byte case on four lanes is limited by the crossbar's slots;
-   removing the idle cycle between transfers (1.603 in the model) or a
-   crossbar twice as fast (1.601) would reach the target, and neither is
-   built, because either changes the handshake between the link layer and
-   the crossbar and needs its own review, benches and closure. The
-   1,024-byte and standard cases are limited by room in the one TX VC
-   buffer. No crossbar change moves them past the target; they need more
-   transmit buffer for the one VC than the 4,096 words a port has for all
-   eight VCs, and the standard load on four lanes reaches 1.6 Gb/s in the
-   model only with 4,096 words for the one VC, two heads per input and a
-   crossbar twice as fast together. With the buffers of the specification
-   these cases stay missed. On eight VCs and under the permutation every
-   case is met.
+3. One VC under the uniform pattern misses the rate at 1,024 bytes and
+   under the standard load (ff52c63, `runs/2026-12-23-turn`): rate1024_vc1
+   1.548 Gb/s on four lanes and 1.056 on three, standard_vc1 1.346 and
+   1.057. With one VC each input has one head, and a head for a busy output,
+   or for a TX VC buffer without room for all of it, blocks the packets
+   behind it. The one-VC rate model (`make rate-model`,
+   `runs/2026-12-23-rate-model`, within 9.5% of the testbench) separates two
+   limits. The 65-byte case on four lanes was limited by the crossbar's
+   slots and is met since the crossbar turns an input in n cycles (1.617,
+   was 1.566). The 1,024-byte and standard cases are limited by room in the
+   one TX VC buffer. No crossbar change moves them past the target in the
+   model; they need more transmit buffer for the one VC than the 4,096
+   words a port has for all eight VCs, and the standard load on four lanes
+   reaches 1.6 Gb/s in the model only with 4,096 words for the one VC, two
+   heads per input and a crossbar twice as fast together. With the buffers
+   of the specification these cases stay missed. On eight VCs and under the
+   permutation every case is met.
 4. The specification's step budget for a lost first ALIGN gives 6.71 us one
    way and 5.41 us the other, so the measured 3.37 to 4.08 us rest on steps
    running shorter than budgeted. Review rows NR-4 (whole answer round lost,
@@ -303,5 +308,19 @@ Open: see the known issues.
     crossbar.
 14. The release run (`make release` on a clean clone of 2186123,
     `runs/2026-12-23-release-2186123`) failed in top-all and rates, for the
-    reason of known issue 3 only: the one-VC uniform cases. Every other part
-    passed, every seed among them. Version 1.0 is not declared.
+    reason of known issue 3 only. Every other part passed, every seed among
+    them. The design changed after it (ff52c63), and no release run has been
+    made on that design: the netlist smoke, the four-state run, coverage,
+    the models, the out-of-context runs of every unit but the crossbar and
+    the planted-fault draw have not run on it. Version 1.0 is not declared.
+15. With the crossbar change of ff52c63, seeds 1 and 3 miss clk_rx[2]
+    (126.47 and 141.10 MHz) on the symbol decoder of lane 8, which synthesis
+    of that netlist maps 8 to 9 LUTs deep, against 6 before; the lane RTL
+    did not change. Seeds 2 and 4 meet every clock, and 4 became the
+    committed seed. The first form of the change (tags delayed at the
+    crossbar edges, f870219) missed clk_core on seeds 1 to 4 (73.98 to 74.69
+    MHz) and met it on 5, 7 and 8 of seeds 5 to 8.
+16. `counter_race` failed once after the crossbar change: its clears never
+    met a symbol-error increment in 24 rounds, because the locked clocks put
+    every round at one phase. Since 86e9cad the burst moves 11.1 ns a round,
+    and the scenario passed on ff52c63.

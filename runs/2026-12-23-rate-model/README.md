@@ -42,3 +42,5 @@ Not checked: the model is not the RTL. It leaves out the line's ALIGN and
 FCT words (they are in the line rate it uses), the framer's frame
 boundaries, and the QoS scheduler, which has one VC to pick from. "Two heads
 per input" and the larger buffers were not designed or costed in logic.
+
+Since ff52c63 the crossbar turns in n cycles and `make rate-model` prints that design as its first row and this table's design as "idle cycle after a transfer"; the table above is the output at 8faf7db.
