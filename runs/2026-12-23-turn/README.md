@@ -64,4 +64,7 @@ context.
 
 Not run on this design: the netlist smoke, the four-state run, coverage,
 the models (no protocol change), and the release. The self-test loop of
-`runs/2026-12-23-selftest-loop` was merged after these runs.
+`runs/2026-12-23-selftest-loop` was merged after these runs; on the merged
+tree (dd13a46) `selftest`, `smoke` and `counter_race` were run again and
+pass (357, 417 and 382 s wall). The other scenarios were not run again
+after that merge.
