@@ -63,12 +63,15 @@ yosys -q -p "read_json $out/synth/router.json; rename router_top router_netlist;
 # Yosys cell models, except cells_sim.v itself, whose DP16KD is a black box
 printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > "$out/cells.v"
 
-# The flattened netlist turns into over 200 MB of C++, so it is compiled at
-# -O0 (about 12 minutes with two jobs); at -O2 single files took over ten
-# minutes each.
+# The flattened netlist turns into about 270 MB of C++. Its model is compiled
+# at -O2 in about 200 files side by side instead of a few large ones, and the
+# code that runs once (constructors, initial settling) at -O0. At -O0
+# throughout the simulation ran at about 180 ns/s, against about 1,000 ns/s.
 start=$(date +%s)
 RTL_FILES="$out/router_netlist.v tb/netlist/router_view.sv tb/netlist/DP16KD.sv $out/cells.v $(ls sim/primitives/*.sv | xargs)" \
-TB_BUILD=$out/tb TB_DEFINES="-I$cells +define+TB_NETLIST -CFLAGS -O0" bash tb/top/build.sh || fail "testbench does not build"
+TB_BUILD=$out/tb TB_CXX_OPT= \
+TB_DEFINES="-I$cells +define+TB_NETLIST --build-jobs 6 --output-groups 0 -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2" \
+  bash tb/top/build.sh || fail "testbench does not build"
 echo "netlist testbench built in $(( $(date +%s) - start )) s"
 
 # the planted fault first, which must fail the ID read within 60 us

@@ -25,9 +25,13 @@ if [ -z "$sources" ] || ! grep -qs 'module router_top' $sources; then
   exit 1
 fi
 
+# C++ optimisation of every object; the netlist build clears it and sets
+# Verilator's OPT_FAST and OPT_GLOBAL instead
+cxx_opt=${TB_CXX_OPT--O2}
+
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module tb_top -Mdir "$build/obj" -o tb_sim -j 2 \
-  -I"$root/tb/top" -CFLAGS "-std=c++17 -O2 -I$partner" \
+  -I"$root/tb/top" -CFLAGS "-std=c++17 $cxx_opt -I$partner" \
   ${TB_DEFINES:-} \
   "$partner/partner_pkg.sv" "$partner/partner_port.sv" $design "$root/tb/top/tb_top.sv" \
   "$partner/coding.cpp" "$partner/lane.cpp" "$partner/multilane.cpp" "$partner/link.cpp" \
