@@ -64,7 +64,7 @@ Full-size runs are make targets outside CI:
 | `make ooc` | each unit placed and routed out of context at 4/3 of its clock |
 | `make model` | the Murphi models of the link protocol (about 30 minutes) |
 | `make fourstate` | the whole design in Icarus, four-state, from reset to 40 us |
-| `make netlist` | the smoke scenario on the synthesized netlist (about 210 minutes on a shared machine), after a short run with a planted fault at its SPI output that must fail |
+| `make netlist` | the smoke scenario on the synthesized netlist (about 60 minutes on a shared machine, `runs/2026-12-23-netlist-speed`), after a short run with a planted fault at its SPI output that must fail |
 | `make coverage` | line coverage of the RTL by every top-level scenario (about 30 minutes) |
 | `make top-all` | every top-level scenario, seven side by side (`TB_JOBS` in `tb/top/run.sh`) |
 | `make rates` | the rate scenarios (64, 65 and 1,024 bytes and the standard sizes, eight VCs and one) with 2,000 us windows, and their table |
