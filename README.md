@@ -159,6 +159,9 @@ Met:
   (`scripts/bin/verilator`); on a clean clone of 7672468 `.ci/run` passed in
   1,262 s beside eight place-and-route runs, with build/ at about 4 GB at
   most.
+- `.ci/run` passed on clean clones of dd13a46 (1,129 s) and 1ec2467
+  (997 s, the crossbar change, the self-test loop and the faster netlist
+  build together), each beside other runs.
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
