@@ -8,8 +8,8 @@ sim=$build/obj/tb_sim
 logs=${TB_LOGS:-$build}
 mkdir -p "$logs"
 all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors crc_errors
-     reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce
-     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors"
+     reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce tx_phase
+     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors neg_tx_phase"
 
 scenarios=${*:-smoke}
 [ "$scenarios" = all ] && scenarios=$all
@@ -41,6 +41,11 @@ run_one() {
     neg_mirror_clockstop_down neg_mirror_clockstop_alone"
   [ "$scenario" = neg_crc_errors ] && expected="neg_crc_errors_p0_crc_count neg_crc_errors_p0_resend neg_crc_errors_p0_events
     neg_crc_errors_scoreboard"
+  [ "$scenario" = neg_tx_phase ] && expected="neg_tx_phase_reset neg_tx_phase_same neg_tx_phase_busy_busy neg_tx_phase_busy_restart neg_tx_phase_stop_restart
+    neg_tx_phase_counters neg_tx_phase_lane_lanes neg_tx_phase_idle_traffic
+    neg_tx_phase_overlap_steps neg_tx_phase_overlap_register neg_tx_phase_overlap_phase
+    neg_tx_phase_abandon neg_tx_phase_abandon_phase
+    neg_tx_phase_direction_steps neg_tx_phase_direction_register neg_tx_phase_direction_restart neg_tx_phase_direction_phase"
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)
