@@ -311,6 +311,152 @@ compared as far as both sides have got. The check fails on any difference
 and when no period was compared.
 
 
+Transmit phase
+--------------
+
+``tx_phase`` writes TX_PHASE under the uniform load at full rate on every
+port and follows each change at the PLL's phase port, in the register, at
+the transmit start sequence, at the partners and in the traffic.
+
+==================== ================================================================
+Scenario             What it does
+==================== ================================================================
+tx_phase             the reset value, then changes from 6 to 30, 3, 18, 3, 19, a
+                     write of 19 again, 19 to 29 with 14 written after 3 steps, 14
+                     to 21 with 14 written during the stop, 14 to 25, and a core
+                     reset during a change by the reset pin and by CONTROL bit 0
+neg_tx_phase         the same checks on bad inputs, each of which must fail
+==================== ================================================================
+
+The changes cover the shorter way in both directions and across the wrap
+(6 to 30 is 8 steps earlier through 0, 30 to 3 is 5 steps later through 31),
+the longest turns either way (15 steps) and a half turn (3 to 19). The
+interface reference names no direction for a half turn, so either is taken
+if all 16 steps go the same way.
+
+Checks of a change
+~~~~~~~~~~~~~~~~~~
+
+============ ====================================================================
+Check        Passes when
+============ ====================================================================
+_steps       the PLL model takes exactly the steps of the shorter way, each
+             moving it one setting in the direction that PHASEDIR gives, with no
+             PHASELOADREG and no timing error reported at the phase port, and
+             ends at the new setting; after a second write the steps from there
+             go the shorter way to the second setting
+_register    a read after each step returns bits 12:8 equal to the PLL model's
+             setting, bit 16 set and bits 4:0 the setting written, and an SPI
+             read afterwards returns the setting in both fields with bit 16
+             clear
+_busy        bit 16 is set from four clk_core cycles after the write until after
+             the last step and the stop, and clear within 5 us of the write
+_restart     every step finds STOP high, every lane and forwarded clock in reset
+             and no edge-clock edge for 0.5 us; STOP rises and falls once; each
+             lane leaves reset once, 1.25 to 1.35 us after bit 16 clears, with
+             the PLL at the setting of bits 12:8
+_lanes       every partner lane sees a loss of signal, every router lane leaves
+             ACTIVE once and returns through WAIT to ACTIVE, and every port is
+             up within 300 us
+_traffic     every partner receives 20 packets and has 20 of its own
+             acknowledged within 300 us
+_phase       clk_tx rises the new setting in 32nds of its period after
+             clk_core, within 0.02 of a setting
+============ ====================================================================
+
+``tx_phase_reset`` reads 0x00000606 and finds the PLL model and clk_tx at
+setting 6. ``tx_phase_same`` writes the setting in force and requires, over
+20 us, no step, no load, bit 16 never set, no stop, no lane exit or release
+and no loss of signal at any partner. ``tx_phase_counters`` requires every
+lane's REINIT_COUNT to rise by one for each of the eight restarts. For a
+core reset during a change the main check requires at least one step before
+the reset and none after it, a load of the PLL after it and before STOP
+falls and the lanes leave reset, the PLL at setting 6 when they do, and the
+transmit side stopped at the load. TX_PHASE must then read 0x00000606, and
+the lane, traffic and phase checks follow as above.
+
+The reference gives 1.3 us from bit 16 clearing to the lanes leaving reset,
+read here as 1.25 to 1.35 us. The lanes left reset 1.287 to 1.293 us after
+bit 16 cleared, and bit 16 cleared 1.67 to 3.59 us after the write.
+
+Register bus
+~~~~~~~~~~~~
+
+The reads between steps, the second writes and the TX_PHASE write of the
+CONTROL case are put on the register bus inside the core, at the request
+port of the register file, as the SPI slave's core side would. The SPI
+timing of the interface reference makes them impossible from the pins. A
+write frame takes 48 SCK cycles (9.6 us at 5 MHz), a change lasts at most
+3.6 us, steps are 120 ns apart, and a read frame that follows a write
+samples the register about 3.6 us after it. Over SPI the scenario reads
+TX_PHASE before the changes and after each of them, so bit 16 is seen set
+only on the register bus. The CONTROL case starts its write of CONTROL over
+SPI and puts the TX_PHASE write on the bus 7.6 us into that frame, so that
+the reset lands after about a third of the steps. The pin case drops
+RESET_N while PHASESTEP is high, and the PLL model then reports PHASEDIR
+changing as PHASESTEP falls.
+
+Packets and losses of signal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stop takes the forwarded clock of every port down with the lanes. The
+partner takes that as a lost clock and disconnects its link, so every change
+ends in a LINK_RESET on every port. The specification does not say what
+becomes of packets in flight across a TX_PHASE change. Its link reset
+(Link layer, Link reset) empties the retry buffer and discards partly sent
+packets, and the scoreboard holds the changes to its loss-window rule: a
+packet may be lost only if it left its partner before a window of its
+source or destination port closed, and no packet may be duplicated,
+reordered or corrupted. In the run of b9de3bd, 30 to 42 packets were lost
+in each change.
+
+On about half the lanes the partner counts a second loss of signal at the
+restart. The model takes the change from the lane's last bit before the
+stop to the reset level as a transition, and the lane is then still low
+for more than 64 bit times after the forwarded clock runs again. The lane
+check therefore asks for at least one loss of signal on each lane.
+
+The gearing
+~~~~~~~~~~~
+
+The behavioural ODDRX2F loads its word at the next edge-clock fall whatever
+the phase, and the partner samples every lane against the router's own
+forwarded clock, which moves with the data. The partner's capture therefore
+does not depend on the setting. At setting 25 every cell reports a race, and
+traffic passes there as anywhere else. The scenario shows the register, the
+stepping at the phase port, the stop and restart and the return of the
+links. It shows nothing about which settings the silicon transfer tolerates,
+which the host's sweep on the board finds (interface reference, Transmit
+phase).
+
+Negative run
+~~~~~~~~~~~~
+
+=============================================== ================================
+Bad input                                       Checks that must fail
+=============================================== ================================
+setting 5 written before the reset-value check  reset
+2 written with 5 in force, judged as a write    same
+of the setting in force
+bit 16 held low from just after the write to    _busy, _restart (the lanes leave
+the first step                                  reset 4.2 us after it reads low)
+STOP forced low from the first step             _restart
+a lane reset between two restarts               counters
+lane 4 disabled by the host during a change     _lanes
+traffic stopped and drained before a change     _traffic
+the second write sent to an unmapped address    _steps, _register, _phase
+PHASELOADREG held low across a core reset       the core reset check, _phase
+PHASEDIR held at later during a change          _steps, _register, _restart,
+                                                _phase
+=============================================== ================================
+
+The last two run in that order, so the PLL is off the register's setting
+when PHASEDIR is held. The held PHASEDIR also turns the state machine's own
+count, so that change takes the long way round, 24 steps, and the run ends
+with the PLL model at setting 24, where the cells of bank 6 report races. The run script passes the case only
+when exactly these checks fail.
+
+
 Departures from the specification
 ---------------------------------
 

@@ -177,6 +177,8 @@ commit with 2,000 us windows, the default of the testbench since):
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
 | `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone and again in `make coverage` on 8b398f3, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
+| `tx_phase` | pass, 80 checks (testbench of b9de3bd, 441 s wall, not in a release run): TX_PHASE changed eight times under the uniform load, both ways round, across the wrap and over 16 steps; every step as the interface reference gives it at the PLL phase port and in bits 12:8, bit 16 clear 1.67 to 3.59 us after the write, lanes out of reset 1.287 to 1.293 us after it; the setting in force does nothing; a second write and a core reset (pin and CONTROL bit 0) during a change behave as the concurrent-requests table gives; every change relinks every port through LINK_RESET, 381 packets lost within reset windows and none outside them |
+| `neg_tx_phase` | pass (testbench of b9de3bd, 426 s wall): exactly its 17 planted checks fail |
 
 Release run: `make release` on a clean clone of 2186123 (design of
 9700e8e, flow with the half-die regions and the flip-flop gutter;
@@ -252,8 +254,9 @@ Open: see the known issues.
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
 7. Line coverage left 95 lines at 9700e8e, listed in `doc/coverage.rst`. Among them
-   no scenario writes TX_PHASE, so the stepping of the clk_tx phase is not
-   run at the top level. The CRC mismatch lines were left because the
+   were the lines that step the clk_tx phase, because no scenario then wrote
+   TX_PHASE; `tx_phase` (b9de3bd) now steps it under traffic, and coverage
+   has not been taken again with it. The CRC mismatch lines were left because the
    partner's faults were then symbol faults, caught before the CRC. The
    later `crc_errors` sends frames that fail only the CRC; `make coverage`
    on 8b398f3 covers link_rx.sv 311-313 and leaves 92 lines (97.5%).
