@@ -60,18 +60,33 @@ void LaneTx::push_symbol(uint16_t symbol) {
   previous = symbol;
 }
 
-void LaneTx::send_word(const Word& word, Kind kind, bool change_round) {
+void LaneTx::send_word(const Word& word, Kind kind, bool change_round, bool report_round, bool invalid) {
   bool flip = false;
   if (flips_left > 0) {
     flip = (flip_kind == Corruption::idle && kind == Kind::idle) ||
            (flip_kind == Corruption::data && kind == Kind::data) ||
-           (flip_kind == Corruption::change_align && kind == Kind::align && change_round);
+           (flip_kind == Corruption::change_align && kind == Kind::align && change_round) ||
+           (flip_kind == Corruption::report_align && kind == Kind::align && report_round);
   }
   for (int n = 0; n < 4; n++) {
+    bool rd_before = rd;
     Encoded encoded = encode(word.byte(n), (word.k >> n) & 1, rd);
     rd = encoded.rd_after;
     uint16_t symbol = encoded.symbol;
-    if (burst_left > 0 && !((word.k >> n) & 1)) {
+    if (invalid && !((word.k >> n) & 1)) {
+      // an invalid 6b block, or else one flipped bit that the decoder flags
+      bool ok;
+      uint16_t replaced = invalid_block(symbol, previous, ok);
+      for (int bit = 0; bit < 10 && !ok; bit++) {
+        replaced = symbol ^ (1u << bit);
+        ok = !comma_across(previous, replaced) && decode(replaced, rd_before).code_error;
+      }
+      if (ok) {
+        symbol = replaced;
+        invalid = false;
+        burst_done++;
+      }
+    } else if (burst_left > 0 && !((word.k >> n) & 1)) {
       bool ok;
       symbol = invalid_block(symbol, previous, ok);
       if (ok) {

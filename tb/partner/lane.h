@@ -10,12 +10,13 @@ namespace partner {
 enum class LaneState { disabled = 0, wait = 1, training = 2, started = 3, connecting = 4, connected = 5, active = 6 };
 const char* lane_state_name(LaneState state);
 
-enum class Corruption { none, idle, data, change_align };
+enum class Corruption { none, idle, data, change_align, report_align };
 
 class LaneTx {
  public:
   void reset();
-  void send_word(const Word& word, Kind kind, bool change_round);
+  // invalid puts one invalid symbol into the word, as a burst of one
+  void send_word(const Word& word, Kind kind, bool change_round, bool report_round = false, bool invalid = false);
   void send_low();
   bool next_bit();
   void set_skew(int bits);

@@ -127,6 +127,14 @@ bool Link::can_start_new(int& vc) {
 bool Link::next_word(Word& word, Kind& kind) {
   if (!pick_word(word, kind)) return false;
   corrupt(word, kind);
+  if (resend_corrupt_frame && kind == Kind::edf) {
+    // marked for the lane, which sends it with an invalid symbol
+    word.error = true;
+    resend_corrupt_frame = false;
+    resend_corrupt_armed--;
+    resends_corrupted++;
+    resend_corrupt_sequence = current.sequence;
+  }
   return true;
 }
 
@@ -204,6 +212,7 @@ bool Link::pick_word(Word& word, Kind& kind) {
     current = retry[(resend - base) & 255];
     current_first = false;
     if (corrupt_outstanding && current.sequence == corrupt_sequence) stats.corrupted_resent++;
+    resend_corrupt_frame = resend_corrupt_armed > 0 && switched_since_armed && current.sequence == router_expected_seen;
     resend = (resend + 1) & 255;
     stats.frames_resent++;
     selected[current.sequence] = true;
@@ -237,6 +246,7 @@ bool Link::pick_word(Word& word, Kind& kind) {
     retry.push_back(frame);
     current = frame;
     current_first = true;
+    resend_corrupt_frame = false;
     stats.frames_sent++;
   } else {
     return false;
@@ -556,6 +566,7 @@ void Link::map_switch() {
   nack_due = true;
   nack_repeat = false;
   nack_outstanding = true;
+  switched_since_armed = true;
 
   // resend from base as on a NACK(base)
   resend_from(base);

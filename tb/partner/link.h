@@ -92,6 +92,11 @@ class Link {
   void violation(const std::string& text);
   void arm_corruption(int kind, int vc, int count) { corrupt_armed[kind][vc & 7] = count; }
   int corruptions_pending() const;
+  // the EDF of the next whole resends of the far end's E, sent with an invalid symbol
+  void arm_resend_corruption(int count) {
+    resend_corrupt_armed = count;
+    switched_since_armed = false;
+  }
 
   LinkConfig config;
   LinkStats stats;
@@ -139,6 +144,11 @@ class Link {
   size_t corrupt_position = 0;
   bool corrupt_outstanding = false;
   int corrupt_sequence = 0;
+  int resend_corrupt_armed = 0;
+  bool switched_since_armed = false;
+  bool resend_corrupt_frame = false;
+  long resends_corrupted = 0;
+  int resend_corrupt_sequence = -1;
 
   // control words
   std::deque<Word> link_reset_queue;

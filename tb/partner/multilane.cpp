@@ -65,6 +65,7 @@ Row MultiLaneTx::row(int active, int ack_epoch, const std::function<bool(Word&, 
       round = true;
     } else if (report_due && rows_since_round >= 11) {
       round = true;
+      out.report_round = true;
       report_rounds++;
     }
   }

@@ -13,6 +13,7 @@ struct Row {
   bool present[4] = {false, false, false, false};
   bool round = false;
   bool change_round = false;
+  bool report_round = false;
 };
 
 class MultiLaneTx {

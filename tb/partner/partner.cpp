@@ -98,7 +98,7 @@ void Partner::tick() {
   }
   for (int lane = 0; lane < 4; lane++) {
     if (lane_init[lane].state == LaneState::active)
-      lane_tx[lane].send_word(row.words[lane], row.kinds[lane], row.change_round);
+      lane_tx[lane].send_word(row.words[lane], row.kinds[lane], row.change_round, row.report_round, row.words[lane].error);
     else if (lane_init[lane].sending_low())
       lane_tx[lane].send_low();
     else
@@ -144,7 +144,18 @@ bool Partner::rx_sample(uint64_t time, int bits) {
   for (auto& item : to_link) {
     if (item.second == Kind::init) {
       if (measure.mark && !measure.rx_switch && now > measure.mark) measure.rx_switch = now;
+      switched_since_armed = true;
       link.map_switch();
+    } else if (item.second == Kind::edf && rx_corrupt_resend > 0 && switched_since_armed && link.up() &&
+               link.rx_in_frame && link.nack_outstanding) {
+      // as a symbol error on the EDF would be received
+      Word erroneous = item.first;
+      erroneous.error = true;
+      rx_corrupt_resend--;
+      rx_resends_corrupted++;
+      rx_corrupt_sequence = link.rx_frame.sequence;
+      rx_corrupt_time = now;
+      link.receive(erroneous, Kind::error);
     } else {
       link.receive(item.first, item.second);
     }
@@ -358,15 +369,21 @@ void Partner::set(const std::string& key, int index, double value) {
   else if (key == "flip_idle") lane_tx[index].arm_flip(Corruption::idle, number);
   else if (key == "flip_data") lane_tx[index].arm_flip(Corruption::data, number);
   else if (key == "flip_change_align") lane_tx[index].arm_flip(Corruption::change_align, number);
+  else if (key == "flip_report_align") lane_tx[index].arm_flip(Corruption::report_align, number);
   else if (key == "corrupt_data") link.arm_corruption(corrupt_data, index, number);
   else if (key == "corrupt_edf") link.arm_corruption(corrupt_edf, index, number);
   else if (key == "corrupt_inserted") link.arm_corruption(corrupt_inserted, index, number);
   else if (key == "corrupt_recompute") link.corrupt_recompute = number != 0;
+  else if (key == "corrupt_resend") link.arm_resend_corruption(number);
   else if (key == "clock_stop") clock_stopped = number != 0;
   else if (key == "rx_flip_idle") lane_rx[index].arm_flip(Corruption::idle, number);
   else if (key == "rx_flip_data") lane_rx[index].arm_flip(Corruption::data, number);
   else if (key == "rx_flip_change_align") lane_rx[index].arm_flip(Corruption::change_align, number);
   else if (key == "rx_burst") lane_rx[index].faults.burst_left = number;
+  else if (key == "rx_corrupt_resend") {
+    rx_corrupt_resend = number;
+    switched_since_armed = false;
+  }
   else if (key == "rx_kill") {
     if (number != 0 && !rx_killed[index]) rx_kills[index]++;
     rx_killed[index] = number != 0;
@@ -431,6 +448,12 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "epoch_nacks") return stats.epoch_nacks;
   if (key == "repeat_nacks_ignored") return stats.repeat_nacks_ignored;
   if (key == "report_rounds") return ml_tx.report_rounds;
+  if (key == "rounds") return ml_tx.rounds;
+  if (key == "resends_corrupted") return link.resends_corrupted;
+  if (key == "resend_corrupt_sequence") return link.resend_corrupt_sequence;
+  if (key == "rx_resends_corrupted") return rx_resends_corrupted;
+  if (key == "rx_corrupt_sequence") return rx_corrupt_sequence;
+  if (key == "rx_corrupt_time") return double(rx_corrupt_time);
   if (key == "stale_frames") return stats.stale_frames;
   if (key == "stale_commits") return stats.stale_commits;
   if (key == "stale_answer_time") return double(stale_answer);

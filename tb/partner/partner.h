@@ -109,6 +109,12 @@ class Partner {
   std::vector<std::string> trace_faults;
   uint64_t stale_answer = 0;
   uint64_t stale_sent = 0;
+  // whole frames numbered E received after a switch while a NACK is outstanding, their EDF taken as erroneous
+  bool switched_since_armed = false;
+  int rx_corrupt_resend = 0;
+  long rx_resends_corrupted = 0;
+  int rx_corrupt_sequence = -1;
+  uint64_t rx_corrupt_time = 0;
 
   uint64_t now = 0;
   uint64_t ticks = 0;
