@@ -9,7 +9,8 @@ logs=${TB_LOGS:-$build}
 mkdir -p "$logs"
 all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors crc_errors
      reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce
-     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors"
+     mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors
+     answer_round_lost change_aligns_lost resend_corrupted resend_corrupted_marked neg_double_faults"
 
 scenarios=${*:-smoke}
 [ "$scenarios" = all ] && scenarios=$all
@@ -41,6 +42,9 @@ run_one() {
     neg_mirror_clockstop_down neg_mirror_clockstop_alone"
   [ "$scenario" = neg_crc_errors ] && expected="neg_crc_errors_p0_crc_count neg_crc_errors_p0_resend neg_crc_errors_p0_events
     neg_crc_errors_scoreboard"
+  [ "$scenario" = neg_double_faults ] && expected="neg_answer_round_answer_lost neg_answer_round_periodic_report
+    neg_change_aligns_flipped neg_change_aligns_repeats neg_resend_corrupted neg_resend_retry_timer
+    neg_marked_corrupted neg_marked_marked_ack neg_marked_retry_timer neg_double_restore neg_double_faults_no_loss"
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)

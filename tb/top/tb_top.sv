@@ -1298,12 +1298,14 @@ module tb_top;
 `include "mirror.svh"
 `include "coverage.svh"
 `include "crc_errors.svh"
+`include "double_faults.svh"
 `else
   task automatic supervisor_dispatch(string name, inout bit known); endtask
   task automatic selftest_dispatch(string name, inout bit known); endtask
   task automatic mirror_dispatch(string name, inout bit known); endtask
   task automatic coverage_dispatch(string name, inout bit known); endtask
   task automatic crc_dispatch(string name, inout bit known); endtask
+  task automatic double_dispatch(string name, inout bit known); endtask
 `endif
 
   initial begin
@@ -1346,6 +1348,7 @@ module tb_top;
         mirror_dispatch(scenario, known);
         coverage_dispatch(scenario, known);
         crc_dispatch(scenario, known);
+        double_dispatch(scenario, known);
         if (!known) verdict("scenario", 0, {"unknown scenario ", scenario});
       end
     endcase
