@@ -250,14 +250,23 @@ for loss, duplication and order, and the findings below.
        round, up to 68 us.
      - minor
      - Proposed: answer a repeat of a change round with one round.
-     - none yet
+     - top-level ``answer_round_lost`` (testbench of c409838): every ALIGN
+       word of the partner's answer round flipped; the router hears of its
+       epoch in the partner's periodic round, 68.51 us (1,028 rows) after
+       the answer round, and repeats its change round 65 times. Resume
+       2.96 us from the router and 34.36 us into it, because the erased row
+       fell inside the partner's resend of E while the router's switch NACK
+       was outstanding (NR-6); a miss against 5 us
    * - NR-5
      - The first ALIGN is lost at both ends. Derived resume about 5.4 and
        5.6 us, with or without the rule.
      - minor
      - The specification must say whether the 5 us bound covers two
        corrupted change ALIGN words.
-     - none yet
+     - top-level ``change_aligns_lost`` (testbench of c409838), each end
+       switching on the other's repeat: resume 3.97 us from the router and
+       4.03 us into it with the router declaring first, 3.76 and 3.49 us
+       with the partner first, against the derived 5.6 and 5.41 us
    * - NR-6
      - A resend of frame E corrupted while the switch NACK is outstanding
        waits for the retry timer (32 us).
@@ -269,7 +278,14 @@ for loss, duplication and order, and the findings below.
        because a marked NACK no longer rescues a resend corrupted after it
        was selected.
      - top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
-       after a 255-symbol burst at the partner's receiver)
+       after a 255-symbol burst at the partner's receiver); top-level
+       ``resend_corrupted`` (testbench of c409838), the partner's resend of
+       E hit in its EDF after the router's switch: the router counts a CRC
+       error with its switch NACK outstanding and sends no NACK, and the
+       partner's retry timer recovers the frame. Resume into the router
+       34.85 and 33.37 us in the two kill directions, a miss against 5 us.
+       The router's marked NACK had left before the error in both, so the
+       case is also the mirror of NR-8
    * - NR-7
      - The strobe also fires when the partner's reported epoch returns to
        the current one without a change, for example after its reset.
@@ -284,7 +300,13 @@ for loss, duplication and order, and the findings below.
      - Proposed: end the outstanding NACK when an SDF numbered E arrives,
        after a model run with a word fault among the rounds. Until then the
        specification states the 32 us case.
-     - link bench ``reported_timer``
+     - link bench ``reported_timer``; top-level ``resend_corrupted_marked``
+       (testbench of c409838), the router's resend of E hit in its EDF at
+       the partner: the marked NACK reaches the router 0.61 and 0.59 us
+       after that copy's SDF and acts as an ACK, the router's retry timer
+       expires 32.01 us after it last reloaded, and the partner commits
+       frame E 32.73 and 31.26 us after the marked NACK. Resume from the
+       router 34.30 and 32.82 us, a miss against 5 us
    * - NR-9
      - The rule's argument covered only the partner's switches before its
        repeat. The text did not say that only an obeyed NACK is a request or
@@ -332,3 +354,13 @@ in 3.37 us from the router and 3.72 us into it, ``mirror_bit_errors`` in
 restart order of R2-5 is checked by an assertion in the clock block in every
 top-level run, and its silicon failure cannot be shown by the behavioural
 models.
+
+The double faults of NR-4, NR-5, NR-6 and NR-8 have top-level scenarios
+since c409838, run on the design of 9700e8e. ``change_aligns_lost`` passes.
+``answer_round_lost``, ``resend_corrupted`` and ``resend_corrupted_marked``
+show their case and then miss the 5 us resume, because frame E waits for a
+retry timer, and they stay listed in the README known issues. The
+specification states the 32 us wait of NR-8 but gives no resume bound for
+any of these cases other than the requirement's 5 us, so none is judged
+against a wider figure. ``neg_double_faults`` fails exactly its eleven
+planted checks.

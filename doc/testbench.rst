@@ -102,6 +102,8 @@ burst                  the next n data characters sent replaced by an invalid co
 flip_idle, flip_data   one bit flipped in byte 1 of the next n IDLE or data words sent
 flip_change_align      one bit flipped in byte 1 of the first ALIGN of the next n
                        change rounds sent
+flip_report_align      one bit flipped in byte 1 of the ALIGN of the next n answer rounds
+                       sent, the rounds that report a new epoch received
 skew_bits              transmit lane delayed by n bit times
 clock_stop             forwarded clock and lanes stopped (0 restarts them)
 rx_kill                receive lane taken as constant low
@@ -119,6 +121,11 @@ corrupt_edf            the EDF of each of the next n first-time frames on the VC
 corrupt_inserted       the next n ACK or FCT words sent inside a first-time frame on the
                        VC altered after their CRC-8 was taken
 corrupt_recompute      the CRC-16 of a frame taken over its altered data word (1)
+corrupt_resend         the EDF of each of the next n whole resends of the router's E, sent
+                       after the partner's next switch, with an invalid symbol
+rx_corrupt_resend      the EDF of each of the next n whole frames numbered E received after
+                       the partner's next switch while its NACK is outstanding, taken as
+                       an erroneous word
 ====================== ================================================================
 
 A flipped bit is one of the first four bits of the symbol. The receiver
@@ -140,6 +147,14 @@ each corrupted frame as the one it expects next and must count each once.
 The retry store keeps the frame as it was before the fault, and the resend
 is good. With ``corrupt_recompute`` only byte 3 of the data word is flipped,
 so that a header keeps its length.
+
+The two resend keys hit the frame that recovery after a lane loss depends
+on. ``corrupt_resend`` takes the router's next expected number from the
+testbench and codes one byte of the EDF with an invalid 6b block, or else
+with one flipped bit that the decoder flags. ``rx_corrupt_resend`` acts on
+the word as the partner's multi-lane layer hands it to the link layer, with
+the effect of a symbol error on the EDF. A copy aborted before its EDF is
+not hit, so the fault lands on a copy that went out whole.
 
 
 Mirror scenarios
@@ -197,6 +212,60 @@ packet lost, duplicated, reordered or corrupted.
 In ``neg_crc_errors`` the router commits the altered frames. The CRC count,
 the NACK and resend check, the event check of port 0 and the scoreboard must
 fail, and the run script passes the case only when exactly these four do.
+
+
+Double faults
+~~~~~~~~~~~~~
+
+Each scenario cuts lane 3 of port 0 after 250 us of the permutation load,
+with the kill at the partner's transmitter (the router declares first) or
+at its receiver (the partner declares first), and aims a second fault at
+one step of the recovery (review rows NR-4, NR-5, NR-6 and NR-8 of the
+design review).
+A watch of 60 us, 90 us for the answer round, records the router's rounds,
+SDFs, NACKs, resend requests and retry timeouts and the partner's figures.
+Resume is measured as in the lane-kill cases and judged against 5 us.
+
+======================= ======== ================================================================
+Scenario                Row      Second fault and the checks that it met its step
+======================= ======== ================================================================
+answer_round_lost       NR-4     kill at the partner's receiver; every ALIGN of the partner's
+                                 answer round flipped. The partner sent one answer round, and
+                                 the router strobed the report only with the partner's next
+                                 round, a periodic one at least 1,000 rows later, with no
+                                 repeat or answer round between and its own change round
+                                 repeated meanwhile
+change_aligns_lost      NR-5     both kill directions; the first change ALIGN on lane 0 lost at
+                                 both ends. One ALIGN flipped each way, and each end switched
+                                 only after at least one repeat of the other's change round
+resend_corrupted        NR-6     both kill directions; ``corrupt_resend``. The partner's EDF hit
+                                 came after the router's switch, the router counted a CRC error
+                                 with its NACK outstanding and sent no unmarked NACK, and it
+                                 committed frame E only after the partner's retry timer
+resend_corrupted_marked NR-8     both kill directions; ``rx_corrupt_resend``. The copy hit was a
+                                 resend selected after the router's last resend request, the
+                                 partner committed nothing between its switch and the fault, a
+                                 marked NACK(E) reached the router after that copy's SDF and was
+                                 taken as an ACK with no request between, and the router's retry
+                                 timer expired a full period after it last reloaded, before the
+                                 partner committed frame E
+neg_double_faults                the same checks with the flips disarmed, the resend faults
+                                 aimed at other frames (``corrupt_edf`` on a first-time frame,
+                                 ``rx_flip_data``), lane 3 left cut for the restore, and a port
+                                 reset for the no-loss check
+======================= ======== ================================================================
+
+Every cut lane must return, and the event check, the scoreboard and the
+no-loss check of the scenario close it. The run script passes
+``neg_double_faults`` only when exactly its eleven planted checks fail.
+
+In every run of these scenarios each end sent its report as a marked NACK
+of its own. The cut lane carries INIT1 in the row of the other end's change
+round, so a receiver switches only once its own lane has left ACTIVE, and
+its own change round had left by then or left in the same cycle, carrying
+no report. The case of NR-6 then meets a marked NACK that the resending end
+takes as an ACK, and ``resend_corrupted`` is the mirror of
+``resend_corrupted_marked``, with the router as the receiver.
 
 
 Figures

@@ -178,6 +178,10 @@ commit with 2,000 us windows, the default of the testbench since):
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
 | `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone and again in `make coverage` on 8b398f3, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
+| `change_aligns_lost` | pass (testbench of c409838): both first change ALIGN words lost, resume 3.49 to 4.03 us in both kill directions |
+| `answer_round_lost` | fail (testbench of c409838): the router hears of its epoch 68.51 us after the lost answer round; resume 2.96 us from the router and 34.36 us into it (known issue 4) |
+| `resend_corrupted`, `resend_corrupted_marked` | fail (testbench of c409838): the resend of frame E waits for a retry timer; resume 33.37 and 34.85 us into the router, 34.30 and 32.82 us from it (known issue 4) |
+| `neg_double_faults` | pass: exactly its eleven planted checks fail |
 
 Release run: `make release` on a clean clone of 2186123 (design of
 9700e8e, flow with the half-die regions and the flip-flop gutter;
@@ -248,12 +252,22 @@ Open: see the known issues.
    case is met.
 4. The specification's step budget for a lost first ALIGN gives 6.71 us one
    way and 5.41 us the other, so the measured 3.37 to 4.08 us rest on steps
-   running shorter than budgeted. Review rows NR-4 (whole answer round lost,
-   up to 68 us), NR-5 (first ALIGN lost at both ends, about 5.4 and 5.6 us
-   derived), NR-6 (a resend of frame E corrupted while the switch NACK is
-   outstanding waits for the retry timer, seen once in `mirror_burst255`)
-   and NR-8 (the same with a marked NACK, 33.1 us in the link bench case
-   `reported_timer`) are open; each needs two faults.
+   running shorter than budgeted. The double faults of review rows NR-4,
+   NR-5, NR-6 and NR-8 have top-level scenarios (testbench of c409838,
+   design of 9700e8e). With the first ALIGN lost at both ends (NR-5,
+   `change_aligns_lost`) the resume is 3.49 to 4.03 us against about 5.4
+   and 5.6 us derived. Three cases miss the 5 us resume, because frame E
+   waits for a retry timer of 32 us: a resend of E hit while the switch NACK is outstanding (NR-6,
+   `resend_corrupted`, 33.37 and 34.85 us into the router), the same with
+   the router's marked NACK taken as an ACK (NR-8,
+   `resend_corrupted_marked`, 34.30 and 32.82 us from the router, against
+   33.1 us in the link bench case `reported_timer`), and a whole answer
+   round lost (NR-4, `answer_round_lost`), whose report waits 68.51 us for
+   a periodic round and whose erased row fell inside the partner's resend
+   of E, 34.36 us into the router. Each needs two faults. The fixes that
+   the review proposes (an outstanding NACK that ends at the SDF of frame
+   E, an answer to a repeat of a change round) are not built, because each
+   needs a message-model run and its own review.
 5. The link pair bench (link_tx_smoke) lets the reset end lose packets it
    writes after its own reset, other than the first, until the link is back,
    where the specification (Link layer, Link reset) lets only the rest of a
