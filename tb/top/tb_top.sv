@@ -1299,6 +1299,7 @@ module tb_top;
 `include "coverage.svh"
 `include "crc_errors.svh"
 `include "tx_phase.svh"
+`include "double_faults.svh"
 `else
   task automatic supervisor_dispatch(string name, inout bit known); endtask
   task automatic selftest_dispatch(string name, inout bit known); endtask
@@ -1306,6 +1307,7 @@ module tb_top;
   task automatic coverage_dispatch(string name, inout bit known); endtask
   task automatic crc_dispatch(string name, inout bit known); endtask
   task automatic phase_dispatch(string name, inout bit known); endtask
+  task automatic double_dispatch(string name, inout bit known); endtask
 `endif
 
   initial begin
@@ -1349,6 +1351,7 @@ module tb_top;
         coverage_dispatch(scenario, known);
         crc_dispatch(scenario, known);
         phase_dispatch(scenario, known);
+        double_dispatch(scenario, known);
         if (!known) verdict("scenario", 0, {"unknown scenario ", scenario});
       end
     endcase
