@@ -35,21 +35,27 @@ group() {
 
 part checks make --no-print-directory pins lint top-check
 
-# the netlist run is the longest part, so it runs beside all the others
+# the long independent parts start at once; each group waits only for what
+# the next one needs
 part netlist make --no-print-directory netlist &
 netlist=$!
+part model make --no-print-directory model &
+model=$!
+part coverage make --no-print-directory coverage &
+coverage=$!
 group "unit make --no-print-directory unit" "synth make --no-print-directory synth" \
-      "top-build make --no-print-directory top-build" "model make --no-print-directory model"
+      "top-build make --no-print-directory top-build"
+part top-all make --no-print-directory top-all TOP_JOBS=6 &
+top_all=$!
 group "common-faults env COMMON_FAULTS=all bash tests/unit/common/run.sh" \
       "seed-1 make --no-print-directory seed-1" "seed-2 make --no-print-directory seed-2" \
       "seed-3 make --no-print-directory seed-3" "seed-4 make --no-print-directory seed-4" \
       "mutants make --no-print-directory mutants" "ooc make --no-print-directory ooc" \
       "fourstate make --no-print-directory fourstate"
-group "top-all make --no-print-directory top-all TOP_JOBS=7" "coverage make --no-print-directory coverage"
+wait "$top_all"
 part rates make --no-print-directory rates
-wait "$netlist"
+wait "$netlist" "$model" "$coverage"
 
-# the record
 mkdir -p "$record"
 excerpt() {
   local title=$1 file=$2 lines=$3
