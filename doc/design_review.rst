@@ -356,7 +356,8 @@ top-level run, and its silicon failure cannot be shown by the behavioural
 models.
 
 The double faults of NR-4, NR-5, NR-6 and NR-8 have top-level scenarios
-since c409838, run on the design of 9700e8e. ``change_aligns_lost`` passes.
+since c409838, run on the design of 9700e8e and again on that of ff52c63
+(56cd517) with the same figures. ``change_aligns_lost`` passes.
 ``answer_round_lost``, ``resend_corrupted`` and ``resend_corrupted_marked``
 show their case and then miss the 5 us resume, because frame E waits for a
 retry timer, and they stay listed in the README known issues. The

@@ -92,7 +92,7 @@ dd13a46.
 |---|---|---|---|
 | 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.002); one VC: permutation lowest 1.647, uniform rate64_vc1 1.681, rate65_vc1 1.617, rate1024_vc1 1.548, standard_vc1 1.346 | every top-level scenario with 2,000 us windows, ff52c63 (`runs/2026-12-23-turn`) | met on eight VCs, on one VC under the permutation and on one VC uniform at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes (known issue 3) |
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform rate65_vc1 1.211, rate1024_vc1 1.056, standard_vc1 1.057 | same | met on eight VCs and on one VC at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes |
-| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | worst 4.36 us (lanekill, two lanes with skew, into the router) over every fault scenario | `tb/top/run.sh`, 9700e8e | met |
+| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults: both change ALIGN words lost 4.03 us, a lost answer round 34.36 us, a corrupted resend of frame E 32.82 to 34.85 us | `tb/top/run.sh`, 9700e8e; two-fault scenarios again on 56cd517 (RTL of ff52c63) | met for every single fault; missed in three two-fault cases (known issue 4) |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass, again in the release run of 2186123; `crc_errors` (words corrupted after their CRC) and its negative run pass on the testbench of 430517b | same | met |
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | ff52c63: every clock met on seeds 4 (committed, clk_core 80.08 MHz) and 2 (77.56); seeds 1 and 3 meet clk_core (76.68, 75.19) and miss clk_rx[2] (126.47, 141.10 MHz, lane 8 decoder). 9700e8e: every clock met on seeds 1 to 4, clk_core 83.76, 76.24, 77.06, 77.23 | `make seeds`, `runs/2026-12-23-turn`; before, `runs/2026-12-23-pnr-gutter` and `runs/2026-12-23-release-2186123` | met on the committed seed and one other; two of four seeds miss clk_rx[2] (known issue 15) |
 | Hold on every clock | ff52c63: met on seeds 2 and 4 under the assumed clock-tree skew, least slack 0.079 ns (clk_core, seed 4), 0.317 ns without the skew term; not run on seeds 1 and 3, whose routing failed. 9700e8e: met on all four seeds | same | met under assumed skew figures on the seeds that route |
@@ -187,12 +187,12 @@ of 39 pass. The rows without figures kept those of 9700e8e, and the
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
 | `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone and again in `make coverage` on 8b398f3, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
-| `tx_phase` | pass, 80 checks (testbench of b9de3bd, 441 s wall, not in a release run): TX_PHASE changed eight times under the uniform load, both ways round, across the wrap and over 16 steps; every step as the interface reference gives it at the PLL phase port and in bits 12:8, bit 16 clear 1.67 to 3.59 us after the write, lanes out of reset 1.287 to 1.293 us after it; the setting in force does nothing; a second write and a core reset (pin and CONTROL bit 0) during a change behave as the concurrent-requests table gives; every change relinks every port through LINK_RESET, 381 packets lost within reset windows and none outside them |
-| `neg_tx_phase` | pass (testbench of b9de3bd, 426 s wall): exactly its 17 planted checks fail |
-| `change_aligns_lost` | pass (testbench of c409838): both first change ALIGN words lost, resume 3.49 to 4.03 us in both kill directions |
-| `answer_round_lost` | fail (testbench of c409838): the router hears of its epoch 68.51 us after the lost answer round; resume 2.96 us from the router and 34.36 us into it (known issue 4) |
-| `resend_corrupted`, `resend_corrupted_marked` | fail (testbench of c409838): the resend of frame E waits for a retry timer; resume 33.37 and 34.85 us into the router, 34.30 and 32.82 us from it (known issue 4) |
-| `neg_double_faults` | pass: exactly its eleven planted checks fail |
+| `tx_phase` | pass, 80 checks (testbench of b9de3bd; on 56cd517 with the RTL of ff52c63, 424 s wall): TX_PHASE changed eight times under the uniform load, both ways round, across the wrap and over 16 steps; every step as the interface reference gives it at the PLL phase port and in bits 12:8, bit 16 clear 1.67 to 3.59 us after the write, lanes out of reset 1.287 to 1.293 us after it; the setting in force does nothing; a second write and a core reset (pin and CONTROL bit 0) during a change behave as the concurrent-requests table gives; every change relinks every port through LINK_RESET, 381 packets lost within reset windows and none outside them |
+| `neg_tx_phase` | pass (testbench of b9de3bd; on 56cd517, 441 s wall): exactly its 17 planted checks fail |
+| `change_aligns_lost` | pass (testbench of c409838; on 56cd517 with the RTL of ff52c63, the same figures as on 9700e8e): both first change ALIGN words lost, resume 3.49 to 4.03 us in both kill directions |
+| `answer_round_lost` | fail (testbench of c409838; on 56cd517, the same figures as on 9700e8e): the router hears of its epoch 68.51 us after the lost answer round; resume 2.96 us from the router and 34.36 us into it (known issue 4) |
+| `resend_corrupted`, `resend_corrupted_marked` | fail (testbench of c409838; on 56cd517, the same figures as on 9700e8e): the resend of frame E waits for a retry timer; resume 33.37 and 34.85 us into the router, 34.30 and 32.82 us from it (known issue 4) |
+| `neg_double_faults` | pass (on 56cd517, 340 s wall): exactly its eleven planted checks fail |
 
 Release run: `make release` on a clean clone of 2186123 (design of
 9700e8e, flow with the half-die regions and the flip-flop gutter;
@@ -264,7 +264,8 @@ Open: see the known issues.
    way and 5.41 us the other, so the measured 3.37 to 4.08 us rest on steps
    running shorter than budgeted. The double faults of review rows NR-4,
    NR-5, NR-6 and NR-8 have top-level scenarios (testbench of c409838,
-   design of 9700e8e). With the first ALIGN lost at both ends (NR-5,
+   design of 9700e8e, and again on 56cd517 with the design of ff52c63,
+   where every figure repeated). With the first ALIGN lost at both ends (NR-5,
    `change_aligns_lost`) the resume is 3.49 to 4.03 us against about 5.4
    and 5.6 us derived. Three cases miss the 5 us resume, because frame E
    waits for a retry timer of 32 us: a resend of E hit while the switch NACK is outstanding (NR-6,

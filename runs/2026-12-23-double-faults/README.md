@@ -89,3 +89,18 @@ Each case runs once, on one seed and one lane. The retry timer of the
 partner is the model's own. A lost marked NACK, two lane losses before a
 report and the stale-frame case in which a marked NACK is obeyed are not
 run.
+
+## Again on the design of ff52c63
+
+The five scenarios were run again on 56cd517, the merge of this testbench
+onto the design of ff52c63 (crossbar turn of n cycles), seven side by side
+with `tx_phase` and `neg_tx_phase`. Every figure above repeated to the
+hundredth of a microsecond: `change_aligns_lost` passes, `answer_round_lost`
+fails at 34.36 us into the router, `resend_corrupted` at 34.85 and 33.37 us
+into the router, `resend_corrupted_marked` at 34.30 and 32.82 us from it, and
+`neg_double_faults` fails exactly its eleven planted checks (278 to 340 s
+wall each).
+
+    FAIL answer_round_lost_into_router: first good frame committed in the router 34.36 us after the declaration (derived as a lane kill, 4.34 us, required within 5 us)
+    FAIL resend_corrupted_kill_into_router: first good frame committed in the router 34.85 us after the declaration (derived 32 us, the retry timer, required within 5 us)
+    FAIL resend_corrupted_marked_rx_kill_from_router: first good frame committed at the partner 32.82 us after the declaration (derived 33.1 us after the report in the link bench, required within 5 us)
