@@ -141,8 +141,11 @@ step at a time the shorter way round, and starts the lanes again. Bits 12:8
 follow each step. Bit 16 reads 1 from the write until the last step is taken
 and the restart has begun, at most 5 us, and the lanes leave reset 1.3 us
 after it clears. Every partner sees a loss of signal on every lane, and the
-lanes return through lane init. A write of the setting already in force does
-nothing. A core reset returns the register and the PLL to setting 6.
+lanes return through lane init. Every link loses all its lanes at once, so
+it is disconnected and starts again with a LINK_RESET handshake (specification,
+Link reset), and the packets it held in flight are lost. The setting is
+therefore changed with traffic stopped. A write of the setting already in
+force does nothing. A core reset returns the register and the PLL to setting 6.
 
 The setting that suits a unit depends on its clock tree delays, so the host
 finds it for each unit, with the board at its working temperature and supply,
