@@ -37,6 +37,5 @@ a fault, but the row would have to say so.
 The change was not adopted, because it traded two seeds missing clk_rx[2]
 for two missing clk_core, one of them badly. The committed flow keeps the
 flat read, and seeds 1 and 3 stay listed (README known issue 15). The
-hold check of seed 4 and the crossings of seeds 1 and 2 did not run,
-because their place and route failed or the crossing check stopped the
-seed's target first.
+checks did not run on seeds 1 and 2, whose place and route failed, nor
+hold on seed 4, whose crossing check stopped its target first.
