@@ -55,6 +55,24 @@ message-runs: tool
 	-$(RUN) msg_rounds_fault_ignore_resend $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=9
 	-$(RUN) msg_rounds_fault_ignore_unmarked $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=10
 	-$(RUN) msg_rounds_fault_merged_mark $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=11
+	-$(RUN) msg_loss_sdf_end $(MSG) pass TRAFFIC=1 FAULTS=2 RESETS=0 OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_two_vc_sdf_end $(MSG) pass TRAFFIC=0 FAULTS=1 RESETS=0 OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_duplex_sdf_end $(MSG) pass TRAFFIC=2 FAULTS=1 RESETS=0 OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_hit_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false
+	-$(RUN) msg_hit_no_timer_no_align_loss $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false
+	-$(RUN) msg_hit $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1
+	-$(RUN) msg_hit_sdf_end $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_hit_sdf_end_two_vc $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_hit_sdf_end_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_hit_sdf_end_no_timer_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_hit_sdf_end_two_vc_no_timer_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true
+	-$(RUN) msg_hit_sdf_end_unmarked $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false
+	-$(RUN) msg_hit_sdf_end_unmarked_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false
+	-$(RUN) msg_hit_sdf_end_unmarked_two_vc_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false
+	-$(RUN) msg_hit_unmarked_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=false
+	-$(RUN) msg_hit_on_sdf_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false RESEND_HIT_SDF=true
+	-$(RUN) msg_hit_fault_end_next_sdf $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false FAULT=12
+	-$(RUN) msg_hit_fault_end_next_sdf_no_align_loss $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true FAULT=12
 
 pipeline-runs: tool
 	-$(RUN) pipe $(PIPE) pass

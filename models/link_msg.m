@@ -46,11 +46,23 @@ const
   -- retry timer; with rounds and no other word fault, every recovery must come from NACKs
   RETRY_TIMER: true;
 
+  -- with rounds, data words of frame E that may be turned into erroneous words when the
+  -- receiver had a NACK outstanding at the frame's SDF, and whether the SDF may be hit as well
+  CORRUPT_RESEND: 0;
+  RESEND_HIT_SDF: false;
+
+  -- the outstanding NACK also ends when an SDF numbered E arrives
+  OUTSTANDING_ENDS_AT_SDF: false;
+
+  -- a marked NACK makes a NACK outstanding, as an unmarked one does
+  MARKED_NACK_OUTSTANDING: true;
+
   -- planted fault: 0 none, 1 duplicate answered by NACK, 2 one-step LINK_RESET, 3 session ignored,
   -- 4 replay pointer left behind by ACK, 5 RX tail kept on clearing, 6 new frame without credit,
   -- 7 repeat NACK sent at the own map change, 8 repeat NACK only when none is outstanding,
   -- 9 any NACK(n) ignored while resending n, 10 any NACK(n) ignored once SDF n was selected,
-  -- 11 a NACK due for another reason keeps the mark of the report
+  -- 11 a NACK due for another reason keeps the mark of the report,
+  -- 12 the outstanding NACK ends at an SDF numbered E + 1 instead of E
   FAULT: 0;
 
 type
@@ -143,6 +155,8 @@ type
     rx_cnt: len_t;
     rx_bad: boolean;
     rx_upset: boolean;
+    -- checker only: a NACK was outstanding at the SDF of the frame in progress
+    rx_after_nack: boolean;
     ack_due: boolean;
     nack_due: boolean;
     fct_due: array [vc_t] of boolean;
@@ -173,6 +187,7 @@ var
   faults: 0..FAULTS;
   losses: 0..ALIGN_LOSSES;
   resets: 0..RESETS;
+  resend_hits: 0..CORRUPT_RESEND;
 
 -- traffic per end and VC
 
@@ -445,6 +460,7 @@ begin
     undefine n.rx_cnt;
     undefine n.rx_bad;
     undefine n.rx_upset;
+    undefine n.rx_after_nack;
   end;
 end;
 
@@ -602,7 +618,7 @@ begin
         -- a NACK already due for another reason goes out unmarked
         n.nack_repeat := !n.nack_due | n.nack_repeat | FAULT = 11;
         n.nack_due := true;
-        n.waiting := true;
+        if MARKED_NACK_OUTSTANDING | !n.nack_repeat then n.waiting := true; end;
       end;
       assert !(is_up(e) & is_up(1 - e) & node[1 - e].nack_dropped & !node[1 - e].resync) | n.nack_due
         "NACK discarded in resynchronisation not sent again";
@@ -701,6 +717,12 @@ begin
       n.rx_cnt := 0;
       n.rx_bad := false;
       n.rx_upset := false;
+      if CORRUPT_RESEND > 0 then n.rx_after_nack := n.waiting; end;
+      if OUTSTANDING_ENDS_AT_SDF then
+        if FAULT = 12 & dist(n.expected, w.seq) = 1 | FAULT != 12 & w.seq = n.expected then
+          n.waiting := false;
+        end;
+      end;
       d := dist(w.seq, n.expected);
       cover "duplicate frame arrives" d >= 1 & d <= W;
       if d = 0 then
@@ -765,6 +787,23 @@ begin
   end;
 end;
 
+-- a data word of frame E, or its SDF, reaching a receiver that has a NACK outstanding
+function frame_e_word_at_risk(e: end_t): boolean;
+begin
+  alias n: node[e] do
+    alias w: chan[1 - e].w[0] do
+      if n.resync | !is_up(e) then return false; end;
+      if w.kind = DATA then
+        return n.rx_in & n.rx_kind = RX_NEW & n.rx_after_nack;
+      end;
+      if w.kind = SDF & RESEND_HIT_SDF then
+        return n.waiting & w.seq = n.expected;
+      end;
+      return false;
+    end;
+  end;
+end;
+
 -- initial state
 
 startstate
@@ -796,6 +835,7 @@ begin
   faults := 0;
   losses := 0;
   resets := 0;
+  resend_hits := 0;
 end;
 
 -- transmit side
@@ -988,6 +1028,14 @@ ruleset e: end_t do
   begin
     chan[1 - e].w[0] := mkword(ERR);
     faults := faults + 1;
+  end;
+
+  rule "corrupt word of frame E"
+    ROUNDS & resend_hits < CORRUPT_RESEND & chan[1 - e].n > 0 & frame_e_word_at_risk(e)
+  ==>
+  begin
+    chan[1 - e].w[0] := mkword(ERR);
+    resend_hits := resend_hits + 1;
   end;
 
   -- without rounds, a lane loss is a burst of lost words and an immediate switch
@@ -1220,6 +1268,13 @@ cover "marked NACK reaches a transmitter that selected its SDF since the last re
   !ROUNDS | !MARKED_NACK | !NACK_AT_REPORT | FAULT != 0 |
   exists e: end_t do
     chan[e].n > 0 & chan[e].w[0].kind = NACK & chan[e].w[0].repeat & picked(1 - e, chan[e].w[0].seq)
+  end;
+
+cover "resend of frame E corrupted with a NACK outstanding at its SDF"
+  CORRUPT_RESEND = 0 |
+  exists e: end_t do
+    node[e].rx_in & node[e].rx_bad & node[e].rx_after_nack
+    & node[1 - e].tx_in & node[1 - e].tx_replay & node[1 - e].tx_seq = node[e].rx_seq
   end;
 
 cover "frame waits for credit"
