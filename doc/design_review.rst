@@ -276,8 +276,16 @@ for loss, duplication and order, and the findings below.
        proposed; it needs a message-model run with the repeat bit and its
        own review. The repeat bit makes the case slightly more likely,
        because a marked NACK no longer rescues a resend corrupted after it
-       was selected.
-     - top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
+       was selected. The message model shows that the proposed rule alone
+       is not enough when the first ALIGN of the answer round is also lost
+       (``msg_hit_sdf_end_no_timer``), and that it drains without the retry
+       timer on one and two VCs once a marked NACK also never makes a NACK
+       outstanding (``msg_hit_sdf_end_unmarked*``). A hit on the SDF of the
+       resend itself still waits for the timer. Neither rule is built; the
+       second needs its own review.
+     - message model ``msg_hit_no_timer`` and ``msg_hit_unmarked_no_timer``
+       (the case, failing to drain without the timer as expected),
+       ``msg_hit`` (no loss with the timer); top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
        after a 255-symbol burst at the partner's receiver); top-level
        ``resend_corrupted`` (testbench of c409838), the partner's resend of
        E hit in its EDF after the router's switch: the router counts a CRC
@@ -298,9 +306,13 @@ for loss, duplication and order, and the findings below.
        frame E waits for the retry timer, 33.1 us after the report.
      - minor (two faults)
      - Proposed: end the outstanding NACK when an SDF numbered E arrives,
-       after a model run with a word fault among the rounds. Until then the
-       specification states the 32 us case.
-     - link bench ``reported_timer``; top-level ``resend_corrupted_marked``
+       after a model run with a word fault among the rounds. The model run
+       was made (see NR-6): with a marked NACK that never makes a NACK
+       outstanding as well, the case drains without the retry timer. Not
+       built; until then the specification states the 32 us case.
+     - message model ``msg_hit_no_timer_no_align_loss`` (the case) and
+       ``msg_hit_fault_end_next_sdf`` (planted, fails); link bench
+       ``reported_timer``; top-level ``resend_corrupted_marked``
        (testbench of c409838), the router's resend of E hit in its EDF at
        the partner: the marked NACK reaches the router 0.61 and 0.59 us
        after that copy's SDF and acts as an ACK, the router's retry timer

@@ -537,7 +537,14 @@ A resend of frame E that is corrupted after it was selected, while the
 partner's switch NACK is still outstanding, is not rescued by the repeat,
 which is taken as an ACK. The partner sends no further NACK until a frame E
 is committed, so frame E waits for the retry timer (32 us). This needs two
-faults, a lane loss and a corruption of the resend.
+faults, a lane loss and a corruption of the resend. The message model
+(``msg_hit*`` runs) finds the same wait and shows what would remove it:
+an outstanding NACK that ends when an SDF numbered E arrives, together with
+a marked NACK that never makes a NACK outstanding. With only the first
+rule the wait returns when the first ALIGN of the answer round is also lost,
+because the late report makes the marked NACK outstanding again. Neither
+rule is part of this design, and a hit on the SDF of the resend itself
+waits for the timer under both.
 
 The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register
