@@ -340,8 +340,22 @@ Open: see the known issues.
     did not change. Seeds 2 and 4 meet every clock, and 4 became the
     committed seed. The first form of the change (tags delayed at the
     crossbar edges, f870219) missed clk_core on seeds 1 to 4 (73.98 to 74.69
-    MHz) and met it on 5, 7 and 8 of seeds 5 to 8.
+    MHz) and met it on 5, 7 and 8 of seeds 5 to 8. Synthesis maps the
+    decoder that deep because abc9 maps the flat design against one depth,
+    that of the clk_core logic. Keeping each decoder as a module of its own
+    met every receive clock on all four seeds but lost clk_core on seeds 1
+    (74.99 MHz) and 2 (50.41 MHz), so it was not adopted
+    (`runs/2026-12-23-decoder-hierarchy`).
 16. `counter_race` failed once after the crossbar change: its clears never
     met a symbol-error increment in 24 rounds, because the locked clocks put
     every round at one phase. Since 86e9cad the burst moves 11.1 ns a round,
     and the scenario passed on ff52c63.
+17. The message model's transmitter does not move its resend pointer up
+    with next at the EDF of a frame sent for the first time, as the
+    specification (Transmitter and retry) requires, so in the model every
+    such frame is resent unless its ACK came back first. The model therefore
+    explores more resends than the design makes, and never two new frames
+    back to back. With a one-line fix in a scratch copy, seven runs of
+    `runs/2026-12-23-nr-model` kept their outcomes; the committed model is
+    unchanged. The model also represents a CRC hit at the EDF as a hit on a
+    data word.
