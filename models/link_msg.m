@@ -936,7 +936,9 @@ ruleset e: end_t do
         w.len := n.tx_len;
         w.upset := UPSET_MODE = 1 & n.tx_upset;
         if !n.tx_replay then
+          assert n.replay = n.next "resend pending at the EDF of a first-time frame";
           n.next := (n.next + 1) % SEQ_MOD;
+          n.replay := n.next;
         end;
         end_frame(e);
 
