@@ -101,8 +101,8 @@ suite. pipe gave the same state count, and the txpipe runs gave the state
 counts of the cycle-level transmit model record (clean 293,844, clear 185,716,
 window3 601,396).
 
-Passing runs without rounds grew by up to 10% (msg_one_step), because two first-time
-frames can now be in flight together. Rounds runs without the retry timer
+Passing runs without rounds grew by up to 10% (msg_one_step), because two
+first-time frames can now be in flight together. Rounds runs without the timer
 shrank by about half, because the unrequested resends had been their largest
 source of states. With the timer on, its own resends cover much of the same
 ground, and those runs shrank by 1% to 2%.
