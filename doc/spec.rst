@@ -544,7 +544,8 @@ a marked NACK that never makes a NACK outstanding. With only the first
 rule the wait returns when the first ALIGN of the answer round is also lost,
 because the late report makes the marked NACK outstanding again. Neither
 rule is part of this design, and a hit on the SDF of the resend itself
-waits for the timer under both.
+waits for the timer under both. The model sends first-time frames back to
+back and moves its resend pointer as below, and these findings hold there.
 
 The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register

@@ -350,12 +350,9 @@ Open: see the known issues.
     met a symbol-error increment in 24 rounds, because the locked clocks put
     every round at one phase. Since 86e9cad the burst moves 11.1 ns a round,
     and the scenario passed on ff52c63.
-17. The message model's transmitter does not move its resend pointer up
-    with next at the EDF of a frame sent for the first time, as the
-    specification (Transmitter and retry) requires, so in the model every
-    such frame is resent unless its ACK came back first. The model therefore
-    explores more resends than the design makes, and never two new frames
-    back to back. With a one-line fix in a scratch copy, seven runs of
-    `runs/2026-12-23-nr-model` kept their outcomes; the committed model is
-    unchanged. The model also represents a CRC hit at the EDF as a hit on a
-    data word.
+17. The message model represents a CRC hit at the EDF as a hit on a data
+    word, and has no time, so it cannot show what a rule costs in resume
+    time. Its transmitter did not move the resend pointer up with next at
+    the EDF of a frame sent for the first time, as the specification
+    (Transmitter and retry) requires; since b7518d8 it does, and all 50
+    model runs kept their outcomes (`runs/2026-12-23-model-resend-pointer`).
