@@ -1310,6 +1310,24 @@ module tb_top;
   task automatic double_dispatch(string name, inout bit known); endtask
 `endif
 
+  // Each scenario group runs from an initial block of its own. Verilator
+  // inlines every task into the block that calls it, and one block holding
+  // every group became a single C++ function of 18 MB that took the compiler
+  // about 40 minutes.
+  localparam int GROUPS = 8;
+  bit dispatch_start;
+  bit dispatch_known [GROUPS];
+  int dispatch_finished;
+
+  initial begin wait (dispatch_start); events_dispatch(scenario, dispatch_known[0]); dispatch_finished++; end
+  initial begin wait (dispatch_start); supervisor_dispatch(scenario, dispatch_known[1]); dispatch_finished++; end
+  initial begin wait (dispatch_start); selftest_dispatch(scenario, dispatch_known[2]); dispatch_finished++; end
+  initial begin wait (dispatch_start); mirror_dispatch(scenario, dispatch_known[3]); dispatch_finished++; end
+  initial begin wait (dispatch_start); coverage_dispatch(scenario, dispatch_known[4]); dispatch_finished++; end
+  initial begin wait (dispatch_start); crc_dispatch(scenario, dispatch_known[5]); dispatch_finished++; end
+  initial begin wait (dispatch_start); phase_dispatch(scenario, dispatch_known[6]); dispatch_finished++; end
+  initial begin wait (dispatch_start); double_dispatch(scenario, dispatch_known[7]); dispatch_finished++; end
+
   initial begin
     int seed;
     bit hold;
@@ -1343,16 +1361,9 @@ module tb_top;
       "neg_reset": neg_reset();
       "neg_lanekill": neg_lanekill();
       default: begin
-        bit known = 0;
-        events_dispatch(scenario, known);
-        supervisor_dispatch(scenario, known);
-        selftest_dispatch(scenario, known);
-        mirror_dispatch(scenario, known);
-        coverage_dispatch(scenario, known);
-        crc_dispatch(scenario, known);
-        phase_dispatch(scenario, known);
-        double_dispatch(scenario, known);
-        if (!known) verdict("scenario", 0, {"unknown scenario ", scenario});
+        dispatch_start = 1;
+        wait (dispatch_finished == GROUPS);
+        if (!dispatch_known.or()) verdict("scenario", 0, {"unknown scenario ", scenario});
       end
     endcase
 
