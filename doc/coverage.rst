@@ -101,7 +101,17 @@ continuous assignments.
 Results
 -------
 
-The figures below are from the RTL of commit 9700e8e, run at afdb9ca with no
+The release run of 85c69c2 (design of ff52c63, ``make coverage`` from a
+clean clone, 46 scenarios five side by side beside the rest of the release,
+8,233 s wall) covers 3,589 of 3,666 lines, **97.9%**. The table and the list
+of uncovered lines below are from that run. Against the earlier runs,
+``tx_phase`` now steps the clk_tx phase and writes and reads TX_PHASE, and
+``crc_errors`` reaches the CRC mismatch of the link receiver. The one-VC rate
+cases and the three two-fault cases of the design review rows NR-4, NR-6 and
+NR-8 failed their checks as in the top-level run, and every other scenario
+passed.
+
+Earlier, the figures were taken from the RTL of commit 9700e8e, run at afdb9ca with no
 change under rtl/, and the testbench of that commit. All 37 scenarios of the
 top-level list ran, five side by side; the scenarios took 39 minutes of wall
 time on a shared machine, after a build of about 7.
@@ -119,8 +129,7 @@ with ``crc_errors`` and ``neg_crc_errors``, 39 scenarios, 4,204 s wall)
 covers 3,560 of the 3,652 lines, **97.5%**. The only change is
 ``rtl/link/link_rx.sv``, 318 of 319 lines, with 311 to 313 (CRC mismatch)
 now covered by ``crc_errors``. The one-VC rate cases failed as in the
-release run and every other scenario passed. The table and the list below
-are those of the earlier run.
+release run and every other scenario passed.
 
 ================================== ======= ========= ======
 File                               Covered Coverable      %
@@ -136,7 +145,7 @@ File                               Covered Coverable      %
 ``rtl/common/reset_sync.sv``             4         4  100.0
 ``rtl/common/sync_bit.sv``               8         8  100.0
 ``rtl/link/link_layer.sv``              16        16  100.0
-``rtl/link/link_rx.sv``                315       319   98.7
+``rtl/link/link_rx.sv``                324       325   99.7
 ``rtl/link/link_rx_vc.sv``              76        81   93.8
 ``rtl/link/link_session.sv``            85        85  100.0
 ``rtl/link/link_tx.sv``                507       507  100.0
@@ -150,19 +159,19 @@ File                               Covered Coverable      %
 ``rtl/phy/lane_tx_fabric.sv``           57        57  100.0
 ``rtl/regs/counter_bank.sv``            86        86  100.0
 ``rtl/regs/event_trace.sv``             46        61   75.4
-``rtl/regs/regfile.sv``                264       280   94.3
+``rtl/regs/regfile.sv``                266       280   95.0
 ``rtl/regs/spi_slave.sv``              115       123   93.5
 ``rtl/selftest/selftest_port.sv``      176       184   95.7
 ``rtl/sup/supervisor.sv``               62        62  100.0
-``rtl/top/clock_reset.sv``             123       138   89.1
+``rtl/top/clock_reset.sv``             136       138   98.6
 ``rtl/top/port_control.sv``             42        43   97.7
 ``rtl/top/router_top.sv``                3         3  100.0
 ``rtl/xbar/route_table.sv``             11        11  100.0
-``rtl/xbar/xbar_arbiter.sv``           234       234  100.0
+``rtl/xbar/xbar_arbiter.sv``           242       242  100.0
 ``rtl/xbar/xbar_edge.sv``               64        64  100.0
 ``rtl/xbar/xbar_input.sv``             159       159  100.0
 ``rtl/xbar/xbar_switch.sv``             28        28  100.0
-Total                                 3557      3652   97.4
+Total                                 3589      3666   97.9
 ================================== ======= ========= ======
 
 
@@ -185,30 +194,17 @@ Uncovered lines
        60-74 (code_and_source), selftest_port.sv 62-66 (byte_mask)
      - None. The last four functions run in every scenario, and a result
        variable in place of return would make them countable.
-   * - Transmit phase changed by the host
-     - 15
-     - clock_reset.sv 209, 224-227, 229-233, 236-238 (stepping the clk_tx
-       phase towards a new TX_PHASE), regfile.sv 485 and 558 (TX_PHASE
-       write and read)
-     - None. No scenario writes or reads TX_PHASE; register_sweep leaves it
-       out.
    * - Self-test generator stopped inside a packet
      - 3
      - selftest_port.sv 154-156
      - None.
    * - Link errors that the partner never sends
-     - 7
-     - link_rx.sv 291 (malformed header at the end of its frame), 311-313
-       (CRC mismatch in a frame whose every word decoded), link_rx_vc.sv
-       185-187 (malformed header dropped)
-     - None in this run. The partner's faults were symbol faults, which the
-       lane and multi-lane layers flag before the CRC is checked, and a
-       packet longer than 2,044 bytes would be counted lost by its
-       scoreboard. The later scenario ``crc_errors`` sends frames whose every
-       word decodes and whose CRC-16 fails. A line-coverage build of 692e808
-       running ``crc_errors`` alone reached link_rx.sv 311-313, and left 291
-       and link_rx_vc.sv 185-187 at zero. The full coverage run has not been
-       repeated, so the figures above are still those of 9700e8e.
+     - 4
+     - link_rx.sv 291 (malformed header at the end of its frame),
+       link_rx_vc.sv 185-187 (malformed header dropped)
+     - None. A packet longer than 2,044 bytes would be counted lost by the
+       partner's scoreboard. ``crc_errors`` reaches the CRC mismatch
+       (link_rx.sv 311-313 in 9700e8e) but sends well-formed headers.
    * - Lane training that goes wrong
      - 9
      - lane_init.sv 105-106 (training timer runs out), lane_rx_fabric.sv 642

@@ -78,37 +78,40 @@ be a link to a cache folder.
 
 Figures name the run and commit that made them. The design on main is that
 of ff52c63, in which the crossbar turns an input in n cycles instead of
-n + 1 (`runs/2026-12-23-turn`). Rates, top-level scenarios, unit benches
-and place and route have run on it. The netlist smoke, the four-state
-run, coverage and the release run have not, and their figures below are of
-the design of 9700e8e, which differs only in the crossbar arbiter and in
-how the link receiver forms two length flags (proven equivalent). The
-place-and-route flow is that of 2186123, which keeps each link layer on its
-bank's half of the die and every flip-flop off the quadrant boundaries of
-the primary clock (`doc/floorplan.rst`). The committed seed is 4 since
-dd13a46.
+n + 1 (`runs/2026-12-23-turn`). The release run of 85c69c2
+(`runs/2026-12-23-release-85c69c2`, `make release` on a clean clone, 2.3
+hours) ran every part on that design, and most figures below are from it.
+The commits after 85c69c2 change documents, run records, the message model
+(`runs/2026-12-23-nr-model`, `runs/2026-12-23-model-resend-pointer`) and the
+structure of the top-level testbench (7797fd4, each scenario group in its
+own initial block), no RTL and no flow script. The place-and-route flow is
+that of 2186123, which keeps each link layer on its bank's half of the die
+and every flip-flop off the quadrant boundaries of the primary clock
+(`doc/floorplan.rst`). The committed seed is 4 since dd13a46.
 
 | Requirement | Figure | Run | Result |
 |---|---|---|---|
-| 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.002); one VC: permutation lowest 1.647, uniform rate64_vc1 1.681, rate65_vc1 1.617, rate1024_vc1 1.548, standard_vc1 1.346 | every top-level scenario with 2,000 us windows, ff52c63 (`runs/2026-12-23-turn`) | met on eight VCs, on one VC under the permutation and on one VC uniform at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes (known issue 3) |
+| 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.002); one VC: permutation lowest 1.647, uniform rate64_vc1 1.681, rate65_vc1 1.617, rate1024_vc1 1.548, standard_vc1 1.346 | `make rates`, 2,000 us windows, release run of 85c69c2 | met on eight VCs, on one VC under the permutation and on one VC uniform at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes (known issue 3) |
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform rate65_vc1 1.211, rate1024_vc1 1.056, standard_vc1 1.057 | same | met on eight VCs and on one VC at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes |
-| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults: both change ALIGN words lost 4.03 us, a lost answer round 34.36 us, a corrupted resend of frame E 32.82 to 34.85 us | `tb/top/run.sh`, 9700e8e; two-fault scenarios again on 56cd517 (RTL of ff52c63) | met for every single fault; missed in three two-fault cases (known issue 4) |
-| Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 25 scenarios and 4 negative runs pass, again in the release run of 2186123; `crc_errors` (words corrupted after their CRC) and its negative run pass on the testbench of 430517b | same | met |
-| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | ff52c63: every clock met on seeds 4 (committed, clk_core 80.08 MHz) and 2 (77.56); seeds 1 and 3 meet clk_core (76.68, 75.19) and miss clk_rx[2] (126.47, 141.10 MHz, lane 8 decoder). 9700e8e: every clock met on seeds 1 to 4, clk_core 83.76, 76.24, 77.06, 77.23 | `make seeds`, `runs/2026-12-23-turn`; before, `runs/2026-12-23-pnr-gutter` and `runs/2026-12-23-release-2186123` | met on the committed seed and one other; two of four seeds miss clk_rx[2] (known issue 15) |
-| Hold on every clock | ff52c63: met on seeds 2 and 4 under the assumed clock-tree skew, least slack 0.079 ns (clk_core, seed 4), 0.317 ns without the skew term; not run on seeds 1 and 3, whose routing failed. 9700e8e: met on all four seeds | same | met under assumed skew figures on the seeds that route |
-| Every clock crossing listed, synchronized and bounded | ff52c63: every row within its bound on seeds 2 and 4; 9700e8e: on all four seeds | same | met |
-| Line coverage 90% | 97.5% (3,560 of 3,652 lines) with `crc_errors`; 97.4% in the release run of 2186123 | `make coverage` on 8b398f3, RTL of 9700e8e (`doc/coverage.rst`) | met |
-| Smoke on the synthesized netlist | smoke passes, 11 checks, 4,333 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 2186123 (RTL of 9700e8e), 15,048 s wall | met |
-| No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate`, 9700e8e | met |
-| Bitstream packs | ff52c63: seeds 2 and 4 packed; 9700e8e: all four | `runs/2026-12-23-turn`, `runs/2026-12-23-pnr-gutter` | met |
-| About 45,600 LUTs and 110 block RAMs | 45,415 LUT4 and 6,441 CCU2C (about 58,297 LUT4), 99 block RAMs | synthesis of ff52c63 | LUTs above the estimate |
+| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults: both change ALIGN words lost 4.03 us, a lost answer round 34.36 us, a corrupted resend of frame E 32.82 to 34.85 us | `make top-all` in the release run of 85c69c2 | met for every single fault; missed in three two-fault cases (known issue 4) |
+| Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 41 of 46 scenarios pass, every negative run failing exactly its planted checks; the misses are the one-VC rate cases and three two-fault cases | release run of 85c69c2 | met for every single-fault case |
+| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on seeds 4 (committed, clk_core 80.08 MHz) and 2 (77.56); seeds 1 and 3 meet clk_core (76.68, 75.19) and miss clk_rx[2] (126.47, 141.10 MHz, lane 8 decoder), the figures of `runs/2026-12-23-turn` repeated exactly | release run of 85c69c2 | met on the committed seed and one other; two of four seeds miss clk_rx[2] (known issue 15) |
+| Hold on every clock | met on seeds 2 and 4 under the assumed clock-tree skew, least slack 0.079 ns (clk_core, seed 4); not run on seeds 1 and 3, whose timing failed | release run of 85c69c2 | met under assumed skew figures on the seeds that route |
+| Every clock crossing listed, synchronized and bounded | every row within its bound on seeds 2 and 4 | release run of 85c69c2 | met |
+| Line coverage 90% | 97.9% (3,589 of 3,666 lines) over 46 scenarios | `make coverage` in the release run of 85c69c2 (`doc/coverage.rst`) | met |
+| Smoke on the synthesized netlist | smoke passes, 11 checks, 4,281 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 85c69c2, 4,247 s wall | met |
+| No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate` in the release run of 85c69c2 | met |
+| Bitstream packs | seeds 2 and 4 packed | release run of 85c69c2 | met |
+| About 45,600 LUTs and 110 block RAMs | 45,415 LUT4 and 6,441 CCU2C (about 58,297 LUT4), 99 block RAMs | synthesis in the release run of 85c69c2 | LUTs above the estimate |
 
 Met:
 - The pin plan is committed and frozen; its checker passes on it and fails on
   each of eighteen bad plans.
 - The Murphi message and pipeline models pass, with every planted fault
-  caught (`make model` on this machine at 9700e8e, 65 runs as expected,
-  about 25 minutes).
+  caught (`make model` in the release run of 85c69c2, 1,973 s). The model
+  of 78f3f17, with the corrupted resend of frame E and the resend pointer
+  rule, gave 50 message and pipeline runs as expected, and the transmit
+  pipeline check passed (`runs/2026-12-23-model-resend-pointer`).
 - Every unit has its RTL, its own smoke test and an independent bench written
   from the specification. At 9700e8e 17 of the 18 unit suites passed; the
   link pair bench no longer reached a session clear inside a new frame, so
@@ -116,11 +119,13 @@ Met:
   until such a frame is in progress and catches all 23 of its planted faults
   (61c644a).
 - Each unit meets 4/3 of its clock out of context on both seeds (`make ooc`
-  at 9700e8e): every clk_core unit between 108.9 and 238 MHz against 100
-  (the register file 121.5 and 116.6, lane init 148.7 and 178.8), the lane
-  receive and transmit halves 244 to 265 MHz against 200.
-- Every top-level scenario passes at 9700e8e except the rate cases of one VC
-  under the uniform pattern (table below).
+  in the release run of 85c69c2): every clk_core unit between 104.2 (link
+  layer, seed 1) and 374 MHz against 100, the crossbar 130.07 and 132.45,
+  the register file 121.5 and 116.6, the lane receive and transmit halves
+  244 to 265 MHz against 200.
+- Every top-level scenario passes in the release run of 85c69c2 except the
+  rate cases of one VC under the uniform pattern and three two-fault cases
+  (table below).
 - Hold is computed outside nextpnr from its SDF (`scripts/hold_report.py`),
   with the clock-tree skew figures of `doc/budgets.rst`, which are assumed.
   The check fails on twenty bad inputs in the flow tests. Every clock meets
@@ -165,10 +170,9 @@ Met:
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
-Top-level scenarios (`tb/top/run.sh all`, seven side by side, RTL of ff52c63
-and testbench of 86e9cad, 2,000 us rate windows, `runs/2026-12-23-turn`; 37
-of 39 pass. The rows without figures kept those of 9700e8e, and the
-`selftest` row is of its own run before the crossbar change):
+Top-level scenarios (`make top-all` in the release run of 85c69c2, six side
+by side, 2,000 us rate windows; 41 of 46 pass, every figure of the earlier
+runs named in the rows repeated):
 
 | Scenario | Result and figures |
 |---|---|
@@ -194,18 +198,17 @@ of 39 pass. The rows without figures kept those of 9700e8e, and the
 | `resend_corrupted`, `resend_corrupted_marked` | fail (testbench of c409838; on 56cd517, the same figures as on 9700e8e): the resend of frame E waits for a retry timer; resume 33.37 and 34.85 us into the router, 34.30 and 32.82 us from it (known issue 4) |
 | `neg_double_faults` | pass (on 56cd517, 340 s wall): exactly its eleven planted checks fail |
 
-Release run: `make release` on a clean clone of 2186123 (design of
-9700e8e, flow with the half-die regions and the flip-flop gutter;
-`runs/2026-12-23-release-2186123`, 4.2 hours) passed checks, unit (18
+Release run: `make release` on a clean clone of 85c69c2 (design of ff52c63,
+`runs/2026-12-23-release-85c69c2`, 8,247 s wall against 15,061 s for the
+run of 2186123, because the long parts now overlap) passed checks, unit (18
 suites), synthesis, models, four-state, common faults, planted faults (10
-caught), out-of-context runs, seeds 1 to 4 (every clock, hold and crossing
-met on each, the figures of `runs/2026-12-23-pnr-gutter` reproduced
-exactly), coverage (97.4%) and the netlist smoke (11 checks, 4,333 packets,
-planted SPI fault caught, 15,048 s wall). It failed in top-all and rates on
-the one-VC uniform cases only (known issue 3): 34 of 37 scenarios passed
-and the rate table is that of 9700e8e. The commits after 2186123 change the
-testbench (`crc_errors`), the documents and the run records, no RTL and no
-flow script, up to ff52c63, which changes the crossbar (known issue 14).
+caught), out-of-context runs, seeds 2 and 4, coverage (97.9%) and the
+netlist smoke. It failed in seeds 1 and 3 (clk_rx[2], known issue 15),
+top-all (the one-VC rate cases and three two-fault cases, known issues 3
+and 4) and rates (the one-VC uniform cases, known issue 3). The testbench
+build took 2,354 s of it; since 7797fd4 it takes 419 s, and `.ci/run`
+passed on a clean clone of 7797fd4 in 1,230 s beside the release run (2,993
+s on 85c69c2).
 
 Open: see the known issues.
 
@@ -292,13 +295,11 @@ Open: see the known issues.
 6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
-7. Line coverage left 95 lines at 9700e8e, listed in `doc/coverage.rst`. Among them
-   were the lines that step the clk_tx phase, because no scenario then wrote
-   TX_PHASE; `tx_phase` (b9de3bd) now steps it under traffic, and coverage
-   has not been taken again with it. The CRC mismatch lines were left because the
-   partner's faults were then symbol faults, caught before the CRC. The
-   later `crc_errors` sends frames that fail only the CRC; `make coverage`
-   on 8b398f3 covers link_rx.sv 311-313 and leaves 92 lines (97.5%).
+7. Line coverage leaves 77 lines in the release run of 85c69c2 (97.9%),
+   listed with their causes in `doc/coverage.rst`: functions that Verilator
+   does not count (45 lines), lane training that goes wrong, SPI accesses
+   cut by a core reset, malformed headers, a self-test generator stopped
+   inside a packet, and default arms.
 8. Rows 7 and 10 to 14 of the planted-fault table, all in `rtl/xbar`, each
    widen a declaration or a replication by one bit that is never read, so
    each passes the crossbar bench and is proven equivalent (Yosys, every
@@ -327,13 +328,9 @@ Open: see the known issues.
     not run at the top level on a stream with a lost, repeated or reordered
     packet, nor on a stream that another port's generator sent through the
     crossbar.
-14. The release run (`make release` on a clean clone of 2186123,
-    `runs/2026-12-23-release-2186123`) failed in top-all and rates, for the
-    reason of known issue 3 only. Every other part passed, every seed among
-    them. The design changed after it (ff52c63), and no release run has been
-    made on that design: the netlist smoke, the four-state run, coverage,
-    the models, the out-of-context runs of every unit but the crossbar and
-    the planted-fault draw have not run on it. Version 1.0 is not declared.
+14. The release run of 85c69c2 (`runs/2026-12-23-release-85c69c2`) failed
+    in seeds 1 and 3, top-all and rates, for the reasons of known issues 3,
+    4 and 15 only. Version 1.0 is not declared.
 15. With the crossbar change of ff52c63, seeds 1 and 3 miss clk_rx[2]
     (126.47 and 141.10 MHz) on the symbol decoder of lane 8, which synthesis
     of that netlist maps 8 to 9 LUTs deep, against 6 before; the lane RTL
