@@ -128,9 +128,11 @@ Met:
   (table below).
 - Hold is computed outside nextpnr from its SDF (`scripts/hold_report.py`),
   with the clock-tree skew figures of `doc/budgets.rst`, which are assumed.
-  The check fails on twenty bad inputs in the flow tests. Every clock meets
-  it on all four seeds since the flip-flop gutter (2186123); before, clk_core
-  failed by 0.091 to 0.094 ns on every seed.
+  The check fails on twenty bad inputs in the flow tests. Every clock met
+  it on all four seeds of the design of 9700e8e with the flip-flop gutter
+  (2186123); on ff52c63 it ran on seeds 2 and 4, the two whose timing is
+  met, and passed (least 0.079 ns). Before the gutter clk_core failed by
+  0.091 to 0.094 ns on every seed.
 - Planted faults: rows 1 to 6, 8, 9, 15 and 16 are caught, the faults in
   `syn/` by the pack step that they change (`syn/pnr.sh` with
   `PNR_PACK_ONLY=1`); rows 5 and 9 were checked again after the script's
@@ -190,7 +192,7 @@ runs named in the rows repeated):
 | `selftest` | pass (testbench of 0097444 and 6a7ae98, `runs/2026-12-23-selftest-loop`): generators of all three ports checked; port 2 looped at its pins with one upset word reported; then every port's generator looped by its partner into its own checker, one altered word per port reported in SELFTEST_ERRORS and EVENTS bit 7, checked packets forwarded through the crossbar and matched at the next partner |
 | `credit_withhold`, `imitate`, `counter_race`, `register_sweep`, `smoke` | pass |
 | `neg_reset`, `neg_lanekill`, `neg_mirror`, `neg_events` | pass: exactly their planted checks fail |
-| `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, run alone and again in `make coverage` on 8b398f3, not in the release run of 2186123): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
+| `crc_errors`, `neg_crc_errors` | pass (testbench of 430517b, again in the release run of 85c69c2): 12 words per port corrupted after their CRC, each counted and resent; the negative run fails exactly its four planted checks |
 | `tx_phase` | pass, 80 checks (testbench of b9de3bd; on 56cd517 with the RTL of ff52c63, 424 s wall): TX_PHASE changed eight times under the uniform load, both ways round, across the wrap and over 16 steps; every step as the interface reference gives it at the PLL phase port and in bits 12:8, bit 16 clear 1.67 to 3.59 us after the write, lanes out of reset 1.287 to 1.293 us after it; the setting in force does nothing; a second write and a core reset (pin and CONTROL bit 0) during a change behave as the concurrent-requests table gives; every change relinks every port through LINK_RESET, 381 packets lost within reset windows and none outside them |
 | `neg_tx_phase` | pass (testbench of b9de3bd; on 56cd517, 441 s wall): exactly its 17 planted checks fail |
 | `change_aligns_lost` | pass (testbench of c409838; on 56cd517 with the RTL of ff52c63, the same figures as on 9700e8e): both first change ALIGN words lost, resume 3.49 to 4.03 us in both kill directions |
