@@ -210,7 +210,7 @@ top-all (the one-VC rate cases and three two-fault cases, known issues 3
 and 4) and rates (the one-VC uniform cases, known issue 3). The testbench
 build took 2,354 s of it; since 7797fd4 it takes 419 s, and `.ci/run`
 passed on a clean clone of 7797fd4 in 1,230 s beside the release run (2,993
-s on 85c69c2).
+s on 85c69c2), and on a clean clone of 631fede in 1,018 s.
 
 Open: see the known issues.
 
