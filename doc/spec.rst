@@ -502,11 +502,19 @@ repeat waits, the two leave as one NACK without the repeat bit, because the
 partner must then obey it. The transmitter rule for a repeat is given under
 Transmitter and retry.
 
-A NACK is outstanding from when it is sent until a frame numbered E is
-committed. Frames are dropped while one is outstanding, except that
-duplicates still get ACK(E). The retry timer of the partner covers a lost
-NACK. A duplicate is never answered with a NACK, because a lost NACK with a
-full window would otherwise leave both ends waiting on each other.
+A NACK is outstanding from when it is sent until a later SDF numbered E
+starts a frame or a frame numbered E is committed. An SDF numbered E that
+arrives in the same cycle as a NACK is sent, or that itself makes the NACK
+(an SDF inside a frame), does not end it. A NACK marked as a repeat is never
+outstanding, because the partner may take it as an ACK; a marked NACK merged
+with another one leaves unmarked and is outstanding. Frames are dropped
+without a further NACK while one is outstanding, except that duplicates still
+get ACK(E). Once the SDF numbered E has started a frame, a fault in that
+frame is answered with NACK(E) at once, so a resend of frame E that goes
+wrong is asked for again without the retry timer. The retry timer of the
+partner covers a lost NACK. A duplicate is never answered with a NACK,
+because a lost NACK with a full window would otherwise leave both ends
+waiting on each other.
 
 Transmitter and retry
 ~~~~~~~~~~~~~~~~~~~~~
@@ -534,18 +542,19 @@ taken as an ACK, is none. Every later switch of the partner sends its own
 unmarked NACK, and a link reset clears the record of selected SDFs.
 
 A resend of frame E that is corrupted after it was selected, while the
-partner's switch NACK is still outstanding, is not rescued by the repeat,
-which is taken as an ACK. The partner sends no further NACK until a frame E
-is committed, so frame E waits for the retry timer (32 us). This needs two
-faults, a lane loss and a corruption of the resend. The message model
-(``msg_hit*`` runs) finds the same wait and shows what would remove it:
-an outstanding NACK that ends when an SDF numbered E arrives, together with
-a marked NACK that never makes a NACK outstanding. With only the first
-rule the wait returns when the first ALIGN of the answer round is also lost,
-because the late report makes the marked NACK outstanding again. Neither
-rule is part of this design, and a hit on the SDF of the resend itself
-waits for the timer under both. The model sends first-time frames back to
-back and moves its resend pointer as below, and these findings hold there.
+partner's switch NACK was outstanding, is not rescued by the repeat, which is
+taken as an ACK. It is rescued by the receiver: the SDF numbered E of that
+resend ended the outstanding NACK (Receiver), so the corrupted frame gets
+NACK(E) at once and the transmitter resends from E. Both rules of the
+receiver are needed. With only the first, the wait for the retry timer
+returns when the first ALIGN of the answer round is also lost, because the
+late report would make the marked NACK outstanding again after SDF E had
+ended the switch NACK. The message model (``msg_hit*`` runs) shows the wait
+under the earlier rule (a NACK outstanding until a commit, the marked one
+included) and its absence under these rules on one and two VCs. A hit on the
+SDF of the resend itself still waits for the retry timer (32 us), because
+the receiver never sees SDF E and drops the rest of the frame while the NACK
+is outstanding; this needs two faults, a lane loss and that hit.
 
 The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register

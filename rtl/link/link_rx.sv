@@ -228,6 +228,7 @@ module link_rx
   logic        nack_needed;
   logic        crc_error;
   logic [1:0]  sequence_errors;
+  logic        sdf_expected;
 
   // Frames are taken only while up. A map switch acts before a word of the
   // same cycle, so the word meets no frame in progress.
@@ -247,6 +248,7 @@ module link_rx
     nack_needed     = 1'b0;
     crc_error       = 1'b0;
     sequence_errors = 2'd0;
+    sdf_expected    = 1'b0;
 
     if (up) begin
       // sdf: the frame in progress lost its end
@@ -258,6 +260,7 @@ module link_rx
         next_state     = SKIP;
         next_duplicate = 1'b0;
         if (seq_expected && credit_ok) begin
+          sdf_expected   = 1'b1;
           next_state     = ACCEPT;
           next_vc        = word_vc;
           next_count     = '0;
@@ -353,6 +356,10 @@ module link_rx
   // The NACK at a switch and the one at the partner's first report of the
   // new epoch go out even while one is outstanding, because the partner may
   // have discarded the earlier one while it resynchronised.
+  // A NACK is outstanding from when it is sent until an SDF numbered E starts
+  // a frame or a frame E is committed, so that a resend of E that goes wrong
+  // is answered at once. The marked NACK of the report alone is never
+  // outstanding, because the partner may take it as an ACK.
   logic nack_now;
   logic nack_other;
 
@@ -382,8 +389,10 @@ module link_rx
           expected <= expected + 8'd1;
         if (commit)
           nack_outstanding <= 1'b0;
-        else if (nack_now)
+        else if (up && nack_other)
           nack_outstanding <= 1'b1;
+        else if (sdf_expected)
+          nack_outstanding <= 1'b0;
         if (commit || duplicate_seen)
           ack_due <= 1'b1;
         else if (ack_sent)

@@ -411,6 +411,8 @@ void Link::receive(const Word& word, Kind kind) {
       break;
     }
     case Kind::sdf: {
+      // a NACK sent for this SDF's own framing error stays outstanding
+      bool was_outstanding = nack_outstanding;
       // SDF inside a frame, a duplicate's included
       if (rx_in_frame || (rx_skipping && rx_duplicate)) {
         stats.sequence_errors++;
@@ -421,6 +423,9 @@ void Link::receive(const Word& word, Kind kind) {
       rx_skipping = true;
       rx_duplicate = false;
       if (sequence == expected) {
+        // an SDF numbered E ends the outstanding NACK, so that a resend of E
+        // that goes wrong is answered at once
+        if (was_outstanding) nack_outstanding = false;
         rx_in_frame = true;
         rx_skipping = false;
         rx_frame.vc = word.byte(1) & 7;
@@ -575,10 +580,11 @@ void Link::map_switch() {
 
 void Link::epoch_reported() {
   if (!up()) return;
-  // merged into a NACK already due for another reason, it goes out unmarked
+  // merged into a NACK already due for another reason, it goes out unmarked;
+  // the marked NACK alone is never outstanding, since the far end may take it
+  // as an ACK, and a merged one is outstanding already
   nack_repeat = !nack_due || nack_repeat;
   nack_due = true;
-  nack_outstanding = true;
   stats.epoch_nacks++;
 }
 

@@ -79,7 +79,7 @@ module link_rx_smoke_tb;
   int    errors = 0;
   int    steps  = 0;
 
-  localparam int STEPS = 32;
+  localparam int STEPS = 35;
 
   function automatic bit planted(input string name);
     return fault == name;
@@ -725,23 +725,42 @@ module link_rx_smoke_tb;
     if (!planted("no_switch"))
       send_frame(seq_a, -1, 1'b0, -1, 12);
     check_step("map switch", 0, 0, 1, 1);
+    // SDF E ends the outstanding NACK, so the bad resend is answered at
+    // once; the switch then sends its own NACK
     send_frame(seq_a, 2);
     map_switch();
     idle(2);
-    check_step("map switch with a NACK outstanding", 1, 0, 1, 1);
+    check_step("map switch after a bad resend", 1, 0, 2, 1);
 
     // the partner's first report of the new epoch: NACK at once, with one
-    // outstanding, and no resend; the NACK stays outstanding
+    // outstanding, and no resend; the switch NACK stays outstanding, the
+    // marked one is never outstanding, and SDF E ends the switch NACK, so a
+    // bad frame E after the report is answered with a NACK
     partner_reported();
     if (report_delay > 3)
       fail($sformatf("NACK request %0d cycles after the report", report_delay));
     check_step("report with a NACK outstanding", 0, 0, 1, 0);
     send_frame(seq_a, 2);
-    check_step("bad frame after the report", 1, 0, 0);
+    check_step("bad frame after the report", 1, 0, 1);
     send_frame(seq_a);
     next_seq = seq_a + 1;
     check_step("after the switch", 0, 0, 0);
     check_delivered("after the switch");
+
+    // a report with nothing outstanding: the marked NACK alone makes no NACK
+    // outstanding, so a framing error after it is answered at once
+    partner_reported();
+    check_step("report with nothing outstanding", 0, 0, 1, 0);
+    put(32'hDEAD_BEEF, 1'b0);
+    idle(2);
+    check_step("data outside a frame after the report", 0, 1, 1);
+    add_packet(2, 20);
+    seq_a = take_frame(2);
+    next_seq = seq_a;
+    send_frame(seq_a);
+    next_seq = seq_a + 1;
+    check_step("after the report", 0, 0, 0);
+    check_delivered("after the report");
 
     // framing errors: data outside a frame, an SDF inside a frame, an empty
     // frame, a frame over 64 words, an EDF outside a frame
@@ -758,7 +777,8 @@ module link_rx_smoke_tb;
     put(sent_words[seq_a % 256][1], 1'b0);
     send_frame(seq_a);
     next_seq = seq_a + 1;
-    check_step("SDF inside a frame, NACK outstanding", 0, 1, 0);
+    // the first SDF E ended the NACK of the data outside a frame
+    check_step("SDF inside a frame after SDF E", 0, 1, 1);
     check_delivered("SDF inside a frame");
     add_packet(0, 252);
     seq_a = take_frame(0);
