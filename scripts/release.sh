@@ -1,7 +1,9 @@
 #!/bin/bash
 # Every release result from committed files, then one record in runs/.
 # Each part has its own log and status; a part that fails or cannot run
-# fails the release, and the record is written either way.
+# fails the release, and the record is written either way. The seeds are
+# the exception: the closure part passes when the committed seed and one
+# other meet every clock, hold and crossing and all four were reported.
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
@@ -52,9 +54,15 @@ group "common-faults env COMMON_FAULTS=all bash tests/unit/common/run.sh" \
       "seed-3 make --no-print-directory seed-3" "seed-4 make --no-print-directory seed-4" \
       "mutants make --no-print-directory mutants" "ooc make --no-print-directory ooc" \
       "fourstate make --no-print-directory fourstate"
+committed=$(make -s --no-print-directory print-seed)
+part closure python3 scripts/closure_verdict.py "$work/parts.txt" "$build/pnr" "$committed"
 wait "$top_all"
 part rates make --no-print-directory rates
 wait "$netlist" "$model" "$coverage"
+
+# a seed's own miss is judged by the closure part; every other part must pass
+failed=$(grep -v '^seed-' "$work/parts.txt" | grep FAIL | cut -d' ' -f1 | xargs)
+missed_seeds=$(grep '^seed-' "$work/parts.txt" | grep FAIL | cut -d' ' -f1 | xargs)
 
 mkdir -p "$record"
 excerpt() {
@@ -79,6 +87,7 @@ excerpt() {
     excerpt "Seed $seed, place and route" "$build/pnr/seed$seed/summary.txt" 12
     excerpt "Seed $seed, hold and crossings" "$work/seed-$seed.log" 14
   done
+  excerpt "Closure (committed seed and one other, all four reported)" "$work/closure.log" 8
   excerpt "Top-level scenarios" "$work/top-all.log" 50
   excerpt "Full-length rates" "$build/rates_table.txt" 60
   excerpt "Coverage" "$work/coverage.log" 8
@@ -88,15 +97,18 @@ excerpt() {
   excerpt "Message models" "$work/model.log" 10
   excerpt "Out-of-context runs" "$work/ooc.log" 30
   echo
-  if grep -q FAIL "$work/parts.txt"; then
-    echo "Result: the release FAILED in: $(grep FAIL "$work/parts.txt" | cut -d' ' -f1 | xargs)."
+  if [ -n "$missed_seeds" ]; then
+    echo "Seeds that missed a clock, hold or a crossing: $missed_seeds. The sign-off needs"
+    echo "the committed seed and one other, all four reported, which the closure part judges."
+  fi
+  if [ -n "$failed" ]; then
+    echo "Result: the release FAILED in: $failed."
   else
     echo "Result: every part passed."
   fi
 } > "$record/README.md"
-committed=$(make -s --no-print-directory print-seed)
 [ -f "$build/pnr/seed$committed/placement.png" ] && cp "$build/pnr/seed$committed/placement.png" "$record/placement.png"
 
 cat "$work/parts.txt"
 echo "release record: $record/README.md"
-! grep -q FAIL "$work/parts.txt"
+[ -z "$failed" ]

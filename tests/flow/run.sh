@@ -119,5 +119,22 @@ else
   echo "MISS coverage report cases"; misses=$((misses + 1))
 fi
 
+# the release's closure verdict: committed seed and one other met, all four reported
+cases=$root/tests/cases/flow/closure
+for case in good committed_missed no_other unreported garbled; do
+  if python3 "$root/scripts/closure_verdict.py" "$cases/$case/parts.txt" "$cases/$case/pnr" 4 > "$work.closure_$case.log" 2>&1; then
+    result=pass
+  else
+    result=fail
+  fi
+  wanted=fail
+  [ "$case" = good ] && wanted=pass
+  if [ "$result" = "$wanted" ]; then
+    echo "ok   closure verdict on $case: $result"
+  else
+    echo "MISS closure verdict on $case: $result, expected $wanted (see $work.closure_$case.log)"; misses=$((misses + 1))
+  fi
+done
+
 [ "$misses" -eq 0 ] && echo "flow: all expectations met"
 [ "$misses" -eq 0 ]
