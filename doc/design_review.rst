@@ -285,7 +285,11 @@ for loss, duplication and order, and the findings below.
        second needs its own review.
      - message model ``msg_hit_no_timer`` and ``msg_hit_unmarked_no_timer``
        (the case, failing to drain without the timer as expected),
-       ``msg_hit`` (no loss with the timer); top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
+       ``msg_hit`` (no loss with the timer); link bench ``sdf_ends_nack``,
+       ``ahead_held``, ``duplicate_held`` and ``sdf_inside_held`` (the SDF
+       numbered E ends the NACK, and a frame numbered E + 1, a duplicate or
+       an SDF E that is itself a framing error does not), which pass on the receiver of e706041
+       and fail on the one before it; top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
        after a 255-symbol burst at the partner's receiver); top-level
        ``resend_corrupted`` (testbench of c409838), the partner's resend of
        E hit in its EDF after the router's switch: the router counts a CRC
@@ -312,7 +316,12 @@ for loss, duplication and order, and the findings below.
        built; until then the specification states the 32 us case.
      - message model ``msg_hit_no_timer_no_align_loss`` (the case) and
        ``msg_hit_fault_end_next_sdf`` (planted, fails); link bench
-       ``reported_timer``; top-level ``resend_corrupted_marked``
+       ``reported_resend_hit`` (NACK(E) within 8 cycles of the error and
+       frame E committed within 159 cycles without a retry timeout, with
+       the report before and after SDF E reaches the receiver),
+       ``marked_alone`` and ``marked_merged``, which pass on the receiver of
+       e706041 and fail on the one before it; top-level
+       ``resend_corrupted_marked``
        (testbench of c409838), the router's resend of E hit in its EDF at
        the partner: the marked NACK reaches the router 0.61 and 0.59 us
        after that copy's SDF and acts as an ACK, the router's retry timer

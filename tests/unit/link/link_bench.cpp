@@ -202,6 +202,32 @@ void Channel::push(Word word, int64_t cycle) {
     frame_open = false;
   }
 
+  // the word that shows a hit made earlier
+  int64_t arrival = cycle + config.delay;
+  if ((hit_watch == hit_flip && word.control && (code == code_edf || code == code_abort)) ||
+      ((hit_watch == hit_edf || hit_watch == hit_abort) && word.control && code == code_sdf) ||
+      (hit_watch == hit_sdf && !word.control)) {
+    fault_arrival = hit_watch == hit_flip && code == code_abort ? -1 : arrival;
+    hit_watch = hit_none;
+  }
+
+  // timed hits
+  if (hit == hit_flip && !word.control && frame_open) {
+    word.data ^= 1u << 13;
+    hit = hit_none;
+    hit_watch = hit_flip;
+    hit_arrival = arrival;
+    fault_arrival = -1;
+  } else if (word.control && ((hit == hit_edf && code == code_edf) || (hit == hit_abort && code == code_abort) ||
+                               (hit == hit_sdf && code == code_sdf && (hit_number < 0 || byte2 == hit_number)))) {
+    hit_watch = hit;
+    hit = hit_none;
+    hit_arrival = arrival;
+    fault_arrival = -1;
+    lost++;
+    return;
+  }
+
   // random faults
   if (config.loss_chance > 0 && std::uniform_real_distribution<double>(0, 1)(rng) < config.loss_chance) {
     lost++;
@@ -213,6 +239,7 @@ void Channel::push(Word word, int64_t cycle) {
   } else if (!word.control && corrupt_data > 0) {
     corrupt_data--;
     corrupt(word);
+    hit_arrival = fault_arrival = arrival;
   } else if (config.corrupt_chance > 0 &&
              std::uniform_real_distribution<double>(0, 1)(rng) < config.corrupt_chance) {
     corrupt(word);
@@ -944,28 +971,50 @@ void TxMonitor::tick(int64_t cycle) {
 
 void RxMonitor::reset() {
   expected = 0;
-  nack_out = false;
+  outstanding = none;
   in_frame = false;
-  cause = false;
+  permitted_at = required_at = -1;
+  report_waiting = false;
+  unmarked_at = ended_at = sdf_expected_at = -1;
   waiting_ack.clear();
 }
 
-void RxMonitor::set_cause() {
-  if (!nack_out && break_mode != "nack") cause = true;
+// a fault that the receiver answers with NACK(E) unless one is outstanding; an uncertain one may
+// also be taken as no fault
+void RxMonitor::fault(int64_t cycle, bool certain) {
+  if (break_mode == "nack" || outstanding == held) return;
+  if (permitted_at < 0) permitted_at = cycle;
+  if (certain && outstanding == none && required_at < 0) {
+    required_at = cycle;
+    required_slots = 0;
+  }
 }
 
-void RxMonitor::discard_frame(int64_t) { in_frame = false; }
+void RxMonitor::sdf_expected(int64_t cycle, bool certain) {
+  ended_at = cycle;
+  if (!certain || cycle == unmarked_at) {
+    if (outstanding == held) outstanding = unsure;
+  } else {
+    outstanding = none;
+  }
+}
 
 void RxMonitor::switched(int64_t cycle) {
   in_frame = false;
-  if (break_mode != "nack") cause = true;
+  if (break_mode != "nack") {
+    if (permitted_at < 0) permitted_at = cycle;
+    if (required_at < 0) {
+      required_at = cycle;
+      required_slots = 0;
+    }
+  }
   switch_at = cycle;
   first_commit_after_switch = -1;
   nack_after_switch = -1;
 }
 
 void RxMonitor::reported(int64_t cycle) {
-  if (break_mode != "nack") cause = true;
+  if (break_mode != "nack") report_waiting = true;
   report_at = cycle;
   nack_after_report = -1;
   expected_at_report = expected;
@@ -981,14 +1030,15 @@ void RxMonitor::received(const Word &word, int64_t cycle) {
       bad = true;
       crc_possible++;
       if (seq == expected && !duplicate) crc_definite++;
-      if (!duplicate) set_cause();
+      if (!duplicate) fault(cycle, true);
     }
     return;
   }
   if (!word.control) {
     if (!in_frame) {
       sequence_possible++;
-      set_cause();
+      outside_words++;
+      fault(cycle, true);
       return;
     }
     if (bad) return;
@@ -998,15 +1048,20 @@ void RxMonitor::received(const Word &word, int64_t cycle) {
       bad = true;
       sequence_possible++;
       crc_possible++;
-      if (!duplicate) set_cause();
+      if (!duplicate) fault(cycle, true);
     }
     return;
   }
   switch (code) {
-    case code_sdf:
-      if (in_frame) {
+    case code_sdf: {
+      // an SDF inside a good frame is a framing error of its own; inside a discarded frame or a duplicate
+      // it may count as one or not, and may end the NACK or not, so neither is required
+      bool inside = in_frame;
+      bool clear_fault = inside && !bad && !duplicate;
+      Outstanding before = outstanding;
+      if (inside) {
         sequence_possible++;
-        set_cause();
+        fault(cycle, clear_fault);
       }
       in_frame = true;
       bad = false;
@@ -1017,7 +1072,15 @@ void RxMonitor::received(const Word &word, int64_t cycle) {
       duplicate = uint8_t(expected - seq) >= 1 && uint8_t(expected - seq) <= kWindow;
       if (seq != expected) sequence_possible++;
       if (duplicate) waiting_ack.push_back(cycle);
+      if (seq == expected) {
+        sdf_expected_at = cycle;
+        if (!inside)
+          sdf_expected(cycle, true);
+        else if (!(clear_fault && before == none))
+          sdf_expected(cycle, false);
+      }
       return;
+    }
     case code_edf: {
       if (!in_frame) return;
       in_frame = false;
@@ -1029,15 +1092,16 @@ void RxMonitor::received(const Word &word, int64_t cycle) {
       } else if (!crc_good) {
         crc_possible++;
         if (seq == expected) crc_definite++;
-        set_cause();
+        fault(cycle, true);
       } else if (seq == expected) {
         if (!(break_mode == "ack" && commits == 0)) expected++;
-        nack_out = false;
+        ended_at = cycle;
+        outstanding = cycle == unmarked_at && outstanding != none ? unsure : none;
         commits++;
         last_commit = cycle;
         if (switch_at >= 0 && first_commit_after_switch < 0) first_commit_after_switch = cycle;
       } else {
-        set_cause();
+        fault(cycle, true);
       }
       return;
     }
@@ -1053,38 +1117,70 @@ void RxMonitor::sent(const Word &word, int64_t cycle) {
   if (!word.control || byte_of(word.data, 0) != code_ack) return;
   uint8_t number = byte_of(word.data, 1);
   bool nack = byte_of(word.data, 2) & 1;
+  bool marked = byte_of(word.data, 2) & 2;
   uint8_t ahead = number - expected;
   if (ahead >= 1 && ahead < 128)
     report->error(cycle, "ack", name + (nack ? " NACK(" : " ACK(") + std::to_string(number) +
                                     ") ahead of the frames committed (E = " + std::to_string(expected) + ")");
-  if (nack) {
-    nacks.push_back({cycle, number, byte_of(word.data, 2)});
-    if (!cause)
-      report->error(cycle, "dup_nack", name + " NACK(" + std::to_string(number) +
-                                           ") without an erroneous word, bad frame, framing error or map switch "
-                                           "since the last NACK (duplicates seen " +
-                                           std::to_string(duplicates) + ")");
-    cause = false;
-    nack_out = true;
-    if (switch_at >= 0 && nack_after_switch < 0 && cycle >= switch_at) nack_after_switch = cycle;
-    if (report_at >= 0 && nack_after_report < 0 && cycle >= report_at) {
-      nack_after_report = cycle;
-      nack_after_report_seq = number;
-      expected_at_nack = expected;
-    }
-  } else {
+  if (!nack) {
     duplicates_acked += waiting_ack.size();
     waiting_ack.clear();
+    return;
+  }
+
+  if (marked) {
+    // a repeat makes nothing outstanding and leaves a fault waiting for its own NACK
+    if (!report_waiting)
+      report->error(cycle, "dup_nack", name + " NACK(" + std::to_string(number) +
+                                           ") marked as a repeat without ml_tx_reported since the last NACK");
+    report_waiting = false;
+  } else {
+    if (permitted_at < 0 && !report_waiting)
+      report->error(cycle, "dup_nack",
+                    name + " NACK(" + std::to_string(number) +
+                        ") without an erroneous word, bad frame, framing error or map switch since the last NACK "
+                        "(duplicates seen " + std::to_string(duplicates) +
+                        (outstanding == held ? ", a NACK outstanding" : "") + ")");
+    if (required_at >= 0) {
+      required_nacks++;
+      worst_nack_slots = std::max(worst_nack_slots, required_slots + 1);
+    }
+    int64_t reason = permitted_at >= 0 ? permitted_at : report_waiting ? report_at : cycle;
+    outstanding = ended_at >= reason ? unsure : held;
+    permitted_at = required_at = -1;
+    report_waiting = false;
+    unmarked_at = cycle;
+  }
+  nacks.push_back({cycle, number, byte_of(word.data, 2), outstanding});
+  if (switch_at >= 0 && nack_after_switch < 0 && cycle >= switch_at) nack_after_switch = cycle;
+  if (report_at >= 0 && nack_after_report < 0 && cycle >= report_at) {
+    nack_after_report = cycle;
+    nack_after_report_seq = number;
+    expected_at_nack = expected;
   }
 }
 
-void RxMonitor::tick(int64_t cycle) {
+void RxMonitor::tick(int64_t cycle, bool line_ready) {
   int64_t window = break_mode == "dupack" ? 0 : kDupAckWindow;
   while (!waiting_ack.empty() && cycle - waiting_ack.front() > window) {
     report->error(cycle, "dup_ack", name + " duplicate frame starting at cycle " +
                                         std::to_string(waiting_ack.front()) + " not answered by an ACK within " +
                                         std::to_string(window) + " cycles");
     waiting_ack.pop_front();
+  }
+
+  // a fault with no NACK outstanding, or a map switch, gets its NACK in the first few line slots
+  if (required_at >= 0 && cycle > required_at && line_ready) {
+    required_slots++;
+    int64_t limit = break_mode == "nacklate" ? 0 : kNackSlots;
+    if (required_slots >= limit) {
+      report->error(cycle, "nack_due", name + " no NACK(" + std::to_string(expected) + ") in the " +
+                                           std::to_string(limit) + " line slots after the fault at cycle " +
+                                           std::to_string(required_at) + " with none outstanding");
+      // the receiver evidently holds a NACK, so later faults are not counted against it again
+      required_at = -1;
+      outstanding = unsure;
+    }
   }
 }
 
@@ -1329,7 +1425,7 @@ void Bench::step() {
     } else {
       up_cycles[e]++;
     }
-    rx[e].tick(cycle);
+    rx[e].tick(cycle, channel[e].ready());
     up_last[e] = now_up;
     while (!session_pending[e].empty() && cycle - session_pending[e].front().first > kUpLag) {
       report.error(session_pending[e].front().first, "session", session_pending[e].front().second);

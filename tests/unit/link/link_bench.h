@@ -25,6 +25,7 @@ constexpr int64_t kUpGrace = 2;         // words already offered when up falls
 constexpr int64_t kUpLag = 8;           // handshake complete to up asserted
 constexpr int64_t kResetGrace = 2;      // rst or disconnect to up low
 constexpr int64_t kNackAtOnce = 8;      // map switch to its NACK taken by the channel
+constexpr int64_t kNackSlots = 8;       // fault with no NACK outstanding to its NACK, in ready line slots
 constexpr int64_t kAbortGrace = 6;      // NACK received to the frame in progress ending, in words or cycles
 constexpr int64_t kDupAckWindow = 300;  // duplicate frame to the next ACK
 constexpr int64_t kRepeatSlack = 15;    // tolerance on the 4 us LINK_RESET repeat
@@ -143,6 +144,15 @@ class Channel {
   int splice = 0;  // 1: drop the next EDF_ABORT if it ends the frame, 2: then drop the next SDF
   int64_t spliced = 0;
   bool drop_acks = false;
+
+  // one-shot hit on the next word of its kind: a bit flipped in a data word without an error flag
+  // (a bad CRC-16), a lost EDF or EDF_ABORT, or the lost SDF numbered hit_number (any if -1); corrupt_data
+  // is timed too
+  enum Hit { hit_none, hit_flip, hit_edf, hit_abort, hit_sdf };
+  Hit hit = hit_none;
+  int hit_number = -1;
+  int64_t hit_arrival = -1;    // when the word hit reaches the far end, or would have
+  int64_t fault_arrival = -1;  // when the first word that shows the fault reaches it
   int64_t break_after = -1;
   std::string break_mode;
 
@@ -170,6 +180,7 @@ class Channel {
   bool switch_pending = false;
   bool frame_open = false;
   uint16_t crc_in = 0, crc_out = 0;
+  Hit hit_watch = hit_none;
 
   void corrupt(Word &word);
   void enqueue(const Word &word, int64_t cycle);
@@ -371,17 +382,27 @@ class RxMonitor {
   Report *report = nullptr;
   std::string break_mode;
 
+  // a NACK is held from its departure until a later SDF numbered E or a commit of E; where the ports
+  // cannot order the receiver's own request against an SDF numbered E, the mirror is unsure
+  enum Outstanding { none, held, unsure };
+  Outstanding outstanding = none;
+  bool nack_out() const { return outstanding != none; }
+
   uint8_t expected = 0;
-  bool nack_out = false;
   int64_t commits = 0, duplicates = 0, crc_definite = 0, crc_possible = 0, sequence_possible = 0;
+  int64_t outside_words = 0;
   int64_t last_commit = -1;
   int64_t switch_at = -1, first_commit_after_switch = -1, nack_after_switch = -1;
   int64_t duplicates_acked = 0;
   int64_t report_at = -1, nack_after_report = -1;
   int nack_after_report_seq = -1, expected_at_nack = -1, expected_at_report = -1;
+  int64_t sdf_expected_at = -1;  // last SDF numbered E that started a frame
+  int64_t ended_at = -1;         // last SDF numbered E or commit that may have ended a NACK
+  int64_t required_nacks = 0, worst_nack_slots = 0;
   struct SentNack {
     int64_t cycle;
     uint8_t number, byte2;
+    Outstanding after;
   };
   std::vector<SentNack> nacks;
 
@@ -390,16 +411,21 @@ class RxMonitor {
   void switched(int64_t cycle);
   void reported(int64_t cycle);
   void sent(const Word &word, int64_t cycle);
-  void tick(int64_t cycle);
+  void tick(int64_t cycle, bool line_ready);
 
  private:
-  bool in_frame = false, bad = false, duplicate = false, cause = false;
+  bool in_frame = false, bad = false, duplicate = false;
   uint8_t seq = 0;
   int vc = 0, words = 0;
   uint16_t crc = 0;
+  int64_t permitted_at = -1;  // first reason for a NACK since the last unmarked one
+  int64_t required_at = -1;   // first fault with no NACK outstanding, or a map switch
+  int64_t required_slots = 0;
+  bool report_waiting = false;
+  int64_t unmarked_at = -1;
   std::deque<int64_t> waiting_ack;
-  void discard_frame(int64_t cycle);
-  void set_cause();
+  void fault(int64_t cycle, bool certain);
+  void sdf_expected(int64_t cycle, bool certain);
 };
 
 struct Upset {

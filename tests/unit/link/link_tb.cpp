@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
@@ -175,13 +176,20 @@ static bool faults(Bench &bench, const std::string &name, double corrupt, double
   int64_t resent = bench.events[0][ev_frame_resent] + bench.events[1][ev_frame_resent];
   if ((corrupt > 0 || loss > 0) && (resent == 0 || (corrupt > 0 && crc == 0)))
     bench.report.error(bench.cycle, "scenario", "faults injected but no CRC error or resend counted");
+  int64_t unsure = 0;
+  for (int e = 0; e < 2; e++)
+    for (const auto &nack : bench.rx[e].nacks) unsure += nack.after == RxMonitor::unsure;
   return verdict(bench, name,
                  format("%lld cycles, words corrupted %lld, lost %lld; CRC errors %lld, sequence errors %lld, "
-                        "frames resent %lld, NACKs %lld, retry timeouts %lld; %s",
+                        "frames resent %lld, NACKs %lld (%lld for a fault with none outstanding, at most %lld line "
+                        "slots after it; %lld with an SDF numbered E or a commit in flight), retry timeouts %lld; %s",
                         (long long)bench.cycle, (long long)corrupted, (long long)lost, (long long)crc,
                         (long long)(bench.events[0][ev_sequence_error] + bench.events[1][ev_sequence_error]),
                         (long long)resent,
                         (long long)(bench.events[0][ev_nack_sent] + bench.events[1][ev_nack_sent]),
+                        (long long)(bench.rx[0].required_nacks + bench.rx[1].required_nacks),
+                        (long long)std::max(bench.rx[0].worst_nack_slots, bench.rx[1].worst_nack_slots),
+                        (long long)unsure,
                         (long long)(bench.events[0][ev_retry_timeout] + bench.events[1][ev_retry_timeout]),
                         delivery_text(bench).c_str()));
 }
@@ -891,7 +899,7 @@ static bool reported(Bench &bench, const std::string &name) {
   bench.channel[1].drop_nacks = 1;
   bench.run_until([&] { return bench.tx[1].nacks_sent > nacks; }, 2000);
   bench.run(300);
-  if (!bench.rx[1].nack_out || bench.tx[1].nacks_sent != nacks + 1)
+  if (!bench.rx[1].nack_out() || bench.tx[1].nacks_sent != nacks + 1)
     bench.report.error(bench.cycle, "scenario", "B has no single NACK outstanding before the strobe");
   int64_t commits = bench.rx[1].commits;
 
@@ -1001,6 +1009,11 @@ struct Reaction {
 static void long_frames(Bench &bench) {
   bench.source[0].config.min_length = bench.source[0].config.max_length = kMaxLength;
   bench.source[1].config.enabled = false;
+}
+
+// long packets from A, so that its frames have 64 data words, and random traffic from B
+static void long_frames_at_a(Bench &bench) {
+  bench.source[0].config.min_length = bench.source[0].config.max_length = kMaxLength;
 }
 
 // what A does in the cycles after a forged NACK
@@ -1235,7 +1248,7 @@ static bool mark_sent(Bench &bench, const std::string &name) {
         bench.channel[0].corrupt_data = 1;
         bench.run_until([&] { return bench.tx[1].nacks_sent > nacks; }, 2000);
         bench.run(2);
-        if (!bench.rx[1].nack_out) bench.report.error(bench.cycle, "scenario", "no NACK outstanding at B");
+        if (!bench.rx[1].nack_out()) bench.report.error(bench.cycle, "scenario", "no NACK outstanding at B");
       }
       int64_t from = bench.cycle;
       switch (kind) {
@@ -1287,55 +1300,652 @@ static bool mark_sent(Bench &bench, const std::string &name) {
                         checked, delivery_text(bench).c_str()));
 }
 
-// the resend of B's E corrupted after A selected it, with B's switch NACK outstanding: the marked NACK is
-// taken as an ACK and only A's retry timer recovers the frame
-static bool reported_timer(Bench &bench, const std::string &name) {
+// faults in A's frames at B and B's answer
+
+enum FrameFault { fault_word, fault_crc, fault_edf, fault_sdf, fault_abort };
+static const char *const kFaultNames[5] = {"erroneous word", "bad CRC-16", "lost EDF", "lost SDF", "lost EDF_ABORT"};
+
+// on A's line, in the next data word, EDF or SDF that A sends
+static void hit(Bench &bench, int kind, int number = -1) {
+  Channel &line = bench.channel[0];
+  line.hit_arrival = line.fault_arrival = -1;
+  line.hit_number = number;
+  switch (kind) {
+    case fault_word: line.corrupt_data = 1; break;
+    case fault_crc: line.hit = Channel::hit_flip; break;
+    case fault_edf: line.hit = Channel::hit_edf; break;
+    case fault_sdf: line.hit = Channel::hit_sdf; break;
+    case fault_abort: line.hit = Channel::hit_abort; break;
+  }
+}
+
+// B's NACKs after a cycle and up to another
+static std::vector<RxMonitor::SentNack> nacks_between(Bench &bench, int64_t from, int64_t to) {
+  std::vector<RxMonitor::SentNack> found;
+  for (const auto &nack : bench.rx[1].nacks)
+    if (nack.cycle > from && nack.cycle <= to) found.push_back(nack);
+  return found;
+}
+
+struct Answer {
+  int64_t fault = -1, nack = -1;
+  int expected = -1, count = 0;
+  RxMonitor::SentNack first{};
+};
+
+// run until the word that shows the hit has reached B
+static int64_t shown_at_b(Bench &bench, int64_t limit) {
+  const Channel &line = bench.channel[0];
+  bench.run_until([&] { return line.fault_arrival >= 0 && bench.cycle > line.fault_arrival; }, limit);
+  return line.fault_arrival;
+}
+
+// run until the word that shows the hit has reached B and the at-once bound has passed
+static Answer answer_hit(Bench &bench, int64_t limit) {
+  const Channel &line = bench.channel[0];
+  Answer answer;
+  if (!bench.run_until([&] { return line.fault_arrival >= 0 && bench.cycle > line.fault_arrival; }, limit))
+    return answer;
+  answer.fault = line.fault_arrival;
+  answer.expected = bench.rx[1].expected;
+  bench.run_until([&] { return bench.cycle > answer.fault + kNackAtOnce; }, kNackAtOnce + 2);
+  auto found = nacks_between(bench, answer.fault, answer.fault + kNackAtOnce);
+  answer.count = int(found.size());
+  if (!found.empty()) {
+    answer.first = found[0];
+    answer.nack = found[0].cycle;
+  }
+  return answer;
+}
+
+// one unmarked NACK(E) within the at-once bound of the word that shows the fault
+static bool check_at_once(Bench &bench, const Answer &answer, const std::string &what) {
+  if (answer.fault < 0) {
+    bench.report.error(bench.cycle, "scenario", what + ": the hit was not made or not shown at B");
+    return false;
+  }
+  int64_t at_once = bench.break_mode == "resendnack" ? 0 : kNackAtOnce;
+  bool good = answer.count == 1 && !(answer.first.byte2 & 2) && answer.first.number == answer.expected &&
+              answer.nack - answer.fault <= at_once;
+  if (!good)
+    bench.report.error(bench.cycle, "resend_nack",
+                       format("%s: B sent %d NACKs in the %lld cycles after the fault reached it at cycle %lld "
+                              "(E = %d), expected one unmarked NACK(%d)%s",
+                              what.c_str(), answer.count, (long long)at_once, (long long)answer.fault,
+                              answer.expected, answer.expected,
+                              answer.count ? format(", first NACK(%d) byte 2 %d after %lld cycles", answer.first.number,
+                                                    answer.first.byte2, (long long)(answer.nack - answer.fault))
+                                                 .c_str()
+                                           : ""));
+  return good;
+}
+
+// fault at B to frame E committed: NACK at once, the line to A, A's abort, then EDF_ABORT, one ACK or FCT,
+// SDF, 64 data words and EDF at the line's rate, and the line back to B
+static int64_t recovery_bound(const Bench &bench) {
+  const ChannelConfig &line = bench.channel[0].config;
+  int64_t words = 1 + 1 + 1 + kMaxFrame + 1;
+  return kNackAtOnce + 2 * line.delay + kAbortGrace + (words * line.rate_den + line.rate_num - 1) / line.rate_num;
+}
+
+// the SDFs that A sends once B's NACK has reached it
+static void watch_resend(Bench &bench, const Answer &answer) {
+  if (answer.nack < 0) return;
+  bench.tx[0].sdf_seen.clear();
+  bench.tx[0].sdf_after = answer.nack + bench.channel[1].config.delay - 1;
+}
+
+// an SDF that reaches the line within the abort grace was selected before the NACK took effect
+static void check_obeyed(Bench &bench, const Answer &answer, const std::string &what) {
+  TxMonitor &tx = bench.tx[0];
+  if (answer.nack >= 0) {
+    int64_t arrival = answer.nack + bench.channel[1].config.delay;
+    uint8_t number = uint8_t(answer.expected);
+    auto &seen = tx.sdf_seen;
+    bool early = !seen.empty() && seen[0].first <= arrival + kAbortGrace;
+    bool obeyed = (!seen.empty() && seen[0].second == number) ||
+                  (early && seen.size() > 1 && seen[1].second == number);
+    if (!obeyed)
+      bench.report.error(bench.cycle, "obey",
+                         format("%s: A's first SDF after B's NACK(%d) reached it is %d", what.c_str(), number,
+                                seen.empty() ? -1 : seen[0].second));
+  }
+  tx.sdf_after = -1;
+}
+
+// A resends frame E at once on B's NACK, and B commits it without a retry timeout within the bound
+static int64_t recover(Bench &bench, const Answer &answer, const std::string &what, bool watched = false) {
+  if (answer.fault < 0) return -1;
+  uint8_t number = uint8_t(answer.expected);
+  int64_t timeouts = bench.events[0][ev_retry_timeout];
+  if (!watched) watch_resend(bench, answer);
+  bench.run_until([&] { return bench.rx[1].expected != number; }, 2400 + 1200);
+  int64_t committed = bench.rx[1].expected != number ? bench.rx[1].last_commit - answer.fault : -1;
+  int64_t bound = bench.break_mode == "resendbound" ? 10 : recovery_bound(bench);
+  if (bench.events[0][ev_retry_timeout] != timeouts)
+    bench.report.error(bench.cycle, "timer", format("%s: A's retry timer expired before frame %d was committed",
+                                                    what.c_str(), number));
+  if (committed < 0 || committed > bound)
+    bench.report.error(bench.cycle, "resend_bound",
+                       format("%s: frame %d committed at B %lld cycles after the fault, bound %lld", what.c_str(),
+                              number, (long long)committed, (long long)bound));
+  check_obeyed(bench, answer, what);
+  return committed;
+}
+
+// no unmarked NACK from B after the one that made a NACK outstanding, until SDF E reaches B; a marked one
+// answers a report and may leave at any time
+static void check_held(Bench &bench, int64_t nacked, int64_t until, const std::string &what) {
+  int64_t from = bench.break_mode == "heldnack" ? nacked - 1 : nacked;
+  auto found = nacks_between(bench, from, until);
+  auto marked = [](const RxMonitor::SentNack &nack) { return (nack.byte2 & 2) != 0; };
+  found.erase(std::remove_if(found.begin(), found.end(), marked), found.end());
+  if (!found.empty())
+    bench.report.error(bench.cycle, "held",
+                       format("%s: B sent NACK(%d) at cycle %lld with the NACK of cycle %lld outstanding and no SDF "
+                              "numbered E before cycle %lld",
+                              what.c_str(), found[0].number, (long long)found[0].cycle, (long long)nacked,
+                              (long long)until));
+}
+
+// B's single NACK for a hit on a first-time frame, taken by the channel or lost on it
+static int64_t first_nack(Bench &bench, int kind, bool lose, const std::string &what, int *number) {
+  int frame = frame_in_progress(bench, 10, 1);
+  bench.channel[1].drop_nacks = lose ? 1 : 0;
+  hit(bench, kind);
+  Answer answer = answer_hit(bench, 3000);
+  *number = answer.expected;
+  if (frame < 0 || answer.count != 1 || (answer.first.byte2 & 2) || answer.first.number != answer.expected) {
+    bench.report.error(bench.cycle, "scenario",
+                       format("%s: no single unmarked NACK from B for the %s in frame %d", what.c_str(),
+                              kFaultNames[kind], frame));
+    bench.channel[1].drop_nacks = 0;
+    return -1;
+  }
+  return answer.nack;
+}
+
+static std::string bound_text(Bench &bench, int64_t worst) {
+  return format("at most %lld cycles from the fault to the commit (bound %lld: %lld at once, 2 x %d of line, %lld "
+                "abort grace, %lld for 68 words at %d of %d slots)",
+                (long long)worst, (long long)recovery_bound(bench), (long long)kNackAtOnce,
+                bench.channel[0].config.delay, (long long)kAbortGrace,
+                (long long)(recovery_bound(bench) - kNackAtOnce - 2 * bench.channel[0].config.delay - kAbortGrace),
+                bench.channel[0].config.rate_num, bench.channel[0].config.rate_den);
+}
+
+// the resend of B's E corrupted after A selected it, with B's switch NACK outstanding and the marked NACK taken
+// as an ACK: SDF E ended the switch NACK, so the error gets NACK(E) at once
+static bool reported_resend_hit(Bench &bench, const std::string &name) {
+  long_frames_at_a(bench);
   if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
   bench.run(6000);
-  int64_t worst = 0, best = -1;
-  const int rounds = 3;
+  int64_t worst = 0, worst_nack = 0;
+  int answered = 0;
+  const int rounds = 6;
   for (int round = 0; round < rounds; round++) {
+    // the report 20 cycles after the hit, before SDF E reaches B; from round 3 when SDF E has reached it, as
+    // when the first ALIGN of the answer round was lost
+    bool late = round >= rounds / 2;
+    std::string what = format("round %d, report %s SDF E", round, late ? "after" : "before");
     bench.run_until([&] { return bench.tx[0].frame_words() >= 20; }, 5000);
     int64_t previous = bench.rx[1].switch_at;
     bench.channel[0].lane_switch(bench.cycle, 6);
     bench.run_until([&] { return bench.rx[1].switch_at != previous; }, 500);
+    int64_t switched = bench.rx[1].switch_at;
     uint8_t expected = bench.rx[1].expected;
-    int number = frame_in_progress(bench, 3, 0, expected);
-    bench.channel[0].corrupt_data = 1;
-    bench.run(20);
-    int64_t timeouts = bench.events[0][ev_retry_timeout];
-    int64_t commits = bench.rx[1].commits;
+    int number = frame_in_progress(bench, late ? 12 : 3, 0, expected);
+    hit(bench, fault_word);
+    if (late)
+      bench.run_until([&] { return bench.rx[1].sdf_expected_at > switched; }, 200);
+    else
+      bench.run(20);
     int64_t ignored = bench.tx[0].marked_ignored;
-    bool outstanding = bench.rx[1].nack_out;
+    bool outstanding = bench.rx[1].nack_out();
     int64_t at = strobe_reported(bench);
-    bench.run_until([&] { return bench.rx[1].commits > commits; }, 3600);
-    int64_t resumed = bench.rx[1].commits > commits ? bench.cycle - at : -1;
-    if (number < 0 || !outstanding || bench.tx[0].marked_ignored != ignored + 1)
+    Answer answer = answer_hit(bench, 200);
+    check_report_nack(bench, at, what.c_str());
+    int64_t marked = bench.rx[1].nack_after_report;
+    bool in_frame = bench.rx[1].sdf_expected_at > switched && bench.rx[1].sdf_expected_at < answer.fault;
+    if (number < 0 || outstanding == late || !in_frame || marked < 0 || marked >= answer.fault)
       bench.report.error(bench.cycle, "scenario",
-                         format("round %d: resend of %d %s, NACK outstanding %d, marked NACKs taken as ACK %lld",
-                                round, expected, number < 0 ? "not seen" : "seen", outstanding,
+                         format("%s: resend of %d %s, switch NACK outstanding at the strobe %d, SDF %d at B before "
+                                "the error %d, marked NACK before it %d",
+                                what.c_str(), expected, number < 0 ? "not seen" : "seen", outstanding, expected,
+                                in_frame, marked >= 0 && marked < answer.fault));
+    if (check_at_once(bench, answer, what)) {
+      answered++;
+      worst_nack = std::max(worst_nack, answer.nack - answer.fault);
+    }
+    int64_t committed = recover(bench, answer, what);
+    if (bench.tx[0].marked_ignored != ignored + 1)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: marked NACKs taken as ACK at A %lld, expected 1", what.c_str(),
                                 (long long)(bench.tx[0].marked_ignored - ignored)));
-    if (resumed < 0 || bench.events[0][ev_retry_timeout] != timeouts + 1)
-      bench.report.error(bench.cycle, "timer",
-                         format("round %d: B committed %lld cycles after the strobe, A's retry timer expired %lld "
-                                "times",
-                                round, (long long)resumed, (long long)(bench.events[0][ev_retry_timeout] - timeouts)));
-    worst = std::max(worst, resumed);
-    best = best < 0 ? resumed : std::min(best, resumed);
+    worst = std::max(worst, committed);
     bench.run(3000);
   }
   bench.drain(20000);
   bench.finish();
   Expect expect;
-  expect.timeouts_min[0] = rounds;
-  expect.timeouts_max[0] = rounds + 2;
   expect.timeouts_max[1] = 2;
   general_counters(bench, expect);
   return verdict(bench, name,
-                 format("%d resends of B's E corrupted after a switch at B, then the report: B's next commit %lld "
-                        "to %lld cycles after the strobe (%.1f us at worst), each after one retry timeout at A; %s",
-                        rounds, (long long)best, (long long)worst, worst / double(kMicro),
+                 format("%d resends of B's E hit by an erroneous word after a switch at B, with the report taken as "
+                        "an ACK before SDF E reached B in half of them and after it in the others: %d answered by one "
+                        "unmarked NACK(E), at most %lld cycles after the error; %s, retry timeouts at A %lld; %s",
+                        rounds, answered, (long long)worst_nack, bound_text(bench, worst).c_str(),
+                        (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
+}
+
+// a NACK outstanding, then the resend of E hit after its SDF
+static bool sdf_ends_nack(Bench &bench, const std::string &name) {
+  long_frames_at_a(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  int64_t worst = 0, worst_nack = 0;
+  int answered = 0, rounds = 0;
+  for (int kind = fault_word; kind <= fault_edf; kind++)
+    for (int round = 0; round < 2; round++, rounds++) {
+      std::string what = format("%s in the resend after %d words", kFaultNames[kind], round ? 30 : 1);
+      int number = -1;
+      int64_t nacked = first_nack(bench, fault_word, false, what, &number);
+      if (nacked < 0) {
+        bench.run(3000);
+        continue;
+      }
+      int resend = frame_in_progress(bench, round ? 30 : 1, 0, number);
+      if (bench.break_mode == "obey") bench.channel[1].drop_nacks = 1;
+      hit(bench, kind);
+      Answer answer = answer_hit(bench, 1000);
+      bool in_frame = bench.rx[1].sdf_expected_at > nacked && bench.rx[1].sdf_expected_at < answer.fault;
+      if (resend < 0 || !in_frame)
+        bench.report.error(bench.cycle, "scenario",
+                           format("%s: resend of %d %s, its SDF at B between the NACK and the fault %d",
+                                  what.c_str(), number, resend < 0 ? "not seen" : "seen", in_frame));
+      if (check_at_once(bench, answer, what)) {
+        answered++;
+        worst_nack = std::max(worst_nack, answer.nack - answer.fault);
+      }
+      worst = std::max(worst, recover(bench, answer, what));
+      bench.run(1500);
+    }
+  bench.drain(20000);
+  bench.finish();
+  general_counters(bench, Expect{});
+  return verdict(bench, name,
+                 format("%d resends of B's E hit after their SDF with B's NACK(E) outstanding (erroneous word, bad "
+                        "CRC-16, lost EDF; after 1 and 30 words): %d answered by one unmarked NACK(E), at most %lld "
+                        "cycles after the word that shows the fault; %s, retry timeouts at A %lld; %s",
+                        rounds, answered, (long long)worst_nack, bound_text(bench, worst).c_str(),
+                        (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
+}
+
+// B's NACK lost, so it stays outstanding while A sends E + 1 onwards; each hit there gets no NACK, and the
+// resend of E after A's retry timer is answered at once
+static bool ahead_held(Bench &bench, const std::string &name) {
+  long_frames_at_a(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  int64_t worst = 0;
+  int held_hits = 0;
+  const int rounds = 2;
+  for (int round = 0; round < rounds; round++) {
+    std::string what = format("round %d", round);
+    int number = -1;
+    int64_t nacked = first_nack(bench, fault_word, true, what, &number);
+    if (nacked < 0) {
+      bench.run(3000);
+      continue;
+    }
+    int64_t timeouts = bench.events[0][ev_retry_timeout];
+    int64_t shown[4] = {-1, -1, -1, -1};
+    int frames[4] = {-1, -1, -1, -1};
+    int last = number;
+    for (int kind = fault_word; kind <= fault_sdf; kind++) {
+      bench.run_until([&] { return bench.tx[0].frame_first() && bench.tx[0].frame_number() != last; }, 1000);
+      frames[kind] = last = bench.tx[0].frame_number();
+      if (kind == fault_sdf) frames[kind] = uint8_t(last + 1);
+      hit(bench, kind);
+      shown_at_b(bench, 1000);
+      shown[kind] = bench.channel[0].fault_arrival;
+    }
+    bench.run_until([&] { return bench.events[0][ev_retry_timeout] > timeouts; }, 3000);
+    bench.run_until([&] { return bench.rx[1].sdf_expected_at > nacked; }, 1000);
+    int64_t ended = bench.rx[1].sdf_expected_at;
+    bool timed = bench.events[0][ev_retry_timeout] == timeouts + 1;
+    for (int kind = fault_word; kind <= fault_sdf; kind++) {
+      if (shown[kind] < 0 || shown[kind] >= ended || frames[kind] < 0 || uint8_t(frames[kind] - number) > kWindow)
+        bench.report.error(bench.cycle, "scenario",
+                           format("%s: %s in frame %d not shown at B before SDF %d", what.c_str(), kFaultNames[kind],
+                                  frames[kind], number));
+      else
+        held_hits++;
+    }
+    if (!timed || ended <= nacked)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: A's retry timer expired %lld times, SDF %d at B after it %d", what.c_str(),
+                                (long long)(bench.events[0][ev_retry_timeout] - timeouts), number, ended > nacked));
+    check_held(bench, nacked, ended, what);
+
+    frame_in_progress(bench, 4, 0, number);
+    hit(bench, fault_word);
+    Answer answer = answer_hit(bench, 1000);
+    check_at_once(bench, answer, what + ", resend of E after the retry timer");
+    worst = std::max(worst, recover(bench, answer, what + ", resend of E after the retry timer"));
+    bench.run(2000);
+  }
+  bench.drain(20000);
+  bench.finish();
+  Expect expect;
+  expect.timeouts_min[0] = expect.timeouts_max[0] = rounds;
+  general_counters(bench, expect);
+  return verdict(bench, name,
+                 format("%d NACK(E) lost on the line, then %d hits at B in the first-time frames after E (erroneous "
+                        "word, bad CRC-16, lost EDF, lost SDF) with no NACK; the resend of E after the retry timer hit "
+                        "after its SDF and answered at once, %s; %s",
+                        rounds, held_hits, bound_text(bench, worst).c_str(), delivery_text(bench).c_str()));
+}
+
+// B's NACK lost and its ACKs too, then a switch at A: A resends from its base, B drops the duplicates, and the
+// SDF of one is lost so that its words arrive outside a frame; none of it gets a NACK until SDF E
+static bool duplicate_held(Bench &bench, const std::string &name) {
+  long_frames_at_a(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  int64_t worst = 0, duplicates = 0, outside = 0;
+  const int rounds = 2;
+  for (int round = 0; round < rounds; round++) {
+    std::string what = format("round %d", round);
+    // ACKs already on the line still arrive, so A's base is read once they have
+    bench.channel[1].drop_acks = true;
+    bench.run(2 * bench.channel[1].config.delay);
+    bench.run_until([&] { return uint8_t(bench.tx[0].next - bench.tx[0].base) >= 4; }, 2000);
+    int number = -1;
+    int64_t nacked = first_nack(bench, fault_word, true, what, &number);
+    uint8_t base = bench.tx[0].base;
+    if (nacked < 0 || uint8_t(number - base) < 3 || uint8_t(number - base) > kWindow) {
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: A's base %d is not at least 3 frames behind B's E %d", what.c_str(), base,
+                                number));
+      bench.channel[1].drop_acks = false;
+      bench.run(3000);
+      continue;
+    }
+    int64_t seen = bench.rx[1].duplicates, words = bench.rx[1].outside_words;
+    hit(bench, fault_sdf, uint8_t(base + 1));
+    bench.channel[1].forge_switch(bench.cycle);
+    bench.run_until([&] { return bench.rx[1].sdf_expected_at > nacked; }, 3000);
+    int64_t ended = bench.rx[1].sdf_expected_at;
+    int64_t shown = bench.channel[0].fault_arrival;
+    duplicates += bench.rx[1].duplicates - seen;
+    outside += bench.rx[1].outside_words - words;
+    if (ended <= nacked || shown < 0 || shown >= ended || bench.rx[1].duplicates - seen < 2 ||
+        bench.rx[1].outside_words == words)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: SDF %d at B %d, duplicates %lld, words of %d outside a frame %lld before it",
+                                what.c_str(), number, ended > nacked, (long long)(bench.rx[1].duplicates - seen),
+                                uint8_t(base + 1), (long long)(bench.rx[1].outside_words - words)));
+    check_held(bench, nacked, ended, what);
+
+    frame_in_progress(bench, 4, 0, number);
+    hit(bench, fault_word);
+    Answer answer = answer_hit(bench, 1000);
+    bench.channel[1].drop_acks = false;
+    check_at_once(bench, answer, what + ", resend of E after the duplicates");
+    worst = std::max(worst, recover(bench, answer, what + ", resend of E after the duplicates"));
+    bench.run(2000);
+  }
+  bench.drain(20000);
+  bench.finish();
+  general_counters(bench, Expect{});
+  return verdict(bench, name,
+                 format("%d NACK(E) lost with B's ACKs, then a switch at A: %lld duplicates at B and %lld words of a "
+                        "duplicate whose SDF was lost, no NACK; the resend of E hit after its SDF and answered at "
+                        "once, %s; %s",
+                        rounds, (long long)duplicates, (long long)outside, bound_text(bench, worst).c_str(),
                         delivery_text(bench).c_str()));
+}
+
+// A obeys a NACK(E) forged on B's line and its EDF_ABORT is lost, so SDF E arrives inside frame E: that
+// SDF makes B's NACK(E) and does not end it, so a hit later in the same frame gets no NACK
+static bool sdf_inside_held(Bench &bench, const std::string &name) {
+  long_frames(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  int64_t worst = 0;
+  int answered = 0;
+  const int rounds = 4;
+  for (int round = 0; round < rounds; round++) {
+    std::string what = format("round %d", round);
+
+    // a frame that ends at once, with its EDF already selected, gets no EDF_ABORT; another one is tried
+    int number = -1;
+    bool quiet = false, aborted = false;
+    for (int attempt = 0; attempt < 4 && !aborted; attempt++) {
+      number = frame_in_progress(bench, 30 + 8 * round, 1);
+      quiet = !bench.rx[1].nack_out() && uint8_t(bench.rx[1].expected) == number;
+      int64_t aborts = bench.tx[0].aborts;
+      hit(bench, fault_abort);
+      bench.channel[1].forge(nack_word(uint8_t(number), false), bench.cycle);
+      bench.run(kAbortGrace + 2);
+      aborted = bench.tx[0].aborts > aborts;
+      if (!aborted) {
+        bench.channel[0].hit = Channel::hit_none;
+        bench.run(1500);
+      }
+    }
+    Answer answer = answer_hit(bench, 400);
+    if (number < 0 || !quiet || !aborted)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: frame %d in progress with B's E %d and no NACK outstanding %d", what.c_str(),
+                                number, bench.rx[1].expected, quiet));
+    if (!check_at_once(bench, answer, what + ", SDF inside frame E")) {
+      bench.run(3000);
+      continue;
+    }
+    answered++;
+    watch_resend(bench, answer);
+
+    // the resend that A started before B's NACK reached it, hit after that NACK left
+    frame_in_progress(bench, 10, 0, number);
+    hit(bench, fault_word);
+    shown_at_b(bench, 400);
+    int64_t shown = bench.channel[0].fault_arrival;
+    bench.run_until([&] { return bench.rx[1].sdf_expected_at > shown; }, 400);
+    int64_t ended = bench.rx[1].sdf_expected_at;
+    if (shown <= answer.nack || ended <= shown)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: hit in the resend at cycle %lld, not between B's NACK at %lld and the next SDF %d "
+                                "at %lld",
+                                what.c_str(), (long long)shown, (long long)answer.nack, number, (long long)ended));
+    check_held(bench, answer.nack, ended, what);
+    check_obeyed(bench, answer, what);
+
+    // the SDF E of that restart ends the NACK
+    frame_in_progress(bench, 4, 0, number);
+    hit(bench, fault_word);
+    Answer again = answer_hit(bench, 1000);
+    check_at_once(bench, again, what + ", restart of E");
+    worst = std::max(worst, recover(bench, again, what + ", restart of E"));
+    bench.run(1500);
+  }
+  bench.drain(20000);
+  bench.finish();
+  general_counters(bench, Expect{});
+  return verdict(bench, name,
+                 format("%d NACK(E) forged to A in frame E with its EDF_ABORT lost: %d SDF E inside frame E answered "
+                        "by one unmarked NACK(E) at once, then a hit in the resend with no NACK and one in the restart "
+                        "after it answered at once; %s, retry timeouts "
+                        "at A %lld; %s",
+                        rounds, answered, bound_text(bench, worst).c_str(),
+                        (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
+}
+
+// a marked NACK alone makes nothing outstanding, and ends no NACK that is
+static bool marked_alone(Bench &bench, const std::string &name) {
+  long_frames_at_a(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  int64_t worst = 0, worst_nack = 0;
+  int answered = 0, rounds = 0;
+  for (int kind = fault_word; kind <= fault_sdf; kind++)
+    for (int round = 0; round < 2; round++, rounds++) {
+      std::string what = format("%s after a marked NACK, round %d", kFaultNames[kind], round);
+      // far enough into A's frame that B has committed the one before, so nothing ends a NACK before the hit;
+      // a lost SDF needs B between frames, so A's line is held after an EDF until the marked NACK has left
+      int frame = frame_in_progress(bench, 30 + 20 * round, 1);
+      if (kind == fault_sdf) {
+        bench.run_until([&] { return bench.tx[0].frame_words() < 0; }, 200);
+        bench.channel[0].hold_ready = 60;
+        hit(bench, kind);
+        int64_t held = bench.cycle;
+        bench.run_until([&] { return bench.rx[1].last_commit > held; }, 100);
+      }
+      bool quiet = !bench.rx[1].nack_out() && nacks_between(bench, bench.cycle - 1000, bench.cycle).empty();
+      int64_t at = strobe_reported(bench);
+      bench.run_until([&] { return bench.rx[1].nack_after_report >= 0; }, 200);
+      check_report_nack(bench, at, what.c_str());
+      int64_t marked = bench.rx[1].nack_after_report;
+      auto found = nacks_between(bench, at - 1, bench.cycle);
+      if (frame < 0 || !quiet || found.size() != 1 || !(found[0].byte2 & 2))
+        bench.report.error(bench.cycle, "scenario",
+                           format("%s: no NACK outstanding before the strobe %d, NACKs after it %zu, the first "
+                                  "marked %d",
+                                  what.c_str(), quiet, found.size(), !found.empty() && (found[0].byte2 & 2)));
+      if (kind != fault_sdf) hit(bench, kind);
+      Answer answer = answer_hit(bench, 1000);
+      int64_t ended = std::max(bench.rx[1].sdf_expected_at, bench.rx[1].last_commit);
+      if (answer.fault >= 0 && (answer.fault <= marked || (ended > marked && ended < answer.fault)))
+        bench.report.error(bench.cycle, "scenario",
+                           format("%s: the fault reached B at cycle %lld, the marked NACK left at %lld and the last "
+                                  "SDF numbered E or commit was at %lld",
+                                  what.c_str(), (long long)answer.fault, (long long)marked, (long long)ended));
+      if (check_at_once(bench, answer, what)) {
+        answered++;
+        worst_nack = std::max(worst_nack, answer.nack - answer.fault);
+      }
+      worst = std::max(worst, recover(bench, answer, what));
+      bench.run(1500);
+    }
+
+  // a NACK lost on the line stays outstanding across the marked NACK
+  int number = -1;
+  int64_t timeouts = bench.events[0][ev_retry_timeout];
+  int64_t nacked = first_nack(bench, fault_word, true, "marked NACK with one outstanding", &number);
+  int64_t later = -1;
+  if (nacked >= 0) {
+    bench.run(100);
+    int64_t at = strobe_reported(bench);
+    bench.run_until([&] { return bench.rx[1].nack_after_report >= 0; }, 200);
+    check_report_nack(bench, at, "marked NACK with one outstanding");
+    frame_in_progress(bench, 8, 1, uint8_t(number + 2));
+    hit(bench, fault_word);
+    shown_at_b(bench, 1000);
+    later = bench.channel[0].fault_arrival;
+    bench.run_until([&] { return bench.events[0][ev_retry_timeout] > timeouts; }, 3000);
+    bench.run_until([&] { return bench.rx[1].sdf_expected_at > nacked; }, 1000);
+    int64_t ended = bench.rx[1].sdf_expected_at;
+    if (later < 0 || later >= ended || ended <= nacked)
+      bench.report.error(bench.cycle, "scenario",
+                         format("marked NACK with one outstanding: hit in frame %d shown at B before SDF %d %d",
+                                uint8_t(number + 2), number, later >= 0 && later < ended));
+    check_held(bench, nacked, ended, "marked NACK with one outstanding");
+    frame_in_progress(bench, 4, 0, number);
+    hit(bench, fault_word);
+    Answer answer = answer_hit(bench, 1000);
+    check_at_once(bench, answer, "marked NACK with one outstanding, resend of E after the retry timer");
+    worst = std::max(worst, recover(bench, answer, "marked NACK with one outstanding, resend of E"));
+  }
+  bench.drain(20000);
+  bench.finish();
+  Expect expect;
+  expect.timeouts_min[0] = expect.timeouts_max[0] = 1;
+  general_counters(bench, expect);
+  return verdict(bench, name,
+                 format("%d faults after a marked NACK alone (erroneous word, bad CRC-16, lost EDF, lost SDF): %d "
+                        "answered by one unmarked NACK(E), at most %lld cycles after the word that shows the fault; "
+                        "%s; a marked NACK with a lost NACK outstanding, then a hit in frame E + 2 with no NACK "
+                        "until the retry timer; retry timeouts at A %lld; %s",
+                        rounds, answered, (long long)worst_nack, bound_text(bench, worst).c_str(),
+                        (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
+}
+
+// the report and a fault while the other's NACK waits at a stalled line leave as one unmarked NACK, which is
+// outstanding: a hit before SDF E gets no NACK, one after it gets NACK(E) at once
+static bool marked_merged(Bench &bench, const std::string &name) {
+  long_frames_at_a(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  int64_t worst = 0;
+  int merged = 0, rounds = 0;
+  const char *const orders[2] = {"report while the NACK waits", "fault while the repeat waits"};
+  for (int order = 0; order < 2; order++)
+    for (int round = 0; round < 2; round++, rounds++) {
+      std::string what = format("%s, round %d", orders[order], round);
+      int frame = frame_in_progress(bench, 10 + 20 * round, 1);
+      hit(bench, fault_word);
+      bench.run_until([&] { return bench.channel[0].hit_arrival >= 0; }, 200);
+      int64_t due = bench.channel[0].hit_arrival;
+      int hold = bench.break_mode == "merge" ? 0 : 24;
+      int64_t strobe_at = order == 0 ? due + 3 : due - 5;
+      bench.run_until([&] { return bench.cycle >= (order == 0 ? due - 3 : due - 6); }, 100);
+      bench.channel[1].hold_ready = hold;
+      bench.run_until([&] { return bench.cycle >= strobe_at; }, 100);
+      int64_t from = std::min(strobe_at, due);
+      strobe_reported(bench);
+      bench.run_until([&] { return !nacks_between(bench, from - 1, bench.cycle).empty(); }, hold + 60);
+      auto found = nacks_between(bench, from - 1, bench.cycle);
+      int64_t nacked = found.empty() ? bench.cycle : found[0].cycle;
+
+      // a hit on A's next word reaches B before the resend that the NACK starts
+      hit(bench, fault_word);
+      bench.run_until([&] { return bench.rx[1].sdf_expected_at > nacked; }, 1000);
+      int64_t ended = bench.rx[1].sdf_expected_at;
+      int64_t shown = bench.channel[0].fault_arrival;
+      uint8_t expected = bench.rx[1].expected;
+      if (frame < 0 || due < 0)
+        bench.report.error(bench.cycle, "scenario", what + ": no first-time frame hit");
+      if (found.empty() || (found[0].byte2 & 2) || found[0].number != expected) {
+        bench.report.error(bench.cycle, "merge",
+                           format("%s: B's first NACK %d byte 2 %d, expected one unmarked NACK(%d)", what.c_str(),
+                                  found.empty() ? -1 : found[0].number, found.empty() ? -1 : found[0].byte2,
+                                  expected));
+        bench.run(3000);
+        continue;
+      }
+      auto marked = nacks_between(bench, from - 1, ended);
+      marked.erase(std::remove_if(marked.begin(), marked.end(),
+                                  [](const RxMonitor::SentNack &nack) { return !(nack.byte2 & 2); }),
+                   marked.end());
+      if (!marked.empty()) {
+        bench.report.error(bench.cycle, "merge",
+                           format("%s: B sent a marked NACK(%d) at cycle %lld besides the unmarked one of cycle %lld",
+                                  what.c_str(), marked[0].number, (long long)marked[0].cycle, (long long)nacked));
+      } else {
+        merged++;
+      }
+      if (shown < 0 || shown >= ended || ended <= nacked)
+        bench.report.error(bench.cycle, "scenario",
+                           format("%s: hit after the NACK shown at B before SDF %d %d", what.c_str(), expected,
+                                  shown >= 0 && shown < ended));
+      check_held(bench, nacked, ended, what);
+
+      frame_in_progress(bench, 4, 0, expected);
+      hit(bench, fault_word);
+      Answer answer = answer_hit(bench, 1000);
+      check_at_once(bench, answer, what + ", resend of E");
+      worst = std::max(worst, recover(bench, answer, what + ", resend of E"));
+      bench.run(1500);
+    }
+  bench.drain(20000);
+  bench.finish();
+  general_counters(bench, Expect{});
+  return verdict(bench, name,
+                 format("%d reports merged with an erroneous word's NACK at a line stalled for 24 cycles (each order "
+                        "twice): %d left as one unmarked NACK(E), a hit before SDF E got no NACK, one after it NACK(E) "
+                        "at once, %s; %s",
+                        rounds, merged, bound_text(bench, worst).c_str(), delivery_text(bench).c_str()));
 }
 
 int main(int argc, char **argv) {
@@ -1364,7 +1974,13 @@ int main(int argc, char **argv) {
   else if (name == "lost_nack") pass = lost_nack(bench, name);
   else if (name == "switch") pass = lane_switch(bench, name);
   else if (name == "reported") pass = reported(bench, name);
-  else if (name == "reported_timer") pass = reported_timer(bench, name);
+  else if (name == "reported_resend_hit") pass = reported_resend_hit(bench, name);
+  else if (name == "sdf_ends_nack") pass = sdf_ends_nack(bench, name);
+  else if (name == "ahead_held") pass = ahead_held(bench, name);
+  else if (name == "duplicate_held") pass = duplicate_held(bench, name);
+  else if (name == "sdf_inside_held") pass = sdf_inside_held(bench, name);
+  else if (name == "marked_alone") pass = marked_alone(bench, name);
+  else if (name == "marked_merged") pass = marked_merged(bench, name);
   else if (name == "marked_ignored") pass = marked_ignored(bench, name);
   else if (name == "marked_obeyed") pass = marked_obeyed(bench, name);
   else if (name == "unmarked_obeyed") pass = unmarked_obeyed(bench, name);

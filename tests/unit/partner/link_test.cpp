@@ -302,11 +302,117 @@ void repeat_nack_cases() {
   check(ok && wire.board.packets_lost_allowed == 0, "repeat NACK cases: scoreboard clean after draining");
 }
 
+
+// one frame numbered n on VC 0 with a packet of 4 payload bytes, its CRC-16 good or not
+std::vector<Word> small_frame(int sequence, bool good) {
+  uint32_t header = 4u << 8, payload = 0x01020304;
+  Word sdf = sdf_word(0, sequence);
+  uint16_t crc = crc16_frame(sdf.data, {header, payload});
+  return {sdf, data_word(header), data_word(payload), edf_word(good ? crc : uint16_t(crc ^ 1))};
+}
+
+void feed(Link& link, const std::vector<Word>& words) {
+  for (Word word : words) {
+    Kind kind = classify(word);
+    link.receive(word, kind);
+  }
+}
+
+// the NACKs among the next words that the end sends
+std::vector<Word> nacks_out(Link& link) {
+  std::vector<Word> found;
+  Word word;
+  Kind kind;
+  for (int i = 0; i < 16 && link.next_word(word, kind); i++)
+    if (kind == Kind::nack) found.push_back(word);
+  return found;
+}
+
+bool one_nack(const std::vector<Word>& found, int sequence, bool marked) {
+  return found.size() == 1 && found[0].byte(1) == (sequence & 255) && found[0].byte(2) == (marked ? 3 : 1);
+}
+
+// outstanding NACK: from its request until a later SDF numbered E starts a frame or frame E is committed
+void outstanding_nack_cases() {
+  Wire wire;
+  wire.run(40);
+  Link& link = wire.ends[1];
+  link.deliver = nullptr;
+  nacks_out(link);
+  int e = link.expected;
+
+  feed(link, small_frame(e, false));
+  check(one_nack(nacks_out(link), e, false), "bad CRC-16 in frame E with none outstanding: NACK(E)");
+  feed(link, small_frame(e + 1, true));
+  feed(link, small_frame(e + 2, false));
+  check(nacks_out(link).empty(), "frame E + 1, then a bad frame E + 2, with a NACK outstanding: no NACK");
+  long duplicates = link.stats.duplicates;
+  feed(link, small_frame(e - 1, true));
+  feed(link, {data_word(0x55)});
+  check(nacks_out(link).empty() && link.stats.duplicates == duplicates + 1,
+        "duplicate E - 1, then a data word outside a frame, with a NACK outstanding: no NACK");
+
+  auto spoiled = small_frame(e, true);
+  spoiled[2].error = true;
+  feed(link, spoiled);
+  check(one_nack(nacks_out(link), e, false),
+        "SDF E ends the outstanding NACK: an erroneous word in frame E gets NACK(E)");
+
+  // SDF E inside frame E makes the NACK, which that SDF does not end
+  auto first = small_frame(e, true);
+  feed(link, {first[0], first[1]});
+  feed(link, {spoiled[0]});
+  check(one_nack(nacks_out(link), e, false), "SDF E inside frame E: NACK(E)");
+  feed(link, {spoiled[1], spoiled[2], spoiled[3]});
+  check(nacks_out(link).empty(), "that SDF does not end its own NACK: an erroneous word in the frame it starts gets none");
+  feed(link, small_frame(e, true));
+  check(link.expected == ((e + 1) & 255) && nacks_out(link).empty(), "frame E committed after the NACKs");
+  e = link.expected;
+
+  link.epoch_reported();
+  check(one_nack(nacks_out(link), e, true), "report alone: NACK(E) marked as a repeat");
+  feed(link, small_frame(e, false));
+  check(one_nack(nacks_out(link), e, false), "marked NACK alone is not outstanding: a bad frame E gets NACK(E)");
+  feed(link, small_frame(e, true));
+  e = link.expected;
+  link.epoch_reported();
+  nacks_out(link);
+  feed(link, {data_word(0x77)});
+  check(one_nack(nacks_out(link), e, false),
+        "marked NACK alone is not outstanding: a data word outside a frame gets NACK(E)");
+  feed(link, small_frame(e, true));
+  e = link.expected;
+
+  feed(link, small_frame(e, false));
+  link.epoch_reported();
+  check(one_nack(nacks_out(link), e, false), "report while a NACK for a bad frame waits: one unmarked NACK(E)");
+  feed(link, small_frame(e + 1, false));
+  check(nacks_out(link).empty(), "that merged NACK is outstanding: a bad frame E + 1 gets none");
+  feed(link, small_frame(e, true));
+  e = link.expected;
+  link.epoch_reported();
+  feed(link, small_frame(e, false));
+  check(one_nack(nacks_out(link), e, false), "bad frame while the repeat waits: one unmarked NACK(E)");
+  feed(link, small_frame(e + 1, false));
+  check(nacks_out(link).empty(), "that merged NACK is outstanding: a bad frame E + 1 gets none");
+  feed(link, small_frame(e, true));
+  e = link.expected;
+
+  feed(link, small_frame(e, false));
+  nacks_out(link);
+  link.epoch_reported();
+  check(one_nack(nacks_out(link), e, true), "report with a NACK outstanding: NACK(E) marked as a repeat");
+  feed(link, small_frame(e + 1, false));
+  check(nacks_out(link).empty(), "a marked NACK ends no outstanding NACK: a bad frame E + 1 gets none");
+  feed(link, small_frame(e, true));
+  check(link.expected == ((e + 1) & 255) && link.stats.violations == 0, "frame E committed, no violation");
+}
 }
 
 int main() {
   handshake_cases();
   repeat_nack_cases();
+  outstanding_nack_cases();
   retry_case(0.0005, 0.0005, 1000, "retry");
   retry_case(0.005, 0.005, 100, "heavy retry");
   printf("link: %d failed\n", failures);

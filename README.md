@@ -276,14 +276,18 @@ Open: see the known issues.
    waits for a retry timer of 32 us: a resend of E hit while the switch NACK is outstanding (NR-6,
    `resend_corrupted`, 33.37 and 34.85 us into the router), the same with
    the router's marked NACK taken as an ACK (NR-8,
-   `resend_corrupted_marked`, 34.30 and 32.82 us from the router, against
-   33.1 us in the link bench case `reported_timer`), and a whole answer
-   round lost (NR-4, `answer_round_lost`), whose report waits 68.51 us for
-   a periodic round and whose erased row fell inside the partner's resend
-   of E, 34.36 us into the router. Each needs two faults. The fixes that
-   the review proposes (an outstanding NACK that ends at the SDF of frame
-   E, an answer to a repeat of a change round) are not built, because each
-   needs a message-model run and its own review.
+   `resend_corrupted_marked`, 34.30 and 32.82 us from the router), and a
+   whole answer round lost (NR-4, `answer_round_lost`), whose report waits
+   68.51 us for a periodic round and whose erased row fell inside the
+   partner's resend of E, 34.36 us into the router. Each needs two faults.
+   These figures are from the receiver before e706041. From e706041 an SDF
+   numbered E ends the outstanding NACK and a marked NACK is never
+   outstanding. On that receiver the link bench case `reported_resend_hit`
+   (the fault sequence of NR-8) gets NACK(E) within 8 cycles of the error
+   and commits frame E within 159 cycles (2.1 us) without a retry timeout,
+   where the receiver before it waited for the retry timer (2,369 to 2,475
+   cycles, 31.6 to 33.0 us). The three top-level scenarios have not been rerun on it.
+   The answer to a repeat of a change round (NR-4) is not built.
 5. Closed by f6a2d7d. The link pair bench (link_tx_smoke) now requires every
    packet that the reset end writes after its own reset to arrive once and in
    order, as the specification (Link layer, Link reset) lets only the rest of
