@@ -502,10 +502,13 @@ repeat waits, the two leave as one NACK without the repeat bit, because the
 partner must then obey it. The transmitter rule for a repeat is given under
 Transmitter and retry.
 
-A NACK is outstanding from when it is sent until a later SDF numbered E
-starts a frame or a frame numbered E is committed. An SDF numbered E that
-arrives in the same cycle as a NACK is sent, or that itself makes the NACK
-(an SDF inside a frame), does not end it. A NACK marked as a repeat is never
+A NACK is outstanding from the cycle in which the receiver requests it
+until a later SDF numbered E starts a frame or a frame numbered E is
+committed. An SDF numbered E ends a NACK that was outstanding before it,
+even when it arrives inside a frame, but not a NACK requested in its own
+cycle, whether for its own framing error (an SDF inside a frame) or for
+another reason. A discarded frame is skipped up to its EDF, so an SDF after
+one is no framing error, whereas an SDF inside a duplicate is. A NACK marked as a repeat is never
 outstanding, because the partner may take it as an ACK; a marked NACK merged
 with another one leaves unmarked and is outstanding. Frames are dropped
 without a further NACK while one is outstanding, except that duplicates still
