@@ -505,12 +505,15 @@ Transmitter and retry.
 A NACK is outstanding from the cycle in which the receiver requests it
 until a later SDF numbered E starts a frame or a frame numbered E is
 committed. An SDF numbered E ends a NACK that was outstanding before it,
-even when it arrives inside a frame, but not a NACK requested in its own
-cycle, whether for its own framing error (an SDF inside a frame) or for
-another reason. A discarded frame is skipped up to its EDF, so an SDF after
-one is no framing error, whereas an SDF inside a duplicate is. A NACK marked as a repeat is never
-outstanding, because the partner may take it as an ACK; a marked NACK merged
-with another one leaves unmarked and is outstanding. Frames are dropped
+even when it arrives inside a frame, but not an unmarked NACK requested in
+its own cycle, whether for its own framing error (an SDF inside a frame) or
+for another reason such as a map switch. A discarded frame is skipped up to
+its EDF, so an SDF after one is no framing error, whereas an SDF inside a
+duplicate is. A NACK marked as a repeat is never outstanding, because the
+partner may take it as an ACK. Outstanding belongs to the receiver's
+requests, not to the words that leave: a report that comes while an
+unmarked NACK still waits to be sent only clears that NACK's repeat bit,
+and makes nothing outstanding that an SDF E has already ended. Frames are dropped
 without a further NACK while one is outstanding, except that duplicates still
 get ACK(E). Once the SDF numbered E has started a frame, a fault in that
 frame is answered with NACK(E) at once, so a resend of frame E that goes
@@ -557,7 +560,9 @@ under the earlier rule (a NACK outstanding until a commit, the marked one
 included) and its absence under these rules on one and two VCs. A hit on the
 SDF of the resend itself still waits for the retry timer (32 us), because
 the receiver never sees SDF E and drops the rest of the frame while the NACK
-is outstanding; this needs two faults, a lane loss and that hit.
+is outstanding. That needs two faults, any fault that made a NACK
+outstanding (a lane loss, a bad frame or a framing error) and then a hit on
+the SDF of the resend it asked for.
 
 The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register

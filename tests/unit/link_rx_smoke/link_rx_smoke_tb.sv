@@ -79,7 +79,7 @@ module link_rx_smoke_tb;
   int    errors = 0;
   int    steps  = 0;
 
-  localparam int STEPS = 35;
+  localparam int STEPS = 38;
 
   function automatic bit planted(input string name);
     return fault == name;
@@ -747,6 +747,27 @@ module link_rx_smoke_tb;
     check_step("after the switch", 0, 0, 0);
     check_delivered("after the switch");
 
+    // a switch in the cycle of SDF E: the switch NACK is requested in that
+    // cycle, so the SDF does not end it and a bad frame E gets no second NACK
+    add_packet(3, 30);
+    seq_a = take_frame(3);
+    next_seq = seq_a;
+    @(negedge clk);
+    ml_rx_valid   = 1'b1;
+    ml_rx_data    = sdf_word(3'd3, 8'(seq_a)).data;
+    ml_rx_control = 1'b1;
+    ml_rx_error   = 1'b0;
+    ml_rx_switch  = 1'b1;
+    for (int i = 0; i < sent_words[seq_a % 256].size(); i++)
+      put(sent_words[seq_a % 256][i] ^ (i == 1 ? 32'h0000_0100 : 32'h0), 1'b0, i == 1);
+    put_control(edf_word(16'h0));
+    idle(2);
+    check_step("switch in the cycle of SDF E, bad frame", 1, 0, 1, 1);
+    send_frame(seq_a);
+    next_seq = seq_a + 1;
+    check_step("after the switch with SDF E", 0, 0, 0);
+    check_delivered("after the switch with SDF E");
+
     // a report with nothing outstanding: the marked NACK alone makes no NACK
     // outstanding, so a framing error after it is answered at once
     partner_reported();
@@ -827,6 +848,13 @@ module link_rx_smoke_tb;
     else
       send_frame(seq_a);
     check_step("frame without credit", 0, 1, 1);
+
+    // an SDF E without credit starts no frame, so it leaves the NACK
+    // outstanding and a framing error after it gets no NACK
+    send_frame(seq_a);
+    put(32'hDEAD_BEEF, 1'b0);
+    idle(2);
+    check_step("SDF E without credit, NACK outstanding", 0, 2, 0);
     drain[5] = 1'b1;
     idle(1200);
     check_granted("VC drained", 5, (granted_before + 16) % 256);
