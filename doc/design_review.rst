@@ -333,6 +333,123 @@ for loss, duplication and order, and the findings below.
      - Stated in the register reference.
      - none
 
+Review of the NACK that ends at SDF E
+-------------------------------------
+
+The change of e706041 ends an outstanding NACK at a later SDF numbered E that
+starts a frame, and no longer lets the marked NACK of the report make one
+outstanding (specification, Link layer, Receiver). It changed the protocol
+after the RTL existed, so it was reviewed by working twelve concrete cases
+through the specification's text, ``link_rx``, ``link_tx`` and the partner
+model, in ``doc/review_nack_end.rst``, with the link_rx smoke bench, the link
+bench and eleven top-level scenarios run on e706041. The review found the rule
+sound for loss, duplication and order and free of livelock. The retry timer
+is still needed for a lost NACK and for a hit on the SDF of a resend while a
+NACK is outstanding. ``lanekill`` resumes in 2.24 to 4.36 us as before, and
+``answer_round_lost`` now passes at 3.31 us into the router (34.36 us
+before). The two serious rows are in the testbenches, where CI fails on the
+link bench and the top-level cases of NR-6 and NR-8 no longer show their
+case. The findings below are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - NE-1
+     - The link bench fails on e706041. Its receiver monitor keeps the
+       earlier rule, so a NACK(E) for a fault after SDF E is reported as
+       ``dup_nack`` (``corrupt``, ``storm``, ``reported_timer``), the
+       ``nack`` negative check is inconclusive, and ``reported_timer``
+       still requires the retry timeout that the rule removes.
+     - serious
+     - Proposed: the monitor clears its outstanding flag at an SDF
+       numbered E and leaves it clear at a marked NACK alone, and
+       ``reported_timer`` requires the resend to be asked for again
+       without a timeout, with the earlier rule as its planted edit.
+     - link bench; with the two monitor lines in a scratch copy,
+       ``corrupt``, ``storm`` and ``nack`` pass and ``reported_timer``
+       gives the next commit 167 to 168 cycles after the strobe with no
+       retry timeout (2,485 cycles before)
+   * - NE-2
+     - The top-level cases of NR-6 and NR-8 are built on the earlier rule.
+       ``rx_corrupt_resend`` needs the partner's NACK outstanding inside
+       frame E, so ``resend_corrupted_marked`` hits nothing.
+       ``resend_corrupted`` requires no unmarked NACK after the error and a
+       partner retry timeout, and samples the router's outstanding flag a
+       cycle after the error, when the error's own request has set it.
+     - serious
+     - Proposed: aim the fault at a copy whose SDF found a NACK
+       outstanding, require NACK(E) after the error and a commit without a
+       retry timeout, and sample the flag at the frame stage.
+     - ``resend_corrupted`` (fails its case checks), ``resend_corrupted_marked``
+       (no copy hit), ``neg_double_faults`` (passes, but its marked checks
+       fail as the positive ones do)
+   * - NE-3
+     - A resend of E hit once after a lane loss now resumes in 5.31 us into
+       the router with the router declaring, 4.77 us the other way.
+       Derived 7.23 us (8.71 us on two lanes) for NR-6 and 6.53 us
+       (8.01 us) for NR-8.
+     - minor (two faults)
+     - None in the rule. The resume section should give the figure and
+       say whether the 5 us bound covers two faults (as for NR-5).
+     - ``resend_corrupted``, no retry timeout (34.85 and 33.37 us before)
+   * - NE-4
+     - The text starts the outstanding NACK when it is sent and keeps it
+       at an SDF numbered E in the cycle of any NACK. ``link_rx`` and the
+       partner start it at the request and let SDF E end it in the cycle of
+       a report. Read literally, the text would bring back the wait of NR-8
+       in that cycle. A merged NACK whose other request was ended by SDF E
+       before the word left is not outstanding, against the text.
+     - minor
+     - Proposed: word the rule on requests, with only an unmarked request
+       in the same cycle keeping the NACK.
+     - none (reasoning in the review)
+   * - NE-5
+     - Nothing checks the same-cycle priority or the credit condition. The
+       link_rx smoke bench passes with SDF E ranked above the request and
+       with the end blind to credit.
+     - minor
+     - Proposed: smoke steps for SDF E inside a frame followed by a bad
+       frame E, and for SDF E without credit followed by data outside a
+       frame, with both edits planted.
+     - link_rx smoke, scratch copies
+   * - NE-6
+     - The partner model ends the NACK at any SDF numbered E, without the
+       credit condition. The message model ends it also at an SDF that made
+       its own NACK and makes a merged NACK outstanding at the report. None
+       is listed as a departure.
+     - minor
+     - Proposed: list them. None changes an outcome with a transmitter that
+       keeps its credits.
+     - none (reasoning in the review)
+   * - NE-7
+     - A resend of E hit before the earlier NACK(E) is obeyed gets a second
+       NACK, which restarts the copy that the first one started (1.3 us in
+       the lane kill worked).
+     - minor (two faults)
+     - None. The receiver cannot tell that its NACK is in flight, and a
+       transmitter that ignores it fails (NR-2).
+     - none (reasoning in the review)
+   * - NE-8
+     - A hit on the SDF of a resend while a NACK is outstanding waits for
+       the retry timer after any first fault, not only after a lane loss as
+       the text says.
+     - minor (two faults)
+     - Proposed: state it in general. An end at EDF_ABORT could be tried in
+       the message model.
+     - message model ``msg_hit_on_sdf_no_timer``
+   * - NE-9
+     - NR-6 and NR-8 above, known issue 4 of the README and the testbench
+       description still give the 32 us waits as current.
+     - minor
+     - Proposed: update them with the fixes of NE-1 and NE-2.
+     - none
+
 Status of the covering tests
 ----------------------------
 
