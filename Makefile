@@ -3,7 +3,7 @@ BUILD := build
 TOP := router_top
 DEVICE := --85k --package CABGA554 --speed 8
 CELLS_BB := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
-SEED ?= 4
+SEED ?= 2
 MUTANT_JOBS ?= 2
 
 RTL_PACKAGES := $(sort $(wildcard rtl/common/*_pkg.sv))
