@@ -14,46 +14,43 @@ Placement of the committed seed
 -------------------------------
 
 The figures below are from ``scripts/floorplan_report.py`` on the routed
-netlist of seed 1 with the regions and the flip-flop gutter, on the design of
-9700e8e (``runs/2026-12-23-pnr-gutter``, with the placement picture), which
-was then the committed seed. Since ff52c63 the committed seed is 4, with the
-same regions and gutter; its placement picture is in
-``runs/2026-12-23-turn``, and the report below has not been run on it.
-Coordinates are tiles of the 127 by 94 grid, x to the right and y downwards.
-The box spans the 5th to the 95th percentile of a unit's cells, so that a
-few stray cells do not stretch it. Cells are given to a unit by their
-names, which synthesis derives from nets, so a few hundred cells of each
-unit are counted under another or under "other".
+netlist of seed 2, the committed seed, with the regions and the flip-flop
+gutter, on the design of e706041 (``runs/2026-12-23-nr-rules-seeds``, with
+the placement picture). Coordinates are tiles of the 127 by 94 grid, x to
+the right and y downwards. The box spans the 5th to the 95th percentile of a
+unit's cells, so that a few stray cells do not stretch it. Cells are given
+to a unit by their names, which synthesis derives from nets, so a few
+hundred cells of each unit are counted under another or under "other".
 
 ==================== ====== =========== =========== ========
 Unit                 Cells  x           y           Centre
 ==================== ====== =========== =========== ========
-Lanes, port 0        9,385  3 to 27     3 to 49     13, 24
-Lanes, port 1        9,185  2 to 27     52 to 91    13, 71
-Lanes, port 2        10,143 36 to 123   36 to 91    99, 70
-Multi-lane, port 0   3,222  11 to 38    6 to 28     24, 19
-Multi-lane, port 1   3,111  13 to 39    65 to 91    29, 76
-Multi-lane, port 2   3,181  102 to 122  48 to 81    113, 67
-Link layer, port 0   10,137 36 to 89    3 to 29     64, 14
-Link layer, port 1   10,291 31 to 94    56 to 93    63, 83
-Link layer, port 2   10,199 74 to 123   4 to 47     108, 24
-Self-test, port 0    1,237  48 to 73    18 to 33    58, 27
-Self-test, port 1    1,491  44 to 73    67 to 75    58, 71
-Self-test, port 2    1,648  52 to 105   28 to 50    86, 38
-Crossbar             12,655 57 to 103   24 to 76    81, 49
-Register file        4,569  27 to 63    28 to 56    43, 42
-SPI slave            449    41 to 57    35 to 43    51, 40
-Supervisor           2,394  19 to 86    43 to 65    39, 56
-Clock block          252    2 to 117    44 to 53    30, 49
+Lanes, port 0        9,903  3 to 28     3 to 49     14, 25
+Lanes, port 1        10,439 3 to 35     44 to 91    16, 69
+Lanes, port 2        10,138 41 to 123   35 to 92    99, 69
+Multi-lane, port 0   2,787  14 to 35    6 to 28     25, 18
+Multi-lane, port 1   3,063  17 to 38    65 to 90    29, 76
+Multi-lane, port 2   3,074  107 to 123  51 to 87    115, 69
+Link layer, port 0   10,756 34 to 87    3 to 30     61, 15
+Link layer, port 1   11,205 33 to 94    59 to 92    65, 83
+Link layer, port 2   10,676 70 to 123   6 to 49     107, 26
+Self-test, port 0    1,237  50 to 74    23 to 40    62, 32
+Self-test, port 1    1,279  45 to 74    61 to 78    61, 73
+Self-test, port 2    1,706  46 to 110   2 to 52     84, 24
+Crossbar             11,946 57 to 101   24 to 69    81, 49
+Register file        3,568  29 to 61    26 to 57    44, 41
+SPI slave            447    23 to 54    37 to 50    40, 40
+Supervisor           1,791  18 to 92    45 to 65    36, 57
+Clock block          271    2 to 108    42 to 55    25, 50
 ==================== ====== =========== =========== ========
 
 Paths across the die
 --------------------
 
 The crossbar sits between the three link layers, so the connections from
-each link layer to it average 11.3 to 14.8 tiles, and from the self-test
-units 5.0 to 10.5. The longest connections are those from each multi-lane
-layer to its link layer, 17.8 to 28.6 tiles on average and up to 107,
+each link layer to it average 8.8 to 14.4 tiles, and from the self-test
+units 4.4 to 5.6. The longest connections are those from each multi-lane
+layer to its link layer, 19.9 to 31.8 tiles on average and up to 89,
 because the multi-lane layer stays near its bank while the link layer is
 pulled towards the crossbar. Those paths are registered at both ends and
 carry no logic between the two units, so their length costs routing delay
@@ -64,22 +61,23 @@ well.
 ============================ ============ ====== ===== =====
 From                         To           Arcs   Mean  Max
 ============================ ============ ====== ===== =====
-Multi-lane, port 0           Link, port 0 1,002  17.8  63
-Multi-lane, port 1           Link, port 1 789    23.3  70
-Multi-lane, port 2           Link, port 2 1,099  28.6  107
-Link, port 0                 Crossbar     1,857  12.2  52
-Link, port 1                 Crossbar     1,772  11.3  64
-Link, port 2                 Crossbar     1,772  14.8  74
-Self-test, port 0            Crossbar     194    5.0   30
-Self-test, port 1            Crossbar     111    10.5  48
-Self-test, port 2            Crossbar     300    6.0   27
+Multi-lane, port 0           Link, port 0 640    31.8  81
+Multi-lane, port 1           Link, port 1 771    19.9  59
+Multi-lane, port 2           Link, port 2 779    31.4  89
+Link, port 0                 Crossbar     1,974  8.8   67
+Link, port 1                 Crossbar     1,283  14.4  75
+Link, port 2                 Crossbar     1,952  12.0  56
+Self-test, port 0            Crossbar     206    4.4   23
+Self-test, port 1            Crossbar     212    4.5   46
+Self-test, port 2            Crossbar     206    5.6   40
 ============================ ============ ====== ===== =====
 
-The worst clk_core paths of the four seeds are 80 to 85% routing. On seed 1
-it runs from the supervisor's reload state to the register file's trace
-read; on seeds 2 and 4 from port 0's link transmit replay state to the
-enable of its read pointer, 25 to 40 tiles away; on seed 3 from port 0's link
-receive reset, one net of 5.56 ns, into its transmit table data.
+The worst clk_core paths of the four seeds are 80 to 87% routing. On seeds
+2 and 4 they run from port 1's link receive word register to its
+sequence-error event, on seeds 1 and 3 around lane 8's initialisation and
+loss-of-signal state. Until ff52c63 seed 4 was the committed seed; the
+receiver change of e706041 moved its clk_core to 74.60 MHz, and seed 2
+(80.53 MHz) took its place.
 
 Region constraints
 ------------------
