@@ -328,25 +328,57 @@ change_aligns_lost      NR-5     both kill directions; the first change ALIGN on
                                  both ends. One ALIGN flipped each way, and each end switched
                                  only after at least one repeat of the other's change round
 resend_corrupted        NR-6     both kill directions; ``corrupt_resend``. The partner's EDF hit
-                                 came after the router's switch, the router counted a CRC error
-                                 with its NACK outstanding and sent no unmarked NACK, and it
-                                 committed frame E only after the partner's retry timer
+                                 came after the router's switch. The SDF of that copy was the
+                                 first SDF numbered E at the router since its switch and found
+                                 the switch NACK outstanding, with no other unmarked NACK sent
+                                 and nothing committed before the error. The router found no
+                                 NACK outstanding at the error and sent an unmarked NACK(E), and
+                                 the partner resent frame E, which the router committed with no
+                                 retry timeout at either end
 resend_corrupted_marked NR-8     both kill directions; ``rx_corrupt_resend``. The copy hit was a
-                                 resend selected after the router's last resend request, the
-                                 partner committed nothing between its switch and the fault, a
-                                 marked NACK(E) reached the router after that copy's SDF and was
-                                 taken as an ACK with no request between, and the router's retry
-                                 timer expired a full period after it last reloaded, before the
-                                 partner committed frame E
-neg_double_faults                the same checks with the flips disarmed, the resend faults
-                                 aimed at other frames (``corrupt_edf`` on a first-time frame,
-                                 ``rx_flip_data``), lane 3 left cut for the restore, and a port
-                                 reset for the no-loss check
+                                 resend selected after the router's last resend request and the
+                                 first SDF numbered E since the router's change round, and the
+                                 partner committed nothing between its switch and the fault. An
+                                 unmarked NACK(E) reached the router after the fault and was
+                                 obeyed, and the router resent frame E, which the partner
+                                 committed with no retry timeout at either end
+neg_double_faults                the same checks on the bad inputs of the next table
 ======================= ======== ================================================================
 
 Every cut lane must return, and the event check, the scoreboard and the
 no-loss check of the scenario close it. The run script passes
-``neg_double_faults`` only when exactly its eleven planted checks fail.
+``neg_double_faults`` only when exactly the fifteen checks below fail.
+
+================= ================================================ =================================
+Case              Bad input                                        Checks that must fail
+================= ================================================ =================================
+neg_answer_round  flips disarmed                                   neg_answer_round_answer_lost,
+                                                                   neg_answer_round_periodic_report
+neg_change_aligns flips disarmed                                   neg_change_aligns_flipped,
+                                                                   neg_change_aligns_repeats
+neg_resend        ``corrupt_edf`` on the next first-time frame     neg_resend_corrupted,
+                  of VC 0                                          neg_resend_nack, neg_resend_resend
+neg_resend_rule   ``corrupt_resend`` with ``sdf_expected`` of the  neg_resend_rule_nack,
+                  router's receiver held low, so that SDF E no     neg_resend_rule_resend,
+                  longer ends its NACK                             neg_resend_rule_into_router
+neg_marked        ``rx_flip_data`` on lane 1                       neg_marked_corrupted,
+                                                                   neg_marked_nack, neg_marked_resend
+(restore)         lane 3 left cut                                  neg_double_restore
+(no loss)         a port reset that loses packets                  neg_double_faults_no_loss
+================= ================================================ =================================
+
+In ``neg_resend`` and ``neg_marked`` the nack and resend checks fail because
+no corrupted copy is found. ``neg_resend_rule`` shows them failing on a copy
+that was found, where the router keeps the switch NACK outstanding and frame E
+waits for the partner's retry timer. It runs first, so that its kill meets
+the same traffic as the kill of ``resend_corrupted`` and the copy hit is the
+first since the router's switch.
+
+The partner's ``rx_corrupt_resend`` hits an EDF only while the partner's NACK
+is outstanding. Under the receiver rule of the specification (Link layer,
+Receiver) the SDF numbered E ends that NACK before the frame's EDF arrives,
+so the fault of ``resend_corrupted_marked`` does not land and its steps fail
+(README, known issues).
 
 In every run of these scenarios each end sent its report as a marked NACK
 of its own. The cut lane carries INIT1 in the row of the other end's change

@@ -13,6 +13,11 @@
   real   timeout_us[$];
   real   crc_us[$];
   bit    crc_outstanding[$];
+  real   rx_sdf_us[$];
+  int    rx_sdf_seq[$];
+  bit    rx_sdf_outstanding[$];
+  real   commit_us[$];
+  int    commit_seq[$];
   real   sdf_us[$];
   int    sdf_seq[$];
   bit    sdf_first[$];
@@ -32,7 +37,8 @@
   real   partner_repeats_at_switch;
   real   answer_us, answer_repeats, answer_periodic;
   real   partner_resend_corrupted_us, partner_timeout_us;
-  real   last_answers, last_resends_corrupted, last_timeouts;
+  real   partner_resend_us[$];
+  real   last_answers, last_resends_corrupted, last_timeouts, last_resends;
 
   string round_keys[4] = '{"rounds", "change_rounds", "repeat_rounds", "report_rounds"};
 
@@ -69,12 +75,24 @@
           timeout_us.push_back(now_us());
           timer_from_us.push_back(timer_start_us[p]);
         end
-        if (`TB_LINK(p).receive.ev_crc_error) begin
+
+        // receiver steps, with the NACK state as the step found it
+        if (`TB_LINK(p).receive.crc_error) begin
           crc_us.push_back(now_us());
           crc_outstanding.push_back(`TB_LINK(p).receive.nack_outstanding);
         end
+        if (`TB_LINK(p).receive.up && `TB_LINK(p).receive.word_sdf && `TB_LINK(p).receive.seq_expected &&
+            `TB_LINK(p).receive.credit_ok) begin
+          rx_sdf_us.push_back(now_us());
+          rx_sdf_seq.push_back(int'(`TB_LINK(p).receive.expected));
+          rx_sdf_outstanding.push_back(`TB_LINK(p).receive.nack_outstanding);
+        end
+        if (`TB_LINK(p).receive.commit) begin
+          commit_us.push_back(now_us());
+          commit_seq.push_back(int'(`TB_LINK(p).receive.expected));
+        end
 
-        // the partner's answer round, its resend corrupted and its marked NACKs taken as an ACK
+        // the partner's answer round, its resend corrupted, its retry timeouts and its resends
         if (get(p, "report_rounds") != last_answers) begin
           last_answers = get(p, "report_rounds");
           answer_us = now_us();
@@ -88,6 +106,10 @@
         if (get(p, "retry_timeouts") != last_timeouts) begin
           last_timeouts = get(p, "retry_timeouts");
           if (partner_timeout_us < 0) partner_timeout_us = now_us();
+        end
+        if (get(p, "frames_resent") != last_resends) begin
+          last_resends = get(p, "frames_resent");
+          partner_resend_us.push_back(now_us());
         end
       end
 
@@ -117,6 +139,12 @@
     timeout_us.delete();
     crc_us.delete();
     crc_outstanding.delete();
+    rx_sdf_us.delete();
+    rx_sdf_seq.delete();
+    rx_sdf_outstanding.delete();
+    commit_us.delete();
+    commit_seq.delete();
+    partner_resend_us.delete();
     sdf_us.delete();
     sdf_seq.delete();
     sdf_first.delete();
@@ -136,6 +164,7 @@
     last_timeouts = get(port, "retry_timeouts");
     last_answers = get(port, "report_rounds");
     last_resends_corrupted = get(port, "resends_corrupted");
+    last_resends = get(port, "frames_resent");
     double_port = port;
   endtask
 
@@ -147,6 +176,11 @@
 
   function automatic string at(real time_us);
     return time_us < 0 ? "never" : $sformatf("%0.3f us", time_us);
+  endfunction
+
+  // string operands keep a choice between two literals from being padded to the longer one
+  function automatic string either(bit condition, string chosen, string other);
+    return condition ? chosen : other;
   endfunction
 
   // partner figures of a case, taken before its kill
@@ -177,11 +211,11 @@
     real here, far;
     resume_figures(here, far);
     verdict({name, "_from_router"}, here <= 5,
-            $sformatf("first good frame committed at the partner %s after the declaration (derived %s, required within 5 us)",
-                      figure(here), derived_from));
+            $sformatf("first good frame committed at the partner %s after the declaration (%srequired within 5 us)",
+                      figure(here), derived_from == "" ? "" : {"derived ", derived_from, ", "}));
     verdict({name, "_into_router"}, far <= 5,
-            $sformatf("first good frame committed in the router %s after the declaration (derived %s, required within 5 us)",
-                      figure(far), derived_into));
+            $sformatf("first good frame committed in the router %s after the declaration (%srequired within 5 us)",
+                      figure(far), derived_into == "" ? "" : {"derived ", derived_into, ", "}));
   endtask
 
   task automatic double_end(string name, int port, string kill_key);
@@ -278,112 +312,174 @@
     return found;
   endfunction
 
+  // retry timeouts at either end from the start of the watch up to a time
+  function automatic string timeouts_before(real until_us, output int count);
+    int router = 0;
+    bit partner;
+    real limit = until_us > 0 ? until_us : now_us();
+    foreach (timeout_us[i]) if (timeout_us[i] < limit) router++;
+    partner = partner_timeout_us > 0 && partner_timeout_us < limit;
+    count = router + int'(partner);
+    return $sformatf("retry timeouts before it: %0d in the router, %0s at the partner", router,
+                     partner ? $sformatf("the first at %s", at(partner_timeout_us)) : "none");
+  endfunction
+
+  // NR-8 steps, with the router as the transmitter and the partner as the receiver
+
   // The router's resend of the partner's E, received by the partner with
-  // its EDF erroneous after the partner's switch, while the partner's NACK
-  // is outstanding. The copy hit is the last SDF of that number to leave the
-  // router before the fault. It must be a resend selected after the router's
-  // last resend request, and the partner must have committed nothing between
-  // its switch and the fault, so that its NACK outstanding is the switch NACK.
+  // its EDF erroneous after the partner's switch. The copy hit is the last
+  // SDF of that number to leave the router before the fault. It must be a
+  // resend selected after the router's last resend request and the first
+  // SDF of that number since the router's change round, and the partner
+  // must have committed nothing between its switch and the fault, so that
+  // the partner's switch NACK was still outstanding when that SDF arrived.
   task automatic resend_out_corrupted(string name, output int seq, output real corrupt_us, output real sdf_at);
-    int copy;
+    int copy, earlier = -1;
     real switched = get(0, "rx_switch_time") / 1e9, committed = get(0, "rx_commit_time") / 1e9;
-    real request = -1;
+    real request = -1, change_us = -1;
     bit resend = 0;
     seq = int'(get(0, "rx_corrupt_sequence"));
     corrupt_us = delta(0, "rx_resends_corrupted") == 1 ? get(0, "rx_corrupt_time") / 1e9 : -1;
     copy = corrupt_us > 0 ? last_sdf(seq, corrupt_us) : -1;
     sdf_at = copy >= 0 ? sdf_us[copy] : -1;
+    foreach (round_us[i]) if (round_change[i] && change_us < 0) change_us = round_us[i];
     if (copy >= 0) begin
       resend = !sdf_first[copy];
       foreach (request_us[i]) if (request_us[i] < sdf_at) request = request_us[i];
+      earlier = 0;
+      foreach (sdf_us[i]) if (sdf_seq[i] == seq && sdf_us[i] > change_us && sdf_us[i] < sdf_at) earlier++;
     end
-    verdict({name, "_corrupted"}, copy >= 0 && resend && request > 0 && switched > 0 && switched < corrupt_us &&
-            (committed == 0 || committed > corrupt_us),
-            $sformatf("%0.0f copies of frame %0d hit at the partner, at %s; that copy's SDF left the router at %s as %s, after the router's last resend request at %s; partner switched at %s, first commit after it at %s",
+    verdict({name, "_corrupted"}, copy >= 0 && resend && request > 0 && change_us > 0 && earlier == 0 && switched > 0 &&
+            switched < corrupt_us && (committed == 0 || committed > corrupt_us),
+            $sformatf("%0.0f copies of frame %0d hit at the partner, at %s; that copy's SDF left the router at %s as %s, after the router's last resend request at %s, with %0d earlier SDFs of that number since the router's change round at %s; partner switched at %s, first commit after it at %s",
                       delta(0, "rx_resends_corrupted"), seq, at(corrupt_us), at(sdf_at),
-                      copy < 0 ? "nothing" : resend ? "a resend" : "a first sending", at(request), at(switched),
-                      at(committed)));
+                      either(copy < 0, "nothing", either(resend, "a resend", "a first sending")), at(request), earlier, at(change_us),
+                      at(switched), at(committed)));
   endtask
 
-  // The router's retry timer recovers frame seq: it expires after from_us,
-  // a full period after it last reloaded, with no NACK obeyed in between,
-  // and the partner commits the frame only after that.
-  task automatic router_timer(string name, int seq, real from_us, string from_what);
-    real timeout = -1, advanced = -1, period = 2400 / 75.0;
-    real committed = get(0, "rx_commit_time") / 1e9;
-    int obeyed = 0;
-    foreach (timeout_us[i])
-      if (timeout < 0 && timeout_us[i] > from_us) begin
-        timeout = timeout_us[i];
-        advanced = timer_from_us[i];
-      end
-    foreach (nack_in_us[i])
-      if (nack_in_us[i] > from_us && (timeout < 0 || nack_in_us[i] < timeout) && nack_in_taken[i]) obeyed++;
-    verdict({name, "_retry_timer"}, from_us > 0 && timeout > 0 && obeyed == 0 && committed > timeout &&
-            timeout - advanced > period - 0.1 && timeout - advanced < period + 0.1,
-            $sformatf("router's retry timer expired at %s, %0.2f us after %s and %0.2f us after it last reloaded (period %0.0f us), with %0d NACKs obeyed in between; frame %0d committed at the partner at %s",
-                      at(timeout), timeout - from_us, from_what, timeout - advanced, period, obeyed, seq, at(committed)));
+  // The partner answers the corrupted copy with an unmarked NACK(E), which
+  // the router obeys. A marked NACK(E) after that copy's SDF is only shown.
+  task automatic nack_in_after(string name, int seq, real corrupt_us, real sdf_at, output real nack_at);
+    int first = -1, marked = -1;
+    foreach (nack_in_us[i]) begin
+      if (first < 0 && corrupt_us > 0 && nack_in_us[i] > corrupt_us && !nack_in_marked[i]) first = i;
+      if (marked < 0 && sdf_at > 0 && nack_in_us[i] > sdf_at && nack_in_marked[i] && nack_in_seq[i] == seq) marked = i;
+    end
+    nack_at = first >= 0 ? nack_in_us[first] : -1;
+    verdict({name, "_nack"}, first >= 0 && nack_in_seq[first] == seq && nack_in_taken[first],
+            $sformatf("%s; %s",
+                      first < 0 ? $sformatf("no unmarked NACK reached the router after the fault at %s", at(corrupt_us))
+                                : $sformatf("unmarked NACK(%0d) reached the router at %s, %0.2f us after the fault, and was %s",
+                                            nack_in_seq[first], at(nack_at), nack_at - corrupt_us,
+                                            either(nack_in_taken[first], "obeyed", "not obeyed")),
+                      marked < 0 ? $sformatf("no marked NACK(%0d) after the SDF of the copy hit", seq)
+                                 : $sformatf("marked NACK(%0d) at %s, %0.2f us after the SDF of the copy hit, %s", seq,
+                                             at(nack_in_us[marked]), nack_in_us[marked] - sdf_at,
+                                             either(nack_in_taken[marked], "obeyed", "taken as an ACK"))));
   endtask
+
+  // the router resends frame seq on that NACK, and the partner commits it with no retry timeout at either end
+  task automatic resend_out_after(string name, int seq, real nack_at);
+    int copy = -1, timeouts;
+    real committed = get(0, "rx_commit_time") / 1e9;
+    string timers;
+    timers = timeouts_before(committed, timeouts);
+    foreach (sdf_us[i]) if (copy < 0 && nack_at > 0 && sdf_us[i] > nack_at && sdf_seq[i] == seq) copy = i;
+    verdict({name, "_resend"}, copy >= 0 && !sdf_first[copy] && committed > sdf_us[copy] && timeouts == 0,
+            $sformatf("router's next SDF of frame %0d left at %s as %s, %0.2f us after the NACK; frame %0d committed at the partner at %s; %s",
+                      seq, copy < 0 ? "never" : at(sdf_us[copy]), either(copy < 0, "nothing", either(copy >= 0 && sdf_first[copy], "a first sending", "a resend")),
+                      copy < 0 ? 0 : sdf_us[copy] - nack_at, seq, at(committed), timers));
+  endtask
+
+  // NR-6 steps, with the router as the receiver and the partner as the transmitter
 
   // The partner's whole resend of the router's E reaches the router after
-  // the router's switch with an invalid symbol in its EDF, while the
-  // router's switch NACK is outstanding. The router counts a CRC error for
-  // it and sends no unmarked NACK until the partner's retry timer.
-  task automatic resend_in_corrupted(string name, output int seq, output real crc_at);
-    int nacks_after = 0, crc = -1;
+  // the router's switch with an invalid symbol in its EDF. The SDF of that
+  // copy is the first SDF numbered E at the router since its switch, found
+  // the switch NACK outstanding with no other unmarked NACK sent in between,
+  // and nothing was committed up to the error.
+  task automatic resend_in_corrupted(string name, output int seq, output real crc_at, output bit outstanding);
+    int crc = -1, sdf = -1, earlier = 0, nacks_between = 0;
+    real sdf_at, first_at = -1;
     seq = int'(get(0, "resend_corrupt_sequence"));
     foreach (crc_us[i]) if (crc < 0 && partner_resend_corrupted_us > 0 && crc_us[i] > partner_resend_corrupted_us) crc = i;
     crc_at = crc >= 0 ? crc_us[crc] : -1;
+    outstanding = crc >= 0 && crc_outstanding[crc];
+    foreach (rx_sdf_us[i]) if (crc >= 0 && rx_sdf_us[i] < crc_at) sdf = i;
+    sdf_at = sdf >= 0 ? rx_sdf_us[sdf] : -1;
+    earlier = count_between(rx_sdf_us, double_switch_us, sdf_at);
+    foreach (rx_sdf_us[i]) if (first_at < 0 && rx_sdf_us[i] > double_switch_us && rx_sdf_us[i] < sdf_at) first_at = rx_sdf_us[i];
     foreach (nack_out_us[i])
-      if (crc >= 0 && nack_out_us[i] > crc_at && (partner_timeout_us < 0 || nack_out_us[i] < partner_timeout_us) &&
-          !nack_out_marked[i])
-        nacks_after++;
-    verdict({name, "_corrupted"}, delta(0, "resends_corrupted") == 1 && crc >= 0 && crc_outstanding[crc] &&
-            double_switch_us > 0 && double_switch_us < partner_resend_corrupted_us &&
-            (router_commit_us < 0 || router_commit_us > crc_at) && nacks_after == 0,
-            $sformatf("%0.0f resends of frame %0d hit by the partner, the EDF sent at %s after the router's switch at %s; router's CRC error at %s with %s; first commit after the switch at %s, unmarked NACKs sent after the error %0d",
-                      delta(0, "resends_corrupted"), seq, at(partner_resend_corrupted_us), at(double_switch_us), at(crc_at),
-                      crc >= 0 && crc_outstanding[crc] ? "its NACK outstanding" : "no NACK outstanding",
-                      at(router_commit_us), nacks_after));
+      if (nack_out_us[i] > double_switch_us && nack_out_us[i] < sdf_at && !nack_out_marked[i]) nacks_between++;
+    verdict({name, "_corrupted"}, delta(0, "resends_corrupted") == 1 && crc >= 0 && sdf >= 0 && rx_sdf_seq[sdf] == seq &&
+            double_switch_us > 0 && double_switch_us < partner_resend_corrupted_us && sdf_at > double_switch_us &&
+            rx_sdf_outstanding[sdf] && earlier == 0 && nacks_between == 1 && (router_commit_us < 0 || router_commit_us > crc_at),
+            $sformatf("%0.0f resends of frame %0d hit by the partner, the EDF sent at %s after the router's switch at %s; its SDF at the router at %s as frame %0d with %s, %0d earlier SDFs of frame E since the switch (the first at %s) and %0d unmarked NACKs sent in between; router's CRC error at %s, %0.2f us after that SDF; first commit after the switch at %s",
+                      delta(0, "resends_corrupted"), seq, at(partner_resend_corrupted_us), at(double_switch_us), at(sdf_at),
+                      sdf >= 0 ? rx_sdf_seq[sdf] : -1, either(sdf >= 0 && rx_sdf_outstanding[sdf], "its NACK outstanding", "no NACK outstanding"),
+                      earlier, at(first_at), nacks_between, at(crc_at), sdf >= 0 ? crc_at - sdf_at : 0, at(router_commit_us)));
   endtask
 
-  // the partner's retry timer recovers the frame, and the router commits it only after that
-  task automatic partner_timer(string name, int seq, real from_us);
-    int marked = 0;
-    foreach (nack_out_marked[i]) if (nack_out_marked[i] && nack_out_us[i] > from_us) marked++;
-    verdict({name, "_retry_timer"}, from_us > 0 && partner_timeout_us > from_us && router_commit_us > partner_timeout_us,
-            $sformatf("partner's retry timer expired at %s, %0.2f us after the router's CRC error (period 32 us); frame %0d committed in the router at %s; %0d marked NACKs sent by the router after the error, %0.0f taken as an ACK by the partner",
-                      at(partner_timeout_us), partner_timeout_us - from_us, seq, at(router_commit_us), marked,
-                      delta(0, "repeat_nacks_ignored")));
+  // The SDF of the corrupted copy ended the switch NACK, so the router's
+  // receiver answers the error with an unmarked NACK(E) at once.
+  task automatic nack_out_after(string name, int seq, real crc_at, bit outstanding, output real nack_at);
+    int first = -1;
+    foreach (nack_out_us[i]) if (first < 0 && crc_at > 0 && nack_out_us[i] > crc_at && !nack_out_marked[i]) first = i;
+    nack_at = first >= 0 ? nack_out_us[first] : -1;
+    verdict({name, "_nack"}, crc_at > 0 && !outstanding && first >= 0 && nack_out_seq[first] == seq &&
+            (partner_timeout_us < 0 || nack_at < partner_timeout_us),
+            $sformatf("router's CRC error at %s with %s; first unmarked NACK after it %s",
+                      at(crc_at), either(outstanding, "its NACK outstanding", "no NACK outstanding"),
+                      first < 0 ? "never" : $sformatf("NACK(%0d) at %s, %0.3f us after the error", nack_out_seq[first], at(nack_at),
+                                                      nack_at - crc_at)));
+  endtask
+
+  // the partner resends frame seq on that NACK and the router commits it, with no retry timeout at either end
+  task automatic resend_in_after(string name, int seq, real nack_at);
+    int started = -1, sdf = -1, commit = -1, timeouts;
+    string timers;
+    foreach (partner_resend_us[i]) if (started < 0 && nack_at > 0 && partner_resend_us[i] > nack_at) started = i;
+    foreach (rx_sdf_us[i]) if (sdf < 0 && nack_at > 0 && rx_sdf_us[i] > nack_at && rx_sdf_seq[i] == seq) sdf = i;
+    foreach (commit_us[i]) if (commit < 0 && sdf >= 0 && commit_us[i] > rx_sdf_us[sdf]) commit = i;
+    timers = timeouts_before(commit >= 0 ? commit_us[commit] : -1, timeouts);
+    verdict({name, "_resend"}, started >= 0 && sdf >= 0 && partner_resend_us[started] < rx_sdf_us[sdf] && commit >= 0 &&
+            commit_seq[commit] == seq && timeouts == 0,
+            $sformatf("partner's first resend after the NACK started at %s; SDF of frame %0d at the router at %s, %0.2f us after the NACK; frame %0d committed in the router at %s; %s",
+                      started < 0 ? "never" : at(partner_resend_us[started]), seq, sdf < 0 ? "never" : at(rx_sdf_us[sdf]),
+                      sdf < 0 ? 0 : rx_sdf_us[sdf] - nack_at, commit < 0 ? -1 : commit_seq[commit],
+                      commit < 0 ? "never" : at(commit_us[commit]), timers));
   endtask
 
   // NR-6, with the router as the receiver whose switch NACK is outstanding.
   // The partner sends the EDF of its whole resend of the router's E with an
   // invalid symbol. aim "first" hits the next first-time frame on VC 0
-  // instead, and "none" hits nothing.
+  // instead, and "earlier_rule" hits the resend while the router's receiver
+  // keeps the NACK outstanding past SDF E, as before that rule.
   task automatic resend_case(string name, string kill_key, string aim);
     int seq;
-    real crc_at;
-    if (aim == "resend") partner_set(0, "corrupt_resend", 0, 1);
+    real crc_at, nack_at;
+    bit outstanding;
+    if (aim == "resend" || aim == "earlier_rule") partner_set(0, "corrupt_resend", 0, 1);
     if (aim == "first") partner_set(0, "corrupt_edf", 0, 1);
+    if (aim == "earlier_rule") force `TB_PLANT_SDF_EXPECTED = 1'b0;
     double_kill(0, kill_key, 60);
+    if (aim == "earlier_rule") release `TB_PLANT_SDF_EXPECTED;
     partner_set(0, "corrupt_resend", 0, 0);
     partner_set(0, "corrupt_edf", 0, 0);
-    resend_in_corrupted(name, seq, crc_at);
-    partner_timer(name, seq, crc_at);
-    double_resume(name, "as a lane kill, 4.34 us", "32 us, the retry timer");
+    resend_in_corrupted(name, seq, crc_at, outstanding);
+    nack_out_after(name, seq, crc_at, outstanding, nack_at);
+    resend_in_after(name, seq, nack_at);
+    double_resume(name, "as a lane kill, 4.34 us", "");
     double_end(name, 0, kill_key);
   endtask
 
   // NR-8, with the router as the end that resends. The partner takes the EDF
-  // of the router's whole resend of its E as erroneous. The partner's report
-  // then comes as a marked NACK, finds that SDF selected since the router's
-  // last resend request and acts as an ACK, and the router's retry timer
-  // recovers the frame. aim "data" flips the next data word that the partner
-  // receives instead.
+  // of the router's whole resend of its E as erroneous, answers it with an
+  // unmarked NACK(E) and the router resends the frame. aim "data" flips the
+  // next data word that the partner receives instead.
   task automatic marked_case(string name, string kill_key, string aim);
-    int seq, marked = -1;
-    real corrupt_us, sdf_at;
+    int seq;
+    real corrupt_us, sdf_at, nack_at;
     if (aim == "resend") partner_set(0, "rx_corrupt_resend", 0, 1);
     if (aim == "data") partner_set(0, "rx_flip_data", 1, 1);
     double_kill(0, kill_key, 60);
@@ -391,16 +487,9 @@
     partner_set(0, "rx_flip_data", 1, 0);
 
     resend_out_corrupted(name, seq, corrupt_us, sdf_at);
-    foreach (nack_in_us[i]) if (marked < 0 && nack_in_marked[i] && nack_in_seq[i] == seq && nack_in_us[i] > sdf_at) marked = i;
-    verdict({name, "_marked_ack"}, sdf_at > 0 && marked >= 0 && !nack_in_taken[marked] &&
-            count_between(request_us, sdf_at, nack_in_us[marked]) == 0,
-            marked < 0 ? $sformatf("no marked NACK(%0d) reached the router after the SDF of the copy hit at %s", seq, at(sdf_at))
-                       : $sformatf("marked NACK(%0d) reached the router at %s, %0.2f us after the SDF of the copy hit, and was %s; resend requests in between %0d",
-                                   seq, at(nack_in_us[marked]), nack_in_us[marked] - sdf_at,
-                                   nack_in_taken[marked] ? "obeyed" : "taken as an ACK",
-                                   count_between(request_us, sdf_at, nack_in_us[marked])));
-    router_timer(name, seq, marked >= 0 ? nack_in_us[marked] : -1, "the marked NACK");
-    double_resume(name, "33.1 us after the report in the link bench", "as a lane kill, 4.34 us");
+    nack_in_after(name, seq, corrupt_us, sdf_at, nack_at);
+    resend_out_after(name, seq, nack_at);
+    double_resume(name, "", "as a lane kill, 4.34 us");
     double_end(name, 0, kill_key);
   endtask
 
@@ -446,12 +535,15 @@
   endtask
 
   // The same checks on bad inputs: the flips disarmed, the resend faults
-  // aimed at other frames, a lane left cut, and a port reset that loses
-  // packets. The run script passes this case only when exactly the listed
+  // aimed at other frames, the router's receiver held to the earlier NACK
+  // rule, a lane left cut, and a port reset that loses packets. The run script passes this case only when exactly the listed
   // checks fail.
   task automatic neg_double_faults();
     bit up;
     double_begin();
+
+    // first, so that its kill meets the traffic of resend_corrupted_kill and the copy hit is the first since the switch
+    resend_case("neg_resend_rule", "kill", "earlier_rule");
     answer_round_case("neg_answer_round", 0);
     change_aligns_case("neg_change_aligns", "kill", 0, "5.6 us", "5.41 us");
     resend_case("neg_resend", "kill", "first");

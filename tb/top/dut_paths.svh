@@ -41,6 +41,9 @@
 `define TB_PLANT_RESEND_REQUEST dut.g_port[0].link.resend_request
 `define TB_PLANT_RX_NACK        dut.g_port[0].link.rx_nack
 
+// planted fault of the double-fault negative case: the SDF numbered E no longer ends the NACK outstanding
+`define TB_PLANT_SDF_EXPECTED   dut.g_port[0].link.receive.sdf_expected
+
 // self-test streams, strobes and busy bits, and the word planted on port 2's way to its checker
 `define TB_XIN_GRANT_VC      dut.xin_grant_vc
 `define TB_XIN_DATA          dut.xin_data

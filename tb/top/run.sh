@@ -48,8 +48,9 @@ run_one() {
     neg_tx_phase_abandon neg_tx_phase_abandon_phase
     neg_tx_phase_direction_steps neg_tx_phase_direction_register neg_tx_phase_direction_restart neg_tx_phase_direction_phase"
   [ "$scenario" = neg_double_faults ] && expected="neg_answer_round_answer_lost neg_answer_round_periodic_report
-    neg_change_aligns_flipped neg_change_aligns_repeats neg_resend_corrupted neg_resend_retry_timer
-    neg_marked_corrupted neg_marked_marked_ack neg_marked_retry_timer neg_double_restore neg_double_faults_no_loss"
+    neg_change_aligns_flipped neg_change_aligns_repeats neg_resend_corrupted neg_resend_nack neg_resend_resend
+    neg_resend_rule_nack neg_resend_rule_resend neg_resend_rule_into_router
+    neg_marked_corrupted neg_marked_nack neg_marked_resend neg_double_restore neg_double_faults_no_loss"
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)

@@ -93,7 +93,7 @@ and every flip-flop off the quadrant boundaries of the primary clock
 |---|---|---|---|
 | 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.002); one VC: permutation lowest 1.647, uniform rate64_vc1 1.681, rate65_vc1 1.617, rate1024_vc1 1.548, standard_vc1 1.346 | `make rates`, 2,000 us windows, release run of 85c69c2 | met on eight VCs, on one VC under the permutation and on one VC uniform at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes (known issue 3) |
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform rate65_vc1 1.211, rate1024_vc1 1.056, standard_vc1 1.057 | same | met on eight VCs and on one VC at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes |
-| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults: both change ALIGN words lost 4.03 us, a lost answer round 34.36 us, a corrupted resend of frame E 32.82 to 34.85 us | `make top-all` in the release run of 85c69c2 | met for every single fault; missed in three two-fault cases (known issue 4) |
+| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults on the design of e706041: both change ALIGN words lost 4.03 us, a lost answer round 3.31 us, a corrupted resend of frame E 5.31 us | `make top-all` in the release run of 85c69c2; two faults in `runs/2026-12-23-nr-rules-top` | met for every single fault; missed in one two-fault case, and the case of NR-8 not produced (known issue 4) |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 41 of 46 scenarios pass, every negative run failing exactly its planted checks; the misses are the one-VC rate cases and three two-fault cases | release run of 85c69c2 | met for every single-fault case |
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on seeds 4 (committed, clk_core 80.08 MHz) and 2 (77.56); seeds 1 and 3 meet clk_core (76.68, 75.19) and miss clk_rx[2] (126.47, 141.10 MHz, lane 8 decoder), the figures of `runs/2026-12-23-turn` repeated exactly | release run of 85c69c2 | met on the committed seed and one other; two of four seeds miss clk_rx[2] (known issue 15) |
 | Hold on every clock | met on seeds 2 and 4 under the assumed clock-tree skew, least slack 0.079 ns (clk_core, seed 4); not run on seeds 1 and 3, whose timing failed | release run of 85c69c2 | met under assumed skew figures on the seeds that route |
@@ -196,9 +196,9 @@ runs named in the rows repeated):
 | `tx_phase` | pass, 80 checks (testbench of b9de3bd; on 56cd517 with the RTL of ff52c63, 424 s wall): TX_PHASE changed eight times under the uniform load, both ways round, across the wrap and over 16 steps; every step as the interface reference gives it at the PLL phase port and in bits 12:8, bit 16 clear 1.67 to 3.59 us after the write, lanes out of reset 1.287 to 1.293 us after it; the setting in force does nothing; a second write and a core reset (pin and CONTROL bit 0) during a change behave as the concurrent-requests table gives; every change relinks every port through LINK_RESET, 381 packets lost within reset windows and none outside them |
 | `neg_tx_phase` | pass (testbench of b9de3bd; on 56cd517, 441 s wall): exactly its 17 planted checks fail |
 | `change_aligns_lost` | pass (testbench of c409838; on 56cd517 with the RTL of ff52c63, the same figures as on 9700e8e): both first change ALIGN words lost, resume 3.49 to 4.03 us in both kill directions |
-| `answer_round_lost` | fail (testbench of c409838; on 56cd517, the same figures as on 9700e8e): the router hears of its epoch 68.51 us after the lost answer round; resume 2.96 us from the router and 34.36 us into it (known issue 4) |
-| `resend_corrupted`, `resend_corrupted_marked` | fail (testbench of c409838; on 56cd517, the same figures as on 9700e8e): the resend of frame E waits for a retry timer; resume 33.37 and 34.85 us into the router, 34.30 and 32.82 us from it (known issue 4) |
-| `neg_double_faults` | pass (on 56cd517, 340 s wall): exactly its eleven planted checks fail |
+| `answer_round_lost` | pass (design of e706041, `runs/2026-12-23-nr-rules-top`): the router hears of its epoch 68.51 us after the lost answer round; resume 2.96 us from the router and 3.31 us into it, was 34.36 us |
+| `resend_corrupted`, `resend_corrupted_marked` | fail (design of e706041): no retry timeout; NR-6 resumes 5.31 us into the router with the router declaring first, and with the partner declaring first (4.77 us) the copy hit is not the case; the fault of NR-8 never lands (known issue 4) |
+| `neg_double_faults` | pass (design of e706041, 703 s wall): exactly its fifteen planted checks fail |
 
 Release run: `make release` on a clean clone of 85c69c2 (design of ff52c63,
 `runs/2026-12-23-release-85c69c2`, 8,247 s wall against 15,061 s for the
@@ -268,22 +268,24 @@ Open: see the known issues.
 4. The specification's step budget for a lost first ALIGN gives 6.71 us one
    way and 5.41 us the other, so the measured 3.37 to 4.08 us rest on steps
    running shorter than budgeted. The double faults of review rows NR-4,
-   NR-5, NR-6 and NR-8 have top-level scenarios (testbench of c409838,
-   design of 9700e8e, and again on 56cd517 with the design of ff52c63,
-   where every figure repeated). With the first ALIGN lost at both ends (NR-5,
-   `change_aligns_lost`) the resume is 3.49 to 4.03 us against about 5.4
-   and 5.6 us derived. Three cases miss the 5 us resume, because frame E
-   waits for a retry timer of 32 us: a resend of E hit while the switch NACK is outstanding (NR-6,
-   `resend_corrupted`, 33.37 and 34.85 us into the router), the same with
-   the router's marked NACK taken as an ACK (NR-8,
-   `resend_corrupted_marked`, 34.30 and 32.82 us from the router, against
-   33.1 us in the link bench case `reported_timer`), and a whole answer
-   round lost (NR-4, `answer_round_lost`), whose report waits 68.51 us for
-   a periodic round and whose erased row fell inside the partner's resend
-   of E, 34.36 us into the router. Each needs two faults. The fixes that
-   the review proposes (an outstanding NACK that ends at the SDF of frame
-   E, an answer to a repeat of a change round) are not built, because each
-   needs a message-model run and its own review.
+   NR-5, NR-6 and NR-8 have top-level scenarios. With the first ALIGN lost
+   at both ends (NR-5, `change_aligns_lost`) the resume is 3.49 to 4.03 us
+   against about 5.4 and 5.6 us derived. Under the receiver rules of
+   e706041 (`runs/2026-12-23-nr-rules-top`) no case waits for a retry
+   timer. A whole answer round lost (NR-4, `answer_round_lost`) resumes in
+   2.96 and 3.31 us, although its report still waits 68.51 us for a
+   periodic round. The partner's resend of E hit after the router declared
+   (NR-6, `resend_corrupted`) is asked for again 0.067 us after the error,
+   but two whole copies of a 64-word frame on three lanes take the resume
+   into the router to 5.31 us, a miss against 5 us. With the partner
+   declaring first, an earlier copy's SDF had already ended the switch
+   NACK, so the copy hit is not the case of NR-6 (resume 4.77 us). The
+   fault of NR-8 (`resend_corrupted_marked`) never lands, because the
+   partner's `rx_corrupt_resend` fires only while its NACK is outstanding
+   at the EDF, and the rule ends that NACK at SDF E. A hit on the SDF of
+   the resend itself still waits for the retry timer, as the specification
+   states. The answer to a repeat of a change round proposed for NR-4 is
+   not built.
 5. Closed by f6a2d7d. The link pair bench (link_tx_smoke) now requires every
    packet that the reset end writes after its own reset to arrive once and in
    order, as the specification (Link layer, Link reset) lets only the rest of
