@@ -278,14 +278,15 @@ for loss, duplication and order, and the findings below.
        because a marked NACK no longer rescues a resend corrupted after it
        was selected. The message model shows that the proposed rule alone
        is not enough when the first ALIGN of the answer round is also lost
-       (``msg_hit_sdf_end_no_timer``), and that it drains without the retry
-       timer on one and two VCs once a marked NACK also never makes a NACK
-       outstanding (``msg_hit_sdf_end_unmarked*``). A hit on the SDF of the
-       resend itself still waits for the timer. Neither rule is built; the
+       (``msg_hit_no_timer_sdf_rule_only``), and that it drains without the
+       retry timer on one and two VCs once a marked NACK also never makes a
+       NACK outstanding (``msg_hit_no_timer``, ``msg_hit_two_vc_no_timer``).
+       A hit on the SDF of the resend itself still waits for the timer. Neither rule is built; the
        second needs its own review.
-     - message model ``msg_hit_no_timer`` and ``msg_hit_unmarked_no_timer``
-       (the case, failing to drain without the timer as expected),
-       ``msg_hit`` (no loss with the timer); top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
+     - message model ``msg_hit_no_timer_earlier_rule`` and
+       ``msg_hit_no_timer_marked_rule_only`` (the case, failing to drain
+       without the timer as expected), ``msg_hit_earlier_rule`` (no loss with
+       the timer); top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
        after a 255-symbol burst at the partner's receiver); top-level
        ``resend_corrupted`` (testbench of c409838), the partner's resend of
        E hit in its EDF after the router's switch: the router counts a CRC
@@ -310,8 +311,8 @@ for loss, duplication and order, and the findings below.
        was made (see NR-6): with a marked NACK that never makes a NACK
        outstanding as well, the case drains without the retry timer. Not
        built; until then the specification states the 32 us case.
-     - message model ``msg_hit_no_timer_no_align_loss`` (the case) and
-       ``msg_hit_fault_end_next_sdf`` (planted, fails); link bench
+     - message model ``msg_hit_no_timer_no_align_loss_earlier_rule`` (the
+       case) and ``msg_hit_fault_end_next_sdf`` (planted, fails); link bench
        ``reported_timer``; top-level ``resend_corrupted_marked``
        (testbench of c409838), the router's resend of E hit in its EDF at
        the partner: the marked NACK reaches the router 0.61 and 0.59 us

@@ -45,6 +45,8 @@ message-runs: tool
 	-$(RUN) msg_fault_replay_ptr $(MSG) "fail:invariant \"window never exceeded\" failed" FAULT=4
 	-$(RUN) msg_fault_rx_tail $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=0 RESETS=1 FAULT=5
 	-$(RUN) msg_fault_credit $(MSG) "fail:invariant \"credit never over-consumed\" failed" FAULT=6
+
+# rounds
 	-$(RUN) msg_rounds $(MSG) pass TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1
 	-$(RUN) msg_rounds_two_vc $(MSG) pass TRAFFIC=3 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1
 	-$(RUN) msg_rounds_no_report_nack $(MSG) "fail:NACK discarded in resynchronisation not sent again" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 NACK_AT_REPORT=false
@@ -55,24 +57,34 @@ message-runs: tool
 	-$(RUN) msg_rounds_fault_ignore_resend $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=9
 	-$(RUN) msg_rounds_fault_ignore_unmarked $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=10
 	-$(RUN) msg_rounds_fault_merged_mark $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=11
-	-$(RUN) msg_loss_sdf_end $(MSG) pass TRAFFIC=1 FAULTS=2 RESETS=0 OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_two_vc_sdf_end $(MSG) pass TRAFFIC=0 FAULTS=1 RESETS=0 OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_duplex_sdf_end $(MSG) pass TRAFFIC=2 FAULTS=1 RESETS=0 OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_hit_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false
-	-$(RUN) msg_hit_no_timer_no_align_loss $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false
+
+# corrupted resend of frame E
 	-$(RUN) msg_hit $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1
-	-$(RUN) msg_hit_sdf_end $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_hit_sdf_end_two_vc $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_hit_sdf_end_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_hit_sdf_end_no_timer_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_hit_sdf_end_two_vc_no_timer_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true
-	-$(RUN) msg_hit_sdf_end_unmarked $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false
-	-$(RUN) msg_hit_sdf_end_unmarked_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false
-	-$(RUN) msg_hit_sdf_end_unmarked_two_vc_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false
-	-$(RUN) msg_hit_unmarked_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=false
-	-$(RUN) msg_hit_on_sdf_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false RESEND_HIT_SDF=true
-	-$(RUN) msg_hit_fault_end_next_sdf $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true MARKED_NACK_OUTSTANDING=false FAULT=12
-	-$(RUN) msg_hit_fault_end_next_sdf_no_align_loss $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=true FAULT=12
+	-$(RUN) msg_hit_two_vc $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1
+	-$(RUN) msg_hit_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false
+	-$(RUN) msg_hit_two_vc_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 RETRY_TIMER=false
+	-$(RUN) msg_hit_no_timer_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false
+	-$(RUN) msg_hit_two_vc_no_timer_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0 RETRY_TIMER=false
+	-$(RUN) msg_hit_on_sdf $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RESEND_HIT_SDF=true
+	-$(RUN) msg_hit_on_sdf_no_timer $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false RESEND_HIT_SDF=true
+	-$(RUN) msg_hit_fault_end_next_sdf $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false FAULT=12
+	-$(RUN) msg_hit_fault_end_next_sdf_no_align_loss $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false FAULT=12
+
+# earlier rule: a NACK is outstanding until frame E is committed, the marked one included
+	-$(RUN) msg_loss_earlier_rule $(MSG) pass TRAFFIC=1 FAULTS=2 RESETS=0 OUTSTANDING_ENDS_AT_SDF=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_two_vc_earlier_rule $(MSG) pass TRAFFIC=0 FAULTS=1 RESETS=0 OUTSTANDING_ENDS_AT_SDF=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_duplex_earlier_rule $(MSG) pass TRAFFIC=2 FAULTS=1 RESETS=0 OUTSTANDING_ENDS_AT_SDF=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_earlier_rule $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_SDF=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_no_timer_earlier_rule $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_no_timer_no_align_loss_earlier_rule $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=false MARKED_NACK_OUTSTANDING=true
+
+# one of the two rules alone
+	-$(RUN) msg_hit_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_two_vc_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_no_timer_sdf_rule_only $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_no_timer_no_align_loss_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_two_vc_no_timer_no_align_loss_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_no_timer_marked_rule_only $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=false
 
 pipeline-runs: tool
 	-$(RUN) pipe $(PIPE) pass

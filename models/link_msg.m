@@ -51,11 +51,12 @@ const
   CORRUPT_RESEND: 0;
   RESEND_HIT_SDF: false;
 
-  -- the outstanding NACK also ends when an SDF numbered E arrives
-  OUTSTANDING_ENDS_AT_SDF: false;
+  -- the outstanding NACK also ends when an SDF numbered E arrives, not only at the commit
+  -- of frame E as in the earlier rule
+  OUTSTANDING_ENDS_AT_SDF: true;
 
-  -- a marked NACK makes a NACK outstanding, as an unmarked one does
-  MARKED_NACK_OUTSTANDING: true;
+  -- a marked NACK makes a NACK outstanding, as an unmarked one does (the earlier rule)
+  MARKED_NACK_OUTSTANDING: false;
 
   -- planted fault: 0 none, 1 duplicate answered by NACK, 2 one-step LINK_RESET, 3 session ignored,
   -- 4 replay pointer left behind by ACK, 5 RX tail kept on clearing, 6 new frame without credit,
@@ -629,7 +630,7 @@ end;
 -- word received at end e
 
 procedure receive(e: end_t; w: word_t);
-var d: seq_t;
+var d: seq_t; outstanding: boolean;
 begin
   alias n: node[e] do
     if w.kind = ALIGN then
@@ -710,6 +711,7 @@ begin
       n.granted_seen[w.vc] := w.count;
 
     case SDF:
+      outstanding := n.waiting;
       if n.rx_in then nack_once(e); end;
       n.rx_in := true;
       n.rx_vc := w.vc;
@@ -718,7 +720,9 @@ begin
       n.rx_bad := false;
       n.rx_upset := false;
       if CORRUPT_RESEND > 0 then n.rx_after_nack := n.waiting; end;
-      if OUTSTANDING_ENDS_AT_SDF then
+      -- The SDF ends only a NACK that was outstanding before it. The NACK that an SDF inside
+      -- a frame makes stays outstanding, as the receiver sets it in preference to the end.
+      if OUTSTANDING_ENDS_AT_SDF & outstanding then
         if FAULT = 12 & dist(n.expected, w.seq) = 1 | FAULT != 12 & w.seq = n.expected then
           n.waiting := false;
         end;
