@@ -249,14 +249,18 @@ for loss, duplication and order, and the findings below.
      - The whole answer round is lost, so the report waits for a periodic
        round, up to 68 us.
      - minor
-     - Proposed: answer a repeat of a change round with one round.
-     - top-level ``answer_round_lost`` (testbench of c409838): every ALIGN
-       word of the partner's answer round flipped; the router hears of its
-       epoch in the partner's periodic round, 68.51 us (1,028 rows) after
-       the answer round, and repeats its change round 65 times. Resume
-       2.96 us from the router and 34.36 us into it, because the erased row
-       fell inside the partner's resend of E while the router's switch NACK
-       was outstanding (NR-6); a miss against 5 us
+     - Proposed: answer a repeat of a change round with one round. Not
+       built. The resume no longer depends on the report, because the
+       outstanding NACK ends at SDF E (e706041, NE rows below).
+     - top-level ``answer_round_lost``: every ALIGN word of the partner's
+       answer round flipped; the router hears of its epoch in the partner's
+       periodic round, 68.51 us (1,028 rows) after the answer round, and
+       repeats its change round meanwhile. On the receiver of e706041 the
+       router answers the erased row with NACK(E) 1.04 us after it and
+       resumes in 2.96 us from the router and 3.31 us into it
+       (``runs/2026-12-23-nr-rules-top``); before it 34.36 us into the
+       router, because the erased row fell inside the partner's resend of
+       E while the switch NACK was outstanding (NR-6)
    * - NR-5
      - The first ALIGN is lost at both ends. Derived resume about 5.4 and
        5.6 us, with or without the rule.
@@ -271,33 +275,32 @@ for loss, duplication and order, and the findings below.
      - A resend of frame E corrupted while the switch NACK is outstanding
        waits for the retry timer (32 us).
      - minor
-     - Older than the rule. A NACK that stops being outstanding at the SDF
-       of frame E, so that a corrupted resend gets NACK(E) again, is
-       proposed; it needs a message-model run with the repeat bit and its
-       own review. The repeat bit makes the case slightly more likely,
-       because a marked NACK no longer rescues a resend corrupted after it
-       was selected. The message model shows that the proposed rule alone
-       is not enough when the first ALIGN of the answer round is also lost
-       (``msg_hit_sdf_end_no_timer``), and that it drains without the retry
-       timer on one and two VCs once a marked NACK also never makes a NACK
-       outstanding (``msg_hit_sdf_end_unmarked*``). A hit on the SDF of the
-       resend itself still waits for the timer. Neither rule is built; the
-       second needs its own review.
-     - message model ``msg_hit_no_timer`` and ``msg_hit_unmarked_no_timer``
-       (the case, failing to drain without the timer as expected),
-       ``msg_hit`` (no loss with the timer); link bench ``sdf_ends_nack``,
-       ``ahead_held``, ``duplicate_held`` and ``sdf_inside_held`` (the SDF
-       numbered E ends the NACK, and a frame numbered E + 1, a duplicate or
-       an SDF E that is itself a framing error does not), which pass on the receiver of e706041
-       and fail on the one before it; top-level ``mirror_burst255`` (one retry timeout, 26 frames resent
-       after a 255-symbol burst at the partner's receiver); top-level
-       ``resend_corrupted`` (testbench of c409838), the partner's resend of
-       E hit in its EDF after the router's switch: the router counts a CRC
-       error with its switch NACK outstanding and sends no NACK, and the
-       partner's retry timer recovers the frame. Resume into the router
-       34.85 and 33.37 us in the two kill directions, a miss against 5 us.
-       The router's marked NACK had left before the error in both, so the
-       case is also the mirror of NR-8
+     - Older than the rule. Since e706041 an SDF numbered E ends the
+       outstanding NACK and a marked NACK is never outstanding
+       (specification, Receiver), so the corrupted resend gets NACK(E) at
+       once. The rule was put into the message model first, reviewed (NE
+       rows below) and then checked in the link and top-level benches. The
+       SDF rule alone fails when the first ALIGN of the answer round is
+       also lost; both together drain without the retry timer on one and
+       two VCs. A hit on the SDF of the resend itself still waits for the
+       timer, after any fault that made a NACK outstanding (NE-8).
+     - message model ``msg_hit``, ``msg_hit_no_timer``,
+       ``msg_hit_two_vc_no_timer`` (the design's rules, drain without the
+       timer), ``msg_hit_no_timer_sdf_rule_only``,
+       ``msg_hit_no_timer_marked_rule_only`` and
+       ``msg_hit_no_timer_earlier_rule`` (fail to drain, as expected;
+       ``runs/2026-12-23-nr-rules-model``); link bench ``sdf_ends_nack``,
+       ``ahead_held``, ``duplicate_held`` and ``sdf_inside_held``, which
+       pass on the receiver of e706041 and the first of which fails on the
+       one before it (``runs/2026-12-23-link-bench-nack-rule``); link_rx
+       smoke steps with four planted faults; top-level
+       ``resend_corrupted``, the partner's resend of E hit in its EDF after
+       the router's switch: NACK(E) 0.067 us after the error, no retry
+       timeout, resume into the router 5.31 us with the router declaring
+       first, a miss against 5 us because two whole copies of a 64-word
+       frame go over three lanes (34.85 us before). With the partner
+       declaring first, an earlier copy's SDF had ended the switch NACK, so
+       the copy hit is not this case; resume 4.77 us (33.37 us before)
    * - NR-7
      - The strobe also fires when the partner's reported epoch returns to
        the current one without a change, for example after its reset.
@@ -309,25 +312,18 @@ for loss, duplication and order, and the findings below.
        B's switch NACK is outstanding and the marked NACK acts as an ACK, so
        frame E waits for the retry timer, 33.1 us after the report.
      - minor (two faults)
-     - Proposed: end the outstanding NACK when an SDF numbered E arrives,
-       after a model run with a word fault among the rounds. The model run
-       was made (see NR-6): with a marked NACK that never makes a NACK
-       outstanding as well, the case drains without the retry timer. Not
-       built; until then the specification states the 32 us case.
-     - message model ``msg_hit_no_timer_no_align_loss`` (the case) and
-       ``msg_hit_fault_end_next_sdf`` (planted, fails); link bench
-       ``reported_resend_hit`` (NACK(E) within 8 cycles of the error and
-       frame E committed within 159 cycles without a retry timeout, with
-       the report before and after SDF E reaches the receiver),
-       ``marked_alone`` and ``marked_merged``, which pass on the receiver of
-       e706041 and fail on the one before it; top-level
-       ``resend_corrupted_marked``
-       (testbench of c409838), the router's resend of E hit in its EDF at
-       the partner: the marked NACK reaches the router 0.61 and 0.59 us
-       after that copy's SDF and acts as an ACK, the router's retry timer
-       expires 32.01 us after it last reloaded, and the partner commits
-       frame E 32.73 and 31.26 us after the marked NACK. Resume from the
-       router 34.30 and 32.82 us, a miss against 5 us
+     - Fixed by the rule of NR-6 (e706041): B's SDF E ends the switch NACK,
+       so B answers the corrupted resend with an unmarked NACK(E), which A
+       obeys.
+     - message model ``msg_hit_no_timer_no_align_loss`` (drains) and
+       ``msg_hit_no_timer_no_align_loss_earlier_rule`` (the case, fails to
+       drain), ``msg_hit_fault_end_next_sdf`` (planted, fails); link bench
+       ``reported_resend_hit`` (NACK(E) within 8 cycles of the error, frame
+       E committed within 159 cycles without a retry timeout, with the
+       report before and after SDF E; 31.6 to 33.0 us on the receiver
+       before e706041), ``marked_alone`` and ``marked_merged``; top-level
+       ``resend_corrupted_marked``, the router's resend of E hit in its EDF
+       at the partner: {NR8}
    * - NR-9
      - The rule's argument covered only the partner's switches before its
        repeat. The text did not say that only an obeyed NACK is a request or
