@@ -154,8 +154,8 @@ corrupt_recompute      the CRC-16 of a frame taken over its altered data word (1
 corrupt_resend         the EDF of each of the next n whole resends of the router's E, sent
                        after the partner's next switch, with an invalid symbol
 rx_corrupt_resend      the EDF of each of the next n whole frames numbered E received after
-                       the partner's next switch while its NACK is outstanding, taken as
-                       an erroneous word
+                       the partner's next switch whose SDF came while its NACK was
+                       outstanding, taken as an erroneous word
 ====================== ================================================================
 
 A flipped bit is one of the first four bits of the symbol. The receiver

@@ -426,6 +426,7 @@ void Link::receive(const Word& word, Kind kind) {
         // an SDF numbered E ends the outstanding NACK, so that a resend of E
         // that goes wrong is answered at once
         if (was_outstanding) nack_outstanding = false;
+        rx_frame_nack_held = was_outstanding;
         rx_in_frame = true;
         rx_skipping = false;
         rx_frame.vc = word.byte(1) & 7;

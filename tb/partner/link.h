@@ -173,6 +173,8 @@ class Link {
   int expected = 0;
   bool nack_outstanding = false;
   bool rx_in_frame = false;
+  // a NACK was outstanding when the frame in progress began
+  bool rx_frame_nack_held = false;
   bool rx_skipping = false;
   bool rx_duplicate = false;
   bool was_up = false;

@@ -156,7 +156,7 @@ bool Partner::rx_sample(uint64_t time, int bits) {
       switched_since_armed = true;
       link.map_switch();
     } else if (item.second == Kind::edf && rx_corrupt_resend > 0 && switched_since_armed && link.up() &&
-               link.rx_in_frame && link.nack_outstanding) {
+               link.rx_in_frame && link.rx_frame_nack_held) {
       // as a symbol error on the EDF would be received
       Word erroneous = item.first;
       erroneous.error = true;

@@ -132,3 +132,24 @@ the partner after that row. The planted force makes Verilator warn that
 `sdf_expected` has two drivers. The scenarios run with the same figures as
 a build without it. Not run: the other 26 top-level scenarios, the unit
 suites, the netlist smoke and the release flow.
+
+## Aim of rx_corrupt_resend
+
+The partner hit the EDF of a frame numbered E only while its NACK was
+outstanding at that EDF. Since the SDF numbered E ends that NACK, the hit
+never landed and `resend_corrupted_marked` built no case. The partner now
+records, at each SDF numbered E, whether a NACK was outstanding before it,
+and hits the EDF of such a frame. Run again with that partner
+(`resend_corrupted_marked`, `resend_corrupted`, `neg_double_faults`):
+
+| Scenario, direction | Result | Resume from / into the router, us |
+|---|---|---|
+| `resend_corrupted_marked`, router declares first | case built and recovered: unmarked NACK(238) at the router 0.34 us after the hit and obeyed, the router's next SDF of 238 0.08 us later, no retry timeout | 4.24 / 2.97 (34.30 before) |
+| `resend_corrupted_marked`, partner declares first | no copy hit: no SDF numbered E reached the partner with its NACK outstanding after its switch, so `_corrupted`, `_nack` and `_resend` fail | 2.89 / 2.43 |
+| `resend_corrupted` | as above | 2.37 / 5.31 and 2.29 / 4.77 |
+| `neg_double_faults` | exactly its 15 planted checks fail | |
+
+In the partner-first direction of both NR-6 and NR-8 the case is not built,
+because the copy of E that the receiver sees first after its switch carries
+its SDF with no NACK outstanding, and a hit on it is the ordinary case of a
+bad frame. Those checks stay in and fail.
