@@ -291,8 +291,7 @@ for loss, duplication and order, and the findings below.
        ``msg_hit_no_timer_earlier_rule`` (fail to drain, as expected;
        ``runs/2026-12-23-nr-rules-model``); link bench ``sdf_ends_nack``,
        ``ahead_held``, ``duplicate_held`` and ``sdf_inside_held``, which
-       pass on the receiver of e706041 and the first of which fails on the
-       one before it (``runs/2026-12-23-link-bench-nack-rule``); link_rx
+       pass on the receiver of e706041 and fail on the one before it (``runs/2026-12-23-link-bench-nack-rule``); link_rx
        smoke steps with four planted faults; top-level
        ``resend_corrupted``, the partner's resend of E hit in its EDF after
        the router's switch: NACK(E) 0.067 us after the error, no retry
@@ -323,7 +322,13 @@ for loss, duplication and order, and the findings below.
        report before and after SDF E; 31.6 to 33.0 us on the receiver
        before e706041), ``marked_alone`` and ``marked_merged``; top-level
        ``resend_corrupted_marked``, the router's resend of E hit in its EDF
-       at the partner: {NR8}
+       at the partner. With the router declaring first the partner
+       answers with an unmarked NACK(E) 0.34 us after the hit, the router
+       obeys it, and the resume from the router is 4.24 us with no retry
+       timeout (34.30 us before). With the partner declaring first no copy
+       of E reaches the partner with its NACK outstanding after its switch,
+       so the case is not built and the scenario's three case checks fail
+       (resume 2.89 us); before e706041 it resumed in 32.82 us
    * - NR-9
      - The rule's argument covered only the partner's switches before its
        repeat. The text did not say that only an obeyed NACK is a request or
@@ -455,6 +460,18 @@ case. The findings below are open.
      - Proposed: update them with the fixes of NE-1 and NE-2.
      - none
 
+Each NE row has been acted on as follows. NE-1: the link bench follows the
+rule (5a86963). NE-2: the top-level checks follow it (4c27fbd) and the
+partner aims its EDF hit at a frame whose SDF found its NACK outstanding
+(487912c). NE-3: listed in the README known issues. NE-4 and NE-8: the
+specification words the rule on requests, names unmarked NACKs in the
+same-cycle rule and states the SDF hit after any first fault (dbcdcb2,
+b8d60e0). NE-5: link_rx smoke steps for a switch in the cycle of SDF E and
+for SDF E without credit, each caught by its planted fault (b8d60e0). NE-6:
+the partner's departure is listed in the testbench description, and the
+message model now ends only a NACK that was outstanding before the SDF
+(2813bba). NE-7: no change. NE-9: this table and the README.
+
 Status of the covering tests
 ----------------------------
 
@@ -490,12 +507,17 @@ top-level run, and its silicon failure cannot be shown by the behavioural
 models.
 
 The double faults of NR-4, NR-5, NR-6 and NR-8 have top-level scenarios
-since c409838, run on the design of 9700e8e and again on that of ff52c63
-(56cd517) with the same figures. ``change_aligns_lost`` passes.
-``answer_round_lost``, ``resend_corrupted`` and ``resend_corrupted_marked``
-show their case and then miss the 5 us resume, because frame E waits for a
-retry timer, and they stay listed in the README known issues. The
-specification states the 32 us wait of NR-8 but gives no resume bound for
-any of these cases other than the requirement's 5 us, so none is judged
-against a wider figure. ``neg_double_faults`` fails exactly its eleven
-planted checks.
+since c409838. On the design of ff52c63 three of them waited for a retry
+timer (32.82 to 34.85 us). On the receiver of e706041, with the checks of
+4c27fbd and the partner aim of 487912c (``runs/2026-12-23-nr-rules-top``),
+no double-fault case waits for a retry timer. ``answer_round_lost`` and
+``change_aligns_lost`` pass. ``resend_corrupted`` misses 5 us by 0.31 us
+into the router with the router declaring first (two whole copies of frame
+E on three lanes), and in the partner-first direction of
+``resend_corrupted`` and ``resend_corrupted_marked`` the fault lands on no
+copy that meets the case, so their case checks fail; both stay listed in
+the README known issues. ``resend_corrupted_marked`` with the router
+declaring first resumes in 4.24 us. No resume bound other than the
+requirement's 5 us is used. ``neg_double_faults`` fails exactly its fifteen
+planted checks, one of which (``neg_resend_rule``) restores the earlier
+rule in the router and waits 34.85 us.

@@ -701,3 +701,10 @@ below, and the case named is not covered by the testbench.
        new map, and the router does the same. Rounds of two epochs are never
        paired.
      - A reading of the specification in which a change round waits.
+   * - An SDF numbered E ends the outstanding NACK whether or not the VC
+       has credit for the frame, where the router's receiver ends it only
+       at an SDF that starts a frame.
+     - The router's transmitter never sends a frame without credit, and the
+       model's own receiver reports such a frame as a violation.
+     - The partner's handling of an SDF E without credit while a NACK is
+       outstanding; the router's is checked in the link_rx smoke bench.
