@@ -62,7 +62,7 @@ Full-size runs are make targets outside CI:
 | `make crossings` | routed bounds of every clock-domain crossing on the committed seed |
 | `make hold` | hold slack of every clock on the committed seed, from nextpnr's SDF |
 | `make ooc` | each unit placed and routed out of context at 4/3 of its clock |
-| `make model` | the Murphi models of the link protocol (about 30 minutes) |
+| `make model` | the Murphi models of the link protocol (76 minutes on a loaded machine, `runs/2026-12-23-nr-rules-model`) |
 | `make fourstate` | the whole design in Icarus, four-state, from reset to 40 us |
 | `make netlist` | the smoke scenario on the synthesized netlist (about 60 minutes on a shared machine, `runs/2026-12-23-netlist-speed`), after a short run with a planted fault at its SPI output that must fail |
 | `make coverage` | line coverage of the RTL by every top-level scenario (about 30 minutes) |
@@ -77,17 +77,23 @@ be a link to a cache folder.
 ## Status
 
 Figures name the run and commit that made them. The design on main is that
-of ff52c63, in which the crossbar turns an input in n cycles instead of
-n + 1 (`runs/2026-12-23-turn`). The release run of 85c69c2
-(`runs/2026-12-23-release-85c69c2`, `make release` on a clean clone, 2.3
-hours) ran every part on that design, and most figures below are from it.
-The commits after 85c69c2 change documents, run records, the message model
-(`runs/2026-12-23-nr-model`, `runs/2026-12-23-model-resend-pointer`) and the
-structure of the top-level testbench (7797fd4, each scenario group in its
-own initial block), no RTL and no flow script. The place-and-route flow is
-that of 2186123, which keeps each link layer on its bank's half of the die
-and every flip-flop off the quadrant boundaries of the primary clock
-(`doc/floorplan.rst`). The committed seed is 4 since dd13a46.
+of e706041, in which an SDF numbered E ends the receiver's outstanding NACK
+and a NACK marked as a repeat is never outstanding (specification,
+Receiver), so a corrupted resend of frame E is asked for again at once
+instead of after the 32 us retry timer. The rule was run in the message
+model (`runs/2026-12-23-nr-rules-model`, 54 runs as expected), reviewed
+(`doc/review_nack_end.rst`, rows NE-1 to NE-9), and checked in the link
+bench (`runs/2026-12-23-link-bench-nack-rule`), the link_rx smoke bench and
+the top-level double faults (`runs/2026-12-23-nr-rules-top`). Seeds 1 to 4
+ran on it (`runs/2026-12-23-nr-rules-seeds`), and the committed seed is now
+2. The release run of 85c69c2 (`runs/2026-12-23-release-85c69c2`) ran every
+part on the design before it, ff52c63, which differs only in that rule, and
+the figures below that name it are from that design. The place-and-route
+flow is that of 2186123, which keeps each link layer on its bank's half of
+the die and every flip-flop off the quadrant boundaries of the primary
+clock (`doc/floorplan.rst`). The release script now judges the seeds as the
+sign-off does, the committed seed and one other met and all four reported
+(`scripts/closure_verdict.py`).
 
 | Requirement | Figure | Run | Result |
 |---|---|---|---|
@@ -95,14 +101,14 @@ and every flip-flop off the quadrant boundaries of the primary clock
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform rate65_vc1 1.211, rate1024_vc1 1.056, standard_vc1 1.057 | same | met on eight VCs and on one VC at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes |
 | Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults on the design of e706041: both change ALIGN words lost 4.03 us, a lost answer round 3.31 us, a corrupted resend of frame E 5.31 us | `make top-all` in the release run of 85c69c2; two faults in `runs/2026-12-23-nr-rules-top` | met for every single fault; missed in one two-fault case, and the case of NR-8 not produced (known issue 4) |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 41 of 46 scenarios pass, every negative run failing exactly its planted checks; the misses are the one-VC rate cases and three two-fault cases | release run of 85c69c2 | met for every single-fault case |
-| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | every clock met on seeds 4 (committed, clk_core 80.08 MHz) and 2 (77.56); seeds 1 and 3 meet clk_core (76.68, 75.19) and miss clk_rx[2] (126.47, 141.10 MHz, lane 8 decoder), the figures of `runs/2026-12-23-turn` repeated exactly | release run of 85c69c2 | met on the committed seed and one other; two of four seeds miss clk_rx[2] (known issue 15) |
-| Hold on every clock | met on seeds 2 and 4 under the assumed clock-tree skew, least slack 0.079 ns (clk_core, seed 4); not run on seeds 1 and 3, whose timing failed | release run of 85c69c2 | met under assumed skew figures on the seeds that route |
+| clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | design of e706041: every clock met on seeds 2 (committed, clk_core 80.53 MHz) and 3 (75.69); seed 1 misses clk_rx[0] (148.90 MHz), seed 4 misses clk_core (74.60 MHz) | `make seeds`, `runs/2026-12-23-nr-rules-seeds` | met on the committed seed and one other; two of four seeds miss a clock (known issue 15) |
+| Hold on every clock | design of e706041: met on seeds 2 and 3 under the assumed clock-tree skew, least slack 0.077 ns (clk_core, seed 2); not run on seeds 1 and 4, whose timing failed | `runs/2026-12-23-nr-rules-seeds` | met under assumed skew figures on the seeds that route |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on seeds 2 and 4 | release run of 85c69c2 | met |
 | Line coverage 90% | 97.9% (3,589 of 3,666 lines) over 46 scenarios | `make coverage` in the release run of 85c69c2 (`doc/coverage.rst`) | met |
 | Smoke on the synthesized netlist | smoke passes, 11 checks, 4,281 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 85c69c2, 4,247 s wall | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate` in the release run of 85c69c2 | met |
 | Bitstream packs | seeds 2 and 4 packed | release run of 85c69c2 | met |
-| About 45,600 LUTs and 110 block RAMs | 45,415 LUT4 and 6,441 CCU2C (about 58,297 LUT4), 99 block RAMs | synthesis in the release run of 85c69c2 | LUTs above the estimate |
+| About 45,600 LUTs and 110 block RAMs | 45,506 LUT4 and 6,437 CCU2C (about 58,380 LUT4), 99 block RAMs | synthesis of e706041 (`runs/2026-12-23-nr-rules-seeds`) | LUTs above the estimate |
 
 Met:
 - The pin plan is committed and frozen; its checker passes on it and fails on
@@ -217,12 +223,16 @@ Open: see the known issues.
 ## Known issues
 
 1. The 5% margin on clk_core that the broadcast change needs (78.75 MHz on
-   every seed) is not reached on every seed. On ff52c63 clk_core reaches
-   76.68, 77.56, 75.19 and 80.08 MHz on seeds 1 to 4 (`runs/2026-12-23-turn`),
-   so only the committed seed 4 has the margin. With the flow of 2186123 (half-die
-   regions and the flip-flop gutter) clk_core reaches 83.76, 76.24, 77.06 and
-   77.23 MHz on seeds 1 to 4 (`runs/2026-12-23-pnr-gutter`); the lowest,
-   76.24 MHz, is the best figure for every seed. Three attempts have been
+   every seed) is not reached on every seed. On the design of e706041
+   clk_core reaches 79.29, 80.53, 75.69 and 74.60 MHz on seeds 1 to 4
+   (`runs/2026-12-23-nr-rules-seeds`), so the committed seed 2 and seed 1
+   have the margin and seed 4 misses 75 MHz itself. On ff52c63 the figures
+   were 76.68, 77.56, 75.19 and 80.08 MHz (`runs/2026-12-23-turn`). With
+   the flow of 2186123 (half-die
+   regions and the flip-flop gutter) clk_core reached 83.76, 76.24, 77.06
+   and 77.23 MHz on seeds 1 to 4 on 9700e8e (`runs/2026-12-23-pnr-gutter`).
+   The lowest of the current design, 74.60 MHz, is the best figure for
+   every seed. Three attempts have been
    made: the unit margin changes (`runs/2026-12-22-ooc-margin`; every unit
    a third faster than its clock out of context, yet 74.93, 74.79, 77.04
    and 68.31 MHz on the whole device without regions), a change that
@@ -231,11 +241,10 @@ Open: see the known issues.
    clk_rx[0] and clk_tx missed on seeds 2 and 4), and region constraints
    (tight boxes per port routed worse, `runs/2026-12-22-pnr-floorplan`;
    half-die boxes for the link layers, then the gutter, are the flow now).
-   The worst paths are 80 to 85% routing: on seeds 2 and 4 port 0's link
-   transmit replay state into the enable of its read pointer, 25 to 40
-   tiles away beside the buffer RAMs; on seed 3 port 0's link receive reset
-   (one net of 5.56 ns) into transmit logic; on seed 1 the supervisor into
-   the trace read. The logic is about 77% full.
+   The worst paths are 80 to 87% routing: on the design of e706041, on
+   seeds 2 and 4 port 1's link receive word register into its
+   sequence-error event, and on seeds 1 and 3 lane 8's initialisation and
+   loss-of-signal state. The logic is about 77% full.
 2. Hold is checked against assumed clock-tree skew figures (25 to 500 ps by
    level, `doc/budgets.rst`); no published figure for the ECP5 primary clock
    skew was found. Under them every clock meets hold on all four seeds of the
@@ -268,28 +277,31 @@ Open: see the known issues.
 4. The specification's step budget for a lost first ALIGN gives 6.71 us one
    way and 5.41 us the other, so the measured 3.37 to 4.08 us rest on steps
    running shorter than budgeted. The double faults of review rows NR-4,
-   NR-5, NR-6 and NR-8 have top-level scenarios. With the first ALIGN lost
-   at both ends (NR-5, `change_aligns_lost`) the resume is 3.49 to 4.03 us
-   against about 5.4 and 5.6 us derived. Under the receiver rules of
-   e706041 (`runs/2026-12-23-nr-rules-top`) no case waits for a retry
-   timer. A whole answer round lost (NR-4, `answer_round_lost`) resumes in
-   2.96 and 3.31 us, although its report still waits 68.51 us for a
-   periodic round. The partner's resend of E hit after the router declared
-   (NR-6, `resend_corrupted`) is asked for again 0.067 us after the error,
-   but two whole copies of a 64-word frame on three lanes take the resume
-   into the router to 5.31 us, a miss against 5 us. With the partner
-   declaring first, an earlier copy's SDF had already ended the switch
-   NACK, so the copy hit is not the case of NR-6 (resume 4.77 us). The
-   fault of NR-8 (`resend_corrupted_marked`) never lands, because the
-   partner's `rx_corrupt_resend` fires only while its NACK is outstanding
-   at the EDF, and the rule ends that NACK at SDF E. A hit on the SDF of
-   the resend itself still waits for the retry timer, as the specification
-   states. The answer to a repeat of a change round proposed for NR-4 is
-   not built. The link bench case `reported_resend_hit` (the fault
-   sequence of NR-8) gets NACK(E) within 8 cycles of the error and commits
-   frame E within 159 cycles (2.1 us) without a retry timeout, where the
-   receiver before e706041 waited for the retry timer (2,369 to 2,475
-   cycles, 31.6 to 33.0 us).
+   NR-5, NR-6 and NR-8 have top-level scenarios. Under the receiver rules
+   of e706041 (`runs/2026-12-23-nr-rules-top`) no double-fault case waits
+   for a retry timer. Both first change ALIGN words lost (NR-5,
+   `change_aligns_lost`) resume in 3.49 to 4.03 us, a lost answer round
+   (NR-4, `answer_round_lost`) in 2.96 and 3.31 us (34.36 us before),
+   although its report still waits 68.51 us for a periodic round, and the
+   router's resend of E hit at the partner (NR-8,
+   `resend_corrupted_marked`, router declaring first) in 4.24 us from the
+   router (34.30 us before). Two misses remain. The partner's resend of E
+   hit after the router declared (NR-6, `resend_corrupted`) is asked for
+   again 0.067 us after the error, but two whole copies of a 64-word frame
+   on three lanes take the resume into the router to 5.31 us (34.85 us
+   before), against a derived 7.23 us (`doc/review_nack_end.rst`, NE-3).
+   With the partner declaring first, in both NR-6 and NR-8, the first copy
+   of E after the switch reaches the receiver with no NACK outstanding, so
+   the fault lands on no copy that meets the case, and the case checks of
+   both scenarios fail (resume 4.77 and 2.89 us). A hit on the SDF of the
+   resend itself still waits for the retry timer, after any fault that made
+   a NACK outstanding (NE-8): `burst255` shows one such retry timeout after
+   a 255-symbol burst, a single fault that declares no lane. The answer to
+   a repeat of a change round proposed for NR-4 is not built. The link
+   bench case `reported_resend_hit` (the fault sequence of NR-8) gets
+   NACK(E) within 8 cycles of the error and commits frame E within 159
+   cycles (2.1 us) without a retry timeout, where the receiver before
+   e706041 waited for the retry timer (31.6 to 33.0 us).
 5. Closed by f6a2d7d. The link pair bench (link_tx_smoke) now requires every
    packet that the reset end writes after its own reset to arrive once and in
    order, as the specification (Link layer, Link reset) lets only the rest of
@@ -338,14 +350,17 @@ Open: see the known issues.
     crossbar.
 14. The release run of 85c69c2 (`runs/2026-12-23-release-85c69c2`) failed
     in seeds 1 and 3, top-all and rates, for the reasons of known issues 3,
-    4 and 15 only. Version 1.0 is not declared.
-15. With the crossbar change of ff52c63, seeds 1 and 3 miss clk_rx[2]
-    (126.47 and 141.10 MHz) on the symbol decoder of lane 8, which synthesis
-    of that netlist maps 8 to 9 LUTs deep, against 6 before; the lane RTL
-    did not change. Seeds 2 and 4 meet every clock, and 4 became the
-    committed seed. The first form of the change (tags delayed at the
-    crossbar edges, f870219) missed clk_core on seeds 1 to 4 (73.98 to 74.69
-    MHz) and met it on 5, 7 and 8 of seeds 5 to 8. Synthesis maps the
+    4 and 15 only. The design has changed since (e706041), and version 1.0
+    is not declared.
+15. Two of four seeds miss a clock. On the design of e706041 seed 1
+    misses clk_rx[0] (148.90 MHz, inside lane 1's receive fabric, from its
+    valid flag through the hunt and training compare) and seed 4 misses
+    clk_core (74.60 MHz); seeds 2 and 3 meet every clock, hold and
+    crossing, and 2 became the committed seed
+    (`runs/2026-12-23-nr-rules-seeds`). On ff52c63 seeds 1 and 3 missed
+    clk_rx[2] (126.47 and 141.10 MHz) on the symbol decoder of lane 8,
+    which synthesis of that netlist mapped 8 to 9 LUTs deep, against 6
+    before. Synthesis maps the
     decoder that deep because abc9 maps the flat design against one depth,
     that of the clk_core logic. Keeping each decoder as a module of its own
     met every receive clock on all four seeds but lost clk_core on seeds 1
