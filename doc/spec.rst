@@ -961,6 +961,14 @@ stale frames that A sends from its base. In the clean lane kill, where A's
 base already equals B's E, the repeat reaches A about 1.1 us after A selected
 SDF E and is ignored in the same way.
 
+A second fault during the recovery can take the resume past 5 us. When the
+resend of frame E is corrupted after its SDF, the receiver answers its EDF
+with NACK(E) at once (Receiver), and the partner sends the frame again:
+one more NACK flight, abort and 67-word resend on top of the steps above,
+7.23 us derived on three lanes and 8.71 us on two. The 5 us of the
+requirement is taken for a lane declared failed with no further fault, and
+this case is measured and listed rather than met.
+
 
 After release 1.0
 -----------------
