@@ -175,6 +175,11 @@ Met:
 - `.ci/run` passed on clean clones of dd13a46 (1,129 s) and 1ec2467
   (997 s, the crossbar change, the self-test loop and the faster netlist
   build together), each beside other runs.
+- `.ci/run` passed on a clean clone of 259a0db (the design of e706041 with
+  the new link bench cases) in 2,869 s, beside the release run of that
+  commit with the machine loaded 25 to 35 deep on 15 cores; its unit stage
+  ended 29 minutes after the start and all 18 suites and the ten planted
+  faults passed. Its time on an unloaded machine was not measured.
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
