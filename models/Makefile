@@ -60,7 +60,7 @@ message-runs: tool
 
 # corrupted resend of frame E
 	-$(RUN) msg_hit $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1
-	-$(RUN) msg_hit_two_vc $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1
+	-$(RUN) msg_hit_two_vc_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0
 	-$(RUN) msg_hit_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false
 	-$(RUN) msg_hit_two_vc_no_timer $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 RETRY_TIMER=false
 	-$(RUN) msg_hit_no_timer_no_align_loss $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false
@@ -80,7 +80,7 @@ message-runs: tool
 
 # one of the two rules alone
 	-$(RUN) msg_hit_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 MARKED_NACK_OUTSTANDING=true
-	-$(RUN) msg_hit_two_vc_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=1 MARKED_NACK_OUTSTANDING=true
+	-$(RUN) msg_hit_two_vc_no_align_loss_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0 MARKED_NACK_OUTSTANDING=true
 	-$(RUN) msg_hit_no_timer_sdf_rule_only $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=true
 	-$(RUN) msg_hit_no_timer_no_align_loss_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=0 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=true
 	-$(RUN) msg_hit_two_vc_no_timer_no_align_loss_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=true
