@@ -99,15 +99,15 @@ sign-off does, the committed seed and one other met and all four reported
 |---|---|---|---|
 | 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.002); one VC: permutation lowest 1.647, uniform rate64_vc1 1.681, rate65_vc1 1.617, rate1024_vc1 1.548, standard_vc1 1.346 | `make rates`, 2,000 us windows, release run of 85c69c2 | met on eight VCs, on one VC under the permutation and on one VC uniform at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes (known issue 3) |
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform rate65_vc1 1.211, rate1024_vc1 1.056, standard_vc1 1.057 | same | met on eight VCs and on one VC at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes |
-| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults on the design of e706041: both change ALIGN words lost 4.03 us, a lost answer round 3.31 us, a corrupted resend of frame E 5.31 us | `make top-all` in the release run of 85c69c2; two faults in `runs/2026-12-23-nr-rules-top` | met for every single fault; missed in one two-fault case, and the case of NR-8 not produced (known issue 4) |
-| Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 41 of 46 scenarios pass, every negative run failing exactly its planted checks; the misses are the one-VC rate cases and three two-fault cases | release run of 85c69c2 | met for every single-fault case |
+| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults on the design of e706041: both change ALIGN words lost 4.03 us, a lost answer round 3.31 us, a corrupted resend of frame E 5.31 us | `make top-all` in the release run of 259a0db (design of e706041) | met for every single fault; missed in one two-fault case, and the cases of NR-6 and NR-8 not produced with the partner declaring first (known issue 4) |
+| Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 42 of 46 scenarios pass, every negative run failing exactly its planted checks; the misses are the two one-VC uniform rate cases and the two corrupted-resend cases | release run of 259a0db | met for every single-fault case |
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | design of e706041: every clock met on seeds 2 (committed, clk_core 80.53 MHz) and 3 (75.69); seed 1 misses clk_rx[0] (148.90 MHz), seed 4 misses clk_core (74.60 MHz) | `make seeds`, `runs/2026-12-23-nr-rules-seeds` | met on the committed seed and one other; two of four seeds miss a clock (known issue 15) |
 | Hold on every clock | design of e706041: met on seeds 2 and 3 under the assumed clock-tree skew, least slack 0.077 ns (clk_core, seed 2); not run on seeds 1 and 4, whose timing failed | `runs/2026-12-23-nr-rules-seeds` | met under assumed skew figures on the seeds that route |
-| Every clock crossing listed, synchronized and bounded | every row within its bound on seeds 2 and 4 | release run of 85c69c2 | met |
+| Every clock crossing listed, synchronized and bounded | every row within its bound on seeds 2 and 3 | release run of 259a0db | met |
 | Line coverage 90% | 97.9% (3,589 of 3,666 lines) over 46 scenarios | `make coverage` in the release run of 85c69c2 (`doc/coverage.rst`) | met |
-| Smoke on the synthesized netlist | smoke passes, 11 checks, 4,281 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 85c69c2, 4,247 s wall | met |
-| No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate` in the release run of 85c69c2 | met |
-| Bitstream packs | seeds 2 and 4 packed | release run of 85c69c2 | met |
+| Smoke on the synthesized netlist | smoke passes, 11 checks, 4,372 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 259a0db, 6,222 s wall under the release's load | met |
+| No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate` in the release run of 259a0db | met |
+| Bitstream packs | seeds 2 and 3 packed | release run of 259a0db | met |
 | About 45,600 LUTs and 110 block RAMs | 45,506 LUT4 and 6,437 CCU2C (about 58,380 LUT4), 99 block RAMs | synthesis of e706041 (`runs/2026-12-23-nr-rules-seeds`) | LUTs above the estimate |
 
 Met:
@@ -183,9 +183,10 @@ Met:
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
-Top-level scenarios (`make top-all` in the release run of 85c69c2, six side
-by side, 2,000 us rate windows; 41 of 46 pass, every figure of the earlier
-runs named in the rows repeated):
+Top-level scenarios (`make top-all` in the release run of 259a0db, on the
+design of e706041, six side by side, 2,000 us rate windows; 42 of 46 pass.
+The rates, the single-fault resumes (0.82 to 4.36 us) and the figures of
+the rows below that name an earlier run repeated on it):
 
 | Scenario | Result and figures |
 |---|---|
@@ -208,7 +209,7 @@ runs named in the rows repeated):
 | `neg_tx_phase` | pass (testbench of b9de3bd; on 56cd517, 441 s wall): exactly its 17 planted checks fail |
 | `change_aligns_lost` | pass (testbench of c409838; on 56cd517 with the RTL of ff52c63, the same figures as on 9700e8e): both first change ALIGN words lost, resume 3.49 to 4.03 us in both kill directions |
 | `answer_round_lost` | pass (design of e706041, `runs/2026-12-23-nr-rules-top`): the router hears of its epoch 68.51 us after the lost answer round; resume 2.96 us from the router and 3.31 us into it, was 34.36 us |
-| `resend_corrupted`, `resend_corrupted_marked` | fail (design of e706041): no retry timeout; NR-6 resumes 5.31 us into the router with the router declaring first, and with the partner declaring first (4.77 us) the copy hit is not the case; the fault of NR-8 never lands (known issue 4) |
+| `resend_corrupted`, `resend_corrupted_marked` | fail (design of e706041, partner aim of 487912c; again in the release run of 259a0db): no retry timeout. NR-6 resumes 5.31 us into the router with the router declaring first (34.85 before); NR-8 with the router declaring first resumes 4.24 us from the router (34.30 before) and passes its case checks; with the partner declaring first no copy meets either case (resume 4.77 and 2.89 us), so their case checks fail (known issue 4) |
 | `neg_double_faults` | pass (design of e706041, 703 s wall): exactly its fifteen planted checks fail |
 
 Release run: `make release` on a clean clone of 85c69c2 (design of ff52c63,
