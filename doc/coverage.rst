@@ -66,9 +66,9 @@ Exclusions
      - testbench and partner model
    * - sim/primitives
      - behavioural models of the device primitives
-   * - ``ifndef SYNTHESIS`` blocks: clock_reset.sv 242-248, link_rx.sv
-       601-605, link_tx.sv 923-930, ml_transmit.sv 232-289, ml_receive.sv
-       273-324
+   * - ``ifndef SYNTHESIS`` blocks: clock_reset.sv 354-360, link_rx.sv
+       664-671, link_rx_vc.sv 222-240, link_tx.sv 1004-1014, ml_transmit.sv
+       247-304, ml_receive.sv 273-324 (line numbers of e706041)
      - checkers that are not built into the image, and whose error arms run
        only when the design is wrong
 
@@ -101,10 +101,16 @@ continuous assignments.
 Results
 -------
 
-The release run of 85c69c2 (design of ff52c63, ``make coverage`` from a
+The release run of 259a0db (design of e706041, ``make coverage`` from a
 clean clone, 46 scenarios five side by side beside the rest of the release,
-8,233 s wall) covers 3,589 of 3,666 lines, **97.9%**. The table and the list
-of uncovered lines below are from that run. Against the earlier runs,
+10,315 s wall) covers 3,593 of 3,670 lines, **97.9%**. The table and the
+list of uncovered lines below are from that run. The only change against
+the release run of 85c69c2 (3,589 of 3,666) is ``rtl/link/link_rx.sv``,
+whose four new lines of the outstanding NACK rule are covered; its one
+uncovered line is now 294, the same malformed-header arm. The double-fault
+scenarios ``resend_corrupted`` and ``resend_corrupted_marked`` and the two
+one-VC uniform rate cases failed their checks as in the top-level run, and
+every other scenario passed. Against the earlier runs,
 ``tx_phase`` now steps the clk_tx phase and writes and reads TX_PHASE, and
 ``crc_errors`` reaches the CRC mismatch of the link receiver. The one-VC rate
 cases and the three two-fault cases of the design review rows NR-4, NR-6 and
@@ -145,7 +151,7 @@ File                               Covered Coverable      %
 ``rtl/common/reset_sync.sv``             4         4  100.0
 ``rtl/common/sync_bit.sv``               8         8  100.0
 ``rtl/link/link_layer.sv``              16        16  100.0
-``rtl/link/link_rx.sv``                324       325   99.7
+``rtl/link/link_rx.sv``                328       329   99.7
 ``rtl/link/link_rx_vc.sv``              76        81   93.8
 ``rtl/link/link_session.sv``            85        85  100.0
 ``rtl/link/link_tx.sv``                507       507  100.0
@@ -171,7 +177,7 @@ File                               Covered Coverable      %
 ``rtl/xbar/xbar_edge.sv``               64        64  100.0
 ``rtl/xbar/xbar_input.sv``             159       159  100.0
 ``rtl/xbar/xbar_switch.sv``             28        28  100.0
-Total                                 3589      3666   97.9
+Total                                 3593      3670   97.9
 ================================== ======= ========= ======
 
 
@@ -200,7 +206,7 @@ Uncovered lines
      - None.
    * - Link errors that the partner never sends
      - 4
-     - link_rx.sv 291 (malformed header at the end of its frame),
+     - link_rx.sv 294 (malformed header at the end of its frame),
        link_rx_vc.sv 185-187 (malformed header dropped)
      - None. A packet longer than 2,044 bytes would be counted lost by the
        partner's scoreboard. ``crc_errors`` reaches the CRC mismatch
