@@ -104,7 +104,7 @@ sign-off does, the committed seed and one other met and all four reported
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | design of e706041: every clock met on seeds 2 (committed, clk_core 80.53 MHz) and 3 (75.69); seed 1 misses clk_rx[0] (148.90 MHz), seed 4 misses clk_core (74.60 MHz) | `make seeds`, `runs/2026-12-23-nr-rules-seeds` | met on the committed seed and one other; two of four seeds miss a clock (known issue 15) |
 | Hold on every clock | design of e706041: met on seeds 2 and 3 under the assumed clock-tree skew, least slack 0.077 ns (clk_core, seed 2); not run on seeds 1 and 4, whose timing failed | `runs/2026-12-23-nr-rules-seeds` | met under assumed skew figures on the seeds that route |
 | Every clock crossing listed, synchronized and bounded | every row within its bound on seeds 2 and 3 | release run of 259a0db | met |
-| Line coverage 90% | 97.9% (3,589 of 3,666 lines) over 46 scenarios | `make coverage` in the release run of 85c69c2 (`doc/coverage.rst`) | met |
+| Line coverage 90% | 97.9% (3,593 of 3,670 lines) over 46 scenarios | `make coverage` in the release run of 259a0db (`doc/coverage.rst`) | met |
 | Smoke on the synthesized netlist | smoke passes, 11 checks, 4,372 packets; the planted SPI output fault fails the ID read | `make netlist` in the release run of 259a0db, 6,222 s wall under the release's load | met |
 | No unknown control output after reset (four-state) | every check passes, three planted faults caught | `make fourstate` in the release run of 259a0db | met |
 | Bitstream packs | seeds 2 and 3 packed | release run of 259a0db | met |
@@ -321,7 +321,7 @@ Open: see the known issues.
 6. Resources exceed the estimates: about 57,750 LUT4 (45,199 LUT4 and 6,274
    CCU2C) against 45,600. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
-7. Line coverage leaves 77 lines in the release run of 85c69c2 (97.9%),
+7. Line coverage leaves 77 lines in the release run of 259a0db (97.9%),
    listed with their causes in `doc/coverage.rst`: functions that Verilator
    does not count (45 lines), lane training that goes wrong, SPI accesses
    cut by a core reset, malformed headers, a self-test generator stopped
