@@ -212,17 +212,23 @@ the rows below that name an earlier run repeated on it):
 | `resend_corrupted`, `resend_corrupted_marked` | fail (design of e706041, partner aim of 487912c; again in the release run of 259a0db): no retry timeout. NR-6 resumes 5.31 us into the router with the router declaring first (34.85 before); NR-8 with the router declaring first resumes 4.24 us from the router (34.30 before) and passes its case checks; with the partner declaring first no copy meets either case (resume 4.77 and 2.89 us), so their case checks fail (known issue 4) |
 | `neg_double_faults` | pass (design of e706041, 703 s wall): exactly its fifteen planted checks fail |
 
-Release run: `make release` on a clean clone of 85c69c2 (design of ff52c63,
-`runs/2026-12-23-release-85c69c2`, 8,247 s wall against 15,061 s for the
-run of 2186123, because the long parts now overlap) passed checks, unit (18
-suites), synthesis, models, four-state, common faults, planted faults (10
-caught), out-of-context runs, seeds 2 and 4, coverage (97.9%) and the
-netlist smoke. It failed in seeds 1 and 3 (clk_rx[2], known issue 15),
-top-all (the one-VC rate cases and three two-fault cases, known issues 3
-and 4) and rates (the one-VC uniform cases, known issue 3). The testbench
-build took 2,354 s of it; since 7797fd4 it takes 419 s, and `.ci/run`
-passed on a clean clone of 7797fd4 in 1,230 s beside the release run (2,993
-s on 85c69c2), and on a clean clone of 631fede in 1,018 s.
+Release run: `make release` on a clean clone of 259a0db (design of
+e706041, `runs/2026-12-24-release-259a0db`, 11,200 s wall on a machine also
+running `.ci/run`) passed checks, unit (18 suites), synthesis, four-state,
+common faults, planted faults (10 caught), out-of-context runs, seeds 2 and
+3 with hold and crossings, the closure part (committed seed 2 and seed 3
+met, all four reported), the netlist smoke and coverage (97.9%). It failed
+in three parts. The model part failed because `msg_hit_two_vc` ran past
+the 300 s limit under the release's load (229.6 s in its own run); since
+6957834 it and its SDF-rule twin run without the lost ALIGN word, 41 s
+each, and `make model` has not been run whole since. Top-all failed in the
+two one-VC uniform rate cases and the two corrupted-resend cases, and rates
+in the one-VC uniform cases (known issues 3 and 4). Seeds 1 and 4 missed a
+clock (known issue 15), which the sign-off allows. Every other figure
+repeated those of the runs before it on the same design. The release of
+85c69c2 (`runs/2026-12-23-release-85c69c2`, design of ff52c63) failed in
+seeds 1 and 3, top-all and rates for the same rate cases and three
+two-fault cases that waited for the retry timer.
 
 Open: see the known issues.
 
@@ -354,10 +360,9 @@ Open: see the known issues.
     not run at the top level on a stream with a lost, repeated or reordered
     packet, nor on a stream that another port's generator sent through the
     crossbar.
-14. The release run of 85c69c2 (`runs/2026-12-23-release-85c69c2`) failed
-    in seeds 1 and 3, top-all and rates, for the reasons of known issues 3,
-    4 and 15 only. The design has changed since (e706041), and version 1.0
-    is not declared.
+14. The release run of 259a0db (`runs/2026-12-24-release-259a0db`)
+    failed in model (a run past the 300 s limit under load, cut down since),
+    top-all and rates (known issues 3 and 4). Version 1.0 is not declared.
 15. Two of four seeds miss a clock. On the design of e706041 seed 1
     misses clk_rx[0] (148.90 MHz, inside lane 1's receive fabric, from its
     valid flag through the hunt and training compare) and seed 4 misses
