@@ -86,9 +86,10 @@ model (`runs/2026-12-23-nr-rules-model`, 54 runs as expected), reviewed
 bench (`runs/2026-12-23-link-bench-nack-rule`), the link_rx smoke bench and
 the top-level double faults (`runs/2026-12-23-nr-rules-top`). Seeds 1 to 4
 ran on it (`runs/2026-12-23-nr-rules-seeds`), and the committed seed is now
-2. The release run of 85c69c2 (`runs/2026-12-23-release-85c69c2`) ran every
-part on the design before it, ff52c63, which differs only in that rule, and
-the figures below that name it are from that design. The place-and-route
+2. The release run of 259a0db (`runs/2026-12-24-release-259a0db`) ran every
+part on this design, and most figures below are from it; those that name
+the release run of 85c69c2 are from the design before it, ff52c63, which
+differs only in that rule. The place-and-route
 flow is that of 2186123, which keeps each link layer on its bank's half of
 the die and every flip-flop off the quadrant boundaries of the primary
 clock (`doc/floorplan.rst`). The release script now judges the seeds as the
@@ -213,8 +214,8 @@ the rows below that name an earlier run repeated on it):
 | `neg_double_faults` | pass (design of e706041, 703 s wall): exactly its fifteen planted checks fail |
 
 Release run: `make release` on a clean clone of 259a0db (design of
-e706041, `runs/2026-12-24-release-259a0db`, 11,200 s wall on a machine also
-running `.ci/run`) passed checks, unit (18 suites), synthesis, four-state,
+e706041, `runs/2026-12-24-release-259a0db`, 3.1 hours wall on a machine also
+running `.ci/run` at first) passed checks, unit (18 suites), synthesis, four-state,
 common faults, planted faults (10 caught), out-of-context runs, seeds 2 and
 3 with hold and crossings, the closure part (committed seed 2 and seed 3
 met, all four reported), the netlist smoke and coverage (97.9%). It failed
