@@ -181,6 +181,9 @@ Met:
   commit with the machine loaded 25 to 35 deep on 15 cores; its unit stage
   ended 29 minutes after the start and all 18 suites and the ten planted
   faults passed. Its time on an unloaded machine was not measured.
+- `.ci/run` passed on a clean clone of 2f0937d in 1,802 s with the machine
+  otherwise idle, above the aim of 1,200 s (1,018 s on 631fede). The cause
+  was not measured per stage; the link bench gained seven cases in 5a86963.
 - Rates are measured per payload word over 2,000 us windows, with the error
   bound printed beside each figure (0.001 to 0.002 Gb/s).
 
