@@ -30,7 +30,7 @@ ci: export CCACHE_DIR := $(abspath $(BUILD))/ccache
 ci: export CCACHE_BASEDIR := $(CURDIR)
 ci:
 	$(MAKE) --no-print-directory pins lint top-check
-	$(MAKE) --no-print-directory -j4 ci-mutants pack ci-smoke
+	UNIT_JOBS=6 MUTANT_JOBS=4 $(MAKE) --no-print-directory -j4 ci-mutants pack ci-smoke
 
 ci-mutants: unit synth
 	python3 scripts/mutate.py check --jobs $(MUTANT_JOBS)

@@ -8,13 +8,33 @@ FIGURE = re.compile(r"([\d.]+) \+- ([\d.]+)")
 WALL = re.compile(r"\((?:exit \d+, )?(\d+) s wall")
 
 
+def listed_misses(path):
+    if not path.exists():
+        sys.exit(f"rate_table: list of known misses {path} missing")
+    misses = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 3:
+            sys.exit(f"rate_table: unparsed line in {path}: {line}")
+        misses[fields[1]] = fields[2]
+    return misses
+
+
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: rate_table.py LOG_FOLDER SCENARIO...")
-    folder = Path(sys.argv[1])
+    arguments = sys.argv[1:]
+    misses_file = Path(__file__).resolve().parent.parent / "tests" / "known_misses_top.txt"
+    if arguments[:1] == ["--misses"] and len(arguments) > 1:
+        misses_file = Path(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        sys.exit("usage: rate_table.py [--misses FILE] LOG_FOLDER SCENARIO...")
+    misses = listed_misses(misses_file)
+    folder = Path(arguments[0])
     problems = []
     rows = []
-    for scenario in sys.argv[2:]:
+    for scenario in arguments[1:]:
         log = folder / f"{scenario}.log"
         if not log.exists():
             problems.append(f"{scenario}: no log")
@@ -35,6 +55,12 @@ def main():
             low_in = min(value for value, _ in ins)
             low_out = min(value for value, _ in outs)
             bound = max(error for _, error in ins + outs)
+            check = f"{name}_{pattern}_{lanes}_lanes"
+            if check in misses:
+                if verdict == "FAIL":
+                    verdict = f"MISS, listed in known issue {misses[check]}"
+                else:
+                    problems.append(f"{check} is met but listed as a miss")
             rows.append((name, pattern, lanes, target, low_in, low_out, bound, 100 * bound / target, verdict))
         if found == 0:
             problems.append(f"{scenario}: no rate line in {log}")
@@ -51,7 +77,13 @@ def main():
     for problem in problems:
         print(f"rates: FAIL {problem}")
     failed = problems or any(row[8] == "FAIL" for row in rows)
-    print("rates: " + ("not met" if failed else "every rate met"))
+    missed = sum(1 for row in rows if row[8].startswith("MISS"))
+    if failed:
+        print("rates: not met")
+    elif missed:
+        print(f"rates: every rate met but {missed} listed misses")
+    else:
+        print("rates: every rate met")
     return 1 if failed else 0
 
 

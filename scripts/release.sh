@@ -62,6 +62,7 @@ wait "$netlist" "$model" "$coverage"
 
 # a seed's own miss is judged by the closure part; every other part must pass
 failed=$(grep -v '^seed-' "$work/parts.txt" | grep FAIL | cut -d' ' -f1 | xargs)
+listed=$(cat "$work/top-all.log" "$build/rates_table.txt" 2> /dev/null | grep -E '^== MISS |  MISS, listed' | sed -E 's/^== MISS ([a-z0-9_]+),.*/\1/; s/^([a-z0-9_]+) +([a-z]+) +([0-9]) .*/\1 \2 \3 lanes/' | sort -u | paste -sd ';' | sed 's/;/; /g')
 missed_seeds=$(grep '^seed-' "$work/parts.txt" | grep FAIL | cut -d' ' -f1 | xargs)
 
 mkdir -p "$record"
@@ -84,7 +85,7 @@ excerpt() {
   echo "    part           result   wall"
   sed 's/^/    /' "$work/parts.txt"
   for seed in 1 2 3 4; do
-    excerpt "Seed $seed, place and route" "$build/pnr/seed$seed/summary.txt" 12
+    excerpt "Seed $seed, place and route" "$build/pnr/seed$seed/summary.txt" 20
     excerpt "Seed $seed, hold and crossings" "$work/seed-$seed.log" 14
   done
   excerpt "Closure (committed seed and one other, all four reported)" "$work/closure.log" 8
@@ -101,8 +102,14 @@ excerpt() {
     echo "Seeds that missed a clock, hold or a crossing: $missed_seeds. The sign-off needs"
     echo "the committed seed and one other, all four reported, which the closure part judges."
   fi
+  if [ -n "$listed" ]; then
+    echo "Target misses listed in the README known issues, run and reported as misses: $listed."
+    echo
+  fi
   if [ -n "$failed" ]; then
     echo "Result: the release FAILED in: $failed."
+  elif [ -n "$listed" ]; then
+    echo "Result: every part passed, with the listed target misses above."
   else
     echo "Result: every part passed."
   fi

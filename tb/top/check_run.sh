@@ -18,10 +18,12 @@ stand_in() {
 }
 
 failures=0
+printf '# scenario check issue\nrate1024 rate1024_uniform_3_lanes 3\nrate1024 rate1024_uniform_4_lanes 3\n' > "$work/misses.txt"
 
 try() {
   local name=$1 want=$2 scenario=$3 got
-  TB_BUILD=$work TB_JOBS=${jobs:-1} TB_WALL_LIMIT=${limit:-60} bash "$here/run.sh" "$scenario" > "$work/$name.out" 2>&1
+  TB_BUILD=$work TB_JOBS=${jobs:-1} TB_WALL_LIMIT=${limit:-60} TB_MISSES=${misses:-$work/misses.txt} \
+    bash "$here/run.sh" "$scenario" > "$work/$name.out" 2>&1
   [ $? -eq 0 ] && got=pass || got=fail
   if [ "$got" = "$want" ]; then
     echo "ok   $name: run.sh reports $got"
@@ -74,6 +76,23 @@ try negative_with_extra_failure fail neg_reset
 
 stand_in "echo \"PASS links_up: ok\"; $lines echo \"FAIL neg_reset: time limit of 20000 us reached\"; exit 1"
 try negative_cut_short fail neg_reset
+
+# listed misses: exactly the listed checks fail, or it is a failure
+listed='echo "PASS links_up: ok"; echo "FAIL rate1024_uniform_3_lanes: 1.1"; echo "FAIL rate1024_uniform_4_lanes: 1.5"'
+stand_in "$listed; echo \"FAIL rate1024: 2 of 9 checks failed at 1.0 us\"; exit 1"
+try listed_miss_as_listed pass rate1024
+stand_in 'echo "PASS rate1024: 9 checks at 1.0 us"; exit 0'
+try listed_miss_now_passing fail rate1024
+stand_in "$listed; echo \"FAIL links_up: no\"; echo \"FAIL rate1024: 3 of 9 checks failed at 1.0 us\"; exit 1"
+try listed_miss_with_extra_failure fail rate1024
+stand_in 'echo "FAIL rate1024_uniform_3_lanes: 1.1"; echo "FAIL rate1024: 1 of 9 checks failed at 1.0 us"; exit 1'
+try listed_miss_missing_one fail rate1024
+stand_in "$listed; sleep 20"
+limit=2 try listed_miss_cut_short fail rate1024
+misses=$work/absent.txt try missing_miss_list fail smoke
+printf 'rate1024 rate1024_uniform_3_lanes\n' > "$work/unparsed.txt"
+stand_in 'echo "PASS smoke: 3 checks at 1.0 us"; exit 0'
+misses=$work/unparsed.txt try unparsed_miss_list fail smoke
 
 if [ "$failures" -ne 0 ]; then
   echo "check_run: $failures cases misjudged"

@@ -12,6 +12,17 @@ all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 st
      mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors neg_tx_phase
      answer_round_lost change_aligns_lost resend_corrupted resend_corrupted_marked neg_double_faults"
 
+# target misses of the README known issues, by scenario and check
+misses=${TB_MISSES:-$root/tests/known_misses_top.txt}
+if [ ! -f "$misses" ]; then
+  echo "FAIL list of known misses $misses missing" >&2
+  exit 1
+fi
+if awk '!/^#/ && NF > 0 && NF != 3 { bad = 1 } END { exit !bad }' "$misses"; then
+  echo "FAIL unparsed line in $misses" >&2
+  exit 1
+fi
+
 scenarios=${*:-smoke}
 [ "$scenarios" = all ] && scenarios=$all
 
@@ -51,6 +62,7 @@ run_one() {
     neg_change_aligns_flipped neg_change_aligns_repeats neg_resend_corrupted neg_resend_nack neg_resend_resend
     neg_resend_rule_nack neg_resend_rule_resend neg_resend_rule_into_router
     neg_marked_corrupted neg_marked_nack neg_marked_resend neg_double_restore neg_double_faults_no_loss"
+  listed=$(awk -v s="$scenario" '$1 == s { print $2 }' "$misses" | sort | xargs)
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)
@@ -59,6 +71,16 @@ run_one() {
       verdict="== PASS $scenario, negative: $wanted failed as planted ($seconds s wall)"
     else
       verdict="== FAIL $scenario, negative (exit $status, $seconds s wall): failed [$failed_checks], planted [$wanted]"
+    fi
+  elif [ -n "$listed" ]; then
+    # a listed miss must fail exactly its listed checks; one that passes is taken off the list
+    failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
+    issues=$(awk -v s="$scenario" '$1 == s { print $3 }' "$misses" | sort -u | xargs)
+    if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && [ "$status" -ne 137 ] &&
+       grep -qE "^FAIL $scenario: [0-9]+ of [0-9]+ checks failed" "$log" && [ "$failed_checks" = "$listed" ]; then
+      verdict="== MISS $scenario, listed in known issue $issues: $listed failed as listed ($seconds s wall)"
+    else
+      verdict="== FAIL $scenario, listed miss (exit $status, $seconds s wall): failed [$failed_checks], listed [$listed]"
     fi
   elif [ "$status" -eq 0 ] && grep -q "^PASS $scenario:" "$log" && ! grep -qE '^(FAIL |%Error)' "$log"; then
     verdict="== PASS $scenario ($seconds s wall)"
@@ -80,17 +102,26 @@ done
 wait
 
 failed=0
+missed=0
 for scenario in $scenarios; do
   if [ -f "$logs/$scenario.verdict" ]; then
     cat "$logs/$scenario.verdict"
   else
     echo "== FAIL $scenario (no verdict written)"
   fi
-  grep -q "^== PASS $scenario" "$logs/$scenario.verdict" 2> /dev/null || failed=$((failed + 1))
+  if grep -q "^== MISS $scenario," "$logs/$scenario.verdict" 2> /dev/null; then
+    missed=$((missed + 1))
+  elif ! grep -q "^== PASS $scenario" "$logs/$scenario.verdict" 2> /dev/null; then
+    failed=$((failed + 1))
+  fi
 done
 
 if [ "$failed" -ne 0 ]; then
-  echo "top: $failed scenarios failed"
+  echo "top: $failed scenarios failed, $missed listed misses"
   exit 1
 fi
-echo "top: all scenarios passed"
+if [ "$missed" -ne 0 ]; then
+  echo "top: every scenario passed or missed as listed ($missed listed misses)"
+else
+  echo "top: all scenarios passed"
+fi

@@ -89,10 +89,14 @@ else
   echo "ok   a run without the region lines fails"
 fi
 
-# the rate table passes good figures and refuses a slow figure or a missing log
+# the rate table passes good figures and a listed miss, and refuses a slow
+# figure, a missing log, a listed miss that is met and an unparsed list
 if python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/good" rate64 > "$work.rates.log" 2>&1 &&
    ! python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/slow" rate64 >> "$work.rates.log" 2>&1 &&
-   ! python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/good" rate64 rate65 >> "$work.rates.log" 2>&1; then
+   ! python3 "$root/scripts/rate_table.py" "$root/tests/cases/rates/good" rate64 rate65 >> "$work.rates.log" 2>&1 &&
+   python3 "$root/scripts/rate_table.py" --misses "$root/tests/cases/rates/listed_miss.txt" "$root/tests/cases/rates/slow" rate64 >> "$work.rates.log" 2>&1 &&
+   ! python3 "$root/scripts/rate_table.py" --misses "$root/tests/cases/rates/listed_miss.txt" "$root/tests/cases/rates/good" rate64 >> "$work.rates.log" 2>&1 &&
+   ! python3 "$root/scripts/rate_table.py" --misses "$root/tests/cases/rates/unparsed_miss.txt" "$root/tests/cases/rates/slow" rate64 >> "$work.rates.log" 2>&1; then
   echo "ok   rate table cases"
 else
   echo "MISS rate table cases (see $work.rates.log)"; misses=$((misses + 1))

@@ -14,7 +14,8 @@ export COMMON_FAULTS=${COMMON_FAULTS:-sample}
 logs=$root/build/unit
 mkdir -p "$logs"
 
-suites=(link_tx_smoke phy_smoke common selftest_smoke xbar_smoke regs_smoke clock_smoke link_rx_smoke link_smoke ml_smoke regs partner link ml xbar selftest flow pins)
+# longest first, so that the last to start are short
+suites=(link_tx_smoke selftest_smoke phy_smoke link_rx_smoke common xbar_smoke regs_smoke link_smoke clock_smoke flow regs ml_smoke link partner ml xbar selftest pins)
 
 run_suite() {
   local name=$1 script

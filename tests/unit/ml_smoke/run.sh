@@ -30,7 +30,8 @@ if [ $? -eq 0 ] && grep -q "ml_smoke: PASS" "$out/none.log"; then
   echo "pass: normal run"
 else
   echo "FAIL: normal run (see $out/none.log)"
-  status=1
+  echo "FAIL: fault runs not judged, because the normal run failed"
+  exit 1
 fi
 
 # each fault must fail the run, and for the reason given
