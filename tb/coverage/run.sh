@@ -19,6 +19,8 @@ fi
 rm -rf "$work"
 mkdir -p "$work/data" "$work/tree"
 cp -a rtl sim tb "$work/tree/"
+mkdir -p "$work/tree/tests"
+cp tests/known_misses_top.txt "$work/tree/tests/"
 tree=$work/tree
 {
   echo "commit $(git log -1 --format=%h 2>/dev/null || echo unknown)"
