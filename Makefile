@@ -17,7 +17,7 @@ LPF := constraints/pins.lpf
 # precompiled headers when the build ends (disk use; see that script)
 export PATH := $(CURDIR)/scripts/bin:$(PATH)
 
-.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates fourstate netlist coverage synth pack pnr seeds crossings hold model rate-model ooc mutants release clean
+.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates rates-table fourstate netlist coverage synth pack pnr seeds crossings hold model rate-model ooc mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side, and each later step starts as soon as its inputs
@@ -68,6 +68,10 @@ RATE_SCENARIOS := rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024
 rates:
 	set -o pipefail; TB_BUILD=$(abspath $(BUILD))/tb/top TB_LOGS=$(abspath $(BUILD))/rates TB_JOBS=8 bash tb/top/run.sh $(RATE_SCENARIOS) | tee $(BUILD)/rates.txt; status=$$?; \
 	python3 scripts/rate_table.py $(BUILD)/rates $(RATE_SCENARIOS) | tee $(BUILD)/rates_table.txt && [ $$status -eq 0 ]
+
+# the same table from the logs of top-all, which runs the rate scenarios alike
+rates-table:
+	set -o pipefail; python3 scripts/rate_table.py $(abspath $(BUILD))/tb/top $(RATE_SCENARIOS) | tee $(BUILD)/rates_table.txt
 
 fourstate:
 	bash tb/fourstate/run.sh

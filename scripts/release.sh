@@ -43,7 +43,7 @@ part netlist make --no-print-directory netlist &
 netlist=$!
 part model make --no-print-directory model &
 model=$!
-part coverage make --no-print-directory coverage &
+part coverage env COVERAGE_JOBS=7 make --no-print-directory coverage &
 coverage=$!
 group "unit make --no-print-directory unit" "synth make --no-print-directory synth" \
       "top-build make --no-print-directory top-build"
@@ -57,7 +57,7 @@ group "common-faults env COMMON_FAULTS=all bash tests/unit/common/run.sh" \
 committed=$(make -s --no-print-directory print-seed)
 part closure python3 scripts/closure_verdict.py "$work/parts.txt" "$build/pnr" "$committed"
 wait "$top_all"
-part rates make --no-print-directory rates
+part rates make --no-print-directory rates-table
 wait "$netlist" "$model" "$coverage"
 
 # a seed's own miss is judged by the closure part; every other part must pass
