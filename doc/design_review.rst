@@ -298,8 +298,12 @@ for loss, duplication and order, and the findings below.
        timeout, resume into the router 5.31 us with the router declaring
        first, a miss against 5 us because two whole copies of a 64-word
        frame go over three lanes (34.85 us before). With the partner
-       declaring first, an earlier copy's SDF had ended the switch NACK, so
-       the copy hit is not this case; resume 4.77 us (33.37 us before)
+       declaring first the case does not arise: the partner's first copy of
+       E, whose SDF ends the switch NACK, is aborted by that NACK with no
+       data word sent, so the next copy is hit, finds no NACK outstanding
+       and is answered at once; resume 4.77 us (33.37 us before). The
+       earlier rule planted in that direction waits 32.16 us
+       (``neg_resend_rule_rx``)
    * - NR-7
      - The strobe also fires when the partner's reported epoch returns to
        the current one without a change, for example after its reset.
@@ -325,10 +329,14 @@ for loss, duplication and order, and the findings below.
        at the partner. With the router declaring first the partner
        answers with an unmarked NACK(E) 0.34 us after the hit, the router
        obeys it, and the resume from the router is 4.24 us with no retry
-       timeout (34.30 us before). With the partner declaring first no copy
-       of E reaches the partner with its NACK outstanding after its switch,
-       so the case is not built and the scenario's three case checks fail
-       (resume 2.89 us); before e706041 it resumed in 32.82 us
+       timeout (34.30 us before). With the partner declaring first the
+       router's first copy of E ends the partner's switch NACK and is
+       aborted by it about 33 data words in, so the partner hits its first
+       data word: the unmarked answer reaches the router 0.34 us after the
+       hit and is obeyed, and the resume from the router is 3.02 us (32.82
+       us before e706041). There the partner held to the earlier rule
+       resumes in 2.22 us without a timeout, because the switch NACK
+       restarts the copy hit (``neg_marked_rule_rx``)
    * - NR-9
      - The rule's argument covered only the partner's switches before its
        repeat. The text did not say that only an obeyed NACK is a request or
@@ -463,7 +471,10 @@ case. The findings below are open.
 Each NE row has been acted on as follows. NE-1: the link bench follows the
 rule (5a86963). NE-2: the top-level checks follow it (4c27fbd) and the
 partner aims its EDF hit at a frame whose SDF found its NACK outstanding
-(487912c). NE-3: listed in the README known issues. NE-4 and NE-8: the
+(487912c). With the partner declaring first it hits the first data word of
+that frame instead, since the switch NACK aborts it before its EDF, and the
+case of NR-6 is shown not to arise in that direction
+(``runs/2026-12-24-double-faults-partner-first``). NE-3: listed in the README known issues. NE-4 and NE-8: the
 specification words the rule on requests, names unmarked NACKs in the
 same-cycle rule and states the SDF hit after any first fault (dbcdcb2,
 b8d60e0). NE-5: link_rx smoke steps for a switch in the cycle of SDF E and
@@ -513,11 +524,16 @@ timer (32.82 to 34.85 us). On the receiver of e706041, with the checks of
 no double-fault case waits for a retry timer. ``answer_round_lost`` and
 ``change_aligns_lost`` pass. ``resend_corrupted`` misses 5 us by 0.31 us
 into the router with the router declaring first (two whole copies of frame
-E on three lanes), and in the partner-first direction of
-``resend_corrupted`` and ``resend_corrupted_marked`` the fault lands on no
-copy that meets the case, so their case checks fail; both stay listed in
-the README known issues. ``resend_corrupted_marked`` with the router
-declaring first resumes in 4.24 us. No resume bound other than the
-requirement's 5 us is used. ``neg_double_faults`` fails exactly its fifteen
-planted checks, one of which (``neg_resend_rule``) restores the earlier
-rule in the router and waits 34.85 us.
+E on three lanes), which stays listed in the README known issues.
+``resend_corrupted_marked`` passes, in 4.24 us from the router with the
+router declaring first and 3.02 us with the partner first, where the
+partner hits the first data word of the router's first copy of E because
+the switch NACK aborts that copy before its EDF. With the partner declaring
+first the case of NR-6 does not arise, because the partner's first copy of
+E carries no data word before the switch NACK aborts it, and
+``resend_corrupted`` checks instead that the next copy finds no NACK
+outstanding and is answered at once (4.77 us). No resume bound other than
+the requirement's 5 us is used. ``neg_double_faults`` fails exactly its
+twenty-one planted checks, among them the earlier rule restored in the
+router (``neg_resend_rule``, 34.85 us, and ``neg_resend_rule_rx``, 32.16 us)
+and in the partner (``neg_marked_rule_rx``).

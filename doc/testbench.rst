@@ -156,6 +156,10 @@ corrupt_resend         the EDF of each of the next n whole resends of the router
 rx_corrupt_resend      the EDF of each of the next n whole frames numbered E received after
                        the partner's next switch whose SDF came while its NACK was
                        outstanding, taken as an erroneous word
+rx_corrupt_resend_data as rx_corrupt_resend, the first data word of each of the next n
+                       such frames, whole or aborted later
+rx_nack_until_commit   the partner's receiver keeps its NACK outstanding until a commit,
+                       as before the rule that SDF E ends it (1), for a negative case
 ====================== ================================================================
 
 A flipped bit is one of the first four bits of the symbol. The receiver
@@ -185,6 +189,8 @@ with one flipped bit that the decoder flags. ``rx_corrupt_resend`` acts on
 the word as the partner's multi-lane layer hands it to the link layer, with
 the effect of a symbol error on the EDF. A copy aborted before its EDF is
 not hit, so the fault lands on a copy that went out whole.
+``rx_corrupt_resend_data`` takes the first data word instead, so that a
+copy aborted after its SDF can still be hit.
 
 
 Mirror scenarios
@@ -328,44 +334,57 @@ change_aligns_lost      NR-5     both kill directions; the first change ALIGN on
                                  both ends. One ALIGN flipped each way, and each end switched
                                  only after at least one repeat of the other's change round
 resend_corrupted        NR-6     both kill directions; ``corrupt_resend``. The partner's EDF hit
-                                 came after the router's switch. The SDF of that copy was the
-                                 first SDF numbered E at the router since its switch and found
-                                 the switch NACK outstanding, with no other unmarked NACK sent
-                                 and nothing committed before the error. The router found no
-                                 NACK outstanding at the error and sent an unmarked NACK(E), and
-                                 the partner resent frame E, which the router committed with no
-                                 retry timeout at either end
-resend_corrupted_marked NR-8     both kill directions; ``rx_corrupt_resend``. The copy hit was a
-                                 resend selected after the router's last resend request and the
-                                 first SDF numbered E since the router's change round, and the
-                                 partner committed nothing between its switch and the fault. An
-                                 unmarked NACK(E) reached the router after the fault and was
-                                 obeyed, and the router resent frame E, which the partner
-                                 committed with no retry timeout at either end
+                                 came after the router's switch. With the router declaring
+                                 first, the SDF of that copy was the first SDF numbered E at the
+                                 router since its switch and found the switch NACK outstanding.
+                                 With the partner first, the case does not arise (below): the
+                                 one earlier SDF numbered E found the switch NACK outstanding
+                                 and its copy ended in an EDF_ABORT with no data word, and the
+                                 copy hit found no NACK outstanding. In both, no other unmarked
+                                 NACK was sent and nothing was committed before the error. The
+                                 router found no NACK outstanding at the error and sent an
+                                 unmarked NACK(E), and the partner resent frame E, which the
+                                 router committed with no retry timeout at either end
+resend_corrupted_marked NR-8     both kill directions; ``rx_corrupt_resend`` with the router
+                                 declaring first, ``rx_corrupt_resend_data`` with the partner
+                                 first. The copy hit was a resend selected after the router's
+                                 last resend request and the first SDF numbered E since the
+                                 router's change round, and the partner committed nothing
+                                 between its switch and the fault. The partner's answer, its
+                                 first NACK word after the fault, reached the router as an
+                                 unmarked NACK(E) and was obeyed, and the router resent frame E,
+                                 which the partner committed with no retry timeout at either end
 neg_double_faults                the same checks on the bad inputs of the next table
 ======================= ======== ================================================================
 
 Every cut lane must return, and the event check, the scoreboard and the
 no-loss check of the scenario close it. The run script passes
-``neg_double_faults`` only when exactly the fifteen checks below fail.
+``neg_double_faults`` only when exactly the twenty-one checks below fail.
 
-================= ================================================ =================================
-Case              Bad input                                        Checks that must fail
-================= ================================================ =================================
-neg_answer_round  flips disarmed                                   neg_answer_round_answer_lost,
-                                                                   neg_answer_round_periodic_report
-neg_change_aligns flips disarmed                                   neg_change_aligns_flipped,
-                                                                   neg_change_aligns_repeats
-neg_resend        ``corrupt_edf`` on the next first-time frame     neg_resend_corrupted,
-                  of VC 0                                          neg_resend_nack, neg_resend_resend
-neg_resend_rule   ``corrupt_resend`` with ``sdf_expected`` of the  neg_resend_rule_nack,
-                  router's receiver held low, so that SDF E no     neg_resend_rule_resend,
-                  longer ends its NACK                             neg_resend_rule_into_router
-neg_marked        ``rx_flip_data`` on lane 1                       neg_marked_corrupted,
-                                                                   neg_marked_nack, neg_marked_resend
-(restore)         lane 3 left cut                                  neg_double_restore
-(no loss)         a port reset that loses packets                  neg_double_faults_no_loss
-================= ================================================ =================================
+================== ================================================ =================================
+Case               Bad input                                        Checks that must fail
+================== ================================================ =================================
+neg_answer_round   flips disarmed                                   neg_answer_round_answer_lost,
+                                                                    neg_answer_round_periodic_report
+neg_change_aligns  flips disarmed                                   neg_change_aligns_flipped,
+                                                                    neg_change_aligns_repeats
+neg_resend         ``corrupt_edf`` on the next first-time frame     neg_resend_corrupted,
+                   of VC 0                                          neg_resend_nack, neg_resend_resend
+neg_resend_rule    ``corrupt_resend`` with ``sdf_expected`` of the  neg_resend_rule_nack,
+                   router's receiver held low, so that SDF E no     neg_resend_rule_resend,
+                   longer ends its NACK                             neg_resend_rule_into_router
+neg_marked         ``rx_flip_data`` on lane 1                       neg_marked_corrupted,
+                                                                    neg_marked_nack, neg_marked_resend
+neg_resend_rule_rx as ``neg_resend_rule``, the partner declaring    neg_resend_rule_rx_corrupted,
+                   first                                            neg_resend_rule_rx_nack,
+                                                                    neg_resend_rule_rx_resend,
+                                                                    neg_resend_rule_rx_into_router
+neg_marked_rule_rx ``rx_corrupt_resend_data`` with the partner      neg_marked_rule_rx_nack,
+                   declaring first and its receiver held to the     neg_marked_rule_rx_resend
+                   earlier rule (``rx_nack_until_commit``)
+(restore)          lane 3 left cut                                  neg_double_restore
+(no loss)          a port reset that loses packets                  neg_double_faults_no_loss
+================== ================================================ =================================
 
 In ``neg_resend`` and ``neg_marked`` the nack and resend checks fail because
 no corrupted copy is found. ``neg_resend_rule`` shows them failing on a copy
@@ -374,11 +393,36 @@ waits for the partner's retry timer. It runs first, so that its kill meets
 the same traffic as the kill of ``resend_corrupted`` and the copy hit is the
 first since the router's switch.
 
-The partner's ``rx_corrupt_resend`` hits an EDF only while the partner's NACK
-is outstanding. Under the receiver rule of the specification (Link layer,
-Receiver) the SDF numbered E ends that NACK before the frame's EDF arrives,
-so the fault of ``resend_corrupted_marked`` does not land and its steps fail
-(README, known issues).
+``neg_resend_rule_rx`` fails its corrupted check too, because under the
+earlier rule the first copy's SDF leaves the switch NACK outstanding, so the
+copy hit finds it, and frame E then waits for the partner's retry timer. In
+``neg_marked_rule_rx`` the partner sends no NACK for the hit, and the first
+NACK word it sends after the fault is the marked one of its report, which
+the router takes as an ACK. The switch NACK, which left the partner before
+the fault, reaches the router after it and is obeyed, so a check that took
+the first unmarked NACK after the fault would pass on this input. The
+answer is therefore found by its place among the partner's NACK words since
+its change round, which the router receives in order after its own switch.
+
+With the partner declaring first, the receiver of the case switches before
+the end that resends. That end's resend of E at its own switch is then the
+copy whose SDF finds the receiver's switch NACK outstanding and ends it, and
+the switch NACK, which follows the receiver's change round, reaches the
+resending end a few rows later and aborts that copy before its EDF. The next
+copy finds no NACK outstanding. In ``resend_corrupted_marked`` the router's
+first copy carried about 33 data words before its EDF_ABORT reached the
+partner, so the partner takes the first of them as erroneous, and its NACK
+restarts the copy that the switch NACK started (review row NE-7). In
+``resend_corrupted`` the partner's first copy carried no data word: its SDF
+took the last slot of a row, the next row was the partner's answer round,
+and the row after that carried the EDF_ABORT. No word of that copy but its
+SDF can be hit, and a hit on the SDF is the case of review row NE-8, so the
+case of NR-6 does not arise in that direction. The EDF of the next copy is
+hit instead, and the corrupted check fails if the earlier copy carries a data
+word. Note that in ``neg_marked_rule_rx`` frame E does not wait for the retry
+timer under the earlier rule, because the switch NACK already restarts the
+copy hit, so with the partner declaring first the rule of NR-8 costs one
+NACK and one restart instead of saving a timeout.
 
 In every run of these scenarios each end sent its report as a marked NACK
 of its own. The cut lane carries INIT1 in the row of the other end's change

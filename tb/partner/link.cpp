@@ -425,7 +425,7 @@ void Link::receive(const Word& word, Kind kind) {
       if (sequence == expected) {
         // an SDF numbered E ends the outstanding NACK, so that a resend of E
         // that goes wrong is answered at once
-        if (was_outstanding) nack_outstanding = false;
+        if (was_outstanding && !nack_until_commit) nack_outstanding = false;
         rx_frame_nack_held = was_outstanding;
         rx_in_frame = true;
         rx_skipping = false;

@@ -172,6 +172,8 @@ class Link {
   // receive
   int expected = 0;
   bool nack_outstanding = false;
+  // the earlier rule, in which only a commit ends the outstanding NACK
+  bool nack_until_commit = false;
   bool rx_in_frame = false;
   // a NACK was outstanding when the frame in progress began
   bool rx_frame_nack_held = false;

@@ -155,15 +155,16 @@ bool Partner::rx_sample(uint64_t time, int bits) {
       if (measure.mark && !measure.rx_switch && now > measure.mark) measure.rx_switch = now;
       switched_since_armed = true;
       link.map_switch();
-    } else if (item.second == Kind::edf && rx_corrupt_resend > 0 && switched_since_armed && link.up() &&
-               link.rx_in_frame && link.rx_frame_nack_held) {
-      // as a symbol error on the EDF would be received
+    } else if (rx_corrupt_resend > 0 && switched_since_armed && link.up() && link.rx_in_frame && link.rx_frame_nack_held &&
+               (rx_corrupt_data ? item.second == Kind::data && link.rx_frame.words.empty() : item.second == Kind::edf)) {
+      // as a symbol error on that word would be received
       Word erroneous = item.first;
       erroneous.error = true;
       rx_corrupt_resend--;
       rx_resends_corrupted++;
       rx_corrupt_sequence = link.rx_frame.sequence;
       rx_corrupt_time = now;
+      rx_corrupt_nacks = link.stats.nacks_sent;
       link.receive(erroneous, Kind::error);
     } else {
       link.receive(item.first, item.second);
@@ -414,10 +415,12 @@ void Partner::set(const std::string& key, int index, double value) {
   else if (key == "rx_flip_data") lane_rx[index].arm_flip(Corruption::data, number);
   else if (key == "rx_flip_change_align") lane_rx[index].arm_flip(Corruption::change_align, number);
   else if (key == "rx_burst") lane_rx[index].faults.burst_left = number;
-  else if (key == "rx_corrupt_resend") {
+  else if (key == "rx_corrupt_resend" || key == "rx_corrupt_resend_data") {
     rx_corrupt_resend = number;
+    rx_corrupt_data = key == "rx_corrupt_resend_data";
     switched_since_armed = false;
   }
+  else if (key == "rx_nack_until_commit") link.nack_until_commit = number != 0;
   else if (key == "rx_kill") {
     if (number != 0 && !rx_killed[index]) rx_kills[index]++;
     rx_killed[index] = number != 0;
@@ -498,6 +501,7 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "rx_resends_corrupted") return rx_resends_corrupted;
   if (key == "rx_corrupt_sequence") return rx_corrupt_sequence;
   if (key == "rx_corrupt_time") return double(rx_corrupt_time);
+  if (key == "rx_corrupt_nacks") return rx_corrupt_nacks;
   if (key == "stale_frames") return stats.stale_frames;
   if (key == "stale_commits") return stats.stale_commits;
   if (key == "stale_answer_time") return double(stale_answer);

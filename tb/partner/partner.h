@@ -133,12 +133,16 @@ class Partner {
   std::vector<std::string> trace_faults;
   uint64_t stale_answer = 0;
   uint64_t stale_sent = 0;
-  // whole frames numbered E received after a switch while a NACK is outstanding, their EDF taken as erroneous
+  // frames numbered E received after a switch whose SDF came while a NACK was
+  // outstanding, their EDF or, with data, their first data word taken as erroneous
   bool switched_since_armed = false;
   int rx_corrupt_resend = 0;
+  bool rx_corrupt_data = false;
   long rx_resends_corrupted = 0;
   int rx_corrupt_sequence = -1;
   uint64_t rx_corrupt_time = 0;
+  // NACK words sent before the hit, so that its answer can be told from a NACK already on its way
+  long rx_corrupt_nacks = 0;
 
   uint64_t now = 0;
   uint64_t ticks = 0;

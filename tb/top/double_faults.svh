@@ -16,6 +16,8 @@
   real   rx_sdf_us[$];
   int    rx_sdf_seq[$];
   bit    rx_sdf_outstanding[$];
+  int    rx_sdf_words[$];
+  int    rx_sdf_end[$];
   real   commit_us[$];
   int    commit_seq[$];
   real   sdf_us[$];
@@ -38,7 +40,23 @@
   real   answer_us, answer_repeats, answer_periodic;
   real   partner_resend_corrupted_us, partner_timeout_us;
   real   partner_resend_us[$];
-  real   last_answers, last_resends_corrupted, last_timeouts, last_resends;
+  real   partner_nack_us[$];
+  real   partner_nack_count[$];
+  real   last_answers, last_resends_corrupted, last_timeouts, last_resends, last_nacks;
+
+  // how a frame started by SDF E ended at the router
+  localparam int END_OPEN = 0, END_EDF = 1, END_ABORT = 2, END_ERROR = 3, END_SWITCH = 4, END_SDF = 5;
+
+  function automatic string end_name(int code);
+    case (code)
+      END_EDF:    return "an EDF";
+      END_ABORT:  return "an EDF_ABORT";
+      END_ERROR:  return "an erroneous word";
+      END_SWITCH: return "a switch";
+      END_SDF:    return "another SDF";
+      default:    return "no end";
+    endcase
+  endfunction
 
   string round_keys[4] = '{"rounds", "change_rounds", "repeat_rounds", "report_rounds"};
 
@@ -64,11 +82,12 @@
           nack_out_seq.push_back(int'(`TB_LINK(p).transmit.out_data[15:8]));
           nack_out_marked.push_back(`TB_LINK(p).transmit.out_data[17]);
         end
-        if (`TB_LINK(p).transmit.acknowledge && `TB_LINK(p).transmit.rx_nack) begin
+        // every NACK word taken in, stale ones included, so that their order is the partner's
+        if (`TB_LINK(p).transmit.running && `TB_LINK(p).transmit.rx_nack) begin
           nack_in_us.push_back(now_us());
           nack_in_seq.push_back(int'(`TB_LINK(p).transmit.rx_ack_seq));
           nack_in_marked.push_back(`TB_LINK(p).transmit.rx_nack_repeat);
-          nack_in_taken.push_back(`TB_LINK(p).transmit.nack_taken);
+          nack_in_taken.push_back(`TB_LINK(p).transmit.acknowledge && `TB_LINK(p).transmit.nack_taken);
         end
         if (`TB_LINK(p).transmit.resend_now) request_us.push_back(now_us());
         if (`TB_RETRY_TIMEOUT[p]) begin
@@ -81,8 +100,20 @@
           crc_us.push_back(now_us());
           crc_outstanding.push_back(`TB_LINK(p).receive.nack_outstanding);
         end
+        if (`TB_LINK(p).receive.up && rx_sdf_end.size() > 0 && rx_sdf_end[rx_sdf_end.size() - 1] == END_OPEN) begin
+          int last;
+          last = rx_sdf_end.size() - 1;
+          if (`TB_LINK(p).receive.word_data) rx_sdf_words[last]++;
+          else if (`TB_LINK(p).receive.word_edf) rx_sdf_end[last] = END_EDF;
+          else if (`TB_LINK(p).receive.word_abort) rx_sdf_end[last] = END_ABORT;
+          else if (`TB_LINK(p).receive.word_error) rx_sdf_end[last] = END_ERROR;
+          else if (`TB_LINK(p).receive.word_switch) rx_sdf_end[last] = END_SWITCH;
+          else if (`TB_LINK(p).receive.word_sdf) rx_sdf_end[last] = END_SDF;
+        end
         if (`TB_LINK(p).receive.up && `TB_LINK(p).receive.word_sdf && `TB_LINK(p).receive.seq_expected &&
             `TB_LINK(p).receive.credit_ok) begin
+          rx_sdf_words.push_back(0);
+          rx_sdf_end.push_back(END_OPEN);
           rx_sdf_us.push_back(now_us());
           rx_sdf_seq.push_back(int'(`TB_LINK(p).receive.expected));
           rx_sdf_outstanding.push_back(`TB_LINK(p).receive.nack_outstanding);
@@ -110,6 +141,11 @@
         if (get(p, "frames_resent") != last_resends) begin
           last_resends = get(p, "frames_resent");
           partner_resend_us.push_back(now_us());
+        end
+        if (get(p, "nacks_sent") != last_nacks) begin
+          last_nacks = get(p, "nacks_sent");
+          partner_nack_us.push_back(now_us());
+          partner_nack_count.push_back(last_nacks);
         end
       end
 
@@ -142,9 +178,13 @@
     rx_sdf_us.delete();
     rx_sdf_seq.delete();
     rx_sdf_outstanding.delete();
+    rx_sdf_words.delete();
+    rx_sdf_end.delete();
     commit_us.delete();
     commit_seq.delete();
     partner_resend_us.delete();
+    partner_nack_us.delete();
+    partner_nack_count.delete();
     sdf_us.delete();
     sdf_seq.delete();
     sdf_first.delete();
@@ -165,6 +205,7 @@
     last_answers = get(port, "report_rounds");
     last_resends_corrupted = get(port, "resends_corrupted");
     last_resends = get(port, "frames_resent");
+    last_nacks = get(port, "nacks_sent");
     double_port = port;
   endtask
 
@@ -327,12 +368,13 @@
   // NR-8 steps, with the router as the transmitter and the partner as the receiver
 
   // The router's resend of the partner's E, received by the partner with
-  // its EDF erroneous after the partner's switch. The copy hit is the last
-  // SDF of that number to leave the router before the fault. It must be a
-  // resend selected after the router's last resend request and the first
-  // SDF of that number since the router's change round, and the partner
-  // must have committed nothing between its switch and the fault, so that
-  // the partner's switch NACK was still outstanding when that SDF arrived.
+  // its EDF or first data word erroneous after the partner's switch. The
+  // copy hit is the last SDF of that number to leave the router before the
+  // fault. It must be a resend selected after the router's last resend
+  // request and the first SDF of that number since the router's change
+  // round, and the partner must have committed nothing between its switch
+  // and the fault, so that the partner's switch NACK was still outstanding
+  // when that SDF arrived.
   task automatic resend_out_corrupted(string name, output int seq, output real corrupt_us, output real sdf_at);
     int copy, earlier = -1;
     real switched = get(0, "rx_switch_time") / 1e9, committed = get(0, "rx_commit_time") / 1e9;
@@ -359,18 +401,31 @@
 
   // The partner answers the corrupted copy with an unmarked NACK(E), which
   // the router obeys. A marked NACK(E) after that copy's SDF is only shown.
+  // The answer is the partner's first NACK word after the fault. A NACK
+  // that left before the fault can reach the router after it, so the answer
+  // is found by its place among the partner's NACK words since its change
+  // round, which the router takes in order after its own switch.
   task automatic nack_in_after(string name, int seq, real corrupt_us, real sdf_at, output real nack_at);
-    int first = -1, marked = -1;
-    foreach (nack_in_us[i]) begin
-      if (first < 0 && corrupt_us > 0 && nack_in_us[i] > corrupt_us && !nack_in_marked[i]) first = i;
+    int answer = -1, ahead = 0, received = 0, first = -1, marked = -1;
+    real change_us = get(0, "tx_change_time") / 1e9;
+    real answer_count = get(0, "rx_corrupt_nacks") + 1;
+    foreach (partner_nack_count[i]) if (corrupt_us > 0 && answer < 0 && partner_nack_count[i] == answer_count) answer = i;
+    for (int i = 0; i < answer; i++) if (partner_nack_us[i] > change_us) ahead++;
+    foreach (nack_in_us[i])
+      if (answer >= 0 && nack_in_us[i] > double_switch_us) begin
+        if (received == ahead) first = i;
+        received++;
+      end
+    foreach (nack_in_us[i])
       if (marked < 0 && sdf_at > 0 && nack_in_us[i] > sdf_at && nack_in_marked[i] && nack_in_seq[i] == seq) marked = i;
-    end
     nack_at = first >= 0 ? nack_in_us[first] : -1;
-    verdict({name, "_nack"}, first >= 0 && nack_in_seq[first] == seq && nack_in_taken[first],
+    verdict({name, "_nack"}, first >= 0 && nack_at > corrupt_us && !nack_in_marked[first] && nack_in_seq[first] == seq &&
+            nack_in_taken[first],
             $sformatf("%s; %s",
-                      first < 0 ? $sformatf("no unmarked NACK reached the router after the fault at %s", at(corrupt_us))
-                                : $sformatf("unmarked NACK(%0d) reached the router at %s, %0.2f us after the fault, and was %s",
-                                            nack_in_seq[first], at(nack_at), nack_at - corrupt_us,
+                      first < 0 ? $sformatf("no answer to the fault at %s reached the router", at(corrupt_us))
+                                : $sformatf("the partner's answer, %s NACK(%0d) sent at %s behind %0d NACK words since its change round, reached the router at %s, %0.2f us after the fault, and was %s",
+                                            either(nack_in_marked[first], "marked", "unmarked"), nack_in_seq[first],
+                                            at(partner_nack_us[answer]), ahead, at(nack_at), nack_at - corrupt_us,
                                             either(nack_in_taken[first], "obeyed", "not obeyed")),
                       marked < 0 ? $sformatf("no marked NACK(%0d) after the SDF of the copy hit", seq)
                                  : $sformatf("marked NACK(%0d) at %s, %0.2f us after the SDF of the copy hit, %s", seq,
@@ -394,13 +449,19 @@
   // NR-6 steps, with the router as the receiver and the partner as the transmitter
 
   // The partner's whole resend of the router's E reaches the router after
-  // the router's switch with an invalid symbol in its EDF. The SDF of that
-  // copy is the first SDF numbered E at the router since its switch, found
-  // the switch NACK outstanding with no other unmarked NACK sent in between,
-  // and nothing was committed up to the error.
-  task automatic resend_in_corrupted(string name, output int seq, output real crc_at, output bit outstanding);
-    int crc = -1, sdf = -1, earlier = 0, nacks_between = 0;
-    real sdf_at, first_at = -1;
+  // the router's switch with an invalid symbol in its EDF. With the router
+  // declaring first, the SDF of that copy is the first SDF numbered E at the
+  // router since its switch and finds the switch NACK outstanding. With the
+  // partner declaring first the copy whose SDF finds it is the partner's
+  // resend at its own switch, which the switch NACK aborts before its first
+  // data word, so the case cannot be built. The copy hit is then the next
+  // one, whose SDF finds no NACK outstanding, and the earlier copy must
+  // show both. In either direction no other unmarked NACK was sent in
+  // between and nothing was committed up to the error.
+  task automatic resend_in_corrupted(string name, bit partner_first, output int seq, output real crc_at, output bit outstanding);
+    int crc = -1, sdf = -1, first = -1, earlier = 0, nacks_between = 0;
+    real sdf_at;
+    bit met;
     seq = int'(get(0, "resend_corrupt_sequence"));
     foreach (crc_us[i]) if (crc < 0 && partner_resend_corrupted_us > 0 && crc_us[i] > partner_resend_corrupted_us) crc = i;
     crc_at = crc >= 0 ? crc_us[crc] : -1;
@@ -408,16 +469,26 @@
     foreach (rx_sdf_us[i]) if (crc >= 0 && rx_sdf_us[i] < crc_at) sdf = i;
     sdf_at = sdf >= 0 ? rx_sdf_us[sdf] : -1;
     earlier = count_between(rx_sdf_us, double_switch_us, sdf_at);
-    foreach (rx_sdf_us[i]) if (first_at < 0 && rx_sdf_us[i] > double_switch_us && rx_sdf_us[i] < sdf_at) first_at = rx_sdf_us[i];
+    foreach (rx_sdf_us[i]) if (first < 0 && rx_sdf_us[i] > double_switch_us && rx_sdf_us[i] < sdf_at) first = i;
     foreach (nack_out_us[i])
       if (nack_out_us[i] > double_switch_us && nack_out_us[i] < sdf_at && !nack_out_marked[i]) nacks_between++;
+    if (sdf < 0) met = 0;
+    else if (partner_first)
+      met = earlier == 1 && rx_sdf_outstanding[first] && rx_sdf_words[first] == 0 && rx_sdf_end[first] == END_ABORT &&
+            !rx_sdf_outstanding[sdf];
+    else
+      met = earlier == 0 && rx_sdf_outstanding[sdf];
     verdict({name, "_corrupted"}, delta(0, "resends_corrupted") == 1 && crc >= 0 && sdf >= 0 && rx_sdf_seq[sdf] == seq &&
-            double_switch_us > 0 && double_switch_us < partner_resend_corrupted_us && sdf_at > double_switch_us &&
-            rx_sdf_outstanding[sdf] && earlier == 0 && nacks_between == 1 && (router_commit_us < 0 || router_commit_us > crc_at),
-            $sformatf("%0.0f resends of frame %0d hit by the partner, the EDF sent at %s after the router's switch at %s; its SDF at the router at %s as frame %0d with %s, %0d earlier SDFs of frame E since the switch (the first at %s) and %0d unmarked NACKs sent in between; router's CRC error at %s, %0.2f us after that SDF; first commit after the switch at %s",
+            double_switch_us > 0 && double_switch_us < partner_resend_corrupted_us && sdf_at > double_switch_us && met &&
+            nacks_between == 1 && (router_commit_us < 0 || router_commit_us > crc_at),
+            $sformatf("%0.0f resends of frame %0d hit by the partner, the EDF sent at %s after the router's switch at %s; its SDF at the router at %s as frame %0d with %s, %0d earlier SDFs of frame E since the switch (%s) and %0d unmarked NACKs sent in between; router's CRC error at %s, %0.2f us after that SDF; first commit after the switch at %s",
                       delta(0, "resends_corrupted"), seq, at(partner_resend_corrupted_us), at(double_switch_us), at(sdf_at),
                       sdf >= 0 ? rx_sdf_seq[sdf] : -1, either(sdf >= 0 && rx_sdf_outstanding[sdf], "its NACK outstanding", "no NACK outstanding"),
-                      earlier, at(first_at), nacks_between, at(crc_at), sdf >= 0 ? crc_at - sdf_at : 0, at(router_commit_us)));
+                      earlier, first < 0 ? "the first at never"
+                                         : $sformatf("the first at %s with %s, then %0d data words and %s", at(rx_sdf_us[first]),
+                                                     either(rx_sdf_outstanding[first], "its NACK outstanding", "no NACK outstanding"),
+                                                     rx_sdf_words[first], end_name(rx_sdf_end[first])),
+                      nacks_between, at(crc_at), sdf >= 0 ? crc_at - sdf_at : 0, at(router_commit_us)));
   endtask
 
   // The SDF of the corrupted copy ended the switch NACK, so the router's
@@ -466,7 +537,7 @@
     if (aim == "earlier_rule") release `TB_PLANT_SDF_EXPECTED;
     partner_set(0, "corrupt_resend", 0, 0);
     partner_set(0, "corrupt_edf", 0, 0);
-    resend_in_corrupted(name, seq, crc_at, outstanding);
+    resend_in_corrupted(name, kill_key == "rx_kill", seq, crc_at, outstanding);
     nack_out_after(name, seq, crc_at, outstanding, nack_at);
     resend_in_after(name, seq, nack_at);
     double_resume(name, "as a lane kill, 4.34 us", "");
@@ -475,15 +546,21 @@
 
   // NR-8, with the router as the end that resends. The partner takes the EDF
   // of the router's whole resend of its E as erroneous, answers it with an
-  // unmarked NACK(E) and the router resends the frame. aim "data" flips the
-  // next data word that the partner receives instead.
+  // unmarked NACK(E) and the router resends the frame. aim "resend_data"
+  // takes the first data word of that copy instead, whole or not, and
+  // "earlier_rule_data" does so with the partner's receiver keeping its NACK
+  // outstanding past SDF E, as before that rule. aim "data" flips the next
+  // data word that the partner receives.
   task automatic marked_case(string name, string kill_key, string aim);
     int seq;
     real corrupt_us, sdf_at, nack_at;
     if (aim == "resend") partner_set(0, "rx_corrupt_resend", 0, 1);
+    if (aim == "resend_data" || aim == "earlier_rule_data") partner_set(0, "rx_corrupt_resend_data", 0, 1);
+    if (aim == "earlier_rule_data") partner_set(0, "rx_nack_until_commit", 0, 1);
     if (aim == "data") partner_set(0, "rx_flip_data", 1, 1);
     double_kill(0, kill_key, 60);
     partner_set(0, "rx_corrupt_resend", 0, 0);
+    partner_set(0, "rx_nack_until_commit", 0, 0);
     partner_set(0, "rx_flip_data", 1, 0);
 
     resend_out_corrupted(name, seq, corrupt_us, sdf_at);
@@ -520,6 +597,18 @@
     double_finish("change_aligns_lost");
   endtask
 
+  // With the partner declaring first, the receiver switches before the
+  // resending end, and that end's resend of E at its own switch is the copy
+  // whose SDF ends the receiver's switch NACK. The switch NACK reaches the
+  // resending end a few rows later and aborts that copy before its EDF, so
+  // the copy after it finds no NACK outstanding. For NR-8 the router's copy
+  // carries about 33 data words before the abort, and the partner takes
+  // the first as erroneous. Its NACK then restarts the copy that the switch
+  // NACK started. For NR-6 the partner's copy carries no data word, because
+  // its SDF takes the last slot of a row and the next row is the partner's
+  // answer round, so the case does not arise. The EDF of the next copy is
+  // hit instead, and the check fails if the earlier copy carried a data
+  // word that could have been hit.
   task automatic resend_corrupted();
     double_begin();
     resend_case("resend_corrupted_kill", "kill", "resend");
@@ -530,13 +619,14 @@
   task automatic resend_corrupted_marked();
     double_begin();
     marked_case("resend_corrupted_marked_kill", "kill", "resend");
-    marked_case("resend_corrupted_marked_rx_kill", "rx_kill", "resend");
+    marked_case("resend_corrupted_marked_rx_kill", "rx_kill", "resend_data");
     double_finish("resend_corrupted_marked");
   endtask
 
   // The same checks on bad inputs: the flips disarmed, the resend faults
-  // aimed at other frames, the router's receiver held to the earlier NACK
-  // rule, a lane left cut, and a port reset that loses packets. The run script passes this case only when exactly the listed
+  // aimed at other frames, the router's or the partner's receiver held to
+  // the earlier NACK rule, a lane left cut, and a port reset that loses
+  // packets. The run script passes this case only when exactly the listed
   // checks fail.
   task automatic neg_double_faults();
     bit up;
@@ -548,6 +638,8 @@
     change_aligns_case("neg_change_aligns", "kill", 0, "5.6 us", "5.41 us");
     resend_case("neg_resend", "kill", "first");
     marked_case("neg_marked", "kill", "data");
+    resend_case("neg_resend_rule_rx", "rx_kill", "earlier_rule");
+    marked_case("neg_marked_rule_rx", "rx_kill", "earlier_rule_data");
 
     partner_set(0, "kill", 3, 1);
     run_us(10);

@@ -50,7 +50,9 @@ run_one() {
   [ "$scenario" = neg_double_faults ] && expected="neg_answer_round_answer_lost neg_answer_round_periodic_report
     neg_change_aligns_flipped neg_change_aligns_repeats neg_resend_corrupted neg_resend_nack neg_resend_resend
     neg_resend_rule_nack neg_resend_rule_resend neg_resend_rule_into_router
-    neg_marked_corrupted neg_marked_nack neg_marked_resend neg_double_restore neg_double_faults_no_loss"
+    neg_marked_corrupted neg_marked_nack neg_marked_resend neg_resend_rule_rx_corrupted neg_resend_rule_rx_nack
+    neg_resend_rule_rx_resend neg_resend_rule_rx_into_router neg_marked_rule_rx_nack neg_marked_rule_rx_resend
+    neg_double_restore neg_double_faults_no_loss"
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)
     wanted=$(echo $expected | tr ' ' '\n' | sort | xargs)

@@ -406,6 +406,47 @@ void outstanding_nack_cases() {
   check(nacks_out(link).empty(), "a marked NACK ends no outstanding NACK: a bad frame E + 1 gets none");
   feed(link, small_frame(e, true));
   check(link.expected == ((e + 1) & 255) && link.stats.violations == 0, "frame E committed, no violation");
+  e = link.expected;
+
+  // the earlier rule, planted in the top-level negative case
+  link.nack_until_commit = true;
+  feed(link, small_frame(e, false));
+  check(one_nack(nacks_out(link), e, false), "held to the earlier rule: a bad frame E gets NACK(E)");
+  auto held = small_frame(e, true);
+  held[1].error = true;
+  feed(link, held);
+  check(nacks_out(link).empty(), "held to the earlier rule: SDF E keeps the NACK, an erroneous word in frame E gets none");
+  link.nack_until_commit = false;
+  feed(link, small_frame(e, true));
+  check(link.expected == ((e + 1) & 255), "frame E committed, which ends the NACK");
+}
+
+// A resend of the far end's E after a switch, hit in its EDF
+void resend_hit_case() {
+  Wire wire;
+  wire.traffic = true;
+  wire.run(300);
+  Link& link = wire.ends[0];
+  int e = link.base;
+  bool ready = link.up() && link.base != link.next;
+  link.router_expected(e);
+  link.arm_resend_corruption(1);
+  link.map_switch();
+  bool in_e = false, done = false;
+  int hits = 0, hit_kind = -1;
+  Word word;
+  Kind kind;
+  for (int i = 0; i < 400 && !done && link.next_word(word, kind); i++) {
+    if (kind == Kind::sdf) in_e = word.byte(2) == e;
+    if (word.error) {
+      hits++;
+      hit_kind = int(kind);
+    }
+    if (in_e && kind == Kind::edf) done = true;
+  }
+  check(ready && done && hits == 1 && hit_kind == int(Kind::edf) && link.resends_corrupted == 1 &&
+            link.resend_corrupt_sequence == e,
+        "resend of E after a switch hit once, in its EDF");
 }
 }
 
@@ -413,6 +454,7 @@ int main() {
   handshake_cases();
   repeat_nack_cases();
   outstanding_nack_cases();
+  resend_hit_case();
   retry_case(0.0005, 0.0005, 1000, "retry");
   retry_case(0.005, 0.005, 100, "heavy retry");
   printf("link: %d failed\n", failures);

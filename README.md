@@ -100,7 +100,7 @@ sign-off does, the committed seed and one other met and all four reported
 |---|---|---|---|
 | 1.6 Gb/s per port each way, all ports loaded, four lanes | eight VCs: lowest 1.630 Gb/s (rate65 uniform, bound 0.002); one VC: permutation lowest 1.647, uniform rate64_vc1 1.681, rate65_vc1 1.617, rate1024_vc1 1.548, standard_vc1 1.346 | `make rates`, 2,000 us windows, release run of 85c69c2 | met on eight VCs, on one VC under the permutation and on one VC uniform at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes (known issue 3) |
 | 1.2 Gb/s on three lanes | eight VCs: lowest 1.217 (rate65 uniform); one VC uniform rate65_vc1 1.211, rate1024_vc1 1.056, standard_vc1 1.057 | same | met on eight VCs and on one VC at 64 and 65 bytes; missed on one VC uniform at 1,024 bytes and the standard sizes |
-| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults on the design of e706041: both change ALIGN words lost 4.03 us, a lost answer round 3.31 us, a corrupted resend of frame E 5.31 us | `make top-all` in the release run of 259a0db (design of e706041) | met for every single fault; missed in one two-fault case, and the cases of NR-6 and NR-8 not produced with the partner declaring first (known issue 4) |
+| Resume within 5 us of a lane declared failed, at both ends, no loss, duplication or reordering | one fault: worst 4.36 us (lanekill, two lanes with skew, into the router); two faults on the design of e706041: both change ALIGN words lost 4.03 us, a lost answer round 3.31 us, a corrupted resend of frame E 5.31 us | `make top-all` in the release run of 259a0db (design of e706041) | met for every single fault; missed in one two-fault case, and the case of NR-6 does not arise with the partner declaring first (known issue 4) |
 | Every fault case (lane kill, bursts of 255 and 256, skew of 16, stopped clock, bit errors, each reset alone, supervisor reload, self-test), both directions | 42 of 46 scenarios pass, every negative run failing exactly its planted checks; the misses are the two one-VC uniform rate cases and the two corrupted-resend cases | release run of 259a0db | met for every single-fault case |
 | clk_core 75 MHz, clk_tx and clk_rx 150 MHz, on the committed seed and one other | design of e706041: every clock met on seeds 2 (committed, clk_core 80.53 MHz) and 3 (75.69); seed 1 misses clk_rx[0] (148.90 MHz), seed 4 misses clk_core (74.60 MHz) | `make seeds`, `runs/2026-12-23-nr-rules-seeds` | met on the committed seed and one other; two of four seeds miss a clock (known issue 15) |
 | Hold on every clock | design of e706041: met on seeds 2 and 3 under the assumed clock-tree skew, least slack 0.077 ns (clk_core, seed 2); not run on seeds 1 and 4, whose timing failed | `runs/2026-12-23-nr-rules-seeds` | met under assumed skew figures on the seeds that route |
@@ -213,8 +213,9 @@ the rows below that name an earlier run repeated on it):
 | `neg_tx_phase` | pass (testbench of b9de3bd; on 56cd517, 441 s wall): exactly its 17 planted checks fail |
 | `change_aligns_lost` | pass (testbench of c409838; on 56cd517 with the RTL of ff52c63, the same figures as on 9700e8e): both first change ALIGN words lost, resume 3.49 to 4.03 us in both kill directions |
 | `answer_round_lost` | pass (design of e706041, `runs/2026-12-23-nr-rules-top`): the router hears of its epoch 68.51 us after the lost answer round; resume 2.96 us from the router and 3.31 us into it, was 34.36 us |
-| `resend_corrupted`, `resend_corrupted_marked` | fail (design of e706041, partner aim of 487912c; again in the release run of 259a0db): no retry timeout. NR-6 resumes 5.31 us into the router with the router declaring first (34.85 before); NR-8 with the router declaring first resumes 4.24 us from the router (34.30 before) and passes its case checks; with the partner declaring first no copy meets either case (resume 4.77 and 2.89 us), so their case checks fail (known issue 4) |
-| `neg_double_faults` | pass (design of e706041, 703 s wall): exactly its fifteen planted checks fail |
+| `resend_corrupted` | fail (design of e706041, testbench of `runs/2026-12-24-double-faults-partner-first`): no retry timeout. NR-6 resumes 5.31 us into the router with the router declaring first (34.85 before), the one miss; with the partner declaring first the case does not arise, and the next copy hit is answered at once (4.77 us into the router) (known issue 4) |
+| `resend_corrupted_marked` | pass (same run): NR-8 resumes 4.24 us from the router with the router declaring first (34.30 before) and 3.02 us with the partner first, where the partner hits the first data word of the router's first copy of E, aborted before its EDF |
+| `neg_double_faults` | pass (same run): exactly its twenty-one planted checks fail, the earlier NACK rule planted in the router in both kill directions and in the partner with the partner declaring first among them |
 
 Release run: `make release` on a clean clone of 259a0db (design of
 e706041, `runs/2026-12-24-release-259a0db`, 3.1 hours wall on a machine also
@@ -301,15 +302,20 @@ Open: see the known issues.
    although its report still waits 68.51 us for a periodic round, and the
    router's resend of E hit at the partner (NR-8,
    `resend_corrupted_marked`, router declaring first) in 4.24 us from the
-   router (34.30 us before). Two misses remain. The partner's resend of E
+   router (34.30 us before). One miss remains. The partner's resend of E
    hit after the router declared (NR-6, `resend_corrupted`) is asked for
    again 0.067 us after the error, but two whole copies of a 64-word frame
    on three lanes take the resume into the router to 5.31 us (34.85 us
    before), against a derived 7.23 us (`doc/review_nack_end.rst`, NE-3).
-   With the partner declaring first, in both NR-6 and NR-8, the first copy
-   of E after the switch reaches the receiver with no NACK outstanding, so
-   the fault lands on no copy that meets the case, and the case checks of
-   both scenarios fail (resume 4.77 and 2.89 us). A hit on the SDF of the
+   With the partner declaring first, the resending end's copy of E sent at
+   its own switch is the one whose SDF ends the receiver's switch NACK, and
+   that NACK aborts it before its EDF. For NR-8 the partner hits the first
+   of the about 33 data words of the router's copy, and the router obeys
+   the answer (3.02 us from the router). For NR-6 the partner's copy
+   carries no data word before the abort, so the case does not arise in
+   that direction. The next copy, which finds no NACK outstanding, is hit
+   instead and answered at once (4.77 us into the router,
+   `runs/2026-12-24-double-faults-partner-first`). A hit on the SDF of the
    resend itself still waits for the retry timer, after any fault that made
    a NACK outstanding (NE-8): `burst255` shows one such retry timeout after
    a 255-symbol burst, a single fault that declares no lane. The answer to
