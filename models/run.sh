@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: run.sh NAME MODEL EXPECT [CONST=VALUE ...]
-# EXPECT is "pass", or "fail:TEXT" where TEXT must appear in the error the checker reports
+# EXPECT is "pass", "fail:TEXT" where TEXT must appear in the error the checker
+# reports, or "limit" for a run that its time limit must stop
 set -u
 
 name=$1
@@ -40,12 +41,39 @@ cc -O2 -mcx16 -o "$name" "$name.c" -lpthread > "$name.cc.log" 2>&1 \
     || fail "C compile failed (see $build/$name.cc.log)"
 
 # check
+# The limit is on the checker's own time, 300 s on each of its two threads,
+# so that other runs on the machine cannot push a run past it. The wall limit
+# only catches a checker that stops making progress.
 start=$(date +%s.%N)
-timeout "$limit" "./$name" > "$name.log" 2>&1
+python3 - "$limit" "$name" <<'EOF2'
+import resource, subprocess, sys
+limit, name = int(sys.argv[1]), sys.argv[2]
+def cap():
+    resource.setrlimit(resource.RLIMIT_CPU, (2 * limit, 2 * limit + 10))
+with open(f"{name}.log", "w") as log:
+    try:
+        status = subprocess.run([f"./{name}"], stdout=log, stderr=subprocess.STDOUT, preexec_fn=cap,
+                                timeout=4 * limit).returncode
+    except subprocess.TimeoutExpired:
+        status = 124
+used = resource.getrusage(resource.RUSAGE_CHILDREN)
+with open(f"{name}.cpu", "w") as out:
+    out.write(f"{used.ru_utime + used.ru_stime:.1f}\n")
+sys.exit(status if status >= 0 else 128 - status)
+EOF2
 status=$?
 seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
+cpu=$(cat "$name.cpu" 2> /dev/null)
+[ -n "$cpu" ] || fail "no checker time recorded (exit $status)"
 
-[ $status -eq 124 ] && fail "time-out after $limit s"
+[ $status -eq 124 ] && fail "time-out after $((4 * limit)) s wall"
+if [ $status -eq 152 ] || [ $status -eq 137 ]; then
+    [ "$expect" = limit ] || fail "past its limit of $((2 * limit)) s of checker time ($cpu s)"
+    echo "$name stopped at its limit of $((2 * limit)) s of checker time, as expected" | tee -a summary.txt
+    recorded=1
+    exit 0
+fi
+[ "$expect" = limit ] && fail "finished within its limit of $((2 * limit)) s of checker time, which should have stopped it"
 figures=$(grep -E "^[[:space:]]+[0-9]+ states, [0-9]+ rules fired" "$name.log" | tail -1 | sed 's/^[[:space:]]*//')
 [ -n "$figures" ] || fail "no state count in $name.log (exit $status)"
 states=$(echo "$figures" | awk '{print $1}')
@@ -69,5 +97,5 @@ fail:*)
     ;;
 esac
 
-echo "$name $states states, $rules rules, $seconds s, $result" | tee -a summary.txt
+echo "$name $states states, $rules rules, $seconds s, $cpu s of checker time, $result" | tee -a summary.txt
 recorded=1
