@@ -451,7 +451,16 @@ case. The findings below are open.
        the text says.
      - minor (two faults)
      - Proposed: state it in general. An end at EDF_ABORT could be tried in
-       the message model.
+       the message model. A receiver rule is now proposed and shown in the
+       message model only, not built in the RTL: an erroneous word received
+       while a NACK is outstanding makes NACK(E) due again unmarked, unless
+       an unmarked NACK left less than the shortest round trip before. With
+       it ``msg_hit_on_sdf_no_timer_nack_again``,
+       ``msg_hit_on_sdf_two_vc_no_timer_no_align_loss_nack_again``,
+       ``msg_hit_on_sdf_twice_no_timer_nack_again`` and
+       ``msg_hit_any_twice_no_timer_nack_again`` drain without the retry
+       timer, while an end at EDF_ABORT fails to
+       (``msg_hit_on_sdf_no_timer_abort_end``).
      - message model ``msg_hit_on_sdf_no_timer``
    * - NE-9
      - NR-6 and NR-8 above, known issue 4 of the README and the testbench

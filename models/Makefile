@@ -86,6 +86,21 @@ message-runs: tool
 	-$(RUN) msg_hit_two_vc_no_timer_no_align_loss_sdf_rule_only $(MSG) pass ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=3 ALIGN_LOSSES=0 RETRY_TIMER=false MARKED_NACK_OUTSTANDING=true
 	-$(RUN) msg_hit_no_timer_marked_rule_only $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 CORRUPT_RESEND=1 TRAFFIC=1 ALIGN_LOSSES=1 RETRY_TIMER=false OUTSTANDING_ENDS_AT_SDF=false
 
+# proposed: NACK(E) again, unmarked, at an erroneous word while one is outstanding
+	-$(RUN) msg_hit_on_sdf_no_timer_nack_again $(MSG) pass ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=1 ALIGN_LOSSES=1
+	-$(RUN) msg_hit_on_sdf_two_vc_no_timer_no_align_loss_nack_again $(MSG) pass ROUNDS=true FAULTS=1 TRAFFIC=3 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=1 ALIGN_LOSSES=0
+	-$(RUN) msg_hit_on_sdf_no_align_loss_nack_again $(MSG) pass ROUNDS=true FAULTS=1 TRAFFIC=1 RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=1 ALIGN_LOSSES=0
+	-$(RUN) msg_hit_on_sdf_twice_no_timer_nack_again $(MSG) pass ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=2 ALIGN_LOSSES=0
+	-$(RUN) msg_hit_any_twice_no_timer_nack_again $(MSG) pass ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=2 ALIGN_LOSSES=0 HIT_ANY_WORD=true
+	-$(RUN) msg_loss_nack_again $(MSG) pass TRAFFIC=1 FAULTS=2 RESETS=0 NACK_AGAIN=true
+	-$(RUN) msg_hit_on_sdf_fault_again_marked $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=1 ALIGN_LOSSES=0 FAULT=13
+	-$(RUN) msg_hit_on_sdf_fault_again_marked_align_loss $(MSG) "fail:NACK of the report discarded by a receiver not yet switched" ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=1 ALIGN_LOSSES=1 FAULT=13
+	-$(RUN) msg_hit_on_sdf_twice_fault_hold_until_end $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=2 ALIGN_LOSSES=0 FAULT=14
+	-$(RUN) msg_hit_any_twice_fault_hold_to_boundary $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true NACK_AGAIN=true CORRUPT_RESEND=2 ALIGN_LOSSES=0 HIT_ANY_WORD=true FAULT=15
+
+# studied, not proposed: an EDF_ABORT also ends the outstanding NACK
+	-$(RUN) msg_hit_on_sdf_no_timer_abort_end $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true CORRUPT_RESEND=1 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_ABORT=true
+
 pipeline-runs: tool
 	-$(RUN) pipe $(PIPE) pass
 	-$(RUN) pipe_next_at_read $(PIPE) "fail:invariant \"every frame in the window has its table entry\" failed" NEXT_AT_SELECT=0

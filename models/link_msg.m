@@ -58,12 +58,24 @@ const
   -- a marked NACK makes a NACK outstanding, as an unmarked one does (the earlier rule)
   MARKED_NACK_OUTSTANDING: false;
 
+  -- proposed: an erroneous word while a NACK is outstanding makes NACK(E) due again, unmarked,
+  -- unless an unmarked NACK left less than a round trip before (the hold-off)
+  NACK_AGAIN: false;
+
+  -- hits of CORRUPT_RESEND may fall on any word that reaches a receiver with a NACK outstanding
+  HIT_ANY_WORD: false;
+
+  -- studied and not proposed: an EDF_ABORT also ends the outstanding NACK
+  OUTSTANDING_ENDS_AT_ABORT: false;
+
   -- planted fault: 0 none, 1 duplicate answered by NACK, 2 one-step LINK_RESET, 3 session ignored,
   -- 4 replay pointer left behind by ACK, 5 RX tail kept on clearing, 6 new frame without credit,
   -- 7 repeat NACK sent at the own map change, 8 repeat NACK only when none is outstanding,
   -- 9 any NACK(n) ignored while resending n, 10 any NACK(n) ignored once SDF n was selected,
   -- 11 a NACK due for another reason keeps the mark of the report,
-  -- 12 the outstanding NACK ends at an SDF numbered E + 1 instead of E
+  -- 12 the outstanding NACK ends at an SDF numbered E + 1 instead of E,
+  -- 13 the NACK sent again is marked, 14 the hold-off lasts until the outstanding NACK ends,
+  -- 15 the hold-off starts at the NACK sent again and ends at the next SDF, EDF or EDF_ABORT
   FAULT: 0;
 
 type
@@ -180,6 +192,13 @@ type
     -- while resynchronising with none taken since
     nack_repeat: boolean;
     nack_dropped: boolean;
+
+    -- hold-off of NACK_AGAIN after an unmarked NACK left; checker only: words up to and
+    -- including that NACK not yet taken by the partner, then the partner's words sent before
+    -- it took the NACK that have not arrived
+    nack_hold: boolean;
+    hold_ahead: 0..CH;
+    hold_behind: 0..CH;
   end;
 
 var
@@ -273,6 +292,34 @@ begin
   chan[e].n := chan[e].n + 1;
 end;
 
+procedure end_hold(e: end_t);
+begin
+  node[e].nack_hold := false;
+  node[e].hold_ahead := 0;
+  node[e].hold_behind := 0;
+end;
+
+-- A fixed hold-off no longer than the shortest round trip ends by the time the first word
+-- that the partner sent after taking the NACK arrives. The fence below marks that word.
+procedure hold_step(c: end_t);
+begin
+  alias s: node[c] do
+    if s.hold_ahead > 0 then
+      s.hold_ahead := s.hold_ahead - 1;
+      if s.hold_ahead = 0 then
+        s.hold_behind := chan[1 - c].n;
+        if s.hold_behind = 0 & FAULT != 14 then end_hold(c); end;
+      end;
+    end;
+  end;
+  alias r: node[1 - c] do
+    if r.nack_hold & r.hold_ahead = 0 & r.hold_behind > 0 then
+      r.hold_behind := r.hold_behind - 1;
+      if r.hold_behind = 0 & FAULT != 14 then end_hold(1 - c); end;
+    end;
+  end;
+end;
+
 procedure pop(e: end_t);
 begin
   for i := 0 to CH - 2 do
@@ -282,6 +329,7 @@ begin
   end;
   undefine chan[e].w[chan[e].n - 1];
   chan[e].n := chan[e].n - 1;
+  if NACK_AGAIN & FAULT != 15 then hold_step(e); end;
 end;
 
 -- transmitter
@@ -495,6 +543,7 @@ begin
     n.committed[v] := (n.committed[v] + 1) % CRED_MOD;
     n.expected := (n.expected + 1) % SEQ_MOD;
     n.waiting := false;
+    end_hold(e);
     n.ack_due := true;
     issue_credits(e, v);
   end;
@@ -527,6 +576,7 @@ begin
 
     n.expected := 0;
     n.waiting := false;
+    end_hold(e);
     drop_frame(e);
     n.ack_due := false;
     n.nack_due := false;
@@ -712,6 +762,7 @@ begin
 
     case SDF:
       outstanding := n.waiting;
+      if FAULT = 15 then end_hold(e); end;
       if n.rx_in then nack_once(e); end;
       n.rx_in := true;
       n.rx_vc := w.vc;
@@ -725,6 +776,7 @@ begin
       if OUTSTANDING_ENDS_AT_SDF & outstanding then
         if FAULT = 12 & dist(n.expected, w.seq) = 1 | FAULT != 12 & w.seq = n.expected then
           n.waiting := false;
+          end_hold(e);
         end;
       end;
       d := dist(w.seq, n.expected);
@@ -765,6 +817,7 @@ begin
       end;
 
     case EDF:
+      if FAULT = 15 then end_hold(e); end;
       if !n.rx_in then
         nack_once(e);
       elsif n.rx_kind = RX_NEW then
@@ -780,10 +833,25 @@ begin
       end;
 
     case ABORT:
+      if FAULT = 15 then end_hold(e); end;
       if n.rx_in then drop_frame(e); end;
+      if OUTSTANDING_ENDS_AT_ABORT then end_hold(e); n.waiting := false; end;
 
     case ERR:
       if n.rx_in then n.rx_bad := true; end;
+
+      -- The SDF of a resend may be the word that was hit, and nothing after it would make a
+      -- NACK while this one is outstanding. Sending it again unmarked makes the transmitter
+      -- restart from E even when it has selected SDF E since its last resend request.
+      if NACK_AGAIN & n.waiting & !n.nack_hold then
+        if FAULT = 13 then
+          n.nack_repeat := !n.nack_due | n.nack_repeat;
+        else
+          n.nack_repeat := false;
+        end;
+        n.nack_due := true;
+        if FAULT = 15 then n.nack_hold := true; end;
+      end;
 
     else
       error "unknown word";
@@ -791,12 +859,16 @@ begin
   end;
 end;
 
--- a data word of frame E, or its SDF, reaching a receiver that has a NACK outstanding
+-- a data word of frame E, or its SDF, reaching a receiver that has a NACK outstanding; with
+-- HIT_ANY_WORD any word but ALIGN, ACK and NACK, since a lost ACK or NACK is left to the retry timer
 function frame_e_word_at_risk(e: end_t): boolean;
 begin
   alias n: node[e] do
     alias w: chan[1 - e].w[0] do
       if n.resync | !is_up(e) then return false; end;
+      if HIT_ANY_WORD & n.waiting & w.kind != ALIGN & w.kind != ERR & w.kind != ACK & w.kind != NACK then
+        return true;
+      end;
       if w.kind = DATA then
         return n.rx_in & n.rx_kind = RX_NEW & n.rx_after_nack;
       end;
@@ -826,6 +898,9 @@ begin
     node[e].resync := false;
     node[e].nack_repeat := false;
     node[e].nack_dropped := false;
+    node[e].nack_hold := false;
+    node[e].hold_ahead := 0;
+    node[e].hold_behind := 0;
     for v: vc_t do
       node[e].rd[v] := 0;
       node[e].rxbuf[v].n := 0;
@@ -997,6 +1072,11 @@ ruleset e: end_t do
         error "bad choice";
       end;
       push(e, w);
+      if NACK_AGAIN & FAULT != 15 & w.kind = NACK & n.waiting & (!ROUNDS | !w.repeat) then
+        n.nack_hold := true;
+        n.hold_ahead := chan[e].n;
+        n.hold_behind := 0;
+      end;
     end;
   end;
 
@@ -1079,6 +1159,14 @@ ruleset e: end_t do
   end;
 
 -- timers
+
+  -- a hold-off shorter than the round trip ends earlier
+  rule "NACK hold-off expires"
+    NACK_AGAIN & FAULT != 14 & FAULT != 15 & node[e].nack_hold
+  ==>
+  begin
+    end_hold(e);
+  end;
 
   -- the retry period is longer than a window and its ACK, so it expires only with
   -- nothing in progress and no resend pending
@@ -1213,6 +1301,9 @@ invariant "RX VC space reserved for every credit"
   forall e: end_t do forall v: vc_t do
     node[e].rxbuf[v].n + FMAX * cdiff(node[e].granted[v], node[e].committed[v]) <= rxcap(e, v)
   end end;
+
+invariant "NACK hold-off only while one is outstanding"
+  forall e: end_t do node[e].nack_hold -> node[e].waiting end;
 
 invariant "no frame while down"
   forall e: end_t do is_up(e) | !node[e].tx_in end;
