@@ -47,8 +47,10 @@ partner's fastest reaction. That figure has not been derived.
 
 `make -C models all` ran in the worktree with the model and Makefile of
 this record, the runs one at a time with two checker threads each, on a
-machine shared with other work (load 2 to 7 on 15 cores). It took (still running at this commit; the message runs below are complete)
-with the C compiles. The summary follows.
+machine shared with other work (load 2 to 7 on 15 cores). It took 91 minutes
+with the C compiles and ended with `65 runs as expected` and `PASS txpipe:
+all three configurations pass and every planted fault is caught`. The
+summary follows.
 
     msg_two_vc 733086 states, 2722513 rules, 41.5 s, pass
     msg_loss 565800 states, 2359088 rules, 29.6 s, pass
@@ -111,6 +113,10 @@ with the C compiles. The summary follows.
     msg_hit_on_sdf_twice_fault_hold_until_end 244918 states, 727594 rules, 11.3 s, fails as expected: liveness property "traffic drains" violated
     msg_hit_any_twice_fault_hold_to_boundary 846780 states, 2683820 rules, 43.9 s, fails as expected: liveness property "traffic drains" violated
     msg_hit_on_sdf_no_timer_abort_end 890615 states, 2830972 rules, 49.6 s, fails as expected: liveness property "traffic drains" violated
+    pipe 1076576 states, 7309652 rules, 43.3 s, pass
+    pipe_next_at_read 21455 states, 85304 rules, 0.3 s, fails as expected: invariant "every frame in the window has its table entry" failed
+    pipe_fault_cut_at_read 31663 states, 133008 rules, 0.5 s, fails as expected: replay read of a word never written
+    pipe_fault_replay_ptr 4985 states, 16992 rules, 0.1 s, fails as expected: invariant "window never exceeded" failed
 
 The new runs, with one lane change (rounds) and traffic one way unless
 named otherwise:
