@@ -27,6 +27,8 @@ tool:
 	@command -v cc > /dev/null || { echo "no C compiler"; exit 1; }
 
 message-runs: tool
+# the time limit must stop a run that needs more than it allows
+	-MODEL_TIME_LIMIT=3 $(RUN) msg_time_limit $(MSG) limit TRAFFIC=2 FAULTS=1 RESETS=0
 	-$(RUN) msg_two_vc $(MSG) pass TRAFFIC=0 FAULTS=1 RESETS=0
 	-$(RUN) msg_loss $(MSG) pass TRAFFIC=1 FAULTS=2 RESETS=0
 	-$(RUN) msg_reset $(MSG) pass TRAFFIC=1 FAULTS=1 RESETS=1
