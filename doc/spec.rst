@@ -558,11 +558,14 @@ late report would make the marked NACK outstanding again after SDF E had
 ended the switch NACK. The message model (``msg_hit*`` runs) shows the wait
 under the earlier rule (a NACK outstanding until a commit, the marked one
 included) and its absence under these rules on one and two VCs. A hit on the
-SDF of the resend itself still waits for the retry timer (32 us), because
-the receiver never sees SDF E and drops the rest of the frame while the NACK
-is outstanding. That needs two faults, any fault that made a NACK
+SDF of the next frame numbered E still waits for the retry timer (32 us),
+because the receiver never sees SDF E and drops the rest of the frame while
+the NACK is outstanding. That needs two faults, any fault that made a NACK
 outstanding (a lane loss, a bad frame or a framing error) and then a hit on
-the SDF of the resend it asked for.
+that SDF. It is usually the SDF of the resend the NACK asked for, but after
+a lane change with nothing unacknowledged it is the SDF of a first-time
+frame. A receiver rule that sends NACK(E) again at an erroneous word has
+been checked in the message model (review row NE-8) and is not built.
 
 The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register
