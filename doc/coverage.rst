@@ -101,6 +101,11 @@ continuous assignments.
 Results
 -------
 
+The release run of e09e391 (the same design, with the testbench that builds
+the partner-first double faults, seven scenarios side by side, 8,226 s wall)
+gave the same total, 3,593 of 3,670 lines; its per-file table was not
+compared line by line with the one below.
+
 The release run of 259a0db (design of e706041, ``make coverage`` from a
 clean clone, 46 scenarios five side by side beside the rest of the release,
 10,315 s wall) covers 3,593 of 3,670 lines, **97.9%**. The table and the
