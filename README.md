@@ -114,13 +114,12 @@ the common faults; planted faults (10 caught, the rest listed in known
 issue 8); out-of-context runs (every unit at 4/3 of its clock); the
 message and pipeline models (66 runs as expected, the largest 217.9 s of checker time against the limit of 600 s on two threads, and the transmit pipeline check, 6,885 s wall).
 
-`.ci/run` (`make ci`) passed on a clean clone of 795aefc in 1,474 s with an
-empty HOME, beside the message-model runs and the top of this release run,
-and on 47833aa in 1,472 s beside other runs. Since 47833aa CI runs six unit
+`.ci/run` (`make ci`) passed on a clean clone of 41a684b in 1,302 s with an
+empty HOME on an otherwise idle machine (known issue 14), and on 795aefc and
+47833aa in 1,474 and 1,472 s beside other runs. Since 47833aa CI runs six unit
 suites and four planted faults side by side, longest suite first, and the
 multi-lane smoke bench stops after a failed normal run (its planted fault
-took 561 s before). Its time on an idle machine was not measured since;
-on 2f0937d it was 1,802 s.
+took 561 s before). On 2f0937d it took 1,802 s idle.
 
 Top-level scenarios of the release run, six side by side:
 
@@ -275,10 +274,11 @@ Open: see the known issues.
     not run at the top level on a stream with a lost, repeated or reordered
     packet, nor on a stream that another port's generator sent through the
     crossbar.
-14. `.ci/run` has not been timed on an idle machine since 47833aa; beside
-    other runs it took 1,472 and 1,474 s against the aim of 1,200 s, and
-    1,802 s idle on 2f0937d before the unit suites and planted faults ran
-    wider.
+14. `.ci/run` passed on a clean clone of 41a684b in 1,302 s with the
+    machine otherwise idle, above the aim of 1,200 s (1,802 s on 2f0937d,
+    before the unit suites and planted faults ran wider). The unit stage,
+    bounded by link_tx_smoke (about 780 s), and the planted faults after it
+    make most of the time.
 15. Two of four seeds miss a clock. On the design of e706041 seed 1
     misses clk_rx[0] (148.90 MHz, inside lane 1's receive fabric, from its
     valid flag through the hunt and training compare) and seed 4 misses
