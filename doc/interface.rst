@@ -98,7 +98,7 @@ Global registers
 Address Name                 Access Reset        Contents
 ======= ==================== ====== ============ ===============================================
 0x000   ID                   R      0x534B5231   device identifier
-0x001   VERSION              R      0x00000100   register map version
+0x001   VERSION              R      0x00000200   register map version
 0x002   CONTROL              WS     0            0 core reset, 6:4 port reset per port,
                                                  10:8 receive reset per port
 0x003   STATUS               R                   0 PLL locked, 3:1 port up, 6:4 port receive
@@ -106,7 +106,8 @@ Address Name                 Access Reset        Contents
 0x004   EVENTS               W1C    0            sticky: 0 lane left ACTIVE, 1 settings
                                                  reloaded, 2 parity error, 3 packet discarded,
                                                  4 trace overflow, 5 port disconnected,
-                                                 6 scrub correction, 7 self-test error
+                                                 6 scrub correction, 7 self-test error,
+                                                 8 broadcast copy dropped
 0x005   EVENT_ENABLE         RW     0            mask of EVENTS for status[4]
 0x006   PORT_DOWN_TIMEOUT    RW     375          clk_core cycles without an active lane
 0x007   INIT_TIMEOUT         RW     7500         clk_core cycles for STARTED to CONNECTED
@@ -120,7 +121,22 @@ Address Name                 Access Reset        Contents
 0x010   NO_ROUTE_COUNT0..2   CW     0            0x010 + input: invalid route discards
 0x013   DISCARD_COUNT0..2    CW     0            0x013 + output: port down or no room
 0x016   SCRUB_COUNT          CW     0            protected copy corrections
+0x017   BC_STALL_TIME        RW     7500         15:0 clk_core cycles without room after
+                                                 which a copy is dropped
+0x018   BC_SEND              RW     0            7:0 channel; a write sends a message,
+                                                 30 last write refused (read only),
+                                                 31 message waiting (read only)
+0x019   BC_SEND_LOW          RW     0            message data bytes 0 to 3
+0x01A   BC_SEND_HIGH         RW     0            message data bytes 4 to 7
 ======= ==================== ====== ============ ===============================================
+
+A write of BC_SEND hands the crossbar a message with the channel written and
+the data of BC_SEND_LOW and BC_SEND_HIGH, byte k of the message in bits
+8(k mod 4)+7 to 8(k mod 4) of BC_SEND_LOW for k below 4 and of BC_SEND_HIGH
+otherwise. The message goes to every port that is connected and has broadcast
+enabled. Bit 31 reads 1 until the crossbar has taken the message, and a write
+while it is set is ignored and sets bit 30, which the next accepted write
+clears.
 
 CONTROL bit 0 asserts rst_core for 16 clk_osc cycles. It is handled in
 clk_osc, so it works while the core is in reset. The port and receive reset
@@ -186,6 +202,11 @@ Offset  Name                 Access Reset        Contents
                                                  progress or its words still in the buffer,
                                                  without time limit; cleared when they have
                                                  left or by a port reset
+0x05    BC_CONTROL           RW     0            0 broadcast enable
+0x06    BC_LAST_CHANNEL      R      0            7:0 channel of the last message received,
+                                                 23:16 messages received modulo 256
+0x07    BC_LAST_LOW          R      0            data bytes 0 to 3 of that message
+0x08    BC_LAST_HIGH         R      0            data bytes 4 to 7 of that message
 0x10    FRAMES_SENT          CW     0            first-time frames
 0x11    FRAMES_RESENT        CW     0            frames sent again
 0x12    NACKS_SENT           CW     0
@@ -205,7 +226,21 @@ Offset  Name                 Access Reset        Contents
 0x1E    SELFTEST_PACKETS     CW     0            packets checked
 0x1F    SELFTEST_ERRORS      CW     0            payload words that differed and tags out
                                                  of order (EVENTS bit 7, not traced)
+0x20    BC_RECEIVED          CW     0            BC frames committed
+0x21    BC_SENT              CW     0            first-time BC frames sent, at their EDF
+0x22    BC_DROPPED           CW     0            copies for this port dropped by the
+                                                 crossbar, and messages dropped from its
+                                                 BC queues while disconnected
 ======= ==================== ====== ============ ===============================================
+
+BC_CONTROL bit 0 enables broadcast on the port (specification, Broadcast).
+It must stay clear on a port whose partner runs version 1.0 of the link
+rules, which would take a BC FCT as an FCT of VC 0.
+
+A read of BC_LAST_CHANNEL also copies the data of the message it shows into
+the values that BC_LAST_LOW and BC_LAST_HIGH return, so reading the three in
+that order gives one message even while new ones arrive. Until the first
+read they return zero.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -284,6 +319,8 @@ Code    Event
 0x16    malformed header
 0x20    packet discarded, invalid route
 0x21    packet discarded, output down or without room
+0x22    broadcast copy dropped, output without active lane or without room
+        for longer than BC_STALL_TIME
 0x30    protected copy corrected by the scrub
 0x31    receive clock lost
 0x32    receive clock returned
@@ -336,6 +373,21 @@ Host writes TX_PHASE while a change is in progress      the change goes on to th
                                                         transmit side restarts once, after the last step
 Core reset during a TX_PHASE change                     the change is abandoned; the PLL is returned to
                                                         setting 6 before the transmit side restarts
+Messages of two sources for one output                  one round-robin arbiter moves one message
+                                                        at a time; their order is free, and each
+                                                        source keeps its own order
+Host writes BC_SEND while bit 31 is set                 the write is ignored and bit 30 is set
+Host reads BC_LAST_CHANNEL in the cycle of a commit     the old or the new message, and BC_LAST_LOW
+                                                        and BC_LAST_HIGH then show that same message
+Host clears BC_CONTROL bit 0 while BC frames are in     resends go on; no first-time BC frame or BC
+flight or queued                                        FCT is sent; the crossbar sends the port no
+                                                        more messages, and those already in its
+                                                        transmit BC queue wait there until the bit
+                                                        is set again or the port is disconnected
+A message for a port that is quiesced for its reset     dropped for that port and counted in its
+                                                        BC_DROPPED
+Port reset or disconnection with messages in the        the messages are dropped and counted in the
+port's BC queues                                        port's BC_DROPPED
 Port reset while SELFTEST_CONTROL bit 31 is set         the generator words in the port's TX VC
                                                         buffers are discarded and bit 31 reads 0
                                                         after the reset; a generator still on

@@ -212,10 +212,10 @@ EDF         K28.2    CRC-16 bits 15:8                CRC-16 bits 7:0            
 EDF_ABORT   K28.6    0                               0                             link
 ACK         K28.4    sequence number                 0                             link
 NACK        K28.4    sequence number                 repeat in 1, 1 in 0           link
-FCT         K23.7    VC in 2:0                       credit count                  link
+FCT         K23.7    VC in 2:0, BC in 3              credit count                  link
 LINK_RESET  K27.7    session in 3:2, answer in 1,    0                             link
                      step in 0
-BC          K29.7    reserved for broadcast                                        link
+BC          K29.7    channel                         sequence number               link
 ERR         K30.7    any byte position               set by the receiver only
 =========== ======== =============================== ============================= ===========
 
@@ -438,7 +438,8 @@ Link layer
 Frames and sequence numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame is an SDF, 1 to 64 data words of one VC and an EDF or EDF_ABORT.
+A data frame is an SDF, 1 to 64 data words of one VC and an EDF or
+EDF_ABORT. A BC frame carries one broadcast message (Broadcast, below).
 Sequence numbers count frames on the link in 8 bits, and at most 24 frames are
 unacknowledged (the window). A VC's word stream is cut into frames without
 regard to packet boundaries. The framer starts a frame on a VC when its TX VC
@@ -973,14 +974,212 @@ requirement is taken for a lane declared failed with no further fault, and
 this case is measured and listed rather than met.
 
 
-After release 1.0
------------------
+Broadcast
+---------
 
-Broadcast messages will overtake data frames on every link, using the BC
-code. The transmit order already puts BC frames ahead of data frames, and the
-crossbar keeps room for a broadcast path to every other output. The change may
-grow the link layer and crossbar by at most 2,100 LUTs and must close on the
-same pins.
+A broadcast message is a channel number of 8 bits and 8 data bytes. The
+router copies every message it receives on one port to every other port whose
+broadcast is enabled, and the host can send one to every enabled port.
+Messages overtake data frames on every link and data packets queued in the
+router, because they never enter a VC buffer. Messages from one source keep
+their order on every output. Messages from different sources have no order.
+
+BC frames
+~~~~~~~~~
+
+A message travels in a BC frame of four words: the BC word, two data words and
+an EDF. The BC word carries the channel in byte 1 and the frame's sequence
+number in byte 2. Data byte k of the message is byte (k mod 4) of data word
+k div 4. The EDF carries the CRC-16 of the BC word and the two data words, as
+for a data frame whose SDF is the BC word. An FCT whose byte 1 has bit 3 set
+is a BC FCT: it carries the cumulative count of BC credits in byte 2, and its
+bits 2:0 are sent as zero.
+
+BC frames share the link's sequence numbers, window, retry buffer, frame table
+and retry timer with data frames. ACK, NACK, go-back-N, the retry timer, a lane
+map switch and LINK_RESET treat a BC frame as a data frame, and a resend sends
+BC and data frames again in the order in which they were first sent. The
+frame table entry of a BC frame marks it as BC and keeps its channel, and the
+retry buffer keeps its two data words.
+
+Transmitter
+~~~~~~~~~~~
+
+Each link layer has a transmit BC queue of 8 messages in LUT RAM, filled by
+the crossbar. The transmit order is control words, then resends, then
+first-time BC frames, then first-time data frames. A BC frame starts only at a
+frame boundary, so it waits at most for the data frame in progress. While a
+data frame is ready to start, at most four first-time BC frames go out in a
+row, so a flood of messages takes at most about a fifth of the line and never
+stops data. The count of BC frames in a row restarts when a first-time data
+frame starts.
+
+A first-time BC frame starts only with window space and a BC credit, and its
+BC word consumes the credit. Its data words come from the head of the transmit
+BC queue and are copied into the retry buffer as they leave, like the words of
+a data frame. The message leaves the queue at the frame's EDF, which also
+returns one message of room to the crossbar.
+
+A BC frame is never cut. A resend request (NACK, map switch or retry timer)
+in any cycle of a first-time BC frame, from the cycle in which its BC word is
+selected up to the cycle before its EDF is selected, withdraws the frame
+whole. The frame ends with an EDF_ABORT, and next, the BC credit, the frame
+table entry and the retry buffer's write address go back to their values
+before the BC word. The message stays at the head of the queue and is sent
+again as a first-time frame. A request in the cycle in which the EDF is
+selected finds the frame complete, and the frame is resent with the others.
+A resend of a BC frame that is aborted ends with an EDF_ABORT like any resend.
+
+Receiver
+~~~~~~~~
+
+A BC word is handled as an SDF: a BC word numbered E with a BC credit
+outstanding starts a frame, a duplicate is dropped with ACK(E), and any other
+number is a sequence error. A BC frame is committed when its number is E, it
+has no erroneous word, it has exactly two data words and its EDF carries the
+CRC-16. A BC frame with fewer or more than two data words is a framing error,
+counted and answered as for a data frame (Receiver, above). On commit the
+message is written into the receive BC queue of 8 messages, E advances and
+ACK(E) becomes due. The receive BC queue offers its head to the crossbar.
+
+BC credits
+~~~~~~~~~~
+
+BC frames are credit-controlled like a ninth VC. One BC credit is room for one
+message in the partner's receive BC queue. The receiver grants another credit
+while the messages held plus the credits outstanding stay below 8, and keeps
+a cumulative count of 8 bits, carried in BC FCTs. The FCT refresh takes the
+BC credit in its turn after VC 7, so every class is refreshed once in 36 us.
+The transmitter keeps the BC credits granted and consumed, ignores a BC FCT
+whose count is behind the one held, and gets back the credit of a withdrawn
+BC frame.
+
+Broadcast enable
+~~~~~~~~~~~~~~~~
+
+Each port has a broadcast enable (BC_CONTROL bit 0, clear at reset). A port
+sends first-time BC frames and BC FCTs only while its enable is set, and skips
+the BC turn of the FCT refresh while it is clear. A link layer of version 1.0
+reads the BC code as an erroneous word and a BC FCT as an FCT of VC 0, which
+would give it credits that were never granted. The enable therefore stays
+clear on a port whose partner runs version 1.0, and such a port neither sends
+nor grants anything of broadcast. Because a BC frame needs a BC credit, a port
+never sends one to a partner whose enable is clear.
+
+The receiver accepts BC frames and BC FCTs whatever its own enable, so that
+clearing the enable while the link is up never turns frames already granted
+into errors. Resends of BC frames also go out whatever the enable. The
+crossbar sends messages to a port only while its enable is set.
+
+Crossbar broadcast path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast path sits beside the data switch, with its own registers at
+both edges and in the middle. It has four sources: the head of each input's
+receive BC queue and the host's send register. Each input's edge register
+takes the head of its queue when it is empty, and the middle holds one
+message per source.
+
+One round-robin arbiter serves the sources in turn, starting after the source
+served last, and stays on the source it picked until its message has moved.
+The targets of a message are the other ports (every port for the host's
+messages) that are connected, have broadcast enabled and are not being
+quiesced for a port reset. Each target has a room count of 8 messages in the
+middle, taken by a copy and given back as its link layer returns room.
+
+A message moves in one transfer, in the cycle in which every target either
+has room or is to be dropped. A target with room takes its copy. A target
+without room is waited for, unless it has no active lane or has had no room
+for longer than the broadcast stall time (BC_STALL_TIME, in clk_core cycles),
+and then its copy is dropped, counted in the target's BC_DROPPED and traced.
+A port that is not a target, because it is disconnected, has broadcast
+disabled or is quiesced, loses its copy too, counted in its BC_DROPPED but not
+traced. A port thus never holds up broadcast between the others for longer
+than the stall time, and not at all once it has lost its lanes.
+
+The default stall time of 7,500 cycles (100 us) lies above the longest wait
+for room that a single fault can cause on a live link: a lost BC FCT waits up
+to 36 us for the refresh, and a corrupted frame whose NACK is lost waits
+32 us for the retry timer and then for a resend of the window, 36 us on three
+lanes.
+
+Resets and clears
+~~~~~~~~~~~~~~~~~
+
+While a port is disconnected, both its BC queues are empty. The messages held
+when the disconnection starts, and copies that reach the link layer while it
+lasts, are dropped, counted in the port's BC_DROPPED, and their room goes back
+to the crossbar. A port reset disconnects the port first, so it clears the
+queues in the same way, and the crossbar sets the port's room back to 8 while
+the port is quiesced. A link state clear requested by the partner alone keeps
+both queues, as complete packets are kept. BC frames that were sent and not
+acknowledged when the link state is cleared are lost, as data frames are. A
+reset of one end cannot duplicate a committed message, because the receiver
+commits only frame E.
+
+Latency
+~~~~~~~
+
+The latency of a message is taken from the last word of its BC frame at the
+input pins to the first word of each copy at the output pins, under the
+standard load on every port, with no other message queued and no fault. A
+word takes 16.7 ns on four lanes and 22.2 ns on three.
+
+==== ==================================================================== ======== ========
+Step Event                                                                4 lanes  3 lanes
+==== ==================================================================== ======== ========
+1    capture, 16 symbol times of skew, deskew crossing, commit             0.45 us  0.45 us
+2    receive BC queue, edge, middle and edge registers, transmit BC queue  0.11 us  0.11 us
+3    data frame in progress: SDF, 64 data words, EDF and one ACK or FCT    1.12 us  1.49 us
+4    select, pipeline, lane FIFO of 4 words per lane, serialisation        0.40 us  0.40 us
+==== ==================================================================== ======== ========
+
+That is 2.08 us on four lanes and 2.45 us on three. Each single fault below
+adds to this figure.
+
+================================================ ===================================== ======== ========
+Fault                                            Added delay                           4 lanes  3 lanes
+================================================ ===================================== ======== ========
+A corrupted frame ahead of the message, or its   NACK (0.40 us), flight and deskew      2.92 us  3.29 us
+own BC frame corrupted, on either link           (0.50 us), abort and resend of the
+                                                 frames in flight over that round trip
+                                                 (0.90 us), the corrupted frame again
+                                                 (67 words)
+The BC FCT granting the credit it needs lost     the BC turn of the FCT refresh         36.0 us  36.0 us
+A lane of either link declared failed            the resume (4.34 us derived on three   4.43 us  5.21 us
+                                                 surviving lanes, 5.08 us on two) and
+                                                 the BC frame behind the first frame
+                                                 resent
+================================================ ===================================== ======== ========
+
+The bound does not cover two faults together, such as a corrupted frame whose
+NACK is also lost (32 us of retry timer and a resend of the window), a lost
+first ALIGN word of a change round during a lane loss (6.71 us resume), or two
+BC FCTs lost in turn. Nor does it cover messages queued ahead of the message
+(4 words each), a retry timeout, a link reset or a port reset, in which a
+message can be lost but is never duplicated, or a target that is dropped after
+the stall time.
+
+Rates
+~~~~~
+
+The rate targets hold with a background of one message every 100 us into each
+port. Each link then carries two messages per 100 us, 8 words, which is 0.2%
+of its words on three lanes.
+
+Size
+~~~~
+
+Broadcast may grow each link layer and the crossbar by at most a tenth of
+their size in version 1.0 (e09e391). Each unit is synthesised alone with
+``synth_ecp5 -nowidelut``, and its size is LUT4 + 2 x CCU2C + 4 x
+TRELLIS_DPR16X4, because a CCU2C holds two LUT4 and a DPR16X4 takes four LUT4
+of a slice pair. Version 1.0 measures 7,778 for the link layer (5,638 LUT4,
+1,042 CCU2C, 14 DPR16X4) and 6,686 for the crossbar (4,982 LUT4, 596 CCU2C, 128
+DPR16X4), so the limits are 8,555 and 7,354. Broadcast adds no block RAM,
+changes nothing outside the link layer, crossbar, register bus and top level,
+and closes on the same pins. ``make growth`` measures both units against
+version 1.0.
 
 
 Unit ports
@@ -1103,14 +1302,36 @@ room_count[9:0]         out
 retry_timeout[15:0]     in    cycles
 vc_priority[15:0]       in    two bits per VC
 vc_reserved[63:0]       in    eight bits per VC, data words per 1,024 cycles
-counters                out   strobes named in the interface reference
+bc_enable               in    level: broadcast enable (BC_CONTROL bit 0)
+bc_out_valid            in    strobe: write a message into the transmit BC queue (room
+                              already reserved)
+bc_out_channel[7:0]     in
+bc_out_data[63:0]       in    data byte k in bits 8k+7 to 8k
+bc_room_valid           out   strobe: bc_room_count messages of room freed in the transmit
+                              BC queue
+bc_room_count[3:0]      out   1 to 8
+bc_in_valid             out   level: the receive BC queue holds a message, shown below
+bc_in_channel[7:0]      out
+bc_in_data[63:0]        out
+bc_in_take              in    strobe: remove the head of the receive BC queue; only while
+                              bc_in_valid
+bc_last_channel[7:0]    out   message committed with ev_bc_received, held until the next
+bc_last_data[63:0]      out
+counters                out   strobes named in the interface reference, ev_bc_received
+                              (BC frame committed), ev_bc_sent (first-time BC frame at its
+                              EDF) and ev_bc_lost (one message dropped at a disconnection,
+                              one per cycle)
 ======================= ===== ===========================================================
 
 Crossbar (``crossbar``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 All ports are in clk_core. Per port p the link layer's input and output
-groups above connect, prefixed ``in<p>_`` and ``out<p>_``.
+groups above connect, prefixed ``in<p>_`` and ``out<p>_``: ``in<p>_bc_valid``,
+``in<p>_bc_channel``, ``in<p>_bc_data`` and ``in<p>_bc_take`` from the receive
+BC queue, and ``out<p>_bc_valid``, ``out<p>_bc_channel``, ``out<p>_bc_data``,
+``out<p>_bc_room_valid`` and ``out<p>_bc_room_count`` to the transmit BC
+queue.
 
 ======================= ===== ===========================================================
 Port                    Dir   Meaning
@@ -1126,6 +1347,15 @@ rt_wdata[5:0]           in    valid in bit 5, output port in 4:3, output VC in 2
 rt_rdata[5:0]           out   entry rt_address, two cycles after it is presented
 ev_no_route[2:0]        out   strobe per input: packet discarded, invalid route
 ev_discard[2:0]         out   strobe per output: packet discarded, port down or no room
+bc_enable[2:0]          in    level per port: broadcast enable
+bc_stall_time[15:0]     in    cycles without room after which a target's copy is dropped
+host_bc_valid           in    level: the host's message below waits to be sent
+host_bc_channel[7:0]    in
+host_bc_data[63:0]      in
+host_bc_take            out   strobe: the host's message has been taken
+ev_bc_drop[2:0]         out   strobe per output: one copy dropped, for any reason
+ev_bc_drop_trace[2:0]   out   strobe per output, with ev_bc_drop: the copy was dropped
+                              for no active lane or the stall time, and is traced
 ======================= ===== ===========================================================
 
 Self-test (``selftest_port``, one per port)
