@@ -3,7 +3,7 @@ module event_trace #(
   parameter int PORTS = 3,
   parameter int DEPTH = 1024,
   localparam int LANE_CODES = 7,
-  localparam int PORT_CODES = 11,
+  localparam int PORT_CODES = 12,
   localparam int EVENTS = LANE_CODES * LANES + PORT_CODES * PORTS,
   localparam int LEVEL  = $clog2(DEPTH + 1)
 ) (
@@ -26,6 +26,7 @@ module event_trace #(
   input  logic [PORTS-1:0]  port_malformed,
   input  logic [PORTS-1:0]  port_no_route,
   input  logic [PORTS-1:0]  port_discard,
+  input  logic [PORTS-1:0]  port_bc_drop,
   input  logic [LANES-1:0]  lane_scrub,
   input  logic [PORTS-1:0]  port_clock_lost,
   input  logic [PORTS-1:0]  port_clock_returned,
@@ -42,14 +43,15 @@ module event_trace #(
 
   // event codes in recording order, lane groups then port groups
   localparam logic [7*LANE_CODES-1:0] LANE_CODE = {7'h30, 7'h06, 7'h05, 7'h04, 7'h03, 7'h02, 7'h01};
-  localparam logic [7*PORT_CODES-1:0] PORT_CODE = {7'h32, 7'h31, 7'h21, 7'h20, 7'h16, 7'h15,
-                                                   7'h14, 7'h13, 7'h12, 7'h11, 7'h10};
+  localparam logic [7*PORT_CODES-1:0] PORT_CODE = {7'h32, 7'h31, 7'h22, 7'h21, 7'h20, 7'h16,
+                                                   7'h15, 7'h14, 7'h13, 7'h12, 7'h11, 7'h10};
 
   // One vector holds every event source, ordered by code and then by source,
   // so the lowest set bit is the next entry to record.
   logic [EVENTS-1:0] events;
 
-  assign events = {port_clock_returned, port_clock_lost, lane_scrub, port_discard, port_no_route,
+  assign events = {port_clock_returned, port_clock_lost, lane_scrub, port_bc_drop, port_discard,
+                   port_no_route,
                    port_malformed, port_parity_error, port_retry_timeout, port_resync,
                    port_map_switch, port_disconnected, port_up, lane_failed, lane_reload,
                    lane_burst, lane_los, lane_reached_active, lane_left_active};
@@ -61,16 +63,16 @@ module event_trace #(
       group  = index / LANES;
       member = index % LANES;
       return {LANE_CODE[7*group +: 7], 8'(member)};
-    end else if (index < 6 * LANES + 9 * PORTS) begin
+    end else if (index < 6 * LANES + 10 * PORTS) begin
       group  = (index - 6 * LANES) / PORTS;
       member = (index - 6 * LANES) % PORTS;
       return {PORT_CODE[7*group +: 7], 8'(8'h10 + member)};
-    end else if (index < 7 * LANES + 9 * PORTS) begin
-      member = index - 6 * LANES - 9 * PORTS;
+    end else if (index < 7 * LANES + 10 * PORTS) begin
+      member = index - 6 * LANES - 10 * PORTS;
       return {LANE_CODE[7*6 +: 7], 8'(member)};
     end else begin
-      group  = 9 + (index - 7 * LANES - 9 * PORTS) / PORTS;
-      member = (index - 7 * LANES - 9 * PORTS) % PORTS;
+      group  = 10 + (index - 7 * LANES - 10 * PORTS) / PORTS;
+      member = (index - 7 * LANES - 10 * PORTS) % PORTS;
       return {PORT_CODE[7*group +: 7], 8'(8'h10 + member)};
     end
   endfunction

@@ -92,11 +92,26 @@ module regfile #(
   output logic [5:0]    rt_wdata,
   input  logic [5:0]    rt_rdata,
   input  logic [2:0]    ev_no_route,
-  input  logic [2:0]    ev_discard
+  input  logic [2:0]    ev_discard,
+
+  // broadcast
+  output logic [2:0]    bc_enable,
+  output logic [15:0]   bc_stall_time,
+  output logic          host_bc_valid,
+  output logic [7:0]    host_bc_channel,
+  output logic [63:0]   host_bc_data,
+  input  logic          host_bc_take,
+  input  logic [2:0]    ev_bc_received,
+  input  logic [2:0]    ev_bc_sent,
+  input  logic [2:0]    ev_bc_lost,
+  input  logic [2:0]    ev_bc_drop,
+  input  logic [2:0]    ev_bc_drop_trace,
+  input  logic [23:0]   bc_last_channel,
+  input  logic [191:0]  bc_last_data
 );
 
   localparam logic [31:0] DEVICE_ID      = 32'h534B5231;
-  localparam logic [31:0] MAP_VERSION    = 32'h00000100;
+  localparam logic [31:0] MAP_VERSION    = 32'h00000200;
   localparam logic [31:0] SELFTEST_MASK  = 32'h0FF7FFFF;
 
   localparam logic [6:0] REGION_GLOBAL    = 7'h0;
@@ -109,6 +124,7 @@ module regfile #(
   // counter slots in the counter bank
   localparam int SLOT_GLOBAL = 48;
   localparam int SLOT_SCRUB  = 54;
+  localparam int SLOT_BC     = 55;
   localparam int SLOT_LANE   = 64;
 
   function automatic logic [7:0] counter_slot(input logic [14:0] address);
@@ -120,6 +136,9 @@ module regfile #(
       return {1'b1, 7'(SLOT_GLOBAL + 32'(address[2:0]))};
     else if (region == REGION_PORT && address[7:6] != 2'd3 && address[5:4] == 2'b01)
       return {1'b1, 1'b0, address[7:6], address[3:0]};
+    else if (region == REGION_PORT && address[7:6] != 2'd3 && address[5:2] == 4'b1000 &&
+             address[1:0] != 2'd3)
+      return {1'b1, 7'(SLOT_BC + 3 * 32'(address[7:6]) + 32'(address[1:0]))};
     else if (region == REGION_LANE && lane < 4'd12 && address[3:0] >= 4'd3 && address[3:0] <= 4'd7)
       return {1'b1, 7'(SLOT_LANE + 4 * 32'(lane) + 32'(lane) + 32'(address[3:0]) - 3)};
     else
@@ -241,6 +260,13 @@ module regfile #(
   logic [47:0] port_events_q;
   logic [2:0]  no_route_q;
   logic [2:0]  discard_q;
+  logic [2:0]  bc_received_q;
+  logic [2:0]  bc_sent_q;
+  logic [2:0]  bc_lost_q;
+  logic [2:0]  bc_drop_q;
+  logic [2:0]  bc_drop_trace_q;
+  logic [23:0] bc_last_channel_q;
+  logic [191:0] bc_last_data_q;
   logic [1:0]  primed;
 
   always_ff @(posedge clk or posedge rst)
@@ -263,6 +289,13 @@ module regfile #(
       port_events_q  <= '0;
       no_route_q     <= '0;
       discard_q      <= '0;
+      bc_received_q  <= '0;
+      bc_sent_q      <= '0;
+      bc_lost_q      <= '0;
+      bc_drop_q      <= '0;
+      bc_drop_trace_q <= '0;
+      bc_last_channel_q <= '0;
+      bc_last_data_q <= '0;
       primed         <= '0;
     end else begin
       los_q          <= ev_los;
@@ -286,6 +319,13 @@ module regfile #(
                          ev_nack_received, ev_nack_sent, ev_frame_resent, ev_frame_sent};
       no_route_q     <= ev_no_route;
       discard_q      <= ev_discard;
+      bc_received_q  <= ev_bc_received;
+      bc_sent_q      <= ev_bc_sent;
+      bc_lost_q      <= ev_bc_lost;
+      bc_drop_q      <= ev_bc_drop;
+      bc_drop_trace_q <= ev_bc_drop_trace;
+      bc_last_channel_q <= bc_last_channel;
+      bc_last_data_q <= bc_last_data;
       primed         <= {primed[0], 1'b1};
     end
 
@@ -346,6 +386,9 @@ module regfile #(
         increment[4*(16*p + k)] = port_event(port_events_q, p, k);
       increment[4*(SLOT_GLOBAL + p)]     = no_route_q[p];
       increment[4*(SLOT_GLOBAL + 3 + p)] = discard_q[p];
+      increment[4*(SLOT_BC + 3*p)]       = bc_received_q[p];
+      increment[4*(SLOT_BC + 3*p + 1)]   = bc_sent_q[p];
+      increment[4*(SLOT_BC + 3*p + 2) +: 4] = 4'(bc_drop_q[p]) + 4'(bc_lost_q[p]);
     end
     increment[4*SLOT_SCRUB +: 4] = 4'($countones(scrub_q));
     for (int n = 0; n < 12; n++) begin
@@ -361,6 +404,8 @@ module regfile #(
     logic [127:0] set;
     set = '0;
     set[SLOT_SCRUB] = 1'b1;
+    for (int p = 0; p < 3; p++)
+      set[SLOT_BC + 3*p + 2] = 1'b1;
     for (int n = 0; n < 12; n++)
       set[SLOT_LANE + 5*n + 2] = 1'b1;
     return set;
@@ -408,6 +453,7 @@ module regfile #(
     .port_malformed      (port_events_q[3*13 +: 3]),
     .port_no_route       (no_route_q),
     .port_discard        (discard_q),
+    .port_bc_drop        (bc_drop_trace_q),
     .lane_scrub          (scrub_q),
     .port_clock_lost     (clock_lost),
     .port_clock_returned (clock_returned),
@@ -419,13 +465,20 @@ module regfile #(
   );
 
   // events
-  logic [7:0] events;
-  logic [7:0] event_enable;
-  logic [7:0] event_set;
+  logic [8:0] events;
+  logic [8:0] event_enable;
+  logic [8:0] event_set;
 
-  assign event_set = {|port_events_q[3*15 +: 3], |scrub_q, |disconnected, trace_overflow,
+  assign event_set = {|bc_drop_q, |port_events_q[3*15 +: 3], |scrub_q, |disconnected, trace_overflow,
                       |no_route_q || |discard_q, |port_events_q[3*7 +: 3], |reload_q,
                       |left_active};
+
+  // broadcast registers
+  logic [31:0]  bc_send_low;
+  logic [31:0]  bc_send_high;
+  logic         bc_send_refused;
+  logic [23:0]  bc_received_total;
+  logic [191:0] bc_snapshot;
 
   // registers
   logic [31:0] scratch;
@@ -455,6 +508,10 @@ module regfile #(
       set_polarity       <= 1'b0;
       protected_write    <= '0;
       protected_wdata    <= '0;
+      bc_enable          <= '0;
+      bc_stall_time      <= 16'd7500;
+      bc_send_low        <= '0;
+      bc_send_high       <= '0;
     end else begin
       port_reset_request <= '0;
       rx_reset_request   <= '0;
@@ -465,7 +522,7 @@ module regfile #(
 
       // an event in the cycle of its clear leaves the bit set
       if (do_write && global_valid && global_offset == 5'h04)
-        events <= (events & ~access_wdata[7:0]) | event_set;
+        events <= (events & ~access_wdata[8:0]) | event_set;
       else
         events <= events | event_set;
 
@@ -475,7 +532,7 @@ module regfile #(
             port_reset_request <= access_wdata[6:4];
             rx_reset_request   <= access_wdata[10:8];
           end
-          5'h05: event_enable      <= access_wdata[7:0];
+          5'h05: event_enable      <= access_wdata[8:0];
           5'h06: port_down_timeout <= access_wdata[15:0];
           5'h07: init_timeout      <= access_wdata[15:0];
           5'h08: retry_timeout     <= access_wdata[15:0];
@@ -483,6 +540,9 @@ module regfile #(
           5'h0A: settings_lock     <= access_wdata[11:0];
           5'h0B: scratch           <= access_wdata;
           5'h0D: tx_phase          <= access_wdata[4:0];
+          5'h17: bc_stall_time     <= access_wdata[15:0];
+          5'h19: bc_send_low       <= access_wdata;
+          5'h1A: bc_send_high      <= access_wdata;
           default: ;
         endcase
 
@@ -492,6 +552,7 @@ module regfile #(
           6'h02: vc_reserved[64*port +: 32]         <= access_wdata;
           6'h03: vc_reserved[64*port + 32 +: 32]    <= access_wdata;
           6'h04: selftest_control[32*port +: 32]    <= access_wdata & SELFTEST_MASK;
+          6'h05: bc_enable[port]                    <= access_wdata[0];
           default: ;
         endcase
 
@@ -513,6 +574,36 @@ module regfile #(
         protected_write[access_address[3:0]] <= 1'b1;
         protected_wdata <= {access_wdata[9:8], 1'b0, access_wdata[6:0]};
       end
+    end
+
+  // broadcast send register and the last message received
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      host_bc_valid     <= 1'b0;
+      host_bc_channel   <= '0;
+      host_bc_data      <= '0;
+      bc_send_refused   <= 1'b0;
+      bc_received_total <= '0;
+      bc_snapshot       <= '0;
+    end else begin
+      if (do_write && global_valid && global_offset == 5'h18) begin
+        if (host_bc_valid && !host_bc_take)
+          bc_send_refused <= 1'b1;
+        else begin
+          host_bc_valid   <= 1'b1;
+          host_bc_channel <= access_wdata[7:0];
+          host_bc_data    <= {bc_send_high, bc_send_low};
+          bc_send_refused <= 1'b0;
+        end
+      end else if (host_bc_take)
+        host_bc_valid <= 1'b0;
+
+      for (int p = 0; p < 3; p++)
+        if (ev_bc_received[p])
+          bc_received_total[8*p +: 8] <= bc_received_total[8*p +: 8] + 8'd1;
+
+      if (access && !access_write && port_valid && port_offset == 6'h06)
+        bc_snapshot[64*port +: 64] <= bc_last_data_q[64*port +: 64];
     end
 
   assign lane_set_tap      = {12{set_tap}};
@@ -547,8 +638,8 @@ module regfile #(
         5'h00: read_word = DEVICE_ID;
         5'h01: read_word = MAP_VERSION;
         5'h03: read_word = {22'd0, port_connected, port_clock_present, port_up, pll_locked_sync};
-        5'h04: read_word = {24'd0, events};
-        5'h05: read_word = {24'd0, event_enable};
+        5'h04: read_word = {23'd0, events};
+        5'h05: read_word = {23'd0, event_enable};
         5'h06: read_word = {16'd0, port_down_timeout};
         5'h07: read_word = {16'd0, init_timeout};
         5'h08: read_word = {16'd0, retry_timeout};
@@ -556,6 +647,10 @@ module regfile #(
         5'h0A: read_word = {20'd0, settings_lock};
         5'h0B: read_word = scratch;
         5'h0D: read_word = {15'd0, tx_phase_busy, 3'd0, tx_phase_applied, 3'd0, tx_phase};
+        5'h17: read_word = {16'd0, bc_stall_time};
+        5'h18: read_word = {host_bc_valid, bc_send_refused, 22'd0, host_bc_channel};
+        5'h19: read_word = bc_send_low;
+        5'h1A: read_word = bc_send_high;
         default: ;
       endcase
     else if (port_valid)
@@ -568,6 +663,10 @@ module regfile #(
         6'h02: read_word = vc_reserved[64*port +: 32];
         6'h03: read_word = vc_reserved[64*port + 32 +: 32];
         6'h04: read_word = {selftest_busy[port], selftest_control[32*port +: 31]};
+        6'h05: read_word = {31'd0, bc_enable[port]};
+        6'h06: read_word = {8'd0, bc_received_total[8*port +: 8], 8'd0, bc_last_channel_q[8*port +: 8]};
+        6'h07: read_word = bc_snapshot[64*port +: 32];
+        6'h08: read_word = bc_snapshot[64*port + 32 +: 32];
         default: ;
       endcase
     else if (lane_valid)

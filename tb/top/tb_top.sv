@@ -480,7 +480,7 @@ module tb_top;
     spi_read_checked(15'h000, value);
     verdict("id", value == 32'h534B5231, $sformatf("ID %08h", value));
     spi_read_checked(15'h001, value);
-    verdict("version", value == 32'h00000100, $sformatf("VERSION %08h", value));
+    verdict("version", value == 32'h00000200, $sformatf("VERSION %08h", value));
     spi_write(15'h00B, 32'hA5C3_0F1E);
     spi_read_checked(15'h00B, value);
     verdict("scratch", value == 32'hA5C3_0F1E, $sformatf("SCRATCH %08h", value));

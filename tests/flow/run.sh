@@ -42,6 +42,21 @@ else
   echo "MISS wide_luts-synth.sh fails for another reason (see $work.wide_luts.log)"; misses=$((misses + 1))
 fi
 
+# the size check of broadcast against version 1.0
+cases=$root/tests/cases/growth
+if python3 "$root/scripts/growth.py" link_layer "$cases/link_layer_base.txt" "$cases/within_limit.txt" > "$work.growth.log" 2>&1; then
+  echo "ok   growth passes a unit a tenth larger"
+else
+  echo "MISS growth fails a unit a tenth larger"; misses=$((misses + 1))
+fi
+for bad in over_limit extra_block missing; do
+  if python3 "$root/scripts/growth.py" link_layer "$cases/link_layer_base.txt" "$cases/$bad.txt" >> "$work.growth.log" 2>&1; then
+    echo "MISS growth passes $bad"; misses=$((misses + 1))
+  else
+    echo "ok   growth fails $bad"
+  fi
+done
+
 # the place-and-route report refuses a log without completed routing
 if python3 "$root/scripts/pnr_report.py" "$root/tests/cases/pnr_report" > "$work.report.log" 2>&1; then
   echo "MISS pnr_report passes a log without routing"; misses=$((misses + 1))

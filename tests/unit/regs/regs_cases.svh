@@ -7,7 +7,7 @@
 
     globals = '{
       '{ID, 32'h534B5231, "ID"},
-      '{VERSION, 32'h00000100, "VERSION"},
+      '{VERSION, 32'h00000200, "VERSION"},
       '{CONTROL, 32'h0, "CONTROL"},
       '{STATUS, 32'h00000001, "STATUS"},
       '{EVENTS, 32'h0, "EVENTS"},
@@ -182,7 +182,7 @@
 
     // read only
     check_read_only(ID, 32'h534B5231, "ID");
-    check_read_only(VERSION, 32'h00000100, "VERSION");
+    check_read_only(VERSION, 32'h00000200, "VERSION");
     check_read_only(STATUS, 32'h00000001, "STATUS");
     check_read_only(port_reg(1, PORT_STATUS), 0, "PORT_STATUS1");
     lane_state[3*7 +: 3] = 3'd4;
@@ -204,7 +204,7 @@
     if (data + 1 < request_us()) error("read only", $sformatf("TIME reads %0d after a write of zero, expected about %0d", data, request_us()));
 
     // read and write
-    check_rw(EVENT_ENABLE, 32'h0000_00FF, "EVENT_ENABLE");
+    check_rw(EVENT_ENABLE, 32'h0000_01FF, "EVENT_ENABLE");
     check_timeout(PORT_DOWN_TIMEOUT, "PORT_DOWN_TIMEOUT");
     check_timeout(INIT_TIMEOUT, "INIT_TIMEOUT");
     check_timeout(RETRY_TIMEOUT, "RETRY_TIMEOUT");
@@ -240,7 +240,7 @@
   endtask
 
   task automatic case_unmapped();
-    logic [14:0] addresses[$] = '{15'h00C, 15'h00F, 15'h017, 15'h01F, 15'h0FF, 15'h105, 15'h10F, 15'h120,
+    logic [14:0] addresses[$] = '{15'h00C, 15'h00F, 15'h01B, 15'h01F, 15'h0FF, 15'h109, 15'h10F, 15'h120,
                                   15'h13F, 15'h1C0, 15'h1D1, 15'h208, 15'h20F, 15'h2C0, 15'h2C7, 15'h30C,
                                   15'h3FF, 15'h503, 15'h5FF, 15'h600, 15'h080B, 15'h100B, 15'h200B, 15'h400B,
                                   15'h0C05, 15'h7FFF};

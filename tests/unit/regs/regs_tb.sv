@@ -212,7 +212,20 @@ module regs_tb;
     .rt_wdata(rt_wdata),
     .rt_rdata(rt_rdata),
     .ev_no_route(ev_no_route),
-    .ev_discard(ev_discard)
+    .ev_discard(ev_discard),
+    .bc_enable(),
+    .bc_stall_time(),
+    .host_bc_valid(),
+    .host_bc_channel(),
+    .host_bc_data(),
+    .host_bc_take(1'b0),
+    .ev_bc_received(3'b000),
+    .ev_bc_sent(3'b000),
+    .ev_bc_lost(3'b000),
+    .ev_bc_drop(3'b000),
+    .ev_bc_drop_trace(3'b000),
+    .bc_last_channel(24'd0),
+    .bc_last_data(192'd0)
   );
 
   supervisor lane_supervisor (

@@ -119,6 +119,13 @@ module regs_smoke_tb;
   logic [11:0]  set_polarity;
   logic [11:0]  lane_reset;
 
+  // broadcast outputs, not used here
+  logic [2:0]  bc_enable_unused;
+  logic [15:0] bc_stall_time_unused;
+  logic        host_bc_valid_unused;
+  logic [7:0]  host_bc_channel_unused;
+  logic [63:0] host_bc_data_unused;
+
   regfile u_regs (
     .clk                (clk_core),
     .rst                (rst_core),
@@ -194,7 +201,20 @@ module regs_smoke_tb;
     .rt_wdata           (rt_wdata),
     .rt_rdata           (rt_rdata),
     .ev_no_route        (ev_no_route),
-    .ev_discard         (3'b0)
+    .ev_discard         (3'b0),
+    .bc_enable          (bc_enable_unused),
+    .bc_stall_time      (bc_stall_time_unused),
+    .host_bc_valid      (host_bc_valid_unused),
+    .host_bc_channel    (host_bc_channel_unused),
+    .host_bc_data       (host_bc_data_unused),
+    .host_bc_take       (1'b0),
+    .ev_bc_received     (3'b0),
+    .ev_bc_sent         (3'b0),
+    .ev_bc_lost         (3'b0),
+    .ev_bc_drop         (3'b0),
+    .ev_bc_drop_trace   (3'b0),
+    .bc_last_channel    (24'd0),
+    .bc_last_data       (192'd0)
   );
 
   supervisor u_sup (
@@ -467,7 +487,7 @@ module regs_smoke_tb;
 
     // identity and scratch
     read_expect(ID, 32'h534B5231);
-    read_expect(VERSION, 32'h00000100);
+    read_expect(VERSION, 32'h00000200);
     read_expect(SCRATCH, 32'h0);
     spi_write(SCRATCH, 32'hDEADBEEF, status_byte);
     check("status byte before the write", status_byte, 8'hA1);
