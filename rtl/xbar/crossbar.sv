@@ -15,6 +15,15 @@ module crossbar (
   output logic [2:0]   ev_no_route,
   output logic [2:0]   ev_discard,
 
+  input  logic [2:0]   bc_enable,
+  input  logic [15:0]  bc_stall_time,
+  input  logic         host_bc_valid,
+  input  logic [7:0]   host_bc_channel,
+  input  logic [63:0]  host_bc_data,
+  output logic         host_bc_take,
+  output logic [2:0]   ev_bc_drop,
+  output logic [2:0]   ev_bc_drop_trace,
+
   input  logic [7:0]   in0_head_valid,
   input  logic [255:0] in0_head_header,
   output logic         in0_grant,
@@ -29,6 +38,15 @@ module crossbar (
   input  logic         out0_room_valid,
   input  logic [2:0]   out0_room_vc,
   input  logic [9:0]   out0_room_count,
+  input  logic         in0_bc_valid,
+  input  logic [7:0]   in0_bc_channel,
+  input  logic [63:0]  in0_bc_data,
+  output logic         in0_bc_take,
+  output logic         out0_bc_valid,
+  output logic [7:0]   out0_bc_channel,
+  output logic [63:0]  out0_bc_data,
+  input  logic         out0_bc_room_valid,
+  input  logic [3:0]   out0_bc_room_count,
 
   input  logic [7:0]   in1_head_valid,
   input  logic [255:0] in1_head_header,
@@ -44,6 +62,15 @@ module crossbar (
   input  logic         out1_room_valid,
   input  logic [2:0]   out1_room_vc,
   input  logic [9:0]   out1_room_count,
+  input  logic         in1_bc_valid,
+  input  logic [7:0]   in1_bc_channel,
+  input  logic [63:0]  in1_bc_data,
+  output logic         in1_bc_take,
+  output logic         out1_bc_valid,
+  output logic [7:0]   out1_bc_channel,
+  output logic [63:0]  out1_bc_data,
+  input  logic         out1_bc_room_valid,
+  input  logic [3:0]   out1_bc_room_count,
 
   input  logic [7:0]   in2_head_valid,
   input  logic [255:0] in2_head_header,
@@ -58,12 +85,21 @@ module crossbar (
   output logic         out2_last,
   input  logic         out2_room_valid,
   input  logic [2:0]   out2_room_vc,
-  input  logic [9:0]   out2_room_count
+  input  logic [9:0]   out2_room_count,
+  input  logic         in2_bc_valid,
+  input  logic [7:0]   in2_bc_channel,
+  input  logic [63:0]  in2_bc_data,
+  output logic         in2_bc_take,
+  output logic         out2_bc_valid,
+  output logic [7:0]   out2_bc_channel,
+  output logic [63:0]  out2_bc_data,
+  input  logic         out2_bc_room_valid,
+  input  logic [3:0]   out2_bc_room_count
 );
 
   // Ports 0 and 1 sit on the left of the die and port 2 on the right. Every
   // path between ports passes three registers: the port's own edge stage, the
-  // middle (switch and arbiter) and the far port's edge stage.
+  // middle (switch, arbiter and broadcast path) and the far port's edge stage.
 
   // link layer groups, packed by port
   logic [23:0]  head_valid;
@@ -177,6 +213,91 @@ module crossbar (
     );
   end
 
+  // broadcast path, beside the data switch
+  logic [2:0]   bc_in_valid;
+  logic [23:0]  bc_in_channel;
+  logic [191:0] bc_in_data;
+  logic [2:0]   bc_in_take;
+  logic [2:0]   bc_out_valid;
+  logic [23:0]  bc_out_channel;
+  logic [191:0] bc_out_data;
+  logic [2:0]   bc_room_valid;
+  logic [11:0]  bc_room_count;
+
+  assign bc_in_valid   = {in2_bc_valid, in1_bc_valid, in0_bc_valid};
+  assign bc_in_channel = {in2_bc_channel, in1_bc_channel, in0_bc_channel};
+  assign bc_in_data    = {in2_bc_data, in1_bc_data, in0_bc_data};
+  assign bc_room_valid = {out2_bc_room_valid, out1_bc_room_valid, out0_bc_room_valid};
+  assign bc_room_count = {out2_bc_room_count, out1_bc_room_count, out0_bc_room_count};
+
+  assign {in2_bc_take, in1_bc_take, in0_bc_take}          = bc_in_take;
+  assign {out2_bc_valid, out1_bc_valid, out0_bc_valid}    = bc_out_valid;
+  assign {out2_bc_channel, out1_bc_channel, out0_bc_channel} = bc_out_channel;
+  assign {out2_bc_data, out1_bc_data, out0_bc_data}       = bc_out_data;
+
+  logic [2:0]   bc_phase;
+  logic [215:0] bc_message;
+  logic [2:0]   bc_edge_room_valid;
+  logic [11:0]  bc_edge_room_count;
+  logic [2:0]   bc_accepted;
+  logic [2:0]   bc_copy_valid;
+  logic [71:0]  bc_copy_message;
+  logic [2:0]   bc_idle;
+  logic [2:0]   data_quiesced;
+
+  for (genvar p = 0; p < 3; p++) begin : g_bc_port
+    xbar_bc_edge bc_edge (
+      .clk          (clk),
+      .rst          (rst),
+      .bc_valid     (bc_in_valid[p]),
+      .bc_channel   (bc_in_channel[8*p +: 8]),
+      .bc_data      (bc_in_data[64*p +: 64]),
+      .bc_take      (bc_in_take[p]),
+      .quiesce      (edge_quiesce[p]),
+      .out_valid    (bc_out_valid[p]),
+      .out_channel  (bc_out_channel[8*p +: 8]),
+      .out_data     (bc_out_data[64*p +: 64]),
+      .room_valid   (bc_room_valid[p]),
+      .room_count   (bc_room_count[4*p +: 4]),
+      .phase_q      (bc_phase[p]),
+      .message_q    (bc_message[72*p +: 72]),
+      .room_valid_q (bc_edge_room_valid[p]),
+      .room_count_q (bc_edge_room_count[4*p +: 4]),
+      .accepted     (bc_accepted[p]),
+      .copy_valid   (bc_copy_valid[p]),
+      .copy_message (bc_copy_message)
+    );
+  end
+
+  xbar_broadcast broadcast (
+    .clk              (clk),
+    .rst              (rst),
+    .edge_phase       (bc_phase),
+    .edge_message     (bc_message),
+    .accepted         (bc_accepted),
+    .edge_room_valid  (bc_edge_room_valid),
+    .edge_room_count  (bc_edge_room_count),
+    .edge_connected   (edge_connected),
+    .edge_lanes_up    (edge_lanes_up),
+    .edge_quiesce     (edge_quiesce),
+    .quiesced         (quiesced),
+    .bc_enable        (bc_enable),
+    .bc_stall_time    (bc_stall_time),
+    .host_bc_valid    (host_bc_valid),
+    .host_bc_channel  (host_bc_channel),
+    .host_bc_data     (host_bc_data),
+    .host_bc_take     (host_bc_take),
+    .copy_valid       (bc_copy_valid),
+    .copy_message     (bc_copy_message),
+    .idle             (bc_idle),
+    .ev_bc_drop       (ev_bc_drop),
+    .ev_bc_drop_trace (ev_bc_drop_trace)
+  );
+
+  // a port is quiesced once its data transfers have ended and no broadcast
+  // copy is on its way to it
+  assign quiesced = data_quiesced & bc_idle;
+
   xbar_switch switch (
     .clk         (clk),
     .rst         (rst),
@@ -220,7 +341,7 @@ module crossbar (
     .rt_address      (rt_address),
     .rt_wdata        (rt_wdata),
     .rt_rdata        (rt_rdata),
-    .quiesced        (quiesced),
+    .quiesced        (data_quiesced),
     .ev_no_route     (ev_no_route),
     .ev_discard      (ev_discard)
   );
