@@ -59,6 +59,44 @@ module xbar_wrap (
   input  logic [9:0]   out2_room_count
 );
 
-  crossbar dut (.*);
+  // broadcast ports tied off
+  crossbar dut (
+    .*,
+    .bc_enable          (3'd0),
+    .bc_stall_time      (16'd0),
+    .host_bc_valid      (1'b0),
+    .host_bc_channel    (8'd0),
+    .host_bc_data       (64'd0),
+    .host_bc_take       (),
+    .ev_bc_drop         (),
+    .ev_bc_drop_trace   (),
+    .in0_bc_valid       (1'b0),
+    .in0_bc_channel     (8'd0),
+    .in0_bc_data        (64'd0),
+    .in0_bc_take        (),
+    .out0_bc_valid      (),
+    .out0_bc_channel    (),
+    .out0_bc_data       (),
+    .out0_bc_room_valid (1'b0),
+    .out0_bc_room_count (4'd0),
+    .in1_bc_valid       (1'b0),
+    .in1_bc_channel     (8'd0),
+    .in1_bc_data        (64'd0),
+    .in1_bc_take        (),
+    .out1_bc_valid      (),
+    .out1_bc_channel    (),
+    .out1_bc_data       (),
+    .out1_bc_room_valid (1'b0),
+    .out1_bc_room_count (4'd0),
+    .in2_bc_valid       (1'b0),
+    .in2_bc_channel     (8'd0),
+    .in2_bc_data        (64'd0),
+    .in2_bc_take        (),
+    .out2_bc_valid      (),
+    .out2_bc_channel    (),
+    .out2_bc_data       (),
+    .out2_bc_room_valid (1'b0),
+    .out2_bc_room_count (4'd0)
+  );
 
 endmodule
