@@ -213,6 +213,18 @@ module router_top (
   logic [29:0]  xbar_room_count;
   logic [2:0]   selftest_busy, ev_selftest_packet, ev_selftest_error;
 
+  // broadcast
+  logic [2:0]   bc_enable;
+  logic [15:0]  bc_stall_time;
+  logic [2:0]   bc_out_valid, bc_room_valid, bc_in_valid, bc_in_take;
+  logic [23:0]  bc_out_channel, bc_in_channel, bc_last_channel;
+  logic [191:0] bc_out_data, bc_in_data, bc_last_data;
+  logic [11:0]  bc_room_count;
+  logic [2:0]   ev_bc_received, ev_bc_sent, ev_bc_lost, ev_bc_drop, ev_bc_drop_trace;
+  logic         host_bc_valid, host_bc_take;
+  logic [7:0]   host_bc_channel;
+  logic [63:0]  host_bc_data;
+
   for (genvar p = 0; p < 3; p++) begin : g_port
     logic        rst_port, rst_port_control, rst_port_rx;
     logic        ml_tx_valid, ml_tx_ready, ml_tx_control;
@@ -305,6 +317,21 @@ module router_top (
       .retry_timeout(retry_timeout),
       .vc_priority(vc_priority[16*p +: 16]),
       .vc_reserved(vc_reserved[64*p +: 64]),
+      .bc_enable(bc_enable[p]),
+      .bc_out_valid(bc_out_valid[p]),
+      .bc_out_channel(bc_out_channel[8*p +: 8]),
+      .bc_out_data(bc_out_data[64*p +: 64]),
+      .bc_room_valid(bc_room_valid[p]),
+      .bc_room_count(bc_room_count[4*p +: 4]),
+      .bc_in_valid(bc_in_valid[p]),
+      .bc_in_channel(bc_in_channel[8*p +: 8]),
+      .bc_in_data(bc_in_data[64*p +: 64]),
+      .bc_in_take(bc_in_take[p]),
+      .bc_last_channel(bc_last_channel[8*p +: 8]),
+      .bc_last_data(bc_last_data[64*p +: 64]),
+      .ev_bc_received(ev_bc_received[p]),
+      .ev_bc_sent(ev_bc_sent[p]),
+      .ev_bc_lost(ev_bc_lost[p]),
       .ev_frame_sent(ev_frame_sent[p]),
       .ev_frame_resent(ev_frame_resent[p]),
       .ev_nack_sent(ev_nack_sent[p]),
@@ -370,6 +397,14 @@ module router_top (
     .rt_rdata(rt_rdata),
     .ev_no_route(ev_no_route),
     .ev_discard(ev_discard),
+    .bc_enable(bc_enable),
+    .bc_stall_time(bc_stall_time),
+    .host_bc_valid(host_bc_valid),
+    .host_bc_channel(host_bc_channel),
+    .host_bc_data(host_bc_data),
+    .host_bc_take(host_bc_take),
+    .ev_bc_drop(ev_bc_drop),
+    .ev_bc_drop_trace(ev_bc_drop_trace),
     .in0_head_valid(head_valid[7:0]),
     .in0_head_header(head_header[255:0]),
     .in0_grant(xin_grant[0]),
@@ -384,6 +419,15 @@ module router_top (
     .out0_room_valid(xbar_room_valid[0]),
     .out0_room_vc(xbar_room_vc[2:0]),
     .out0_room_count(xbar_room_count[9:0]),
+    .in0_bc_valid(bc_in_valid[0]),
+    .in0_bc_channel(bc_in_channel[7:0]),
+    .in0_bc_data(bc_in_data[63:0]),
+    .in0_bc_take(bc_in_take[0]),
+    .out0_bc_valid(bc_out_valid[0]),
+    .out0_bc_channel(bc_out_channel[7:0]),
+    .out0_bc_data(bc_out_data[63:0]),
+    .out0_bc_room_valid(bc_room_valid[0]),
+    .out0_bc_room_count(bc_room_count[3:0]),
     .in1_head_valid(head_valid[15:8]),
     .in1_head_header(head_header[511:256]),
     .in1_grant(xin_grant[1]),
@@ -398,6 +442,15 @@ module router_top (
     .out1_room_valid(xbar_room_valid[1]),
     .out1_room_vc(xbar_room_vc[5:3]),
     .out1_room_count(xbar_room_count[19:10]),
+    .in1_bc_valid(bc_in_valid[1]),
+    .in1_bc_channel(bc_in_channel[15:8]),
+    .in1_bc_data(bc_in_data[127:64]),
+    .in1_bc_take(bc_in_take[1]),
+    .out1_bc_valid(bc_out_valid[1]),
+    .out1_bc_channel(bc_out_channel[15:8]),
+    .out1_bc_data(bc_out_data[127:64]),
+    .out1_bc_room_valid(bc_room_valid[1]),
+    .out1_bc_room_count(bc_room_count[7:4]),
     .in2_head_valid(head_valid[23:16]),
     .in2_head_header(head_header[767:512]),
     .in2_grant(xin_grant[2]),
@@ -411,7 +464,16 @@ module router_top (
     .out2_last(xbar_out_last[2]),
     .out2_room_valid(xbar_room_valid[2]),
     .out2_room_vc(xbar_room_vc[8:6]),
-    .out2_room_count(xbar_room_count[29:20])
+    .out2_room_count(xbar_room_count[29:20]),
+    .in2_bc_valid(bc_in_valid[2]),
+    .in2_bc_channel(bc_in_channel[23:16]),
+    .in2_bc_data(bc_in_data[191:128]),
+    .in2_bc_take(bc_in_take[2]),
+    .out2_bc_valid(bc_out_valid[2]),
+    .out2_bc_channel(bc_out_channel[23:16]),
+    .out2_bc_data(bc_out_data[191:128]),
+    .out2_bc_room_valid(bc_room_valid[2]),
+    .out2_bc_room_count(bc_room_count[11:8])
   );
 
   // lane supervisor
@@ -543,7 +605,20 @@ module router_top (
     .rt_wdata(rt_wdata),
     .rt_rdata(rt_rdata),
     .ev_no_route(ev_no_route),
-    .ev_discard(ev_discard)
+    .ev_discard(ev_discard),
+    .bc_enable(bc_enable),
+    .bc_stall_time(bc_stall_time),
+    .host_bc_valid(host_bc_valid),
+    .host_bc_channel(host_bc_channel),
+    .host_bc_data(host_bc_data),
+    .host_bc_take(host_bc_take),
+    .ev_bc_received(ev_bc_received),
+    .ev_bc_sent(ev_bc_sent),
+    .ev_bc_lost(ev_bc_lost),
+    .ev_bc_drop(ev_bc_drop),
+    .ev_bc_drop_trace(ev_bc_drop_trace),
+    .bc_last_channel(bc_last_channel),
+    .bc_last_data(bc_last_data)
   );
 
 endmodule
