@@ -17,7 +17,7 @@ LPF := constraints/pins.lpf
 # precompiled headers when the build ends (disk use; see that script)
 export PATH := $(CURDIR)/scripts/bin:$(PATH)
 
-.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates rates-table fourstate netlist coverage synth pack pnr seeds crossings hold model rate-model ooc mutants release clean
+.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates rates-table fourstate netlist coverage synth pack pnr seeds crossings hold model rate-model ooc growth mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side, and each later step starts as soon as its inputs
@@ -125,6 +125,10 @@ rate-model:
 
 ooc:
 	bash syn/ooc/run_all.sh
+
+# link layer and crossbar synthesized alone, against version 1.0
+growth:
+	bash syn/growth.sh
 
 # faults in syn/pnr.sh are packed on the netlist of the whole design
 mutants: synth

@@ -13,9 +13,9 @@ git archive "$base_commit" rtl | tar -x -C "$out/base" || { echo "FAIL: version 
 synth() {
   local tree=$1 top=$2 stat=$3 sources
   if [ "$top" = link_layer ]; then
-    sources="$tree/rtl/common/router_pkg.sv $tree/rtl/common/ram_sdp.sv $(ls $tree/rtl/link/*.sv)"
+    sources="$tree/rtl/common/router_pkg.sv $tree/rtl/common/ram_sdp.sv $(echo $tree/rtl/link/*.sv)"
   else
-    sources=$(ls $tree/rtl/xbar/*.sv)
+    sources=$(echo $tree/rtl/xbar/*.sv)
   fi
   yosys -q -l "$stat.log" -p "read_slang $sources --top $top; synth_ecp5 -nowidelut -top $top; tee -q -o $stat stat"
 }
