@@ -37,6 +37,19 @@ module link_layer #(
   input  logic [15:0]  vc_priority,
   input  logic [63:0]  vc_reserved,
 
+  input  logic         bc_enable,
+  input  logic         bc_out_valid,
+  input  logic [7:0]   bc_out_channel,
+  input  logic [63:0]  bc_out_data,
+  output logic         bc_room_valid,
+  output logic [3:0]   bc_room_count,
+  output logic         bc_in_valid,
+  output logic [7:0]   bc_in_channel,
+  output logic [63:0]  bc_in_data,
+  input  logic         bc_in_take,
+  output logic [7:0]   bc_last_channel,
+  output logic [63:0]  bc_last_data,
+
   output logic         ev_frame_sent,
   output logic         ev_frame_resent,
   output logic         ev_nack_sent,
@@ -48,7 +61,10 @@ module link_layer #(
   output logic         ev_packet_in,
   output logic         ev_packet_out,
   output logic         ev_link_reset,
-  output logic         ev_malformed
+  output logic         ev_malformed,
+  output logic         ev_bc_received,
+  output logic         ev_bc_sent,
+  output logic         ev_bc_lost
 );
 
   logic        session_clear;
@@ -82,6 +98,12 @@ module link_layer #(
   logic        rx_fct;
   logic [2:0]  rx_fct_vc;
   logic [7:0]  rx_fct_count;
+  logic        rx_fct_bc;
+  logic [7:0]  bc_granted;
+  logic        bc_fct_due;
+  logic        bc_fct_sent;
+  logic [3:0]  rx_bc_lost;
+  logic [3:0]  tx_bc_lost;
 
   logic        rx_parity_error;
   logic        tx_parity_error;
@@ -90,16 +112,19 @@ module link_layer #(
   logic [15:0] retry_timeout_local;
   logic [15:0] vc_priority_local;
   logic [63:0] vc_reserved_local;
+  logic        bc_enable_local;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       retry_timeout_local <= '0;
       vc_priority_local   <= '0;
       vc_reserved_local   <= '0;
+      bc_enable_local     <= 1'b0;
     end else begin
       retry_timeout_local <= retry_timeout;
       vc_priority_local   <= vc_priority;
       vc_reserved_local   <= vc_reserved;
+      bc_enable_local     <= bc_enable;
     end
 
   link_session #(.FIRST_SESSION(FIRST_SESSION)) session (
@@ -128,6 +153,8 @@ module link_layer #(
     .rst                   (rst),
     .up                    (up),
     .session_clear         (session_clear),
+    .disconnect            (disconnect),
+    .bc_enable             (bc_enable_local),
     .ml_rx_valid           (ml_rx_valid),
     .ml_rx_data            (ml_rx_data),
     .ml_rx_control         (ml_rx_control),
@@ -151,6 +178,9 @@ module link_layer #(
     .fct_due               (fct_due),
     .fct_sent              (fct_sent),
     .fct_sent_vc           (fct_sent_vc),
+    .bc_granted            (bc_granted),
+    .bc_fct_due            (bc_fct_due),
+    .bc_fct_sent           (bc_fct_sent),
     .rx_ack                (rx_ack),
     .rx_nack               (rx_nack),
     .rx_nack_repeat        (rx_nack_repeat),
@@ -158,10 +188,19 @@ module link_layer #(
     .rx_fct                (rx_fct),
     .rx_fct_vc             (rx_fct_vc),
     .rx_fct_count          (rx_fct_count),
+    .rx_fct_bc             (rx_fct_bc),
     .rx_link_reset         (rx_link_reset),
     .rx_link_reset_step    (rx_link_reset_step),
     .rx_link_reset_answer  (rx_link_reset_answer),
     .rx_link_reset_session (rx_link_reset_session),
+    .bc_in_valid           (bc_in_valid),
+    .bc_in_channel         (bc_in_channel),
+    .bc_in_data            (bc_in_data),
+    .bc_in_take            (bc_in_take),
+    .bc_last_channel       (bc_last_channel),
+    .bc_last_data          (bc_last_data),
+    .ev_bc_received        (ev_bc_received),
+    .bc_lost               (rx_bc_lost),
     .ev_crc_error          (ev_crc_error),
     .ev_sequence_error     (ev_sequence_error),
     .ev_packet_in          (ev_packet_in),
@@ -174,6 +213,8 @@ module link_layer #(
     .rst                   (rst),
     .up                    (up),
     .session_clear         (session_clear),
+    .disconnect            (disconnect),
+    .bc_enable             (bc_enable_local),
     .ml_tx_valid           (ml_tx_valid),
     .ml_tx_ready           (ml_tx_ready),
     .ml_tx_data            (ml_tx_data),
@@ -185,6 +226,11 @@ module link_layer #(
     .room_valid            (room_valid),
     .room_vc               (room_vc),
     .room_count            (room_count),
+    .bc_out_valid          (bc_out_valid),
+    .bc_out_channel        (bc_out_channel),
+    .bc_out_data           (bc_out_data),
+    .bc_room_valid         (bc_room_valid),
+    .bc_room_count         (bc_room_count),
     .expected_seq          (expected_seq),
     .ack_due               (ack_due),
     .ack_sent              (ack_sent),
@@ -195,6 +241,9 @@ module link_layer #(
     .fct_due               (fct_due),
     .fct_sent              (fct_sent),
     .fct_sent_vc           (fct_sent_vc),
+    .bc_granted            (bc_granted),
+    .bc_fct_due            (bc_fct_due),
+    .bc_fct_sent           (bc_fct_sent),
     .rx_ack                (rx_ack),
     .rx_nack               (rx_nack),
     .rx_nack_repeat        (rx_nack_repeat),
@@ -202,6 +251,7 @@ module link_layer #(
     .rx_fct                (rx_fct),
     .rx_fct_vc             (rx_fct_vc),
     .rx_fct_count          (rx_fct_count),
+    .rx_fct_bc             (rx_fct_bc),
     .send_request          (send_request),
     .request_step          (request_step),
     .request_session       (request_session),
@@ -219,7 +269,9 @@ module link_layer #(
     .ev_nack_received      (ev_nack_received),
     .ev_retry_timeout      (ev_retry_timeout),
     .ev_packet_out         (ev_packet_out),
-    .ev_parity_error       (tx_parity_error)
+    .ev_parity_error       (tx_parity_error),
+    .ev_bc_sent            (ev_bc_sent),
+    .bc_lost               (tx_bc_lost)
   );
 
   // Both halves can count a parity error in one cycle, so a second one waits
@@ -237,5 +289,26 @@ module link_layer #(
       ev_parity_error <= parity_total != '0;
       parity_backlog  <= parity_total == '0 ? 2'd0 : parity_total >= 3'd4 ? 2'd3 : 2'(parity_total - 3'd1);
     end
+
+  // messages dropped at a disconnection, reported one per cycle
+  logic [4:0] lost_backlog;
+  logic [4:0] lost_total;
+
+  assign lost_total = lost_backlog + 5'(rx_bc_lost) + 5'(tx_bc_lost);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ev_bc_lost   <= 1'b0;
+      lost_backlog <= '0;
+    end else begin
+      ev_bc_lost   <= lost_total != '0;
+      lost_backlog <= lost_total == '0 ? 5'd0 : lost_total - 5'd1;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk or posedge rst)
+    if (!rst && 6'(lost_backlog) + 6'(rx_bc_lost) + 6'(tx_bc_lost) > 6'd31)
+      $error("link_layer: lost message backlog overflows");
+`endif
 
 endmodule

@@ -5,6 +5,8 @@ module link_rx
   input  logic         rst,
   input  logic         up,
   input  logic         session_clear,
+  input  logic         disconnect,
+  input  logic         bc_enable,
 
   input  logic         ml_rx_valid,
   input  logic [31:0]  ml_rx_data,
@@ -31,6 +33,9 @@ module link_rx
   output logic [7:0]   fct_due,
   input  logic         fct_sent,
   input  logic [2:0]   fct_sent_vc,
+  output logic [7:0]   bc_granted,
+  output logic         bc_fct_due,
+  input  logic         bc_fct_sent,
 
   output logic         rx_ack,
   output logic         rx_nack,
@@ -39,6 +44,16 @@ module link_rx
   output logic         rx_fct,
   output logic [2:0]   rx_fct_vc,
   output logic [7:0]   rx_fct_count,
+  output logic         rx_fct_bc,
+
+  output logic         bc_in_valid,
+  output logic [7:0]   bc_in_channel,
+  output logic [63:0]  bc_in_data,
+  input  logic         bc_in_take,
+  output logic [7:0]   bc_last_channel,
+  output logic [63:0]  bc_last_data,
+  output logic         ev_bc_received,
+  output logic [3:0]   bc_lost,
 
   output logic         rx_link_reset,
   output logic         rx_link_reset_step,
@@ -91,12 +106,13 @@ module link_rx
 
   assign code       = in_data[7:0];
   assign known_code = code == K_SDF || code == K_EDF || code == K_EDF_ABORT || code == K_ACK ||
-                      code == K_FCT || code == K_LINK_RESET;
+                      code == K_FCT || code == K_LINK_RESET || code == K_BC;
   // an unknown code or a bad CRC-8 makes a control word erroneous, whatever ml_rx_error says
   assign erroneous  = in_error || (in_control && (!known_code || !control_crc_ok(in_data)));
   assign length     = in_data[23:8];
 
   logic        word_sdf;
+  logic        word_bc;
   logic        word_edf;
   logic        word_abort;
   logic        word_ack;
@@ -115,6 +131,7 @@ module link_rx
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       word_sdf        <= 1'b0;
+      word_bc         <= 1'b0;
       word_edf        <= 1'b0;
       word_abort      <= 1'b0;
       word_ack        <= 1'b0;
@@ -131,6 +148,7 @@ module link_rx
       header_payload  <= '0;
     end else begin
       word_sdf        <= in_valid && in_control && !erroneous && code == K_SDF;
+      word_bc         <= in_valid && in_control && !erroneous && code == K_BC;
       word_edf        <= in_valid && in_control && !erroneous && code == K_EDF;
       word_abort      <= in_valid && in_control && !erroneous && code == K_EDF_ABORT;
       word_ack        <= in_valid && in_control && !erroneous && code == K_ACK;
@@ -157,6 +175,7 @@ module link_rx
       rx_fct                <= 1'b0;
       rx_fct_vc             <= '0;
       rx_fct_count          <= '0;
+      rx_fct_bc             <= 1'b0;
       rx_link_reset         <= 1'b0;
       rx_link_reset_step    <= 1'b0;
       rx_link_reset_answer  <= 1'b0;
@@ -169,6 +188,7 @@ module link_rx
       rx_fct                <= up && word_fct;
       rx_fct_vc             <= word[10:8];
       rx_fct_count          <= word[23:16];
+      rx_fct_bc             <= word[11];
       rx_link_reset         <= word_link_reset;
       rx_link_reset_step    <= word[8];
       rx_link_reset_answer  <= word[9];
@@ -182,6 +202,7 @@ module link_rx
   logic [7:0]  granted_count [8];
   logic [4:0]  outstanding [8];
   logic [10:0] read_pointer [8];
+  logic [3:0]  bc_outstanding;
 
   // frame state
   localparam logic [1:0] IDLE   = 2'd0;
@@ -190,6 +211,8 @@ module link_rx
 
   logic [1:0]  frame_state;
   logic        frame_duplicate;
+  logic        frame_bc;
+  logic [7:0]  frame_channel;
   logic [2:0]  frame_vc;
   logic [6:0]  frame_count;
   logic [10:0] frame_write;
@@ -211,11 +234,14 @@ module link_rx
   assign behind        = expected - word_seq;
   assign seq_expected  = behind == 8'd0;
   assign seq_duplicate = behind != 8'd0 && behind <= 8'(WINDOW);
-  assign credit_ok     = outstanding[word_vc] != '0;
+  assign credit_ok     = word_bc ? bc_outstanding != '0 : outstanding[word_vc] != '0;
 
   logic [1:0]  state_now;
   logic [1:0]  next_state;
   logic        next_duplicate;
+  logic        next_bc;
+  logic [7:0]  next_channel;
+  logic        bc_capture;
   logic [2:0]  next_vc;
   logic [6:0]  next_count;
   logic [10:0] next_write;
@@ -236,6 +262,9 @@ module link_rx
     state_now       = (up && !word_switch) ? frame_state : IDLE;
     next_state      = state_now;
     next_duplicate  = frame_duplicate;
+    next_bc         = frame_bc;
+    next_channel    = frame_channel;
+    bc_capture      = 1'b0;
     next_vc         = frame_vc;
     next_count      = frame_count;
     next_write      = frame_write;
@@ -252,7 +281,7 @@ module link_rx
 
     if (up) begin
       // sdf: the frame in progress lost its end
-      if (word_sdf) begin
+      if (word_sdf || word_bc) begin
         if (state_now == ACCEPT || (state_now == SKIP && frame_duplicate)) begin
           sequence_errors = sequence_errors + 2'd1;
           nack_needed     = 1'b1;
@@ -263,6 +292,8 @@ module link_rx
           sdf_expected   = 1'b1;
           next_state     = ACCEPT;
           next_vc        = word_vc;
+          next_bc        = word_bc;
+          next_channel   = word[15:8];
           next_count     = '0;
           next_crc       = crc16_word(CRC16_INIT, 32'd0) ^ word_crc;
           next_write     = committed_end[word_vc];
@@ -279,13 +310,15 @@ module link_rx
 
       // data: stored until the frame would pass 64 words
       if (word_data) begin
-        if (state_now == IDLE || (state_now == ACCEPT && frame_count == 7'(FRAME_WORDS))) begin
+        if (state_now == IDLE || (state_now == ACCEPT && frame_count == 7'(FRAME_WORDS)) ||
+            (state_now == ACCEPT && frame_bc && frame_count == 7'd2)) begin
           sequence_errors = 2'd1;
           nack_needed     = 1'b1;
           next_state      = SKIP;
           next_duplicate  = 1'b0;
         end else if (state_now == ACCEPT) begin
-          store      = 1'b1;
+          store      = !frame_bc;
+          bc_capture = frame_bc;
           next_count = frame_count + 7'd1;
           next_crc   = crc16_word(frame_crc, 32'd0) ^ word_crc;
           next_write = frame_write + 11'd1;
@@ -305,7 +338,8 @@ module link_rx
       // edf
       if (word_edf) begin
         next_state = IDLE;
-        if (state_now == IDLE || (state_now == ACCEPT && frame_count == '0)) begin
+        if (state_now == IDLE || (state_now == ACCEPT && frame_count == '0) ||
+            (state_now == ACCEPT && frame_bc && frame_count != 7'd2)) begin
           sequence_errors = 2'd1;
           nack_needed     = 1'b1;
         end else if (state_now == ACCEPT) begin
@@ -335,6 +369,8 @@ module link_rx
     if (rst) begin
       frame_state     <= IDLE;
       frame_duplicate <= 1'b0;
+      frame_bc        <= 1'b0;
+      frame_channel   <= '0;
       frame_vc        <= '0;
       frame_count     <= '0;
       frame_write     <= '0;
@@ -344,6 +380,8 @@ module link_rx
     end else begin
       frame_state     <= session_clear ? IDLE : next_state;
       frame_duplicate <= next_duplicate;
+      frame_bc        <= next_bc;
+      frame_channel   <= next_channel;
       frame_vc        <= next_vc;
       frame_count     <= next_count;
       frame_write     <= next_write;
@@ -451,7 +489,7 @@ module link_rx
         if (session_clear) begin
           committed_end[v] <= boundary[v];
           remaining[v]     <= '0;
-        end else if (commit && frame_vc == 3'(v)) begin
+        end else if (commit && !frame_bc && frame_vc == 3'(v)) begin
           committed_end[v] <= frame_write;
           boundary[v]      <= frame_boundary;
           remaining[v]     <= frame_remaining;
@@ -474,7 +512,7 @@ module link_rx
       held[v]      = committed_end[v] - read_pointer[v];
       load[v]      = 6'(held[v][10:6]) + 6'(outstanding[v]) + 6'(held[v][5:0] != '0);
       grant_now[v] = room_ok[v] && !granted_last[v] && !session_clear;
-      commit_vc[v] = commit && frame_vc == 3'(v);
+      commit_vc[v] = commit && !frame_bc && frame_vc == 3'(v);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -512,6 +550,101 @@ module link_rx
   always_comb
     for (int v = 0; v < 8; v++)
       granted[8*v +: 8] = granted_count[v];
+
+  // broadcast words of the frame in progress
+  logic [31:0] bc_word [2];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bc_word[0] <= '0;
+      bc_word[1] <= '0;
+    end else if (bc_capture)
+      bc_word[frame_count[0]] <= word;
+
+  // Receive BC queue in LUT RAM. A disconnection empties it and reports
+  // every message held as lost.
+  logic [71:0] bc_queue [8];
+  logic [3:0]  bc_write_pointer;
+  logic [3:0]  bc_read_pointer;
+  logic [3:0]  bc_held;
+  logic        bc_commit;
+  logic [71:0] bc_head;
+
+  assign bc_commit   = commit && frame_bc;
+  assign bc_held     = bc_write_pointer - bc_read_pointer;
+  assign bc_head     = bc_queue[bc_read_pointer[2:0]];
+  assign bc_in_valid = bc_held != '0;
+  assign bc_in_channel = bc_head[71:64];
+  assign bc_in_data    = bc_head[63:0];
+
+  always_ff @(posedge clk)
+    if (bc_commit)
+      bc_queue[bc_write_pointer[2:0]] <= {frame_channel, bc_word[1], bc_word[0]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bc_write_pointer <= '0;
+      bc_read_pointer  <= '0;
+      bc_lost          <= '0;
+      bc_last_channel  <= '0;
+      bc_last_data     <= '0;
+      ev_bc_received   <= 1'b0;
+    end else begin
+      ev_bc_received <= bc_commit;
+      if (bc_commit) begin
+        bc_last_channel <= frame_channel;
+        bc_last_data    <= {bc_word[1], bc_word[0]};
+      end
+      if (disconnect) begin
+        bc_read_pointer <= bc_write_pointer;
+        bc_lost         <= bc_held;
+      end else begin
+        bc_lost <= '0;
+        if (bc_commit)
+          bc_write_pointer <= bc_write_pointer + 4'd1;
+        if (bc_in_take && bc_in_valid)
+          bc_read_pointer <= bc_read_pointer + 4'd1;
+      end
+    end
+
+  // BC credits, granted as for a VC while the messages held plus the credits
+  // outstanding stay below the 8 of the queue
+  logic       bc_room_ok;
+  logic       bc_granted_last;
+  logic       bc_grant_now;
+  logic [7:0] bc_granted_count;
+
+  assign bc_grant_now = bc_room_ok && !bc_granted_last && !session_clear;
+  assign bc_granted   = bc_granted_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bc_room_ok       <= 1'b0;
+      bc_granted_last  <= 1'b0;
+      bc_granted_count <= '0;
+      bc_outstanding   <= '0;
+      bc_fct_due       <= 1'b0;
+    end else begin
+      bc_room_ok      <= bc_enable && 5'(bc_held) + 5'(bc_outstanding) < 5'd8;
+      bc_granted_last <= bc_grant_now;
+      if (session_clear) begin
+        bc_granted_count <= '0;
+        bc_outstanding   <= '0;
+      end else begin
+        if (bc_grant_now)
+          bc_granted_count <= bc_granted_count + 8'd1;
+        if (bc_grant_now && !bc_commit)
+          bc_outstanding <= bc_outstanding + 4'd1;
+        else if (!bc_grant_now && bc_commit)
+          bc_outstanding <= bc_outstanding - 4'd1;
+      end
+      if (session_clear)
+        bc_fct_due <= 1'b0;
+      else if (bc_grant_now)
+        bc_fct_due <= 1'b1;
+      else if (bc_fct_sent)
+        bc_fct_due <= 1'b0;
+    end
 
   // RX VC buffers
   logic [7:0]  start;
@@ -668,6 +801,12 @@ module link_rx
   always @(posedge clk or posedge rst)
     if (!rst && stream_end != (stream_bytes != '0 && stream_bytes <= 11'd4))
       $error("link_rx: stream end flag wrong at %0d bytes", stream_bytes);
+  always @(posedge clk or posedge rst)
+    if (!rst && bc_in_take && !bc_in_valid)
+      $error("link_rx: receive BC queue taken while empty");
+  always @(posedge clk or posedge rst)
+    if (!rst && bc_commit && bc_held == 4'd8 && !disconnect)
+      $error("link_rx: BC frame committed into a full receive BC queue");
 `endif
 
 endmodule

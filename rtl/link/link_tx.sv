@@ -5,6 +5,8 @@ module link_tx
   input  logic         rst,
   input  logic         up,
   input  logic         session_clear,
+  input  logic         disconnect,
+  input  logic         bc_enable,
 
   output logic         ml_tx_valid,
   input  logic         ml_tx_ready,
@@ -19,6 +21,12 @@ module link_tx
   output logic [2:0]   room_vc,
   output logic [9:0]   room_count,
 
+  input  logic         bc_out_valid,
+  input  logic [7:0]   bc_out_channel,
+  input  logic [63:0]  bc_out_data,
+  output logic         bc_room_valid,
+  output logic [3:0]   bc_room_count,
+
   input  logic [7:0]   expected_seq,
   input  logic         ack_due,
   output logic         ack_sent,
@@ -29,6 +37,9 @@ module link_tx
   input  logic [7:0]   fct_due,
   output logic         fct_sent,
   output logic [2:0]   fct_sent_vc,
+  input  logic [7:0]   bc_granted,
+  input  logic         bc_fct_due,
+  output logic         bc_fct_sent,
 
   input  logic         rx_ack,
   input  logic         rx_nack,
@@ -37,6 +48,7 @@ module link_tx
   input  logic         rx_fct,
   input  logic [2:0]   rx_fct_vc,
   input  logic [7:0]   rx_fct_count,
+  input  logic         rx_fct_bc,
 
   input  logic         send_request,
   input  logic         request_step,
@@ -57,7 +69,9 @@ module link_tx
   output logic         ev_nack_received,
   output logic         ev_retry_timeout,
   output logic         ev_packet_out,
-  output logic         ev_parity_error
+  output logic         ev_parity_error,
+  output logic         ev_bc_sent,
+  output logic [3:0]   bc_lost
 );
 
   localparam int FRAME_WORDS = 64;
@@ -254,6 +268,18 @@ module link_tx
 
   assign replay_entry = table_entry[replay[4:0]];
 
+  // A BC frame's entry keeps its channel in the VC and length fields, and
+  // the flag beside the table tells the two kinds apart.
+  logic table_bc [32];
+  logic table_bc_data;
+  logic replay_bc;
+
+  always_ff @(posedge clk)
+    if (table_write)
+      table_bc[table_index] <= table_bc_data;
+
+  assign replay_bc = table_bc[replay[4:0]];
+
   // Credits held per VC, kept as a count beside the granted number that the
   // stale check needs. An accepted FCT adds its credits a cycle later, and a
   // frame's credit is taken and given back with its words.
@@ -266,7 +292,8 @@ module link_tx
     for (int v = 0; v < 8; v++) begin
       logic [7:0] credit_step;
       fct_ahead[v]  = rx_fct_count - granted_seen[v];
-      fct_accept[v] = rx_fct && running && rx_fct_vc == 3'(v) && fct_ahead[v] != '0 && !fct_ahead[v][7];
+      fct_accept[v] = rx_fct && !rx_fct_bc && running && rx_fct_vc == 3'(v) && fct_ahead[v] != '0 &&
+                      !fct_ahead[v][7];
       if (claimed && claimed_vc == 3'(v))
         credit_step = 8'hFF;
       else if (withdrawn && returned_vc == 3'(v))
@@ -362,9 +389,10 @@ module link_tx
   logic [2:0] fct_vc_next;
   logic       fct_ready;
   logic       control_due;
+  logic       fct_bc;
 
   assign fct_wanted  = fct_due | refresh_pending;
-  assign control_due = ack_due || fct_ready;
+  assign control_due = ack_due || fct_ready || fct_bc;
 
   always_comb begin
     fct_vc_next = fct_vc;
@@ -382,10 +410,126 @@ module link_tx
       fct_ready <= fct_wanted[fct_vc_next] && !(fct_sent && fct_vc == fct_vc_next) && !clearing;
     end
 
+  // Broadcast. The transmit BC queue sits in LUT RAM and a message leaves it
+  // at the EDF of its first-time frame. A disconnection empties it at once
+  // and reports every message held, or written meanwhile, as lost.
+  logic [71:0] bc_queue [8];
+  logic [3:0]  bc_write_pointer;
+  logic [3:0]  bc_read_pointer;
+  logic [3:0]  bc_held;
+  logic [71:0] bc_head;
+  logic [31:0] bc_head_word;
+  logic        bc_pop;
+  logic        bc_consume;
+  logic        bc_withdraw;
+  logic        pick_bc;
+  logic        frame_bc;
+  logic        frame_bc_select;
+
+  assign bc_held      = bc_write_pointer - bc_read_pointer;
+  assign bc_head      = bc_queue[bc_read_pointer[2:0]];
+  assign bc_head_word = frame_issued[0] ? bc_head[63:32] : bc_head[31:0];
+
+  always_ff @(posedge clk)
+    if (bc_out_valid && !disconnect)
+      bc_queue[bc_write_pointer[2:0]] <= {bc_out_channel, bc_out_data};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bc_write_pointer <= '0;
+      bc_read_pointer  <= '0;
+      bc_room_valid    <= 1'b0;
+      bc_room_count    <= '0;
+      bc_lost          <= '0;
+      ev_bc_sent       <= 1'b0;
+    end else if (disconnect) begin
+      bc_read_pointer <= bc_write_pointer;
+      bc_room_valid   <= bc_held != '0 || bc_out_valid;
+      bc_room_count   <= bc_held + 4'(bc_out_valid);
+      bc_lost         <= bc_held + 4'(bc_out_valid);
+      ev_bc_sent      <= 1'b0;
+    end else begin
+      if (bc_out_valid)
+        bc_write_pointer <= bc_write_pointer + 4'd1;
+      if (bc_pop && bc_held != '0)
+        bc_read_pointer <= bc_read_pointer + 4'd1;
+      bc_room_valid <= bc_pop && bc_held != '0;
+      bc_room_count <= 4'd1;
+      bc_lost       <= '0;
+      ev_bc_sent    <= bc_pop;
+    end
+
+  // BC credits held, kept as for a VC
+  logic [7:0] bc_credit;
+  logic [7:0] bc_granted_seen;
+  logic [7:0] bc_fct_ahead;
+  logic       bc_fct_accept;
+  logic [7:0] bc_fct_added;
+  logic       bc_claimed;
+  logic       bc_withdrawn;
+
+  assign bc_fct_ahead  = rx_fct_count - bc_granted_seen;
+  assign bc_fct_accept = rx_fct && rx_fct_bc && running && bc_fct_ahead != '0 && !bc_fct_ahead[7];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bc_credit       <= '0;
+      bc_granted_seen <= '0;
+      bc_fct_added    <= '0;
+      bc_claimed      <= 1'b0;
+      bc_withdrawn    <= 1'b0;
+    end else begin
+      bc_fct_added <= (bc_fct_accept && !clearing) ? bc_fct_ahead : 8'd0;
+      bc_claimed   <= bc_consume;
+      bc_withdrawn <= bc_withdraw;
+      if (clearing) begin
+        bc_credit       <= '0;
+        bc_granted_seen <= '0;
+      end else begin
+        bc_credit <= bc_credit + bc_fct_added - 8'(bc_claimed) + 8'(bc_withdrawn);
+        if (bc_fct_accept)
+          bc_granted_seen <= rx_fct_count;
+      end
+    end
+
+  // The start of a first-time BC frame is decided a cycle ahead. The message
+  // of a first-time frame in progress no longer counts as waiting, and a
+  // credit taken reaches the count long before the frame ends.
+  logic       bc_ready;
+  logic [2:0] bc_row;
+  logic       bc_limit;
+
+  assign bc_limit = bc_row[2];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      bc_ready <= 1'b0;
+    else
+      bc_ready <= bc_enable && running && !clearing && !disconnect && bc_credit != '0 && !bc_credit[7] &&
+                  bc_held != 4'(frame_active && frame_bc && !frame_resend);
+
+  // BC FCT, sent before a VC's FCT unless it was the last one sent
+  logic bc_fct_yield;
+  logic bc_refresh_pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fct_bc       <= 1'b0;
+      bc_fct_yield <= 1'b0;
+    end else begin
+      fct_bc <= (bc_fct_due || bc_refresh_pending) && bc_enable && running && !clearing && !bc_fct_sent &&
+                !(bc_fct_yield && fct_wanted != '0);
+      if (bc_fct_sent)
+        bc_fct_yield <= 1'b1;
+      else if (fct_sent)
+        bc_fct_yield <= 1'b0;
+    end
+
   // SELECT
   logic        window_open;
   logic [7:0]  in_flight;
   logic        new_frame;
+  logic        bc_start;
   logic        frames_waiting;
   logic        nack_wanted;
   logic        nack_wanted_repeat;
@@ -393,7 +537,8 @@ module link_tx
   // fewer than 24 frames unacknowledged, decoded without a carry chain
   assign window_open    = in_flight[7:5] == '0 && in_flight[4:3] != 2'b11;
   assign new_frame      = chosen_valid && replay == next && window_open;
-  assign frames_waiting = frame_active || replay != next || new_frame;
+  assign bc_start       = bc_ready && replay == next && window_open && !(bc_limit && chosen_valid);
+  assign frames_waiting = frame_active || replay != next || new_frame || bc_start;
   assign nack_wanted    = nack_pending || nack_request;
 
   // a NACK keeps the repeat mark only if every request merged into it was a repeat
@@ -454,6 +599,13 @@ module link_tx
     table_write          = 1'b0;
     table_index          = next[4:0];
     table_data           = {chosen, next, write_address, chosen_length};
+    table_bc_data        = 1'b0;
+    pick_bc              = 1'b0;
+    frame_bc_select      = frame_bc;
+    bc_pop               = 1'b0;
+    bc_consume           = 1'b0;
+    bc_withdraw          = 1'b0;
+    bc_fct_sent          = 1'b0;
 
     ack_sent     = 1'b0;
     fct_sent     = 1'b0;
@@ -481,6 +633,16 @@ module link_tx
           pick_code  = K_ACK;
           pick_byte1 = expected_seq;
           pick_byte2 = nack_wanted_repeat ? NACK_MARK | NACK_REPEAT : NACK_MARK;
+        end else if (frame_active && abort && frame_bc) begin
+          // a first-time BC frame is withdrawn whole, its message stays queued
+          pick         = ABORT;
+          pick_code    = K_EDF_ABORT;
+          abort_select = 1'b0;
+          frame_active_select = 1'b0;
+          if (!frame_resend) begin
+            write_address_select = frame_start;
+            bc_withdraw          = 1'b1;
+          end
         end else if (frame_active && abort) begin
           // cut a first-time frame to the words issued, or withdraw it
           pick         = ABORT;
@@ -500,7 +662,7 @@ module link_tx
           end
         end else if (control_due && (frame_active ? !control_sent : (!control_sent || !frames_waiting))) begin
           control_sent_select = frame_active || frames_waiting;
-          if (ack_due && !(prefer_fct && fct_ready)) begin
+          if (ack_due && !(prefer_fct && (fct_ready || fct_bc))) begin
             pick       = ACK;
             pick_code  = K_ACK;
             pick_byte1 = expected_seq;
@@ -508,10 +670,20 @@ module link_tx
           end else begin
             pick       = FCT;
             pick_code  = K_FCT;
-            pick_byte1 = {5'd0, fct_vc};
-            pick_byte2 = granted[8*fct_vc +: 8];
-            fct_sent   = 1'b1;
+            pick_byte1 = fct_bc ? 8'h08 : {5'd0, fct_vc};
+            pick_byte2 = fct_bc ? bc_granted : granted[8*fct_vc +: 8];
+            fct_sent    = !fct_bc;
+            bc_fct_sent = fct_bc;
           end
+        end else if (frame_active && frame_bc && !frame_issued[1]) begin
+          pick                 = DATA;
+          pick_first           = !frame_resend;
+          pick_bc              = !frame_resend;
+          pick_address         = frame_address;
+          frame_address_select = frame_address + 11'd1;
+          frame_issued_select  = frame_issued + 7'd1;
+          if (!frame_resend)
+            write_address_select = write_address + 11'd1;
         end else if (frame_active && frame_left != '0) begin
           pick                 = DATA;
           pick_first           = !frame_resend;
@@ -533,12 +705,14 @@ module link_tx
             next_step     = 1'b1;
             replay_select = next + 8'd1;
             replay_step   = 1'b1;
+            bc_pop        = frame_bc;
           end
         end else if (replay != next) begin
           // resend: the table entry is copied, so an ack during the resend cannot disturb it
           pick                 = SDF;
           pick_vc              = replay_entry[28:26];
-          pick_byte1           = {5'd0, replay_entry[28:26]};
+          pick_code            = replay_bc ? K_BC : K_SDF;
+          pick_byte1           = replay_bc ? {replay_entry[28:26], replay_entry[6:2]} : {5'd0, replay_entry[28:26]};
           pick_byte2           = replay;
           frame_active_select  = 1'b1;
           frame_resend_select  = 1'b1;
@@ -546,11 +720,31 @@ module link_tx
           frame_vc_select      = replay_entry[28:26];
           frame_start_select   = replay_entry[17:7];
           frame_issued_select  = '0;
-          frame_left_select    = replay_entry[6:0];
+          frame_left_select    = replay_bc ? 7'd0 : replay_entry[6:0];
+          frame_bc_select      = replay_bc;
           frame_address_select = replay_entry[17:7];
           control_sent_select  = 1'b0;
           replay_select        = replay + 8'd1;
           replay_step          = 1'b1;
+        end else if (bc_start) begin
+          pick                 = SDF;
+          pick_first           = 1'b1;
+          pick_code            = K_BC;
+          pick_byte1           = bc_head[71:64];
+          pick_byte2           = next;
+          bc_consume           = 1'b1;
+          table_write          = 1'b1;
+          table_data           = {bc_head[71:69], next, write_address, bc_head[68:64], 2'd0};
+          table_bc_data        = 1'b1;
+          frame_active_select  = 1'b1;
+          frame_resend_select  = 1'b0;
+          frame_bc_select      = 1'b1;
+          frame_seq_select     = next;
+          frame_start_select   = write_address;
+          frame_issued_select  = '0;
+          frame_left_select    = '0;
+          frame_address_select = write_address;
+          control_sent_select  = 1'b0;
         end else if (new_frame) begin
           pick                 = SDF;
           pick_first           = 1'b1;
@@ -567,6 +761,7 @@ module link_tx
           frame_issued_select  = '0;
           frame_left_select    = chosen_length;
           frame_address_select = write_address;
+          frame_bc_select      = 1'b0;
           control_sent_select  = 1'b0;
         end
       end
@@ -658,6 +853,8 @@ module link_tx
       write_address <= '0;
       frame_active  <= 1'b0;
       frame_resend  <= 1'b0;
+      frame_bc      <= 1'b0;
+      bc_row        <= '0;
       frame_seq     <= '0;
       frame_vc      <= '0;
       frame_start   <= '0;
@@ -699,6 +896,11 @@ module link_tx
       write_address <= write_address_select;
       frame_active  <= frame_active_select;
       frame_resend  <= frame_resend_select;
+      frame_bc      <= frame_bc_select;
+      if (consume)
+        bc_row <= '0;
+      else if (bc_consume && !bc_limit)
+        bc_row <= bc_row + 3'd1;
       frame_seq     <= frame_seq_select;
       frame_vc      <= frame_vc_select;
       frame_start   <= frame_start_select;
@@ -725,21 +927,32 @@ module link_tx
   // fct refresh, one VC every 4 us
   logic [8:0] refresh_timer;
   logic [2:0] refresh_vc;
+  logic       refresh_bc_turn;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       refresh_timer   <= '0;
       refresh_vc      <= '0;
       refresh_pending <= '0;
+      refresh_bc_turn <= 1'b0;
+      bc_refresh_pending <= 1'b0;
     end else begin
       refresh_timer <= refresh_timer == 9'(REFRESH - 1) ? 9'd0 : refresh_timer + 9'd1;
       for (int v = 0; v < 8; v++)
         if (clearing || !running || (fct_sent && fct_vc == 3'(v)))
           refresh_pending[v] <= 1'b0;
-        else if (refresh_timer == 9'(REFRESH - 1) && refresh_vc == 3'(v))
+        else if (refresh_timer == 9'(REFRESH - 1) && refresh_vc == 3'(v) && !refresh_bc_turn)
           refresh_pending[v] <= 1'b1;
-      if (refresh_timer == 9'(REFRESH - 1))
-        refresh_vc <= refresh_vc + 3'd1;
+      // the BC turn follows VC 7 and is skipped while broadcast is disabled
+      if (clearing || !running || bc_fct_sent)
+        bc_refresh_pending <= 1'b0;
+      else if (refresh_timer == 9'(REFRESH - 1) && refresh_bc_turn)
+        bc_refresh_pending <= 1'b1;
+      if (refresh_timer == 9'(REFRESH - 1)) begin
+        refresh_bc_turn <= !refresh_bc_turn && refresh_vc == 3'd7 && bc_enable;
+        if (!refresh_bc_turn)
+          refresh_vc <= refresh_vc + 3'd1;
+      end
     end
 
   // reserved bandwidth, data words per 1,024 cycles
@@ -767,6 +980,8 @@ module link_tx
   logic [10:0] read_address;
   logic [7:0]  read_select;
   logic        read_retry;
+  logic        read_bc;
+  logic [35:0] read_bc_data;
   logic [35:0] retry_data;
   logic [35:0] buffer_word;
   logic [35:0] read_word;
@@ -781,6 +996,8 @@ module link_tx
       read_first   <= 1'b0;
       read_select  <= '0;
       read_retry   <= 1'b0;
+      read_bc      <= 1'b0;
+      read_bc_data <= '0;
       read_vc      <= '0;
       read_code    <= '0;
       read_byte1   <= '0;
@@ -789,8 +1006,11 @@ module link_tx
     end else if (advance) begin
       read_kind    <= pick;
       read_first   <= pick_first;
-      read_select  <= (pick == DATA && pick_first) ? 8'(1) << pick_vc : 8'd0;
+      read_select  <= (pick == DATA && pick_first && !pick_bc) ? 8'(1) << pick_vc : 8'd0;
       read_retry   <= pick == DATA && !pick_first;
+      read_bc      <= pick_bc;
+      read_bc_data <= pick_bc ? {^bc_head_word[31:24], ^bc_head_word[23:16], ^bc_head_word[15:8],
+                                 ^bc_head_word[7:0], bc_head_word} : 36'd0;
       read_vc      <= pick_vc;
       read_code    <= pick_code;
       read_byte1   <= pick_byte1;
@@ -822,12 +1042,13 @@ module link_tx
       buffer_word = buffer_word | ({36{read_select[v]}} & vc_data[v]);
   end
 
-  assign read_word = buffer_word | ({36{read_retry}} & retry_data);
+  assign read_word = buffer_word | ({36{read_retry}} & retry_data) | read_bc_data;
 
   // OUT
   logic        out_valid;
   logic [3:0]  out_kind;
   logic        out_first;
+  logic        out_bc;
   logic        out_new;
   logic [2:0]  out_vc;
   logic [15:0] crc;
@@ -861,6 +1082,7 @@ module link_tx
       out_valid   <= 1'b0;
       out_kind    <= NONE;
       out_first   <= 1'b0;
+      out_bc      <= 1'b0;
       out_new     <= 1'b0;
       out_vc      <= '0;
       out_address <= '0;
@@ -874,6 +1096,7 @@ module link_tx
         out_valid   <= read_kind != NONE;
         out_kind    <= read_kind;
         out_first   <= read_first;
+        out_bc      <= read_bc;
         out_vc      <= read_vc;
         out_address <= read_address;
         out_parity  <= read_word[35:32];
@@ -902,7 +1125,7 @@ module link_tx
   logic        header_bad;
   logic [8:0]  header_words;
 
-  assign out_tracked = out_kind == DATA && out_first;
+  assign out_tracked = out_kind == DATA && out_first && !out_bc;
   assign out_retired = out_tracked && advance;
 
   always_ff @(posedge clk or posedge rst)
@@ -1011,6 +1234,15 @@ module link_tx
   always @(posedge clk or posedge rst)
     if (!rst && in_flight != 8'(next - base))
       $error("link_tx: %0d frames counted in flight, next - base is %0d", in_flight, 8'(next - base));
+  always @(posedge clk or posedge rst)
+    if (!rst && bc_out_valid && !disconnect && bc_held == 4'd8)
+      $error("link_tx: transmit BC queue written while full");
+  always @(posedge clk or posedge rst)
+    if (!rst && advance && pick == EDF && frame_bc && frame_issued != 7'd2)
+      $error("link_tx: BC frame ends after %0d data words", frame_issued);
+  always @(posedge clk or posedge rst)
+    if (!rst && bc_pop && bc_held == '0 && !disconnect)
+      $error("link_tx: BC frame ends with the transmit BC queue empty");
 `endif
 
 endmodule
