@@ -138,7 +138,22 @@ module link_pair (
     .ev_packet_in(a_ev_packet_in),
     .ev_packet_out(a_ev_packet_out),
     .ev_link_reset(a_ev_link_reset),
-    .ev_malformed(a_ev_malformed)
+    .ev_malformed(a_ev_malformed),
+    .bc_enable(1'b0),
+    .bc_out_valid(1'b0),
+    .bc_out_channel(8'd0),
+    .bc_out_data(64'd0),
+    .bc_room_valid(),
+    .bc_room_count(),
+    .bc_in_valid(),
+    .bc_in_channel(),
+    .bc_in_data(),
+    .bc_in_take(1'b0),
+    .bc_last_channel(),
+    .bc_last_data(),
+    .ev_bc_received(),
+    .ev_bc_sent(),
+    .ev_bc_lost()
   );
 
   link_layer b (
@@ -184,7 +199,22 @@ module link_pair (
     .ev_packet_in(b_ev_packet_in),
     .ev_packet_out(b_ev_packet_out),
     .ev_link_reset(b_ev_link_reset),
-    .ev_malformed(b_ev_malformed)
+    .ev_malformed(b_ev_malformed),
+    .bc_enable(1'b0),
+    .bc_out_valid(1'b0),
+    .bc_out_channel(8'd0),
+    .bc_out_data(64'd0),
+    .bc_room_valid(),
+    .bc_room_count(),
+    .bc_in_valid(),
+    .bc_in_channel(),
+    .bc_in_data(),
+    .bc_in_take(1'b0),
+    .bc_last_channel(),
+    .bc_last_data(),
+    .ev_bc_received(),
+    .ev_bc_sent(),
+    .ev_bc_lost()
   );
 
 endmodule

@@ -49,6 +49,21 @@ module nack_mark_rx_tb;
   logic         ev_malformed;
   logic         ev_parity_error;
 
+  logic         disconnect = 1'b0;
+  logic         bc_enable = 1'b0;
+  logic [7:0]   bc_granted;
+  logic         bc_fct_due;
+  logic         bc_fct_sent = 1'b0;
+  logic         rx_fct_bc;
+  logic         bc_in_valid;
+  logic [7:0]   bc_in_channel;
+  logic [63:0]  bc_in_data;
+  logic         bc_in_take = 1'b0;
+  logic [7:0]   bc_last_channel;
+  logic [63:0]  bc_last_data;
+  logic         ev_bc_received;
+  logic [3:0]   bc_lost;
+
   link_rx dut (.*);
 
   string name;

@@ -53,6 +53,8 @@ module nack_repeat_tb;
     .rst              (rst),
     .up               (up),
     .session_clear    (session_clear),
+    .disconnect       (1'b0),
+    .bc_enable        (1'b0),
     .ml_tx_valid      (ml_tx_valid),
     .ml_tx_ready      (ml_tx_ready),
     .ml_tx_data       (ml_tx_data),
@@ -64,6 +66,11 @@ module nack_repeat_tb;
     .room_valid       (room_valid),
     .room_vc          (room_vc),
     .room_count       (room_count),
+    .bc_out_valid     (1'b0),
+    .bc_out_channel   (8'd0),
+    .bc_out_data      (64'd0),
+    .bc_room_valid    (),
+    .bc_room_count    (),
     .expected_seq     (8'd0),
     .ack_due          (1'b0),
     .ack_sent         (ack_sent),
@@ -74,6 +81,9 @@ module nack_repeat_tb;
     .fct_due          (8'd0),
     .fct_sent         (fct_sent),
     .fct_sent_vc      (fct_sent_vc),
+    .bc_granted       (8'd0),
+    .bc_fct_due       (1'b0),
+    .bc_fct_sent      (),
     .rx_ack           (rx_ack),
     .rx_nack          (rx_nack),
     .rx_nack_repeat   (rx_nack_repeat),
@@ -81,6 +91,7 @@ module nack_repeat_tb;
     .rx_fct           (rx_fct),
     .rx_fct_vc        (rx_fct_vc),
     .rx_fct_count     (rx_fct_count),
+    .rx_fct_bc        (1'b0),
     .send_request     (1'b0),
     .request_step     (1'b0),
     .send_answer      (1'b0),
@@ -96,7 +107,9 @@ module nack_repeat_tb;
     .ev_nack_received (ev_nack_received),
     .ev_retry_timeout (ev_retry_timeout),
     .ev_packet_out    (ev_packet_out),
-    .ev_parity_error  (ev_parity_error)
+    .ev_parity_error  (ev_parity_error),
+    .ev_bc_sent       (),
+    .bc_lost          ()
   );
 
   string name;

@@ -98,7 +98,22 @@ module link_pair_tb;
       .ev_packet_in      (events[e][8]),
       .ev_packet_out     (events[e][9]),
       .ev_link_reset     (events[e][10]),
-      .ev_malformed      (events[e][11])
+      .ev_malformed      (events[e][11]),
+      .bc_enable         (1'b0),
+      .bc_out_valid      (1'b0),
+      .bc_out_channel    (8'd0),
+      .bc_out_data       (64'd0),
+      .bc_room_valid     (),
+      .bc_room_count     (),
+      .bc_in_valid       (),
+      .bc_in_channel     (),
+      .bc_in_data        (),
+      .bc_in_take        (1'b0),
+      .bc_last_channel   (),
+      .bc_last_data      (),
+      .ev_bc_received    (),
+      .ev_bc_sent        (),
+      .ev_bc_lost        ()
     );
   end
 
