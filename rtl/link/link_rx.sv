@@ -597,7 +597,7 @@ module link_rx
       end
       if (disconnect) begin
         bc_read_pointer <= bc_write_pointer;
-        bc_lost         <= bc_held;
+        bc_lost         <= bc_held - 4'(bc_in_take && bc_in_valid);
       end else begin
         bc_lost <= '0;
         if (bc_commit)

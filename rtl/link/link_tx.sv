@@ -456,7 +456,7 @@ module link_tx
       bc_room_valid <= bc_pop && bc_held != '0;
       bc_room_count <= 4'd1;
       bc_lost       <= '0;
-      ev_bc_sent    <= bc_pop;
+      ev_bc_sent    <= bc_pop && bc_held != '0;
     end
 
   // BC credits held, kept as for a VC
@@ -506,7 +506,7 @@ module link_tx
       bc_ready <= 1'b0;
     else
       bc_ready <= bc_enable && running && !clearing && !disconnect && bc_credit != '0 && !bc_credit[7] &&
-                  bc_held != 4'(frame_active && frame_bc && !frame_resend);
+                  bc_held > 4'(frame_active && frame_bc && !frame_resend);
 
   // BC FCT, sent before a VC's FCT unless it was the last one sent
   logic bc_fct_yield;
