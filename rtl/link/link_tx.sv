@@ -701,11 +701,11 @@ module link_tx
           pick_first          = !frame_resend;
           frame_active_select = 1'b0;
           if (!frame_resend) begin
+            bc_pop        = frame_bc;
             next_select   = next + 8'd1;
             next_step     = 1'b1;
             replay_select = next + 8'd1;
             replay_step   = 1'b1;
-            bc_pop        = frame_bc;
           end
         end else if (replay != next) begin
           // resend: the table entry is copied, so an ack during the resend cannot disturb it
