@@ -207,7 +207,7 @@ Offset  Name                 Access Reset        Contents
                                                  23:16 messages received modulo 256
 0x07    BC_LAST_LOW          R      0            data bytes 0 to 3 of that message
 0x08    BC_LAST_HIGH         R      0            data bytes 4 to 7 of that message
-0x10    FRAMES_SENT          CW     0            first-time frames
+0x10    FRAMES_SENT          CW     0            first-time frames, BC frames included
 0x11    FRAMES_RESENT        CW     0            frames sent again
 0x12    NACKS_SENT           CW     0
 0x13    NACKS_RECEIVED       CW     0            every NACK received, a repeat taken

@@ -1000,7 +1000,9 @@ and retry timer with data frames. ACK, NACK, go-back-N, the retry timer, a lane
 map switch and LINK_RESET treat a BC frame as a data frame, and a resend sends
 BC and data frames again in the order in which they were first sent. The
 frame table entry of a BC frame marks it as BC and keeps its channel, and the
-retry buffer keeps its two data words.
+retry buffer keeps its two data words. A BC word counts as the SDF of its
+number in the rule for a NACK marked as a repeat, and BC frames are counted
+in FRAMES_SENT and FRAMES_RESENT with the data frames.
 
 Transmitter
 ~~~~~~~~~~~
@@ -1012,7 +1014,7 @@ frame boundary, so it waits at most for the data frame in progress. While a
 data frame is ready to start, at most four first-time BC frames go out in a
 row, so a flood of messages takes at most about a fifth of the line and never
 stops data. The count of BC frames in a row restarts when a first-time data
-frame starts.
+frame starts, and a withdrawn BC frame counts in it.
 
 A first-time BC frame starts only with window space and a BC credit, and its
 BC word consumes the credit. Its data words come from the head of the transmit
@@ -1052,7 +1054,9 @@ a cumulative count of 8 bits, carried in BC FCTs. The FCT refresh takes the
 BC credit in its turn after VC 7, so every class is refreshed once in 36 us.
 The transmitter keeps the BC credits granted and consumed, ignores a BC FCT
 whose count is behind the one held, and gets back the credit of a withdrawn
-BC frame.
+BC frame. When a BC FCT and an FCT of a VC are both due, the BC FCT goes
+first unless the last FCT sent was a BC FCT, so neither class can hold up
+the other.
 
 Broadcast enable
 ~~~~~~~~~~~~~~~~
@@ -1066,7 +1070,9 @@ clear on a port whose partner runs version 1.0, and such a port neither sends
 nor grants anything of broadcast. Because a BC frame needs a BC credit, a port
 never sends one to a partner whose enable is clear.
 
-The receiver accepts BC frames and BC FCTs whatever its own enable, so that
+The enable is copied into the link layer like its other settings and acts
+two clk_core cycles after the register changes. The receiver accepts BC
+frames and BC FCTs whatever its own enable, so that
 clearing the enable while the link is up never turns frames already granted
 into errors. Resends of BC frames also go out whatever the enable. The
 crossbar sends messages to a port only while its enable is set.
@@ -1091,7 +1097,8 @@ A message moves in one transfer, in the cycle in which every target either
 has room or is to be dropped. A target with room takes its copy. A target
 without room is waited for, unless it has no active lane or has had no room
 for longer than the broadcast stall time (BC_STALL_TIME, in clk_core cycles),
-and then its copy is dropped, counted in the target's BC_DROPPED and traced.
+counted from the first cycle in which the crossbar sees no room for it,
+whether a message waits or not, and then its copy is dropped, counted in the target's BC_DROPPED and traced.
 A port that is not a target, because it is disconnected, has broadcast
 disabled or is quiesced, loses its copy too, counted in its BC_DROPPED but not
 traced. A port thus never holds up broadcast between the others for longer
@@ -1109,7 +1116,9 @@ Resets and clears
 While a port is disconnected, both its BC queues are empty. The messages held
 when the disconnection starts, and copies that reach the link layer while it
 lasts, are dropped, counted in the port's BC_DROPPED, and their room goes back
-to the crossbar. A port reset disconnects the port first, so it clears the
+to the crossbar. The count follows the start of the disconnection by at
+least two cycles, and a message that the crossbar takes from the receive BC
+queue in the first cycle of the disconnection is delivered, not dropped. A port reset disconnects the port first, so it clears the
 queues in the same way, and the crossbar sets the port's room back to 8 while
 the port is quiesced. A link state clear requested by the partner alone keeps
 both queues, as complete packets are kept. BC frames that were sent and not
@@ -1314,7 +1323,8 @@ bc_in_valid             out   level: the receive BC queue holds a message, shown
 bc_in_channel[7:0]      out
 bc_in_data[63:0]        out
 bc_in_take              in    strobe: remove the head of the receive BC queue; only while
-                              bc_in_valid
+                              bc_in_valid, which must not depend on bc_in_take in the
+                              same cycle
 bc_last_channel[7:0]    out   message committed with ev_bc_received, held until the next
 bc_last_data[63:0]      out
 counters                out   strobes named in the interface reference, ev_bc_received
@@ -1340,7 +1350,8 @@ clk, rst                in    clk_core, rst_core
 port_connected[2:0]     in    output port is up
 port_lanes_up[2:0]      in    output port has an active lane
 quiesce_req[2:0]        in    level: stop new grants to and from the port
-quiesced[2:0]           out   level: no transfer to or from the port in progress
+quiesced[2:0]           out   level: no transfer to or from the port in progress, and no
+                              broadcast copy on its way to the port's link layer
 rt_write                in    strobe: write the routing table entry rt_address
 rt_address[7:0]         in
 rt_wdata[5:0]           in    valid in bit 5, output port in 4:3, output VC in 2:0
@@ -1352,7 +1363,8 @@ bc_stall_time[15:0]     in    cycles without room after which a target's copy is
 host_bc_valid           in    level: the host's message below waits to be sent
 host_bc_channel[7:0]    in
 host_bc_data[63:0]      in
-host_bc_take            out   strobe: the host's message has been taken
+host_bc_take            out   strobe: the host's message has been taken; host_bc_valid
+                              falls or shows the next message in the next cycle
 ev_bc_drop[2:0]         out   strobe per output: one copy dropped, for any reason
 ev_bc_drop_trace[2:0]   out   strobe per output, with ev_bc_drop: the copy was dropped
                               for no active lane or the stall time, and is traced
