@@ -103,11 +103,30 @@ message-runs: tool
 # studied, not proposed: an EDF_ABORT also ends the outstanding NACK
 	-$(RUN) msg_hit_on_sdf_no_timer_abort_end $(MSG) "fail:liveness property \"traffic drains\" violated" ROUNDS=true FAULTS=1 TRAFFIC=1 RETRY_TIMER=false RESEND_HIT_SDF=true CORRUPT_RESEND=1 ALIGN_LOSSES=1 OUTSTANDING_ENDS_AT_ABORT=true
 
+# broadcast: two messages and one data frame from end 0, BC frames sharing numbers, window and retry
+	-$(RUN) msg_bc $(MSG) pass TRAFFIC=4 BC=2 FAULTS=1
+	-$(RUN) msg_bc_two_faults $(MSG) pass TRAFFIC=4 BC=2 FAULTS=2
+	-$(RUN) msg_bc_queue_two $(MSG) pass TRAFFIC=4 BC=2 BC_QUEUE=2 FAULTS=1
+	-$(RUN) msg_bc_rounds $(MSG) pass TRAFFIC=4 BC=2 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1
+	-$(RUN) msg_bc_fault_cut $(MSG) "fail:BC message lost, duplicated or reordered" TRAFFIC=4 BC=2 FAULTS=1 FAULT=16
+	-$(RUN) msg_bc_fault_credit_kept $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=4 BC=2 FAULTS=1 FAULT=17
+	-$(RUN) msg_bc_fault_cut_accepted $(MSG) "fail:BC message committed with other than two data words" TRAFFIC=4 BC=2 FAULTS=1 FAULT=18
+	-$(RUN) msg_bc_fault_no_credit $(MSG) "fail:invariant \"BC credit never over-consumed\" failed" TRAFFIC=4 BC=2 FAULTS=1 FAULT=19
+	-$(RUN) msg_bc_fault_no_refresh $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=4 BC=2 FAULTS=1 FAULT=20
+
 pipeline-runs: tool
 	-$(RUN) pipe $(PIPE) pass
 	-$(RUN) pipe_next_at_read $(PIPE) "fail:invariant \"every frame in the window has its table entry\" failed" NEXT_AT_SELECT=0
 	-$(RUN) pipe_fault_cut_at_read $(PIPE) "fail:replay read of a word never written" FAULT=1
 	-$(RUN) pipe_fault_replay_ptr $(PIPE) "fail:invariant \"window never exceeded\" failed" FAULT=2
+
+# broadcast: two messages beside one data frame of two words
+	-$(RUN) pipe_bc $(PIPE) pass TRAFFIC=1 BC=2
+	-$(RUN) pipe_bc_two_credits $(PIPE) pass TRAFFIC=1 BC=2 BC_CAP=2
+	-$(RUN) pipe_bc_fault_cut $(PIPE) "fail:BC frame sent with other than two data words" TRAFFIC=1 BC=2 FAULT=3
+	-$(RUN) pipe_bc_fault_credit_kept $(PIPE) "fail:liveness property \"every word delivered\" violated" TRAFFIC=1 BC=2 FAULT=4
+	-$(RUN) pipe_bc_fault_head_at_read $(PIPE) "fail:BC message lost or sent twice" TRAFFIC=1 BC=2 BC_CAP=2 FAULT=5
+	-$(RUN) pipe_bc_fault_write_address_kept $(PIPE) "fail:invariant \"frame table length equals the words held for it\" failed" TRAFFIC=1 BC=2 FAULT=6
 
 check:
 	@echo

@@ -19,8 +19,13 @@ const
   REPEAT_ANY_TIME: false;
 
   -- packets (words each): 0 end 0 sends (1, 2) on VC 0 and (1) on VC 1, 1 end 0 sends (1, 2) on VC 0,
-  -- 2 end 0 sends (2) and end 1 sends (1), both on VC 0, 3 end 0 sends (1) on each VC
+  -- 2 end 0 sends (2) and end 1 sends (1), both on VC 0, 3 end 0 sends (1) on each VC,
+  -- 4 end 0 sends (1) on VC 0
   TRAFFIC: 0;
+
+  -- broadcast messages that end 0 sends, of two data words each, and the size of the receive BC queue
+  BC: 0;
+  BC_QUEUE: 1;
 
   -- the EDF's CRC covers the SDF (VC and sequence number) as well as the data words
   CRC_COVERS_SDF: true;
@@ -75,7 +80,10 @@ const
   -- 11 a NACK due for another reason keeps the mark of the report,
   -- 12 the outstanding NACK ends at an SDF numbered E + 1 instead of E,
   -- 13 the NACK sent again is marked, 14 the hold-off lasts until the outstanding NACK ends,
-  -- 15 the hold-off starts at the NACK sent again and ends at the next SDF, EDF or EDF_ABORT
+  -- 15 the hold-off starts at the NACK sent again and ends at the next SDF, EDF or EDF_ABORT,
+  -- 16 a BC frame is cut on abort as a data frame is, 17 withdrawal keeps the BC credit consumed,
+  -- 18 as 16, and the receiver commits a BC frame of any length, 19 a BC frame starts without
+  -- a BC credit, 20 no BC FCT refresh
   FAULT: 0;
 
 type
@@ -90,13 +98,15 @@ type
   epoch_t: 0..EPOCH_MOD-1;
   step_t: enum { S0, S1, DONE };
   peer_t: enum { UNKNOWN, P0, P1 };
-  kind_t: enum { SDF, DATA, EDF, ABORT, ACK, NACK, FCT, LR, ERR, ALIGN };
+  kind_t: enum { SDF, BCW, DATA, EDF, ABORT, ACK, NACK, FCT, LR, ERR, ALIGN };
   rxkind_t: enum { RX_NEW, RX_DUP, RX_DROP };
   choice_t: enum { C_NONE, C_ALIGN, C_LR_REQ, C_LR_ANS, C_NACK, C_ABORT, C_CTL, C_DATA, C_EDF, C_REPLAY,
-                   C_NEW };
+                   C_NEW_BC, C_NEW };
+  bcn_t: 0..BC;
 
   word_t: record
     kind: kind_t;
+    bc: boolean;
     vc: vc_t;
     seq: seq_t;
     pos: pos_t;
@@ -117,6 +127,7 @@ type
   end;
 
   entry_t: record
+    bc: boolean;
     vc: vc_t;
     first: pos_t;
     len: len_t;
@@ -144,6 +155,7 @@ type
     ft: array [0..W-1] of entry_t;
     tx_in: boolean;
     tx_replay: boolean;
+    tx_bc: boolean;
     tx_abort: boolean;
     tx_upset: boolean;
     tx_seq: seq_t;
@@ -157,10 +169,16 @@ type
     rd: array [vc_t] of pos_t;
     rr: vc_t;
 
+    -- transmit BC queue: bc_rd is the message at its head; BC credits as a ninth class
+    bc_rd: bcn_t;
+    bc_granted_seen: cred_t;
+    bc_consumed: cred_t;
+
     expected: seq_t;
     waiting: boolean;
     rx_in: boolean;
     rx_kind: rxkind_t;
+    rx_bc: boolean;
     rx_vc: vc_t;
     rx_seq: seq_t;
     rx_first: pos_t;
@@ -176,6 +194,12 @@ type
     granted: array [vc_t] of cred_t;
     committed: array [vc_t] of cred_t;
     rxbuf: array [vc_t] of rxbuf_t;
+    bc_granted: cred_t;
+    bc_committed: cred_t;
+    bc_fct_due: boolean;
+    bc_held: 0..BC_QUEUE;
+    -- checker only: the next message that the receive BC queue must commit
+    bc_commit_next: bcn_t;
 
     -- multi-lane layer
     tx_epoch: epoch_t;
@@ -213,6 +237,10 @@ var
 
 function npkt(e: end_t; v: vc_t): pkt_t;
 begin
+  if TRAFFIC = 4 then
+    if e = 0 & v = 0 then return 1; end;
+    return 0;
+  end;
   if e = 0 & v = 0 & TRAFFIC < 2 then return 2; end;
   if e = 0 & TRAFFIC = 3 then return 1; end;
   if e = 0 & v = 1 & TRAFFIC = 0 then return 1; end;
@@ -255,6 +283,12 @@ begin
   if npkt(1 - e, v) = 0 then return 0; end;
   if v = 0 then return 4; end;
   return 2;
+end;
+
+function nbc(e: end_t): bcn_t;
+begin
+  if e = 0 then return BC; end;
+  return 0;
 end;
 
 -- sequence and credit arithmetic
@@ -348,7 +382,9 @@ function fct_in_flight(e: end_t; v: vc_t): boolean;
 begin
   for i := 0 to CH - 1 do
     if i < chan[e].n & chan[e].w[i].kind = FCT then
-      if chan[e].w[i].vc = v then return true; end;
+      if isundefined(chan[e].w[i].bc) then
+        if chan[e].w[i].vc = v then return true; end;
+      end;
     end;
   end;
   return false;
@@ -369,6 +405,25 @@ begin
   return d >= 1 & d <= CRED_MOD / 2;
 end;
 
+function bc_fct_in_flight(e: end_t): boolean;
+begin
+  for i := 0 to CH - 1 do
+    if i < chan[e].n & chan[e].w[i].kind = FCT then
+      if !isundefined(chan[e].w[i].bc) then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function bc_eligible(e: end_t): boolean;
+var d: cred_t;
+begin
+  d := cdiff(node[e].bc_granted_seen, node[e].bc_consumed);
+  return is_up(e) & !node[e].tx_in & node[e].replay = node[e].next
+       & dist(node[e].base, node[e].next) < W
+       & (d >= 1 & d <= CRED_MOD / 2 | FAULT = 19) & node[e].bc_rd < nbc(e);
+end;
+
 function eligible(e: end_t; v: vc_t): boolean;
 begin
   return is_up(e) & !node[e].tx_in & node[e].replay = node[e].next
@@ -379,6 +434,7 @@ end;
 function frames_waiting(e: end_t): boolean;
 begin
   if node[e].tx_in | node[e].replay != node[e].next then return true; end;
+  if bc_eligible(e) then return true; end;
   for v: vc_t do
     if eligible(e, v) then return true; end;
   end;
@@ -387,7 +443,7 @@ end;
 
 function ctl_due(e: end_t): boolean;
 begin
-  if node[e].ack_due then return true; end;
+  if node[e].ack_due | node[e].bc_fct_due then return true; end;
   for v: vc_t do
     if node[e].fct_due[v] then return true; end;
   end;
@@ -409,6 +465,7 @@ begin
       return C_EDF;
     end;
     if n.replay != n.next then return C_REPLAY; end;
+    if bc_eligible(e) then return C_NEW_BC; end;
     for v: vc_t do
       if eligible(e, v) then return C_NEW; end;
     end;
@@ -459,6 +516,7 @@ begin
     n.tx_abort := false;
     n.tx_upset := false;
     undefine n.tx_replay;
+    undefine n.tx_bc;
     undefine n.tx_seq;
     undefine n.tx_vc;
     undefine n.tx_first;
@@ -497,11 +555,24 @@ begin
   end;
 end;
 
+procedure issue_bc_credits(e: end_t);
+begin
+  alias n: node[e] do
+    if nbc(1 - e) > 0 then
+      while n.bc_held + cdiff(n.bc_granted, n.bc_committed) < BC_QUEUE do
+        n.bc_granted := (n.bc_granted + 1) % CRED_MOD;
+        n.bc_fct_due := true;
+      end;
+    end;
+  end;
+end;
+
 procedure drop_frame(e: end_t);
 begin
   alias n: node[e] do
     n.rx_in := false;
     undefine n.rx_kind;
+    undefine n.rx_bc;
     undefine n.rx_vc;
     undefine n.rx_seq;
     undefine n.rx_first;
@@ -522,6 +593,25 @@ begin
       n.waiting := true;
       if FAULT != 11 then n.nack_repeat := false; end;
     end;
+  end;
+end;
+
+procedure commit_bc(e: end_t);
+begin
+  alias n: node[e] do
+    assert cdiff(n.bc_granted, n.bc_committed) >= 1 "BC frame committed without BC credit";
+    assert n.bc_held < BC_QUEUE "receive BC queue overflow";
+    assert !n.rx_upset "upset retry word committed";
+    assert n.rx_cnt = 2 "BC message committed with other than two data words";
+    assert n.rx_first = 2 * n.bc_commit_next "BC message lost, duplicated or reordered";
+    n.bc_commit_next := n.bc_commit_next + 1;
+    n.bc_held := n.bc_held + 1;
+    n.bc_committed := (n.bc_committed + 1) % CRED_MOD;
+    n.expected := (n.expected + 1) % SEQ_MOD;
+    n.waiting := false;
+    end_hold(e);
+    n.ack_due := true;
+    issue_bc_credits(e);
   end;
 end;
 
@@ -604,6 +694,12 @@ begin
       n.committed[v] := 0;
       issue_credits(e, v);
     end;
+    n.bc_granted_seen := 0;
+    n.bc_consumed := 0;
+    n.bc_fct_due := false;
+    n.bc_granted := 0;
+    n.bc_committed := 0;
+    issue_bc_credits(e);
   end;
 end;
 
@@ -754,17 +850,26 @@ begin
       if ROUNDS then n.nack_dropped := false; end;
 
     case FCT:
-      d := cdiff(w.count, n.granted_seen[w.vc]);
-      if d > CRED_MOD / 2 then
-        error "FCT older than granted_seen";
+      if !isundefined(w.bc) then
+        d := cdiff(w.count, n.bc_granted_seen);
+        if d > CRED_MOD / 2 then
+          error "BC FCT older than the count held";
+        end;
+        n.bc_granted_seen := w.count;
+      else
+        d := cdiff(w.count, n.granted_seen[w.vc]);
+        if d > CRED_MOD / 2 then
+          error "FCT older than granted_seen";
+        end;
+        n.granted_seen[w.vc] := w.count;
       end;
-      n.granted_seen[w.vc] := w.count;
 
-    case SDF:
+    case SDF, BCW:
       outstanding := n.waiting;
       if FAULT = 15 then end_hold(e); end;
       if n.rx_in then nack_once(e); end;
       n.rx_in := true;
+      n.rx_bc := w.kind = BCW;
       n.rx_vc := w.vc;
       n.rx_seq := w.seq;
       n.rx_cnt := 0;
@@ -783,6 +888,9 @@ begin
       cover "duplicate frame arrives" d >= 1 & d <= W;
       if d = 0 then
         n.rx_kind := RX_NEW;
+        if w.kind = BCW & cdiff(n.bc_granted, n.bc_committed) = 0 then
+          error "BC word numbered E without a BC credit outstanding";
+        end;
       elsif d <= W & FAULT != 1 then
         n.rx_kind := RX_DUP;
         n.ack_due := true;
@@ -811,6 +919,7 @@ begin
           if CRC_COVERS_SDF & w.vc != n.rx_vc | !CRC_COVERS_SDF & w.vc != n.rx_data_vc then
             n.rx_bad := true;
           end;
+          if BC > 0 & w.bc != n.rx_bc then n.rx_bad := true; end;
           n.rx_upset := n.rx_upset | w.upset;
           n.rx_cnt := n.rx_cnt + 1;
         end;
@@ -821,7 +930,17 @@ begin
       if !n.rx_in then
         nack_once(e);
       elsif n.rx_kind = RX_NEW then
-        if !n.rx_bad & n.rx_cnt = w.len & n.rx_cnt > 0 & n.rx_first = w.pos & n.rx_upset = w.upset
+        if n.rx_bc then
+          -- framing: a BC frame has exactly two data words
+          if !n.rx_bad & n.rx_cnt = w.len & (n.rx_cnt = 2 | FAULT = 18 & n.rx_cnt > 0)
+             & n.rx_first = w.pos & n.rx_upset = w.upset & w.bc & n.rx_seq = w.seq then
+            commit_bc(e);
+            drop_frame(e);
+          else
+            nack_once(e);
+          end;
+        elsif !n.rx_bad & n.rx_cnt = w.len & n.rx_cnt > 0 & n.rx_first = w.pos & n.rx_upset = w.upset
+           & (BC = 0 | !w.bc)
            & (CRC_COVERS_SDF & n.rx_vc = w.vc & n.rx_seq = w.seq | !CRC_COVERS_SDF & n.rx_data_vc = w.vc) then
           commit(e);
           drop_frame(e);
@@ -901,6 +1020,9 @@ begin
     node[e].nack_hold := false;
     node[e].hold_ahead := 0;
     node[e].hold_behind := 0;
+    node[e].bc_rd := 0;
+    node[e].bc_held := 0;
+    node[e].bc_commit_next := 0;
     for v: vc_t do
       node[e].rd[v] := 0;
       node[e].rxbuf[v].n := 0;
@@ -963,7 +1085,17 @@ ruleset e: end_t do
 
       case C_ABORT:
         w := mkword(ABORT);
-        if !n.tx_replay then
+
+        -- a first-time BC frame is withdrawn whole; its message stays at the head of the queue
+        if !n.tx_replay & n.tx_bc & FAULT != 16 & FAULT != 18 then
+          if FAULT != 17 then
+            n.bc_consumed := cdiff(n.bc_consumed, 1);
+          end;
+          undefine n.ft[n.next % W];
+        elsif !n.tx_replay & n.tx_bc & n.tx_sent = 0 then
+          n.bc_consumed := cdiff(n.bc_consumed, 1);
+          undefine n.ft[n.next % W];
+        elsif !n.tx_replay then
           if n.tx_sent > 0 then
             n.ft[n.next % W].len := n.tx_sent;
             n.next := (n.next + 1) % SEQ_MOD;
@@ -980,6 +1112,11 @@ ruleset e: end_t do
           w := mkword(ACK);
           w.seq := n.expected;
           n.ack_due := false;
+        elsif n.bc_fct_due then
+          w := mkword(FCT);
+          w.bc := true;
+          w.count := n.bc_granted;
+          n.bc_fct_due := false;
         else
           w := mkword(FCT);
           for v: vc_t do
@@ -994,6 +1131,7 @@ ruleset e: end_t do
 
       case C_DATA:
         w := mkword(DATA);
+        if BC > 0 then w.bc := n.tx_bc; end;
         w.vc := n.tx_vc;
         w.pos := n.tx_first + n.tx_sent;
         if n.tx_replay then
@@ -1001,7 +1139,7 @@ ruleset e: end_t do
         else
           assert n.tx_seq = n.next "first-time frame not numbered next";
           n.ft[n.next % W].upset[n.tx_sent] := false;
-          n.rd[n.tx_vc] := n.rd[n.tx_vc] + 1;
+          if !n.tx_bc then n.rd[n.tx_vc] := n.rd[n.tx_vc] + 1; end;
           w.upset := false;
         end;
         n.tx_upset := n.tx_upset | w.upset;
@@ -1009,6 +1147,7 @@ ruleset e: end_t do
 
       case C_EDF:
         w := mkword(EDF);
+        if BC > 0 then w.bc := n.tx_bc; end;
         w.vc := n.tx_vc;
         w.seq := n.tx_seq;
         w.pos := n.tx_first;
@@ -1018,17 +1157,19 @@ ruleset e: end_t do
           assert n.replay = n.next "resend pending at the EDF of a first-time frame";
           n.next := (n.next + 1) % SEQ_MOD;
           n.replay := n.next;
+          if n.tx_bc then n.bc_rd := n.bc_rd + 1; end;
         end;
         end_frame(e);
 
       case C_REPLAY:
         s := n.replay;
         assert in_window(e, s) "replay outside the window";
-        w := mkword(SDF);
+        if n.ft[s % W].bc then w := mkword(BCW); else w := mkword(SDF); end;
         w.vc := n.ft[s % W].vc;
         w.seq := s;
         n.tx_in := true;
         n.tx_replay := true;
+        n.tx_bc := n.ft[s % W].bc;
         n.tx_abort := false;
         n.tx_upset := false;
         n.tx_seq := s;
@@ -1040,6 +1181,28 @@ ruleset e: end_t do
         n.ctl_sent := false;
         if ROUNDS then n.ft[s % W].picked := true; end;
 
+      case C_NEW_BC:
+        n.bc_consumed := (n.bc_consumed + 1) % CRED_MOD;
+        n.ft[n.next % W].bc := true;
+        n.ft[n.next % W].vc := 0;
+        n.ft[n.next % W].first := 2 * n.bc_rd;
+        n.ft[n.next % W].len := 2;
+        if ROUNDS then n.ft[n.next % W].picked := true; end;
+        n.tx_in := true;
+        n.tx_replay := false;
+        n.tx_bc := true;
+        n.tx_abort := false;
+        n.tx_upset := false;
+        n.tx_seq := n.next;
+        n.tx_vc := 0;
+        n.tx_first := 2 * n.bc_rd;
+        n.tx_len := 2;
+        n.tx_sent := 0;
+        n.ctl_sent := false;
+        w := mkword(BCW);
+        w.vc := 0;
+        w.seq := n.next;
+
       case C_NEW:
         v := n.rr;
         if !eligible(e, v) then v := (v + 1) % VCS; end;
@@ -1050,12 +1213,14 @@ ruleset e: end_t do
         end;
         n.rr := (v + 1) % VCS;
         n.consumed[v] := (n.consumed[v] + 1) % CRED_MOD;
+        n.ft[n.next % W].bc := false;
         n.ft[n.next % W].vc := v;
         n.ft[n.next % W].first := n.rd[v];
         n.ft[n.next % W].len := len;
         if ROUNDS then n.ft[n.next % W].picked := true; end;
         n.tx_in := true;
         n.tx_replay := false;
+        n.tx_bc := false;
         n.tx_abort := false;
         n.tx_upset := false;
         n.tx_seq := n.next;
@@ -1196,6 +1361,14 @@ ruleset e: end_t do
     end;
   end;
 
+  rule "BC FCT refresh"
+    BC > 0 & FAULT != 20 & is_up(e) & !node[e].bc_fct_due & node[1 - e].bc_granted_seen != node[e].bc_granted
+    & !bc_fct_in_flight(e)
+  ==>
+  begin
+    node[e].bc_fct_due := true;
+  end;
+
 -- resets
 
   rule "reset"
@@ -1241,6 +1414,14 @@ ruleset e: end_t do
     end;
   end;
 
+  rule "deliver BC message"
+    node[e].bc_held > 0
+  ==>
+  begin
+    node[e].bc_held := node[e].bc_held - 1;
+    issue_bc_credits(e);
+  end;
+
 -- stored-word upset, only in the upset variants
 
   ruleset i: 0..W-1; j: 0..FMAX-1 do
@@ -1279,6 +1460,7 @@ function all_done(): boolean;
 begin
   for e: end_t do
     if !is_up(e) | node[e].tx_in | node[e].base != node[e].next then return false; end;
+    if node[e].bc_rd != nbc(e) | node[1 - e].bc_held != 0 then return false; end;
     for v: vc_t do
       if node[e].rd[v] != total(e, v) | node[1 - e].rxbuf[v].n != 0 then return false; end;
     end;
@@ -1296,6 +1478,19 @@ invariant "credit never over-consumed"
   forall e: end_t do forall v: vc_t do
     cdiff(node[e].granted_seen[v], node[e].consumed[v]) <= rxcap(1 - e, v) / FMAX
   end end;
+
+invariant "BC credit never over-consumed"
+  forall e: end_t do
+    cdiff(node[e].bc_granted_seen, node[e].bc_consumed) <= BC_QUEUE
+  end;
+
+invariant "receive BC queue room reserved for every BC credit"
+  forall e: end_t do
+    node[e].bc_held + cdiff(node[e].bc_granted, node[e].bc_committed) <= BC_QUEUE
+  end;
+
+invariant "every BC message committed once"
+  RESETS > 0 | !all_done() | forall e: end_t do node[1 - e].bc_commit_next = nbc(e) end;
 
 invariant "RX VC space reserved for every credit"
   forall e: end_t do forall v: vc_t do
@@ -1385,5 +1580,15 @@ cover "ACK or FCT held back until the next frame"
   exists e: end_t do
     is_up(e) & ctl_due(e) & node[e].ctl_sent & frames_waiting(e)
   end;
+
+cover "first-time BC frame withdrawn after a data word"
+  BC = 0 | FAULTS = 0 |
+  exists e: end_t do
+    node[e].tx_in & node[e].tx_abort & !node[e].tx_replay & node[e].tx_bc & node[e].tx_sent > 0
+  end;
+
+cover "BC frame resent"
+  BC = 0 | FAULTS = 0 |
+  exists e: end_t do node[e].tx_in & node[e].tx_replay & node[e].tx_bc end;
 
 liveness "traffic drains" all_done();

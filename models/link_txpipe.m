@@ -11,7 +11,17 @@ const
   -- stage that owns next: 0 READ (at EDF or ABORT), 1 SELECT (at SDF, undone on an empty abort)
   NEXT_AT_SELECT: 1;
 
-  -- planted fault: 0 none, 1 abort cuts the frame length at READ, 2 ACK leaves replay_seq behind base
+  -- data packets: 0 (1, 2) words on VC 0 and (1) on VC 1, 1 (2) words on VC 0 alone
+  TRAFFIC: 0;
+
+  -- broadcast messages of two data words each, BC credits the partner's receive BC queue holds
+  BC: 0;
+  BC_CAP: 1;
+
+  -- planted fault: 0 none, 1 abort cuts the frame length at READ, 2 ACK leaves replay_seq behind base,
+  -- 3 a BC frame is cut on abort as a data frame is, 4 withdrawal keeps the BC credit consumed,
+  -- 5 the message leaves the transmit BC queue at READ of the EDF, 6 withdrawal keeps the retry
+  -- write address
   FAULT: 0;
 
 type
@@ -24,6 +34,7 @@ type
   kind_t: enum { IDLE, SDF, DATA, EDF, ABORT, CTL, NACK };
 
   data_t: record
+    bc: boolean;
     vc: vc_t;
     pos: pos_t;
   end;
@@ -32,6 +43,7 @@ type
   slot_t: record
     kind: kind_t;
     replay: boolean;
+    bc: boolean;
     vc: vc_t;
     seq: seq_t;
     len: len_t;
@@ -42,6 +54,7 @@ type
   end;
 
   entry_t: record
+    bc: boolean;
     vc: vc_t;
     seq: seq_t;
     start: addr_t;
@@ -67,9 +80,16 @@ var
   nack_due: boolean;
   ctl_due: boolean;
 
+  -- transmit BC queue: messages below bc_avail were written, bc_head is the message at the head
+  bc_avail: 0..BC;
+  bc_head: 0..BC;
+  bc_granted_seen: cred_t;
+  bc_consumed: cred_t;
+
   -- SELECT context
   sel_in: boolean;
   sel_replay: boolean;
+  sel_bc: boolean;
   sel_vc: vc_t;
   sel_seq: seq_t;
   sel_len: len_t;
@@ -98,23 +118,36 @@ var
   p_cnt: len_t;
   p_first: data_t;
   p_bad: boolean;
+  p_bc: boolean;
+  bc_granted: cred_t;
+  bc_committed: cred_t;
+  bc_delivered: 0..BC;
 
 -- traffic
 
 function npkt(v: vc_t): 0..PMAX;
 begin
+  if TRAFFIC = 1 then
+    if v = 0 then return 1; end;
+    return 0;
+  end;
   if v = 0 then return 2; end;
   return 1;
 end;
 
 function plen(v: vc_t; p: 0..PMAX): len_t;
 begin
+  if TRAFFIC = 1 then return 2; end;
   if v = 0 & p = 1 then return 2; end;
   return 1;
 end;
 
 function total(v: vc_t): pos_t;
 begin
+  if TRAFFIC = 1 then
+    if v = 0 then return 2; end;
+    return 0;
+  end;
   if v = 0 then return 3; end;
   return 1;
 end;
@@ -170,9 +203,17 @@ begin
   return window_open() & has_credit(v) & avail[v] > rd[v];
 end;
 
+function bc_eligible(): boolean;
+var d: cred_t;
+begin
+  d := cdiff(bc_granted_seen, bc_consumed);
+  return window_open() & d >= 1 & d <= CRED_MOD / 2 & bc_avail > bc_head;
+end;
+
 function frames_waiting(): boolean;
 begin
   if replay_seq != next then return true; end;
+  if bc_eligible() then return true; end;
   for v: vc_t do
     if eligible(v) then return true; end;
   end;
@@ -198,17 +239,28 @@ begin
     elsif abort_req then
       sel.kind := ABORT;
       sel.replay := sel_replay;
+      sel.bc := sel_bc;
       sel.vc := sel_vc;
       sel.seq := sel_seq;
-      if !sel_replay & sel_cnt = 0 & NEXT_AT_SELECT = 1 then
+
+      -- a first-time BC frame is withdrawn whole, whatever it has issued
+      if !sel_replay & sel_bc & FAULT != 3 then
         next := sel_seq;
+      else
+        if !sel_replay & sel_cnt = 0 & NEXT_AT_SELECT = 1 then
+          next := sel_seq;
+        end;
+        if !sel_replay & sel_cnt > 0 & FAULT != 1 then
+          ft[sel_seq % W].len := sel_cnt;
+        end;
       end;
-      if !sel_replay & sel_cnt > 0 & FAULT != 1 then
-        ft[sel_seq % W].len := sel_cnt;
-      end;
-      cover "first-time frame aborted after a word" !sel_replay & sel_cnt > 0;
-      cover "first-time frame rolled back" !sel_replay & sel_cnt = 0;
+      cover "first-time frame aborted after a word" !sel_replay & !sel_bc & sel_cnt > 0;
+      cover "first-time frame rolled back" !sel_replay & !sel_bc & sel_cnt = 0;
       cover "replay aborted" sel_replay;
+      cover "BC frame withdrawn after its BC word" BC = 0 | !sel_replay & sel_bc & sel_cnt = 0;
+      cover "BC frame withdrawn after one data word" BC = 0 | !sel_replay & sel_bc & sel_cnt = 1;
+      cover "BC frame withdrawn after two data words" BC = 0 | !sel_replay & sel_bc & sel_cnt = 2;
+      cover "BC frame withdrawn after a control word inside it" BC = 0 | !sel_replay & sel_bc & ctl_sent;
       sel_in := false;
       abort_req := false;
     elsif ctl_due & !ctl_sent then
@@ -218,6 +270,7 @@ begin
     elsif sel_cnt < sel_len then
       sel.kind := DATA;
       sel.replay := sel_replay;
+      sel.bc := sel_bc;
       sel.vc := sel_vc;
       sel.seq := sel_seq;
       if sel_replay then
@@ -229,9 +282,15 @@ begin
     else
       sel.kind := EDF;
       sel.replay := sel_replay;
+      sel.bc := sel_bc;
       sel.vc := sel_vc;
       sel.seq := sel_seq;
       sel_in := false;
+
+      -- the message leaves the queue as its EDF is selected
+      if !sel_replay & sel_bc & FAULT != 5 then
+        bc_head := bc_head + 1;
+      end;
     end;
   else
     if nack_due then
@@ -247,11 +306,13 @@ begin
       assert !isundefined(ft[s % W].seq) & ft[s % W].seq = s "replay of a frame table entry not written";
       sel.kind := SDF;
       sel.replay := true;
+      sel.bc := ft[s % W].bc;
       sel.vc := ft[s % W].vc;
       sel.seq := s;
       sel.len := ft[s % W].len;
       sel_in := true;
       sel_replay := true;
+      sel_bc := ft[s % W].bc;
       sel_vc := ft[s % W].vc;
       sel_seq := s;
       sel_len := ft[s % W].len;
@@ -261,6 +322,27 @@ begin
       replay_seq := (s + 1) % SEQ_MOD;
       ctl_sent := false;
       cover "replay of a frame cut by an abort" ft[s % W].len < FMAX & ft[s % W].first + FMAX <= total(ft[s % W].vc);
+    elsif bc_eligible() then
+      bc_consumed := (bc_consumed + 1) % CRED_MOD;
+      sel.kind := SDF;
+      sel.replay := false;
+      sel.bc := true;
+      sel.vc := 0;
+      sel.seq := next;
+      sel.len := 2;
+      sel.pos := bc_head * 2;
+      sel_in := true;
+      sel_replay := false;
+      sel_bc := true;
+      sel_vc := 0;
+      sel_seq := next;
+      sel_len := 2;
+      sel_cnt := 0;
+      sel_pos := bc_head * 2;
+      undefine sel_start;
+      next := (next + 1) % SEQ_MOD;
+      replay_seq := next;
+      ctl_sent := false;
     elsif eligible(rr) | eligible((rr + 1) % VCS) then
       v := rr;
       if !eligible(v) then v := (v + 1) % VCS; end;
@@ -269,12 +351,14 @@ begin
       consumed[v] := (consumed[v] + 1) % CRED_MOD;
       sel.kind := SDF;
       sel.replay := false;
+      sel.bc := false;
       sel.vc := v;
       sel.seq := next;
       sel.len := len;
       sel.pos := rd[v];
       sel_in := true;
       sel_replay := false;
+      sel_bc := false;
       sel_vc := v;
       sel_seq := next;
       sel_len := len;
@@ -295,6 +379,7 @@ begin
   case SDF:
     read_copied := 0;
     if !read_reg.replay then
+      ft[read_reg.seq % W].bc := read_reg.bc;
       ft[read_reg.seq % W].vc := read_reg.vc;
       ft[read_reg.seq % W].seq := read_reg.seq;
       ft[read_reg.seq % W].start := rb_head;
@@ -306,9 +391,19 @@ begin
       assert !isundefined(retry[read_reg.addr].pos) "replay read of a word never written";
       rdo.data := retry[read_reg.addr];
       rdo.write := false;
+    elsif read_reg.bc then
+      assert read_reg.pos / 2 < bc_avail "BC queue read beyond the written messages";
+      rdo.data.bc := true;
+      rdo.data.vc := 0;
+      rdo.data.pos := read_reg.pos;
+      rdo.write := true;
+      rdo.addr := rb_head;
+      rb_head := (rb_head + 1) % RB;
+      read_copied := read_copied + 1;
     else
       assert read_reg.pos < avail[read_reg.vc] "TX VC read beyond the written words";
       assert read_reg.pos = rd[read_reg.vc] "TX VC read out of order";
+      rdo.data.bc := false;
       rdo.data.vc := read_reg.vc;
       rdo.data.pos := read_reg.pos;
       rdo.write := true;
@@ -321,9 +416,20 @@ begin
     if !read_reg.replay & NEXT_AT_SELECT = 0 then
       next := (next + 1) % SEQ_MOD;
     end;
+    if !read_reg.replay & read_reg.bc & FAULT = 5 then
+      bc_head := bc_head + 1;
+    end;
     undefine read_copied;
   case ABORT:
-    if !read_reg.replay then
+    if !read_reg.replay & read_reg.bc & FAULT != 3 then
+      if FAULT != 4 then
+        bc_consumed := cdiff(bc_consumed, 1);
+      end;
+      if FAULT != 6 then
+        rb_head := (rb_head + RB - read_copied) % RB;
+      end;
+      undefine ft[read_reg.seq % W];
+    elsif !read_reg.replay then
       if read_copied > 0 then
         if FAULT = 1 then
           ft[read_reg.seq % W].len := read_copied;
@@ -331,6 +437,9 @@ begin
         if NEXT_AT_SELECT = 0 then
           next := (next + 1) % SEQ_MOD;
         end;
+      elsif read_reg.bc then
+        bc_consumed := cdiff(bc_consumed, 1);
+        undefine ft[read_reg.seq % W];
       else
         consumed[read_reg.vc] := cdiff(consumed[read_reg.vc], 1);
         undefine ft[read_reg.seq % W];
@@ -347,6 +456,7 @@ begin
 
   if !sel_in then
     undefine sel_replay;
+    undefine sel_bc;
     undefine sel_vc;
     undefine sel_seq;
     undefine sel_len;
@@ -370,6 +480,7 @@ begin
     assert dist(w.seq, expected) <= W "frame numbered ahead of the receiver";
     p_in := true;
     p_take := w.seq = expected;
+    p_bc := w.bc;
     p_vc := w.vc;
     p_cnt := 0;
     p_bad := false;
@@ -378,13 +489,21 @@ begin
     assert p_in "DATA outside a frame";
     assert p_cnt < FMAX "frame longer than its limit";
     if p_cnt = 0 then p_first := w.data; end;
-    if w.data.vc != p_vc | w.data.pos != p_first.pos + p_cnt then p_bad := true; end;
+    if w.data.bc != p_bc | w.data.vc != p_vc | w.data.pos != p_first.pos + p_cnt then p_bad := true; end;
     p_cnt := p_cnt + 1;
   case EDF:
     assert p_in "EDF outside a frame";
     assert crc_cnt = p_cnt "EDF CRC over other words than the frame";
     cover "duplicate frame reaches the receiver" !p_take;
-    if p_take then
+    assert !p_bc | p_cnt = 2 "BC frame sent with other than two data words";
+    if p_take & p_bc then
+      assert !p_bad "frame words not consecutive";
+      assert p_first.pos = bc_delivered * 2 "BC message lost or sent twice";
+      assert cdiff(bc_granted, bc_committed) >= 1 "BC frame committed without BC credit";
+      bc_delivered := bc_delivered + 1;
+      bc_committed := (bc_committed + 1) % CRED_MOD;
+      expected := (expected + 1) % SEQ_MOD;
+    elsif p_take then
       v := p_vc;
       assert !p_bad "frame words not consecutive";
       assert p_cnt > 0 "empty frame committed";
@@ -406,6 +525,7 @@ begin
     undefine p_cnt;
     undefine p_first;
     undefine p_bad;
+    undefine p_bc;
   end;
 end;
 
@@ -452,6 +572,7 @@ begin
   ctl_due := false;
   sel_in := false;
   undefine sel_replay;
+  undefine sel_bc;
   undefine sel_vc;
   undefine sel_seq;
   undefine sel_len;
@@ -471,13 +592,21 @@ begin
   undefine p_cnt;
   undefine p_first;
   undefine p_bad;
+  undefine p_bc;
+  bc_avail := 0;
+  bc_head := 0;
+  bc_granted_seen := 0;
+  bc_consumed := 0;
+  bc_granted := 0;
+  bc_committed := 0;
+  bc_delivered := 0;
 end;
 
 -- one clock with the multi-lane layer ready; a stalled clock changes nothing
 
 rule "clock"
   !(read_reg.kind = IDLE & out_reg.kind = IDLE & !sel_in & !nack_due & !ctl_due
-    & replay_seq = next & !eligible(0) & !eligible(1))
+    & replay_seq = next & !eligible(0) & !eligible(1) & !bc_eligible())
 ==>
 var w: slot_t;
 begin
@@ -510,11 +639,34 @@ ruleset n: seq_t do
   end;
 end;
 
+-- with broadcast the timer also aborts the frame in progress, as a NACK does
 rule "retry timer"
   base != next
 ==>
 begin
   replay_seq := base;
+  if sel_in & BC > 0 then abort_req := true; end;
+end;
+
+rule "crossbar writes a BC message"
+  bc_avail < BC
+==>
+begin
+  bc_avail := bc_avail + 1;
+end;
+
+rule "partner frees a BC credit"
+  cdiff(bc_granted, bc_committed) < BC_CAP & bc_delivered + cdiff(bc_granted, bc_committed) < BC
+==>
+begin
+  bc_granted := (bc_granted + 1) % CRED_MOD;
+end;
+
+rule "BC FCT arrives"
+  bc_granted_seen != bc_granted
+==>
+begin
+  bc_granted_seen := bc_granted;
 end;
 
 ruleset v: vc_t do
@@ -566,6 +718,9 @@ invariant "credit never over-consumed"
     & cdiff(granted_seen[v], consumed[v]) <= cap(v)
   end;
 
+invariant "BC credit never over-consumed"
+  cdiff(bc_granted, bc_consumed) <= BC_CAP & cdiff(bc_granted_seen, bc_consumed) <= BC_CAP;
+
 function first_time_in_flight(q: seq_t): boolean;
 begin
   if sel_in & !sel_replay & sel_seq = q then return true; end;
@@ -585,6 +740,7 @@ invariant "frame table length equals the words held for it"
      forall j: 0..FMAX-1 do
        j >= ft[i].len |
        (!isundefined(retry[(ft[i].start + j) % RB].pos)
+        & retry[(ft[i].start + j) % RB].bc = ft[i].bc
         & retry[(ft[i].start + j) % RB].vc = ft[i].vc
         & retry[(ft[i].start + j) % RB].pos = ft[i].first + j)
      end)
@@ -599,4 +755,4 @@ cover "window full" dist(base, next) = W & avail[0] + avail[1] > rd[0] + rd[1];
 cover "waiting for credit" dist(base, next) < W & avail[0] > rd[0] & !has_credit(0);
 
 liveness "every word delivered"
-  delivered[0] = total(0) & delivered[1] = total(1) & base = next;
+  delivered[0] = total(0) & delivered[1] = total(1) & bc_delivered = BC & base = next;
