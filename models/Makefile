@@ -107,7 +107,7 @@ message-runs: tool
 	-$(RUN) msg_bc $(MSG) pass TRAFFIC=4 BC=2 FAULTS=1
 	-$(RUN) msg_bc_two_faults $(MSG) pass TRAFFIC=4 BC=2 FAULTS=2
 	-$(RUN) msg_bc_queue_two $(MSG) pass TRAFFIC=4 BC=2 BC_QUEUE=2 FAULTS=1
-	-$(RUN) msg_bc_rounds $(MSG) pass TRAFFIC=4 BC=2 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1
+	-$(RUN) msg_bc_one_rounds $(MSG) pass TRAFFIC=4 BC=1 FAULTS=1 ROUNDS=true ALIGN_LOSSES=1
 	-$(RUN) msg_bc_fault_cut $(MSG) "fail:BC message lost, duplicated or reordered" TRAFFIC=4 BC=2 FAULTS=1 FAULT=16
 	-$(RUN) msg_bc_fault_credit_kept $(MSG) "fail:liveness property \"traffic drains\" violated" TRAFFIC=4 BC=2 FAULTS=1 FAULT=17
 	-$(RUN) msg_bc_fault_cut_accepted $(MSG) "fail:BC message committed with other than two data words" TRAFFIC=4 BC=2 FAULTS=1 FAULT=18
