@@ -73,7 +73,9 @@ All 65 earlier runs gave their expected outcome (`msg_time_limit` stopped at
 its limit of 6 s). Every earlier run that passes, or fails on a liveness
 property, gave exactly the state count of the record of the NACK-again study
 (for example `pipe` 1,076,576, `msg_two_vc` 733,086), so the new constants
-and fields change nothing while BC is 0. Runs that stop at their first invariant or assertion
+and fields change nothing while BC is 0. `make -C models txpipe`, whose model is
+unchanged, ended with "PASS txpipe: all three configurations pass and every
+planted fault is caught". Runs that stop at their first invariant or assertion
 differ in count from run to run with two threads, as before.
 
 ## Planted faults
