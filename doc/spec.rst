@@ -1019,15 +1019,24 @@ frame starts, and a withdrawn BC frame counts in it.
 A first-time BC frame starts only with window space and a BC credit, and its
 BC word consumes the credit. Its data words come from the head of the transmit
 BC queue and are copied into the retry buffer as they leave, like the words of
-a data frame. The message leaves the queue at the frame's EDF, which also
-returns one message of room to the crossbar.
+a data frame. The message leaves the queue in the cycle in which the frame's
+EDF is selected, which also returns one message of room to the crossbar.
+Taken one stage later, a BC frame selected in the next cycle would send the
+same message again.
 
 A BC frame is never cut. A resend request (NACK, map switch or retry timer)
 in any cycle of a first-time BC frame, from the cycle in which its BC word is
 selected up to the cycle before its EDF is selected, withdraws the frame
 whole. The frame ends with an EDF_ABORT, and next, the BC credit, the frame
 table entry and the retry buffer's write address go back to their values
-before the BC word. The message stays at the head of the queue and is sent
+before the BC word. The select stage keeps next in the cycle in which it
+selects the EDF_ABORT, and the credit and the write address are restored
+before the frame selected in the next cycle reaches the read stage. Cut as a
+data frame is, a BC frame aborted after one data word would never be
+accepted, and one aborted after both would stay in the frame table while
+its message stayed at the head of the queue, so the message would be
+committed twice. The message model (``msg_bc`` runs) and the transmit
+pipeline model (``pipe_bc`` runs) check this rule. The message stays at the head of the queue and is sent
 again as a first-time frame. A request in the cycle in which the EDF is
 selected finds the frame complete, and the frame is resent with the others.
 A resend of a BC frame that is aborted ends with an EDF_ABORT like any resend.
@@ -1037,7 +1046,9 @@ Receiver
 
 A BC word is handled as an SDF: a BC word numbered E with a BC credit
 outstanding starts a frame, a duplicate is dropped with ACK(E), and any other
-number is a sequence error. A BC frame is committed when its number is E, it
+number is a sequence error. A BC word numbered E without a BC credit
+outstanding is a sequence error too, which a partner that keeps the credit
+rule never causes. A BC frame is committed when its number is E, it
 has no erroneous word, it has exactly two data words and its EDF carries the
 CRC-16. A BC frame with fewer or more than two data words is a framing error,
 counted and answered as for a data frame (Receiver, above). On commit the
