@@ -546,3 +546,80 @@ the requirement's 5 us is used. ``neg_double_faults`` fails exactly its
 twenty-one planted checks, among them the earlier rule restored in the
 router (``neg_resend_rule``, 34.85 us, and ``neg_resend_rule_rx``, 32.16 us)
 and in the partner (``neg_marked_rule_rx``).
+
+Review of broadcast (version 2.0)
+---------------------------------
+
+The plan for broadcast messages was reviewed in the same way before its RTL
+was written, and the five faults below were fixed in the plan. The models
+gained BC frames, the whole-frame withdrawal and BC credits before the RTL
+(``runs/2026-12-24-bc-model``). The top-level cases named in the last column
+are not built yet, and the README lists them as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - BR-1
+     - A NACK arrives in the cycle after the BC word of first-time frame 37.
+       Cut as a data frame is, the frame is resent with one data word and a
+       good CRC-16 and committed as a 4-byte message, shifting every later
+       message by a word. A receiver that rejects a short BC frame NACKs
+       frame 37 on every resend, and all eight VCs stop with the lanes up.
+     - serious
+     - A BC frame is never cut. A resend request in any cycle of a
+       first-time BC frame withdraws it whole (next, BC credit, frame table
+       entry, retry write address), and its message leaves the transmit BC
+       queue only at its EDF. A BC frame without exactly two data words is
+       a framing error.
+     - pipeline model ``pipe_bc`` with a request in every cycle of a BC
+       frame, and its planted faults; message model ``msg_bc_fault_cut``;
+       unit bench ``bc_link``; top-level case with NACKs and map switches on
+       every word of a BC frame not built
+   * - BR-2
+     - Per-output round-robin with whole-message transfers deadlocks: with
+       the pointers at output 0 on input 1, output 1 on input 2 and output 2
+       on input 0, no source ever holds all its targets.
+     - serious
+     - One round-robin arbiter over the four sources moves the chosen
+       message to all its targets at once.
+     - unit bench ``bc_xbar`` (flood from every source, from every start of
+       the arbiter); top-level flood from all partners and the host not
+       built
+   * - BR-3
+     - Port 2 loses its lanes with its clock running. Its full transmit BC
+       queue holds every message until the port-down timeout, or for ever if
+       its partner returns no BC credit, and broadcast between ports 0 and 1
+       stops.
+     - serious
+     - A target without room is dropped, counted and traced when it has no
+       active lane or has had no room for longer than the stall time.
+     - unit bench ``bc_xbar`` (stall and lane drops); top-level case with a
+       port's lanes killed and a partner withholding BC credit not built
+   * - BR-4
+     - The latency bound held only without faults. A lost BC FCT waits for
+       the refresh over nine classes, a corrupted frame with a lost NACK
+       delays a queued message about 60 us, and one corrupted frame ahead
+       doubles the bound.
+     - serious
+     - The specification derives the fault-free bound and the figure for
+       each single fault, and names the faults the bound does not cover
+       (Broadcast, Latency).
+     - top-level latency under full load with no fault and each single
+       fault not built
+   * - BR-5
+     - An end of version 1.0 reads a BC FCT as an FCT of VC 0 and gains
+       credits it was never granted, overflowing RX VC buffer 0 under load.
+     - serious
+     - BC frames and BC credits are sent only while the port's broadcast
+       enable is set, clear at reset and kept clear facing a version 1.0
+       partner.
+     - unit bench ``bc_link`` (nothing of broadcast sent towards an end
+       whose enable is clear); every top-level scenario runs with the enable
+       clear and the line unchanged; top-level case against a partner of
+       version 1.0 rules under broadcast load not built
