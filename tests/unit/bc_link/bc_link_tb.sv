@@ -493,10 +493,16 @@ module bc_link_tb;
     start();
     for (int offset = -6; offset <= 10; offset++) begin
       int seen;
+      int since;
       seen = bc_frames_seen[0];
+      since = cycle;
       to_send[0] += 1;
-      while (bc_frames_seen[0] == seen && cycle < LIMIT)
+      while (bc_frames_seen[0] == seen && cycle - since < 20000)
         step();
+      if (bc_frames_seen[0] == seen) begin
+        fail("lost", "end 0 sent no BC frame 20000 cycles after a message was written");
+        return;
+      end
       switch_at = cycle + offset;
       if (offset < 0)
         switch_at = -1;
