@@ -1101,8 +1101,12 @@ One round-robin arbiter serves the sources in turn, starting after the source
 served last, and stays on the source it picked until its message has moved.
 The targets of a message are the other ports (every port for the host's
 messages) that are connected, have broadcast enabled and are not being
-quiesced for a port reset. Each target has a room count of 8 messages in the
-middle, taken by a copy and given back as its link layer returns room.
+quiesced for a port reset. The input a message came from is not among its
+ports at all: it gets no copy and counts no drop. Each target has a room
+count of 8 messages in the middle, taken by a copy and given back as its
+link layer returns room. While a port is quiesced, its room count is held at
+8, room that it returns is ignored, and no message is taken from its receive
+BC queue.
 
 A message moves in one transfer, in the cycle in which every target either
 has room or is to be dropped. A target with room takes its copy. A target
@@ -1335,7 +1339,7 @@ bc_in_channel[7:0]      out
 bc_in_data[63:0]        out
 bc_in_take              in    strobe: remove the head of the receive BC queue; only while
                               bc_in_valid, which must not depend on bc_in_take in the
-                              same cycle
+                              same cycle; the next message is shown in the next cycle
 bc_last_channel[7:0]    out   message committed with ev_bc_received, held until the next
 bc_last_data[63:0]      out
 counters                out   strobes named in the interface reference, ev_bc_received
