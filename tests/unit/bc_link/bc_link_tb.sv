@@ -168,17 +168,17 @@ module bc_link_tb;
       if (bc_room[e] > ROOM)
         fail("room", $sformatf("end %0d returned room to %0d, above %0d", e, bc_room[e], ROOM));
     end
+    // the message is checked when the take is driven, because the link
+    // layer removes it at the next rising edge and shows the next one
+    bc_in_take[e] = taking[e] && bc_in_valid[e] && $urandom_range(0, 99) < take_rate[e];
     if (bc_in_take[e]) begin
-      if (!bc_in_valid[e])
-        fail("scenario", "bench took with no message shown");
-      else if (bc_in_data[e] != data_of(far, received[e]) || bc_in_channel[e] != channel_of(far, received[e]))
+      if (bc_in_data[e] != data_of(far, received[e]) || bc_in_channel[e] != channel_of(far, received[e]))
         fail("order", $sformatf("end %0d got channel %h data %h, expected message %0d of end %0d", e,
                                 bc_in_channel[e], bc_in_data[e], received[e], far));
       received[e]++;
       if (received[e] > written[far])
         fail("duplicate", $sformatf("end %0d took %0d messages of %0d written", e, received[e], written[far]));
     end
-    bc_in_take[e] = taking[e] && bc_in_valid[e] && $urandom_range(0, 99) < take_rate[e];
   endtask
 
   // data traffic: packets of one to sixteen words on every VC, checked by serial
@@ -339,8 +339,8 @@ module bc_link_tb;
     @(negedge clk);
     for (int e = 0; e < 2; e++) begin
       if (tx_valid[e] && tx_ready[e]) begin
-        monitor(e, tx_data[e], tx_control[e]);
         channel_send(e, tx_data[e], tx_control[e]);
+        monitor(e, tx_data[e], tx_control[e]);
       end
       for (int k = 0; k < 15; k++)
         if (events[e][k])
