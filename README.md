@@ -77,6 +77,33 @@ be a link to a cache folder.
 
 ## Status
 
+### Version 2.0, broadcast (in progress)
+
+Broadcast messages that overtake data frames on every link are specified
+(specification, Broadcast; interface reference, broadcast registers) and
+built in the link layer, the crossbar, the register file and the top level,
+with the RTL of 99ad9d7. They are not yet carried end to end at the top
+level, because the partner model and the top-level testbench know nothing of
+broadcast: every top-level scenario still runs with broadcast disabled,
+where the line is that of version 1.0 (known issue 18).
+
+| Requirement | Figure | Result |
+|---|---|---|
+| Link layer grows by at most a tenth, no block RAM | 8,295 against 7,778 (+6.6%, limit 8,555), 28 block RAMs as before (`make growth`, `runs/2026-12-24-broadcast-rtl`) | met |
+| Crossbar grows by at most a tenth, no block RAM | 7,142 against 6,686 (+6.8%, limit 7,354), no block RAM | met |
+| Models gain BC frames, the whole-frame withdrawal and BC credits before the RTL | 15 new runs as expected, 6 passing and 9 planted faults failing as intended; every earlier run kept its outcome (`runs/2026-12-24-bc-model`) | met |
+| Out of context at 100 MHz | link layer 107.27 MHz (seed 1), crossbar 123.27 and 119.26 MHz (seeds 1 and 2) | met |
+| Whole design | 47,538 LUT4, 6,615 CCU2C (about 60,768 LUT4), 99 block RAMs | LUTs above the estimate (known issue 6) |
+| Image closes again on the same pins | seeds 1 to 4 on the RTL of 99ad9d7 (68,994 of 83,640 slice LUTs placed, 82%, against 79% for version 1.0) were all still in the static placer's strict legalisation after 59 minutes and were stopped unfinished (`runs/2026-12-24-broadcast-rtl`) | not shown (known issue 18) |
+| Review findings BR-1 to BR-5 covered | unit benches `bc_xbar` (BR-2, BR-3) and `bc_link` (BR-1, BR-5) pass, 10 runs each; models cover BR-1; the top-level cases of every finding are not built | open (known issue 18) |
+| Latency bound and rates with a background of messages | derived in the specification (2.08 us on four lanes, 2.45 us on three, and per single fault); not measured | open (known issue 18) |
+
+`.ci/run` passed on a clean clone of fbf21e8 (the broadcast RTL, 20 unit
+suites with `bc_xbar` and `bc_link`) in 1,395 s with an empty HOME, beside
+four place-and-route runs (known issue 14).
+
+### Version 1.0
+
 Figures name the run and commit that made them. The release run of
 e09e391 (`runs/2026-12-24-release-e09e391`, 2.5 hours wall on a clean
 clone) made every figure below unless another run is named; the commits
@@ -303,3 +330,19 @@ Open: see the known issues.
     the EDF of a frame sent for the first time, as the specification
     (Transmitter and retry) requires; since b7518d8 it does, and all 50
     model runs kept their outcomes (`runs/2026-12-23-model-resend-pointer`).
+18. Broadcast (version 2.0) is built in the RTL but not yet carried at the
+    top level. The partner model sends and accepts no BC frame or BC FCT,
+    so the top-level cases that the review findings BR-1 to BR-5 name (NACKs
+    and map switches on every word of a BC frame, a flood from every partner
+    and the host, a port's lanes killed and a partner withholding BC credit,
+    latency under load with no fault and with each single fault, and a
+    partner of version 1.0 rules facing a port with the enable clear) and
+    the rates with a message every 100 us into each port are not built.
+    The register bench does not exercise the broadcast registers.
+    Closure of the broadcast image is not shown: place and route of seeds 1
+    to 4 on the RTL of 99ad9d7 was stopped unfinished after 59 minutes, all
+    four in the static placer's strict legalisation of 64,597 cells (60,997
+    for version 1.0, which that step placed in minutes). The broadcast units
+    have no row in the planted-fault table yet. The
+    crossbar's own self-check (`tests/unit/xbar_bc_self`) is not in the
+    suite list.

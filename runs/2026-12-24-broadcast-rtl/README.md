@@ -67,10 +67,41 @@ checked a taken message one cycle late, after the link layer had shown the
 next one, and its corruption of the EDF of a BC frame looked at the frame
 state after its monitor had already closed the frame. Both were fixed in the
 bench. Before the broadcast RTL existed it was seen to fail every case with
-a named check against a link layer without broadcast.
+a named check against a link layer without broadcast. On a copy of the RTL
+with the two data words of a first-time BC frame swapped in `link_tx`
+(`bc_head_word`), its deliver case failed on both seeds with order errors
+such as
+
+    ERROR order cycle 214: end 1 got channel 20 data 013779b100000000, expected message 1 of end 0
+
+and the run was stopped after that case.
 
 The crossbar's own self-check (`tests/unit/xbar_bc_self`, written with the
 RTL) caught six planted faults; it is not in the suite list.
+
+## Place and route of the whole image
+
+`make seeds` was started on the RTL of 99ad9d7 beside CI, with the
+committed flow and pins. Packing reported
+
+    TRELLIS_COMB:   68994/  83640    82%
+    TRELLIS_FF:     36453/  83640    43%
+    TRELLIS_RAMW:     419/  10455     4%
+    DP16KD:            99/    208    47%
+
+against 65,768 slice LUTs for version 1.0. The static placer's analytic
+phase ended after 574 iterations on seed 2 (557 for version 1.0), at the
+same overlap as before
+
+    Info: overlap: COMB=10.0%, FF=2.2%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 64597 cells...
+
+but after 59 minutes every seed was still in the strict legalisation, a
+step that version 1.0 finished in minutes. The runs were stopped unfinished
+when the work landed, so no timing figure exists for the broadcast image,
+and closure on the same pins is not shown. The cause was not found. The
+floorplan keeps each link layer in its bank's half of the die, and those
+regions now hold larger link layers, which is the first thing to check.
 
 ## Not run or not built
 
