@@ -94,7 +94,7 @@ where the line is that of version 1.0 (known issue 18).
 | Models gain BC frames, the whole-frame withdrawal and BC credits before the RTL | 15 new runs as expected, 6 passing and 9 planted faults failing as intended; every earlier run kept its outcome (`runs/2026-12-24-bc-model`) | met |
 | Out of context at 100 MHz | link layer 107.27 MHz (seed 1), crossbar 123.27 and 119.26 MHz (seeds 1 and 2) | met |
 | Whole design | 47,538 LUT4, 6,615 CCU2C (about 60,768 LUT4), 99 block RAMs | LUTs above the estimate (known issue 6) |
-| Image closes again on the same pins | seeds 1 to 4 on the RTL of 99ad9d7 (68,994 of 83,640 slice LUTs placed, 82%, against 79% for version 1.0) were all still in the static placer's strict legalisation after 59 minutes and were stopped unfinished (`runs/2026-12-24-broadcast-rtl`) | not shown (known issue 18) |
+| Image closes again on the same pins | seeds 1 to 4 on the RTL of 99ad9d7 (68,994 of 83,640 slice LUTs placed, 82%, against 79% for version 1.0) were all still in the static placer's strict legalisation after 57 minutes and were stopped unfinished (`runs/2026-12-24-broadcast-rtl`) | not shown (known issue 18) |
 | Review findings BR-1 to BR-5 covered | unit benches `bc_xbar` (BR-2, BR-3) and `bc_link` (BR-1, BR-5) pass, 10 runs each; models cover BR-1; the top-level cases of every finding are not built | open (known issue 18) |
 | Latency bound and rates with a background of messages | derived in the specification (2.08 us on four lanes, 2.45 us on three, and per single fault); not measured | open (known issue 18) |
 
@@ -340,7 +340,7 @@ Open: see the known issues.
     the rates with a message every 100 us into each port are not built.
     The register bench does not exercise the broadcast registers.
     Closure of the broadcast image is not shown: place and route of seeds 1
-    to 4 on the RTL of 99ad9d7 was stopped unfinished after 59 minutes, all
+    to 4 on the RTL of 99ad9d7 was stopped unfinished after 57 minutes, all
     four in the static placer's strict legalisation of 64,597 cells (60,997
     for version 1.0, which that step placed in minutes). The broadcast units
     have no row in the planted-fault table yet. The

@@ -96,7 +96,7 @@ same overlap as before
     Info: overlap: COMB=10.0%, FF=2.2%, RAM=0.0%, MUL=0.0%
     Info: Strict legalising 64597 cells...
 
-but after 59 minutes every seed was still in the strict legalisation, a
+but after 57 minutes every seed was still in the strict legalisation, a
 step that version 1.0 finished in minutes. The runs were stopped unfinished
 when the work landed, so no timing figure exists for the broadcast image,
 and closure on the same pins is not shown. The cause was not found. The
