@@ -42,9 +42,11 @@ SETS = {
 # decides.
 SETS["halves_gutter2"] = dict(SETS["halves"])
 SETS["halves_ffgutter4"] = dict(SETS["halves"])
+SETS["ffgutter4"] = {}
 GUTTERS = {
     "halves_gutter2": ((67, 68), (46, 47), ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")),
     "halves_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
+    "ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
 }
 CHOICE = os.environ.get("PNR_REGIONS", "halves_ffgutter4")
 if CHOICE not in SETS:

@@ -138,7 +138,8 @@ module regfile #(
       return {1'b1, 1'b0, address[7:6], address[3:0]};
     else if (region == REGION_PORT && address[7:6] != 2'd3 && address[5:2] == 4'b1000 &&
              address[1:0] != 2'd3)
-      return {1'b1, 7'(SLOT_BC + 3 * 32'(address[7:6]) + 32'(address[1:0]))};
+      // three slots a port, as a shift and an add: a product maps to a DSP block
+      return {1'b1, 7'(SLOT_BC + (32'(address[7:6]) << 1) + 32'(address[7:6]) + 32'(address[1:0]))};
     else if (region == REGION_LANE && lane < 4'd12 && address[3:0] >= 4'd3 && address[3:0] <= 4'd7)
       return {1'b1, 7'(SLOT_LANE + 4 * 32'(lane) + 32'(lane) + 32'(address[3:0]) - 3)};
     else
