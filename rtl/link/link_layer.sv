@@ -86,6 +86,7 @@ module link_layer #(
   logic        ack_sent;
   logic        nack_request;
   logic        nack_repeat;
+  logic        nack_sent;
   logic        resend_request;
   logic [63:0] granted;
   logic [7:0]  fct_due;
@@ -173,6 +174,7 @@ module link_layer #(
     .ack_sent              (ack_sent),
     .nack_request          (nack_request),
     .nack_repeat           (nack_repeat),
+    .nack_sent             (nack_sent),
     .resend_request        (resend_request),
     .granted               (granted),
     .fct_due               (fct_due),
@@ -236,6 +238,7 @@ module link_layer #(
     .ack_sent              (ack_sent),
     .nack_request          (nack_request),
     .nack_repeat           (nack_repeat),
+    .nack_sent             (nack_sent),
     .resend_request        (resend_request),
     .granted               (granted),
     .fct_due               (fct_due),

@@ -28,6 +28,7 @@ module link_rx
   input  logic         ack_sent,
   output logic         nack_request,
   output logic         nack_repeat,
+  input  logic         nack_sent,
   output logic         resend_request,
   output logic [63:0]  granted,
   output logic [7:0]   fct_due,
@@ -398,13 +399,38 @@ module link_rx
   // a frame or a frame E is committed, so that a resend of E that goes wrong
   // is answered at once. The marked NACK of the report alone is never
   // outstanding, because the partner may take it as an ACK.
-  logic nack_now;
-  logic nack_other;
+  logic [5:0] nack_hold;
+  logic       nack_held;
+  logic       nack_again;
+  logic       nack_now;
+  logic       nack_other;
 
-  assign nack_now = up && (word_switch || word_reported || (nack_needed && !nack_outstanding));
+  // An erroneous word while a NACK is outstanding may have been the SDF of the
+  // resend that NACK asked for, so NACK(E) is requested again, unmarked. Words
+  // that arrive within one round trip of the last unmarked NACK leaving were
+  // sent before the partner took it, and get no repeat. The hold-off counts
+  // from the cycle after that NACK is selected, 48 cycles against a shortest
+  // round trip of 56.
+  localparam int NACK_HOLD = 48;
+
+  assign nack_held  = nack_hold != '0 || nack_sent || (nack_request && !nack_repeat);
+  assign nack_again = up && word_error && nack_outstanding && !nack_held;
+
+  assign nack_now = up && (word_switch || word_reported || (nack_needed && !nack_outstanding)) || nack_again;
 
   // the NACK of the report alone is marked as a repeat
-  assign nack_other = word_switch || (nack_needed && !nack_outstanding);
+  assign nack_other = word_switch || (nack_needed && !nack_outstanding) || nack_again;
+
+  // hold-off from the last unmarked NACK selected
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      nack_hold <= '0;
+    else if (session_clear)
+      nack_hold <= '0;
+    else if (nack_sent)
+      nack_hold <= 6'(NACK_HOLD);
+    else if (nack_hold != '0)
+      nack_hold <= nack_hold - 6'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -32,6 +32,7 @@ module link_tx
   output logic         ack_sent,
   input  logic         nack_request,
   input  logic         nack_repeat,
+  output logic         nack_sent,
   input  logic         resend_request,
   input  logic [63:0]  granted,
   input  logic [7:0]   fct_due,
@@ -1201,6 +1202,13 @@ module link_tx
       room_vc      <= room_pointer;
       room_count   <= room_pending[room_pointer];
     end
+
+  // an unmarked NACK selected starts the receiver's hold-off
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      nack_sent <= 1'b0;
+    else
+      nack_sent <= pick == NACK && !nack_wanted_repeat;
 
   // events
   always_ff @(posedge clk or posedge rst)

@@ -553,8 +553,8 @@ module lane_rx_fabric
       bounded_longer       <= run_length > bounded_length;
       edge_longer          <= run_length > edge_length;
       edge_longer_with_tap <= run_length >= edge_length;
-      use_bounded          <= bounded_length >= 8'd8;
-      chosen_ok            <= bounded_length >= 8'd8 || edge_length >= 8'd8;
+      use_bounded          <= bounded_length >= 8'd10;
+      chosen_ok            <= bounded_length >= 8'd10 || edge_length >= 8'd10;
       bounded_centre       <= bounded_start + 7'((bounded_length - 8'd1) >> 1);
       edge_centre          <= edge_start + 7'((edge_length - 8'd1) >> 1);
       tap_next             <= tap + 1'b1;

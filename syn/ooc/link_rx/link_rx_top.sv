@@ -24,6 +24,7 @@ module link_rx_top (
   input  logic         ack_sent,
   output logic         nack_request,
   output logic         nack_repeat,
+  input  logic         nack_sent,
   output logic         resend_request,
   output logic [63:0]  granted,
   output logic [7:0]   fct_due,

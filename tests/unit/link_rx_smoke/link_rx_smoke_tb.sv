@@ -33,6 +33,7 @@ module link_rx_smoke_tb;
   logic        ack_sent = 1'b0;
   logic        nack_request;
   logic        nack_repeat;
+  logic        nack_sent = 1'b0;
   logic        resend_request;
   logic [63:0] granted;
   logic [7:0]  fct_due;
@@ -148,7 +149,7 @@ module link_rx_smoke_tb;
       end
     end
 
-  // transmit half: ACK, FCT and LINK_RESET words go out a cycle after they are due
+  // transmit half: ACK, NACK, FCT and LINK_RESET words go out a cycle after they are due
   int          acks_out = 0, fcts_out = 0, requests_out = 0, answers_out = 0;
   logic [7:0]  last_ack_out;
   logic [7:0]  fct_count_out [8];
@@ -179,6 +180,7 @@ module link_rx_smoke_tb;
       last_answer_session = answer_session;
     end
     ack_sent     <= ack_due && !ack_sent && !planted("no_ack");
+    nack_sent    <= nack_request && !nack_repeat;
     request_sent <= send_request && !request_sent && !hold_requests;
     answer_sent  <= send_answer && !answer_sent;
     fct_sent     <= 1'b0;

@@ -27,6 +27,7 @@ module nack_mark_rx_tb;
   logic         ack_sent = 1'b0;
   logic         nack_request;
   logic         nack_repeat;
+  logic         nack_sent = 1'b0;
   logic         resend_request;
   logic [63:0]  granted;
   logic [7:0]   fct_due;

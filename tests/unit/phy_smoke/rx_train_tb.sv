@@ -157,7 +157,7 @@ module rx_train_tb;
           best_length = ends[r] - starts[r] + 1;
         end
       end
-      if (best_length >= 8) begin
+      if (best_length >= 10) begin
         ok = 1'b1;
         return starts[best] + (best_length - 1) / 2;
       end
@@ -262,7 +262,7 @@ module rx_train_tb;
     train("longest bounded", 2'd1, 1'b1, '{5, 9, 100, 104}, '{40, 44});
     train("first of equal runs", 2'd0, 1'b1, '{10, 12, 30, 32, 50, 52}, no_ranges);
 
-    // no bounded run of 8 taps: the longest run at either end
+    // no bounded run of 10 taps: the longest run at either end
     train("edges only", 2'd3, 1'b1, '{60, 66}, no_ranges);
     train("short bounded", 2'd3, 1'b0, '{50, 52, 57, 60}, no_ranges);
     train("clean line", 2'd2, 1'b0, no_ranges, no_ranges);
