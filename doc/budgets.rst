@@ -50,10 +50,11 @@ window allows.
 The 128 taps of 25 ps (a) span 3.2 ns, almost two UI, so every static offset
 can be brought to the centre of an eye. The budget expects a run of about 24
 error-free taps. Training takes the centre of its run and fails a lane whose
-run is shorter than 8 taps. A run of 8 taps (200 ps) leaves -13 ps on each
-side after quantisation and drift, and at least 10 taps are needed for a
-positive margin, so a lane that trains on 8 or 9 taps can fail later as the
-device warms. That threshold is the specification's and has not been raised.
+run is shorter than 10 taps. A run of n taps spans n x 25 ps, so half of it
+less quantisation and drift leaves 12.5n - 113 ps on each side of the
+sampling point: -13 ps for 8 taps, -0.5 ps for 9 and +12 ps for 10. Ten taps
+is therefore the shortest run with a positive margin, and a lane that trained
+on 8 or 9 taps could fail later as the device warms.
 
 
 Lane-to-lane skew

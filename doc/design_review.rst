@@ -458,18 +458,25 @@ case. The findings below are open.
        the retry timer after any first fault, not only after a lane loss as
        the text says.
      - minor (two faults)
-     - Proposed: state it in general. An end at EDF_ABORT could be tried in
-       the message model. A receiver rule is now proposed and shown in the
-       message model only, not built in the RTL: an erroneous word received
-       while a NACK is outstanding makes NACK(E) due again unmarked, unless
-       an unmarked NACK left less than the shortest round trip before. With
-       it ``msg_hit_on_sdf_no_timer_nack_again``,
+     - Built in the receiver: an erroneous word received while a NACK is
+       outstanding makes NACK(E) due again unmarked, and a marked NACK
+       still waiting merges with it and loses its mark. No repeat is made
+       while an unmarked NACK request waits, nor for 48 clk_core cycles
+       after an unmarked NACK is selected, which is 8 cycles below the
+       shortest round trip that the specification derives (Link layer,
+       NACK hold-off). The rule was shown first in the message model:
+       ``msg_hit_on_sdf_no_timer_nack_again``,
        ``msg_hit_on_sdf_two_vc_no_timer_no_align_loss_nack_again``,
        ``msg_hit_on_sdf_twice_no_timer_nack_again`` and
        ``msg_hit_any_twice_no_timer_nack_again`` drain without the retry
        timer, while an end at EDF_ABORT fails to
        (``msg_hit_on_sdf_no_timer_abort_end``).
-     - message model ``msg_hit_on_sdf_no_timer``
+     - message model ``msg_hit_on_sdf_no_timer`` and the ``*_nack_again``
+       runs; the link_rx smoke case of a hit on SDF E with a NACK
+       outstanding (a repeat after the hold-off, none within it, a marked
+       NACK merged); top-level ``burst255``, which expects no resend by the
+       retry timer after the burst. The last two are written from the
+       specification and have not yet run on the built rule.
    * - NE-9
      - NR-6 and NR-8 above, known issue 4 of the README and the testbench
        description still give the 32 us waits as current.

@@ -305,13 +305,15 @@ rst_core, or when the host requests it). Any INIT words from the partner serve
 as the training pattern. For each tap the PHY counts code errors over 256 symbols after
 alignment. Training takes the centre of the longest run of error-free taps
 that is bounded by a failing tap on both sides, the lower one of equal runs.
-A run that reaches tap 0 or tap 127 has no edge there and is taken only when no
-bounded run of at least 8 taps exists. Training fails if the run taken is
-shorter than 8 taps. A word is an INIT word only with K28.5 in byte 0, D21.5 in
-byte 2 and a good CRC-8, and a lane is taken as inverted when, at a tap without
-symbol errors, 16 K28.5 words read D10.2 in byte 2 and fail their CRC. The tap step is taken as 25 ps, so
-the 128 taps span 3.2 ns, about two unit intervals of 1.667 ns. That step is an
-assumed figure (see the budgets in ``doc/budgets.rst``).
+A run that reaches tap 0 or tap 127 has no edge there and is taken only when
+no bounded run of at least 10 taps exists. Training fails if the run taken is
+shorter than 10 taps, the shortest run that leaves a positive capture margin
+(Interface timing budgets, Lane capture window). A word is an INIT word only
+with K28.5 in byte 0, D21.5 in byte 2 and a good CRC-8, and a lane is taken as
+inverted when, at a tap without symbol errors, 16 K28.5 words read D10.2 in
+byte 2 and fail their CRC. The tap step is taken as 25 ps, so the 128 taps
+span 3.2 ns, about two unit intervals of 1.667 ns. That step is an assumed
+figure (see the budgets in ``doc/budgets.rst``).
 
 Trained settings are written to the live registers of the lane and, unless the
 host has locked it, to the supervisor's protected copy.
@@ -472,6 +474,8 @@ Frame numbered E - 24 to E - 1 (a duplicate)     drop, ACK(E) due, every time
 Frame with an erroneous word or a bad CRC-16     discard, NACK(E) unless one is outstanding
 Frame numbered otherwise                         discard, NACK(E) unless one is outstanding
 Data word outside a frame, SDF inside a frame    discard, NACK(E) unless one is outstanding
+Erroneous word while a NACK is outstanding       NACK(E) again, unmarked, unless held off
+                                                 (NACK hold-off, below)
 EDF_ABORT                                        discard, no NACK
 Lane map switch                                  discard frame in progress, NACK(E) at once,
                                                  and resend from base as on a NACK(base)
@@ -481,7 +485,8 @@ Partner first reports the new transmit epoch     NACK(E) marked as a repeat, at 
 
 A frame is discarded at its first erroneous word, and the rest of it is
 ignored up to its EDF. If its SDF numbered it a duplicate, it is answered with
-ACK(E) as a duplicate. Erroneous words outside a frame are ignored.
+ACK(E) as a duplicate. Erroneous words outside a frame are ignored, except
+while a NACK is outstanding (below).
 
 A switch of the receive map also makes the transmitter resend from base. The
 receiver discarded every word while it resynchronised, the partner's NACK
@@ -523,6 +528,82 @@ partner covers a lost NACK. A duplicate is never answered with a NACK,
 because a lost NACK with a full window would otherwise leave both ends
 waiting on each other.
 
+An erroneous word received while a NACK is outstanding makes NACK(E) due
+again, unmarked, unless the NACK hold-off runs. The word may have been the
+SDF of the resend that the outstanding NACK asked for. Without the repeat
+the receiver would never see that SDF, would drop the rest of frame E while
+the NACK stays outstanding, and frame E would wait for the partner's retry
+timer. The repeat is unmarked because the transmitter is usually resending
+E and has then selected SDF E since its last resend request, so it would
+take a marked NACK(E) as an ACK. A repeat that meets a NACK still waiting
+to be sent leaves with it as one NACK without the repeat bit, as any
+unmarked request does. The rule applies to BC frames as to data frames,
+because they share the sequence numbers.
+
+Only an erroneous word makes a repeat. A framing error while a NACK is
+outstanding can be the normal tail of a frame cut by a map switch, and the
+transmitter's answer to a NACK (EDF_ABORT, SDF E and the frames after it)
+holds no erroneous word. Without a new fault no repeat is sent, so the rule
+cannot livelock, and a stream of erroneous words gets at most one NACK per
+hold-off. A hit that the decoder passes as a valid word of another kind or
+number makes no repeat and still waits for the retry timer. An erroneous
+word in a duplicate while a NACK is outstanding makes a repeat, which
+acknowledges the same frames as ACK(E).
+
+NACK hold-off
+~~~~~~~~~~~~~
+
+Words that arrive within one round trip of an unmarked NACK leaving were
+sent before the partner took that NACK. The resend it asks for is still to
+come, so an erroneous word among them needs no answer. The receiver
+therefore makes no repeat while an unmarked NACK request waits to be
+selected by the transmitter, in the cycle after an unmarked NACK is
+selected, and for the 48 clk_core cycles (640 ns) after that cycle. Every
+unmarked NACK selected restarts the hold-off, a repeat included. A NACK
+marked as a repeat starts none, and a session clear ends it.
+
+The hold-off must not be longer than the shortest round trip, the shortest
+time from a NACK leaving to the arrival of the first word that the partner
+sent after taking it. A longer hold-off could suppress the hit on the SDF
+of the resend, which is the case the rule is for. A shorter one only adds
+NACKs for words that were already on their way, each costing at most one
+restart of the copy in flight. The shortest round trip is taken on four
+lanes with no skew, empty lane FIFOs and no harness delay, with every clock
+crossing at its fastest, from the clock edge that loads the hold-off:
+
+==== ====================================================================== ========
+Step Event                                                                  Time
+==== ====================================================================== ========
+1    the NACK word leaves the link layer one cycle after the load, is       40.0 ns
+     queued in the multi-lane transmitter and written into its lane FIFO
+     (3 clk_core cycles)
+2    lane FIFO crossing: two synchronizer stages, the empty flag and the    26.7 ns
+     head register, then the word is loaded (4 clk_tx cycles)
+3    8b/10b coding and 10 to 4 gearing; the last of the 40 bits starts      131.7 ns
+     leaving the ODDRX2F 19.75 clk_tx cycles after the load
+4    harness                                                                0
+5    IDDRX2F, gearbox, symbol register, three decode stages, symbol and     80.0 ns
+     word registers and the PHY output, then the deskew FIFO's input,
+     check and row registers and the write (12 clk_rx cycles)
+6    deskew crossing (two synchronizer stages and the write pointer         93.3 ns
+     register), RAM and head registers, multi-lane output register, link
+     layer input and decode registers (7 clk_core cycles after the first
+     clk_core edge)
+7    the partner decodes the NACK and takes it in the next cycle, and its   40.0 ns
+     multi-lane transmitter may fill the slot of that cycle with an IDLE
+     word, which is written into a lane FIFO at the end of the cycle after
+     (3 clk_core cycles)
+8    steps 2 to 6 back to this end                                          331.7 ns
+==== ====================================================================== ========
+
+That is 743.3 ns, or 55.75 clk_core cycles, so the first word that the
+partner sent after taking the NACK reaches the decode stage at least 56
+cycles after the load. The hold-off of 48 cycles ends 8 cycles (107 ns)
+before that, a margin for a stage miscounted in the table. A word that the
+partner's link layer selects in the cycle of the take reaches the lane FIFO
+3 cycles later than the IDLE word of step 7, and under load every word
+also waits behind the words queued in its lane FIFO.
+
 Transmitter and retry
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -559,14 +640,16 @@ late report would make the marked NACK outstanding again after SDF E had
 ended the switch NACK. The message model (``msg_hit*`` runs) shows the wait
 under the earlier rule (a NACK outstanding until a commit, the marked one
 included) and its absence under these rules on one and two VCs. A hit on the
-SDF of the next frame numbered E still waits for the retry timer (32 us),
-because the receiver never sees SDF E and drops the rest of the frame while
-the NACK is outstanding. That needs two faults, any fault that made a NACK
-outstanding (a lane loss, a bad frame or a framing error) and then a hit on
-that SDF. It is usually the SDF of the resend the NACK asked for, but after
-a lane change with nothing unacknowledged it is the SDF of a first-time
-frame. A receiver rule that sends NACK(E) again at an erroneous word has
-been checked in the message model (review row NE-8) and is not built.
+SDF of the next frame numbered E hides SDF E from the receiver, which then
+drops the rest of the frame while the NACK is outstanding. That needs two
+faults, any fault that made a NACK outstanding (a lane loss, a bad frame or
+a framing error) and then a hit on that SDF. It is usually the SDF of the
+resend the NACK asked for, but after a lane change with nothing
+unacknowledged it is the SDF of a first-time frame. The hit is an erroneous
+word, so the receiver sends NACK(E) again (Receiver), and the transmitter
+resends from E without waiting for the retry timer (32 us). The message model checked this rule (``*_nack_again``
+runs) before it was built, and showed the wait for the timer without it
+(``msg_hit_on_sdf_no_timer``).
 
 The retry timer runs while base differs from next, restarts whenever
 base advances, and on expiry resends from base. Its period is a register
