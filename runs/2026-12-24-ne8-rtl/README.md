@@ -83,6 +83,28 @@ which the rule does not cover. The training bench's own model of the choice
 now needs 10 taps, and the planted fault `training_edge_run_first` follows
 the rewritten line.
 
+## Top level
+
+The top-level testbench was built on 30cf0ac and six scenarios ran side by
+side (`tb/top/run.sh smoke burst255 crc_errors bit_errors
+mirror_bit_errors lanekill`, 1,445 s): `top: all scenarios passed`.
+
+| Scenario | Result on 30cf0ac | Before (`runs/2026-12-23-nr-rules-top`) |
+|---|---|---|
+| `burst255` | pass; the router sent 17 NACKs and counted 17 sequence errors, the partner resent 18 frames and its retry timer never expired | pass; 1 NACK, 25 sequence errors, one retry timeout resending 26 frames |
+| `crc_errors` | pass; NACKS_SENT up by exactly 12 per port, no retry timeout | pass |
+| `bit_errors`, `mirror_bit_errors` | pass; lost first change ALIGN resumes 3.37 and 3.72 us, 3.69 and 4.08 us | pass |
+| `lanekill` | pass; resume 2.24 to 4.36 us, no retry timeout | pass |
+| `smoke` | pass | pass |
+
+    PASS burst255_events: port 0 over 1467.6 us: ... NACKs 17/17 sent 0/0 received, CRC 1/0, sequence 17, retry timeouts 0, ...
+    events burst255: partner 0: nacks_sent 0 nacks_received 17 frames_resent 18 retry_timeouts 0 ...
+
+The counters do not tell repeats from NACKs that the first rule makes after
+an SDF E ends the outstanding one, so how many of the 17 are repeats is not
+known. `crc_errors` requires one NACK per corrupted word, and no repeat
+appeared there.
+
 ## Checks made outside the tree
 
 Two scratch benches, not committed, were used as self-checks. A copy of the
@@ -108,9 +130,10 @@ it samples only some phases of the crossings.
 
 ## Not run or open
 
-- The top-level testbench was not built or run on this RTL. Its `burst255`
-  scenario and the link_rx case of the rule are written from the
-  specification elsewhere and have not run here.
+- Of the top-level scenarios only the six below ran, each once on one
+  seed. The link_rx case of the rule and the verdict of `burst255` on
+  retry timeouts are written from the specification elsewhere and have not
+  run here.
 - `syn/ooc/link_rx/run.sh` fails to elaborate: its wrapper
   `link_rx_top` has none of the broadcast ports that `link_rx` gained in
   version 2.0, so `make ooc` fails on that unit since 99ad9d7. The wrapper
