@@ -33,7 +33,7 @@ leaves a positive capture margin in the budget. It was 8.
 | crossbar | 7,142 | 7,142 | 7,354 |
 
 The rule costs 56 of the 260 that remained under the link layer's limit
-(50 LUT4 and 3 CCU2C, the hold-off counter and its compare). 204 are left.
+(50 LUT4 and 3 CCU2C). 204 are left.
 
 ## Out of context, 100 MHz
 
