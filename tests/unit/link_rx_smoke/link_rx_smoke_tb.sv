@@ -93,7 +93,7 @@ module link_rx_smoke_tb;
   int    errors = 0;
   int    steps  = 0;
 
-  localparam int STEPS = 38;
+  localparam int STEPS = 57;
 
   function automatic bit planted(input string name);
     return fault == name;
@@ -124,6 +124,16 @@ module link_rx_smoke_tb;
       resends         += int'(resend_request);
       clears          += int'(session_clear);
       link_resets     += int'(ev_link_reset);
+    end
+
+  // each NACK request, its cycle and whether it is marked as a repeat
+  longint nack_cycles [$];
+  bit     nack_marks [$];
+
+  always @(posedge clk)
+    if (!rst && nack_request) begin
+      nack_cycles.push_back(cycle_now());
+      nack_marks.push_back(nack_repeat);
     end
 
   // decoded partner words
@@ -245,6 +255,18 @@ module link_rx_smoke_tb;
     put(w.data, 1'b1, error);
   endtask
 
+  // an erroneous word, as the multi-lane layer passes a word with a symbol error
+  longint hit_cycle = 0;
+
+  function automatic longint cycle_now();
+    return longint'($time / PERIOD);
+  endfunction
+
+  task automatic hit(input logic [31:0] data, input logic control);
+    put(data ^ 32'h0000_0100, control, 1'b1);
+    hit_cycle = cycle_now();
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(negedge clk);
@@ -305,7 +327,7 @@ module link_rx_smoke_tb;
   task automatic send_frame(input int seq, input int error_at = -1, input bit bad_crc = 1'b0,
                             input int abort_at = -1, input int switch_at = -1,
                             input int extra = 0, input bit gaps = 1'b0, input int vc = -1,
-                            input int crc_vc = -1);
+                            input int crc_vc = -1, input bit sdf_error = 1'b0);
     logic [15:0] crc;
     int          count;
     word_t       sdf;
@@ -313,7 +335,10 @@ module link_rx_smoke_tb;
     sdf   = sdf_word(3'(vc < 0 ? sent_vc[seq % 256] : vc), 8'(seq));
     crc   = crc_vc < 0 ? crc16_word(CRC16_INIT, sdf.data)
                        : crc16_word(CRC16_INIT, sdf_word(3'(crc_vc), 8'(seq)).data);
-    put_control(sdf);
+    if (sdf_error)
+      hit(sdf.data, 1'b1);
+    else
+      put_control(sdf);
     for (int i = 0; i < count + extra; i++) begin
       logic [31:0] w;
       while (insert_at.size() != 0 && insert_at[0] == i) begin
@@ -531,6 +556,53 @@ module link_rx_smoke_tb;
       6: link_rx_smoke_tb.dut.vc[6].buffer.buffer.memory[address] ^= flip;
       default: fail("upset: vc not wired in the testbench");
     endcase
+  endtask
+
+  // NACK again at an erroneous word
+  localparam int NACK_HOLD = 100;
+  localparam int PROMPT    = 6;
+
+  function automatic longint last_nack_cycle();
+    return nack_cycles.size() == 0 ? -1 : nack_cycles[nack_cycles.size() - 1];
+  endfunction
+
+  // the last request answers the last hit: within a few cycles and unmarked
+  task automatic expect_nack_again(input string name);
+    longint at;
+    at = last_nack_cycle();
+    if (at < hit_cycle || at > hit_cycle + PROMPT)
+      fail($sformatf("%s: no NACK request within %0d cycles of the erroneous word", name, PROMPT));
+    else if (nack_marks[nack_marks.size() - 1])
+      fail($sformatf("%s: NACK request marked as a repeat", name));
+  endtask
+
+  task automatic wait_hold_off();
+    longint at;
+    at = last_nack_cycle();
+    while (cycle_now() < at + NACK_HOLD + 10)
+      idle(1);
+  endtask
+
+  // BC frame: BC word, two data words, EDF over all three
+  task automatic send_bc_frame(input int seq, input logic [7:0] channel, input logic [63:0] message,
+                               input int error_at = -1);
+    word_t       bc;
+    logic [15:0] crc;
+    bc  = control_word(K_BC, channel, 8'(seq));
+    crc = crc16_word(CRC16_INIT, bc.data);
+    if (error_at == 0)
+      hit(bc.data, 1'b1);
+    else
+      put_control(bc);
+    for (int i = 0; i < 2; i++) begin
+      if (error_at == i + 1)
+        hit(message[32*i +: 32], 1'b0);
+      else
+        put(message[32*i +: 32], 1'b0);
+      crc = crc16_word(crc, message[32*i +: 32]);
+    end
+    put_control(edf_word(crc));
+    idle(1);
   endtask
 
   int seq_a, seq_b;
@@ -956,6 +1028,162 @@ module link_rx_smoke_tb;
     end
     check_step("after reconnecting", 0, 0, 0);
     check_delivered("after reconnecting");
+
+    // NACK again: with a NACK outstanding, a hit on the SDF of the resend
+    // of E asks for E again at once, without the retry timer
+    add_packet(1, 120);
+    seq_a = take_frame(1);
+    next_seq = seq_a;
+    send_frame(seq_a, -1, 1'b1);
+    check_step("bad CRC before a resend", 1, 0, 1);
+    wait_hold_off();
+    send_frame(seq_a, -1, 1'b0, -1, -1, 0, 1'b0, -1, -1, 1'b1);
+    check_step("hit on the SDF of the resend", 0, 1, 1);
+    expect_nack_again("hit on the SDF of the resend");
+    send_frame(seq_a);
+    next_seq = seq_a + 1;
+    check_step("resend after the hit on its SDF", 0, 0, 0);
+    check_delivered("resend after the hit on its SDF");
+
+    // no second NACK within the hold-off of the last unmarked one, one after it
+    add_packet(2, 40);
+    seq_a = take_frame(2);
+    next_seq = seq_a;
+    send_frame(seq_a, 3);
+    send_frame(seq_a, -1, 1'b0, -1, -1, 0, 1'b0, -1, -1, 1'b1);
+    if (hit_cycle - last_nack_cycle() >= NACK_HOLD)
+      fail($sformatf("hit within the hold-off came %0d cycles after the NACK",
+                     hit_cycle - last_nack_cycle()));
+    check_step("hit within the hold-off", 1, 1, 1);
+    wait_hold_off();
+    send_frame(seq_a, -1, 1'b0, -1, -1, 0, 1'b0, -1, -1, 1'b1);
+    check_step("hit after the hold-off", 0, 1, 1);
+    expect_nack_again("hit after the hold-off");
+    send_frame(seq_a);
+    next_seq = seq_a + 1;
+    check_step("resend after the hold-off", 0, 0, 0);
+    check_delivered("resend after the hold-off");
+
+    // erroneous words every 4 cycles: one NACK per hold-off
+    add_packet(2, 20);
+    seq_a = take_frame(2);
+    next_seq = seq_a;
+    send_frame(seq_a, 1);
+    begin
+      int first, spacing_low, spacing_high, repeats;
+      first = nack_cycles.size();
+      repeat (3 * NACK_HOLD / 4) begin
+        hit(32'hC0DE_0000 + 32'(cycle_now()), 1'b0);
+        idle(3);
+      end
+      repeats = nack_cycles.size() - first;
+      spacing_low  = 1 << 30;
+      spacing_high = 0;
+      for (int i = first; i < nack_cycles.size(); i++) begin
+        int spacing;
+        spacing = int'(nack_cycles[i] - nack_cycles[i - 1]);
+        spacing_low  = spacing < spacing_low ? spacing : spacing_low;
+        spacing_high = spacing > spacing_high ? spacing : spacing_high;
+      end
+      if (repeats < 2)
+        fail($sformatf("stream of erroneous words: %0d NACKs again in %0d cycles", repeats, 3 * NACK_HOLD));
+      else if (spacing_low < NACK_HOLD || spacing_high > NACK_HOLD + 4 + PROMPT)
+        fail($sformatf("stream of erroneous words: NACKs again %0d to %0d cycles apart, hold-off %0d",
+                       spacing_low, spacing_high, NACK_HOLD));
+      check_step("stream of erroneous words", 1, 0, 1 + repeats);
+    end
+    wait_hold_off();
+    send_frame(seq_a);
+    next_seq = seq_a + 1;
+    check_step("resend after the stream", 0, 0, 0);
+    check_delivered("resend after the stream");
+
+    // No NACK without an erroneous word: the tail of a frame cut by a
+    // switch, the partner's EDF_ABORT and a frame after E, all after the
+    // hold-off, with the switch NACK outstanding.
+    add_packet(3, 400);
+    seq_a = take_frame(3);
+    seq_b = take_frame(3);
+    next_seq = seq_a;
+    send_frame(seq_a, -1, 1'b0, -1, 20);
+    wait_hold_off();
+    for (int i = 20; i < sent_words[seq_a % 256].size(); i++)
+      put(sent_words[seq_a % 256][i], 1'b0);
+    put_control(edf_word(16'h0));
+    put_control(edf_abort_word());
+    check_step("tail of a frame cut by a switch", 0, 1, 1, 1);
+    send_frame(seq_b);
+    put(32'hDEAD_BEEF, 1'b0);
+    check_step("frames after E while a NACK is outstanding", 0, 2, 0);
+    send_frame(seq_a);
+    send_frame(seq_b);
+    next_seq = seq_b + 1;
+    check_step("resend after the cut frame", 0, 0, 0);
+    check_delivered("resend after the cut frame");
+
+    // with nothing outstanding an erroneous word outside a frame is ignored
+    hit(32'h0BAD_0000, 1'b0);
+    hit(idle_word().data, 1'b1);
+    check_step("erroneous words with nothing outstanding", 0, 0, 0);
+
+    // The report in the cycle of an erroneous word with a NACK outstanding:
+    // one request, unmarked.
+    add_packet(4, 30);
+    seq_a = take_frame(4);
+    next_seq = seq_a;
+    send_frame(seq_a, -1, 1'b1);
+    wait_hold_off();
+    check_step("bad CRC before the report", 1, 0, 1);
+    @(negedge clk);
+    ml_rx_valid    = 1'b1;
+    ml_rx_data     = 32'h5EED_0100;
+    ml_rx_control  = 1'b0;
+    ml_rx_error    = 1'b1;
+    ml_rx_switch   = 1'b0;
+    ml_tx_reported = 1'b1;
+    hit_cycle      = cycle_now();
+    @(negedge clk);
+    ml_rx_valid    = 1'b0;
+    ml_tx_reported = 1'b0;
+    check_step("report with an erroneous word", 0, 0, 1);
+    expect_nack_again("report with an erroneous word");
+
+    // a marked NACK starts no hold-off: an erroneous word just after it asks again, unmarked
+    wait_hold_off();
+    partner_reported();
+    if (!nack_marks[nack_marks.size() - 1])
+      fail("report after the hold-off: NACK request not marked");
+    hit(32'h5EED_0200, 1'b0);
+    check_step("erroneous word after a marked NACK", 0, 0, 2);
+    expect_nack_again("erroneous word after a marked NACK");
+    send_frame(seq_a);
+    next_seq = seq_a + 1;
+    check_step("resend after the report", 0, 0, 0);
+    check_delivered("resend after the report");
+
+    // BC frames alike: a hit on the BC word of the resend asks again
+    bc_enable = 1'b1;
+    idle(20);
+    seq_a = next_seq;
+    send_bc_frame(seq_a, 8'h5A, 64'h0123_4567_89AB_CDEF, 2);
+    check_step("BC frame with an erroneous word", 1, 0, 1);
+    wait_hold_off();
+    send_bc_frame(seq_a, 8'h5A, 64'h0123_4567_89AB_CDEF, 0);
+    check_step("hit on the BC word of the resend", 0, 1, 1);
+    expect_nack_again("hit on the BC word of the resend");
+    send_bc_frame(seq_a, 8'h5A, 64'h0123_4567_89AB_CDEF);
+    next_seq = seq_a + 1;
+    check_step("BC resend after the hit", 0, 0, 0);
+    expect_equal("BC message committed", bc_in_valid, 1);
+    expect_equal("BC message channel", bc_in_channel, 8'h5A);
+    if (bc_in_data != 64'h0123_4567_89AB_CDEF)
+      fail($sformatf("BC message data %h", bc_in_data));
+    @(negedge clk);
+    bc_in_take = 1'b1;
+    @(negedge clk);
+    bc_in_take = 1'b0;
+    bc_enable  = 1'b0;
+    idle(5);
 
     expect_equal("packets counted", packets_in, packets_expected);
     if (planted("lose_packet"))

@@ -126,6 +126,8 @@ module rx_train_tb;
   end
 
   // expected choice, from the eye map alone
+  localparam int MIN_EYE = 10;
+
   function automatic int expected_tap(output bit ok);
     int starts [$];
     int ends [$];
@@ -157,7 +159,7 @@ module rx_train_tb;
           best_length = ends[r] - starts[r] + 1;
         end
       end
-      if (best_length >= 8) begin
+      if (best_length >= MIN_EYE) begin
         ok = 1'b1;
         return starts[best] + (best_length - 1) / 2;
       end
@@ -269,6 +271,12 @@ module rx_train_tb;
 
     // nothing long enough
     train("no eye", 2'd1, 1'b0, '{5, 59, 65, 127}, no_ranges);
+
+    // eye boundary: 9 error-free taps fail, 10 pass, and a bounded run of 9
+    // gives way to a longer run at tap 0
+    train("eye of 9 taps", 2'd0, 1'b0, '{0, 59, 69, 127}, no_ranges);
+    train("eye of 10 taps", 2'd1, 1'b1, '{0, 59, 70, 127}, no_ranges);
+    train("eye of 9 taps beside 12 at tap 0", 2'd2, 1'b0, '{12, 59, 69, 127}, no_ranges);
 
     // settings from a clean training, then words after it
     train("before words", 2'd2, 1'b0, '{0, 30, 94, 127}, no_ranges);
