@@ -33,6 +33,7 @@ module link_rx_smoke_tb;
   logic        ack_sent = 1'b0;
   logic        nack_request;
   logic        nack_repeat;
+  logic        nack_sent = 1'b0;
   logic        resend_request;
   logic [63:0] granted;
   logic [7:0]  fct_due;
@@ -158,7 +159,7 @@ module link_rx_smoke_tb;
       end
     end
 
-  // transmit half: ACK, FCT and LINK_RESET words go out a cycle after they are due
+  // transmit half: ACK, NACK, FCT and LINK_RESET words go out a cycle after they are due
   int          acks_out = 0, fcts_out = 0, requests_out = 0, answers_out = 0;
   logic [7:0]  last_ack_out;
   logic [7:0]  fct_count_out [8];
@@ -189,6 +190,7 @@ module link_rx_smoke_tb;
       last_answer_session = answer_session;
     end
     ack_sent     <= ack_due && !ack_sent && !planted("no_ack");
+    nack_sent    <= nack_request && !nack_repeat;
     request_sent <= send_request && !request_sent && !hold_requests;
     answer_sent  <= send_answer && !answer_sent;
     fct_sent     <= 1'b0;
@@ -559,7 +561,7 @@ module link_rx_smoke_tb;
   endtask
 
   // NACK again at an erroneous word
-  localparam int NACK_HOLD = 100;
+  localparam int NACK_HOLD = 48;
   localparam int PROMPT    = 6;
 
   function automatic longint last_nack_cycle();
@@ -576,8 +578,10 @@ module link_rx_smoke_tb;
       fail($sformatf("%s: NACK request marked as a repeat", name));
   endtask
 
+  // from the last NACK request, once any request still in the pipeline has come
   task automatic wait_hold_off();
     longint at;
+    idle(PROMPT);
     at = last_nack_cycle();
     while (cycle_now() < at + NACK_HOLD + 10)
       idle(1);
@@ -1090,6 +1094,8 @@ module link_rx_smoke_tb;
       else if (spacing_low < NACK_HOLD || spacing_high > NACK_HOLD + 4 + PROMPT)
         fail($sformatf("stream of erroneous words: NACKs again %0d to %0d cycles apart, hold-off %0d",
                        spacing_low, spacing_high, NACK_HOLD));
+      $display("stream of erroneous words: %0d NACKs again, %0d to %0d cycles apart", repeats, spacing_low,
+               spacing_high);
       check_step("stream of erroneous words", 1, 0, 1 + repeats);
     end
     wait_hold_off();
