@@ -560,7 +560,7 @@ module link_rx_smoke_tb;
     endcase
   endtask
 
-  // NACK again at an erroneous word
+  // NACK again at an erroneous word, after the hold-off of the specification
   localparam int NACK_HOLD = 48;
   localparam int PROMPT    = 6;
 
@@ -1068,7 +1068,9 @@ module link_rx_smoke_tb;
     check_step("resend after the hold-off", 0, 0, 0);
     check_delivered("resend after the hold-off");
 
-    // erroneous words every 4 cycles: one NACK per hold-off
+    // Erroneous words in every cycle: one NACK per hold-off. A repeat is
+    // requested 3 cycles after the hold-off of the one before, which counts
+    // from the cycle after the selection, one cycle after the request.
     add_packet(2, 20);
     seq_a = take_frame(2);
     next_seq = seq_a;
@@ -1076,10 +1078,8 @@ module link_rx_smoke_tb;
     begin
       int first, spacing_low, spacing_high, repeats;
       first = nack_cycles.size();
-      repeat (3 * NACK_HOLD / 4) begin
+      repeat (3 * NACK_HOLD)
         hit(32'hC0DE_0000 + 32'(cycle_now()), 1'b0);
-        idle(3);
-      end
       repeats = nack_cycles.size() - first;
       spacing_low  = 1 << 30;
       spacing_high = 0;
@@ -1091,7 +1091,7 @@ module link_rx_smoke_tb;
       end
       if (repeats < 2)
         fail($sformatf("stream of erroneous words: %0d NACKs again in %0d cycles", repeats, 3 * NACK_HOLD));
-      else if (spacing_low < NACK_HOLD || spacing_high > NACK_HOLD + 4 + PROMPT)
+      else if (spacing_low != NACK_HOLD + 3 || spacing_high != NACK_HOLD + 3)
         fail($sformatf("stream of erroneous words: NACKs again %0d to %0d cycles apart, hold-off %0d",
                        spacing_low, spacing_high, NACK_HOLD));
       $display("stream of erroneous words: %0d NACKs again, %0d to %0d cycles apart", repeats, spacing_low,
