@@ -387,10 +387,35 @@ void Partner::send_back(std::vector<uint32_t>& packet) {
     loopback.planted_packet = loopback.packets;
     loopback.plant_word = -1;
   }
-  loopback.packets++;
-  loopback.words += long(packet.size());
-  for (uint32_t word : packet) loopback.hash = fold(loopback.hash, word);
-  link.queue_packet(loopback.to, packet, int((packet[0] >> 8) & 0xFFFF), untracked);
+  if (loopback.destination >= 0) packet[0] = (packet[0] & ~0xFFu) | uint32_t(loopback.destination & 0xFF);
+  if (loopback.drop > 0) {
+    loopback.drop--;
+    loopback.dropped++;
+    return;
+  }
+  if (loopback.swap > 0 && loopback.held.empty()) {
+    loopback.swap--;
+    loopback.held = packet;
+    return;
+  }
+
+  auto send = [this](const std::vector<uint32_t>& words) {
+    loopback.packets++;
+    loopback.words += long(words.size());
+    for (uint32_t word : words) loopback.hash = fold(loopback.hash, word);
+    link.queue_packet(loopback.to, words, int((words[0] >> 8) & 0xFFFF), untracked);
+  };
+  send(packet);
+  if (loopback.duplicate > 0) {
+    loopback.duplicate--;
+    loopback.duplicated++;
+    send(packet);
+  }
+  if (!loopback.held.empty()) {
+    send(loopback.held);
+    loopback.held.clear();
+    loopback.swapped++;
+  }
 }
 
 void Partner::set(const std::string& key, int index, double value) {
@@ -443,6 +468,10 @@ void Partner::set(const std::string& key, int index, double value) {
     loopback.plant_word = index;
     loopback.plant_bit = number & 31;
   }
+  else if (key == "loop_drop") loopback.drop = number;
+  else if (key == "loop_duplicate") loopback.duplicate = number;
+  else if (key == "loop_swap") loopback.swap = number;
+  else if (key == "loop_destination") loopback.destination = number;
   else if (key == "capture") capture[index & 7].on = number != 0;
   else if (key == "lane_enable") lane_enabled[index] = number != 0;
   else if (key == "lane_reset") lane_init[index].request_reset();
@@ -565,6 +594,9 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "looped_hash") return loopback.hash;
   if (key == "loop_planted") return loopback.planted;
   if (key == "loop_planted_packet") return loopback.planted_packet;
+  if (key == "loop_dropped") return loopback.dropped;
+  if (key == "loop_duplicated") return loopback.duplicated;
+  if (key == "loop_swapped") return loopback.swapped;
   if (key == "captured_packets") return capture[index & 7].packets;
   if (key == "captured_words") return capture[index & 7].words;
   if (key == "captured_hash") return capture[index & 7].hash;

@@ -64,6 +64,15 @@ struct Loopback {
   uint32_t hash = 2166136261u;
   long planted = 0;
   long planted_packet = -1;
+  // faults of the looped stream, and a destination written into each looped header
+  int drop = 0;
+  int duplicate = 0;
+  int swap = 0;
+  int destination = -1;
+  std::vector<uint32_t> held;
+  long dropped = 0;
+  long duplicated = 0;
+  long swapped = 0;
 };
 
 // packets of a VC counted and hashed instead of going to the scoreboard

@@ -777,9 +777,320 @@
     end
   endtask
 
+  // Packets of the checked VC as they leave each link layer, tags judged by
+  // the checker's rule: each packet sets the next expected tag, and a tag
+  // other than the one expected is an error.
+  bit          order_running;
+  bit          order_crossbar;
+  int          order_grant_vc [3];
+  bit          order_open [3];
+  bit          order_checked [3];
+  int          order_packets [3];
+  bit          order_tag_known [3];
+  logic [7:0]  order_next_tag [3];
+  int          order_tag_errors [3];
+  real         order_tag_error_time [3];
+  bit          order_error_pending [3];
+  int          order_strobe_packets [3];
+  int          order_strobe_errors [3];
+  int          order_strobes_placed [3];
+
+  // generator 0's words, destination masked, against what reaches checker 1 through the crossbar
+  logic [32:0] crossbar_sent [$];
+  int          crossbar_index;
+  int          crossbar_words;
+  int          crossbar_mismatches;
+  string       crossbar_first_mismatch = "none";
+  string       crossbar_mismatch_place = "none";
+  int          crossbar_packets;
+
+  function automatic void order_header(int port, logic [31:0] data);
+    logic [7:0] tag = data[31:24];
+    if (order_tag_known[port] && tag != order_next_tag[port]) begin
+      order_tag_errors[port]++;
+      order_tag_error_time[port] = now_us();
+      order_error_pending[port] = 1;
+    end
+    order_tag_known[port] = 1;
+    order_next_tag[port] = tag + 8'd1;
+  endfunction
+
+  function automatic void crossbar_arrived(logic [31:0] data, bit last, bit header);
+    logic [32:0] sent;
+    logic [31:0] mask = header ? 32'hFFFF_FF00 : 32'hFFFF_FFFF;
+    string place = $sformatf("packet %0d word %0d", crossbar_packets, crossbar_index);
+    crossbar_words++;
+    crossbar_index = last ? 0 : crossbar_index + 1;
+    if (last) crossbar_packets++;
+    if (crossbar_sent.size() == 0) begin
+      crossbar_mismatches++;
+      if (crossbar_first_mismatch == "none") crossbar_first_mismatch = {place, ": word never generated"};
+      return;
+    end
+    sent = crossbar_sent.pop_front();
+    if (sent[32] != last || ((sent[31:0] ^ data) & mask) != 0) begin
+      crossbar_mismatches++;
+      if (crossbar_first_mismatch == "none") begin
+        crossbar_first_mismatch = $sformatf("%s: %08h arrived, %08h sent", place, data, sent[31:0]);
+        crossbar_mismatch_place = place;
+      end
+    end
+  endfunction
+
+  always @(negedge `TB_CLK_CORE) if (order_running)
+    for (int port = 0; port < 3; port++) begin
+      logic [31:0] data;
+      bit last;
+      if (order_crossbar && port == 0 && `TB_XOUT_VALID[0] && `TB_XOUT_VC[2:0] == 3'(SELFTEST_VC))
+        crossbar_sent.push_back({`TB_XOUT_LAST[0], `TB_XOUT_DATA[31:0]});
+      if (`TB_XIN_GRANT[port]) order_grant_vc[port] = `TB_XIN_GRANT_VC[3 * port +: 3];
+      if (`TB_XIN_VALID[port]) begin
+        data = `TB_XIN_DATA[32 * port +: 32];
+        last = `TB_XIN_LAST[port];
+        if (!order_open[port]) begin
+          order_open[port] = 1;
+          order_checked[port] = order_grant_vc[port] == LOOP_VC;
+          if (order_checked[port]) order_header(port, data);
+          if (order_checked[port] && order_crossbar && port == 1) crossbar_arrived(data, last, 1);
+        end else if (order_checked[port] && order_crossbar && port == 1)
+          crossbar_arrived(data, last, 0);
+        if (last) begin
+          if (order_checked[port]) order_packets[port]++;
+          order_open[port] = 0;
+        end
+      end
+      if (`TB_SELFTEST_PACKET[port]) order_strobe_packets[port]++;
+      if (`TB_SELFTEST_ERROR[port]) begin
+        order_strobe_errors[port]++;
+        if (order_error_pending[port] && now_us() - order_tag_error_time[port] <= 0.1) order_strobes_placed[port]++;
+        order_error_pending[port] = 0;
+      end
+    end
+
+  // One packet of each looped stream lost, then one repeated, then one
+  // reordered, each at the partner. A gap and a repeat give one error each;
+  // the packet sent late gives three, at the early packet, at itself and at
+  // the packet after it.
+  task automatic selftest_order_faults();
+    string kinds[3] = '{"drop", "duplicate", "swap"};
+    string done_keys[3] = '{"loop_dropped", "loop_duplicated", "loop_swapped"};
+    string outcomes[3] = '{"lost", "repeated", "sent late"};
+    int expected_errors[3] = '{1, 1, 3};
+    int lengths[3] = '{0, 257, 2044};
+    int model_before[3], strobes_before[3], arrived_at[3];
+    logic [31:0] events_before, events_after, level_before, level_after, packets[3], errors[3];
+    bit idle, all_idle, fired, drained;
+    real start, waited;
+
+    for (int port = 0; port < 3; port++) begin
+      spi_write(15'h400 + 15'(loop_destination(port)), 32'h20 | 32'(((port + 1) % 3) << 3) | FORWARD_VC);
+      partner_set(port, "loopback", SELFTEST_VC, LOOP_VC);
+      partner_set(port, "capture", FORWARD_VC, 1);
+      partner_set(port, "vc_mask", 0, 'h1F);
+      partner_set(port, "min_length", 0, 64);
+      partner_set(port, "max_length", 0, 512);
+      partner_set(port, "pattern", 0, 1);
+      partner_set(port, "length", 0, 0);
+      partner_set(port, "rate_gbps", 0, 0.6);
+      partner_set(port, "traffic", 0, 1);
+    end
+    run_us(20);
+
+    for (int port = 0; port < 3; port++) begin
+      spi_write(port_register(port, 'h1E), 32'h0);
+      spi_write(port_register(port, 'h1F), 32'h0);
+    end
+    spi_write(15'h004, 32'hFF);
+    spi_read_checked(15'h004, events_before);
+    spi_read_checked(15'h501, level_before);
+    loop_phase = 1;
+    order_running = 1;
+    for (int port = 0; port < 3; port++)
+      selftest_set(port, selftest_word(0, 1, lengths[port], loop_destination(port), LOOP_VC));
+    for (int port = 0; port < 3; port++)
+      selftest_set(port, selftest_word(1, 1, lengths[port], loop_destination(port), LOOP_VC));
+    run_us(60);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int port = 0; port < 3; port++) begin
+        model_before[port] = order_tag_errors[port];
+        strobes_before[port] = order_strobe_errors[port];
+        arrived_at[port] = -1;
+        if (!selftest_fault({"no_", kinds[kind]})) partner_set(port, {"loop_", kinds[kind]}, 0, 1);
+      end
+      start = now_us();
+      fired = 0;
+      while (!fired && now_us() - start < 400) begin
+        run_us(1);
+        fired = 1;
+        for (int port = 0; port < 3; port++) begin
+          if (arrived_at[port] < 0 && get(port, done_keys[kind]) >= 1) arrived_at[port] = order_packets[port];
+          if (arrived_at[port] < 0 || order_packets[port] < arrived_at[port] + 4) fired = 0;
+        end
+      end
+      run_us(2);
+      for (int port = 0; port < 3; port++)
+        verdict($sformatf("selftest_order_p%0d_%s", port, kinds[kind]),
+                get(port, done_keys[kind]) == 1 && order_tag_errors[port] - model_before[port] == expected_errors[kind] &&
+                order_strobe_errors[port] - strobes_before[port] == expected_errors[kind],
+                $sformatf("partner %0d: %0.0f packets %s; %0d tags out of order at the checker's input, %0d error strobes, %0d expected",
+                          port, get(port, done_keys[kind]), outcomes[kind],
+                          order_tag_errors[port] - model_before[port], order_strobe_errors[port] - strobes_before[port],
+                          expected_errors[kind]));
+    end
+
+    for (int port = 0; port < 3; port++)
+      selftest_set(port, selftest_word(0, 1, lengths[port], loop_destination(port), LOOP_VC));
+    all_idle = 1;
+    for (int port = 0; port < 3; port++) begin
+      selftest_wait_idle(port, 300, idle, waited);
+      all_idle &= idle;
+    end
+    start = now_us();
+    drained = 0;
+    while (!drained && now_us() - start < 500) begin
+      run_us(5);
+      drained = 1;
+      for (int port = 0; port < 3; port++)
+        if (get(port, "rx_held", SELFTEST_VC) != 0 || get(port, "tx_queued", LOOP_VC) != 0 ||
+            get(port, "looped_packets") != order_packets[port])
+          drained = 0;
+    end
+    run_us(10);
+    for (int port = 0; port < 3; port++) begin
+      spi_read_checked(port_register(port, 'h1E), packets[port]);
+      spi_read_checked(port_register(port, 'h1F), errors[port]);
+    end
+    spi_read_checked(15'h004, events_after);
+    spi_read_checked(15'h501, level_after);
+
+    for (int port = 0; port < 3; port++) begin
+      int sent = generated_packets[port];
+      verdict($sformatf("selftest_order_p%0d_counts", port),
+              all_idle && drained && generated_errors[port] == 0 && order_packets[port] == sent &&
+              packets[port] == order_packets[port] && order_strobe_packets[port] == order_packets[port] &&
+              errors[port] == 5 && order_strobe_errors[port] == 5 && order_tag_errors[port] == 5 &&
+              order_strobes_placed[port] == 5,
+              $sformatf("%0d packets generated (%0d departures), %0d checked at the checker's input, %0.0f looped; SELFTEST_PACKETS %0d, SELFTEST_ERRORS %0d, strobes %0d and %0d, %0d of them within 0.1 us of a tag out of order; generator %s, loops %s",
+                        sent, generated_errors[port], order_packets[port], get(port, "looped_packets"), packets[port], errors[port],
+                        order_strobe_packets[port], order_strobe_errors[port], order_strobes_placed[port],
+                        selftest_said(all_idle, "idle", "still busy"), selftest_said(drained, "drained", "not drained")));
+    end
+    verdict("selftest_order_events", !events_before[7] && events_after[7] && !events_after[4] && level_after == level_before,
+            $sformatf("EVENTS %02h before the faults, %02h after (bit 7 self-test error); TRACE_LEVEL %0d to %0d",
+                      events_before[7:0], events_after[7:0], level_before, level_after));
+  endtask
+
+  // Generator 0's stream, looped by partner 0, crosses the crossbar to port
+  // 1, where partner 1 loops it back with a new destination into checker 1,
+  // and goes on to partner 2. Partner 1 alters one word on the way.
+  task automatic selftest_crossbar();
+    logic [31:0] packets[2], errors[2], crc_before, crc_after;
+    int generated_before, packets_before[2], strobe_packets_before[2], strobe_errors_before[2];
+    real looped_before, planted;
+    bit idle, drained;
+    real start, waited;
+    string plant_place;
+
+    // checkers restarted, so that the new stream sets their tags
+    selftest_set(2, selftest_word(0, 0, 0, loop_destination(2), LOOP_VC));
+    for (int port = 0; port < 2; port++) begin
+      selftest_set(port, selftest_word(0, 0, 0, loop_destination(port), LOOP_VC));
+      spi_write(port_register(port, 'h1E), 32'h0);
+      spi_write(port_register(port, 'h1F), 32'h0);
+      packets_before[port] = order_packets[port];
+      strobe_packets_before[port] = order_strobe_packets[port];
+      strobe_errors_before[port] = order_strobe_errors[port];
+      order_tag_known[port] = 0;
+    end
+    partner_set(1, "loopback", FORWARD_VC, LOOP_VC);
+    partner_set(1, "loop_destination", 0, loop_destination(1));
+    looped_before = get(1, "looped_packets");
+    spi_read_checked(port_register(1, 'h14), crc_before);
+    generated_before = generated_packets[0];
+    crossbar_sent.delete();
+    order_crossbar = 1;
+    selftest_set(1, selftest_word(0, 1, 0, loop_destination(1), LOOP_VC));
+    selftest_set(0, selftest_word(1, 1, 0, loop_destination(0), LOOP_VC));
+    run_us(60);
+    if (!selftest_fault("no_crossbar_plant")) partner_set(1, "loop_plant", LOOP_PLANT_WORD, SELFTEST_PLANT_BIT);
+    start = now_us();
+    while (get(1, "loop_planted") < 1 && now_us() - start < 200) run_us(1);
+    run_us(40);
+
+    selftest_set(0, selftest_word(0, 1, 0, loop_destination(0), LOOP_VC));
+    selftest_wait_idle(0, 300, idle, waited);
+    start = now_us();
+    drained = 0;
+    while (!drained && now_us() - start < 500) begin
+      run_us(5);
+      drained = crossbar_sent.size() == 0 && loop_left(0) == 0 && get(0, "tx_queued", LOOP_VC) == 0 &&
+                get(1, "tx_queued", LOOP_VC) == 0 && get(2, "captured_packets", FORWARD_VC) == loop_packets[1];
+    end
+    run_us(10);
+    for (int port = 0; port < 2; port++) begin
+      spi_read_checked(port_register(port, 'h1E), packets[port]);
+      spi_read_checked(port_register(port, 'h1F), errors[port]);
+    end
+    spi_read_checked(port_register(1, 'h14), crc_after);
+    planted = get(1, "loop_planted_packet") - looped_before;
+    plant_place = $sformatf("packet %0.0f word %0d", planted, LOOP_PLANT_WORD);
+
+    begin
+      int sent = generated_packets[0] - generated_before;
+      int through = order_packets[1] - packets_before[1];
+      verdict("selftest_crossbar_p1_stream",
+              idle && drained && sent > 0 && through == sent && crossbar_mismatches == 1 && crossbar_mismatch_place == plant_place &&
+              get(1, "loop_planted") == 1 && crc_after == crc_before,
+              $sformatf("%0d packets from generator 0, %0d at checker 1 after the crossbar and partner 1, %0d words compared, %0d differ (first: %s), planted at %s; CRC_ERRORS of port 1 %0d to %0d; loops %s",
+                        sent, through, crossbar_words, crossbar_mismatches, crossbar_first_mismatch, plant_place, crc_before, crc_after,
+                        selftest_said(drained, "drained", "not drained")));
+      verdict("selftest_crossbar_p1_counts",
+              packets[1] == through && order_strobe_packets[1] - strobe_packets_before[1] == through && errors[1] == 1 &&
+              order_strobe_errors[1] - strobe_errors_before[1] == 1,
+              $sformatf("SELFTEST_PACKETS %0d and SELFTEST_ERRORS %0d at port 1 for %0d packets of generator 0 and 1 word altered; strobes %0d and %0d",
+                        packets[1], errors[1], through, order_strobe_packets[1] - strobe_packets_before[1],
+                        order_strobe_errors[1] - strobe_errors_before[1]));
+      verdict("selftest_crossbar_p0_counts",
+              packets[0] == sent && order_packets[0] - packets_before[0] == sent && errors[0] == 0 &&
+              order_strobe_errors[0] == strobe_errors_before[0],
+              $sformatf("SELFTEST_PACKETS %0d and SELFTEST_ERRORS %0d at port 0 for its own generator's %0d packets looped by partner 0",
+                        packets[0], errors[0], sent));
+      verdict("selftest_crossbar_forwarded",
+              get(2, "captured_packets", FORWARD_VC) == loop_packets[1] &&
+              longint'(get(2, "captured_hash", FORWARD_VC)) == longint'(loop_hash[1]),
+              $sformatf("partner 2 captured %0.0f packets on VC %0d in both phases, hash %08h, of %0d that left checker 1, hash %08h",
+                        get(2, "captured_packets", FORWARD_VC), FORWARD_VC, 32'(longint'(get(2, "captured_hash", FORWARD_VC))),
+                        loop_packets[1], loop_hash[1]));
+    end
+  endtask
+
+  // The negative case blinds every checker to tags and payload words, so
+  // that each check of a reported error must fail.
+  task automatic selftest_order(bit blind);
+    selftest_running = 1;
+    if ($value$plusargs("selftest_fault=%s", selftest_faults)) $display("selftest: planted faults %s", selftest_faults);
+    if (blind) begin
+      force dut.g_port[0].selftest.tag_error = 1'b0;
+      force dut.g_port[1].selftest.tag_error = 1'b0;
+      force dut.g_port[2].selftest.tag_error = 1'b0;
+      force dut.g_port[0].selftest.word_error = 1'b0;
+      force dut.g_port[1].selftest.word_error = 1'b0;
+      force dut.g_port[2].selftest.word_error = 1'b0;
+    end
+    start_up(3000);
+    selftest_order_faults();
+    selftest_crossbar();
+    drain("selftest_order");
+  endtask
+
   task automatic selftest_dispatch(string name, inout bit known);
     if (name == "selftest") begin
       known = 1;
       selftest_scenario();
+    end
+    if (name == "selftest_order" || name == "neg_selftest_order") begin
+      known = 1;
+      selftest_order(name == "neg_selftest_order");
     end
   endtask

@@ -800,7 +800,8 @@ module tb_top;
   endtask
 
   task automatic burst(int symbols);
-    logic [31:0] bursts0, bursts1, errors0, errors1;
+    logic [31:0] bursts0, bursts1, errors0, errors1, nacks0, nacks1, timeouts0, timeouts1;
+    real partner_timeouts, partner_resent, partner_nacks;
     bit up;
     start_up(3000);
     traffic(1, 0);
@@ -808,17 +809,31 @@ module tb_top;
     events_begin(0);
     lane_counter(0, 1, 4, bursts0);
     lane_counter(0, 1, 5, errors0);
+    spi_read_checked(port_register(0, 'h12), nacks0);
+    spi_read_checked(port_register(0, 'h16), timeouts0);
+    partner_timeouts = get(0, "retry_timeouts");
+    partner_resent = get(0, "frames_resent");
+    partner_nacks = get(0, "nacks_received");
     partner_set(0, "burst", 1, symbols);
     while (get(0, "burst_left", 1) > 0) run_us(1);
     run_us(40);
     lane_counter(0, 1, 4, bursts1);
     lane_counter(0, 1, 5, errors1);
     wait_up(200, 15, up);
+    spi_read_checked(port_register(0, 'h12), nacks1);
+    spi_read_checked(port_register(0, 'h16), timeouts1);
+    partner_timeouts = get(0, "retry_timeouts") - partner_timeouts;
+    partner_resent = get(0, "frames_resent") - partner_resent;
+    partner_nacks = get(0, "nacks_received") - partner_nacks;
     events_end($sformatf("burst%0d", symbols), 0);
     verdict($sformatf("burst%0d", symbols), bursts1 - bursts0 == (symbols > 255 ? 1 : 0) && errors1 - errors0 >= symbols &&
             get(0, "lane_left") == (symbols > 255 ? 1 : 0) && up,
             $sformatf("%0d symbol errors counted, %0d bursts declared, %0.0f lane exits seen", errors1 - errors0,
                       bursts1 - bursts0, get(0, "lane_left")));
+    // every frame lost in the burst is asked for by a NACK, the repeat at an erroneous word included
+    verdict($sformatf("burst%0d_no_retry_timeout", symbols), partner_timeouts == 0 && timeouts1 == timeouts0,
+            $sformatf("partner's retry timer expired %0.0f times, %0.0f frames resent on %0.0f NACKs received; router NACKS_SENT up by %0d, RETRY_TIMEOUTS up by %0d",
+                      partner_timeouts, partner_resent, partner_nacks, nacks1 - nacks0, timeouts1 - timeouts0));
     verdict($sformatf("burst%0d_no_loss", symbols), scoreboard_get("lost_allowed") == 0, "");
     drain($sformatf("burst%0d", symbols));
   endtask
