@@ -17,7 +17,7 @@ LPF := constraints/pins.lpf
 # precompiled headers when the build ends (disk use; see that script)
 export PATH := $(CURDIR)/scripts/bin:$(PATH)
 
-.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates rates-table fourstate netlist coverage synth pack pnr seeds crossings hold model rate-model ooc growth mutants release clean
+.PHONY: ci ci-mutants ci-smoke pins lint unit top-build top-check top-smoke top-all rates rates-bc rates-table fourstate netlist coverage synth pack pnr seeds crossings hold model rate-model ooc growth mutants release clean
 
 # test command of the README; the unit benches, synthesis and the testbench
 # build run side by side, and each later step starts as soon as its inputs
@@ -36,7 +36,7 @@ ci-mutants: unit synth
 	python3 scripts/mutate.py check --jobs $(MUTANT_JOBS)
 
 ci-smoke: top-build
-	bash tb/top/run.sh smoke
+	TB_JOBS=2 bash tb/top/run.sh smoke bc_smoke
 
 pins:
 	bash tests/pins/run.sh
@@ -68,6 +68,12 @@ RATE_SCENARIOS := rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024
 rates:
 	set -o pipefail; TB_BUILD=$(abspath $(BUILD))/tb/top TB_LOGS=$(abspath $(BUILD))/rates TB_JOBS=8 bash tb/top/run.sh $(RATE_SCENARIOS) | tee $(BUILD)/rates.txt; status=$$?; \
 	python3 scripts/rate_table.py $(BUILD)/rates $(RATE_SCENARIOS) | tee $(BUILD)/rates_table.txt && [ $$status -eq 0 ]
+
+# the rate scenarios again with one broadcast message every 100 us into each port
+RATE_SCENARIOS_BC := $(addsuffix _bc,$(RATE_SCENARIOS))
+rates-bc:
+	set -o pipefail; TB_BUILD=$(abspath $(BUILD))/tb/top TB_LOGS=$(abspath $(BUILD))/rates_bc TB_JOBS=8 bash tb/top/run.sh $(RATE_SCENARIOS_BC) | tee $(BUILD)/rates_bc.txt; status=$$?; \
+	python3 scripts/rate_table.py $(BUILD)/rates_bc $(RATE_SCENARIOS_BC) | tee $(BUILD)/rates_bc_table.txt && [ $$status -eq 0 ]
 
 # the same table from the logs of top-all, which runs the rate scenarios alike
 rates-table:

@@ -691,6 +691,207 @@ with the PLL model at setting 24, where the cells of bank 6 report races. The ru
 when exactly these checks fail.
 
 
+Broadcast
+---------
+
+The partner model is a far end of version 2.0. It sends and receives BC
+frames, BC FCTs and BC credits as the specification (Broadcast) gives them
+for the router's side, and a scoreboard follows every message to every port
+that should receive it.
+
+Partner side
+~~~~~~~~~~~~
+
+A BC frame is the BC word (K29.7, the channel in byte 1 and the shared
+sequence number in byte 2), two data words and an EDF with the CRC-16 of the
+three. It takes its number, window space and retry store entry as a data frame
+does, and a resend sends it again in its place. The transmit order is control
+words, resends, first-time BC frames and first-time data frames. While a data
+frame is ready to start, at most four first-time BC frames go out in a row,
+counted again from the next first-time data frame. A first-time BC frame
+needs a BC credit, and its message leaves the partner's queue when the EDF is
+selected. A resend request (NACK, map switch or retry timer) that comes while
+a first-time BC frame is in progress withdraws it whole: an EDF_ABORT follows,
+and next, the BC credit and the retry store go back to their values before
+the BC word, so the message goes out again as a first-time frame.
+
+The receiver handles a BC word as an SDF. A BC word numbered E with no BC
+credit outstanding is a sequence error and a violation by the router. A BC
+frame with other than two data words is a framing error, answered with a NACK
+and counted as a sequence error. A committed message leaves the partner's
+receive queue at once, so the partner grants a BC credit whenever fewer than 8
+are outstanding, and sends the cumulative count in a BC FCT (bit 3 of byte 1
+set, bits 2:0 zero). The BC FCT goes ahead of a VC's FCT unless the last FCT
+was a BC FCT, and the FCT refresh takes the BC turn after VC 7. BC frames and
+BC FCTs are sent only with ``bc_enable`` set, while BC frames and BC FCTs
+are received whatever its value.
+
+With ``legacy`` set the partner keeps the rules of version 1.0: it sends
+nothing of broadcast, takes a BC word as an erroneous word and a BC FCT as
+an FCT of VC 0. Every partner counts the BC words and BC FCTs that any of its
+lanes delivers, before the deskew and whatever the link state.
+
+Messages
+~~~~~~~~
+
+A message names its source in data byte 7 (0 to 2 for the partner of that
+port, 3 for the host), its serial number per source in bytes 6 to 3 and a
+check value in bytes 2 to 0, the FNV-1a hash of the channel and bytes 3 to 7
+folded to 24 bits. Its channel is the serial number modulo 256. The host
+sends through BC_SEND_LOW, BC_SEND_HIGH and BC_SEND, reads BC_SEND back, and
+withdraws the message from the scoreboard if bit 30 shows the write refused.
+
+A message enters the router when the EDF of its first-time BC frame has left
+the partner's pins (the selection of that EDF plus one word time) or, for the
+host, when the chip select of the BC_SEND write rises. It arrives when its BC
+word reaches the receiving partner's link layer, after the deskew. This is
+the measure of the specification's latency, from the last word of the frame
+at the input pins to the first word of the copy at the output pins. Its
+targets are the ports whose broadcast enable the testbench has set, without
+its source.
+
+Scoreboard
+~~~~~~~~~~
+
+================= ====================================================================
+Check             Fails when
+================= ====================================================================
+check value       the check value or the channel of a copy does not match its data
+exactly once      a copy reaches a port that already has it, or a port not among its
+                  targets, or names a message that never entered
+order             a copy of a source reaches a port after a later message of the same
+                  source
+latency           a message alone has a latency above the fault-free bound, 2.08 us
+                  on four lanes and 2.45 us on three. A message is alone when no
+                  other message entered from 3 us before it to 0.5 us after it, so
+                  none can have queued ahead of it at an output, as the bound assumes
+overtaking        a packet whose header came to the output in a frame that began
+                  before a message arrived, or that was delivered before it, entered
+                  the router after that message, its entry taken at the start of
+                  the frame that carried its first word at the source partner
+lost              a copy never arrived, no loss window of its source or output covers
+                  it, and the output's BC_DROPPED does not account for it
+================= ====================================================================
+
+Packets are at least 17 words long, so a packet that starts entering after a
+message has entered is complete in the router at least 1 us later. A message
+is queued for its output 0.56 us after it enters (steps 1 and 2 of the
+specification's latency table) and then waits only for the frame in progress,
+so the overtaking check leaves no margin.
+
+Keys
+~~~~
+
+=================== ============================================================
+``partner_set``     Effect
+=================== ============================================================
+bc_enable           send BC frames and BC FCTs (0 or 1)
+legacy              rules of version 1.0 (0 or 1)
+bc_send             index: that many new messages queued
+bc_every_us         one new message every value microseconds, 0 stops
+bc_flood            keep 8 messages queued, so that BC credit alone limits them
+bc_withhold         grant no further BC credit
+bc_corrupt          index 0 (BC word), 1 or 2 (data word) or 3 (EDF): that word of
+                    each of the next value first-time BC frames altered after its
+                    CRC, one frame at a time until it is acknowledged
+bc_drop_fct         the next value BC FCTs due are not sent
+bc_plant            planted receiver fault for the negative case, index the code
+                    below, value the number of messages it takes
+bc_clear_latency    restart the latency figures of this port
+=================== ============================================================
+
+=============================== ===============================================
+``partner_get``                 Figure
+=============================== ===============================================
+bc_sent                         messages sent (a withdrawn frame counts once)
+bc_queued, bc_credit            messages waiting, BC credit held
+bc_committed                    BC frames committed from the router
+bc_received                     copies received at this port
+bc_received_from                index: copies from that source
+bc_duplicates, bc_out_of_order  errors of the checks above at this port
+bc_bad_check, bc_unknown,
+bc_misdelivered
+bc_latency_max_ns,              worst latency and messages measured, of all
+bc_latency_count                messages
+bc_latency_alone_max_ns,        the same of the messages alone
+bc_latency_alone_count
+bc_overtaken                    messages behind a packet that entered after them
+bc_fcts_received, bc_fcts_sent  BC FCTs
+bc_frames_withdrawn             first-time BC frames withdrawn whole
+bc_words_seen                   BC words and BC FCTs delivered by any lane
+bc_corrupted, bc_framing_errors words altered by ``bc_corrupt``; BC frames
+                                received with other than two data words
+rx_payload_vc                   index: payload bytes committed on that VC
+=============================== ===============================================
+
+``scoreboard_set("bc_enabled", mask)`` sets the ports the testbench has
+enabled, and ``bc_dropped0`` to ``bc_dropped2`` the BC_DROPPED read at the
+end. ``scoreboard_get`` gives ``bc_entered``, ``bc_entered_from0`` to
+``bc_entered_from3``, ``bc_checked``, ``bc_errors``, ``bc_outstanding``,
+``bc_missing0`` to ``bc_missing2``, ``bc_unexplained0`` to
+``bc_unexplained2`` and ``bc_lost``. ``bc_lost`` counts copies, where the
+first list of names had messages that reached no port.
+
+Scenarios
+~~~~~~~~~
+
+=================== ================================================================
+Scenario            What it does
+=================== ================================================================
+bc_smoke            full load on all eight VCs, the permutation and then the uniform
+                    pattern, on four lanes and then on three, 60 us of messages in
+                    each: every partner one every 20 us and the host back to back
+bc_overtake         the same with 600 us of messages in each case
+bc_flood            every partner keeps its queue full and the host sends back to
+                    back under the uniform load for 800 us
+bc_legacy           port 2's partner with ``legacy`` and port 2's enable clear, the
+                    permutation load, messages from ports 0 and 1 and the host
+bc_host             BC_LAST of each port after each message of its partner, the BC
+                    counters, port 2's enable cleared, and port 2's partner
+                    withholding BC credit with BC_STALL_TIME at 750 cycles
+rate64_bc and the   the rate scenarios with one message every 100 us into each port
+other rate cases
+neg_broadcast       the checks of ``bc_case`` on planted receiver faults
+=================== ================================================================
+
+Each case of ``bc_smoke`` and ``bc_overtake`` checks that every copy
+arrived once and in order (``_delivered``), the latency bound
+(``_latency``) and overtaking (``_overtake``). ``bc_flood`` requires every
+port to carry at least 4/5 of 1.6 Gb/s each way, because at most four BC
+frames of four words go between two data frames of up to 66, and every VC at
+least half its share of that floor. Over each of eight steps of 100 us every
+port must receive copies from every other source, which shows that the one
+arbiter of the crossbar never stops (design review, BR-2). ``bc_legacy``
+requires no BC word or BC FCT on port 2's lanes, the 1.0 rate on every port,
+every copy at ports 0 and 1, and every message of the others counted in port
+2's BC_DROPPED and not traced (design review, BR-5).
+
+Every broadcast scenario ends with ``_bc_scoreboard``: no error of any copy,
+no copy lost, BC_DROPPED as the scenario expects and no violation at any
+partner. The rate cases with suffix ``_bc`` keep every check of version 1.0
+and print the latency figures, which include lane changes and are not
+judged.
+
+The negative case runs five rounds under the permutation load, each with one
+receiver fault at partner 1 (``bc_plant``) on the first message it receives.
+Ports 0 and 2 send single messages 10 us apart, so every message is alone.
+The run script passes ``neg_broadcast`` only when exactly the checks below
+fail.
+
+==== =========================================== =================================
+Code Planted fault                               Checks that must fail
+==== =========================================== =================================
+1    message dropped                             neg_bc_drop_delivered,
+                                                 neg_broadcast_bc_scoreboard
+2    message taken twice                         neg_bc_duplicate_once
+3    message taken after the next one of its     neg_bc_reorder_order
+     source
+4    message taken 3 us late                     neg_bc_latency_latency
+5    message taken only after a packet that      neg_bc_overtake_overtake
+     entered after it
+==== =========================================== =================================
+
+
 Departures from the specification
 ---------------------------------
 

@@ -54,8 +54,13 @@ int partner_healthy(int port) {
 
 void scoreboard_set(const char* key, double value) {
   Scoreboard& board = global_scoreboard();
-  if (std::string(key) == "out_margin_us") {
+  std::string name = key;
+  if (name == "out_margin_us") {
     board.out_margin = uint64_t(value * 1e9);
+  } else if (name == "bc_enabled") {
+    board.bc_enabled = uint8_t(value);
+  } else if (name.rfind("bc_dropped", 0) == 0 && name.size() == 11 && name[10] >= '0' && name[10] <= '2') {
+    board.bc_dropped[name[10] - '0'] = long(value);
   } else {
     fprintf(stderr, "scoreboard: unknown setting %s\n", key);
     board.error(std::string("unknown setting ") + key);
@@ -71,6 +76,17 @@ double scoreboard_get(const char* key) {
   if (name == "lost_allowed") return board.packets_lost_allowed;
   if (name == "outstanding") return board.outstanding();
   if (name == "stale_delivered") return board.stale_delivered;
+  if (name == "bc_lost") return board.bc_lost();
+  if (name == "bc_checked") return board.bc_checked;
+  if (name == "bc_entered") return board.bc_entered_count;
+  if (name == "bc_errors") return board.bc_errors;
+  if (name == "bc_outstanding") return board.bc_outstanding();
+  for (int source = 0; source < 4; source++)
+    if (name == "bc_entered_from" + std::to_string(source)) return board.bc_entered_from[source];
+  for (int port = 0; port < 3; port++) {
+    if (name == "bc_missing" + std::to_string(port)) return board.bc_port[port].missing;
+    if (name == "bc_unexplained" + std::to_string(port)) return board.bc_port[port].unexplained;
+  }
   for (int port = 0; port < 4; port++)
     if (name == "lost_no_lane" + std::to_string(port)) return board.packets_lost_no_lane[port];
   board.error("unknown figure " + name);
@@ -87,6 +103,15 @@ void scoreboard_output_lanes(int port, int up) {
   else
     global_scoreboard().open_window(port, now_fs(), true);
 }
+
+// the data of a message for the host to send, and its entry at the end of the BC_SEND write
+long long bc_data(int source, int serial, int channel) { return (long long)bc_message(source, uint32_t(serial), uint8_t(channel)); }
+
+void bc_host_sent(int serial, int channel, long long entry_fs) {
+  global_scoreboard().bc_entered(3, uint32_t(serial), uint8_t(channel), uint64_t(entry_fs));
+}
+
+void bc_host_refused(int serial) { global_scoreboard().bc_refused(3, uint32_t(serial)); }
 
 void scoreboard_finish() { global_scoreboard().finish(now_fs()); }
 

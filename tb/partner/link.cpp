@@ -4,6 +4,16 @@
 
 namespace partner {
 
+namespace {
+
+// the SDF of a data frame, or the BC word of a BC frame
+Word head_word(const Frame& frame) {
+  if (frame.bc) return control_word(K29_7, frame.message.channel, frame.sequence & 255);
+  return sdf_word(frame.vc, frame.sequence);
+}
+
+}
+
 void Link::violation(const std::string& text) {
   stats.violations++;
   if (faults.size() < 20) faults.push_back(text);
@@ -64,6 +74,10 @@ void Link::clear_state() {
   nack_due = nack_repeat = ack_due = refresh_due = false;
   for (bool& flag : selected) flag = false;
   fct_dirty = 0;
+  bc_granted = bc_consumed = bc_in_a_row = 0;
+  rx_bc_granted = rx_bc_advertised = rx_bc_committed = 0;
+  bc_fct_dirty = last_fct_bc = false;
+  bc_corrupt_word = -1;
   expected = 0;
   nack_outstanding = false;
   rx_in_frame = false;
@@ -124,6 +138,40 @@ bool Link::can_start_new(int& vc) {
   return false;
 }
 
+// At most four first-time BC frames go out in a row while a data frame is
+// ready to start; a withdrawn frame counts among them.
+bool Link::can_start_bc(bool data_ready) const {
+  if (!bc_sends() || bc_queue.empty() || ((next - base) & 255) >= config.window) return false;
+  int credit = bc_credit();
+  if (credit < 1 || credit > 128) return false;
+  return !data_ready || bc_in_a_row < 4;
+}
+
+// the BC FCT goes first unless the last FCT sent was one
+bool Link::pick_fct(Word& word, Kind& kind) {
+  bool bc_due = bc_fct_dirty && bc_sends();
+  if (!bc_due && !fct_dirty) return false;
+  if (bc_due && (!fct_dirty || !last_fct_bc)) {
+    bc_fct_dirty = false;
+    last_fct_bc = true;
+    if (bc_drop_fct > 0) {
+      bc_drop_fct--;
+      stats.bc_fcts_dropped++;
+      return pick_fct(word, kind);
+    }
+    rx_bc_advertised = rx_bc_granted;
+    stats.bc_fcts_sent++;
+    word = control_word(K23_7, 8, rx_bc_granted & 255);
+  } else {
+    int chosen = __builtin_ctz(fct_dirty);
+    fct_dirty &= ~(1 << chosen);
+    last_fct_bc = false;
+    word = fct_word(chosen, rx_granted[chosen]);
+  }
+  kind = Kind::fct;
+  return true;
+}
+
 bool Link::next_word(Word& word, Kind& kind) {
   if (!pick_word(word, kind)) return false;
   corrupt(word, kind);
@@ -170,29 +218,50 @@ bool Link::pick_word(Word& word, Kind& kind) {
   }
   if (refresh_due) {
     refresh_due = false;
-    word = fct_word(refresh_vc, rx_granted[refresh_vc]);
+    int turn = refresh_vc;
+    refresh_vc = refresh_vc >= (bc_sends() ? 8 : 7) ? 0 : refresh_vc + 1;
+    if (turn == 8) {
+      last_fct_bc = true;
+      if (bc_drop_fct > 0) {
+        bc_drop_fct--;
+        stats.bc_fcts_dropped++;
+        return pick_word(word, kind);
+      }
+      rx_bc_advertised = rx_bc_granted;
+      stats.bc_fcts_sent++;
+      word = control_word(K23_7, 8, rx_bc_granted & 255);
+    } else {
+      last_fct_bc = false;
+      word = fct_word(turn, rx_granted[turn]);
+    }
     kind = Kind::fct;
-    refresh_vc = (refresh_vc + 1) & 7;
     return true;
   }
 
   int vc = 0;
-  bool data_pending = in_frame || resend != next || can_start_new(vc);
-  if ((ack_due || fct_dirty) && (!data_pending || control_budget > 0)) {
+  bool data_ready = can_start_new(vc);
+  bool data_pending = in_frame || resend != next || data_ready || can_start_bc(data_ready);
+  bool fct_pending = fct_dirty || (bc_fct_dirty && bc_sends());
+  if ((ack_due || fct_pending) && (!data_pending || control_budget > 0)) {
     if (data_pending) control_budget--;
-    if (ack_due && (!fct_dirty || !last_control_ack)) {
+    if (ack_due && (!fct_pending || !last_control_ack)) {
       ack_due = false;
       last_control_ack = true;
       word = ack_word(expected);
       kind = Kind::ack;
-    } else {
-      int chosen = __builtin_ctz(fct_dirty);
-      fct_dirty &= ~(1 << chosen);
-      last_control_ack = false;
-      word = fct_word(chosen, rx_granted[chosen]);
-      kind = Kind::fct;
+      return true;
     }
-    return true;
+    last_control_ack = false;
+    if (pick_fct(word, kind)) return true;
+    if (ack_due) {
+      ack_due = false;
+      last_control_ack = true;
+      word = ack_word(expected);
+      kind = Kind::ack;
+      return true;
+    }
+    if (data_pending) control_budget++;
+    return pick_word(word, kind);
   }
 
   if (in_frame) {
@@ -200,9 +269,15 @@ bool Link::pick_word(Word& word, Kind& kind) {
       word = data_word(current.words[position++]);
       kind = Kind::data;
     } else {
-      word = edf_word(crc16_frame(sdf_word(current.vc, current.sequence).data, current.words));
+      word = edf_word(crc16_frame(head_word(current).data, current.words));
       kind = Kind::edf;
       in_frame = false;
+      // a first-time BC frame's message leaves the queue at its EDF
+      if (current.bc && current_first) {
+        bc_queue.pop_front();
+        stats.bc_sent++;
+        if (on_bc_sent) on_bc_sent(current.message);
+      }
     }
     return true;
   }
@@ -216,7 +291,27 @@ bool Link::pick_word(Word& word, Kind& kind) {
     resend = (resend + 1) & 255;
     stats.frames_resent++;
     selected[current.sequence] = true;
-  } else if (can_start_new(vc)) {
+  } else if (can_start_bc(data_ready)) {
+    Frame frame;
+    frame.bc = true;
+    frame.message = bc_queue.front();
+    frame.sequence = next;
+    frame.sent_tick = ticks;
+    frame.words.push_back(uint32_t(frame.message.data));
+    frame.words.push_back(uint32_t(frame.message.data >> 32));
+    if (retry.empty()) retry_timer = 0;
+    selected[next] = true;
+    next = (next + 1) & 255;
+    selected[next] = false;
+    resend = next;
+    bc_consumed = (bc_consumed + 1) & 255;
+    bc_in_a_row++;
+    retry.push_back(frame);
+    current = frame;
+    current_first = true;
+    resend_corrupt_frame = false;
+    stats.frames_sent++;
+  } else if (data_ready) {
     Frame frame;
     frame.vc = vc;
     frame.sequence = next;
@@ -243,6 +338,7 @@ bool Link::pick_word(Word& word, Kind& kind) {
     resend = next;
     consumed[vc] = (consumed[vc] + 1) & 255;
     vc_turn = (vc + 1) & 7;
+    bc_in_a_row = 0;
     retry.push_back(frame);
     current = frame;
     current_first = true;
@@ -255,8 +351,8 @@ bool Link::pick_word(Word& word, Kind& kind) {
   position = 0;
   control_budget = 1;
   choose_corruption();
-  word = sdf_word(current.vc, current.sequence);
-  kind = Kind::sdf;
+  word = head_word(current);
+  kind = current.bc ? Kind::bc : Kind::sdf;
   return true;
 }
 
@@ -265,7 +361,16 @@ bool Link::pick_word(Word& word, Kind& kind) {
 // corrupted frame as the one it expects and counts each once.
 void Link::choose_corruption() {
   corrupt_kind = -1;
+  bc_corrupt_word = -1;
   if (!current_first || corrupt_outstanding || current.words.empty()) return;
+  if (current.bc) {
+    for (int index = 0; index < 4; index++)
+      if (bc_corrupt_armed[index] > 0) {
+        bc_corrupt_word = index;
+        break;
+      }
+    return;
+  }
   for (int kind = corrupt_data; kind <= corrupt_inserted; kind++)
     if (corrupt_armed[kind][current.vc] > 0) {
       corrupt_kind = kind;
@@ -280,6 +385,25 @@ void Link::choose_corruption() {
 // the altered data word, and only its byte 3 is flipped, so that a header
 // keeps its length.
 void Link::corrupt(Word& word, Kind kind) {
+  if (bc_corrupt_word >= 0) {
+    bool hit = (bc_corrupt_word == 0 && kind == Kind::bc) || (bc_corrupt_word == 3 && kind == Kind::edf) ||
+               (kind == Kind::data && int(position) == bc_corrupt_word);
+    if (hit) {
+      long done = stats.bc_corrupted;
+      if (kind == Kind::data)
+        word.data ^= 1u << ((11 * done + 3) % 32);
+      else
+        word.data ^= 1u << (8 * (1 + done % 3) + (3 * done) % 8);
+      bc_corrupt_armed[bc_corrupt_word]--;
+      stats.bc_corrupted++;
+      corrupt_outstanding = true;
+      corrupt_sequence = current.sequence;
+      bc_corrupt_word = -1;
+    } else if (kind == Kind::edf || kind == Kind::edf_abort) {
+      bc_corrupt_word = -1;
+    }
+    return;
+  }
   if (corrupt_kind < 0) return;
   long done = stats.corrupted[corrupt_kind];
   bool hit = false;
@@ -313,8 +437,20 @@ int Link::corruptions_pending() const {
   return pending;
 }
 
+// A first-time BC frame is never cut: a resend request before its EDF is
+// selected withdraws it whole, and its message stays at the head of the queue.
+void Link::withdraw() {
+  if (!retry.empty() && retry.back().sequence == current.sequence) retry.pop_back();
+  next = current.sequence;
+  bc_consumed = (bc_consumed - 1) & 255;
+  stats.bc_withdrawn++;
+  stats.frames_sent--;
+  bc_corrupt_word = -1;
+}
+
 void Link::resend_from(int sequence) {
   if (in_frame) {
+    if (current.bc && current_first) withdraw();
     abort_due = true;
     in_frame = false;
   }
@@ -397,6 +533,8 @@ void Link::receive(const Word& word, Kind kind) {
     return;
   }
   if (!up()) return;
+  // a link layer of version 1.0 reads the BC code as an erroneous word
+  if (kind == Kind::bc && legacy) kind = Kind::error;
 
   switch (kind) {
     case Kind::ack:
@@ -404,15 +542,25 @@ void Link::receive(const Word& word, Kind kind) {
       acknowledge(word.byte(1), kind == Kind::nack, word.byte(2) & 2);
       break;
     case Kind::fct: {
+      // a link layer of version 1.0 takes a BC FCT as an FCT of VC 0
+      if ((word.byte(1) & 8) && !legacy) {
+        int ahead = (word.byte(2) - bc_granted) & 255;
+        stats.bc_fcts_received++;
+        if (word.byte(1) & 7) violation("BC FCT with bits 2:0 of byte 1 set");
+        if (ahead >= 1 && ahead <= 127) bc_granted = word.byte(2);
+        break;
+      }
       int vc = word.byte(1) & 7;
       int ahead = (word.byte(2) - granted[vc]) & 255;
       stats.fcts_received++;
       if (ahead >= 1 && ahead <= 127) granted[vc] = word.byte(2);
       break;
     }
+    case Kind::bc:
     case Kind::sdf: {
       // a NACK sent for this SDF's own framing error stays outstanding
       bool was_outstanding = nack_outstanding;
+      bool bc = kind == Kind::bc;
       // SDF inside a frame, a duplicate's included
       if (rx_in_frame || (rx_skipping && rx_duplicate)) {
         stats.sequence_errors++;
@@ -422,16 +570,24 @@ void Link::receive(const Word& word, Kind kind) {
       rx_in_frame = false;
       rx_skipping = true;
       rx_duplicate = false;
-      if (sequence == expected) {
+      if (sequence == expected && bc && rx_bc_committed == rx_bc_advertised) {
+        // a BC word numbered E without a BC credit outstanding is a sequence error
+        violation("BC frame " + std::to_string(sequence) + " sent without BC credit");
+        stats.sequence_errors++;
+        request_nack();
+      } else if (sequence == expected) {
         // an SDF numbered E ends the outstanding NACK, so that a resend of E
         // that goes wrong is answered at once
         if (was_outstanding && !nack_until_commit) nack_outstanding = false;
         rx_frame_nack_held = was_outstanding;
         rx_in_frame = true;
         rx_skipping = false;
-        rx_frame.vc = word.byte(1) & 7;
+        rx_frame.vc = bc ? 0 : word.byte(1) & 7;
+        rx_frame.bc = bc;
+        rx_frame.message.channel = word.byte(1);
         rx_frame.sequence = sequence;
         rx_frame.words.clear();
+        rx_frame_time = now;
         rx_sdf = word.data;
       } else if (duplicate(sequence)) {
         // answered at its SDF, whatever follows up to its EDF
@@ -446,7 +602,8 @@ void Link::receive(const Word& word, Kind kind) {
     }
     case Kind::data:
       if (rx_in_frame) {
-        if (int(rx_frame.words.size()) >= config.frame_words) {
+        if (int(rx_frame.words.size()) >= (rx_frame.bc ? 2 : config.frame_words)) {
+          if (rx_frame.bc) stats.bc_framing_errors++;
           stats.sequence_errors++;
           rx_in_frame = false;
           rx_skipping = true;
@@ -497,13 +654,38 @@ bool Link::duplicate(int sequence) const {
 
 void Link::end_frame(uint16_t crc_received) {
   rx_in_frame = false;
+  // a BC frame without exactly two data words is a framing error
+  if (rx_frame.bc && rx_frame.words.size() != 2) {
+    stats.bc_framing_errors++;
+    stats.sequence_errors++;
+    request_nack();
+    return;
+  }
   bool good = crc16_frame(rx_sdf, rx_frame.words) == crc_received && !rx_frame.words.empty();
   if (!good) {
     stats.crc_errors++;
     request_nack();
     return;
   }
-  commit();
+  if (rx_frame.bc)
+    commit_bc();
+  else
+    commit();
+}
+
+void Link::commit_bc() {
+  if (rx_bc_committed == rx_bc_advertised) violation("BC frame committed beyond the BC credit sent");
+  rx_bc_committed = (rx_bc_committed + 1) & 255;
+  expected = (expected + 1) & 255;
+  ack_due = true;
+  nack_outstanding = false;
+  stats.frames_committed++;
+  stats.bc_committed++;
+  if (on_commit) on_commit(rx_frame);
+  Message message = rx_frame.message;
+  message.data = rx_frame.words[0] | uint64_t(rx_frame.words[1]) << 32;
+  if (on_bc_commit) on_bc_commit(message, rx_frame_time);
+  grant();
 }
 
 void Link::commit() {
@@ -523,14 +705,19 @@ void Link::commit() {
         stats.malformed++;
         continue;
       }
+      rx_assembly_time[vc] = rx_frame_time;
     }
     assembly.push_back(value);
     rx_held[vc]++;
     int length = (assembly.front() >> 8) & 0xFFFF;
     int index = int(assembly.size()) - 2;
-    if (index >= 0) stats.rx_payload_committed += std::min(4, length - 4 * index);
+    if (index >= 0) {
+      stats.rx_payload_committed += std::min(4, length - 4 * index);
+      stats.rx_payload_vc[vc] += std::min(4, length - 4 * index);
+    }
     if (int(assembly.size()) == 1 + (length + 3) / 4) {
       rx_packets[vc].push_back(assembly);
+      rx_packet_times[vc].push_back(rx_assembly_time[vc]);
       assembly.clear();
     }
   }
@@ -544,6 +731,8 @@ void Link::drain() {
     while (!sink_stalled[vc] && !rx_packets[vc].empty()) {
       std::vector<uint32_t> packet = std::move(rx_packets[vc].front());
       rx_packets[vc].pop_front();
+      delivering_time = rx_packet_times[vc].front();
+      rx_packet_times[vc].pop_front();
       rx_held[vc] -= int(packet.size());
       stats.rx_packets++;
       stats.rx_payload += (packet[0] >> 8) & 0xFFFF;
@@ -552,7 +741,14 @@ void Link::drain() {
   }
 }
 
+// Messages committed leave the receive BC queue at once, so a credit is
+// granted whenever fewer than 8 are outstanding.
 void Link::grant() {
+  if (!legacy && !bc_withhold)
+    while (((rx_bc_granted - rx_bc_committed) & 255) < 8) {
+      rx_bc_granted = (rx_bc_granted + 1) & 255;
+      bc_fct_dirty = true;
+    }
   for (int vc = 0; vc < 8; vc++) {
     if (withhold[vc]) continue;
     while (rx_held[vc] + 64 * (rx_granted[vc] - rx_committed[vc] + 1) <= config.rx_capacity) {

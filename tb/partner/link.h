@@ -20,8 +20,16 @@ struct LinkConfig {
   int session = 0;
 };
 
+// a broadcast message: the channel and data byte k in bits 8k+7 to 8k
+struct Message {
+  uint8_t channel = 0;
+  uint64_t data = 0;
+};
+
 struct Frame {
   int vc = 0;
+  bool bc = false;
+  Message message;
   int sequence = 0;
   std::vector<uint32_t> words;
   long payload_bytes = 0;
@@ -55,6 +63,7 @@ struct LinkStats {
   long rx_payload = 0;
   long rx_packets = 0;
   long rx_payload_committed = 0;
+  long rx_payload_vc[8] = {};
   long switch_resends = 0;
   long epoch_nacks = 0;
   long repeat_nacks_ignored = 0;
@@ -64,6 +73,14 @@ struct LinkStats {
   long corrupted[3] = {0, 0, 0};
   long corrupted_resent = 0;
   uint8_t corrupted_vcs = 0;
+  long bc_sent = 0;
+  long bc_committed = 0;
+  long bc_withdrawn = 0;
+  long bc_fcts_received = 0;
+  long bc_fcts_sent = 0;
+  long bc_fcts_dropped = 0;
+  long bc_corrupted = 0;
+  long bc_framing_errors = 0;
 };
 
 // words altered at this end's transmitter after their CRC was taken
@@ -88,6 +105,8 @@ class Link {
   void hold_stale(const std::vector<Word>& words);
   void queue_packet(int vc, const std::vector<uint32_t>& packet, int payload_bytes, uint64_t tag);
   bool up() const { return own_step == 2 && peer_step != 1; }
+  bool bc_sends() const { return bc_enable && !legacy; }
+  int bc_credit() const { return (bc_granted - bc_consumed) & 255; }
   int tx_queued(int vc) const { return int(tx_words[vc].size()); }
   void violation(const std::string& text);
   void arm_corruption(int kind, int vc, int count) { corrupt_armed[kind][vc & 7] = count; }
@@ -107,7 +126,35 @@ class Link {
   std::function<void()> on_up;
   std::function<void(int vc, uint64_t tag)> on_launch;
   std::function<void(bool sent)> on_stale;
+  // a first-time BC frame at its EDF, and a BC frame committed
+  std::function<void(const Message&)> on_bc_sent;
+  std::function<void(const Message&, uint64_t arrival)> on_bc_commit;
   std::vector<std::string> faults;
+
+  // time of the word in hand, set by the partner
+  uint64_t now = 0;
+
+  // broadcast
+  bool bc_enable = false;
+  bool legacy = false;
+  bool bc_withhold = false;
+  std::deque<Message> bc_queue;
+  int bc_granted = 0;
+  int bc_consumed = 0;
+  int bc_in_a_row = 0;
+  int rx_bc_granted = 0;
+  int rx_bc_advertised = 0;
+  int rx_bc_committed = 0;
+  bool bc_fct_dirty = false;
+  bool last_fct_bc = false;
+  int bc_drop_fct = 0;
+  int bc_corrupt_armed[4] = {};
+  int bc_corrupt_word = -1;
+  uint64_t rx_frame_time = 0;
+  // time of the frame that carries the first word of each packet assembled or held
+  uint64_t rx_assembly_time[8] = {};
+  std::deque<uint64_t> rx_packet_times[8];
+  uint64_t delivering_time = 0;
 
   // handshake
   int own_step = 0;
@@ -202,6 +249,11 @@ class Link {
   void acknowledge(int sequence, bool negative, bool repeat = false);
   void resend_from(int sequence);
   bool can_start_new(int& vc);
+  bool can_start_bc(bool data_ready) const;
+  bool pick_fct(Word& word, Kind& kind);
+  void withdraw();
+  void start_frame(const Word& word, bool bc);
+  void commit_bc();
   bool duplicate(int sequence) const;
   const Frame* retry_frame(int sequence) const;
   void end_frame(uint16_t crc_received);

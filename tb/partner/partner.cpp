@@ -10,6 +10,9 @@ namespace {
 
 const double unit_interval_ps = 1e6 / 600.0;
 
+// a word's 40 bit times, in fs
+const uint64_t word_fs = uint64_t(40 * unit_interval_ps * 1e3);
+
 // looped packets are not the scoreboard's
 const uint64_t untracked = ~uint64_t(0);
 
@@ -31,6 +34,11 @@ Partner::Partner(int port_number, Scoreboard* board) : port(port_number), scoreb
     if (measure.mark && measure.tx_change && !measure.acked && frame.sent_tick >= measure.tx_change_tick) measure.acked = now;
   };
   link.on_stale = [this](bool sent) { (sent ? stale_sent : stale_answer) = now; };
+  // a message enters the router when the EDF of its BC frame has left the pins
+  link.on_bc_sent = [this](const Message& message) {
+    scoreboard->bc_entered(port, uint32_t(message.data >> 24), message.channel, now + word_fs);
+  };
+  link.on_bc_commit = [this](const Message& message, uint64_t arrival) { bc_arrived(message, arrival); };
   reset_all();
 }
 
@@ -98,6 +106,12 @@ void Partner::tick() {
   lanes_active = active;
   // the loop holds its packets in the receive buffer, and so withholds credit, while its send queue is full
   if (loopback.from >= 0) link.sink_stalled[loopback.from] = link.tx_queued(loopback.to) >= traffic.queue_words;
+  link.now = now;
+  if (bc_every_us > 0 && now >= bc_next_time) {
+    bc_queue_new();
+    bc_next_time = now + uint64_t(bc_every_us * 1e9);
+  }
+  while (bc_flood && link.bc_queue.size() < 8) bc_queue_new();
   link.tick(active);
   generate();
   Row row = ml_tx.row(active, ml_rx.epoch, [this](Word& word, Kind& kind) { return link.next_word(word, kind); });
@@ -136,6 +150,9 @@ bool Partner::rx_sample(uint64_t time, int bits) {
     if (!got) continue;
     words_received++;
     trace_received(lane, word);
+    // a BC word or BC FCT on any lane, whether or not the link takes it
+    if (!word.error && (word.k & 1) && (word.byte(0) == K29_7 || (word.byte(0) == K23_7 && (word.byte(1) & 8))))
+      bc_words_seen++;
     if (active) {
       ml_rx.push(lane, word);
       any = true;
@@ -144,6 +161,7 @@ bool Partner::rx_sample(uint64_t time, int bits) {
   if (!any) return true;
   to_link.clear();
   ml_rx.process(lanes_active, to_link);
+  link.now = now;
 
   // the router's report of this end's epoch counts once its round is consumed, as in the router
   for (int ack : ml_rx.acks)
@@ -357,6 +375,20 @@ void Partner::deliver(int vc, std::vector<uint32_t>& packet) {
     for (uint32_t word : packet) capture[vc].hash = fold(capture[vc].hash, word);
     return;
   }
+  uint64_t entry = scoreboard->launch_time(port, vc, packet);
+  if (entry) {
+    scoreboard->bc_packet(port, link.delivering_time, entry);
+    // planted: a held message is taken in only after a packet that entered after it
+    if (bc_plant_code == 5 && !bc_held.empty()) {
+      const Message& held = bc_held.front().message;
+      const auto& records = scoreboard->bc_records[(held.data >> 56) & 3];
+      uint32_t serial = uint32_t(held.data >> 24);
+      if (serial < records.size() && entry > records[serial].entry) {
+        scoreboard->bc_received(port, held.channel, held.data, bc_held.front().arrival);
+        bc_held.pop_front();
+      }
+    }
+  }
   if (drop_next > 0) {
     drop_next--;
     return;
@@ -375,6 +407,37 @@ void Partner::deliver(int vc, std::vector<uint32_t>& packet) {
   if (swapped_vc >= 0 && swapped_vc == vc) {
     scoreboard->received(port, vc, swapped, now);
     swapped_vc = -1;
+  }
+}
+
+void Partner::bc_queue_new() {
+  Message message;
+  message.channel = uint8_t(bc_serial);
+  message.data = bc_message(port, bc_serial, message.channel);
+  bc_serial++;
+  link.bc_queue.push_back(message);
+}
+
+// Planted faults of the receiver, for the negative case: 1 drops a message,
+// 2 takes it twice, 3 takes it after the next message of its source, 4 takes
+// it 3 us late and 5 takes it after a packet that entered after it.
+void Partner::bc_arrived(const Message& message, uint64_t arrival) {
+  int source = int(message.data >> 56);
+  if (bc_plant_count > 0) {
+    bc_plant_count--;
+    bc_planted++;
+    if (bc_plant_code == 1) return;
+    if (bc_plant_code == 2) scoreboard->bc_received(port, message.channel, message.data, arrival);
+    if (bc_plant_code == 3 || bc_plant_code == 5) {
+      bc_held.push_back({message, arrival});
+      return;
+    }
+    if (bc_plant_code == 4) arrival += 3000000000ull;
+  }
+  scoreboard->bc_received(port, message.channel, message.data, arrival);
+  if (bc_plant_code == 3 && !bc_held.empty() && int(bc_held.front().message.data >> 56) == source) {
+    scoreboard->bc_received(port, bc_held.front().message.channel, bc_held.front().message.data, bc_held.front().arrival);
+    bc_held.pop_front();
   }
 }
 
@@ -467,6 +530,27 @@ void Partner::set(const std::string& key, int index, double value) {
   else if (key == "duplicate") duplicate_next = number;
   else if (key == "swap") swap_next = number;
   else if (key == "mark") measure = Measure{now};
+  else if (key == "bc_enable") link.bc_enable = number != 0;
+  else if (key == "legacy") link.legacy = number != 0;
+  else if (key == "bc_send")
+    for (int i = 0; i < index; i++) bc_queue_new();
+  else if (key == "bc_every_us") {
+    bc_every_us = value;
+    bc_next_time = now;
+  }
+  else if (key == "bc_flood") bc_flood = number != 0;
+  else if (key == "bc_withhold") link.bc_withhold = number != 0;
+  else if (key == "bc_corrupt") link.bc_corrupt_armed[index & 3] = number;
+  else if (key == "bc_drop_fct") link.bc_drop_fct = number;
+  else if (key == "bc_clear_latency") {
+    BcPortStats& bc = scoreboard->bc_port[port];
+    bc.latency_count = bc.alone_count = 0;
+    bc.latency_max_ns = bc.alone_max_ns = 0;
+  }
+  else if (key == "bc_plant") {
+    bc_plant_code = index;
+    bc_plant_count = number;
+  }
   else {
     fprintf(stderr, "partner %d: unknown setting %s\n", port, key.c_str());
     unknown_settings++;
@@ -479,7 +563,7 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "idle") {
     for (int vc = 0; vc < 8; vc++)
       if (link.tx_queued(vc)) return 0;
-    return link.retry.empty() && !link.in_frame;
+    return link.retry.empty() && !link.in_frame && link.bc_queue.empty();
   }
   if (key == "lanes_active") return lanes_active;
   if (key == "lane_state") return int(lane_init[index].state);
@@ -521,6 +605,7 @@ double Partner::get(const std::string& key, int index) const {
     return double(total);
   }
   if (key == "rx_payload") return stats.rx_payload;
+  if (key == "rx_payload_vc") return stats.rx_payload_vc[index & 7];
   if (key == "rx_packets") return stats.rx_packets;
   if (key == "tx_packets") return stats.tx_packets_acked;
   if (key == "frames_sent") return stats.frames_sent;
@@ -575,6 +660,32 @@ double Partner::get(const std::string& key, int index) const {
   if (key == "tx_change_time") return double(measure.tx_change);
   if (key == "acked_time") return double(measure.acked);
   if (key == "unknown_settings") return unknown_settings;
+  const BcPortStats& bc = scoreboard->bc_port[port];
+  if (key == "bc_sent") return stats.bc_sent;
+  if (key == "bc_queued") return double(link.bc_queue.size());
+  if (key == "bc_credit") return link.bc_credit();
+  if (key == "bc_committed") return stats.bc_committed;
+  if (key == "bc_frames_withdrawn") return stats.bc_withdrawn;
+  if (key == "bc_fcts_received") return stats.bc_fcts_received;
+  if (key == "bc_fcts_sent") return stats.bc_fcts_sent;
+  if (key == "bc_fcts_dropped") return stats.bc_fcts_dropped;
+  if (key == "bc_corrupted") return stats.bc_corrupted;
+  if (key == "bc_framing_errors") return stats.bc_framing_errors;
+  if (key == "bc_words_seen") return bc_words_seen;
+  if (key == "bc_planted") return bc_planted;
+  if (key == "bc_held") return double(bc_held.size());
+  if (key == "bc_received") return bc.received;
+  if (key == "bc_received_from") return bc.received_from[index & 3];
+  if (key == "bc_duplicates") return bc.duplicates;
+  if (key == "bc_out_of_order") return bc.out_of_order;
+  if (key == "bc_bad_check") return bc.bad_check;
+  if (key == "bc_unknown") return bc.unknown;
+  if (key == "bc_misdelivered") return bc.misdelivered;
+  if (key == "bc_overtaken") return bc.overtaken;
+  if (key == "bc_latency_max_ns") return bc.latency_max_ns;
+  if (key == "bc_latency_count") return bc.latency_count;
+  if (key == "bc_latency_alone_max_ns") return bc.alone_max_ns;
+  if (key == "bc_latency_alone_count") return bc.alone_count;
   fprintf(stderr, "partner %d: unknown figure %s\n", port, key.c_str());
   return -1;
 }
@@ -593,6 +704,11 @@ void Partner::report() const {
            "%ld of their frames resent\n",
            port, stats.corrupted[corrupt_data], stats.corrupted[corrupt_edf], stats.corrupted[corrupt_inserted],
            stats.corrupted_vcs, stats.corrupted_resent);
+  if (stats.bc_sent || stats.bc_committed || bc_words_seen)
+    printf("partner %d: broadcast: %ld messages sent, %ld BC frames withdrawn, %ld committed from the router, %ld BC FCTs "
+           "received, %ld sent, %ld BC words or FCTs seen on the lanes, worst latency in %.1f ns\n",
+           port, stats.bc_sent, stats.bc_withdrawn, stats.bc_committed, stats.bc_fcts_received, stats.bc_fcts_sent,
+           bc_words_seen, scoreboard->bc_port[port].latency_max_ns);
   for (const std::string& fault : link.faults) printf("partner %d: %s\n", port, fault.c_str());
   for (const std::string& fault : trace_faults) printf("partner %d: lane queue trace, %s\n", port, fault.c_str());
 }

@@ -158,11 +158,28 @@ class Partner {
   long packets_generated = 0;
   int unknown_settings = 0;
 
+  // broadcast messages of this partner, and planted faults of its receiver
+  uint32_t bc_serial = 0;
+  double bc_every_us = 0;
+  uint64_t bc_next_time = 0;
+  bool bc_flood = false;
+  long bc_words_seen = 0;
+  int bc_plant_code = 0;
+  int bc_plant_count = 0;
+  long bc_planted = 0;
+  struct HeldMessage {
+    Message message;
+    uint64_t arrival;
+  };
+  std::deque<HeldMessage> bc_held;
+
  private:
   void tick();
   void generate();
   void deliver(int vc, std::vector<uint32_t>& packet);
   void send_back(std::vector<uint32_t>& packet);
+  void bc_queue_new();
+  void bc_arrived(const Message& message, uint64_t arrival);
   void trace_status(int lane);
   void trace_received(int lane, const Word& word);
   void trace_compare(int lane);

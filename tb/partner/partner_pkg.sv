@@ -16,6 +16,9 @@ package partner_pkg;
   import "DPI-C" function void scoreboard_open_window(input int port);
   import "DPI-C" function void scoreboard_close_window(input int port);
   import "DPI-C" function void scoreboard_output_lanes(input int port, input int up);
+  import "DPI-C" function longint bc_data(input int source, input int serial, input int channel);
+  import "DPI-C" function void bc_host_sent(input int serial, input int channel, input longint entry_fs);
+  import "DPI-C" function void bc_host_refused(input int serial);
   import "DPI-C" function void scoreboard_finish();
   import "DPI-C" function void scoreboard_report();
 

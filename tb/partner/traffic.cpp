@@ -1,8 +1,8 @@
 #include "traffic.h"
 
 #include <cstdio>
+#include <iterator>
 #include <tuple>
-
 
 #include "coding.h"
 
@@ -62,6 +62,18 @@ std::vector<uint32_t> build_packet(const PacketId& id) {
   int spare = words * 4 - id.length;
   if (spare > 0) packet.back() &= 0xFFFFFFFFu >> (8 * spare);
   return packet;
+}
+
+// FNV-1a over the channel and bytes 3 to 7, folded to 24 bits
+uint32_t bc_check(uint8_t channel, uint64_t data) {
+  uint32_t hash = (2166136261u ^ channel) * 16777619u;
+  for (int k = 3; k < 8; k++) hash = (hash ^ uint8_t(data >> (8 * k))) * 16777619u;
+  return (hash ^ (hash >> 24)) & 0xFFFFFF;
+}
+
+uint64_t bc_message(int source, uint32_t serial, uint8_t channel) {
+  uint64_t data = uint64_t(source & 0xFF) << 56 | uint64_t(serial) << 24;
+  return data | bc_check(channel, data);
 }
 
 bool FlowKey::operator<(const FlowKey& other) const {
@@ -211,6 +223,168 @@ void Scoreboard::received(int port, int vc, const std::vector<uint32_t>& packet,
   packets_received++;
 }
 
+uint64_t Scoreboard::launch_time(int port, int vc, const std::vector<uint32_t>& packet) const {
+  if (packet.size() < 3) return 0;
+  FlowKey key{int(packet[1] & 0xFF), int((packet[1] >> 8) & 0xFF), port, vc};
+  auto flow = flows.find(key);
+  if (flow == flows.end()) return 0;
+  auto found = flow->second.pending.find(packet[2]);
+  if (found == flow->second.pending.end() || found->second == UINT64_MAX) return 0;
+  return found->second;
+}
+
+// A message goes to every port with broadcast enabled but its source.
+void Scoreboard::bc_entered(int source, uint32_t serial, uint8_t channel, uint64_t entry) {
+  std::vector<BcRecord>& records = bc_records[source & 3];
+  if (records.size() <= serial) records.resize(serial + 1);
+  BcRecord& record = records[serial];
+  if (record.entry) return;
+  record.channel = channel;
+  record.entry = entry;
+  record.targets = bc_enabled & ~(1 << source) & 7;
+  bc_entries.insert(entry);
+  bc_entered_count++;
+  bc_entered_from[source & 3]++;
+}
+
+// a host message whose BC_SEND write was refused never entered
+void Scoreboard::bc_refused(int source, uint32_t serial) {
+  std::vector<BcRecord>& records = bc_records[source & 3];
+  if (serial >= records.size() || !records[serial].entry) return;
+  auto found = bc_entries.find(records[serial].entry);
+  if (found != bc_entries.end()) bc_entries.erase(found);
+  records[serial] = BcRecord();
+  bc_entered_count--;
+  bc_entered_from[source & 3]--;
+}
+
+void Scoreboard::bc_error(const std::string& text) {
+  bc_errors++;
+  bc_note(text);
+}
+
+// Overtaking is judged by the scenario, because the guarantee covers only a
+// message that waits for no BC credit and no other message.
+void Scoreboard::bc_note(const std::string& text) {
+  if (messages.size() < 60) messages.push_back(text);
+}
+
+// A message counts as alone when no other message entered from 3 us before
+// it to 0.5 us after it, so that none can have queued ahead of it at an output.
+void Scoreboard::bc_received(int port, uint8_t channel, uint64_t data, uint64_t arrival) {
+  BcPortStats& stats = bc_port[port];
+  char text[200];
+  stats.received++;
+  bc_checked++;
+  int source = int(data >> 56);
+  uint32_t serial = uint32_t(data >> 24);
+  if ((data & 0xFFFFFF) != bc_check(channel, data)) {
+    stats.bad_check++;
+    snprintf(text, sizeof text, "port %d: message %016llx on channel %d fails its check", port, (unsigned long long)data, channel);
+    bc_error(text);
+    return;
+  }
+  if (source > 3 || serial >= bc_records[source].size() || !bc_records[source][serial].entry) {
+    stats.unknown++;
+    snprintf(text, sizeof text, "port %d: message %u of source %d was never sent", port, serial, source);
+    bc_error(text);
+    return;
+  }
+  BcRecord& record = bc_records[source][serial];
+  if (record.channel != channel) {
+    stats.bad_check++;
+    snprintf(text, sizeof text, "port %d: message %u of source %d on channel %d, sent on %d", port, serial, source, channel, record.channel);
+    bc_error(text);
+    return;
+  }
+  stats.received_from[source]++;
+  if (!((record.targets >> port) & 1)) {
+    stats.misdelivered++;
+    snprintf(text, sizeof text, "port %d: message %u of source %d is not for this port", port, serial, source);
+    bc_error(text);
+  }
+  if ((record.received >> port) & 1) {
+    stats.duplicates++;
+    snprintf(text, sizeof text, "port %d: message %u of source %d received again", port, serial, source);
+    bc_error(text);
+    return;
+  }
+  record.received |= 1 << port;
+  if (long(serial) < stats.last_serial[source]) {
+    stats.out_of_order++;
+    snprintf(text, sizeof text, "port %d: message %u of source %d after %ld", port, serial, source, stats.last_serial[source]);
+    bc_error(text);
+  } else {
+    stats.last_serial[source] = serial;
+  }
+
+  double latency_ns = (double(arrival) - double(record.entry)) * 1e-6;
+  stats.latency_count++;
+  if (latency_ns > stats.latency_max_ns) stats.latency_max_ns = latency_ns;
+  auto first = bc_entries.lower_bound(record.entry > 3000000000ull ? record.entry - 3000000000ull : 0);
+  auto last = bc_entries.upper_bound(record.entry + 500000000ull);
+  if (std::distance(first, last) == 1) {
+    stats.alone_count++;
+    if (latency_ns > stats.alone_max_ns) stats.alone_max_ns = latency_ns;
+  }
+
+  bool overtaken = stats.packet_entry_max > record.entry;
+  if (overtaken) {
+    stats.overtaken++;
+    snprintf(text, sizeof text, "port %d: message %u of source %d arrived after a packet that entered %.3f us after it", port,
+             serial, source, double(stats.packet_entry_max - record.entry) * 1e-9);
+    bc_note(text);
+  }
+  stats.recent.push_back({arrival, record.entry, source, serial, overtaken});
+  while (!stats.recent.empty() && stats.recent.front().time + 2000000000000ull < arrival) stats.recent.pop_front();
+}
+
+// A packet whose header came in a frame that began before a message arrived
+// must have entered the router before that message.
+void Scoreboard::bc_packet(int port, uint64_t header_frame_time, uint64_t entry) {
+  BcPortStats& stats = bc_port[port];
+  if (entry > stats.packet_entry_max) stats.packet_entry_max = entry;
+  for (auto it = stats.recent.rbegin(); it != stats.recent.rend() && it->time > header_frame_time; ++it) {
+    if (it->overtaken || entry <= it->entry) continue;
+    it->overtaken = true;
+    stats.overtaken++;
+    char text[200];
+    snprintf(text, sizeof text, "port %d: a packet that entered %.3f us after message %u of source %d began ahead of it",
+             port, double(entry - it->entry) * 1e-9, it->serial, it->source);
+    bc_note(text);
+  }
+}
+
+long Scoreboard::bc_outstanding() const {
+  long count = 0;
+  for (const auto& records : bc_records)
+    for (const BcRecord& record : records)
+      if (record.entry) count += __builtin_popcount(record.targets & ~record.received);
+  return count;
+}
+
+// A copy that never arrived is covered by a loss window of its source or
+// its output, as a packet is, or else by the output's BC_DROPPED.
+void Scoreboard::bc_finish(uint64_t now) {
+  for (auto& stats : bc_port) stats.missing = stats.unexplained = 0;
+  for (int source = 0; source < 4; source++)
+    for (const BcRecord& record : bc_records[source]) {
+      if (!record.entry) continue;
+      for (int port = 0; port < 3; port++) {
+        if (!(((record.targets & ~record.received) >> port) & 1)) continue;
+        bc_port[port].missing++;
+        if (lossable(FlowKey{source, 0, port, 0}, record.entry, now) == Loss::error) bc_port[port].unexplained++;
+      }
+    }
+}
+
+long Scoreboard::bc_lost() const {
+  long lost = 0;
+  for (int port = 0; port < 3; port++)
+    if (bc_port[port].unexplained > bc_dropped[port]) lost += bc_port[port].unexplained - bc_dropped[port];
+  return lost;
+}
+
 long Scoreboard::outstanding() const {
   long count = 0;
   for (const auto& entry : flows) count += long(entry.second.pending.size());
@@ -218,6 +392,7 @@ long Scoreboard::outstanding() const {
 }
 
 void Scoreboard::finish(uint64_t now) {
+  bc_finish(now);
   for (auto& entry : flows) {
     for (auto& pending : entry.second.pending) lost(entry.first, pending.first, pending.second, now, "never arrived");
     entry.second.pending.clear();
@@ -227,6 +402,10 @@ void Scoreboard::finish(uint64_t now) {
 void Scoreboard::print_summary() const {
   printf("scoreboard: %ld sent, %ld received, %ld lost within reset windows, %ld errors\n", packets_sent,
          packets_received, packets_lost_allowed, errors);
+  if (bc_entered_count)
+    printf("scoreboard: broadcast: %ld messages entered, %ld copies checked, %ld errors, copies missing at ports 0 to 2: %ld %ld %ld (%ld %ld %ld outside loss windows)\n",
+           bc_entered_count, bc_checked, bc_errors, bc_port[0].missing, bc_port[1].missing, bc_port[2].missing,
+           bc_port[0].unexplained, bc_port[1].unexplained, bc_port[2].unexplained);
   for (const std::string& message : messages) printf("scoreboard: %s\n", message.c_str());
 }
 

@@ -2,6 +2,7 @@
 #include <cstdint>
 #include <functional>
 #include <map>
+#include <deque>
 #include <set>
 #include <string>
 #include <vector>
@@ -27,6 +28,48 @@ struct PacketId {
 
 // header word, then payload; the payload names its flow and carries a PRBS
 std::vector<uint32_t> build_packet(const PacketId& id);
+
+// Broadcast message of a source (0 to 2 a partner, 3 the host): byte 7 the
+// source, bytes 6 to 3 the serial number, bytes 2 to 0 a check value over the
+// channel and bytes 7 to 3.
+uint32_t bc_check(uint8_t channel, uint64_t data);
+uint64_t bc_message(int source, uint32_t serial, uint8_t channel);
+
+struct BcRecord {
+  uint8_t channel = 0;
+  uint64_t entry = 0;
+  uint8_t targets = 0;
+  uint8_t received = 0;
+};
+
+// what one output received
+struct BcPortStats {
+  long received = 0;
+  long received_from[4] = {0, 0, 0, 0};
+  long duplicates = 0;
+  long out_of_order = 0;
+  long bad_check = 0;
+  long unknown = 0;
+  long misdelivered = 0;
+  long overtaken = 0;
+  long latency_count = 0;
+  double latency_max_ns = 0;
+  long alone_count = 0;
+  double alone_max_ns = 0;
+  long last_serial[4] = {-1, -1, -1, -1};
+  // the latest entry of a packet delivered here, and the messages of the last 2 ms
+  uint64_t packet_entry_max = 0;
+  struct Arrival {
+    uint64_t time;
+    uint64_t entry;
+    int source;
+    uint32_t serial;
+    bool overtaken;
+  };
+  std::deque<Arrival> recent;
+  long missing = 0;
+  long unexplained = 0;
+};
 uint32_t imitation_word(int index, uint32_t random);
 
 struct FlowKey {
@@ -58,6 +101,28 @@ class Scoreboard {
   void finish(uint64_t now);
   void error(const std::string& text);
   long outstanding() const;
+  // entry time of a delivered packet: the launch of its first word, 0 if unknown
+  uint64_t launch_time(int port, int vc, const std::vector<uint32_t>& packet) const;
+
+  // broadcast: a message entered the router, arrived at an output, and a packet arrived
+  void bc_entered(int source, uint32_t serial, uint8_t channel, uint64_t entry);
+  void bc_received(int port, uint8_t channel, uint64_t data, uint64_t arrival);
+  void bc_packet(int port, uint64_t header_frame_time, uint64_t entry);
+  void bc_finish(uint64_t now);
+  void bc_error(const std::string& text);
+  void bc_note(const std::string& text);
+  void bc_refused(int source, uint32_t serial);
+  long bc_entered_from[4] = {0, 0, 0, 0};
+  long bc_lost() const;
+  long bc_outstanding() const;
+  uint8_t bc_enabled = 0;
+  long bc_dropped[4] = {0, 0, 0, 0};
+  long bc_checked = 0;
+  long bc_entered_count = 0;
+  long bc_errors = 0;
+  BcPortStats bc_port[4];
+  std::vector<BcRecord> bc_records[4];
+  std::multiset<uint64_t> bc_entries;
   void print_summary() const;
 
   // a router discards packets for an output until its own end is up, a little after the partner's

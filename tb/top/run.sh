@@ -10,7 +10,9 @@ mkdir -p "$logs"
 all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 standard_vc1 lanekill burst255 burst256 skew16 clockstop credit_withhold imitate bit_errors crc_errors
      reset_pin reset_core reset_rx reset_port reset_lane supervisor selftest counter_race register_sweep clock_bounce tx_phase
      mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors neg_tx_phase
-     answer_round_lost change_aligns_lost resend_corrupted resend_corrupted_marked neg_double_faults"
+     answer_round_lost change_aligns_lost resend_corrupted resend_corrupted_marked neg_double_faults
+     bc_smoke bc_overtake bc_flood bc_legacy bc_host neg_broadcast
+     rate64_bc rate65_bc rate1024_bc standard_bc rate64_vc1_bc rate65_vc1_bc rate1024_vc1_bc standard_vc1_bc"
 
 # target misses of the README known issues, by scenario and check
 misses=${TB_MISSES:-$root/tests/known_misses_top.txt}
@@ -64,6 +66,8 @@ run_one() {
     neg_marked_corrupted neg_marked_nack neg_marked_resend neg_resend_rule_rx_corrupted neg_resend_rule_rx_nack
     neg_resend_rule_rx_resend neg_resend_rule_rx_into_router neg_marked_rule_rx_nack neg_marked_rule_rx_resend
     neg_double_restore neg_double_faults_no_loss"
+  [ "$scenario" = neg_broadcast ] && expected="neg_bc_drop_delivered neg_bc_duplicate_once neg_bc_reorder_order neg_bc_latency_latency
+    neg_bc_overtake_overtake neg_broadcast_bc_scoreboard"
   listed=$(awk -v s="$scenario" '$1 == s { print $2 }' "$misses" | sort | xargs)
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)

@@ -463,6 +463,9 @@ module tb_top;
     verdict("route", value == 32'h2D, $sformatf("ROUTE_13 %08h", value));
   endtask
 
+  // one message every bc_background_us into each port once the links are up (rate cases with suffix _bc)
+  real bc_background_us = 0;
+
   // core ready, identity, routing table, then every port up
   task automatic start_up(real limit_us);
     logic [31:0] value;
@@ -495,6 +498,15 @@ module tb_top;
 
     wait_up(limit_us, 15, up);
     verdict("links_up", up, $sformatf("all ports up at %0.1f us", now_us()));
+
+    if (bc_background_us > 0) begin
+      for (int port = 0; port < 3; port++) begin
+        spi_write(port_register(port, 'h05), 32'h1);
+        partner_set(port, "bc_enable", 0, 1);
+      end
+      scoreboard_set("bc_enabled", 7);
+      for (int port = 0; port < 3; port++) partner_set(port, "bc_every_us", 0, bc_background_us);
+    end
   endtask
 
   task automatic traffic(bit on, int pattern = 0, int length = 0, real rate_gbps = 0);
@@ -719,6 +731,7 @@ module tb_top;
     bit up;
     string name = $sformatf("rate%0d", length);
     if (vc_mask != 'hff) name = {name, "_vc1"};
+    if (bc_background_us > 0) name = {name, "_bc"};
     for (int port = 0; port < 3; port++) partner_set(port, "vc_mask", 0, vc_mask);
     start_up(3000);
     for (int lanes = 4; lanes >= 3; lanes--) begin
@@ -746,6 +759,7 @@ module tb_top;
     bit up;
     string name = "standard";
     if (vc_mask != 'hff) name = {name, "_vc1"};
+    if (bc_background_us > 0) name = {name, "_bc"};
     for (int port = 0; port < 3; port++) partner_set(port, "vc_mask", 0, vc_mask);
     start_up(3000);
     for (int lanes = 4; lanes >= 3; lanes--) begin
@@ -1300,6 +1314,7 @@ module tb_top;
 `include "crc_errors.svh"
 `include "tx_phase.svh"
 `include "double_faults.svh"
+`include "broadcast.svh"
 `else
   task automatic supervisor_dispatch(string name, inout bit known); endtask
   task automatic selftest_dispatch(string name, inout bit known); endtask
@@ -1308,13 +1323,14 @@ module tb_top;
   task automatic crc_dispatch(string name, inout bit known); endtask
   task automatic phase_dispatch(string name, inout bit known); endtask
   task automatic double_dispatch(string name, inout bit known); endtask
+  task automatic bc_dispatch(string name, inout bit known); endtask
 `endif
 
   // Each scenario group runs from an initial block of its own. Verilator
   // inlines every task into the block that calls it, and one block holding
   // every group became a single C++ function of 18 MB that took the compiler
   // about 40 minutes.
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 9;
   bit dispatch_start;
   bit dispatch_known [GROUPS];
   int dispatch_finished;
@@ -1327,6 +1343,7 @@ module tb_top;
   initial begin wait (dispatch_start); crc_dispatch(scenario, dispatch_known[5]); dispatch_finished++; end
   initial begin wait (dispatch_start); phase_dispatch(scenario, dispatch_known[6]); dispatch_finished++; end
   initial begin wait (dispatch_start); double_dispatch(scenario, dispatch_known[7]); dispatch_finished++; end
+  initial begin wait (dispatch_start); bc_dispatch(scenario, dispatch_known[8]); dispatch_finished++; end
 
   initial begin
     int seed;
