@@ -35,8 +35,12 @@ ci:
 ci-mutants: unit synth
 	python3 scripts/mutate.py check --jobs $(MUTANT_JOBS)
 
+# bc_smoke starts with every capture tap loaded at 33 (825 ps, half a bit),
+# which skips the lane training that smoke covers and keeps it within 3 minutes
 ci-smoke: top-build
-	TB_JOBS=2 bash tb/top/run.sh smoke bc_smoke
+	bash tb/top/run.sh smoke & smoke=$$!; \
+	TB_ARGS=+preload_tap=33 bash tb/top/run.sh bc_smoke; status=$$?; \
+	wait $$smoke && [ $$status -eq 0 ]
 
 pins:
 	bash tests/pins/run.sh

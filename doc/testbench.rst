@@ -839,9 +839,10 @@ Scenarios
 Scenario            What it does
 =================== ================================================================
 bc_smoke            full load on all eight VCs, the permutation and then the uniform
-                    pattern, on four lanes and then on three, 60 us of messages in
-                    each: every partner one every 20 us and the host back to back
-bc_overtake         the same with 600 us of messages in each case
+                    pattern, on four lanes and then on three, 30 us of messages in
+                    each: every partner one every 12 us and the host back to back
+bc_overtake         the same with 600 us of messages in each case, one every 20 us
+                    from every partner
 bc_flood            every partner keeps its queue full and the host sends back to
                     back under the uniform load for 800 us
 bc_legacy           port 2's partner with ``legacy`` and port 2's enable clear, the
@@ -871,6 +872,29 @@ no copy lost, BC_DROPPED as the scenario expects and no violation at any
 partner. The rate cases with suffix ``_bc`` keep every check of version 1.0
 and print the latency figures, which include lane changes and are not
 judged.
+
+The short form keeps 128 words per VC queued at each partner instead of 700.
+Every frame is still full, and the drain at the end takes tens of
+microseconds instead of hundreds. In CI it runs with ``+preload_tap=33``, so
+that the lanes skip training, which ``smoke`` covers, and the links are up at
+448 us instead of 638 us.
+
+The checks that ``neg_broadcast`` does not reach were each seen to fail on a
+bad input named by ``+bc_fault``, which is not part of any run of the run
+script.
+
+=============== =============== ================================================
+``+bc_fault``   Scenario        Bad input
+=============== =============== ================================================
+legacy_enabled  bc_legacy       port 2's enable set, facing the partner of
+                                version 1.0
+source_stopped  bc_flood        partner 2 stops sending after the second step
+vc_stalled      bc_flood        partner 0 holds what it receives on VC 3, so
+                                that it grants no more credit there
+last_late       bc_host         partner 1 sends its first message one round late
+credit_granted  bc_host         partner 2 keeps granting BC credit in the stall
+                                phase
+=============== =============== ================================================
 
 The negative case runs five rounds under the permutation load, each with one
 receiver fault at partner 1 (``bc_plant``) on the first message it receives.

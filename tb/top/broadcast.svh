@@ -7,6 +7,14 @@
   localparam real BC_BOUND_3_LANES_NS = 2450;
   localparam int  BC_DROPPED_TRACE = 8'h22;
 
+  // A bad input named by +bc_fault makes the checks of a scenario fail, to
+  // show that they can: legacy_enabled (bc_legacy), source_stopped and
+  // vc_stalled (bc_flood), last_late and credit_granted (bc_host).
+  function automatic bit bc_fault(string name);
+    string fault;
+    return $value$plusargs("bc_fault=%s", fault) && fault == name;
+  endfunction
+
   // host sender, run beside a scenario; nothing else uses the SPI bus while it runs
   bit  bc_host_on;
   bit  bc_host_busy;
@@ -192,7 +200,7 @@
   // end takes tens of microseconds instead of hundreds.
   task automatic bc_overtake(bit full);
     string name = full ? "bc_overtake" : "bc_smoke";
-    real window_us = full ? 600 : 40;
+    real window_us = full ? 600 : 30;
     bit up;
     if (!full)
       for (int port = 0; port < 3; port++) partner_set(port, "queue_words", 0, 128);
@@ -209,7 +217,7 @@
       end
       for (int pattern = 0; pattern < 2; pattern++) begin
         traffic(1, pattern, 0);
-        run_us(full ? 100 : 20);
+        run_us(full ? 100 : 10);
         bc_case($sformatf("%s_%s_%0d_lanes", name, pattern_name(pattern), lanes), lanes, window_us, 1, full ? 20 : 12);
       end
     end
@@ -246,7 +254,9 @@
       for (int source = 0; source < 4; source++) seen[port][source] = get(port, "bc_received_from", source);
     end
     // the distributor moves messages from every source to every other port in every step
+    if (bc_fault("vc_stalled")) partner_set(0, "sink_stall", 3, 1);
     for (int step = 0; step < STEPS; step++) begin
+      if (step == 2 && bc_fault("source_stopped")) partner_set(2, "bc_enable", 0, 0);
       run_us(STEP_US);
       for (int port = 0; port < 3; port++)
         for (int source = 0; source < 4; source++) begin
@@ -273,6 +283,8 @@
     rate_ok = rates_above(floor_gbps);
 
     for (int port = 0; port < 3; port++) partner_set(port, "bc_flood", 0, 0);
+    partner_set(0, "sink_stall", 3, 0);
+    partner_set(2, "bc_enable", 0, 1);
     bc_host_stop();
     bc_settle(1000);
     verdict("bc_flood_delivered", scoreboard_get("bc_outstanding") == 0 && bc_errors_seen() == errors_before,
@@ -301,6 +313,7 @@
     partner_set(2, "legacy", 0, 1);
     start_up(3000);
     bc_enable_ports(3'b011, 3'b011);
+    if (bc_fault("legacy_enabled")) spi_write(port_register(2, 'h05), 32'h1);
     traffic(1, 0, 0);
     run_us(100);
     errors_before = bc_errors_seen();
@@ -353,6 +366,7 @@
 
     for (int round = 0; round < 3; round++) begin
       bc_host_send(accepted);
+      partner_set(1, "bc_enable", 0, !(round == 0 && bc_fault("last_late")));
       for (int port = 0; port < 3; port++) begin
         serial = get(port, "bc_sent");
         partner_set(port, "bc_send", 1, 0);
@@ -411,7 +425,7 @@
     scoreboard_set("bc_enabled", 7);
     spi_write(15'h017, 32'd750);
     run_us(5);
-    partner_set(2, "bc_withhold", 0, 1);
+    partner_set(2, "bc_withhold", 0, !bc_fault("credit_granted"));
     received_before = get(2, "bc_received");
     sent_before = get(0, "bc_sent");
     partner_set(0, "bc_send", 20, 0);
