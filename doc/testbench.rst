@@ -777,7 +777,12 @@ Packets are at least 17 words long, so a packet that starts entering after a
 message has entered is complete in the router at least 1 us later. A message
 is queued for its output 0.56 us after it enters (steps 1 and 2 of the
 specification's latency table) and then waits only for the frame in progress,
-so the overtaking check leaves no margin.
+so the overtaking check leaves no margin. Overtaking is counted in every
+scenario but judged only in the load cases of ``bc_smoke`` and
+``bc_overtake`` and in the negative case. A message that waits for BC
+credit, behind other messages or for a target without room lets data pass,
+as the specification allows, and the scoreboard prints the first ten such
+messages as notes.
 
 Keys
 ~~~~
@@ -883,18 +888,28 @@ The checks that ``neg_broadcast`` does not reach were each seen to fail on a
 bad input named by ``+bc_fault``, which is not part of any run of the run
 script.
 
-=============== =============== ================================================
-``+bc_fault``   Scenario        Bad input
-=============== =============== ================================================
-legacy_enabled  bc_legacy       port 2's enable set, facing the partner of
-                                version 1.0
-source_stopped  bc_flood        partner 2 stops sending after the second step
-vc_stalled      bc_flood        partner 0 holds what it receives on VC 3, so
-                                that it grants no more credit there
-last_late       bc_host         partner 1 sends its first message one round late
-credit_granted  bc_host         partner 2 keeps granting BC credit in the stall
-                                phase
-=============== =============== ================================================
+=============== =============== ======================================= ===========================
+``+bc_fault``   Scenario        Bad input                               Checks that failed
+=============== =============== ======================================= ===========================
+legacy_enabled  bc_legacy       port 2's enable set, facing the partner bc_legacy_lanes,
+                                of version 1.0, which took its BC FCTs  bc_legacy_trace,
+                                as FCTs of VC 0                         bc_legacy_scoreboard,
+                                                                        bc_legacy_bc_scoreboard
+source_stopped  bc_flood        partner 2's enable cleared after the    bc_flood_progress,
+                                second step, so that it neither sends   bc_flood_delivered,
+                                nor grants BC credit                    bc_flood_bc_scoreboard
+vc_stalled      bc_flood        partner 0 holds what it receives on VC  bc_flood_vcs
+                                3, so that it grants no more credit
+                                there
+last_late       bc_host         partner 1 sends its first message one   bc_host_last
+                                round late
+credit_granted  bc_host         partner 2 keeps granting BC credit in   bc_host_stall_trace
+                                the stall phase
+=============== =============== ======================================= ===========================
+
+No bad input was run against ``bc_flood_rate``. With VC 3 of port 0
+stalled the other seven VCs took up its share, and the rate out of port 0
+stayed at 1.412 Gb/s.
 
 The negative case runs five rounds under the permutation load, each with one
 receiver fault at partner 1 (``bc_plant``) on the first message it receives.
