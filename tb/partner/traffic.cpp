@@ -260,13 +260,13 @@ void Scoreboard::bc_refused(int source, uint32_t serial) {
 
 void Scoreboard::bc_error(const std::string& text) {
   bc_errors++;
-  bc_note(text);
+  if (messages.size() < 60) messages.push_back(text);
 }
 
 // Overtaking is judged by the scenario, because the guarantee covers only a
 // message that waits for no BC credit and no other message.
 void Scoreboard::bc_note(const std::string& text) {
-  if (messages.size() < 60) messages.push_back(text);
+  if (bc_notes.size() < 10) bc_notes.push_back(text);
 }
 
 // A message counts as alone when no other message entered from 3 us before
@@ -407,6 +407,7 @@ void Scoreboard::print_summary() const {
            bc_entered_count, bc_checked, bc_errors, bc_port[0].missing, bc_port[1].missing, bc_port[2].missing,
            bc_port[0].unexplained, bc_port[1].unexplained, bc_port[2].unexplained);
   for (const std::string& message : messages) printf("scoreboard: %s\n", message.c_str());
+  for (const std::string& note : bc_notes) printf("scoreboard: broadcast: %s\n", note.c_str());
 }
 
 }

@@ -123,6 +123,7 @@ class Scoreboard {
   BcPortStats bc_port[4];
   std::vector<BcRecord> bc_records[4];
   std::multiset<uint64_t> bc_entries;
+  std::vector<std::string> bc_notes;
   void print_summary() const;
 
   // a router discards packets for an output until its own end is up, a little after the partner's
