@@ -43,10 +43,15 @@ SETS = {
 SETS["halves_gutter2"] = dict(SETS["halves"])
 SETS["halves_ffgutter4"] = dict(SETS["halves"])
 SETS["ffgutter4"] = {}
+SETS["upper2_ffgutter4"] = dict(SETS["halves"])
+SETS["upper2_ffgutter4"]["port2"] = (63, 0, 126, 60, ["g_port[2].link."])
+SETS["halves01_ffgutter4"] = {k: v for k, v in SETS["halves"].items() if k != "port2"}
 GUTTERS = {
     "halves_gutter2": ((67, 68), (46, 47), ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")),
     "halves_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
     "ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
+    "upper2_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
+    "halves01_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
 }
 CHOICE = os.environ.get("PNR_REGIONS", "halves_ffgutter4")
 if CHOICE not in SETS:

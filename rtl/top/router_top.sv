@@ -233,6 +233,14 @@ module router_top (
     logic [31:0] ml_rx_data;
 
     reset_sync port_reset (.clk(clk_core), .rst_in(rst_core || port_rst[p]), .rst_out(rst_port));
+
+    // one leaf a unit, so that each copy sits by its own unit: the port's
+    // reset also gates the multi-lane ready into the link transmitter
+    logic rst_port_ml, rst_port_link, rst_port_selftest;
+
+    reset_leaf ml_reset (.clk(clk_core), .rst_in(rst_port), .rst_out(rst_port_ml));
+    reset_leaf link_reset (.clk(clk_core), .rst_in(rst_port), .rst_out(rst_port_link));
+    reset_leaf selftest_reset (.clk(clk_core), .rst_in(rst_port), .rst_out(rst_port_selftest));
     reset_sync control_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_port_control));
     reset_sync receive_reset (.clk(clk_rx[p]), .rst_in(rst_rx[p]), .rst_out(rst_port_rx));
 
@@ -255,7 +263,7 @@ module router_top (
       .clk_rx(clk_rx[p]),
       .rst_rx(rst_port_rx),
       .clk_core(clk_core),
-      .rst_core(rst_port),
+      .rst_core(rst_port_ml),
       .lane_rx_valid(lane_rx_valid[4*p +: 4]),
       .lane_rx_data(lane_rx_data[128*p +: 128]),
       .lane_rx_k(lane_rx_k[16*p +: 16]),
@@ -287,7 +295,7 @@ module router_top (
 
     link_layer link (
       .clk(clk_core),
-      .rst(rst_port),
+      .rst(rst_port_link),
       .disconnect(disconnect[p]),
       .up(port_up[p]),
       .ml_tx_valid(ml_tx_valid),
@@ -348,7 +356,7 @@ module router_top (
 
     selftest_port selftest (
       .clk(clk_core),
-      .rst(rst_port),
+      .rst(rst_port_selftest),
       .control(selftest_control[32*p +: 32]),
       .xin_grant(xin_grant[p]),
       .xin_grant_vc(xin_grant_vc[3*p +: 3]),

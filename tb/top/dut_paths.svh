@@ -9,7 +9,7 @@
 // unit resets behind them
 `define TB_RST_REGISTERS dut.rst_registers
 `define TB_RST_FABRIC    dut.rst_fabric
-`define TB_PORT_RESET(p) dut.g_port[p].rst_port
+`define TB_PORT_RESET(p) dut.g_port[p].rst_port_link
 `define TB_LANE_RESET(n) dut.lane_reset[n]
 
 // transfers between the units
