@@ -240,7 +240,7 @@
   endtask
 
   task automatic case_unmapped();
-    logic [14:0] addresses[$] = '{15'h00C, 15'h00F, 15'h01B, 15'h01F, 15'h0FF, 15'h109, 15'h10F, 15'h120,
+    logic [14:0] addresses[$] = '{15'h00C, 15'h00F, 15'h01B, 15'h01F, 15'h0FF, 15'h109, 15'h10F, 15'h123,
                                   15'h13F, 15'h1C0, 15'h1D1, 15'h208, 15'h20F, 15'h2C0, 15'h2C7, 15'h30C,
                                   15'h3FF, 15'h503, 15'h5FF, 15'h600, 15'h080B, 15'h100B, 15'h200B, 15'h400B,
                                   15'h0C05, 15'h7FFF};

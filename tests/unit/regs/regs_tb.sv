@@ -89,6 +89,10 @@ module regs_tb;
   logic [11:0]  tx_map = '0, rx_map = '0, tx_epoch = '0, rx_epoch = '0;
   logic [15:0][2:0] port_event = '0;
   logic [2:0]   ev_no_route = '0, ev_discard = '0;
+  logic [2:0]   ev_bc_received = '0, ev_bc_sent = '0, ev_bc_lost = '0, ev_bc_drop = '0, ev_bc_drop_trace = '0;
+  logic [23:0]  bc_last_channel = '0;
+  logic [191:0] bc_last_data = '0;
+  logic         host_bc_take = 1'b0;
 
   // register file outputs
 
@@ -106,6 +110,11 @@ module regs_tb;
   logic [7:0]   rt_address;
   logic [5:0]   rt_wdata;
   logic [5:0]   rt_rdata;
+  logic [2:0]   bc_enable;
+  logic [15:0]  bc_stall_time;
+  logic         host_bc_valid;
+  logic [7:0]   host_bc_channel;
+  logic [63:0]  host_bc_data;
 
   // supervisor outputs
 
@@ -213,19 +222,19 @@ module regs_tb;
     .rt_rdata(rt_rdata),
     .ev_no_route(ev_no_route),
     .ev_discard(ev_discard),
-    .bc_enable(),
-    .bc_stall_time(),
-    .host_bc_valid(),
-    .host_bc_channel(),
-    .host_bc_data(),
-    .host_bc_take(1'b0),
-    .ev_bc_received(3'b000),
-    .ev_bc_sent(3'b000),
-    .ev_bc_lost(3'b000),
-    .ev_bc_drop(3'b000),
-    .ev_bc_drop_trace(3'b000),
-    .bc_last_channel(24'd0),
-    .bc_last_data(192'd0)
+    .bc_enable(bc_enable),
+    .bc_stall_time(bc_stall_time),
+    .host_bc_valid(host_bc_valid),
+    .host_bc_channel(host_bc_channel),
+    .host_bc_data(host_bc_data),
+    .host_bc_take(host_bc_take),
+    .ev_bc_received(ev_bc_received),
+    .ev_bc_sent(ev_bc_sent),
+    .ev_bc_lost(ev_bc_lost),
+    .ev_bc_drop(ev_bc_drop),
+    .ev_bc_drop_trace(ev_bc_drop_trace),
+    .bc_last_channel(bc_last_channel),
+    .bc_last_data(bc_last_data)
   );
 
   supervisor lane_supervisor (
@@ -284,6 +293,48 @@ module regs_tb;
     end else begin
       if (rt_write) route_table[rt_address] <= broken("route_flip") ? rt_wdata ^ 6'h04 : rt_wdata;
       rt_rdata <= route_table[rt_address];
+    end
+
+  // crossbar model of the host message: one take per message, a set number of cycles after it shows
+  typedef struct {
+    longint clock_edge;
+    logic [7:0] channel;
+    logic [63:0] data;
+  } bc_message_t;
+
+  bc_message_t bc_taken[$];
+  bit          bc_take_hold = 1'b0;
+  int          bc_take_delay = 3;
+  int          bc_take_wait = 0;
+  logic        bc_valid_before = 1'b0, bc_take_before = 1'b0;
+  logic [71:0] bc_message_before = '0;
+
+  always @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      host_bc_take <= 1'b0;
+      bc_take_wait = 0;
+      bc_valid_before = 1'b0;
+      bc_take_before = 1'b0;
+    end else begin
+      // a waiting message may not change before it is taken
+      if (bc_valid_before && !bc_take_before && host_bc_valid && {host_bc_channel, host_bc_data} !== bc_message_before)
+        error("bc order", $sformatf("the waiting message changed from %018h to %018h before its take",
+                                    bc_message_before, {host_bc_channel, host_bc_data}));
+      if (bc_valid_before && !bc_take_before && !host_bc_valid)
+        error("bc order", "the waiting message was withdrawn without a take");
+      bc_valid_before = host_bc_valid;
+      bc_take_before = host_bc_take;
+      bc_message_before = {host_bc_channel, host_bc_data};
+
+      if (host_bc_valid && !host_bc_take && !bc_take_hold && bc_take_wait >= bc_take_delay) begin
+        host_bc_take <= 1'b1;
+        bc_taken.push_back('{core_cycle + 1, host_bc_channel, host_bc_data});
+        bc_take_wait = 0;
+      end else begin
+        host_bc_take <= 1'b0;
+        if (host_bc_valid && !host_bc_take) bc_take_wait++;
+        else bc_take_wait = 0;
+      end
     end
 
   // bus and strobe monitor
@@ -724,6 +775,7 @@ module regs_tb;
   endtask
 
   `include "regs_cases.svh"
+  `include "regs_bc_cases.svh"
 
   // one process per case keeps each generated routine small enough to compile quickly
   bit case_running = 0;
@@ -970,11 +1022,84 @@ module regs_tb;
 
   initial begin
     wait (case_running);
+    if (case_name == "bc_reset_values") begin
+      case_bc_reset_values();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_access") begin
+      case_bc_access();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_send") begin
+      case_bc_send();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_last") begin
+      case_bc_last();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_last_race") begin
+      case_bc_last_race();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_counters") begin
+      case_bc_counters();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_counter_clear_race") begin
+      case_bc_counter_clear_race();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_counter_saturation") begin
+      case_bc_counter_saturation();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
+    if (case_name == "bc_events") begin
+      case_bc_events();
+      case_running = 0;
+    end
+  end
+
+  initial begin
+    wait (case_running);
     if (!(case_name inside {"reset_values", "spi_timing", "access_types", "unmapped", "status_bytes", "core_reset_held",
                             "first_cycle", "core_reset_midframe", "frame_cut", "osc_reset_cut", "control_reset", "regfile_first_cycle",
                             "counters", "counter_saturation", "counter_clear_race", "events", "events_race", "route_table",
                             "trace", "trace_codes", "trace_read_race", "trace_overflow", "lane_registers", "port_registers",
-                            "reload", "reload_race", "scrub", "scrub_host_race", "training", "training_race"})) begin
+                            "reload", "reload_race", "scrub", "scrub_host_race", "training", "training_race",
+                            "bc_reset_values", "bc_access", "bc_send", "bc_last", "bc_last_race", "bc_counters", "bc_counter_clear_race", "bc_counter_saturation", "bc_events"})) begin
       error("case", $sformatf("unknown case '%s'", case_name));
       case_running = 0;
     end
