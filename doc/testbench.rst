@@ -250,6 +250,84 @@ the NACK and resend check, the event check of port 0 and the scoreboard must
 fail, and the run script passes the case only when exactly these four do.
 
 
+Broadcast faults
+~~~~~~~~~~~~~~~~
+
+These scenarios run with broadcast enabled at every port and every partner,
+and end with the broadcast scoreboard: each copy arrives once and in the
+order of its source, and a copy that never arrives is counted in its port's
+BC_DROPPED or falls in a loss window of the scoreboard. Latency is the
+partner model's, from the EDF of the message's BC frame at the source
+partner's pins to the BC word of the copy at the receiving partner. Each
+figure is checked against the fault-free bound of the specification
+(Broadcast, Latency) plus the figure derived there for the fault.
+
+==================== ================================================================
+Scenario             What it does
+==================== ================================================================
+bc_faults            resend requests on every word of a BC frame (below); one
+                     message of partner 0 with each word of its own BC frame
+                     corrupted, and with the data frame ahead of it corrupted;
+                     the BC FCT that returns eight credits lost; a lane lost on
+                     the link into the router (port 0) and on one out of it
+                     (port 1); on four lanes and again on three
+bc_stall             every lane of port 2 cut with its clock running, then
+                     partner 1 withholding its BC credit, each with a message
+                     from every partner every 12 us
+bc_reset_<kind>      each reset of the reset cases (pin, core, rx, port, lane)
+                     alone, with a message from every partner every 3 us and a
+                     transfer in the first cycle after the reset ends
+neg_bc_faults        the new checks on bad inputs, each of which must fail
+==================== ================================================================
+
+For the review finding BR-1 every partner keeps its BC queue full, so that
+every output sends BC frames back to back. Data traffic is stopped first.
+Under a flood the transmit BC queue holds messages while data frames take
+their share of the line, so a packet that enters after a queued message can
+leave before it, which the scoreboard would count as an overtaken message.
+NACKs come from data words flipped on their way into a partner, map switches
+from a lane cut and restored at every partner's transmitter or receiver, and
+retry timeouts from RETRY_TIMEOUT set below the round trip, 37 to 100
+cycles. Each kind runs until it has been taken at each of the four words of
+first-time BC frames, or until its time limit. A monitor on each link
+transmitter classes every resend request by the words of the first-time BC
+frame selected when it is taken: the BC word, either data word, or the EDF.
+A request up to the second data word must end the frame with an EDF_ABORT,
+and the next first-time BC frame must carry the same message. A request in
+the EDF's cycle must find the frame complete.
+
+================================ ====================== ==============
+Check                            Fault                  Bound
+================================ ====================== ==============
+bc_faults_corrupt_4_lanes_*      a corrupted frame      5.00 us
+bc_faults_corrupt_3_lanes_*      a corrupted frame      5.74 us
+bc_faults_fct_lost_4_lanes       a lost BC FCT          38.08 us
+bc_faults_lane_lost_4_lanes_*    a lane declared failed 6.51 us
+bc_faults_lane_lost_3_lanes_*    a lane declared failed 7.66 us
+bc_stall_*_others                none between the       2.08 us
+                                 other two ports
+bc_stall_credit_wait             a port without room    102.08 us
+================================ ====================== ==============
+
+In ``bc_stall`` PORT_DOWN_TIMEOUT is raised to 100 us while port 2 has no
+lane, so that the port stays connected. Its transmit BC queue fills, and
+every later copy for it must be dropped at once, counted and traced as code
+0x22, while ports 0 and 1 keep the fault-free bound. Under the withheld
+credit the worst latency between ports 0 and 2 over the first 220 us must
+lie above the fault-free bound and within it plus the stall time of 100 us.
+In the 100 us after that every copy for port 1 must be dropped, counted and
+traced, and ports 0 and 2 must keep the fault-free bound. A lane reset must
+lose no message, and a port reset must count the messages it drops in the
+port's BC_DROPPED.
+
+In ``neg_bc_faults`` the request sweep runs without requests, with the EDF
+cycle taken as one that withdraws the frame, and with another message
+expected after a withdrawal. The latency cases run against the fault-free
+bound alone, the reset count is read without a reset, and the stall drops
+are looked for on the wrong port. The run script passes the case only when
+exactly these checks fail.
+
+
 Self-test
 ~~~~~~~~~
 

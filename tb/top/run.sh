@@ -12,7 +12,8 @@ all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 st
      mirror_bit_errors mirror_burst255 mirror_burst256 mirror_lanekill mirror_skew16 mirror_clockstop neg_reset neg_lanekill neg_mirror neg_events neg_crc_errors neg_tx_phase
      answer_round_lost change_aligns_lost resend_corrupted resend_corrupted_marked neg_double_faults
      bc_smoke bc_overtake bc_flood bc_legacy bc_host neg_broadcast
-     rate64_bc rate65_bc rate1024_bc standard_bc rate64_vc1_bc rate65_vc1_bc rate1024_vc1_bc standard_vc1_bc"
+     rate64_bc rate65_bc rate1024_bc standard_bc rate64_vc1_bc rate65_vc1_bc rate1024_vc1_bc standard_vc1_bc
+     bc_faults bc_stall bc_reset_pin bc_reset_core bc_reset_rx bc_reset_port bc_reset_lane neg_bc_faults"
 
 # target misses of the README known issues, by scenario and check
 misses=${TB_MISSES:-$root/tests/known_misses_top.txt}
@@ -68,6 +69,9 @@ run_one() {
     neg_double_restore neg_double_faults_no_loss"
   [ "$scenario" = neg_broadcast ] && expected="neg_bc_drop_delivered neg_bc_duplicate_once neg_bc_reorder_order neg_bc_latency_latency
     neg_bc_overtake_overtake neg_broadcast_bc_scoreboard"
+  [ "$scenario" = neg_bc_faults ] && expected="neg_bc_br1_idle_nack neg_bc_br1_idle_switch neg_bc_br1_idle_timer neg_bc_br1_idle_withdraw
+    neg_bc_br1_edf_withdraw neg_bc_br1_message_withdraw neg_bc_corrupt neg_bc_fct_lost neg_bc_lane_lost_4_lanes_into_router
+    neg_bc_reset_port_counted neg_bc_stall_lanes_dropped neg_bc_stall_credit_dropped"
   listed=$(awk -v s="$scenario" '$1 == s { print $2 }' "$misses" | sort | xargs)
   if [ -n "$expected" ]; then
     failed_checks=$(grep -E '^FAIL [a-z0-9_]+: ' "$log" | grep -v "^FAIL $scenario: " | cut -d: -f1 | cut -c6- | sort | xargs)

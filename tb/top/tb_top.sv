@@ -1315,6 +1315,7 @@ module tb_top;
 `include "tx_phase.svh"
 `include "double_faults.svh"
 `include "broadcast.svh"
+`include "broadcast_faults.svh"
 `else
   task automatic supervisor_dispatch(string name, inout bit known); endtask
   task automatic selftest_dispatch(string name, inout bit known); endtask
@@ -1324,13 +1325,14 @@ module tb_top;
   task automatic phase_dispatch(string name, inout bit known); endtask
   task automatic double_dispatch(string name, inout bit known); endtask
   task automatic bc_dispatch(string name, inout bit known); endtask
+  task automatic bc_faults_dispatch(string name, inout bit known); endtask
 `endif
 
   // Each scenario group runs from an initial block of its own. Verilator
   // inlines every task into the block that calls it, and one block holding
   // every group became a single C++ function of 18 MB that took the compiler
   // about 40 minutes.
-  localparam int GROUPS = 9;
+  localparam int GROUPS = 10;
   bit dispatch_start;
   bit dispatch_known [GROUPS];
   int dispatch_finished;
@@ -1344,6 +1346,7 @@ module tb_top;
   initial begin wait (dispatch_start); phase_dispatch(scenario, dispatch_known[6]); dispatch_finished++; end
   initial begin wait (dispatch_start); double_dispatch(scenario, dispatch_known[7]); dispatch_finished++; end
   initial begin wait (dispatch_start); bc_dispatch(scenario, dispatch_known[8]); dispatch_finished++; end
+  initial begin wait (dispatch_start); bc_faults_dispatch(scenario, dispatch_known[9]); dispatch_finished++; end
 
   initial begin
     int seed;
