@@ -270,7 +270,8 @@ bc_faults            resend requests on every word of a BC frame (below); one
                      corrupted, and with the data frame ahead of it corrupted;
                      the BC FCT that returns eight credits lost; a lane lost on
                      the link into the router (port 0) and on one out of it
-                     (port 1); on four lanes and again on three
+                     (port 1), with four messages one microsecond apart from
+                     the loss; on four lanes and again on three
 bc_stall             every lane of port 2 cut with its clock running, then
                      partner 1 withholding its BC credit, each with a message
                      from every partner every 12 us
@@ -280,15 +281,18 @@ bc_reset_<kind>      each reset of the reset cases (pin, core, rx, port, lane)
 neg_bc_faults        the new checks on bad inputs, each of which must fail
 ==================== ================================================================
 
-For the review finding BR-1 every partner keeps its BC queue full, so that
-every output sends BC frames back to back. Data traffic is stopped first.
-Under a flood the transmit BC queue holds messages while data frames take
-their share of the line, so a packet that enters after a queued message can
-leave before it, which the scoreboard would count as an overtaken message.
-NACKs come from data words flipped on their way into a partner, map switches
-from a lane cut and restored at every partner's transmitter or receiver, and
-retry timeouts from RETRY_TIMEOUT set below the round trip, 37 to 100
-cycles. Each kind runs until it has been taken at each of the four words of
+For the review finding BR-1 every partner keeps its BC queue full while
+NACKs and map switches are made, so that every output sends BC frames back
+to back. Data traffic is stopped meanwhile. Under a flood the transmit BC
+queue holds messages while data frames take their share of the line, so a
+packet that enters after a queued message can leave before it, which the
+scoreboard would count as an overtaken message. NACKs come from data words
+flipped on their way into a partner, and map switches from a lane cut and
+restored at every partner's transmitter or receiver. Back to back BC frames
+are acknowledged too often for the retry timer to expire, so retry timeouts
+come from RETRY_TIMEOUT set below the round trip, 37 to 100 cycles, with a
+message every microsecond from each partner beside data at 0.4 Gb/s per
+port. Each kind runs until it has been taken at each of the four words of
 first-time BC frames, or until its time limit. A monitor on each link
 transmitter classes every resend request by the words of the first-time BC
 frame selected when it is taken: the BC word, either data word, or the EDF.
@@ -322,10 +326,11 @@ port's BC_DROPPED.
 
 In ``neg_bc_faults`` the request sweep runs without requests, with the EDF
 cycle taken as one that withdraws the frame, and with another message
-expected after a withdrawal. The latency cases run against the fault-free
-bound alone, the reset count is read without a reset, and the stall drops
-are looked for on the wrong port. The run script passes the case only when
-exactly these checks fail.
+expected after a withdrawal. The latency cases (a corrupted frame ahead, the
+lost BC FCT and the lane lost on the link out of the router) run against the
+fault-free bound alone, the reset count is read without a reset, and the
+stall drops are looked for on the wrong port. The run script passes the case
+only when exactly these checks fail.
 
 
 Self-test

@@ -187,19 +187,25 @@
         run_us(5);
       end
 
-    // retry timer: shorter than the round trip, so that it expires under load
+    // Retry timer: shorter than the round trip. Back to back BC frames are
+    // acknowledged too often for it to expire, so a message every
+    // microsecond from each partner runs beside data frames instead.
+    bc_flood_all(0);
     start = now_us();
-    if (kinds_mask[BC_REQUEST_TIMER] && bc_fault_plant != BC_PLANT_NO_REQUESTS)
+    if (kinds_mask[BC_REQUEST_TIMER] && bc_fault_plant != BC_PLANT_NO_REQUESTS) begin
+      traffic(1, 0, 0, 0.4);
+      bc_sources(1);
       for (int timeout = 37; !bc_kind_covered(BC_REQUEST_TIMER) && now_us() - start < 400; timeout += 7) begin
         spi_write(15'h008, 32'(timeout));
         run_us(20);
         if (timeout > 100) timeout = 30;
       end
+      bc_sources(0);
+    end
     spi_write(15'h008, 32'd2400);
     run_us(10);
 
     bc_withdraw_watch = 0;
-    bc_flood_all(0);
     bc_settle();
     bc_withdraw_verdicts(name, kinds_mask);
   endtask
@@ -598,7 +604,7 @@
     run_us(30);
     bc_one_fault("neg_bc_corrupt", 4, BC_BOUND_4_LANES_NS);
     bc_fct_case("neg_bc_fct_lost", 4);
-    bc_lane_cases("neg_bc_lane_lost", 4, 2'b01);
+    bc_lane_cases("neg_bc_lane_lost", 4, 2'b10);
 
     // a port reset that never came
     bc_fault_plant = BC_PLANT_NONE;

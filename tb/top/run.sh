@@ -70,7 +70,7 @@ run_one() {
   [ "$scenario" = neg_broadcast ] && expected="neg_bc_drop_delivered neg_bc_duplicate_once neg_bc_reorder_order neg_bc_latency_latency
     neg_bc_overtake_overtake neg_broadcast_bc_scoreboard"
   [ "$scenario" = neg_bc_faults ] && expected="neg_bc_br1_idle_nack neg_bc_br1_idle_switch neg_bc_br1_idle_timer neg_bc_br1_idle_withdraw
-    neg_bc_br1_edf_withdraw neg_bc_br1_message_withdraw neg_bc_corrupt neg_bc_fct_lost neg_bc_lane_lost_4_lanes_into_router
+    neg_bc_br1_edf_withdraw neg_bc_br1_message_withdraw neg_bc_corrupt neg_bc_fct_lost neg_bc_lane_lost_4_lanes_from_router
     neg_bc_reset_port_counted neg_bc_stall_lanes_dropped neg_bc_stall_credit_dropped"
   listed=$(awk -v s="$scenario" '$1 == s { print $2 }' "$misses" | sort | xargs)
   if [ -n "$expected" ]; then
