@@ -333,6 +333,49 @@ stall drops are looked for on the wrong port. The run script passes the case
 only when exactly these checks fail.
 
 
+The run of these scenarios on the testbench of this subsection gave the
+figures below (worst latency of the copies that met the fault, ports 1 and 2
+for a fault at partner 0, port 1 for a fault on the link out of the router).
+
+=================================== ========================== =========
+Check                               Figure                     Result
+=================================== ========================== =========
+bc_faults_br1_nack                  requests at the BC word,   pass
+                                    data words and EDF: 41,
+                                    47, 31, 20
+bc_faults_br1_timer                 2, 4, 3, 3                 pass
+bc_faults_br1_switch                37, 35, 28, 0              fail
+bc_faults_br1_withdraw              228 frames withdrawn, each pass
+                                    message sent again next
+bc_faults_corrupt_4_lanes_*         1.68 to 3.35 us (5.00)     pass
+bc_faults_corrupt_3_lanes_*         2.42 to 4.22 us (5.74)     pass
+bc_faults_fct_lost_4_lanes          16.08 us (38.08)           pass
+bc_faults_lane_lost_4_lanes_*       1.68 and 2.75 us (6.51)    pass
+bc_faults_lane_lost_3_lanes_*       1.42 and 3.48 us (7.66)    pass
+bc_faults_bc_scoreboard             51,246 copies, no error    pass
+bc_stall_lanes_others               1.62 us (2.08)             pass
+bc_stall_lanes_dropped              14 dropped, 6 traced       pass
+bc_stall_credit_wait                97.75 us (102.08)          pass
+bc_stall_credit_others              1.88 us (2.08)             pass
+bc_stall_credit_dropped             39 dropped, 39 traced      pass
+bc_reset_<kind>                     every check of the five    pass
+                                    resets; port reset 3
+                                    dropped, lane reset none
+=================================== ========================== =========
+
+None of the 100 map switches taken inside first-time BC frames over the
+2,000 us sweep fell in the cycle in which the frame's EDF was selected. The
+receive switch probably comes with the router's own report and change
+rounds, during which the transmit pipeline does not advance, in which case
+that cycle cannot be reached from the pins. This has not been shown, and the
+EDF case of a map switch stays covered only below the top level, by the
+transmit pipeline model with a request in every cycle of a BC frame. The lane losses on the link into
+the router stayed below the fault-free bound, because partner 0 holds its
+messages while its own map changes and a message enters the router only when
+its EDF leaves the pins. The lost BC FCT waits for the BC turn of the FCT
+refresh from wherever that turn stands, so its figure varied from 2.5 to
+29.5 us between runs.
+
 Self-test
 ~~~~~~~~~
 
