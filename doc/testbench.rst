@@ -361,6 +361,8 @@ bc_stall_credit_dropped             39 dropped, 39 traced      pass
 bc_reset_<kind>                     every check of the five    pass
                                     resets; port reset 3
                                     dropped, lane reset none
+neg_bc_faults                       the 12 planted checks      pass
+                                    failed, no other
 =================================== ========================== =========
 
 None of the 100 map switches taken inside first-time BC frames over the
