@@ -106,9 +106,12 @@ CHECKS = [
     ("syn/pnr.sh", PACK),
     ("syn/synth.sh", "bash tests/flow/synth_case.sh"),
     ("rtl/ml/", "bash tests/unit/ml_smoke/run.sh && bash tests/unit/ml/run.sh"),
+    ("rtl/xbar/xbar_broadcast.sv", "bash tests/unit/bc_xbar/run.sh"),
+    ("rtl/xbar/xbar_bc_edge.sv", "bash tests/unit/bc_xbar/run.sh"),
     ("rtl/xbar/", "bash tests/unit/xbar/run.sh"),
     ("rtl/phy/", "bash tests/unit/phy_smoke/run.sh"),
-    ("rtl/link/", "bash tests/unit/link/run.sh"),
+    # broadcast runs through the whole link layer, and the link bench runs without it
+    ("rtl/link/", "bash tests/unit/link/run.sh && bash tests/unit/bc_link/run.sh"),
     ("rtl/regs/", "bash tests/unit/regs_smoke/run.sh"),
     ("rtl/sup/", "bash tests/unit/regs_smoke/run.sh"),
     ("rtl/common/", "bash tests/unit/common/run.sh && bash tests/unit/phy_smoke/run.sh"),
@@ -321,18 +324,26 @@ def check(args):
             else:
                 print(f"reference: '{command}' {basis}")
         caught = 0
+        listed = 0
         for row, (verdict, detail) in zip(selected, verdicts):
             command = check_for(row["file"])
             where = f"({row['file']}, {row['operator']})"
             if command in broken:
                 print(f"row {row['id']}: NOT JUDGED {where}, '{command}' {broken[command]}")
+            elif verdict == "caught" and row["status"] == "missed":
+                print(f"row {row['id']}: caught by '{command}' {where} but listed as missed: "
+                      f"take it off the list: {detail}")
             elif verdict == "caught":
                 print(f"row {row['id']}: caught by '{command}' {where}: {detail}")
                 caught += 1
+            elif verdict == "missed" and row["status"] == "missed":
+                # a known miss of the README stays in the table and runs each time
+                print(f"row {row['id']}: listed miss {where}, '{command}': {detail}")
+                listed += 1
             else:
                 print(f"row {row['id']}: {verdict.upper()} {where}, '{command}': {detail}")
-    missed = len(selected) - caught
-    print(f"mutants: {caught} caught, {missed} not caught")
+    missed = len(selected) - caught - listed
+    print(f"mutants: {caught} caught, {listed} listed misses, {missed} not caught")
     return 1 if missed else 0
 
 def main():
