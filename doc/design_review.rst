@@ -560,8 +560,8 @@ Review of broadcast (version 2.0)
 The plan for broadcast messages was reviewed in the same way before its RTL
 was written, and the five faults below were fixed in the plan. The models
 gained BC frames, the whole-frame withdrawal and BC credits before the RTL
-(``runs/2026-12-24-bc-model``). The top-level cases named in the last column
-are not built yet, and the README lists them as open.
+(``runs/2026-12-24-bc-model``). The top-level cases in the last column are
+recorded in ``runs/2026-12-24-bc-toplevel``.
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +586,11 @@ are not built yet, and the README lists them as open.
        a framing error.
      - pipeline model ``pipe_bc`` with a request in every cycle of a BC
        frame, and its planted faults; message model ``msg_bc_fault_cut``;
-       unit bench ``bc_link``; top-level case with NACKs and map switches on
-       every word of a BC frame not built
+       unit bench ``bc_link``; top-level ``bc_faults``: NACKs (20 to 47 per
+       word) and the retry timer on every word of a first-time BC frame, 228
+       frames withdrawn and each message sent again next; map switches land
+       on the BC word and both data words but never on the EDF (a listed
+       miss)
    * - BR-2
      - Per-output round-robin with whole-message transfers deadlocks: with
        the pointers at output 0 on input 1, output 1 on input 2 and output 2
@@ -596,8 +599,9 @@ are not built yet, and the README lists them as open.
      - One round-robin arbiter over the four sources moves the chosen
        message to all its targets at once.
      - unit bench ``bc_xbar`` (flood from every source, from every start of
-       the arbiter); top-level flood from all partners and the host not
-       built
+       the arbiter); top-level ``bc_flood``: 3,598 messages from all
+       partners and the host, none lost, repeated or reordered, every VC
+       moving
    * - BR-3
      - Port 2 loses its lanes with its clock running. Its full transmit BC
        queue holds every message until the port-down timeout, or for ever if
@@ -606,8 +610,9 @@ are not built yet, and the README lists them as open.
      - serious
      - A target without room is dropped, counted and traced when it has no
        active lane or has had no room for longer than the stall time.
-     - unit bench ``bc_xbar`` (stall and lane drops); top-level case with a
-       port's lanes killed and a partner withholding BC credit not built
+     - unit bench ``bc_xbar`` (stall and lane drops); top-level ``bc_stall``:
+       port 2's lanes cut and a partner withholding BC credit, the other
+       ports within 1.88 us, drops counted and traced
    * - BR-4
      - The latency bound held only without faults. A lost BC FCT waits for
        the refresh over nine classes, a corrupted frame with a lost NACK
@@ -617,8 +622,9 @@ are not built yet, and the README lists them as open.
      - The specification derives the fault-free bound and the figure for
        each single fault, and names the faults the bound does not cover
        (Broadcast, Latency).
-     - top-level latency under full load with no fault and each single
-       fault not built
+     - top-level ``bc_overtake`` (worst 1.949 us on four lanes and 2.349 us
+       on three under full load) and ``bc_faults`` (corrupted frame, lost BC
+       FCT, lane lost, each within its figure)
    * - BR-5
      - An end of version 1.0 reads a BC FCT as an FCT of VC 0 and gains
        credits it was never granted, overflowing RX VC buffer 0 under load.
@@ -627,6 +633,7 @@ are not built yet, and the README lists them as open.
        enable is set, clear at reset and kept clear facing a version 1.0
        partner.
      - unit bench ``bc_link`` (nothing of broadcast sent towards an end
-       whose enable is clear); every top-level scenario runs with the enable
-       clear and the line unchanged; top-level case against a partner of
-       version 1.0 rules under broadcast load not built
+       whose enable is clear); every top-level scenario of version 1.0 runs
+       with the enable clear and the line unchanged; top-level
+       ``bc_legacy``: a partner of version 1.0 rules, no BC word on its
+       lanes and its data at full rate
