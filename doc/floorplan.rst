@@ -139,3 +139,15 @@ to 1.19 million. Under the static placer the estimate of clk_rx[0] fell to
 lanes. The logic is about 77% full, and the boxes raised the local density
 further; the crossbar's box also overlapped all three port boxes
 (``runs/2026-12-22-pnr-floorplan``).
+
+Version 2.0
+-----------
+
+With broadcast the logic fills 82% of the slice LUTs, and every box set with
+a port region stalls in the static placer's strict legalisation: the
+half-die set above, a smaller box for port 2 (``upper2_ffgutter4``) and
+boxes for ports 0 and 1 only (``halves01_ffgutter4``). The analytic placer
+stops with no room for port 1's link layer in its half. The flip-flop gutter
+alone (``ffgutter4``) legalises and routes some seeds
+(``runs/2026-12-24-bc-closure``). The set in use is unchanged until a set
+closes; boxes sized to each link layer's cells are the next to try.
