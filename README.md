@@ -100,7 +100,7 @@ for each unit of a port. The image does not close yet (known issue 18).
 | Each reset in mid-broadcast, host send and last message, counters and trace | `bc_reset_<kind>`, `bc_host` pass | met |
 | NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench is being brought to the rule (known issue 4) |
 | Training on the eye the budget needs | 10 taps, 9 fail and 10 pass in the phy bench | met |
-| Image closes again on the same pins | not shown: every box set with a port region stalls in placement; the flip-flop gutter alone routes seed 3 with clk_core at 74.68 MHz (887684a), other seeds did not converge (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
+| Image closes again on the same pins | not shown: every box set with a port region stalls in placement; the flip-flop gutter alone routes with clk_core at 74.68 MHz (seed 3, 887684a) and 74.29 MHz (seed 2, eac59a1, every other clock met), other seeds did not converge (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
 CI_LINE_PLACEHOLDER
 
@@ -355,9 +355,10 @@ Open: see the known issues.
     in its half. The flip-flop gutter alone legalises: on 887684a seed 3
     routed with clk_core at 74.68 MHz (75 needed), its worst path a far copy
     of the port reset into the link transmitter's select, which the reset
-    leaves of eac59a1 address; on eac59a1 seed 3 routed without rip-up at
-    64.88 MHz, and seeds 1, 2 and 4 of both netlists did not converge within
-    the runs made (`runs/2026-12-24-bc-closure`). Closure, the release run of
+    leaves of eac59a1 address; on eac59a1 seed 2 routed with every clock but
+    clk_core met (74.29 MHz, the register file's accept register to the
+    event trace) and seed 3 routed without rip-up at 64.88 MHz, and the
+    other seeds did not converge within the runs made (`runs/2026-12-24-bc-closure`). Closure, the release run of
     version 2.0 and the coverage of the new RTL from the top level are open.
     The top-level broadcast figures were taken on the RTL of 99ad9d7, before
     the NACK-again rule and the reset leaves; on the merged design the

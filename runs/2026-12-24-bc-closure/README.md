@@ -81,8 +81,23 @@ On the netlist of eac59a1 (the reset leaves and the NACK-again rule),
 without rip-up: clk_core 64.88 MHz, clk_tx 147.71, clk_rx 151.03 / 144.18 /
 155.38, so three clocks missed. Its worst clk_core path runs from port 2's
 retry timer to a reset synchroniser of lane 8, 2.02 ns of logic and 13.40 ns
-of routing. Seeds 1, 2 and 4 of that netlist, and seeds 1 and 2 with the
-analytic placer, were still running when this record was written. Closure on the same pins is not
+of routing. Seed 2 routed in 123 iterations with clk_core at 74.29 MHz and every
+other clock met (clk_tx 150.20, clk_rx 160.90 / 150.47 / 168.98, osc
+131.56); its worst clk_core path runs from the register file's accept
+register to the event trace's pop, 1.65 ns of logic and 11.81 ns of
+routing. Seed 4 (2,232 wires overused at iteration 50) and seeds 1 and 2
+with the analytic placer (693 and 2,387 overused at iterations 75 and 37)
+were diverging and were stopped, as was the run without any box set after
+783 iterations at 22 overused. Seed 1 was still routing when this record
+was written.
+
+| Netlist | Seed | clk_core | Other clocks |
+|---|---|---|---|
+| 887684a | 3 | 74.68 MHz | met |
+| eac59a1 | 2 | 74.29 MHz | met |
+| eac59a1 | 3 | 64.88 MHz (routed without rip-up) | clk_tx, clk_rx[1] missed |
+
+Hold and crossings were not checked, since no seed met timing. Closure on the same pins is not
 shown. The next steps are to cut the logic at the ports' banks (the image
 is 82% full and routes with 1.17 to 1.22 million wires against 1.07 million
 for version 1.0), and to give the legaliser boxes it can fill: a box per
