@@ -987,6 +987,26 @@ void RxMonitor::fault(int64_t cycle, bool certain) {
   if (certain && outstanding == none && required_at < 0) {
     required_at = cycle;
     required_slots = 0;
+    required_repeat = false;
+  }
+}
+
+// an erroneous word with a NACK outstanding brings NACK(E) again once the hold-off of the last unmarked
+// NACK has run; within a few cycles of its end the monitor cannot tell, so a repeat there is let through
+void RxMonitor::erroneous(int64_t cycle) {
+  if (break_mode == "nack" || outstanding == none) return;
+  int64_t hold = break_mode == "holdoff" ? 0 : break_mode == "holdlong" ? 2 * kNackHold : kNackHold;
+  int64_t since = unmarked_at < 0 ? hold + kHoldSlack : cycle - unmarked_at;
+  if (since <= hold - kHoldSlack) {
+    repeats_held++;
+    return;
+  }
+  if (permitted_at < 0) permitted_at = cycle;
+  if (outstanding == held && since >= hold + kHoldSlack && required_at < 0) {
+    required_at = cycle;
+    required_slots = 0;
+    required_repeat = true;
+    repeats_required++;
   }
 }
 
@@ -1006,6 +1026,7 @@ void RxMonitor::switched(int64_t cycle) {
     if (required_at < 0) {
       required_at = cycle;
       required_slots = 0;
+      required_repeat = false;
     }
   }
   switch_at = cycle;
@@ -1026,6 +1047,7 @@ void RxMonitor::received(const Word &word, int64_t cycle) {
   bool known = code == code_sdf || code == code_edf || code == code_abort || code == code_ack ||
                code == code_fct || code == code_link_reset;
   if (word.error || (word.control && (!crc8_ok(word.data) || !known))) {
+    erroneous(cycle);
     if (in_frame && !bad) {
       bad = true;
       crc_possible++;
@@ -1140,7 +1162,9 @@ void RxMonitor::sent(const Word &word, int64_t cycle) {
                     name + " NACK(" + std::to_string(number) +
                         ") without an erroneous word, bad frame, framing error or map switch since the last NACK "
                         "(duplicates seen " + std::to_string(duplicates) +
-                        (outstanding == held ? ", a NACK outstanding" : "") + ")");
+                        (outstanding == held ? ", a NACK outstanding and no erroneous word after its hold-off"
+                                             : "") +
+                        ")");
     if (required_at >= 0) {
       required_nacks++;
       worst_nack_slots = std::max(worst_nack_slots, required_slots + 1);
@@ -1174,9 +1198,11 @@ void RxMonitor::tick(int64_t cycle, bool line_ready) {
     required_slots++;
     int64_t limit = break_mode == "nacklate" ? 0 : kNackSlots;
     if (required_slots >= limit) {
-      report->error(cycle, "nack_due", name + " no NACK(" + std::to_string(expected) + ") in the " +
-                                           std::to_string(limit) + " line slots after the fault at cycle " +
-                                           std::to_string(required_at) + " with none outstanding");
+      report->error(cycle, "nack_due",
+                    name + " no NACK(" + std::to_string(expected) + ") in the " + std::to_string(limit) +
+                        " line slots after the fault at cycle " + std::to_string(required_at) +
+                        (required_repeat ? ", an erroneous word after the hold-off with a NACK outstanding"
+                                         : " with none outstanding"));
       // the receiver evidently holds a NACK, so later faults are not counted against it again
       required_at = -1;
       outstanding = unsure;

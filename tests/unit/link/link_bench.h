@@ -26,6 +26,8 @@ constexpr int64_t kUpLag = 8;           // handshake complete to up asserted
 constexpr int64_t kResetGrace = 2;      // rst or disconnect to up low
 constexpr int64_t kNackAtOnce = 8;      // map switch to its NACK taken by the channel
 constexpr int64_t kNackSlots = 8;       // fault with no NACK outstanding to its NACK, in ready line slots
+constexpr int64_t kNackHold = 48;       // NACK hold-off after an unmarked NACK is selected
+constexpr int64_t kHoldSlack = 4;       // the monitor's taps against the receiver's decode stage
 constexpr int64_t kAbortGrace = 6;      // NACK received to the frame in progress ending, in words or cycles
 constexpr int64_t kDupAckWindow = 300;  // duplicate frame to the next ACK
 constexpr int64_t kRepeatSlack = 15;    // tolerance on the 4 us LINK_RESET repeat
@@ -399,6 +401,7 @@ class RxMonitor {
   int64_t sdf_expected_at = -1;  // last SDF numbered E that started a frame
   int64_t ended_at = -1;         // last SDF numbered E or commit that may have ended a NACK
   int64_t required_nacks = 0, worst_nack_slots = 0;
+  int64_t repeats_required = 0, repeats_held = 0;
   struct SentNack {
     int64_t cycle;
     uint8_t number, byte2;
@@ -419,12 +422,14 @@ class RxMonitor {
   int vc = 0, words = 0;
   uint16_t crc = 0;
   int64_t permitted_at = -1;  // first reason for a NACK since the last unmarked one
-  int64_t required_at = -1;   // first fault with no NACK outstanding, or a map switch
+  int64_t required_at = -1;   // first fault with no NACK outstanding, a map switch or a repeat due
   int64_t required_slots = 0;
+  bool required_repeat = false;
   bool report_waiting = false;
   int64_t unmarked_at = -1;
   std::deque<int64_t> waiting_ack;
   void fault(int64_t cycle, bool certain);
+  void erroneous(int64_t cycle);
   void sdf_expected(int64_t cycle, bool certain);
 };
 

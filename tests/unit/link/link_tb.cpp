@@ -181,14 +181,18 @@ static bool faults(Bench &bench, const std::string &name, double corrupt, double
     for (const auto &nack : bench.rx[e].nacks) unsure += nack.after == RxMonitor::unsure;
   return verdict(bench, name,
                  format("%lld cycles, words corrupted %lld, lost %lld; CRC errors %lld, sequence errors %lld, "
-                        "frames resent %lld, NACKs %lld (%lld for a fault with none outstanding, at most %lld line "
-                        "slots after it; %lld with an SDF numbered E or a commit in flight), retry timeouts %lld; %s",
+                        "frames resent %lld, NACKs %lld (%lld for a fault with none outstanding or an erroneous "
+                        "word after the hold-off with one outstanding, at most %lld line slots after it; erroneous "
+                        "words with a NACK outstanding %lld after the hold-off and %lld within it; %lld with an SDF "
+                        "numbered E or a commit in flight), retry timeouts %lld; %s",
                         (long long)bench.cycle, (long long)corrupted, (long long)lost, (long long)crc,
                         (long long)(bench.events[0][ev_sequence_error] + bench.events[1][ev_sequence_error]),
                         (long long)resent,
                         (long long)(bench.events[0][ev_nack_sent] + bench.events[1][ev_nack_sent]),
                         (long long)(bench.rx[0].required_nacks + bench.rx[1].required_nacks),
                         (long long)std::max(bench.rx[0].worst_nack_slots, bench.rx[1].worst_nack_slots),
+                        (long long)(bench.rx[0].repeats_required + bench.rx[1].repeats_required),
+                        (long long)(bench.rx[0].repeats_held + bench.rx[1].repeats_held),
                         (long long)unsure,
                         (long long)(bench.events[0][ev_retry_timeout] + bench.events[1][ev_retry_timeout]),
                         delivery_text(bench).c_str()));
@@ -1581,17 +1585,19 @@ static bool sdf_ends_nack(Bench &bench, const std::string &name) {
                         (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
 }
 
-// B's NACK lost, so it stays outstanding while A sends E + 1 onwards; each hit there gets no NACK, and the
-// resend of E after A's retry timer is answered at once
+// B's NACK lost, so it stays outstanding while A sends E + 1 onwards: an erroneous word within the hold-off and
+// the faults without one get no NACK, and an erroneous word after the hold-off gets NACK(E) again at once, which
+// A obeys without its retry timer; in the last round that repeat is lost too, so E waits for the retry timer
 static bool ahead_held(Bench &bench, const std::string &name) {
   long_frames_at_a(bench);
   if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
   bench.run(4000);
-  int64_t worst = 0;
-  int held_hits = 0;
-  const int rounds = 2;
+  int64_t worst = 0, worst_repeat = 0, earliest = -1, latest = -1;
+  int held_hits = 0, repeats = 0;
+  const int rounds = 3;
   for (int round = 0; round < rounds; round++) {
-    std::string what = format("round %d", round);
+    bool lost = round == rounds - 1;
+    std::string what = format("round %d%s", round, lost ? ", repeat lost" : "");
     int number = -1;
     int64_t nacked = first_nack(bench, fault_word, true, what, &number);
     if (nacked < 0) {
@@ -1599,10 +1605,23 @@ static bool ahead_held(Bench &bench, const std::string &name) {
       continue;
     }
     int64_t timeouts = bench.events[0][ev_retry_timeout];
+
+    // an erroneous word in frame E within the hold-off
+    hit(bench, fault_word);
+    int64_t inside = shown_at_b(bench, 200);
+    if (inside < 0 || inside - nacked > kNackHold - kHoldSlack)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: erroneous word at B %lld cycles after its NACK(%d) left, not within the "
+                                "hold-off", what.c_str(), (long long)(inside - nacked), number));
+    else
+      held_hits++;
+    latest = std::max(latest, inside - nacked);
+
+    // faults without an erroneous word in the first-time frames after E
     int64_t shown[4] = {-1, -1, -1, -1};
     int frames[4] = {-1, -1, -1, -1};
     int last = number;
-    for (int kind = fault_word; kind <= fault_sdf; kind++) {
+    for (int kind = fault_crc; kind <= fault_sdf; kind++) {
       bench.run_until([&] { return bench.tx[0].frame_first() && bench.tx[0].frame_number() != last; }, 1000);
       frames[kind] = last = bench.tx[0].frame_number();
       if (kind == fault_sdf) frames[kind] = uint8_t(last + 1);
@@ -1610,41 +1629,139 @@ static bool ahead_held(Bench &bench, const std::string &name) {
       shown_at_b(bench, 1000);
       shown[kind] = bench.channel[0].fault_arrival;
     }
+
+    // an erroneous word after the hold-off
+    bench.run_until([&] { return bench.tx[0].frame_first() && bench.tx[0].frame_number() != last; }, 1000);
+    frames[fault_word] = bench.tx[0].frame_number();
+    if (lost) bench.channel[1].drop_nacks = 1;
+    hit(bench, fault_word);
+    Answer answer = answer_hit(bench, 1000);
+    for (int kind = fault_crc; kind <= fault_sdf + 1; kind++) {
+      int index = kind > fault_sdf ? fault_word : kind;
+      int64_t at = kind > fault_sdf ? answer.fault : shown[index];
+      uint8_t distance = uint8_t(frames[index] - number);
+      bool ahead = frames[index] >= 0 && distance >= 1 && distance <= kWindow;
+      if (at < 0 || !ahead || (kind <= fault_sdf && answer.fault >= 0 && at >= answer.fault))
+        bench.report.error(bench.cycle, "scenario",
+                           format("%s: %s in frame %d not shown at B after frame %d", what.c_str(),
+                                  kFaultNames[index], frames[index], number));
+      else if (kind <= fault_sdf)
+        held_hits++;
+    }
+    if (answer.fault >= 0 && answer.fault - nacked < kNackHold + kHoldSlack)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: erroneous word after E at B %lld cycles after the NACK left, within the hold-off",
+                                what.c_str(), (long long)(answer.fault - nacked)));
+    if (answer.fault >= 0) earliest = earliest < 0 ? answer.fault - nacked : std::min(earliest, answer.fault - nacked);
+    check_held(bench, nacked, answer.fault, what);
+    if (check_at_once(bench, answer, what + ", erroneous word after the hold-off")) {
+      repeats++;
+      worst_repeat = std::max(worst_repeat, answer.nack - answer.fault);
+    }
+
+    if (!lost) {
+      worst = std::max(worst, recover(bench, answer, what + ", resend of E after the repeated NACK"));
+      bench.run(2000);
+      continue;
+    }
+
+    // the repeat lost as well: no further NACK, and the retry timer resends E
+    if (bench.channel[1].drop_nacks != 0)
+      bench.report.error(bench.cycle, "scenario", what + ": the repeated NACK was not lost on the line");
+    bench.channel[1].drop_nacks = 0;
     bench.run_until([&] { return bench.events[0][ev_retry_timeout] > timeouts; }, 3000);
     bench.run_until([&] { return bench.rx[1].sdf_expected_at > nacked; }, 1000);
     int64_t ended = bench.rx[1].sdf_expected_at;
-    bool timed = bench.events[0][ev_retry_timeout] == timeouts + 1;
-    for (int kind = fault_word; kind <= fault_sdf; kind++) {
-      if (shown[kind] < 0 || shown[kind] >= ended || frames[kind] < 0 || uint8_t(frames[kind] - number) > kWindow)
-        bench.report.error(bench.cycle, "scenario",
-                           format("%s: %s in frame %d not shown at B before SDF %d", what.c_str(), kFaultNames[kind],
-                                  frames[kind], number));
-      else
-        held_hits++;
-    }
-    if (!timed || ended <= nacked)
+    if (bench.events[0][ev_retry_timeout] != timeouts + 1 || ended <= answer.fault)
       bench.report.error(bench.cycle, "scenario",
-                         format("%s: A's retry timer expired %lld times, SDF %d at B after it %d", what.c_str(),
-                                (long long)(bench.events[0][ev_retry_timeout] - timeouts), number, ended > nacked));
-    check_held(bench, nacked, ended, what);
-
+                         format("%s: A's retry timer expired %lld times, SDF %d at B after the repeat %d",
+                                what.c_str(), (long long)(bench.events[0][ev_retry_timeout] - timeouts), number,
+                                ended > answer.fault));
+    if (answer.nack >= 0) check_held(bench, answer.nack, ended, what + ", after the repeat");
     frame_in_progress(bench, 4, 0, number);
     hit(bench, fault_word);
-    Answer answer = answer_hit(bench, 1000);
-    check_at_once(bench, answer, what + ", resend of E after the retry timer");
-    worst = std::max(worst, recover(bench, answer, what + ", resend of E after the retry timer"));
+    Answer again = answer_hit(bench, 1000);
+    check_at_once(bench, again, what + ", resend of E after the retry timer");
+    worst = std::max(worst, recover(bench, again, what + ", resend of E after the retry timer"));
     bench.run(2000);
   }
   bench.drain(20000);
   bench.finish();
   Expect expect;
-  expect.timeouts_min[0] = expect.timeouts_max[0] = rounds;
+  expect.timeouts_min[0] = expect.timeouts_max[0] = 1;
   general_counters(bench, expect);
   return verdict(bench, name,
-                 format("%d NACK(E) lost on the line, then %d hits at B in the first-time frames after E (erroneous "
-                        "word, bad CRC-16, lost EDF, lost SDF) with no NACK; the resend of E after the retry timer hit "
-                        "after its SDF and answered at once, %s; %s",
-                        rounds, held_hits, bound_text(bench, worst).c_str(), delivery_text(bench).c_str()));
+                 format("%d NACK(E) lost on the line, then %d hits at B with no NACK (an erroneous word in frame E at "
+                        "most %lld cycles after the NACK left, and a bad CRC-16, lost EDF and lost SDF in the "
+                        "first-time frames after E); an erroneous word at least %lld cycles after the NACK answered "
+                        "%d times by one unmarked NACK(E), at most %lld cycles after it, and E resent without the "
+                        "retry timer; in the last round that repeat lost too, E resent after the retry timer; %s, "
+                        "retry timeouts at A %lld; %s",
+                        rounds, held_hits, (long long)latest, (long long)earliest, repeats, (long long)worst_repeat,
+                        bound_text(bench, worst).c_str(), (long long)bench.events[0][ev_retry_timeout],
+                        delivery_text(bench).c_str()));
+}
+
+// B's NACK lost, then an erroneous word at B from 36 to 60 cycles after it left: one that arrives within
+// the hold-off gets no NACK, one after it gets NACK(E) again at once; E is then resent on the first repeat
+static bool repeat_edge(Bench &bench, const std::string &name) {
+  long_frames_at_a(bench);
+  if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
+  bench.run(4000);
+  int64_t worst = 0, held_last = -1, repeat_first = -1;
+  int held = 0, repeated = 0, rounds = 0;
+  for (int offset = 36; offset <= 60; offset += 2, rounds++) {
+    std::string what = format("erroneous word %d cycles after the NACK", offset);
+    int number = -1;
+    int64_t nacked = first_nack(bench, fault_word, true, what, &number);
+    if (nacked < 0) {
+      bench.run(3000);
+      continue;
+    }
+    int64_t send_at = nacked + offset - bench.channel[0].config.delay;
+    bench.run_until([&] { return bench.cycle >= send_at; }, 100);
+    hit(bench, fault_word);
+    Answer answer = answer_hit(bench, 200);
+    int64_t since = answer.fault - nacked;
+    bool inside = since <= kNackHold - kHoldSlack, outside = since >= kNackHold + kHoldSlack;
+    if (answer.fault < 0 || since < offset || since > offset + 2)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: the hit shown at B %lld cycles after the NACK", what.c_str(), (long long)since));
+    check_held(bench, nacked, answer.fault, what);
+    if (answer.count) {
+      repeated++;
+      repeat_first = repeat_first < 0 ? since : std::min(repeat_first, since);
+    } else {
+      held++;
+      held_last = std::max(held_last, since);
+    }
+    if (inside && answer.count)
+      bench.report.error(bench.cycle, "held",
+                         format("%s: B sent NACK(%d) %lld cycles after the word, within the hold-off", what.c_str(),
+                                answer.first.number, (long long)(answer.nack - answer.fault)));
+    if (outside) check_at_once(bench, answer, what);
+
+    // a repeat resends E at once; without one, a later erroneous word brings it
+    if (!answer.count) {
+      bench.run_until([&] { return bench.cycle > nacked + kNackHold + kHoldSlack; }, 100);
+      hit(bench, fault_word);
+      answer = answer_hit(bench, 200);
+      check_at_once(bench, answer, what + ", a later erroneous word");
+    }
+    worst = std::max(worst, recover(bench, answer, what + ", resend of E"));
+    bench.run(1500);
+  }
+  bench.drain(20000);
+  bench.finish();
+  general_counters(bench, Expect{});
+  return verdict(bench, name,
+                 format("%d NACK(E) lost, then an erroneous word 36 to 60 cycles after the NACK left "
+                        "(hold-off %lld cycles, edge taken as +-%lld): %d held, the latest %lld cycles after the "
+                        "NACK, %d answered by NACK(E) again at once, the earliest %lld cycles after it; %s, retry "
+                        "timeouts at A %lld; %s",
+                        rounds, (long long)kNackHold, (long long)kHoldSlack, held, (long long)held_last, repeated,
+                        (long long)repeat_first, bound_text(bench, worst).c_str(),
+                        (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
 }
 
 // B's NACK lost and its ACKs too, then a switch at A: A resends from its base, B drops the duplicates, and the
@@ -1782,7 +1899,7 @@ static bool sdf_inside_held(Bench &bench, const std::string &name) {
                         (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
 }
 
-// a marked NACK alone makes nothing outstanding, and ends no NACK that is
+// a marked NACK alone makes nothing outstanding, ends no NACK that is and starts no hold-off
 static bool marked_alone(Bench &bench, const std::string &name) {
   long_frames_at_a(bench);
   if (!bench.start(kHandshakeLimit)) return verdict(bench, name, "link not up");
@@ -1829,46 +1946,43 @@ static bool marked_alone(Bench &bench, const std::string &name) {
       bench.run(1500);
     }
 
-  // a NACK lost on the line stays outstanding across the marked NACK
+  // a NACK lost on the line stays outstanding across the marked NACK, which starts no hold-off: an erroneous
+  // word soon after it brings NACK(E) again at once
   int number = -1;
-  int64_t timeouts = bench.events[0][ev_retry_timeout];
   int64_t nacked = first_nack(bench, fault_word, true, "marked NACK with one outstanding", &number);
-  int64_t later = -1;
+  int64_t after_marked = -1, after_nack = -1;
   if (nacked >= 0) {
     bench.run(100);
     int64_t at = strobe_reported(bench);
     bench.run_until([&] { return bench.rx[1].nack_after_report >= 0; }, 200);
     check_report_nack(bench, at, "marked NACK with one outstanding");
-    frame_in_progress(bench, 8, 1, uint8_t(number + 2));
-    hit(bench, fault_word);
-    shown_at_b(bench, 1000);
-    later = bench.channel[0].fault_arrival;
-    bench.run_until([&] { return bench.events[0][ev_retry_timeout] > timeouts; }, 3000);
-    bench.run_until([&] { return bench.rx[1].sdf_expected_at > nacked; }, 1000);
-    int64_t ended = bench.rx[1].sdf_expected_at;
-    if (later < 0 || later >= ended || ended <= nacked)
-      bench.report.error(bench.cycle, "scenario",
-                         format("marked NACK with one outstanding: hit in frame %d shown at B before SDF %d %d",
-                                uint8_t(number + 2), number, later >= 0 && later < ended));
-    check_held(bench, nacked, ended, "marked NACK with one outstanding");
-    frame_in_progress(bench, 4, 0, number);
+    int64_t marked = bench.rx[1].nack_after_report;
     hit(bench, fault_word);
     Answer answer = answer_hit(bench, 1000);
-    check_at_once(bench, answer, "marked NACK with one outstanding, resend of E after the retry timer");
+    after_marked = answer.fault - marked;
+    after_nack = answer.fault - nacked;
+    if (marked < 0 || answer.fault < 0 || after_marked > kNackHold - kHoldSlack ||
+        after_nack < kNackHold + kHoldSlack || bench.rx[1].expected != number)
+      bench.report.error(bench.cycle, "scenario",
+                         format("marked NACK with one outstanding: erroneous word at B %lld cycles after the marked "
+                                "NACK and %lld after the lost one, E %d for NACK(%d)",
+                                (long long)after_marked, (long long)after_nack, bench.rx[1].expected, number));
+    check_held(bench, nacked, answer.fault, "marked NACK with one outstanding");
+    check_at_once(bench, answer, "marked NACK with one outstanding, erroneous word after it");
     worst = std::max(worst, recover(bench, answer, "marked NACK with one outstanding, resend of E"));
   }
   bench.drain(20000);
   bench.finish();
-  Expect expect;
-  expect.timeouts_min[0] = expect.timeouts_max[0] = 1;
-  general_counters(bench, expect);
+  general_counters(bench, Expect{});
   return verdict(bench, name,
                  format("%d faults after a marked NACK alone (erroneous word, bad CRC-16, lost EDF, lost SDF): %d "
                         "answered by one unmarked NACK(E), at most %lld cycles after the word that shows the fault; "
-                        "%s; a marked NACK with a lost NACK outstanding, then a hit in frame E + 2 with no NACK "
-                        "until the retry timer; retry timeouts at A %lld; %s",
+                        "%s; a marked NACK with a lost NACK outstanding, then an erroneous word %lld cycles after "
+                        "the marked NACK and %lld after the lost one answered by NACK(E) again; retry timeouts at A "
+                        "%lld; %s",
                         rounds, answered, (long long)worst_nack, bound_text(bench, worst).c_str(),
-                        (long long)bench.events[0][ev_retry_timeout], delivery_text(bench).c_str()));
+                        (long long)after_marked, (long long)after_nack, (long long)bench.events[0][ev_retry_timeout],
+                        delivery_text(bench).c_str()));
 }
 
 // the report and a fault while the other's NACK waits at a stalled line leave as one unmarked NACK, which is
@@ -1938,14 +2052,61 @@ static bool marked_merged(Bench &bench, const std::string &name) {
       worst = std::max(worst, recover(bench, answer, what + ", resend of E"));
       bench.run(1500);
     }
+  // a repeat after the hold-off of a lost NACK while the report waits at the stalled line
+  int repeats_merged = 0;
+  for (int round = 0; round < 2; round++) {
+    std::string what = format("repeat while the report waits, round %d", round);
+    int number = -1;
+    int64_t nacked = first_nack(bench, fault_word, true, what, &number);
+    if (nacked < 0) {
+      bench.run(3000);
+      continue;
+    }
+    int64_t timeouts = bench.events[0][ev_retry_timeout];
+    bench.run_until([&] { return bench.cycle >= nacked + 100; }, 200);
+    hit(bench, fault_word);
+    bench.run_until([&] { return bench.channel[0].hit_arrival >= 0; }, 200);
+    int64_t due = bench.channel[0].hit_arrival;
+    int hold = bench.break_mode == "merge" ? 0 : 24;
+    bench.run_until([&] { return bench.cycle >= due - 6; }, 100);
+    bench.channel[1].hold_ready = hold;
+    bench.run_until([&] { return bench.cycle >= due - 5; }, 100);
+    strobe_reported(bench);
+    int64_t from = bench.cycle;
+    bench.run_until([&] { return !nacks_between(bench, from - 1, bench.cycle).empty(); }, hold + 60);
+    bench.run(kNackAtOnce);
+    auto found = nacks_between(bench, from - 1, bench.cycle);
+    if (due < 0 || due - nacked < kNackHold + kHoldSlack || bench.channel[0].fault_arrival != due)
+      bench.report.error(bench.cycle, "scenario",
+                         format("%s: erroneous word at B %lld cycles after the lost NACK", what.c_str(),
+                                (long long)(due - nacked)));
+    if (found.size() != 1 || (found[0].byte2 & 2) || found[0].number != number)
+      bench.report.error(bench.cycle, "merge",
+                         format("%s: B sent %zu NACKs after the strobe, the first NACK(%d) byte 2 %d, expected one "
+                                "unmarked NACK(%d)",
+                                what.c_str(), found.size(), found.empty() ? -1 : found[0].number,
+                                found.empty() ? -1 : found[0].byte2, number));
+    else
+      repeats_merged++;
+    check_held(bench, nacked, due, what);
+    bench.run_until([&] { return bench.rx[1].expected != number; }, 1000);
+    if (bench.rx[1].expected == number || bench.events[0][ev_retry_timeout] != timeouts)
+      bench.report.error(bench.cycle, "timer",
+                         format("%s: frame %d committed at B %d, retry timeouts at A %lld", what.c_str(), number,
+                                bench.rx[1].expected != number,
+                                (long long)(bench.events[0][ev_retry_timeout] - timeouts)));
+    bench.run(1500);
+  }
   bench.drain(20000);
   bench.finish();
   general_counters(bench, Expect{});
   return verdict(bench, name,
                  format("%d reports merged with an erroneous word's NACK at a line stalled for 24 cycles (each order "
                         "twice): %d left as one unmarked NACK(E), a hit before SDF E got no NACK, one after it NACK(E) "
-                        "at once, %s; %s",
-                        rounds, merged, bound_text(bench, worst).c_str(), delivery_text(bench).c_str()));
+                        "at once, %s; with a lost NACK outstanding, 2 reports met by a repeat after the hold-off: %d "
+                        "left as one unmarked NACK(E) and E was committed without the retry timer; %s",
+                        rounds, merged, bound_text(bench, worst).c_str(), repeats_merged,
+                        delivery_text(bench).c_str()));
 }
 
 int main(int argc, char **argv) {
@@ -1977,6 +2138,7 @@ int main(int argc, char **argv) {
   else if (name == "reported_resend_hit") pass = reported_resend_hit(bench, name);
   else if (name == "sdf_ends_nack") pass = sdf_ends_nack(bench, name);
   else if (name == "ahead_held") pass = ahead_held(bench, name);
+  else if (name == "repeat_edge") pass = repeat_edge(bench, name);
   else if (name == "duplicate_held") pass = duplicate_held(bench, name);
   else if (name == "sdf_inside_held") pass = sdf_inside_held(bench, name);
   else if (name == "marked_alone") pass = marked_alone(bench, name);
