@@ -54,6 +54,16 @@ nack_due, timer, merge), with `holdoff` and `merge` inconclusive and
     error [nack_due] cycle 12172: B receiver no NACK(123) in the 8 line slots after the fault at cycle 12162, an erroneous word after the hold-off with a NACK outstanding
     error [merge] cycle 11588: repeat while the report waits, round 0: B sent 1 NACKs after the strobe, the first NACK(123) byte 2 3, expected one unmarked NACK(123)
 
+Three scratch copies of the receiver of HEAD, with one edit each and not
+committed, were run on 12 cases (`storm`, `corrupt`, `loss`, the six held
+and marked cases, `sdf_ends_nack`, `switch` and `splice`):
+
+| Edit to link_rx | Cases that fail |
+|---|---|
+| repeat at any fault, not only an erroneous word | 11 of 12, all but `loss` (dup_nack in each, held, resend_nack) |
+| hold-off of 36 cycles | `storm`, `ahead_held`, `repeat_edge`, `sdf_inside_held` (dup_nack, held) |
+| hold-off of 60 cycles | `storm`, `repeat_edge` (nack_due, resend_nack) |
+
 ## Open
 
 The edge of the hold-off is checked to 4 cycles either side. Words that
