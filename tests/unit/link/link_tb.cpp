@@ -2052,6 +2052,7 @@ static bool marked_merged(Bench &bench, const std::string &name) {
       worst = std::max(worst, recover(bench, answer, what + ", resend of E"));
       bench.run(1500);
     }
+
   // a repeat after the hold-off of a lost NACK while the report waits at the stalled line
   int repeats_merged = 0;
   for (int round = 0; round < 2; round++) {
