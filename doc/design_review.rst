@@ -474,9 +474,11 @@ case. The findings below are open.
      - message model ``msg_hit_on_sdf_no_timer`` and the ``*_nack_again``
        runs; the link_rx smoke case of a hit on SDF E with a NACK
        outstanding (a repeat after the hold-off, none within it, a marked
-       NACK merged); top-level ``burst255``, which expects no resend by the
-       retry timer after the burst. The last two are written from the
-       specification and have not yet run on the built rule.
+       NACK merged, repeats exactly 51 cycles apart under a stream of
+       erroneous words); link pair bench ``ahead_held``, ``marked_alone``,
+       ``marked_merged`` and ``repeat_edge`` (``runs/2026-12-24-link-bench-ne8``);
+       top-level ``burst255``, no retry timeout after the burst (29 NACKs,
+       29 frames resent). Each fails on the receiver without the rule.
    * - NE-9
      - NR-6 and NR-8 above, known issue 4 of the README and the testbench
        description still give the 32 us waits as current.
