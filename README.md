@@ -98,7 +98,7 @@ for each unit of a port. The image does not close yet (known issue 18).
 | Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,349 ns on three (bound 2,450); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 | as version 1.0 (known issue 3) |
 | Each reset in mid-broadcast, host send and last message, counters and trace | `bc_reset_<kind>`, `bc_host` pass | met |
-| NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench is being brought to the rule (known issue 4) |
+| NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench checks it too (known issue 4) |
 | Training on the eye the budget needs | 10 taps, 9 fail and 10 pass in the phy bench | met |
 | Image closes again on the same pins | not shown: every box set with a port region stalls in placement; the flip-flop gutter alone routes with clk_core at 74.68 MHz (seed 3, 887684a) and 74.29 MHz (seed 2, eac59a1, every other clock met), other seeds did not converge (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
@@ -255,11 +255,15 @@ Open: see the known issues.
    while a NACK is outstanding, held off 48 cycles after the last unmarked
    NACK (specification, NACK hold-off; `runs/2026-12-24-ne8-rtl`).
    `burst255` now ends with no retry timeout. The link pair bench
-   (`tests/unit/link`) was written for the rule before it, and its
-   `ahead_held` and `marked_alone` cases expected no NACK while one is
-   outstanding; they are being brought to the rule. No test places an
-   erroneous word between 48 and 56 cycles after a NACK against a partner
-   at its fastest, so the hold-off rests on its derivation. The answer to a
+   (`tests/unit/link`) checks the rule since 4ddc3bb: a repeat for an
+   erroneous word 52 or more cycles after the last unmarked NACK, none up
+   to 44, none for a fault without an erroneous word, and the recovery of
+   `ahead_held` without the retry timer unless the repeat is lost too
+   (`runs/2026-12-24-link-bench-ne8`). Words 45 to 51 cycles after a NACK
+   are not judged, no case aims a hit at the SDF of the resend itself
+   there, and no test places an erroneous word between 48 and 56 cycles
+   after a NACK against a partner at its fastest, so the hold-off rests on
+   its derivation. The answer to a
    repeated change round proposed for NR-4 is not built.
 5. Closed by f6a2d7d. The link pair bench (link_tx_smoke) now requires every
    packet that the reset end writes after its own reset to arrive once and in
