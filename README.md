@@ -94,8 +94,8 @@ for each unit of a port. The image does not close yet (known issue 18).
 | Models gain BC frames, the whole-frame withdrawal and BC credits before the RTL | 15 new runs as expected (`runs/2026-12-24-bc-model`) | met |
 | Out of context at 100 MHz | link layer 119.10 and 110.89 MHz (seeds 1 and 2, 30cf0ac), link receive half 128.88 MHz, crossbar 123.27 and 119.26 MHz | met |
 | Whole design | 47,754 LUT4, 6,647 CCU2C, 36,483 flip-flops, 99 block RAMs, no DSP block | LUTs above the estimate (known issue 6) |
-| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7): all pass but the map switch in the cycle of a BC frame's EDF, which no run hit | one listed miss (known issue 18) |
-| Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,349 ns on three (bound 2,450); each single fault within its figure | met |
+| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and again on eac59a1): all pass but the map switch in the cycle of a BC frame's EDF, which no run hit | one listed miss (known issue 18) |
+| Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450) on eac59a1 (2,349 on 99ad9d7); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 | as version 1.0 (known issue 3) |
 | Each reset in mid-broadcast, host send and last message, counters and trace | `bc_reset_<kind>`, `bc_host` pass | met |
 | NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench checks it too (known issue 4) |
@@ -364,11 +364,9 @@ Open: see the known issues.
     event trace) and seed 3 routed without rip-up at 64.88 MHz, and the
     other seeds did not converge within the runs made (`runs/2026-12-24-bc-closure`). Closure, the release run of
     version 2.0 and the coverage of the new RTL from the top level are open.
-    The top-level broadcast figures were taken on the RTL of 99ad9d7, before
-    the NACK-again rule and the reset leaves; on the merged design the
-    reset scenarios, `smoke`, `burst255` and `selftest` were run again and
-    pass, `bc_smoke` passes in the CI run, and the other broadcast scenarios
-    are being run again. `bc_faults` never lands a map switch in the cycle
+    The broadcast scenarios were run again on the RTL of eac59a1 and pass,
+    `bc_faults` as listed; `bc_reset_pin`, `_rx`, `_lane` and the `rate*_bc`
+    cases ran on the RTL of 99ad9d7 only (`runs/2026-12-24-bc-toplevel`). `bc_faults` never lands a map switch in the cycle
     of a BC frame's EDF (a listed miss, cause not found); the lane-loss case
     into the router never delays a message past the fault-free bound; the
     lost-FCT figure depends on where the refresh stands (2.5 to 29.5 us);

@@ -88,14 +88,15 @@ register to the event trace's pop, 1.65 ns of logic and 11.81 ns of
 routing. Seed 4 (2,232 wires overused at iteration 50) and seeds 1 and 2
 with the analytic placer (693 and 2,387 overused at iterations 75 and 37)
 were diverging and were stopped, as was the run without any box set after
-783 iterations at 22 overused. Seed 1 was still routing when this record
-was written.
+783 iterations at 22 overused. Seed 1 ran its 300 rip-up iterations and
+was routed again without rip-up: clk_core 44.08 MHz, clk_rx[0] 147.45.
 
 | Netlist | Seed | clk_core | Other clocks |
 |---|---|---|---|
 | 887684a | 3 | 74.68 MHz | met |
 | eac59a1 | 2 | 74.29 MHz | met |
 | eac59a1 | 3 | 64.88 MHz (routed without rip-up) | clk_tx, clk_rx[1] missed |
+| eac59a1 | 1 | 44.08 MHz (routed without rip-up) | clk_rx[0] missed |
 
 Hold and crossings were not checked, since no seed met timing. Closure on the same pins is not
 shown. The next steps are to cut the logic at the ports' banks (the image

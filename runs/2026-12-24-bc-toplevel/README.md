@@ -50,3 +50,22 @@ granted while withheld.
   known.
 - Overtaking is judged in `bc_smoke` and `bc_overtake` only, since a message
   waiting for credit or behind four others may rightly let data pass.
+
+## Rerun on the merged design
+
+The testbench of dd73e5c on the RTL of eac59a1 (broadcast, the NACK-again
+rule, 10-tap training, the reset leaves), each scenario once, seed 1:
+
+| Scenario | Result | Figures |
+|---|---|---|
+| `bc_overtake` | pass | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450), both patterns |
+| `bc_flood` | pass | 3,598 messages, 7,217 copies, none lost, repeated or reordered; data in 1.600 to 1.610, out 1.407 to 1.414 Gb/s (floor 1.28); slowest VC 0.126 Gb/s (floor 0.080) |
+| `bc_faults` | listed miss | NACKs taken at the BC word, data words and EDF 40, 64, 58, 28 times, the retry timer 1, 2, 1, 2; map switches 53, 31, 38 and **0**; 288 BC frames withdrawn, each message sent again next; corrupted frames 1,616 to 3,482 ns on four lanes (bound 5,000); lost BC FCT 15.55 us (38.08); lane lost 1,749 / 3,682 ns on four lanes (6,510) |
+| `bc_stall`, `bc_legacy`, `bc_host`, `bc_reset_port`, `bc_reset_core` | pass | |
+| `neg_broadcast`, `neg_bc_faults` | pass | exactly their 6 and 12 planted checks fail |
+| `selftest_order`, `neg_selftest_order` | pass | |
+
+`bc_reset_pin`, `bc_reset_rx`, `bc_reset_lane` and the `rate*_bc` cases
+were not run again on the merged design. On it, `smoke`, `burst255`,
+`selftest`, `reset_pin` to `reset_lane` and `neg_reset` pass; `bc_smoke` and
+`smoke` pass in the CI run.
