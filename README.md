@@ -102,7 +102,11 @@ for each unit of a port. The image does not close yet (known issue 18).
 | Training on the eye the budget needs | 10 taps, 9 fail and 10 pass in the phy bench | met |
 | Image closes again on the same pins | not shown: every box set with a port region stalls in placement; the flip-flop gutter alone routes with clk_core at 74.68 MHz (seed 3, 887684a) and 74.29 MHz (seed 2, eac59a1, every other clock met), other seeds did not converge (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
-CI_LINE_PLACEHOLDER
+`.ci/run` passed on a clean clone of b692285 in 2,067 s with an empty HOME:
+20 unit suites, 20 planted faults caught and rows 22 and 23 as listed
+misses, `smoke` and `bc_smoke` at the top level. The machine was running
+eight top-level broadcast scenarios and a place-and-route run beside it
+(known issue 14). Later commits change documents and run records only.
 
 ### Version 1.0
 
@@ -322,7 +326,9 @@ Open: see the known issues.
     swap costs three), and generator 0's stream crosses the crossbar into
     checker 1 with one altered word reported; `neg_selftest_order` blinds
     the checkers and fails its 14 checks.
-14. `.ci/run` passed on a clean clone of 41a684b in 1,302 s with the
+14. `.ci/run` took 2,067 s on b692285 beside other runs, with `bc_smoke`
+    and the broadcast planted faults added; it was not timed on an idle
+    machine. Before broadcast it passed on a clean clone of 41a684b in 1,302 s with the
     machine otherwise idle, above the aim of 1,200 s (1,802 s on 2f0937d,
     before the unit suites and planted faults ran wider). The unit stage,
     bounded by link_tx_smoke (about 780 s), and the planted faults after it
