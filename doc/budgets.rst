@@ -60,8 +60,8 @@ on 8 or 9 taps could fail later as the device warms.
 Lane-to-lane skew
 -----------------
 
-The lanes of a port may arrive up to 16 symbol times (26.7 ns, 4 words)
-apart. That limit is the specification's and covers harness length
+The lanes of a port may arrive up to 16 symbol times (4 words) apart. That
+limit is the specification's (Deskew depth) and covers harness length
 differences and a lane's independent restart. The receiver takes skew out in
 four stages, each in whole units of the stage before.
 

@@ -81,14 +81,16 @@ PLL locks, and again around every change of the CLKOS phase (see Transmit
 phase).
 
 A receive clock is watched from clk_core through a four-bit counter in
-clk_rx[p] whose top bit is synchronised into clk_core. When that bit has not
-changed for 64 clk_core cycles (853 ns) the clock is lost: the port is
-disconnected and rst_rx[p] is asserted. When it has changed steadily for 63
-samples again, the restart runs: STOP is asserted, the CLKDIVF and the port's
-IDDRX2F resets are asserted and released while the edge clock is stopped, and
-STOP is released last, each step 16 clk_core cycles apart. rst_rx[p] is
-released once the divided clock has run for 32 more samples. An assertion in
-the clock block checks that the divider reset changes only while STOP is high.
+clk_rx[p]. Its top bit, the clock beat, changes every 8 clk_rx cycles (53 ns)
+and is synchronised into clk_core. When the beat has not changed for 64
+clk_core cycles (853 ns) the clock is lost: the port is disconnected and
+rst_rx[p] is asserted. After 63 changes of the beat (3.4 us) the restart runs:
+STOP is asserted, the CLKDIVF and the port's IDDRX2F resets are asserted and
+released while the edge clock is stopped, and STOP is released last, each step
+16 clk_core cycles apart. rst_rx[p] is released after 32 more changes of the
+beat, about 1.7 us after STOP is released, so the return takes about 5.7 us
+from the first edge of the returning clock. An assertion in the clock block
+checks that the divider reset changes only while STOP is high.
 
 Restart order on a board
 ~~~~~~~~~~~~~~~~~~~~~~~~

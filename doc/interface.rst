@@ -19,7 +19,7 @@ reset_n             in    0      LVCMOS33   async     board reset, low active
 spi_sck             in    0      LVCMOS33   clk_osc   SPI clock, at most 5 MHz, sampled
 spi_cs_n            in    0      LVCMOS33   clk_osc   SPI chip select, low active
 spi_mosi            in    0      LVCMOS33   clk_osc   SPI data in
-spi_miso            out   0      LVCMOS33   clk_osc   SPI data out, driven while selected
+spi_miso            out   0      LVCMOS33   clk_osc   SPI data out, always driven
 status[4:0]         out   0      LVCMOS33   clk_core  0 ready, 1 to 3 port 0 to 2 up, 4 attention
 port0_rx_clk        in    7      LVDS                 forwarded receive clock, 300 MHz
 port0_rx_data[3:0]  in    7      LVDS       eclk_rx0  receive lanes, 600 Mb/s
@@ -46,8 +46,9 @@ most significant bit first. It samples SCK, CS_N and MOSI in clk_osc, so SCK
 must not exceed 5 MHz and each SCK level must last at least 80 ns. The first
 SCK rise must come at least 200 ns after CS_N falls, and CS_N must stay high
 for at least 80 ns between frames. The slave changes MISO 80 to 120 ns after
-each SCK rise, so that it is stable at the next one, and drives it low while
-CS_N is high.
+each SCK rise, so that it is stable at the next one. It drives MISO low from
+80 to 120 ns after CS_N rises, and the first bit of a frame from the same
+delay after CS_N falls.
 
 A frame whose CS_N falls in or after the first clk_osc cycle after rst_osc
 is released is served. A frame whose CS_N fell before that is ignored to its

@@ -866,8 +866,9 @@ The port is then disconnected and rst_rx[p] is asserted. When the clock
 returns, the restart runs in this order: ECLKSYNCB STOP is asserted, CLKDIVF
 RST and the port's IDDRX2F resets are asserted and then released while the
 edge clock is stopped, and STOP is released last, so that the divider and the
-gearing start on the same edge. rst_rx[p] is released in clk_rx[p] after 16
-cycles of the running clock.
+gearing start on the same edge. rst_rx[p] is released in clk_rx[p] once the
+divided clock is seen running, at the times given in the clock and reset plan
+(Resets).
 
 
 Lane supervisor
