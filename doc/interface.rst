@@ -106,7 +106,8 @@ Address Name                 Access Reset        Contents
                                                  clock present, 9:7 port connected
 0x004   EVENTS               W1C    0            sticky: 0 lane left ACTIVE, 1 settings
                                                  reloaded, 2 parity error, 3 packet discarded,
-                                                 4 trace overflow, 5 port disconnected,
+                                                 4 trace overflow, 5 a disconnection began
+                                                 (not the disconnected state after reset),
                                                  6 scrub correction, 7 self-test error,
                                                  8 broadcast copy dropped
 0x005   EVENT_ENABLE         RW     0            mask of EVENTS for status[4]
@@ -192,7 +193,7 @@ Offset  Name                 Access Reset        Contents
 0x00    PORT_STATUS          R                   0 up, 1 connected, 2 receive clock present,
                                                  7:4 transmit map, 11:8 receive map,
                                                  15:12 transmit epoch, 19:16 receive epoch,
-                                                 23:20 active lanes
+                                                 23:20 active lanes, bit 20 + l for lane l
 0x01    VC_PRIORITY          RW     0            two bits per VC, VC 0 in 1:0, 3 highest
 0x02    VC_RESERVED_LOW      RW     0            eight bits per VC for VCs 0 to 3
 0x03    VC_RESERVED_HIGH     RW     0            eight bits per VC for VCs 4 to 7
@@ -208,19 +209,28 @@ Offset  Name                 Access Reset        Contents
                                                  23:16 messages received modulo 256
 0x07    BC_LAST_LOW          R      0            data bytes 0 to 3 of that message
 0x08    BC_LAST_HIGH         R      0            data bytes 4 to 7 of that message
-0x10    FRAMES_SENT          CW     0            first-time frames, BC frames included
-0x11    FRAMES_RESENT        CW     0            frames sent again
+0x10    FRAMES_SENT          CW     0            first-time SDF and BC words sent, that of
+                                                 a withdrawn frame included (its number is
+                                                 used again)
+0x11    FRAMES_RESENT        CW     0            SDF and BC words of resends, that of an
+                                                 aborted resend included
 0x12    NACKS_SENT           CW     0
 0x13    NACKS_RECEIVED       CW     0            every NACK received, a repeat taken
                                                  as an ACK included
 0x14    CRC_ERRORS           CW     0            frames discarded for a bad CRC-16 or an
                                                  erroneous word
-0x15    SEQUENCE_ERRORS      CW     0            frames discarded for their number or framing
+0x15    SEQUENCE_ERRORS      CW     0            frames discarded for their number or
+                                                 framing. A run of data words outside a
+                                                 frame counts once, and its words are
+                                                 skipped up to the next EDF, EDF_ABORT, SDF
+                                                 or BC word
 0x16    RETRY_TIMEOUTS       CW     0
 0x17    PARITY_ERRORS        CW     0            any link-layer RAM
 0x18    PACKETS_IN           CW     0            packets received from the link
 0x19    PACKETS_OUT          CW     0            packets sent on the link
-0x1A    LINK_RESETS          CW     0            handshakes completed
+0x1A    LINK_RESETS          CW     0            handshakes in which this end's own step
+                                                 reached DONE (not those run by the partner
+                                                 alone)
 0x1B    RESYNCS              CW     0            multi-lane resynchronisations
 0x1C    MAP_SWITCHES         CW     0            receive map switches
 0x1D    MALFORMED            CW     0            malformed headers dropped
@@ -291,7 +301,9 @@ Address Name                 Access Reset        Contents
 0x300+n PROTECTED_n          RW     0            lane n: 6:0 tap, 8 polarity, 9 valid; a read
                                                  returns the majority, a write sets all three
 0x400+d ROUTE_d              RW     0            destination d: 5 valid, 4:3 output port,
-                                                 2:0 output VC
+                                                 2:0 output VC. Port 3 makes the entry
+                                                 invalid, and its packets are discarded and
+                                                 counted in NO_ROUTE_COUNT
 0x500   TRACE_DATA           R      0            oldest trace entry, removed by the read
 0x501   TRACE_LEVEL          R      0            entries held (0 to 1,024)
 0x502   TIME                 R      0            microseconds since rst_core, 32 bits

@@ -192,7 +192,8 @@ Every lane and the multi-lane layer carry 32-bit words with one K flag per
 byte. Byte n is bits 8n+7 to 8n, and byte 0 is sent first. Each byte is coded
 as one 8b/10b symbol (the IBM code), with the bits sent in the order abcdeifghj.
 The running disparity of a lane starts negative when its transmitter leaves
-reset.
+reset. The coder units hold bit a of a symbol in bit 0 and j in bit 9, and
+their running disparity is 1 for positive.
 
 A control word has a K character in byte 0, data characters in bytes 1 and 2,
 and in byte 3 a CRC-8 of bytes 0, 1 and 2. A data word has no K character.
@@ -263,9 +264,11 @@ not delayed behind a long queue. The lane encodes each byte, gears the
 forwarded clock is an ODDRX2F sending 1010 on every cycle.
 
 The lane init state machine overrides the FIFO: outside ACTIVE the lane sends
-the INIT word of its state, and on leaving ACTIVE the FIFO is flushed. While
-rst_tx is asserted, and while the lane is disabled, the output holds a
-constant low level, so that the partner sees a loss of signal.
+the INIT word of its state, and on leaving ACTIVE the FIFO is flushed. An
+ACTIVE lane whose FIFO is empty, as while its port's multi-lane layer is held
+in a port reset, sends INIT3, which the partner's PHY consumes. While rst_tx
+is asserted, and while the lane is disabled, the output holds a constant low
+level, so that the partner sees a loss of signal.
 
 Receive
 ~~~~~~~
@@ -799,7 +802,10 @@ Each input presents the head packet of each of its eight RX VC buffers. A
 packet is eligible only when it is complete in its RX VC buffer, so an input
 that stops cannot hold an output. The routing table (256 entries) maps the
 header's destination to an output port and output VC, or marks it invalid.
-Packets with an invalid route are discarded and counted.
+Packets with an invalid route are discarded and counted. The crossbar
+discards a packet, for this reason or those below, by granting it and reading
+it out of its RX VC buffer as a transfer without an output, which holds its
+input as a delivery would.
 
 A granted VC's head_valid is low in the cycle after the grant. From the
 cycle after that the VC may show its next head, also while the granted
@@ -839,7 +845,10 @@ each unit accepts a transfer in the first cycle after its reset ends.
 ================ ==================================== ===============================================
 Reset            Asserted by                          Effect when asserted alone
 ================ ==================================== ===============================================
-RESET_N pin      board                                every domain, through one synchronizer each
+RESET_N pin      board                                every domain, through one synchronizer each.
+                                                      The PLL keeps running and locked, so
+                                                      status[0] rises about 0.2 us after RESET_N
+                                                      rises
 rst_osc          RESET_N                              SPI slave idle, frame in progress abandoned;
                                                       the core sees no access in progress
 rst_core         RESET_N, PLL loss of lock, register  every core unit; the lanes restart lane init
@@ -857,9 +866,20 @@ lane reset       register                             one lane restarts lane ini
                                                       capture settings
 ================ ==================================== ===============================================
 
+The registers, counters and event trace are cleared by rst_core alone. A
+port reset, a receive reset or a lane reset leaves them as they are, apart
+from read-only status and the last message that BC_LAST_CHANNEL shows, which
+a port reset sets to zero (its count in bits 23:16 is kept).
+
 A deskew FIFO is reset as a whole by rst_rx[p], port reset[p] and rst_core.
 Each reaches the other side through a synchronizer, and the lane stays out of
 ACTIVE until both sides are out of reset.
+
+A port reset restarts the port's transmit epoch, so the first change round
+after it can carry the epoch that the partner's receiver already holds. The
+partner then does not switch and sends no answering round, and LINK_RESET can
+complete only after the partner's next periodic round, up to 1,024 rows
+(68 us) later.
 
 Loss of clk_rx[p] is detected in clk_core by a toggle monitor within 1 us.
 The port is then disconnected and rst_rx[p] is asserted. When the clock
