@@ -79,25 +79,28 @@ One VC
 
 When all of a port's traffic is on one VC, no other head covers the time
 between two packets of that VC. A packet of n words streams from the cycle
-after its grant. The link layer shows the next head three cycles after the
-last word has left it (EMPTY, FETCH and CHECK of the RX VC buffer), and the
-crossbar grants a head ten cycles after it is shown (the port and middle
-registers, the lookup, the route cache with the select register, scan,
-check, the ready flag, the pick, the resolve into the grant register and the
-port's grant register). One VC therefore moves a packet every n + 13 cycles.
-Even without logic between the crossbar's three register stages it would
-take n + 6 cycles, below the line budget at 65 bytes. Full rate needs the
-next head shown while the packet before it streams. The crossbar looks such
-a head up and checks its room during the stream, and grants it so that its
-first word follows the last word of the packet before, so a VC then turns
-in n cycles.
+after its grant. A next head that is not shown by the time the last word
+leaves the RX VC buffer is shown four cycles later (EMPTY, FETCH, CHECK and
+AHEAD), and the crossbar grants a head ten cycles after it is shown (the
+port and middle registers, the lookup, the route cache with the select
+register, scan, check, the ready flag, the pick, the resolve into the grant
+register and the port's grant register). One VC then moves a packet every
+n + 14 cycles. Even without logic between the crossbar's three register
+stages it would take n + 7 cycles, below the line budget at 65 bytes. Full
+rate needs the next head shown while the packet before it streams. The link
+layer shows it two cycles after the grant, and the crossbar looks it up and
+checks its room during the stream and grants it so that its first word
+follows the last word of the packet before. A VC therefore turns in n
+cycles from 12 words (41 bytes) and in 12 cycles for 3 to 11 words. A
+2-word packet ends before its next head can be shown, so it turns in
+16 cycles (n + 14).
 
 ============== ======= ============================= ============================= ============
-Packet         n       n + 13 cycles (head shown     n + 6 cycles (no crossbar     n cycles
+Packet         n       n + 14 cycles (head shown     n + 7 cycles (no crossbar     n cycles
                        after the last word)          logic)
 ============== ======= ============================= ============================= ============
-64 bytes       17      1.280 Gb/s                    1.670 Gb/s                    2.259 Gb/s
-65 bytes       18      1.258 Gb/s                    1.625 Gb/s                    2.167 Gb/s
+64 bytes       17      1.239 Gb/s                    1.600 Gb/s                    2.259 Gb/s
+65 bytes       18      1.219 Gb/s                    1.560 Gb/s                    2.167 Gb/s
 ============== ======= ============================= ============================= ============
 
 The figures are 75 M/turn packets per second times the payload. Against the
@@ -105,8 +108,8 @@ line budget of 1.717 and 1.647 Gb/s only the n turn leaves the line as the
 limit. The link layer therefore shows the next head while the packet before
 it streams (Crossbar, below), so that one VC turns in n cycles and the line
 is the limit under the permutation on four and three lanes. Without
-that, four lanes would stay at the n + 13 figures; on three lanes the line
-budget (1.286 and 1.234 Gb/s) would be met at n + 13 too.
+that, one VC would stay at the n + 14 figures, below the line budget on
+three lanes too (1.286 and 1.234 Gb/s).
 
 Under the uniform pattern each input has a single head, and a head for a
 busy output blocks the packets behind it. Per packet slot the three heads
