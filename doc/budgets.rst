@@ -288,10 +288,11 @@ returns, at least four destination cycles, so its data bits would tolerate a
 routed delay of four destination periods. The clocking reference asks for
 less than one period, which leaves that margin unused. The routed bounds are
 taken from the full place and route by ``scripts/crossing_report.py`` and
-recorded with it in runs/. Those figures leave out the clock trees, which
+recorded with it in runs/. The routed delays leave out the clock trees, which
 nextpnr does not time. The tree of each clock is bounded by the device figure
-of the clock tree model below on each side, so 1 ns (a) is added by hand to
-every skew and data figure before it is held against its bound.
+of the clock tree model below, so the script adds that figure for each of the
+two clocks, 1 ns (a) in all, to every skew and data figure, and reports and
+judges the sum against the bound.
 
 
 Hold time

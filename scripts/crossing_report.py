@@ -129,7 +129,9 @@ NOTE = (
     'earliest fast-corner arrival at the first synchronizer stage over the bits of one bus, with the '
     'clock-to-out of each launching register and the clock insertion delay of both registers. '
     'The largest clock insertion delay in the SDF on these paths is %.2f ns. nextpnr-ecp5 gives every '
-    'arc of a global clock zero delay, so the skew of the global clock trees is not in these figures. '
+    'arc of a global clock zero delay, so skew and data each include %.2f ns for the two clock trees, '
+    'the device figure of the clock tree model in the budgets for each, and are held against the '
+    'bound with it. Worst and the latest arrivals below leave it out. '
     'LUT RAM data is timed from the RAM output, because nextpnr has no arc from the write clock to '
     'that output, and has no bound here.'
 )
@@ -141,6 +143,7 @@ def main():
     parser.add_argument('--out', help='directory for the SDF (default build/crossings/<run name>)')
     parser.add_argument('--sdf', help='SDF already written by nextpnr-ecp5 from this routed.json')
     parser.add_argument('--clocking', default=os.path.join(ROOT, 'doc', 'clocking.rst'))
+    parser.add_argument('--budgets', default=os.path.join(ROOT, 'doc', 'budgets.rst'))
     parser.add_argument('--lpf', help='pin constraints for the SDF run (default: as in routed.json)')
     arguments = parser.parse_args()
     sys.setrecursionlimit(20000)
@@ -148,6 +151,7 @@ def main():
     problems = []
     try:
         clocks, rows = parse_clocking(arguments.clocking, problems)
+        allowance = tree_allowance(arguments.budgets)
         routed = os.path.join(arguments.run, 'routed.json')
         logged = parse_log(os.path.join(arguments.run, 'nextpnr.log'))
         design = Design(routed)
@@ -163,9 +167,9 @@ def main():
     check_first_stages(design, paths, problems)
     check_block_rams(design, problems)
     cross_check(paths, logged, problems)
-    report(paths, rows, clocks, design, problems)
+    report(paths, rows, clocks, allowance, design, problems)
     print()
-    print(NOTE % (crossings.largest_insertion / 1000.0))
+    print(NOTE % (crossings.largest_insertion / 1000.0, allowance))
     print()
 
     for problem in problems:
@@ -265,6 +269,26 @@ def simple_table(lines, start, path):
             rows.append(cells)
         else:
             rows[-1] = [(old + ' ' + new).strip() for old, new in zip(rows[-1], cells)]
+
+
+# nextpnr-ecp5 times no global clock tree, so the device figure of the clock
+# tree model is allowed for the launching tree and again for the capturing one
+def tree_allowance(path):
+    with open(path) as handle:
+        lines = handle.read().split('\n')
+    start = None
+    for number in range(1, len(lines)):
+        if lines[number - 1].strip() == 'Clock tree model' and re.fullmatch(r'[-~^]{3,}', lines[number]):
+            start = number + 1
+    if start is None:
+        raise Failure('%s: no section "Clock tree model"' % path)
+    for cells in simple_table(lines, start, path):
+        if cells[0] == 'device':
+            value = re.fullmatch(r'(\d+) \(a\)', cells[-1])
+            if not value:
+                raise Failure('%s: clock tree row %r is not understood' % (path, ' | '.join(cells)))
+            return 2 * int(value.group(1)) / 1000.0
+    raise Failure('%s: the clock tree table has no row "device"' % path)
 
 
 def bound_kind(bound):
@@ -756,7 +780,7 @@ def pair_matches(row, path, role):
                 and source.match(path.capture) and destination.match(path.launch))
 
 
-def report(paths, rows, clocks, design, problems):
+def report(paths, rows, clocks, allowance, design, problems):
     members = {id(row): [] for row in rows}
     unlisted = collections.Counter()
     for path in paths:
@@ -777,7 +801,7 @@ def report(paths, rows, clocks, design, problems):
     print('%-30s %-20s %5s %9s %8s %8s %9s  %s' % ('row', 'from, to', 'nets', 'worst ns', 'skew ns',
                                                   'data ns', 'bound ns', 'result'))
     for row in rows:
-        result, worst, skew, data, bound = judge(row, members[id(row)], clocks, problems)
+        result, worst, skew, data, bound = judge(row, members[id(row)], clocks, allowance, problems)
         print('%-30s %-20s %5d %9s %8s %8s %9s  %s' % (
             row.signal[:30], (row.source + ', ' + row.destination)[:20],
             len({path.end for path, _, _ in members[id(row)]}), figure(worst), figure(skew),
@@ -809,7 +833,7 @@ def generic(name):
     return re.sub(r'\[\d+\]', '[*]', name)
 
 
-def judge(row, members, clocks, problems):
+def judge(row, members, clocks, allowance, problems):
     if not members:
         problems.append('row "%s": no crossing found' % row.signal)
         return 'FAIL', None, None, None, None
@@ -838,10 +862,12 @@ def judge(row, members, clocks, problems):
             for end, count in sorted(sources.items()):
                 if count != 1:
                     failures.append('%s: %s.%s is fed by %d registers' % (bus, end[0], end[1], count))
-            spread = max(path.arrival for path in bits) - min(path.earliest for path in bits)
+            routed = max(path.arrival for path in bits) - min(path.earliest for path in bits)
+            spread = routed + allowance
             skew = spread if skew is None else max(skew, spread)
             if row.kind == 'skew' and spread >= bound:
-                failures.append('%s: bit skew %.2f ns, bound %.2f ns' % (bus, spread, bound))
+                failures.append('%s: bit skew %.2f ns (%.2f routed, %.2f clock trees), bound %.2f ns'
+                                % (bus, spread, routed, allowance, bound))
             if width and counted is None and len(sources) != width:
                 failures.append('%s: %d bits cross, the row states %d' % (bus, len(sources), width))
         elif role == counted:
@@ -849,10 +875,12 @@ def judge(row, members, clocks, problems):
             if width and count != width:
                 failures.append('%s: %d data bits cross, the row states %d' % (bus, count, width))
             if role == 'data' and row.kind == 'held':
-                late = max(path.arrival + path.setup for path in bits)
+                routed = max(path.arrival + path.setup for path in bits)
+                late = routed + allowance
                 data = late if data is None else max(data, late)
                 if late >= bound:
-                    failures.append('%s: data delay %.2f ns, bound %.2f ns' % (bus, late, bound))
+                    failures.append('%s: data delay %.2f ns (%.2f routed, %.2f clock trees), bound %.2f ns'
+                                    % (bus, late, routed, allowance, bound))
     if row.kind == 'skew' and skew is None:
         failures.append('no bus found to measure the skew of')
     if row.kind == 'held' and 'data' not in roles:

@@ -74,8 +74,62 @@ expect no_mhz "$work/good" "has no frequency in MHz" --clocking "$work/no_mhz.rs
 sed 's/clk_rx\[p\], clk_core   Gray/clk_rx[p], clk_core  Gray/' "$good" > "$work/ragged.rst"
 expect ragged "$work/good" "text between table columns" --clocking "$work/ragged.rst"
 
-# SDF lines that the reader does not know or that do not fit the routed design
+# routed figures of the good run without the clock trees, from the crossing
+# paths themselves: the skew of the pointer bus and the latest handshake data
 sdf=$work/good/routed.sdf
+read -r skew data < <(python3 - "$work/good/routed.json" "$sdf" <<'PYTHON'
+import sys
+sys.path.insert(0, 'scripts')
+import crossing_report as report
+design = report.Design(sys.argv[1])
+arrivals = {}
+data = 0.0
+for path in report.Crossings(design, report.Timing(sys.argv[2])).find():
+    entry, bus = report.classify(path, design)
+    if entry is None:
+        continue
+    if entry.role == 'pointer':
+        latest, earliest = arrivals.get(bus, (path.arrival, path.earliest))
+        arrivals[bus] = (max(latest, path.arrival), min(earliest, path.earliest))
+    elif entry.role == 'data':
+        data = max(data, path.arrival + path.setup)
+print('%.4f %.4f' % (max(latest - earliest for latest, earliest in arrivals.values()), data))
+PYTHON
+)
+
+# the clock trees add 1 ns to each figure, so a bound 0.5 ns above the routed
+# figure fails and one 1.2 ns above passes
+bounded() {
+  local name=$1 core=$2 rx=$3
+  sed -e "s/^clk_core     pin A2       75 MHz/clk_core     pin A2       $(python3 -c "print('%.4f' % (1000 / ($core)))") MHz/" \
+    -e "s/^clk_rx\[p\]    pin B4, A4   150 MHz/clk_rx[p]    pin B4, A4   $(python3 -c "print('%.4f' % (1000 / ($rx)))") MHz/" \
+    "$good" > "$work/$name.rst"
+  if grep -qE ' (75|150) MHz$' "$work/$name.rst"; then
+    echo "MISS $name: the clocks of $good were not replaced"; misses=$((misses + 1))
+  fi
+}
+if [ -z "${skew:-}" ] || [ -z "${data:-}" ]; then
+  echo "MISS no routed figures from the good run"; misses=$((misses + 1))
+else
+  bounded tree_skew "$skew + 0.5" "$data + 1.2"
+  expect tree_skew "$work/good" "bit skew .* bound" --clocking "$work/tree_skew.rst" --sdf "$sdf"
+  bounded tree_data "$skew + 1.2" "$data + 0.5"
+  expect tree_data "$work/good" "data delay .* bound" --clocking "$work/tree_data.rst" --sdf "$sdf"
+  bounded tree_margin "$skew + 1.2" "$data + 1.2"
+  expect tree_margin "$work/good" "" --clocking "$work/tree_margin.rst" --sdf "$sdf"
+fi
+
+# budgets without the figure of the clock trees
+budgets=$root/doc/budgets.rst
+expect no_tree_model "$work/good" 'no section "Clock tree model"' --clocking "$good" --sdf "$sdf" \
+  --budgets "$root/tests/cases/hold/budgets_no_tree.rst"
+sed '/^device  /d' "$budgets" > "$work/no_device_row.rst"
+expect no_device_row "$work/good" 'no row "device"' --clocking "$good" --sdf "$sdf" --budgets "$work/no_device_row.rst"
+sed -E 's/^(device .* [0-9]+) \(a\)$/\1/' "$budgets" > "$work/unmarked_device.rst"
+expect unmarked_device "$work/good" "clock tree row .* is not understood" --clocking "$good" --sdf "$sdf" \
+  --budgets "$work/unmarked_device.rst"
+
+# SDF lines that the reader does not know or that do not fit the routed design
 sed '12a\        (PATHPULSE a/b (1:1:1))' "$sdf" > "$work/garbled.sdf"
 expect garbled_sdf "$work/good" "line not understood" --clocking "$good" --sdf "$work/garbled.sdf"
 sed '/TIMESCALE/d' "$sdf" > "$work/no_timescale.sdf"
