@@ -9,13 +9,13 @@ ROOT = Path(__file__).resolve().parent.parent
 
 FORBIDDEN = ["--allow-fabric-eclk", "--lpf-allow-unconstrained", "--timing-allow-fail", "--ignore-rel-clk"]
 
-# sign-off settings as nextpnr records them in the netlist it writes
+# sign-off settings as nextpnr records them in the netlist it writes; the
+# placer is the committed flow's, from syn/pnr.sh
 SETTINGS = {
     "arch.type": "lfe5u_85f",
     "arch.package": "CABGA554",
     "arch.speed": "8",
     "input/lpf": "constraints/pins.lpf",
-    "placer": "static",
     "router": "router2",
     "router/tmg_ripup": 1,
     "timing_driven": 1,
@@ -159,7 +159,13 @@ def pack(root, run, expected_seed, failures):
     settings = {name: setting_value(value) for name, value in top.get("settings", {}).items()}
     if settings.get("pack") != 1:
         failures.append("packed.json: the design is not packed")
-    for name, wanted in SETTINGS.items():
+    import pnr_settings
+    wanted_settings = dict(SETTINGS)
+    try:
+        wanted_settings["placer"] = pnr_settings.committed(root)["PNR_PLACER"]
+    except (ValueError, KeyError) as error:
+        failures.append(f"no committed placer: {error}")
+    for name, wanted in wanted_settings.items():
         if settings.get(name) != wanted:
             failures.append(f"setting {name} is {settings.get(name)!r}, expected {wanted!r}")
     seed = top.get("settings", {}).get("seed", "")

@@ -34,10 +34,15 @@ def main():
     if missing:
         sys.exit(f"pnr_report: no routed figure for {', '.join(missing)}")
 
+    # the settings syn/pnr.sh ran with, which the closure checks compare with the committed flow's
+    settings = folder / "settings.txt"
+    if not settings.exists():
+        sys.exit(f"pnr_report: {settings} is missing, so the settings of the run are not known")
+
     usage = dict(re.findall(r"^Info:\s+(\w+):\s+(\d+/\s*\d+)", text, re.M))
     fabric_eclk = "fabric" in text.lower() and "allow-fabric-eclk" in text
     failed = []
-    lines = [f"run {folder}"]
+    lines = [f"run {folder}", "settings: " + settings.read_text().strip()]
     for name, target in TARGETS.items():
         fmax, verdict, constrained = figures[name]
         ok = verdict == "PASS" and fmax >= target

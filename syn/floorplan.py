@@ -14,9 +14,9 @@ import os
 # bank's side (port 0 upper, port 1 lower, port 2 right), with the other
 # units free. "boxes", tried first, keeps each port's link, multi-lane and
 # self-test units near its bank and the crossbar between them; it routed
-# worse. "halves_ffgutter4", the one in use, is "halves" with the flip-flop
-# gutter below; "halves_gutter2" has a narrower gutter for all logic cells.
-# PNR_REGIONS picks another set for exploratory runs.
+# worse. "halves_ffgutter4" is "halves" with the flip-flop gutter below;
+# "halves_gutter2" has a narrower gutter for all logic cells. syn/pnr.sh
+# names the set in PNR_REGIONS.
 SETS = {
     "boxes": {
         "port0": (0, 0, 75, 47, ["g_port[0].link.", "g_port[0].multilane.", "g_port[0].selftest."]),
@@ -53,10 +53,13 @@ GUTTERS = {
     "upper2_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
     "halves01_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
 }
-CHOICE = os.environ.get("PNR_REGIONS", "halves_ffgutter4")
+CHOICE = os.environ.get("PNR_REGIONS")
+if CHOICE is None:
+    raise RuntimeError("floorplan: PNR_REGIONS names no box set")
 if CHOICE not in SETS:
     raise RuntimeError("floorplan: no box set %r" % CHOICE)
 REGIONS = SETS[CHOICE]
+print("floorplan: box set %s" % CHOICE)
 
 # the legaliser searches without end for a cell that has no free site in its
 # box, so block RAM sites are counted first

@@ -1,10 +1,32 @@
 #!/bin/bash
 set -euo pipefail
 seed=${1:-1}
+
+# Settings that decide the image, with the committed flow's values. For
+# exploratory runs, PNR_FLOORPLAN names another region script or none,
+# PNR_REGIONS picks another box set of syn/floorplan.py, PNR_PLACER another
+# placer and PNR_RIPUP_LIMIT another rip-up limit. "--settings" prints them,
+# for the stage hash and for the checks that refuse any other image.
+pack_only=${PNR_PACK_ONLY:-0}
+floorplan=${PNR_FLOORPLAN:-syn/floorplan.py}
+regions=${PNR_REGIONS:-halves_ffgutter4}
+placer=${PNR_PLACER:-static}
+ripup_limit=${PNR_RIPUP_LIMIT:-300}
+settings="PNR_PACK_ONLY=$pack_only PNR_FLOORPLAN=$floorplan PNR_REGIONS=$regions PNR_PLACER=$placer PNR_RIPUP_LIMIT=$ripup_limit"
+if [ "$seed" = --settings ]; then
+  echo "$settings"
+  exit 0
+fi
+
+# every result of an earlier run goes first, the stage's stamp too, so that
+# no earlier image can stand for this one
 out=${PNR_OUT:-build/pnr/seed$seed}
 json=${PNR_JSON:-build/synth/router.json}
-pack_only=${PNR_PACK_ONLY:-0}
 mkdir -p "$out"
+rm -f "$out/stamp" "$out/ok" "$out/settings.txt" "$out/summary.txt" "$out/placement.png" "$out/nextpnr.out" \
+  "$out/router.config" "$out/router.bit" "$out/packed.json" "$out/routed.json" "$out/report.json" \
+  "$out/nextpnr.log" "$out/nextpnr.ripup.log" "$out/ripup_stopped"
+echo "$settings" > "$out/settings.txt"
 
 # PNR_PACK_ONLY=1 stops after packing. nextpnr aborts when asked for a
 # configuration of unplaced cells, so the packed run writes none.
@@ -15,7 +37,6 @@ else
   stage=(--textcfg "$out/router.config")
   netlist=routed.json
 fi
-rm -f "$out/router.config" "$out/router.bit" "$out/$netlist" "$out/report.json" "$out/nextpnr.log" "$out/nextpnr.ripup.log" "$out/ripup_stopped"
 
 # Timing-driven rip-up does not stop while timing fails, so a seed that
 # cannot meet timing never finishes. After PNR_RIPUP_LIMIT router iterations
@@ -24,7 +45,7 @@ rm -f "$out/router.config" "$out/router.bit" "$out/$netlist" "$out/report.json" 
 options=(--85k --package CABGA554 --speed 8
   --json "$json"
   --lpf constraints/pins.lpf
-  --placer "${PNR_PLACER:-static}"
+  --placer "$placer"
   --router router2
   --seed "$seed"
   "${stage[@]}"
@@ -32,10 +53,8 @@ options=(--85k --package CABGA554 --speed 8
   --write "$out/$netlist"
   --log "$out/nextpnr.log")
 
-# The region script runs before placement (doc/floorplan.rst). For
-# exploratory runs, PNR_FLOORPLAN names another script or none, PNR_REGIONS
-# picks another box set of syn/floorplan.py, and PNR_PLACER another placer.
-floorplan=${PNR_FLOORPLAN:-syn/floorplan.py}
+# the region script runs before placement and reads its box set from PNR_REGIONS
+export PNR_REGIONS=$regions
 if [ "$pack_only" != 1 ] && [ "$floorplan" != none ]; then
   if [ ! -f "$floorplan" ]; then
     echo "pnr: no region script $floorplan"
@@ -44,7 +63,6 @@ if [ "$pack_only" != 1 ] && [ "$floorplan" != none ]; then
   options+=(--pre-place "$floorplan")
 fi
 
-ripup_limit=${PNR_RIPUP_LIMIT:-300}
 nextpnr-ecp5 "${options[@]}" --tmg-ripup > "$out/nextpnr.out" 2>&1 &
 router=$!
 while kill -0 "$router" 2> /dev/null; do

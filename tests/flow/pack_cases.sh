@@ -18,7 +18,7 @@ expect() {
   local tree=$work/$name
   mkdir -p "$tree/syn" "$tree/constraints" "$tree/scripts"
   cp constraints/pins.lpf "$tree/constraints/"
-  cp scripts/check_flow.py "$tree/scripts/"
+  cp scripts/check_flow.py scripts/pnr_settings.py "$tree/scripts/"
   sed "$edit" syn/pnr.sh > "$tree/syn/pnr.sh"
   if cmp -s syn/pnr.sh "$tree/syn/pnr.sh"; then
     echo "MISS $name: the edit changes nothing" > "$tree.verdict"
