@@ -103,14 +103,23 @@ synth:
 # netlist and of the packed run, and variants of the script that must fail them
 pack: synth
 	python3 scripts/check_flow.py --synth $(BUILD)/synth
+	settings=$$(bash syn/pnr.sh --settings) && \
 	scripts/stage.sh $(BUILD)/pack $(BUILD)/synth/router.json $(LPF) syn/pnr.sh -- \
-		env PNR_PACK_ONLY=1 PNR_OUT=$(BUILD)/pack PNR_JSON=$(BUILD)/synth/router.json bash syn/pnr.sh $(SEED)
+		env $$settings PNR_PACK_ONLY=1 PNR_OUT=$(BUILD)/pack PNR_JSON=$(BUILD)/synth/router.json bash syn/pnr.sh $(SEED)
 	python3 scripts/check_flow.py --pack $(BUILD)/pack --seed $(SEED)
 	BUILD=$(BUILD) bash tests/flow/pack_cases.sh
 
+# The settings that decide the image come from the environment, so the stage
+# runs syn/pnr.sh with each of them named on its command line, which the stage
+# hash covers. A region script named in PNR_FLOORPLAN is an input as well. An
+# image made with other settings than the committed flow's is refused here,
+# and with it every target that judges the image.
 pnr: synth
-	scripts/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/router.json $(LPF) syn/pnr.sh syn/floorplan.py -- \
-		bash syn/pnr.sh $(SEED)
+	settings=$$(bash syn/pnr.sh --settings) && \
+	scripts/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/router.json $(LPF) syn/pnr.sh syn/floorplan.py \
+		$(filter-out none,$(PNR_FLOORPLAN)) -- \
+		env $$settings PNR_OUT=$(BUILD)/pnr/seed$(SEED) PNR_JSON=$(BUILD)/synth/router.json bash syn/pnr.sh $(SEED)
+	python3 scripts/pnr_settings.py $(BUILD)/pnr/seed$(SEED)
 
 # each seed is routed, then its crossings and hold are checked; a failing seed fails the target
 seeds: synth

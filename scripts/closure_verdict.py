@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Closure verdict of a release: every clock, hold and crossing met on the
-committed seed and on at least one other, and all four seeds reported."""
+committed seed and on at least one other, and all four seeds reported by
+the committed flow."""
 import re
 import sys
 from pathlib import Path
+
+import pnr_settings
 
 SEEDS = (1, 2, 3, 4)
 
@@ -40,20 +43,34 @@ def main():
         raise SystemExit(f"closure: committed seed {committed} is not one of {SEEDS}")
     status = part_status(parts_file)
     problems = []
+    try:
+        flow = pnr_settings.committed()
+    except ValueError as error:
+        flow = None
+        problems.append(str(error))
     met = []
     for seed in SEEDS:
-        line = timing_line(pnr_dir / f"seed{seed}" / "summary.txt")
+        summary = pnr_dir / f"seed{seed}" / "summary.txt"
+        line = timing_line(summary)
         passed = status.get(seed)
         if passed is None:
             problems.append(f"seed {seed} has no part in {parts_file}")
         if line is None:
             problems.append(f"seed {seed} has no timing line in its summary, so it was not reported")
             line = "(no report)"
-        elif passed and line != "timing: met on every clock":
-            problems.append(f"seed {seed} passed its part but its summary says {line!r}")
-        if passed and line == "timing: met on every clock":
+            other = []
+        else:
+            try:
+                other = pnr_settings.differences(pnr_settings.recorded(summary), flow) if flow else []
+            except ValueError as error:
+                other = [str(error)]
+            if other:
+                problems.append(f"seed {seed} is not an image of the committed flow: {'; '.join(other)}")
+            if passed and line != "timing: met on every clock":
+                problems.append(f"seed {seed} passed its part but its summary says {line!r}")
+        if passed and line == "timing: met on every clock" and not other and flow:
             met.append(seed)
-        result = "met (clocks, hold, crossings)" if seed in met else "missed"
+        result = "met (clocks, hold, crossings)" if seed in met else "refused" if other else "missed"
         print(f"seed {seed}{' (committed)' if seed == committed else ''}: {result}; {line}")
     if committed not in met:
         problems.append(f"the committed seed {committed} does not meet every clock, hold and crossing")
