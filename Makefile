@@ -109,11 +109,10 @@ pack: synth
 	python3 scripts/check_flow.py --pack $(BUILD)/pack --seed $(SEED)
 	BUILD=$(BUILD) bash tests/flow/pack_cases.sh
 
-# The settings that decide the image come from the environment, so the stage
-# runs syn/pnr.sh with each of them named on its command line, which the stage
-# hash covers. A region script named in PNR_FLOORPLAN is an input as well. An
-# image made with other settings than the committed flow's is refused here,
-# and with it every target that judges the image.
+# The settings that decide the image come from the environment, so each is
+# named on the stage's command line, which its hash covers. An image made with
+# other settings than the committed flow's is refused, and with it every
+# target that judges the image.
 pnr: synth
 	settings=$$(bash syn/pnr.sh --settings) && \
 	scripts/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/router.json $(LPF) syn/pnr.sh syn/floorplan.py \
