@@ -6,6 +6,11 @@ misses=0
 
 mkdir -p "$work"
 
+# the place-and-route stage cases wait on the script's ten-second polls, so
+# they run beside the others
+bash "$root/tests/flow/pnr_stage.sh" > "$work.pnr_stage.log" 2>&1 &
+pnr_stage=$!
+
 # forbidden options
 if python3 "$root/scripts/check_flow.py" "$root" > "$work.policy.log" 2>&1; then
   echo "ok   committed flow passes the policy"
@@ -138,22 +143,51 @@ else
   echo "MISS coverage report cases"; misses=$((misses + 1))
 fi
 
-# the release's closure verdict: committed seed and one other met, all four reported
+# the place-and-route stage and the settings that decide the image
+if wait "$pnr_stage"; then
+  echo "ok   place-and-route stage cases"
+else
+  echo "MISS place-and-route stage cases (see $work.pnr_stage.log)"; misses=$((misses + 1))
+fi
+
+# the release's closure verdict: committed seed and one other met, all four
+# reported by the committed flow. Each reported summary gets the committed
+# settings of syn/pnr.sh, so that the cases follow its values; in two copies
+# of three_met, seed 1 has another box set or no settings.
 cases=$root/tests/cases/flow/closure
-for case in good committed_missed no_other unreported garbled; do
-  if python3 "$root/scripts/closure_verdict.py" "$cases/$case/parts.txt" "$cases/$case/pnr" 4 > "$work.closure_$case.log" 2>&1; then
+closure=$work/closure
+rm -rf "$closure" && mkdir -p "$closure"
+committed=$(cd "$root" && env $(compgen -e | grep '^PNR_' | sed 's/^/-u /') bash syn/pnr.sh --settings)
+for case in good three_met committed_missed no_other unreported garbled; do
+  cp -r "$cases/$case" "$closure/"
+  for summary in "$closure/$case"/pnr/seed*/summary.txt; do
+    [ -s "$summary" ] && sed -i "1i settings: $committed" "$summary"
+  done
+done
+cp -r "$closure/three_met" "$closure/other_regions"
+sed -i -E 's/PNR_REGIONS=[^ ]+/PNR_REGIONS=other_regions/' "$closure/other_regions/pnr/seed1/summary.txt"
+cp -r "$closure/three_met" "$closure/no_settings"
+sed -i '/^settings:/d' "$closure/no_settings/pnr/seed1/summary.txt"
+for case in good three_met committed_missed no_other unreported garbled other_regions no_settings; do
+  if python3 "$root/scripts/closure_verdict.py" "$closure/$case/parts.txt" "$closure/$case/pnr" 4 > "$work.closure_$case.log" 2>&1; then
     result=pass
   else
     result=fail
   fi
   wanted=fail
-  [ "$case" = good ] && wanted=pass
+  [ "$case" = good ] || [ "$case" = three_met ] && wanted=pass
   if [ "$result" = "$wanted" ]; then
     echo "ok   closure verdict on $case: $result"
   else
     echo "MISS closure verdict on $case: $result, expected $wanted (see $work.closure_$case.log)"; misses=$((misses + 1))
   fi
 done
+if grep -q "seed 1 is not an image of the committed flow: PNR_REGIONS=other_regions where" "$work.closure_other_regions.log" &&
+   grep -q "seed 1 is not an image of the committed flow: .* has 0 settings lines" "$work.closure_no_settings.log"; then
+  echo "ok   closure verdict names the seeds made with other settings"
+else
+  echo "MISS closure verdict does not name the seeds made with other settings"; misses=$((misses + 1))
+fi
 
 [ "$misses" -eq 0 ] && echo "flow: all expectations met"
 [ "$misses" -eq 0 ]
