@@ -102,7 +102,8 @@ fabric       the whole die              every other flip-flop
 Every region leaves out the flip-flop sites of columns 66 to 69 and rows 45
 to 48, the gutter, which straddles the boundaries between the four quadrants
 of the primary clock (columns 67 and 68, rows 46 and 47 in the Trellis
-database). The set is ``halves_ffgutter4``.
+database). The set is ``halves_ffgutter4``, which ``syn/pnr.sh`` passes to
+the script in ``PNR_REGIONS`` (Flow settings, below).
 
 Why: without regions, the committed seed placed the link layer of port 0 at
 the bottom of the die and that of port 1 at the top, each on the other
@@ -139,6 +140,43 @@ to 1.19 million. Under the static placer the estimate of clk_rx[0] fell to
 lanes. The logic is about 77% full, and the boxes raised the local density
 further; the crossbar's box also overlapped all three port boxes
 (``runs/2026-12-22-pnr-floorplan``).
+
+Flow settings
+-------------
+
+Five environment variables of ``syn/pnr.sh`` decide the image. Each takes the
+committed flow's value in ``syn/pnr.sh`` when it is not set, and
+``bash syn/pnr.sh --settings`` prints the values in force. Other values are
+for exploratory runs.
+
+=================== =====================================================
+Variable            Chooses
+=================== =====================================================
+``PNR_REGIONS``     the box set of ``syn/floorplan.py``
+``PNR_FLOORPLAN``   the region script run before placement, or none
+``PNR_PLACER``      the nextpnr placer
+``PNR_RIPUP_LIMIT`` the router iterations after which timing-driven rip-up
+                    is stopped and the seed is routed again without it
+``PNR_PACK_ONLY``   1 stops after packing
+=================== =====================================================
+
+``make pnr`` and ``make pack`` run the script through the stage cache with
+every setting named on its command line, so the stage hash covers them
+together with the netlist, the pins and ``syn/pnr.sh``, and for ``make pnr``
+also ``syn/floorplan.py`` and a region script named in ``PNR_FLOORPLAN``. A
+change of any of them routes the seed again. ``PNR_OUT`` and ``PNR_JSON``
+only place the output and name the netlist, and the Makefile sets both. When
+it starts, ``syn/pnr.sh`` removes every result of an earlier run from its
+output folder, the stage's ``stamp`` and ``ok`` included, and writes the
+settings to ``settings.txt``. The summary (``summary.txt``) repeats them on
+its ``settings:`` line.
+
+``scripts/pnr_settings.py`` compares that line with the committed values.
+``make pnr`` runs it after the stage, so ``make seeds``, ``make crossings``
+and ``make hold`` refuse an image made with other settings, and the closure
+verdict of the release refuses a seed whose summary records other settings
+or none. An exploratory run therefore writes to a folder of its own
+(``PNR_OUT``) and never counts towards closure.
 
 Version 2.0
 -----------
