@@ -30,11 +30,12 @@ default_regions=$(echo "$committed" | grep -oE 'PNR_REGIONS=[^ ]+' | cut -d= -f2
 other_regions=ffgutter4
 [ "$default_regions" = ffgutter4 ] && other_regions=halves_ffgutter4
 
-# make pnr in the tree with the settings given; the synthesis stage is taken as made
+# make pnr in the tree with the settings given; the synthesis stage is taken
+# as made, and the flags of a calling make are dropped, since they can set BUILD
 pnr() {
   local name=$1; shift
-  ( cd "$tree" && env "$@" PATH="$tree/bin:$PATH" timeout 120 make --no-print-directory -o synth pnr SEED=1 ) \
-    > "$work/$name.log" 2>&1
+  ( cd "$tree" && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL "$@" PATH="$tree/bin:$PATH" \
+      timeout 120 make --no-print-directory -o synth pnr SEED=1 ) > "$work/$name.log" 2>&1
 }
 
 verdict() {
