@@ -76,10 +76,16 @@ module lane_init (
   logic                  take_result;
   logic                  rx_in_reset_last;
   logic                  rx_restarted;
+  logic                  timer_held;
 
   assign take_result  = result_valid && state == TRAINING && result_tag == command_tag &&
                         !set_strobe;
   assign rx_restarted = rx_in_reset_last && !rx_in_reset;
+
+  // the init timeout stands still while INIT1 arrives, because the partner
+  // may still be training
+  assign timer_held = (state == STARTED || state == CONNECTING || state == CONNECTED) &&
+                      rx_in_sync && rx_init_type == 2'd1;
 
   // next state
   always_comb begin
@@ -107,7 +113,7 @@ module lane_init (
         end
 
       STARTED, CONNECTING, CONNECTED: begin
-        if (timed_out) begin
+        if (timed_out && !timer_held) begin
           next_state = WAIT;
           failed     = 1'b1;
         end
@@ -154,7 +160,7 @@ module lane_init (
       attempt_failed <= 1'b0;
     end else begin
       state          <= next_state;
-      timer          <= restart_timer ? '0 : (&timer ? timer : timer + 1'b1);
+      timer          <= restart_timer ? '0 : (&timer || timer_held ? timer : timer + 1'b1);
       active         <= next_state == ACTIVE;
       attempt_failed <= failed;
     end
@@ -173,6 +179,7 @@ module lane_init (
       wait_done  <= !restart_timer && timer == TIMER_BITS'(WAIT_CYCLES - 2);
       timer_full <= !restart_timer && &timer[TIMER_BITS-1:1];
       timed_out  <= restart_timer ? init_timeout == '0 :
+                    timer_held    ? 1'b0 :
                                     (TIMER_BITS+1)'(timer) + 1'b1 >= (TIMER_BITS+1)'(init_timeout);
     end
   end
