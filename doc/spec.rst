@@ -789,7 +789,10 @@ QoS
 The scheduler picks among VCs that have data, credit and window space. It
 takes the highest priority first (register, 0 to 3 per VC), then a VC that is
 below its reserved bandwidth (register, in data words per 1,024-cycle period),
-then round-robin.
+then round-robin. Each pair of priority and reservation state keeps a
+round-robin pointer of its own, moved only by the picks made at that pair, so
+picks for a higher priority or a reservation leave the turn of the other VCs
+alone.
 
 
 Crossbar

@@ -318,10 +318,12 @@ module link_tx
   // SDF took, and any other frame ends at least two cycles later.
   logic [7:0]  sent_words [8];
   logic [9:0]  period;
-  logic [2:0]  round_robin;
+  logic [2:0]  round_robin [8];
   logic [7:0]  eligible;
   logic [2:0]  key [8];
   logic [7:0]  candidate;
+  logic [2:0]  candidate_key;
+  logic [2:0]  chosen_key;
   logic [6:0]  length_ready [8];
 
   // keys are compared pairwise to keep the pick shallow
@@ -345,28 +347,47 @@ module link_tx
           outranked[v] = 1'b1;
     end
 
+  // every candidate holds the best key, so an OR of theirs gives it
+  logic [2:0] best_key;
+
+  always_comb begin
+    best_key = '0;
+    for (int v = 0; v < 8; v++)
+      if (eligible[v] && !outranked[v])
+        best_key = best_key | key[v];
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      candidate <= '0;
-      below     <= '0;
+      candidate     <= '0;
+      candidate_key <= '0;
+      below         <= '0;
       for (int v = 0; v < 8; v++)
         length_ready[v] <= '0;
-    end else
+    end else begin
+      candidate_key <= best_key;
       for (int v = 0; v < 8; v++) begin
         candidate[v]    <= eligible[v] && !outranked[v];
         below[v]        <= sent_words[v] < vc_reserved[8*v +: 8];
         length_ready[v] <= held[v][9:6] != '0 ? 7'(FRAME_WORDS) : ends[v][6:0];
       end
+    end
 
+  // Each key has a rotation of its own, moved only by the picks made at that
+  // key, so that picks for a priority or a reservation do not restart the
+  // turn of the VCs that share a lower key.
   logic [2:0] pick_next_vc;
   logic       pick_next_valid;
+  logic [2:0] rotation;
+
+  assign rotation = round_robin[candidate_key];
 
   always_comb begin
     pick_next_vc    = '0;
     pick_next_valid = 1'b0;
     for (int i = 8; i >= 1; i--)
-      if (candidate[3'(round_robin + 3'(i))]) begin
-        pick_next_vc    = 3'(round_robin + 3'(i));
+      if (candidate[3'(rotation + 3'(i))]) begin
+        pick_next_vc    = 3'(rotation + 3'(i));
         pick_next_valid = 1'b1;
       end
   end
@@ -374,10 +395,12 @@ module link_tx
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       chosen        <= '0;
+      chosen_key    <= '0;
       chosen_valid  <= 1'b0;
       chosen_length <= '0;
     end else begin
       chosen        <= pick_next_vc;
+      chosen_key    <= candidate_key;
       chosen_valid  <= pick_next_valid && !clearing;
       chosen_length <= length_ready[pick_next_vc];
     end
@@ -868,9 +891,9 @@ module link_tx
       nack_pending_repeat <= 1'b0;
       prefer_fct    <= 1'b0;
       fct_pointer   <= '0;
-      round_robin   <= '0;
       in_flight     <= '0;
       for (int v = 0; v < 8; v++) begin
+        round_robin[v]  <= '0;
         credit[v]       <= '0;
         granted_seen[v] <= '0;
       end
@@ -917,7 +940,7 @@ module link_tx
       if (fct_sent)
         fct_pointer <= fct_vc;
       if (consume)
-        round_robin <= chosen;
+        round_robin[chosen_key] <= chosen;
       for (int v = 0; v < 8; v++) begin
         credit[v] <= credit_next[v];
         if (fct_accept[v])
