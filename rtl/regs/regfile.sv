@@ -226,7 +226,7 @@ module regfile #(
       trace_head_valid <= 1'b0;
       route_valid      <= 1'b0;
     end else if (accept) begin
-      global_valid     <= reg_address[14:8] == REGION_GLOBAL;
+      global_valid     <= reg_address[14:8] == REGION_GLOBAL && reg_address[7:5] == 3'd0;
       port_valid       <= reg_address[14:8] == REGION_PORT && reg_address[7:6] != 2'd3;
       lane_valid       <= reg_address[14:8] == REGION_LANE && reg_address[7:4] < 4'd12;
       protected_valid  <= reg_address[14:8] == REGION_PROTECTED && reg_address[7:0] < 8'd12;
@@ -434,7 +434,14 @@ module regfile #(
   logic [10:0] trace_level;
   logic        trace_overflow;
 
-  assign trace_pop = access && !access_write && trace_head_valid;
+  // The pop is registered before it leaves for the trace, whose ring sits
+  // away from the access registers, and is answered a cycle later, as a
+  // routing table read is.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      trace_pop <= 1'b0;
+    else
+      trace_pop <= access && !access_write && trace_head_valid;
 
   event_trace u_trace (
     .clk                 (clk),
@@ -693,7 +700,10 @@ module regfile #(
   logic        route_pending;
   logic        answer_route;
   logic        answer_trace;
+  logic        trace_read;
   logic [31:0] answer_word;
+
+  assign trace_read = access && !access_write && trace_head_valid;
 
   // a routing table read is answered a cycle later than the rest, when the
   // table's registered answer has arrived
@@ -708,13 +718,13 @@ module regfile #(
       reg_done     <= 1'b0;
       reg_rdata    <= '0;
     end else begin
-      answer_plain  <= access && !counter_read && !(route_valid && !access_write);
+      answer_plain  <= access && !counter_read && !(route_valid && !access_write) && !trace_read;
       route_pending <= access && !access_write && route_valid;
       answer_route  <= route_pending;
       answer_trace <= trace_pop;
       answer_word  <= access_write ? '0 : read_word;
 
-      reg_done <= answer_plain || answer_route || counter_done;
+      reg_done <= answer_plain || answer_route || answer_trace || counter_done;
       if (answer_route)
         reg_rdata <= {26'd0, rt_rdata};
       else if (answer_trace)
@@ -726,7 +736,7 @@ module regfile #(
 
       if (accept)
         busy <= 1'b1;
-      else if (answer_plain || answer_route || counter_done)
+      else if (answer_plain || answer_route || answer_trace || counter_done)
         busy <= 1'b0;
     end
 
