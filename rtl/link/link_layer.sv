@@ -3,6 +3,7 @@ module link_layer #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_count,
   input  logic         disconnect,
   output logic         up,
 
@@ -284,8 +285,11 @@ module link_layer #(
 
   assign parity_total = 3'(parity_backlog) + 3'(rx_parity_error) + 3'(tx_parity_error);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // The event backlogs take the core reset alone. The port reset follows a
+  // disconnection within a few cycles, and the messages that its queues
+  // dropped are still being reported one per cycle.
+  always_ff @(posedge clk or posedge rst_count)
+    if (rst_count) begin
       ev_parity_error <= 1'b0;
       parity_backlog  <= '0;
     end else begin
@@ -299,8 +303,8 @@ module link_layer #(
 
   assign lost_total = lost_backlog + 5'(rx_bc_lost) + 5'(tx_bc_lost);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_count)
+    if (rst_count) begin
       ev_bc_lost   <= 1'b0;
       lost_backlog <= '0;
     end else begin
@@ -309,8 +313,8 @@ module link_layer #(
     end
 
 `ifndef SYNTHESIS
-  always @(posedge clk or posedge rst)
-    if (!rst && 6'(lost_backlog) + 6'(rx_bc_lost) + 6'(tx_bc_lost) > 6'd31)
+  always @(posedge clk or posedge rst_count)
+    if (!rst_count && 6'(lost_backlog) + 6'(rx_bc_lost) + 6'(tx_bc_lost) > 6'd31)
       $error("link_layer: lost message backlog overflows");
 `endif
 

@@ -296,6 +296,7 @@ module router_top (
     link_layer link (
       .clk(clk_core),
       .rst(rst_port_link),
+      .rst_count(rst_port_control),
       .disconnect(disconnect[p]),
       .up(port_up[p]),
       .ml_tx_valid(ml_tx_valid),

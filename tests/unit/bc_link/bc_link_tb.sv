@@ -67,6 +67,7 @@ module bc_link_tb;
     link_layer #(.FIRST_SESSION(2'(2 * e))) dut (
       .clk               (clk),
       .rst               (rst[e]),
+      .rst_count         (rst[e]),
       .disconnect        (disconnect[e]),
       .up                (up[e]),
       .ml_tx_valid       (tx_valid[e]),

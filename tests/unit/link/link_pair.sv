@@ -98,6 +98,7 @@ module link_pair (
   link_layer a (
     .clk,
     .rst(a_rst),
+    .rst_count(a_rst),
     .disconnect(a_disconnect),
     .up(a_up),
     .ml_tx_valid(a_ml_tx_valid),
@@ -159,6 +160,7 @@ module link_pair (
   link_layer b (
     .clk,
     .rst(b_rst),
+    .rst_count(b_rst),
     .disconnect(b_disconnect),
     .up(b_up),
     .ml_tx_valid(b_ml_tx_valid),

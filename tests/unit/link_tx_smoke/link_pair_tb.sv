@@ -58,6 +58,7 @@ module link_pair_tb;
     link_layer #(.FIRST_SESSION(2'(2 * e))) dut (
       .clk               (clk),
       .rst               (rst[e]),
+      .rst_count         (rst[e]),
       .disconnect        (1'b0),
       .up                (up[e]),
       .ml_tx_valid       (tx_valid[e]),
