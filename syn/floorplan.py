@@ -10,13 +10,15 @@
 
 import os
 
-# Box sets. "halves" keeps each link layer in the half of the die on its
-# bank's side (port 0 upper, port 1 lower, port 2 right), with the other
-# units free. "boxes", tried first, keeps each port's link, multi-lane and
-# self-test units near its bank and the crossbar between them; it routed
-# worse. "halves_ffgutter4", the one in use, is "halves" with the flip-flop
-# gutter below; "halves_gutter2" has a narrower gutter for all logic cells.
-# PNR_REGIONS picks another set for exploratory runs.
+# Box sets. "ffgutter4", the one in use, has no port region and keeps only
+# the flip-flop gutter below. "halves" keeps each link layer in the half of
+# the die on its bank's side (port 0 upper, port 1 lower, port 2 right), with
+# the other units free; "halves_ffgutter4" adds the gutter, and
+# "halves_gutter2" has a narrower gutter for all logic cells. "boxes" keeps
+# each port's link, multi-lane and self-test units near its bank and the
+# crossbar between them. With the logic of broadcast every set with a port
+# region stalls in legalisation. PNR_REGIONS picks another set for
+# exploratory runs.
 SETS = {
     "boxes": {
         "port0": (0, 0, 75, 47, ["g_port[0].link.", "g_port[0].multilane.", "g_port[0].selftest."]),
@@ -53,7 +55,7 @@ GUTTERS = {
     "upper2_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
     "halves01_ffgutter4": ((66, 67, 68, 69), (45, 46, 47, 48), ("TRELLIS_FF",)),
 }
-CHOICE = os.environ.get("PNR_REGIONS", "halves_ffgutter4")
+CHOICE = os.environ.get("PNR_REGIONS", "ffgutter4")
 if CHOICE not in SETS:
     raise RuntimeError("floorplan: no box set %r" % CHOICE)
 REGIONS = SETS[CHOICE]
