@@ -90,22 +90,26 @@ fewer than its cells, since the legaliser would otherwise search without
 end, and ``syn/pnr.sh`` fails if the script's lines are missing from the
 log.
 
+The set in use, ``ffgutter4``, has one region, ``fabric``, which holds every
+flip-flop and spans the whole die but for the flip-flop sites of columns 66
+to 69 and rows 45 to 48, the gutter. The gutter straddles the boundaries
+between the four quadrants of the primary clock (columns 67 and 68, rows 46
+and 47 in the Trellis database). ``syn/pnr.sh`` passes the set to the script
+in ``PNR_REGIONS`` (Flow settings, below). With the logic of broadcast no set
+with a port region legalises (Version 2.0, below).
+
+Version 1.0 also kept each link layer on its bank's half of the die
+(``halves_ffgutter4``):
+
 ============ ========================== ======================
 Region       Tiles (x0, y0 to x1, y1)   Cells
 ============ ========================== ======================
 port0        0, 0 to 126, 46            ``g_port[0].link.``
 port1        0, 47 to 126, 93           ``g_port[1].link.``
 port2        63, 0 to 126, 93           ``g_port[2].link.``
-fabric       the whole die              every other flip-flop
 ============ ========================== ======================
 
-Every region leaves out the flip-flop sites of columns 66 to 69 and rows 45
-to 48, the gutter, which straddles the boundaries between the four quadrants
-of the primary clock (columns 67 and 68, rows 46 and 47 in the Trellis
-database). The set is ``halves_ffgutter4``, which ``syn/pnr.sh`` passes to
-the script in ``PNR_REGIONS`` (Flow settings, below).
-
-Why: without regions, the committed seed placed the link layer of port 0 at
+Why the halves in version 1.0: without regions, the committed seed placed the link layer of port 0 at
 the bottom of the die and that of port 1 at the top, each on the other
 port's side (``runs/2026-12-22-pnr-full-8``, seed 1), and clk_core missed
 75 MHz on seeds 1, 2 and 4 (74.93, 74.79, 68.31 MHz). With these regions it
@@ -187,5 +191,4 @@ half-die set above, a smaller box for port 2 (``upper2_ffgutter4``) and
 boxes for ports 0 and 1 only (``halves01_ffgutter4``). The analytic placer
 stops with no room for port 1's link layer in its half. The flip-flop gutter
 alone (``ffgutter4``) legalises and routes some seeds
-(``runs/2026-12-24-bc-closure``). The set in use is unchanged until a set
-closes; boxes sized to each link layer's cells are the next to try.
+(``runs/2026-12-24-bc-closure``), so it is the set in use.

@@ -9,7 +9,7 @@ seed=${1:-1}
 # for the stage hash and for the checks that refuse any other image.
 pack_only=${PNR_PACK_ONLY:-0}
 floorplan=${PNR_FLOORPLAN:-syn/floorplan.py}
-regions=${PNR_REGIONS:-halves_ffgutter4}
+regions=${PNR_REGIONS:-ffgutter4}
 placer=${PNR_PLACER:-static}
 ripup_limit=${PNR_RIPUP_LIMIT:-300}
 settings="PNR_PACK_ONLY=$pack_only PNR_FLOORPLAN=$floorplan PNR_REGIONS=$regions PNR_PLACER=$placer PNR_RIPUP_LIMIT=$ripup_limit"
