@@ -81,8 +81,12 @@ double scoreboard_get(const char* key) {
   if (name == "bc_entered") return board.bc_entered_count;
   if (name == "bc_errors") return board.bc_errors;
   if (name == "bc_outstanding") return board.bc_outstanding();
-  for (int source = 0; source < 4; source++)
+  for (int source = 0; source < 4; source++) {
     if (name == "bc_entered_from" + std::to_string(source)) return board.bc_entered_from[source];
+    if (name == "bc_unreached_from" + std::to_string(source)) return board.bc_unreached(source);
+    for (int port = 0; port < 3; port++)
+      if (name == "bc_missed" + std::to_string(port) + "_from" + std::to_string(source)) return board.bc_missed(source, port);
+  }
   for (int port = 0; port < 3; port++) {
     if (name == "bc_missing" + std::to_string(port)) return board.bc_port[port].missing;
     if (name == "bc_unexplained" + std::to_string(port)) return board.bc_port[port].unexplained;

@@ -365,7 +365,9 @@ void LaneInit::tick(LaneRxStatus& rx, const LaneInitConfig& config, int lane, bo
       break;
     case LaneState::started:
       timer++;
-      if (recent && rx.last_init >= (hold ? 2 : 1)) {
+      if (held) {
+        timer = 0;
+      } else if (recent && rx.last_init >= (hold ? 2 : 1)) {
         state = LaneState::connecting;
         timer = 0;
       } else if (!hold && timer > config.timeout_ticks) {

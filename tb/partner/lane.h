@@ -121,6 +121,8 @@ class LaneInit {
   int reinits = 0;
   bool reset_request = false;
   bool first_active_reached = false;
+  // stays in STARTED sending INIT1, as a lane that trains does
+  bool held = false;
   int bursts_seen = 0;
   const char* left_reason = "";
 };

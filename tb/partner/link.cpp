@@ -697,6 +697,7 @@ void Link::commit() {
   nack_outstanding = false;
   stats.frames_committed++;
   if (on_commit) on_commit(rx_frame);
+  stats.rx_words_vc[vc] += long(rx_frame.words.size());
   auto& assembly = rx_assembly[vc];
   for (uint32_t value : rx_frame.words) {
     if (assembly.empty()) {

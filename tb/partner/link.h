@@ -64,6 +64,7 @@ struct LinkStats {
   long rx_packets = 0;
   long rx_payload_committed = 0;
   long rx_payload_vc[8] = {};
+  long rx_words_vc[8] = {};
   long switch_resends = 0;
   long epoch_nacks = 0;
   long repeat_nacks_ignored = 0;

@@ -538,6 +538,10 @@ void Partner::set(const std::string& key, int index, double value) {
   else if (key == "capture") capture[index & 7].on = number != 0;
   else if (key == "lane_enable") lane_enabled[index] = number != 0;
   else if (key == "lane_reset") lane_init[index].request_reset();
+  else if (key == "hold_started") {
+    lane_init[index].held = number != 0;
+    if (number != 0) lane_init[index].request_reset();
+  }
   else if (key == "hold_init1") init_config.hold_init1 = number != 0;
   else if (key == "init_timeout_ticks") init_config.timeout_ticks = number;
   else if (key == "retry_ticks") link.config.retry_ticks = number;
@@ -635,6 +639,7 @@ double Partner::get(const std::string& key, int index) const {
   }
   if (key == "rx_payload") return stats.rx_payload;
   if (key == "rx_payload_vc") return stats.rx_payload_vc[index & 7];
+  if (key == "rx_words_vc") return stats.rx_words_vc[index & 7];
   if (key == "rx_packets") return stats.rx_packets;
   if (key == "tx_packets") return stats.tx_packets_acked;
   if (key == "frames_sent") return stats.frames_sent;

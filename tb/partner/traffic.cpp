@@ -385,6 +385,20 @@ long Scoreboard::bc_lost() const {
   return lost;
 }
 
+long Scoreboard::bc_unreached(int source) const {
+  long count = 0;
+  for (const BcRecord& record : bc_records[source & 3])
+    if (record.entry && record.targets && !(record.targets & record.received)) count++;
+  return count;
+}
+
+long Scoreboard::bc_missed(int source, int port) const {
+  long count = 0;
+  for (const BcRecord& record : bc_records[source & 3])
+    if (record.entry && (((record.targets & ~record.received) >> port) & 1)) count++;
+  return count;
+}
+
 long Scoreboard::outstanding() const {
   long count = 0;
   for (const auto& entry : flows) count += long(entry.second.pending.size());

@@ -114,6 +114,9 @@ class Scoreboard {
   void bc_refused(int source, uint32_t serial);
   long bc_entered_from[4] = {0, 0, 0, 0};
   long bc_lost() const;
+  // messages of a source that reached none of their targets, and those that missed one port
+  long bc_unreached(int source) const;
+  long bc_missed(int source, int port) const;
   long bc_outstanding() const;
   uint8_t bc_enabled = 0;
   long bc_dropped[4] = {0, 0, 0, 0};
