@@ -466,8 +466,9 @@ module tb_top;
   // one message every bc_background_us into each port once the links are up (rate cases with suffix _bc)
   real bc_background_us = 0;
 
-  // core ready, identity, routing table, then every port up
-  task automatic start_up(real limit_us);
+  // core ready, identity, routing table, then every port up; a preload tap
+  // of 0 or more loads every lane's settings so that no lane trains
+  task automatic start_up(real limit_us, int preload_tap = -1);
     logic [31:0] value;
     bit up;
     real start;
@@ -490,7 +491,9 @@ module tb_top;
 
     program_routes();
 
-    if ($value$plusargs("preload_tap=%d", tap)) begin
+    tap = preload_tap;
+    if ($value$plusargs("preload_tap=%d", tap)) ;
+    if (tap >= 0) begin
       spi_write(15'h009, 32'h0);
       for (int n = 0; n < 12; n++) spi_write(15'(32'h201 + 32'h10 * n), 32'(tap));
       spi_write(15'h009, 32'hFFF);
@@ -1331,6 +1334,7 @@ module tb_top;
 `include "double_faults.svh"
 `include "broadcast.svh"
 `include "broadcast_faults.svh"
+`include "register_rules.svh"
 `else
   task automatic supervisor_dispatch(string name, inout bit known); endtask
   task automatic selftest_dispatch(string name, inout bit known); endtask
@@ -1341,13 +1345,14 @@ module tb_top;
   task automatic double_dispatch(string name, inout bit known); endtask
   task automatic bc_dispatch(string name, inout bit known); endtask
   task automatic bc_faults_dispatch(string name, inout bit known); endtask
+  task automatic register_rules_dispatch(string name, inout bit known); endtask
 `endif
 
   // Each scenario group runs from an initial block of its own. Verilator
   // inlines every task into the block that calls it, and one block holding
   // every group became a single C++ function of 18 MB that took the compiler
   // about 40 minutes.
-  localparam int GROUPS = 10;
+  localparam int GROUPS = 11;
   bit dispatch_start;
   bit dispatch_known [GROUPS];
   int dispatch_finished;
@@ -1362,6 +1367,7 @@ module tb_top;
   initial begin wait (dispatch_start); double_dispatch(scenario, dispatch_known[7]); dispatch_finished++; end
   initial begin wait (dispatch_start); bc_dispatch(scenario, dispatch_known[8]); dispatch_finished++; end
   initial begin wait (dispatch_start); bc_faults_dispatch(scenario, dispatch_known[9]); dispatch_finished++; end
+  initial begin wait (dispatch_start); register_rules_dispatch(scenario, dispatch_known[10]); dispatch_finished++; end
 
   initial begin
     int seed;
