@@ -160,6 +160,8 @@ rx_corrupt_resend_data as rx_corrupt_resend, the first data word of each of the 
                        such frames, whole or aborted later
 rx_nack_until_commit   the partner's receiver keeps its NACK outstanding until a commit,
                        as before the rule that SDF E ends it (1), for a negative case
+hold_started           the lane leaves ACTIVE and stays in STARTED, sending INIT1 with its
+                       init timeout stopped, as a lane that trains (0 lets it go on)
 ====================== ================================================================
 
 A flipped bit is one of the first four bits of the symbol. The receiver
@@ -955,6 +957,7 @@ bc_words_seen                   BC words and BC FCTs delivered by any lane
 bc_corrupted, bc_framing_errors words altered by ``bc_corrupt``; BC frames
                                 received with other than two data words
 rx_payload_vc                   index: payload bytes committed on that VC
+rx_words_vc                     index: data words committed on that VC
 =============================== ===============================================
 
 ``scoreboard_set("bc_enabled", mask)`` sets the ports the testbench has
@@ -963,7 +966,10 @@ end. ``scoreboard_get`` gives ``bc_entered``, ``bc_entered_from0`` to
 ``bc_entered_from3``, ``bc_checked``, ``bc_errors``, ``bc_outstanding``,
 ``bc_missing0`` to ``bc_missing2``, ``bc_unexplained0`` to
 ``bc_unexplained2`` and ``bc_lost``. ``bc_lost`` counts copies, where the
-first list of names had messages that reached no port.
+first list of names had messages that reached no port. By source s,
+``bc_unreached_from<s>`` counts the messages that reached none of their
+targets, and ``bc_missed<p>_from<s>`` those that port p, a target, has not
+received.
 
 Scenarios
 ~~~~~~~~~
@@ -1057,6 +1063,173 @@ Code Planted fault                               Checks that must fail
 5    message taken only after a packet that      neg_bc_overtake_overtake
      entered after it
 ==== =========================================== =================================
+
+
+Register and queue rules
+------------------------
+
+Four scenarios check one rule each of the specification and the interface
+reference, at the pins and registers. Each loads tap 33 into every lane's
+settings before the lanes start, as the short form of ``bc_smoke`` does, so
+that no lane trains and the links are up at about 450 us.
+
+=================== ================================================================
+Scenario            What it does
+=================== ================================================================
+init_training       INIT_TIMEOUT set to 200 cycles (2.7 us), light permutation load;
+                    the partner lanes of lanes 6 and 8 leave ACTIVE and stay in
+                    STARTED sending INIT1 (``hold_started``) for 45 us and the
+                    reads that follow, then go on to ACTIVE
+qos_reserved        ports 0 and 1 send 64-byte packets at full rate to port 2, port 0
+                    on VCs 0 to 2 and port 1 on VCs 3 to 5, each output VC fed by an
+                    input VC of its own; VC_PRIORITY 0 and VC_RESERVED_LOW giving
+                    255 words to VC 3, then to VC 1
+register_decode     SCRATCH and its images at 0x20 steps, then one unmapped address
+                    in each other region, over SPI; then a sweep of the unmapped
+                    addresses on the register bus
+bc_reset_drops      messages held in port 2's transmit BC queue at its port reset,
+                    then messages held in port 1's receive BC queue at its port reset
+=================== ================================================================
+
+Lane init
+~~~~~~~~~
+
+The specification (Lane init) stops the init timeout while a lane receives
+INIT1. Each held partner lane sends INIT1 for about 180 us, some 70 init
+timeouts, while the router's lane waits in STARTED or CONNECTING.
+``init_training_held`` reads LANE_STATUS, RELOAD_COUNT, EVENTS and the trace
+while INIT1 still arrives, and ``init_training_return`` reads them again once
+every lane is ACTIVE.
+
+===================== ================================================================
+Check                 Passes when
+===================== ================================================================
+init_training_held    for each lane: the partner lane in STARTED, LANE_STATUS in STARTED
+                      or CONNECTING with bits 5:4 zero, RELOAD_COUNT unchanged, the
+                      lane's trace codes 0x01 alone, and no failed attempt at the
+                      lane init's own strobe; EVENTS bit 1 clear
+init_training_return  every lane ACTIVE within 100 us of the partner going on, each
+                      held lane with REINIT_COUNT one higher, RELOAD_COUNT unchanged,
+                      LANE_STATUS bits 5:4 zero, trace codes 0x01 0x02 and no failed
+                      attempt; EVENTS bit 1 clear
+===================== ================================================================
+
+The trace entries from the start are read out on the register bus before the
+hold, so that only the entries of the window are read over SPI. The preload
+leaves every protected copy invalid, and an invalid copy is never loaded or
+counted, so the held lanes have theirs written from LANE_SETTINGS first. A
+reload would otherwise not show.
+
+QoS
+~~~
+
+Port 2's output is offered twice its line, and its partner takes every frame
+at once, so each of the six VCs always has data, credit and window space.
+Every frame of such a VC carries 64 data words. The reserved VC is below its
+reservation until it has sent four frames in a period, and the round robin
+then turns over the VCs of one key, so two VCs that take every turn differ
+by at most one frame over any run of frames. The partner counts the data
+words of each VC as it commits frames, in the order they were sent. A
+window is six periods of 1,024 cycles (81.92 us), after 120 us of load for
+the first case and 40 us after the reservation moves.
+
+================= ==================================================================
+Check             Passes when
+================= ==================================================================
+``_line``         the payload out of port 2 reaches 1.6 Gb/s, so that the line is full
+``_reserved``     the reserved VC has at least 255 words for each of five periods
+                  less one frame (1,211 words), since a whole period may fall either
+                  side of the window and its last frame may be committed after it
+``_shares``       the five other VCs lie within two frames (128 words) of each other,
+                  one for the rotation and one for a frame that a VC may lack at a
+                  turn
+================= ==================================================================
+
+Each VC without a reservation gets about 480 words in a window, so the spread
+allowed is about a quarter of a share. Reservations on VC 3 and on VC 1 are
+checked (``qos_reserved_vc3_*`` and ``qos_reserved_vc1_*``), so that a
+rotation that restarts after the reserved VC starves VCs 0 to 2 in one case
+and VCs 0 and 5 in the other.
+
+Register decode
+~~~~~~~~~~~~~~~
+
+The interface reference (Register map) has an unmapped address read zero and
+ignore writes. Over SPI, 0x5A3C96E1 is written to SCRATCH and its complement
+to 0x02B, 0x04B and so on to 0x0EB, and then to 0x109, 0x1A3, 0x1CB, 0x2CB,
+0x50B and 0x400B. SCRATCH must keep its value, TX_PHASE must read 0x00000606
+and every unmapped address zero.
+
+The sweep runs on the register bus at the register file's request port, as in
+``tx_phase``, because an SPI frame takes 10 us. It covers every unmapped
+address below 0x800, which includes the gaps within and between the regions,
+and the images at 0x0800, 0x1000, 0x2000, 0x4000 and 0x7800 above every global
+register, the port settings (offsets 0x01 to 0x05), LANE_SETTINGS, the
+protected copy, ROUTE_0, ROUTE_255 and the trace. Each address is written
+0xAAAAAAAA and read, and written 0x55555555 in a second pass. Every mapped
+register except TRACE_DATA and TIME is read before the sweep and after each
+pass, and must read the same, so a write that reaches any bit of a register
+shows in one of the passes. No traffic runs, so the counters stay still.
+
+============================== ============================================================
+Check                          Passes when
+============================== ============================================================
+register_decode_scratch        SCRATCH keeps its value and 0x02B to 0x0EB read zero
+register_decode_regions        the samples of the other regions read zero, SCRATCH and
+                               TX_PHASE keep their values
+register_decode_unmapped_zero  every address of the sweep reads zero after its write
+register_decode_mapped_kept    every mapped register reads as before each pass
+register_decode_links          no lane exit or link reset at any partner, STATUS bits 9:0
+                               set, no SPI error and no transfer into logic in reset
+============================== ============================================================
+
+Broadcast drops at a port reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface reference (Concurrent requests) counts the messages dropped
+from a port's BC queues at its port reset in the port's BC_DROPPED.
+BC_STALL_TIME is raised to 60,000 cycles meanwhile, so that no copy is
+dropped for the stall time. The expected rise of each port's BC_DROPPED comes
+from the scoreboard: the source port counts its messages that reached no
+target, and every other port the copies it missed of messages that reached
+another target.
+
+========================== ================================================================
+Check                      Passes when
+========================== ================================================================
+bc_reset_drops_transmit    partner 2 withholds BC credit and partner 0 sends 12 messages
+                           0.5 us apart; at least one is still for partner 2 when port 2
+                           is reset 5 us later, and BC_DROPPED of every port rises as
+                           expected once port 2 is up again
+bc_reset_drops_receive     partner 2, reset without credit, leaves port 2's transmit BC
+                           queue full, and partner 1 sends 24 messages 0.5 us apart, which
+                           fill port 1's receive BC queue until partner 1 has no credit
+                           left; port 1 is reset 5 us later, partner 2 takes messages
+                           again, and at least one message reached no port and BC_DROPPED
+                           of every port rose as expected
+========================== ================================================================
+
+The scenario ends with the drain of its light uniform load and the broadcast
+scoreboard (``bc_reset_drops_bc_scoreboard``).
+
+Bad inputs
+~~~~~~~~~~
+
+The checks ``_line``, ``_reserved`` and ``register_decode_regions`` also
+passed on the design before the repairs of lane init, the round robin, the
+register decode and the dropped-message count, so each was seen to fail on a
+bad input named by ``+rules_fault``, which no run of the run script uses.
+Every other check named in the tables above failed on that design.
+
+==================== =============== ========================================= ==============================
+``+rules_fault``     Scenario        Bad input                                 Checks that failed
+==================== =============== ========================================= ==============================
+qos_half_load        qos_reserved    ports 0 and 1 at 0.6 Gb/s each            ``_line`` and ``_reserved`` of
+                                                                               both cases
+qos_unreserved       qos_reserved    no reservation written                    ``_reserved`` of both cases
+decode_mapped_sample register_decode VC_PRIORITY of port 0 (0x101) taken as    register_decode_regions
+                                     the sample of the port region
+==================== =============== ========================================= ==============================
 
 
 Departures from the specification

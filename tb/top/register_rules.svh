@@ -4,6 +4,14 @@
 `define TB_REG_BUSY  dut.registers.busy
 `endif
 
+  // A bad input named by +rules_fault makes checks fail, to show that they
+  // can: qos_half_load and qos_unreserved (qos_reserved),
+  // decode_mapped_sample (register_decode).
+  function automatic bit rules_fault(string name);
+    string fault;
+    return $value$plusargs("rules_fault=%s", fault) && fault == name;
+  endfunction
+
   // register bus at the register file's request port
   logic [14:0] bus_address_forced;
   logic [31:0] bus_data_forced;
@@ -175,9 +183,10 @@
 
   task automatic qos_case(string name, int reserved_vc, real settle_us);
     real words_before[6], words[6], payload_before, rate, window_us, share_min = 1e12, share_max = 0, total = 0, floor_words;
+    int reserved = rules_fault("qos_unreserved") ? 0 : QOS_RESERVED_WORDS;
     string text = "";
-    spi_write(port_register(QOS_PORT, 'h02), reserved_vc < 4 ? QOS_RESERVED_WORDS << (8 * reserved_vc) : 0);
-    spi_write(port_register(QOS_PORT, 'h03), reserved_vc >= 4 ? QOS_RESERVED_WORDS << (8 * (reserved_vc - 4)) : 0);
+    spi_write(port_register(QOS_PORT, 'h02), reserved_vc < 4 ? reserved << (8 * reserved_vc) : 0);
+    spi_write(port_register(QOS_PORT, 'h03), reserved_vc >= 4 ? reserved << (8 * (reserved_vc - 4)) : 0);
     run_us(settle_us);
 
     // whole periods of clk_core at 75 MHz
@@ -191,7 +200,7 @@
       total += words[vc];
     end
     for (int vc = 0; vc < 6; vc++) begin
-      text = {text, $sformatf("%sVC %0d %0.0f (%0.1f%%)", vc ? ", " : "", vc, words[vc], 100 * words[vc] / total)};
+      text = {text, $sformatf("%sVC %0d %0.0f (%0.1f%%)", vc ? string'(", ") : string'(""), vc, words[vc], 100 * words[vc] / total)};
       if (vc == reserved_vc) continue;
       if (words[vc] < share_min) share_min = words[vc];
       if (words[vc] > share_max) share_max = words[vc];
@@ -216,7 +225,7 @@
       partner_set(port, "pattern", 0, 2);
       partner_set(port, "peer", 0, QOS_PORT);
       partner_set(port, "length", 0, 64);
-      partner_set(port, "rate_gbps", 0, 0);
+      partner_set(port, "rate_gbps", 0, rules_fault("qos_half_load") ? 0.6 : 0);
       partner_set(port, "queue_words", 0, 128);
       partner_set(port, "traffic", 0, 1);
     end
@@ -283,10 +292,11 @@
     int sweep[$];
     logic [31:0] value, scratch, phase, status_word;
     int nonzero = 0, bus_nonzero = 0;
-    string first = "none", bus_first = "none";
+    string first = "none", bus_first = "none", sampled = "";
     real lanes_left[3], link_resets[3];
     bit healthy;
 
+    if (rules_fault("decode_mapped_sample")) samples[0] = 'h101;
     start_up(3000, 33);
     for (int port = 0; port < 3; port++) begin
       lanes_left[port] = get(port, "lane_left");
@@ -314,6 +324,7 @@
     spi_write(15'h00B, DECODE_PATTERN);
     foreach (samples[i]) spi_write(15'(samples[i]), ~DECODE_PATTERN);
     foreach (samples[i]) begin
+      sampled = {sampled, $sformatf("%s%03h", i ? string'(", ") : string'(""), samples[i])};
       spi_read_checked(15'(samples[i]), value);
       if (value != 0) begin
         if (nonzero == 0) first = $sformatf("%04h reads %08h", samples[i], value);
@@ -323,8 +334,8 @@
     spi_read_checked(15'h00B, scratch);
     spi_read_checked(15'h00D, phase);
     verdict("register_decode_regions", scratch == DECODE_PATTERN && phase == 32'h0000_0606 && nonzero == 0,
-            $sformatf("after %08h at 109, 1A3, 1CB, 2CB, 50B and 400B: SCRATCH %08h, TX_PHASE %08h; %0d of those read nonzero, first: %s",
-                      ~DECODE_PATTERN, scratch, phase, nonzero, first));
+            $sformatf("after %08h at %s: SCRATCH %08h, TX_PHASE %08h; %0d of those read nonzero, first: %s",
+                      ~DECODE_PATTERN, sampled, scratch, phase, nonzero, first));
 
     // every unmapped address below 0x800 and the images above it
     for (int address = 0; address < 'h800; address++)
@@ -423,7 +434,7 @@
     run_us(10);
     bc_drop_end("bc_reset_drops_transmit", 0,
                 $sformatf("%0.0f of 12 messages of partner 0 not yet at partner 2 at its port reset, port 2 %s",
-                          stuck, up ? "up again" : "not up again within 300 us"), stuck > 0 && up);
+                          stuck, up ? string'("up again") : string'("not up again within 300 us")), stuck > 0 && up);
 
     // Receive BC queue: partner 2, reset without credit, leaves port 2's
     // queue full and the crossbar waiting on it, so the messages of partner
@@ -444,7 +455,7 @@
     bc_drop_end("bc_reset_drops_receive", 1,
                 $sformatf("partner 1 held %0.0f messages with %0.0f BC credit at the port reset of port 1, %0.0f of its messages reached no port, port 1 %s",
                           queued, credit, scoreboard_get("bc_unreached_from1") - unreached_before,
-                          up ? "up again" : "not up again within 300 us"),
+                          up ? string'("up again") : string'("not up again within 300 us")),
                 queued > 0 && credit == 0 && scoreboard_get("bc_unreached_from1") > unreached_before && up);
 
     spi_write(15'h017, 32'd7500);
