@@ -89,23 +89,26 @@ module router_top (
   wire [35:0] lane_state  = 36'h0;
 
   for (genvar p = 0; p < 3; p++) begin : g_port
-    logic       rst_port, ml_rx_switch, up, out_taken;
+    logic       rst_port, rst_port_link, ml_rx_switch, up, out_taken;
     logic [7:0] rx_ack_seq;
 
     if (p == 0) begin : g_kept
       assign rst_port     = netlist.\g_port[0].rst_port ;
+      assign rst_port_link = netlist.\g_port[0].rst_port_link ;
       assign ml_rx_switch = netlist.\g_port[0].ml_rx_switch ;
       assign up           = netlist.\g_port[0].link.up ;
       assign rx_ack_seq   = netlist.\g_port[0].link.rx_ack_seq ;
       assign out_taken    = netlist.\g_port[0].link.transmit.out_taken ;
     end else if (p == 1) begin : g_kept
       assign rst_port     = netlist.\g_port[1].rst_port ;
+      assign rst_port_link = netlist.\g_port[1].rst_port_link ;
       assign ml_rx_switch = netlist.\g_port[1].ml_rx_switch ;
       assign up           = netlist.\g_port[1].link.up ;
       assign rx_ack_seq   = netlist.\g_port[1].link.rx_ack_seq ;
       assign out_taken    = netlist.\g_port[1].link.transmit.out_taken ;
     end else begin : g_kept
       assign rst_port     = netlist.\g_port[2].rst_port ;
+      assign rst_port_link = netlist.\g_port[2].rst_port_link ;
       assign ml_rx_switch = netlist.\g_port[2].ml_rx_switch ;
       assign up           = netlist.\g_port[2].link.up ;
       assign rx_ack_seq   = netlist.\g_port[2].link.rx_ack_seq ;
