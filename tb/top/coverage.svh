@@ -51,7 +51,7 @@
     // global registers
     spi_read_checked(15'h003, value);
     sweep_expect("STATUS", value & 32'h3FF, 32'h3FF);
-    sweep_write_read(15'h005, 32'hFFFF_FF81, 32'h81);
+    sweep_write_read(15'h005, 32'hFFFF_FF81, 32'h181);
     sweep_write_read(15'h006, 32'hABCD_0180, 32'h180);
     sweep_write_read(15'h006, 32'd375, 32'd375);
     sweep_write_read(15'h007, 32'd7600, 32'd7600);
@@ -79,9 +79,11 @@
       sweep_write_read(port_register(port, 'h03), 32'h0202_0202, 32'h0202_0202);
       sweep_write_read(port_register(port, 'h04), 32'hFFFF_FFEE, 32'h0FF7_FFEE);
       sweep_write_read(port_register(port, 'h04), 32'h0, 32'h0);
-      spi_write(port_register(port, 'h05), 32'hFFFF_FFFF);
-      spi_read_checked(port_register(port, 'h05), value);
-      sweep_expect("unmapped port offset 05", value, 32'h0);
+      sweep_write_read(port_register(port, 'h05), 32'hFFFF_FFFF, 32'h1);
+      sweep_write_read(port_register(port, 'h05), 32'h0, 32'h0);
+      spi_write(port_register(port, 'h09), 32'hFFFF_FFFF);
+      spi_read_checked(port_register(port, 'h09), value);
+      sweep_expect("unmapped port offset 09", value, 32'h0);
     end
     run_us(100);
 
