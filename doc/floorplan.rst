@@ -191,4 +191,15 @@ half-die set above, a smaller box for port 2 (``upper2_ffgutter4``) and
 boxes for ports 0 and 1 only (``halves01_ffgutter4``). The analytic placer
 stops with no room for port 1's link layer in its half. The flip-flop gutter
 alone (``ffgutter4``) legalises and routes some seeds
-(``runs/2026-12-24-bc-closure``), so it is the set in use.
+(``runs/2026-12-24-bc-closure``), so it is the set in use. Boxes for the
+three link layers that do not overlap (port 0 upper left, port 1 lower left,
+port 2 right half) fail the analytic placer's legalisation too.
+
+Without port regions the placer puts port 0's link layer at the bottom of
+the die, about 58 rows from its multi-lane layer, and spreads port 2's link
+receiver over 60 columns. With the gutter alone on ad04aa2, seed 4 meets
+every clock but clk_core (74.49 MHz), whose worst path is 83% routing;
+seeds 2 and 3 diverge in timing-driven rip-up, and seed 1 ends its 300
+rip-up iterations unfinished and is routed again without rip-up at 70.58 MHz
+(``runs/2026-12-25-repair-layout``). Closure on the pins of version 1.0 is
+not shown.

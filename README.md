@@ -73,7 +73,16 @@ Full-size runs are make targets outside CI:
 | `make release` | all of the above from committed files, with its record in `runs/` (`scripts/release.sh`) |
 
 Stages whose inputs' content has not changed are kept in `build/`, which may
-be a link to a cache folder.
+be a link to a cache folder. The settings that decide a routed image (box
+set, region script, placer, rip-up limit) are part of its stage, its summary
+records them, and `make seeds`, `make crossings`, `make hold` and the
+release refuse an image made with settings other than the committed ones in
+`syn/pnr.sh` (`doc/floorplan.rst`, Flow settings). The box sets of version
+1.0 and of the exploratory runs (`halves_ffgutter4`, `halves`,
+`halves_gutter2`, `boxes`, `upper2_ffgutter4`, `halves01_ffgutter4`) stay
+in `syn/floorplan.py` and run at ad04aa2 with `PNR_REGIONS` and an output
+folder of their own (`PNR_OUT`); `thirds_ffgutter4` is a patch in
+`runs/2026-12-25-repair-layout`.
 
 ## Status
 
@@ -83,24 +92,34 @@ Broadcast messages that overtake data frames on every link are specified
 (specification, Broadcast; interface reference, broadcast registers), built
 in the link layer, the crossbar, the register file and the top level, and
 carried end to end at the top level by the partner model's broadcast. The
-RTL of the figures below is that of eac59a1 unless stated: broadcast, the
-NACK-again rule (NE-8), training on at least 10 taps, and one reset leaf
-for each unit of a port. The image does not close yet (known issue 18).
+RTL of the figures below is that of ad04aa2 unless stated: broadcast, the
+NACK-again rule (NE-8), training on at least 10 taps, one reset leaf for
+each unit of a port, and four repairs: the init timeout stands still while
+INIT1 arrives, each pick key of the link transmitter has a round-robin
+pointer of its own, unmapped global addresses read zero and ignore writes,
+and every message dropped from a port's BC queues at its port reset is
+counted (`runs/2026-12-25-rule-scenarios`, `runs/2026-12-25-repair-layout`).
+The image does not close yet (known issue 18).
 
 | Requirement | Figure | Result |
 |---|---|---|
-| Link layer grows by at most a tenth, no block RAM | 8,351 against 7,778 (+7.4%, limit 8,555), 28 block RAMs as before (`make growth` on 30cf0ac, `runs/2026-12-24-ne8-rtl`) | met |
+| Link layer grows by at most a tenth, no block RAM | 8,395 against 7,778 (+7.9%, limit 8,555), 28 block RAMs as before (`make growth` on fe6e27b, `runs/2026-12-25-repair-layout`) | met |
 | Crossbar grows by at most a tenth, no block RAM | 7,142 against 6,686 (+6.8%, limit 7,354), no block RAM | met |
 | Models gain BC frames, the whole-frame withdrawal and BC credits before the RTL | 15 new runs as expected (`runs/2026-12-24-bc-model`) | met |
-| Out of context at 100 MHz | link layer 119.10 and 110.89 MHz (seeds 1 and 2, 30cf0ac), link receive half 128.88 MHz, crossbar 123.27 and 119.26 MHz | met |
-| Whole design | 47,754 LUT4, 6,647 CCU2C, 36,483 flip-flops, 99 block RAMs, no DSP block | LUTs above the estimate (known issue 6) |
+| Out of context at 100 MHz | link layer 103.12 and 100.57 MHz (seeds 1 and 2, ad04aa2; 119.10 and 110.89 on 30cf0ac), register file 118.6 MHz (seed 1, ad04aa2), link receive half 128.88 MHz, crossbar 123.27 and 119.26 MHz | met, the link layer by little (known issue 19) |
+| Whole design | 47,863 LUT4, 6,655 CCU2C, 36,565 flip-flops, 419 LUT RAMs, 99 block RAMs, no DSP block (ad04aa2) | LUTs above the estimate (known issue 6) |
 | Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and again on eac59a1): all pass but the map switch in the cycle of a BC frame's EDF, which no run hit | one listed miss (known issue 18) |
 | Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450) on eac59a1 (2,349 on 99ad9d7); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 | as version 1.0 (known issue 3) |
 | Each reset in mid-broadcast, host send and last message, counters and trace | `bc_reset_<kind>`, `bc_host` pass | met |
 | NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench checks it too (known issue 4) |
 | Training on the eye the budget needs | 10 taps, 9 fail and 10 pass in the phy bench | met |
-| Image closes again on the same pins | not shown: every box set with a port region stalls in placement; the flip-flop gutter alone routes with clk_core at 74.68 MHz (seed 3, 887684a) and 74.29 MHz (seed 2, eac59a1, every other clock met), other seeds did not converge (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
+| Init timeout stands still while INIT1 arrives (specification, Lane init) | `init_training`: no failed attempt in 184 us of INIT1 at INIT_TIMEOUT 200, every lane ACTIVE 2.0 us after the partner goes on; 73 failed attempts and a reload on 8dcefa0 | met |
+| QoS: reservation first, then round-robin (specification, QoS) | `qos_reserved`: the reserved VC 2,440 and 2,304 words (floor 1,211), the five others 448 to 512 words each (spread 64, allowed 128); spread 512 on 8dcefa0 | met |
+| Unmapped addresses read zero and ignore writes (interface reference, Register map) | `register_decode`: none of 1,913 unmapped addresses reads nonzero and no mapped register changes; 112 and 117 on 8dcefa0 | met |
+| Messages dropped at a port reset are counted (interface reference, Concurrent requests) | `bc_reset_drops`: BC_DROPPED +4 and +8, the copies each port missed; +2 and +2 on 8dcefa0 | met |
+| Image checks judge the committed flow's image, crossings with the clock-tree allowance | settings in the stage hash and the summary, images made with other settings refused, 1 ns added to every skew and data figure (`tests/flow/pnr_stage.sh`, `tests/flow/crossings.sh`, which fail on the scripts of 8dcefa0) | met |
+| Image closes again on the same pins | committed flow (flip-flop gutter alone, static placer) on ad04aa2: seed 4 meets every clock but clk_core (74.49 MHz), with hold and crossings passing; seed 1 routed without rip-up at 70.58 MHz with clk_tx and two receive clocks missed; seeds 2 and 3 diverged in rip-up and were stopped (`runs/2026-12-25-repair-layout`). Every box set with a port region stalls in placement (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
 `.ci/run` passed on a clean clone of b692285 in 2,067 s with an empty HOME:
 20 unit suites, 20 planted faults caught and rows 22 and 23 as listed
@@ -280,7 +299,9 @@ Open: see the known issues.
    empties its TX VC buffers and the specification does not say whether
    complete packets survive a link layer reset.
 6. Resources exceed the estimates: about 58,380 LUT4 (45,506 LUT4 and 6,437
-   CCU2C, release run of e09e391) against 45,600. The design was neither padded nor cut to the
+   CCU2C, release run of e09e391) against 45,600, and with broadcast about
+   61,173 (47,863 LUT4 and 6,655 CCU2C on ad04aa2), which fills 69,419 of
+   the 83,640 slice LUTs (83%) once placed. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
 7. Line coverage leaves 77 lines in the release run of e09e391 (97.9%),
    listed with their causes in `doc/coverage.rst`: functions that Verilator
@@ -360,23 +381,45 @@ Open: see the known issues.
 18. Broadcast (version 2.0) is carried end to end at the top level, but the
     image does not close again on the same pins. Every box set with a port
     region, the flow of version 1.0 included, stalls in the static placer's
-    strict legalisation at 82% of the slice LUTs (stopped after 9 to 115
-    minutes), and the analytic placer finds no room for port 1's link layer
-    in its half. The flip-flop gutter alone legalises: on 887684a seed 3
-    routed with clk_core at 74.68 MHz (75 needed), its worst path a far copy
-    of the port reset into the link transmitter's select, which the reset
-    leaves of eac59a1 address; on eac59a1 seed 2 routed with every clock but
-    clk_core met (74.29 MHz, the register file's accept register to the
-    event trace) and seed 3 routed without rip-up at 64.88 MHz, and the
-    other seeds did not converge within the runs made (`runs/2026-12-24-bc-closure`). Closure, the release run of
-    version 2.0 and the coverage of the new RTL from the top level are open.
-    The broadcast scenarios were run again on the RTL of eac59a1 and pass,
-    `bc_faults` as listed; `bc_reset_pin`, `_rx`, `_lane` and the `rate*_bc`
-    cases ran on the RTL of 99ad9d7 only (`runs/2026-12-24-bc-toplevel`). `bc_faults` never lands a map switch in the cycle
-    of a BC frame's EDF (a listed miss, cause not found); the lane-loss case
+    strict legalisation at 82% of the slice LUTs, and the analytic placer
+    finds no room for a boxed link layer, with half-die boxes and with
+    boxes that do not overlap (`runs/2026-12-24-bc-closure`,
+    `runs/2026-12-25-repair-layout`). The flow therefore keeps only the
+    flip-flop gutter. Without port regions the placer puts port 0's link
+    layer at the bottom of the die, 58 rows from its multi-lane layer, and
+    spreads the others, and the worst paths are 80 to 85% routing. Best
+    figures: clk_core 74.68 MHz (seed 3, 887684a), 74.29 MHz (seed 2,
+    eac59a1) and 74.49 MHz (seed 4, ad04aa2, the committed flow, every
+    other clock, hold and crossings met). Seeds 2 and 3 of ad04aa2
+    diverged in timing-driven rip-up and seed 1 was routed without it at
+    70.58 MHz. The attempts so far: half-die and smaller boxes, one reset
+    leaf per unit (eac59a1), the event trace pop registered and the gutter
+    alone (ad04aa2). The release run of version 2.0 is open. The broadcast
+    scenarios pass, `bc_faults` as listed: it never lands a map switch in
+    the cycle of a BC frame's EDF (cause not found). The lane-loss case
     into the router never delays a message past the fault-free bound; the
     lost-FCT figure depends on where the refresh stands (2.5 to 29.5 us);
     corruption on the link out of the router, the lost FCT on three lanes
     and host messages under faults are not built; `bc_flood_rate` was never
     seen to fail. The crossbar's own self-check (`tests/unit/xbar_bc_self`)
-    is not in the suite list.
+    is not in the suite list. `register_sweep` expected the register map
+    of version 1.0 until 3b5dcec and failed on every design with broadcast.
+19. The link layer alone meets 100 MHz by little since each pick key of the
+    transmitter has its own round-robin pointer: 103.12 and 100.57 MHz on
+    seeds 1 and 2 out of context (ad04aa2), against 119.10 and 110.89 MHz
+    before (30cf0ac). Both worst paths run through the new pick: from the
+    registered best key through its pointer into the round-robin pick (seed
+    2), and from the transmit ends through the best key's OR into its
+    register (seed 1). No seed of the whole image had a link transmitter
+    path as its worst (`runs/2026-12-25-repair-layout`).
+20. What the rule scenarios of the four repairs leave out
+    (`runs/2026-12-25-rule-scenarios`): the lane rule is shown in CONNECTING
+    only and with INIT_TIMEOUT 200 only; no VC has a priority above 0, so
+    picks for a higher priority are not exercised; a message dropped from
+    the crossbar's edge register at a port reset is not shown; and the
+    scenarios start from preloaded capture taps. The register sweep covers
+    every unmapped address below 0x800 on the register bus inside the core
+    and six over SPI. The one-VC rate model makes a packet grantable 13
+    cycles after it is complete; whether that matches the RTL, whose late
+    head takes n + 14 cycles (specification, One VC), was not checked. The stage hash of the place-and-route
+    flow does not cover the tool versions.
