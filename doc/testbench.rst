@@ -500,9 +500,10 @@ neg_change_aligns  flips disarmed                                   neg_change_a
                                                                     neg_change_aligns_repeats
 neg_resend         ``corrupt_edf`` on the next first-time frame     neg_resend_corrupted,
                    of VC 0                                          neg_resend_nack, neg_resend_resend
-neg_resend_rule    ``corrupt_resend`` with ``sdf_expected`` of the  neg_resend_rule_nack,
-                   router's receiver held low, so that SDF E no     neg_resend_rule_resend,
-                   longer ends its NACK                             neg_resend_rule_into_router
+neg_resend_rule    ``corrupt_resend`` with ``sdf_expected`` and     neg_resend_rule_nack,
+                   ``nack_again`` of the router's receiver held     neg_resend_rule_resend,
+                   low, so that SDF E no longer ends its NACK and   neg_resend_rule_into_router
+                   no NACK is sent again
 neg_marked         ``rx_flip_data`` on lane 1                       neg_marked_corrupted,
                                                                     neg_marked_nack, neg_marked_resend
 neg_resend_rule_rx as ``neg_resend_rule``, the partner declaring    neg_resend_rule_rx_corrupted,
@@ -519,7 +520,8 @@ neg_marked_rule_rx ``rx_corrupt_resend_data`` with the partner      neg_marked_r
 In ``neg_resend`` and ``neg_marked`` the nack and resend checks fail because
 no corrupted copy is found. ``neg_resend_rule`` shows them failing on a copy
 that was found, where the router keeps the switch NACK outstanding and frame E
-waits for the partner's retry timer. It runs first, so that its kill meets
+waits for the partner's retry timer. Either rule alone recovers the copy, so
+both are held off. It runs first, so that its kill meets
 the same traffic as the kill of ``resend_corrupted`` and the copy hit is the
 first since the router's switch.
 

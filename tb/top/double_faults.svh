@@ -525,16 +525,23 @@
   // The partner sends the EDF of its whole resend of the router's E with an
   // invalid symbol. aim "first" hits the next first-time frame on VC 0
   // instead, and "earlier_rule" hits the resend while the router's receiver
-  // keeps the NACK outstanding past SDF E, as before that rule.
+  // keeps the NACK outstanding past SDF E and sends no NACK again, as before
+  // those two rules. The NACK-again rule alone recovers such a resend.
   task automatic resend_case(string name, string kill_key, string aim);
     int seq;
     real crc_at, nack_at;
     bit outstanding;
     if (aim == "resend" || aim == "earlier_rule") partner_set(0, "corrupt_resend", 0, 1);
     if (aim == "first") partner_set(0, "corrupt_edf", 0, 1);
-    if (aim == "earlier_rule") force `TB_PLANT_SDF_EXPECTED = 1'b0;
+    if (aim == "earlier_rule") begin
+      force `TB_PLANT_SDF_EXPECTED = 1'b0;
+      force `TB_PLANT_NACK_AGAIN = 1'b0;
+    end
     double_kill(0, kill_key, 60);
-    if (aim == "earlier_rule") release `TB_PLANT_SDF_EXPECTED;
+    if (aim == "earlier_rule") begin
+      release `TB_PLANT_SDF_EXPECTED;
+      release `TB_PLANT_NACK_AGAIN;
+    end
     partner_set(0, "corrupt_resend", 0, 0);
     partner_set(0, "corrupt_edf", 0, 0);
     resend_in_corrupted(name, kill_key == "rx_kill", seq, crc_at, outstanding);

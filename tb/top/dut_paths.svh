@@ -43,6 +43,7 @@
 
 // planted fault of the double-fault negative case: the SDF numbered E no longer ends the NACK outstanding
 `define TB_PLANT_SDF_EXPECTED   dut.g_port[0].link.receive.sdf_expected
+`define TB_PLANT_NACK_AGAIN      dut.g_port[0].link.receive.nack_again
 
 // self-test streams, strobes and busy bits, and the word planted on port 2's way to its checker
 `define TB_XIN_GRANT_VC      dut.xin_grant_vc
