@@ -122,11 +122,12 @@ The image does not close yet (known issue 18).
 | Image checks judge the committed flow's image, crossings with the clock-tree allowance | settings in the stage hash and the summary, images made with other settings refused, 1 ns added to every skew and data figure (`tests/flow/pnr_stage.sh`, `tests/flow/crossings.sh`, which fail on the scripts of 8dcefa0) | met |
 | Image closes again on the same pins | committed flow (flip-flop gutter alone, static placer) on ad04aa2: seed 4 meets every clock but clk_core (74.49 MHz), with hold and crossings passing; seed 1 routed without rip-up at 70.58 MHz with clk_tx and two receive clocks missed; seeds 2 and 3 diverged in rip-up and were stopped (`runs/2026-12-25-repair-layout`). Every box set with a port region stalls in placement (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
-`.ci/run` passed on a clean clone of b692285 in 2,067 s with an empty HOME:
-20 unit suites, 20 planted faults caught and rows 22 and 23 as listed
-misses, `smoke` and `bc_smoke` at the top level. The machine was running
-eight top-level broadcast scenarios and a place-and-route run beside it
-(known issue 14). Later commits change documents and run records only.
+`.ci/run` passed on a clean clone of 20007c6 in 1,769 s with an empty HOME:
+20 unit suites (the flow suite with its stage and allowance cases among
+them), 20 planted faults caught and rows 22 and 23 as listed misses,
+`smoke` and `bc_smoke` at the top level. The machine was running a coverage
+run of eight scenarios side by side beside it (known issue 14). Later
+commits change documents and run records only.
 
 ### Version 1.0
 
@@ -348,9 +349,9 @@ Open: see the known issues.
     swap costs three), and generator 0's stream crosses the crossbar into
     checker 1 with one altered word reported; `neg_selftest_order` blinds
     the checkers and fails its 14 checks.
-14. `.ci/run` took 2,067 s on b692285 beside other runs, with `bc_smoke`
-    and the broadcast planted faults added; it was not timed on an idle
-    machine. Before broadcast it passed on a clean clone of 41a684b in 1,302 s with the
+14. `.ci/run` took 1,769 s on 20007c6 beside a coverage run (2,067 s on
+    b692285 beside other runs); it was not timed on an idle machine since
+    broadcast. Before broadcast it passed on a clean clone of 41a684b in 1,302 s with the
     machine otherwise idle, above the aim of 1,200 s (1,802 s on 2f0937d,
     before the unit suites and planted faults ran wider). The unit stage,
     bounded by link_tx_smoke (about 780 s), and the planted faults after it
