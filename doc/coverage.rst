@@ -101,6 +101,35 @@ continuous assignments.
 Results
 -------
 
+Version 2.0 was measured on the RTL of ad04aa2 with the testbench of
+20007c6 (run from 3b5dcec with that commit's two testbench changes in the
+copied tree), over every scenario of the top-level list but the 16 rate
+scenarios (``rate*`` and ``standard*``), 58 scenarios eight side by side,
+6,081 s wall. It covers 4,023 of 4,104 lines, **98.0%**. The rate scenarios
+were left out so that the run would end in time, so the figure over every
+scenario, which the release takes, was not measured for version 2.0. The
+uncovered lines by file:
+
+================================ ===========================================
+File                             Uncovered lines
+================================ ===========================================
+rtl/link/link_rx_vc.sv           185-187, 212-213
+rtl/ml/ml_deskew.sv              53-62, 64
+rtl/phy/lane_init.sv             111-112 (a training that times out), 135-136
+rtl/phy/lane_rx_fabric.sv        642, 644, 652-656, 736
+rtl/regs/event_trace.sv          62-76
+rtl/regs/regfile.sv              135-139, 142-144, 146 (the counter slot
+                                 function), 404-412 (a function), 599
+rtl/regs/spi_slave.sv            230-234, 244, 249-250
+rtl/selftest/selftest_port.sv    62-66, 154-156
+rtl/top/clock_reset.sv           242, 344
+rtl/top/port_control.sv          72
+================================ ===========================================
+
+Every other file is covered in full, the link layer's transmitter and
+receiver and the whole crossbar among them. The results of version 1.0
+follow.
+
 The release run of e09e391 (the same design, with the testbench that builds
 the partner-first double faults, seven scenarios side by side, 8,226 s wall)
 gave the same total, 3,593 of 3,670 lines; its per-file table was not

@@ -154,6 +154,7 @@ halves did.
 | `make pack` | `check_flow: PASS`, `pack cases: all expectations met` |
 | rule scenarios | `init_training`, `qos_reserved`, `register_decode`, `bc_reset_drops` pass with the testbench of 3b5dcec (230 to 281 s wall each) |
 | `register_sweep` | fails with the testbench of ad04aa2 (4 mismatches, the register map of version 1.0); passes with that of 3b5dcec, 17 checks (786 s wall) |
+| line coverage | `coverage: PASS total 98.0% (4023 of 4104 lines), threshold 90%`, over 58 scenarios (every scenario but the 16 rate scenarios) with the testbench of 20007c6, 6,081 s wall; a run over every scenario was started beside the top-level run and stopped, as it would not have ended in the session |
 
 ### Top-level scenarios
 
@@ -190,5 +191,6 @@ floor of 1.28.
 
 ## Not run
 
-Hold and crossings of seeds 2 and 3, which have no routed image. The
-release run (`make release` on a clean checkout) of version 2.0.
+Hold and crossings of seeds 2 and 3, which have no routed image. Line
+coverage over the rate scenarios. The release run (`make release` on a
+clean checkout) of version 2.0.
