@@ -133,6 +133,25 @@ of seed 4, in tiles:
 A region that keeps port 0's link layer in the upper half is what version 1.0
 used, and it is what no placer legalises at this fill.
 
+## Exploratory: seeds 5 to 8 of the committed flow
+
+The same netlist and settings with seeds 5 to 8, to see whether another
+seed converges as seed 4 does (`PNR_OUT` of their own, so they stand for no
+committed image). None did: each ran its 300 rip-up iterations with 0 to 27
+overused wires and 34 to 319 nets failing timing at the end, and was routed
+again without rip-up.
+
+| Seed | clk_core | clk_tx | clk_rx[0] / [1] / [2] |
+|---|---|---|---|
+| 5 | still routing without rip-up when the record was written (957 overused wires at iteration 214) | | |
+| 6 | 63.49 MHz | 146.71 | 161.97 / 126.84 / 166.94 |
+| 7 | 58.56 MHz | 161.79 | 157.48 / 153.73 / 144.61 |
+| 8 | 66.61 MHz | 148.04 | 160.88 / 157.83 / 148.88 |
+
+Routed without rip-up, the image misses clk_core by far and one or two of
+the 150 MHz clocks, so a seed closes only where timing-driven rip-up
+converges, as on seed 4.
+
 ## Exploratory: link layers in thirds of the die
 
 `PNR_REGIONS=thirds_ffgutter4` (`thirds_ffgutter4.patch` adds the set to
