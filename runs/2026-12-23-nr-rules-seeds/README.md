@@ -5,7 +5,7 @@ a marked NACK is never outstanding) adds one flip-flop input term to each
 link receiver. Synthesis of that RTL gives 45,506 LUT4, 6,437 CCU2C, 34,014
 flip-flops, 305 LUT RAM cells and 99 block RAMs (45,415 LUT4 and 6,441 CCU2C
 on ff52c63). `make seeds` ran seeds 1 to 4 side by side on a machine that
-also ran four helpers' simulations and the message model, with the flow of
+also ran four other simulations and the message model, with the flow of
 2186123 (half-die regions and the flip-flop gutter).
 
 | Seed | clk_core | clk_tx | clk_rx[0] | clk_rx[1] | clk_rx[2] | Hold and crossings | Result |
