@@ -148,21 +148,30 @@ further; the crossbar's box also overlapped all three port boxes
 Flow settings
 -------------
 
-Five environment variables of ``syn/pnr.sh`` decide the image. Each takes the
+Six environment variables of ``syn/pnr.sh`` decide the image. Each takes the
 committed flow's value in ``syn/pnr.sh`` when it is not set, and
 ``bash syn/pnr.sh --settings`` prints the values in force. Other values are
 for exploratory runs.
 
-=================== =====================================================
-Variable            Chooses
-=================== =====================================================
-``PNR_REGIONS``     the box set of ``syn/floorplan.py``
-``PNR_FLOORPLAN``   the region script run before placement, or none
-``PNR_PLACER``      the nextpnr placer
-``PNR_RIPUP_LIMIT`` the router iterations after which timing-driven rip-up
-                    is stopped and the seed is routed again without it
-``PNR_PACK_ONLY``   1 stops after packing
-=================== =====================================================
+===================== =======================================================
+Variable              Chooses
+===================== =======================================================
+``PNR_REGIONS``       the box set of ``syn/floorplan.py``
+``PNR_FLOORPLAN``     the region script run before placement, or none
+``PNR_PLACER``        the nextpnr placer
+``PNR_RIPUP_LIMIT``   the router iterations after which timing-driven rip-up
+                      is stopped and the seed is routed again without it
+``PNR_RIPUP_DIVERGE`` the overused wires above which, after router iteration
+                      40, timing-driven rip-up is taken as diverged and
+                      stopped, and the seed is routed again without it
+``PNR_PACK_ONLY``     1 stops after packing
+===================== =======================================================
+
+The committed limits are 300 iterations and 500 overused wires. On ad04aa2
+the seeds whose rip-up converged or ran its 300 iterations had at most 102
+overused wires after iteration 40, while the two that diverged passed 500
+between iterations 90 and 125 and rose beyond 5,000 at one to two minutes an
+iteration (``runs/2026-12-25-repair-layout``).
 
 ``make pnr`` and ``make pack`` run the script through the stage cache with
 every setting named on its command line, so the stage hash covers them

@@ -54,6 +54,8 @@ def main():
             lines.append(f"{cell:13s} {usage[cell]}")
     if (folder / "ripup_stopped").exists():
         lines.append("router: timing-driven rip-up stopped, routed again without it")
+        reason = (folder / "ripup_stopped").read_text().strip().removeprefix("pnr: ")
+        lines.append(f"router: {reason}")
     if fabric_eclk:
         failed.append("edge clock on fabric routing")
     lines.append("timing: " + ("met on every clock" if not failed else "not met: " + ", ".join(failed)))

@@ -5,14 +5,16 @@ seed=${1:-1}
 # Settings that decide the image, with the committed flow's values. For
 # exploratory runs, PNR_FLOORPLAN names another region script or none,
 # PNR_REGIONS picks another box set of syn/floorplan.py, PNR_PLACER another
-# placer and PNR_RIPUP_LIMIT another rip-up limit. "--settings" prints them,
+# placer, PNR_RIPUP_LIMIT another rip-up limit and PNR_RIPUP_DIVERGE another
+# bound on the overused wires of a diverging rip-up. "--settings" prints them,
 # for the stage hash and for the checks that refuse any other image.
 pack_only=${PNR_PACK_ONLY:-0}
 floorplan=${PNR_FLOORPLAN:-syn/floorplan.py}
 regions=${PNR_REGIONS:-ffgutter4}
 placer=${PNR_PLACER:-static}
 ripup_limit=${PNR_RIPUP_LIMIT:-300}
-settings="PNR_PACK_ONLY=$pack_only PNR_FLOORPLAN=$floorplan PNR_REGIONS=$regions PNR_PLACER=$placer PNR_RIPUP_LIMIT=$ripup_limit"
+ripup_diverge=${PNR_RIPUP_DIVERGE:-500}
+settings="PNR_PACK_ONLY=$pack_only PNR_FLOORPLAN=$floorplan PNR_REGIONS=$regions PNR_PLACER=$placer PNR_RIPUP_LIMIT=$ripup_limit PNR_RIPUP_DIVERGE=$ripup_diverge"
 if [ "$seed" = --settings ]; then
   echo "$settings"
   exit 0
@@ -41,7 +43,12 @@ fi
 # Timing-driven rip-up does not stop while timing fails, so a seed that
 # cannot meet timing never finishes. After PNR_RIPUP_LIMIT router iterations
 # the run is stopped and the seed routed again without rip-up, which gives
-# the same placement and a finished report.
+# the same placement and a finished report. A rip-up that diverges, with more
+# than PNR_RIPUP_DIVERGE overused wires after router iteration 40, is
+# stopped the same way: on ad04aa2 the seeds that converged or ran their 300
+# iterations with a handful of overused wires had at most 102 after
+# iteration 40, while the two that diverged rose past 5,000 at one to two
+# minutes an iteration, and would have taken hours more to reach the limit.
 options=(--85k --package CABGA554 --speed 8
   --json "$json"
   --lpf constraints/pins.lpf
@@ -69,9 +76,17 @@ while kill -0 "$router" 2> /dev/null; do
   sleep 10
   # the static placer prints iter= lines too; router lines also give wires=
   iterations=$(grep -cE ' iter=[0-9]+ wires=' "$out/nextpnr.log" 2> /dev/null || true)
+  overused=$(grep -oE ' iter=[0-9]+ wires=[0-9]+ overused=[0-9]+' "$out/nextpnr.log" 2> /dev/null | tail -1 |
+             sed -E 's/.*overused=//' || true)
   if [ "${iterations:-0}" -gt "$ripup_limit" ]; then
     kill "$router" 2> /dev/null || true
     echo "pnr: timing-driven rip-up stopped after $ripup_limit router iterations" | tee "$out/ripup_stopped"
+    break
+  elif [ "${iterations:-0}" -gt 40 ] && [ "${overused:-0}" -gt "$ripup_diverge" ]; then
+    kill "$router" 2> /dev/null || true
+    echo "pnr: timing-driven rip-up stopped, diverged: $overused overused wires at router iteration $iterations" |
+      tee "$out/ripup_stopped"
+    break
   fi
 done
 status=0

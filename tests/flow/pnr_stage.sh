@@ -64,7 +64,7 @@ fi
 
 # each setting that decides the image routes again, is recorded in the
 # summary, and is refused as no image of the committed flow
-for setting in PNR_REGIONS=$other_regions PNR_PLACER=heap PNR_RIPUP_LIMIT=20 PNR_FLOORPLAN=none; do
+for setting in PNR_REGIONS=$other_regions PNR_PLACER=heap PNR_RIPUP_LIMIT=20 PNR_RIPUP_DIVERGE=1000 PNR_FLOORPLAN=none; do
   name=${setting%%=*}
   expected=$(cd "$tree" && env "$setting" bash syn/pnr.sh --settings)
   if ! pnr "$name" "$setting" && ! grep -q "kept" "$work/$name.log" && recorded "$expected" &&

@@ -92,6 +92,23 @@ if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_FLOORPLAN=none PNR_RIPUP_LIMIT=20 RI
 else
   echo "MISS rip-up that ends was stopped or failed (see $work.ripup_ends.log)"; misses=$((misses + 1))
 fi
+# a rip-up whose overused wires rise again past PNR_RIPUP_DIVERGE is stopped
+# long before the iteration limit; the thousands of overused wires of the
+# first iterations, still there when the script first looks, do not stop it
+if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_FLOORPLAN=none PNR_RIPUP_LIMIT=100000 RIPUP_DIVERGES=60 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup_diverges.log" 2>&1 &&
+   grep -q "rip-up stopped, diverged: [0-9]* overused wires at router iteration" "$work.ripup_diverges.log" &&
+   grep -q "routed again without it" "$work.ripup_diverges.log" && grep -q "met on every clock" "$work.ripup_diverges.log" &&
+   ! pgrep -f "$tree/bin/nextpnr-ecp5" > /dev/null; then
+  echo "ok   diverging rip-up stopped and routed again"
+else
+  echo "MISS diverging rip-up not stopped and routed again (see $work.ripup_diverges.log)"; misses=$((misses + 1))
+fi
+if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_FLOORPLAN=none RIPUP_STEP=0.5 RIPUP_CONVERGES=30 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.ripup_early.log" 2>&1 &&
+   ! grep -q "rip-up stopped" "$work.ripup_early.log" && grep -q "met on every clock" "$work.ripup_early.log"; then
+  echo "ok   overused wires of the first router iterations do not stop rip-up"
+else
+  echo "MISS overused wires of the first router iterations stopped rip-up (see $work.ripup_early.log)"; misses=$((misses + 1))
+fi
 
 # the region script is run by default: a missing script fails, and so does a
 # run whose log holds none of the lines the script prints for its boxes
