@@ -14,7 +14,7 @@ all="smoke rate64 rate65 rate1024 standard rate64_vc1 rate65_vc1 rate1024_vc1 st
      bc_smoke bc_overtake bc_flood bc_legacy bc_host neg_broadcast
      rate64_bc rate65_bc rate1024_bc standard_bc rate64_vc1_bc rate65_vc1_bc rate1024_vc1_bc standard_vc1_bc
      bc_faults bc_stall bc_reset_pin bc_reset_core bc_reset_rx bc_reset_port bc_reset_lane neg_bc_faults
-     init_training qos_reserved register_decode bc_reset_drops"
+     init_training qos_reserved register_decode bc_reset_drops init_training_default qos_priority"
 
 # target misses of the README known issues, by scenario and check
 misses=${TB_MISSES:-$root/tests/known_misses_top.txt}

@@ -1335,6 +1335,7 @@ module tb_top;
 `include "broadcast.svh"
 `include "broadcast_faults.svh"
 `include "register_rules.svh"
+`include "rule_extras.svh"
 `else
   task automatic supervisor_dispatch(string name, inout bit known); endtask
   task automatic selftest_dispatch(string name, inout bit known); endtask
@@ -1346,13 +1347,14 @@ module tb_top;
   task automatic bc_dispatch(string name, inout bit known); endtask
   task automatic bc_faults_dispatch(string name, inout bit known); endtask
   task automatic register_rules_dispatch(string name, inout bit known); endtask
+  task automatic rule_extras_dispatch(string name, inout bit known); endtask
 `endif
 
   // Each scenario group runs from an initial block of its own. Verilator
   // inlines every task into the block that calls it, and one block holding
   // every group became a single C++ function of 18 MB that took the compiler
   // about 40 minutes.
-  localparam int GROUPS = 11;
+  localparam int GROUPS = 12;
   bit dispatch_start;
   bit dispatch_known [GROUPS];
   int dispatch_finished;
@@ -1368,6 +1370,7 @@ module tb_top;
   initial begin wait (dispatch_start); bc_dispatch(scenario, dispatch_known[8]); dispatch_finished++; end
   initial begin wait (dispatch_start); bc_faults_dispatch(scenario, dispatch_known[9]); dispatch_finished++; end
   initial begin wait (dispatch_start); register_rules_dispatch(scenario, dispatch_known[10]); dispatch_finished++; end
+  initial begin wait (dispatch_start); rule_extras_dispatch(scenario, dispatch_known[11]); dispatch_finished++; end
 
   initial begin
     int seed;
