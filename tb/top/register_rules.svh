@@ -6,7 +6,9 @@
 
   // A bad input named by +rules_fault makes checks fail, to show that they
   // can: qos_half_load and qos_unreserved (qos_reserved),
-  // decode_mapped_sample (register_decode).
+  // decode_mapped_sample (register_decode), init_late_partner
+  // (init_training_default), qos_half_load and qos_unprioritised
+  // (qos_priority).
   function automatic bit rules_fault(string name);
     string fault;
     return $value$plusargs("rules_fault=%s", fault) && fault == name;

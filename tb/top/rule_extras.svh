@@ -42,7 +42,7 @@
     int failed_before[2];
     int from;
     real start, reads_end, release_us, maps_us = -1, inits_us[2];
-    bit good, inits_long = 1;
+    bit good, inits_long = 1, late = rules_fault("init_late_partner");
     string text;
 
     start_up(3000, 33);
@@ -95,8 +95,9 @@
             $sformatf("%sEVENTS %03h, read %0.1f us into %0.1f us of INIT1 with INIT_TIMEOUT %0d cycles", text, events[8:0],
                       reads_end, now_us() - start, timeout));
 
-    // the partner moves on
-    for (int i = 0; i < 2; i++) partner_set(TRAINING_PORT, "hold_started", held[i] % 4, 0);
+    // the partner moves on, the second lane 3 us late under init_late_partner
+    partner_set(TRAINING_PORT, "hold_started", held[0] % 4, 0);
+    if (!late) partner_set(TRAINING_PORT, "hold_started", held[1] % 4, 0);
     release_us = now_us();
     for (int i = 0; i < 2; i++) begin
       inits_us[i] = release_us - lane_left_us[held[i]];
@@ -104,6 +105,10 @@
     end
     while (now_us() - release_us < 100 && maps_us < 0) begin
       run_us(0.05);
+      if (late && now_us() - release_us >= 3) begin
+        partner_set(TRAINING_PORT, "hold_started", held[1] % 4, 0);
+        late = 0;
+      end
       if (maps_whole(0) && maps_whole(1) && maps_whole(2)) maps_us = now_us() - release_us;
     end
     for (int i = 0; i < 2; i++) begin
@@ -156,10 +161,11 @@
   task automatic qos_priority();
     real words_before[6], words[6], payload_before, rate, window_us, share_min = 1e12, share_max = 0, total = 0;
     real offered, floor_words;
+    int level = rules_fault("qos_unprioritised") ? 0 : PRIORITY_LEVEL;
     string text = "";
 
     start_up(3000, 33);
-    spi_write(port_register(QOS_PORT, 'h01), rules_fault("qos_unprioritised") ? 0 : PRIORITY_LEVEL << (2 * PRIORITY_VC));
+    spi_write(port_register(QOS_PORT, 'h01), level << (2 * PRIORITY_VC));
     spi_write(port_register(QOS_PORT, 'h02), 0);
     spi_write(port_register(QOS_PORT, 'h03), 0);
     for (int port = 0; port < 2; port++) begin
@@ -196,7 +202,7 @@
     verdict("qos_priority_line", rate >= QOS_LINE_GBPS, $sformatf("%0.3f Gb/s out of port %0d over %0.2f us", rate, QOS_PORT, window_us));
     verdict("qos_priority_offered", words[PRIORITY_VC] >= floor_words,
             $sformatf("VC %0d at priority %0d: %0.0f data words against %0.1f packets offered (%0.0f words), at least %0.0f; %s",
-                      PRIORITY_VC, PRIORITY_LEVEL, words[PRIORITY_VC], offered, offered * PACKET_WORDS, floor_words, text));
+                      PRIORITY_VC, level, words[PRIORITY_VC], offered, offered * PACKET_WORDS, floor_words, text));
     verdict("qos_priority_shares", share_max - share_min <= 2 * QOS_FRAME_WORDS,
             $sformatf("the five VCs at priority 0 %0.0f to %0.0f data words, spread %0.0f against %0d; %s", share_min, share_max,
                       share_max - share_min, 2 * QOS_FRAME_WORDS, text));
