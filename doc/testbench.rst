@@ -1070,28 +1070,34 @@ Code Planted fault                               Checks that must fail
 Register and queue rules
 ------------------------
 
-Four scenarios check one rule each of the specification and the interface
-reference, at the pins and registers. Each loads tap 33 into every lane's
+Six scenarios check the rules of the specification and the interface
+reference at the pins and registers. Each loads tap 33 into every lane's
 settings before the lanes start, as the short form of ``bc_smoke`` does, so
 that no lane trains and the links are up at about 450 us.
 
-=================== ================================================================
-Scenario            What it does
-=================== ================================================================
-init_training       INIT_TIMEOUT set to 200 cycles (2.7 us), light permutation load;
-                    the partner lanes of lanes 6 and 8 leave ACTIVE and stay in
-                    STARTED sending INIT1 (``hold_started``) for 45 us and the
-                    reads that follow, then go on to ACTIVE
-qos_reserved        ports 0 and 1 send 64-byte packets at full rate to port 2, port 0
-                    on VCs 0 to 2 and port 1 on VCs 3 to 5, each output VC fed by an
-                    input VC of its own; VC_PRIORITY 0 and VC_RESERVED_LOW giving
-                    255 words to VC 3, then to VC 1
-register_decode     SCRATCH and its images at 0x20 steps, then one unmapped address
-                    in each other region, over SPI; then a sweep of the unmapped
-                    addresses on the register bus
-bc_reset_drops      messages held in port 2's transmit BC queue at its port reset,
-                    then messages held in port 1's receive BC queue at its port reset
-=================== ================================================================
+===================== ================================================================
+Scenario              What it does
+===================== ================================================================
+init_training         INIT_TIMEOUT set to 200 cycles (2.7 us), light permutation load;
+                      the partner lanes of lanes 6 and 8 leave ACTIVE and stay in
+                      STARTED sending INIT1 (``hold_started``) for 45 us and the
+                      reads that follow, then go on to ACTIVE
+qos_reserved          ports 0 and 1 send 64-byte packets at full rate to port 2, port 0
+                      on VCs 0 to 2 and port 1 on VCs 3 to 5, each output VC fed by an
+                      input VC of its own; VC_PRIORITY 0 and VC_RESERVED_LOW giving
+                      255 words to VC 3, then to VC 1
+register_decode       SCRATCH and its images at 0x20 steps, then one unmapped address
+                      in each other region, over SPI; then a sweep of the unmapped
+                      addresses on the register bus
+bc_reset_drops        messages held in port 2's transmit BC queue at its port reset,
+                      then messages held in port 1's receive BC queue at its port reset
+init_training_default INIT_TIMEOUT at its reset value (7,500 cycles, 100 us), light
+                      permutation load; the partner lanes of lanes 4 and 7 (port 1)
+                      stay in STARTED sending INIT1 for 560 us, then go on to ACTIVE
+qos_priority          port 0 sends 64-byte packets to port 2 on VC 2 alone at 0.4 Gb/s,
+                      port 1 on VCs 0, 1, 3, 4 and 5 at full rate; VC_PRIORITY 1 for
+                      VC 2 and 0 for the others, no reservation
+===================== ================================================================
 
 Lane init
 ~~~~~~~~~
@@ -1121,6 +1127,43 @@ hold, so that only the entries of the window are read over SPI. The preload
 leaves every protected copy invalid, and an invalid copy is never loaded or
 counted, so the held lanes have theirs written from LANE_SETTINGS first. A
 reload would otherwise not show.
+
+``init_training_default`` holds the partner lanes longer than the longest
+training that the specification allows (0.55 ms), at the default init
+timeout of 100 us, so the hold spans five timeouts. The register reads of
+``init_training_default_held`` start 410 us into the hold and must end
+before 560 us, when the partner goes on. The testbench timestamps each lane's
+ACTIVE output in clk_core.
+
+The return bound follows from the lane init handshake. The partner leaves
+STARTED while it already receives INIT2, so it reaches CONNECTED within two
+words (0.13 us). One pass from lane init to lane init is 0.45 us (steps 1 and
+2 of the specification's Lane loss and resume budget), after which the
+router's lane is in CONNECTED and sends the 8 INIT3 words that ACTIVE needs
+(0.53 us), while the partner's INIT3 words already arrive. That is 1.11 us,
+checked against 1.2 us. The maps of both ends then switch with a change round
+(steps 3 and 4, 1.0 us), which may first wait 12 rows (0.8 us) behind the
+previous round, so every map must be whole within 3.0 us. In the run of the
+repaired design the lanes were ACTIVE 0.85 us and the maps whole 1.35 us
+after the partner went on.
+
+============================= ==========================================================
+Check                         Passes when
+============================= ==========================================================
+init_training_default_held    INIT_TIMEOUT reads 7,500, and for each held lane the checks
+                              of init_training_held hold, with the reads finished
+                              before the partner goes on
+init_training_default_return  each held lane received INIT1 for at least 550 us after
+                              leaving ACTIVE and is ACTIVE within 1.2 us of the partner
+                              going on, with REINIT_COUNT one higher, RELOAD_COUNT
+                              unchanged, LANE_STATUS bits 5:4 zero, trace codes 0x01 0x02
+                              and no failed attempt; the transmit and receive maps of
+                              both ends of every port whole within 3.0 us; EVENTS bit 1
+                              clear
+============================= ==========================================================
+
+Both scenarios end with the drain checks of their load (``_reset_guard``,
+``_lane_queues`` and ``_scoreboard``).
 
 QoS
 ~~~
@@ -1152,6 +1195,30 @@ allowed is about a quarter of a share. Reservations on VC 3 and on VC 1 are
 checked (``qos_reserved_vc3_*`` and ``qos_reserved_vc1_*``), so that a
 rotation that restarts after the reserved VC starves VCs 0 to 2 in one case
 and VCs 0 and 5 in the other.
+
+In ``qos_priority`` VC 2 outranks the others and is picked whenever it has a
+frame, about once a frame of the others at 0.4 Gb/s, because each of its
+frames carries one packet. A rotation restarted by those picks would favour
+VC 3 and starve VCs 0 and 1. The five VCs at priority 0 come from one input
+and are offered about 1.3 times their share, and the window opens after
+250 us of load, once their TX VC buffers are full.
+
+VC 2's packets (17 data words) leave the partner every 1.28 us, so a window
+of 81.92 us is offered 64. Their latency varies by at most one frame of
+another VC on the line (1.15 us) and one packet from the crossbar's other
+input (0.23 us), which is less than one packet spacing, so with one packet of
+quantisation at each edge at least 62 packets (1,054 words) are committed in
+the window. In the run of the repaired design VC 2 had the 1,088 words
+offered and each of the other five 704.
+
+==================== ===============================================================
+Check                Passes when
+==================== ===============================================================
+qos_priority_line    the payload out of port 2 reaches 1.6 Gb/s
+qos_priority_offered VC 2 has at least 1,054 data words in the window
+qos_priority_shares  the five VCs at priority 0 lie within two frames (128 words) of
+                     each other, as in ``_shares`` above
+==================== ===============================================================
 
 Register decode
 ~~~~~~~~~~~~~~~
@@ -1219,20 +1286,26 @@ Bad inputs
 
 The checks ``_line``, ``_reserved`` and ``register_decode_regions`` also
 passed on the design before the repairs of lane init, the round robin, the
-register decode and the dropped-message count, so each was seen to fail on a
-bad input named by ``+rules_fault``, which no run of the run script uses.
-Every other check named in the tables above failed on that design.
+register decode and the dropped-message count, and so did
+``qos_priority_offered`` and the time bounds of
+``init_training_default_return``, whose other conditions failed there. Each
+was seen to fail on a bad input named by ``+rules_fault``, which no run of
+the run script uses. Every other check named in the tables above failed on
+that design.
 
-==================== =============== ========================================= ==============================
-``+rules_fault``     Scenario        Bad input                                 Checks that failed
-==================== =============== ========================================= ==============================
-qos_half_load        qos_reserved    ports 0 and 1 at 0.6 Gb/s each            ``_line`` and ``_reserved`` of
-                                                                               both cases
-qos_unreserved       qos_reserved    no reservation written                    ``_reserved`` of both cases
-decode_mapped_sample register_decode VC_PRIORITY of port 0 (0x101) taken as    register_decode_regions
-                                     the sample of the port region
-==================== =============== ========================================= ==============================
-
+==================== ===================== ===================================== ==============================
+``+rules_fault``     Scenario              Bad input                             Checks that failed
+==================== ===================== ===================================== ==============================
+qos_half_load        qos_reserved          ports 0 and 1 at 0.6 Gb/s each        ``_line`` and ``_reserved`` of
+                                                                                 both cases
+qos_unreserved       qos_reserved          no reservation written                ``_reserved`` of both cases
+decode_mapped_sample register_decode       VC_PRIORITY of port 0 (0x101) taken   register_decode_regions
+                                           as the sample of the port region
+init_late_partner    init_training_default the partner lane of lane 7 goes on    init_training_default_return
+                                           3 us after that of lane 4
+qos_half_load        qos_priority          port 1 at 0.6 Gb/s                    qos_priority_line
+qos_unprioritised    qos_priority          VC_PRIORITY 0 for VC 2                qos_priority_offered
+==================== ===================== ===================================== ==============================
 
 Departures from the specification
 ---------------------------------
