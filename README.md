@@ -116,7 +116,8 @@ The image does not close yet (known issue 18).
 | Each reset in mid-broadcast, host send and last message, counters and trace | `bc_reset_<kind>`, `bc_host` pass | met |
 | NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench checks it too (known issue 4) |
 | Training on the eye the budget needs | 10 taps, 9 fail and 10 pass in the phy bench | met |
-| Init timeout stands still while INIT1 arrives (specification, Lane init) | `init_training`: no failed attempt in 184 us of INIT1 at INIT_TIMEOUT 200, every lane ACTIVE 2.0 us after the partner goes on; 73 failed attempts and a reload on 8dcefa0 | met |
+| Init timeout stands still while INIT1 arrives (specification, Lane init) | `init_training`: no failed attempt in 184 us of INIT1 at INIT_TIMEOUT 200, every lane ACTIVE 2.0 us after the partner goes on; 73 failed attempts and a reload on 8dcefa0. `init_training_default`: no failed attempt in 560 us of INIT1 at the default of 100 us, lanes ACTIVE 0.85 us (bound 1.2) and maps whole 1.35 us (bound 3.0) after the partner goes on; 6 failed attempts and a reload on 8dcefa0 | met |
+| QoS: a pick for a higher priority leaves the rotation of the others alone (specification, QoS) | `qos_priority`: VC 2 at priority 1 gets the 1,088 words offered (floor 1,054), the five VCs at priority 0 704 words each (spread 0, allowed 128); spread 1,853 on 8dcefa0, with VCs 0 and 1 at 0 | met |
 | QoS: reservation first, then round-robin (specification, QoS) | `qos_reserved`: the reserved VC 2,440 and 2,304 words (floor 1,211), the five others 448 to 512 words each (spread 64, allowed 128); spread 512 on 8dcefa0 | met |
 | Unmapped addresses read zero and ignore writes (interface reference, Register map) | `register_decode`: none of 1,913 unmapped addresses reads nonzero and no mapped register changes; 112 and 117 on 8dcefa0 | met |
 | Messages dropped at a port reset are counted (interface reference, Concurrent requests) | `bc_reset_drops`: BC_DROPPED +4 and +8, the copies each port missed; +2 and +2 on 8dcefa0 | met |
@@ -417,9 +418,10 @@ Open: see the known issues.
     register (seed 1). No seed of the whole image had a link transmitter
     path as its worst (`runs/2026-12-25-repair-layout`).
 20. What the rule scenarios of the four repairs leave out
-    (`runs/2026-12-25-rule-scenarios`): the lane rule is shown in CONNECTING
-    only and with INIT_TIMEOUT 200 only; no VC has a priority above 0, so
-    picks for a higher priority are not exercised; a message dropped from
+    (`runs/2026-12-25-rule-scenarios`, `runs/2026-12-25-rule-extras`): the
+    lane rule is shown in CONNECTING only, at INIT_TIMEOUT 200 and at the
+    default with 560 us of INIT1; picks for a higher priority are shown with
+    one VC at priority 1 and no reservation only; a message dropped from
     the crossbar's edge register at a port reset is not shown; and the
     scenarios start from preloaded capture taps. The register sweep covers
     every unmapped address below 0x800 on the register bus inside the core
