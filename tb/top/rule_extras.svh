@@ -1,15 +1,8 @@
   // Lane init at the default INIT_TIMEOUT against a partner that trains for
   // longer than the specification allows it, 0.55 ms. Lanes 0 and 3 of port 1
   // are held in STARTED sending INIT1 for 0.56 ms, some five init timeouts.
-  //
-  // Return bound. The partner leaves STARTED while it already receives INIT2,
-  // so it is in CONNECTED two words (0.13 us) after it goes on. One pass from
-  // lane init to lane init is 0.45 us (steps 1 and 2 of Lane loss and resume),
-  // after which the router's lane is in CONNECTED and sends the 8 INIT3 that
-  // ACTIVE needs (0.53 us) while the partner's INIT3 already arrive. That is
-  // 1.11 us. The maps of both ends then switch with a change round (steps 3
-  // and 4, 1.0 us), which may first wait 12 rows (0.8 us) behind the last
-  // round, so every map is whole again within 2.91 us.
+  // The return bounds come from the lane init handshake and a change round,
+  // as derived in the testbench reference.
   localparam int  INIT_TIMEOUT_DEFAULT_CYCLES = 7500;
   localparam real INIT_TRAINING_US            = 560;
   localparam real INIT_TRAINING_SPEC_US       = 550;
@@ -142,15 +135,10 @@
   // QoS with one VC of a higher VC_PRIORITY. Port 0 sends 64-byte packets on
   // VC 2 alone at 0.4 Gb/s and port 1 on VCs 0, 1, 3, 4 and 5 at full rate,
   // all to port 2, with no reservation. VC 2 is picked whenever it has a
-  // frame, and the five others share what is left in a rotation of their
-  // own. A pointer moved by the picks of VC 2 would restart the rotation at
-  // VC 3 after each of them, about once a frame at this load.
-  //
-  // Bound of VC 2. Its packets (17 data words each) leave the partner every
-  // 1.28 us, so a window of 81.92 us is offered 64. Their latency varies by
-  // at most a frame of another VC on the line (1.15 us) and one packet of the
-  // crossbar's other input (0.23 us), less than 1.28 us, so with the packet
-  // quantisation at each edge at least 62 are committed in the window.
+  // frame, about once a frame at this load, and a pointer moved by those
+  // picks would restart the rotation of the others at VC 3 each time. VC 2
+  // may fall short of its offered packets by two in a window, one for its
+  // latency spread and one for the count at the edges.
   localparam int  PRIORITY_VC          = 2;
   localparam int  PRIORITY_LEVEL       = 1;
   localparam real PRIORITY_GBPS        = 0.4;
