@@ -171,7 +171,9 @@ The committed limits are 300 iterations and 500 overused wires. On ad04aa2
 the seeds whose rip-up converged or ran its 300 iterations had at most 102
 overused wires after iteration 40, while the two that diverged passed 500
 between iterations 90 and 125 and rose beyond 5,000 at one to two minutes an
-iteration (``runs/2026-12-25-repair-layout``).
+iteration (``runs/2026-12-25-repair-layout``). Routing without rip-up
+diverges on some of the same placements, so the bound stops it too, and the
+seed then has no routed image and fails.
 
 ``make pnr`` and ``make pack`` run the script through the stage cache with
 every setting named on its command line, so the stage hash covers them

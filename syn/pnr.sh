@@ -27,7 +27,7 @@ json=${PNR_JSON:-build/synth/router.json}
 mkdir -p "$out"
 rm -f "$out/stamp" "$out/ok" "$out/settings.txt" "$out/summary.txt" "$out/placement.png" "$out/nextpnr.out" \
   "$out/router.config" "$out/router.bit" "$out/packed.json" "$out/routed.json" "$out/report.json" \
-  "$out/nextpnr.log" "$out/nextpnr.ripup.log" "$out/ripup_stopped"
+  "$out/nextpnr.log" "$out/nextpnr.ripup.log" "$out/ripup_stopped" "$out/route_diverged"
 echo "$settings" > "$out/settings.txt"
 
 # PNR_PACK_ONLY=1 stops after packing. nextpnr aborts when asked for a
@@ -49,6 +49,8 @@ fi
 # iterations with a handful of overused wires had at most 102 after
 # iteration 40, while the two that diverged rose past 5,000 at one to two
 # minutes an iteration, and would have taken hours more to reach the limit.
+# Routing without rip-up can diverge on the same placements. It is stopped by
+# the same bound, and the seed then has no routed image and fails.
 options=(--85k --package CABGA554 --speed 8
   --json "$json"
   --lpf constraints/pins.lpf
@@ -70,31 +72,45 @@ if [ "$pack_only" != 1 ] && [ "$floorplan" != none ]; then
   options+=(--pre-place "$floorplan")
 fi
 
+# watch ROUTER LIMIT FILE: stops the router after LIMIT iterations, or once
+# it diverges, and says why in FILE
+watch() {
+  local router=$1 limit=$2 file=$3 what=$4 iterations overused
+  while kill -0 "$router" 2> /dev/null; do
+    sleep 10
+    # the static placer prints iter= lines too; router lines also give wires=
+    iterations=$(grep -cE ' iter=[0-9]+ wires=' "$out/nextpnr.log" 2> /dev/null || true)
+    overused=$(grep -oE ' iter=[0-9]+ wires=[0-9]+ overused=[0-9]+' "$out/nextpnr.log" 2> /dev/null | tail -1 |
+               sed -E 's/.*overused=//' || true)
+    if [ "${iterations:-0}" -gt "$limit" ]; then
+      kill "$router" 2> /dev/null || true
+      echo "pnr: timing-driven rip-up stopped after $limit router iterations" | tee "$out/$file"
+      return
+    elif [ "${iterations:-0}" -gt 40 ] && [ "${overused:-0}" -gt "$ripup_diverge" ]; then
+      kill "$router" 2> /dev/null || true
+      echo "pnr: $what stopped, diverged: $overused overused wires at router iteration $iterations" | tee "$out/$file"
+      return
+    fi
+  done
+}
+
 nextpnr-ecp5 "${options[@]}" --tmg-ripup > "$out/nextpnr.out" 2>&1 &
 router=$!
-while kill -0 "$router" 2> /dev/null; do
-  sleep 10
-  # the static placer prints iter= lines too; router lines also give wires=
-  iterations=$(grep -cE ' iter=[0-9]+ wires=' "$out/nextpnr.log" 2> /dev/null || true)
-  overused=$(grep -oE ' iter=[0-9]+ wires=[0-9]+ overused=[0-9]+' "$out/nextpnr.log" 2> /dev/null | tail -1 |
-             sed -E 's/.*overused=//' || true)
-  if [ "${iterations:-0}" -gt "$ripup_limit" ]; then
-    kill "$router" 2> /dev/null || true
-    echo "pnr: timing-driven rip-up stopped after $ripup_limit router iterations" | tee "$out/ripup_stopped"
-    break
-  elif [ "${iterations:-0}" -gt 40 ] && [ "${overused:-0}" -gt "$ripup_diverge" ]; then
-    kill "$router" 2> /dev/null || true
-    echo "pnr: timing-driven rip-up stopped, diverged: $overused overused wires at router iteration $iterations" |
-      tee "$out/ripup_stopped"
-    break
-  fi
-done
+watch "$router" "$ripup_limit" ripup_stopped "timing-driven rip-up"
 status=0
 wait "$router" || status=$?
 if [ -f "$out/ripup_stopped" ]; then
   status=0
   mv "$out/nextpnr.log" "$out/nextpnr.ripup.log"
-  nextpnr-ecp5 "${options[@]}" > "$out/nextpnr.out" 2>&1 || status=$?
+  nextpnr-ecp5 "${options[@]}" > "$out/nextpnr.out" 2>&1 &
+  router=$!
+  watch "$router" 1000000 route_diverged "routing without rip-up"
+  wait "$router" || status=$?
+  if [ -f "$out/route_diverged" ]; then
+    cat "$out/nextpnr.out"
+    echo "pnr: no routed image"
+    exit 1
+  fi
 fi
 cat "$out/nextpnr.out"
 

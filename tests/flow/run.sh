@@ -109,6 +109,16 @@ if ( cd "$tree" && PATH=$tree/bin:$PATH PNR_FLOORPLAN=none RIPUP_STEP=0.5 RIPUP_
 else
   echo "MISS overused wires of the first router iterations stopped rip-up (see $work.ripup_early.log)"; misses=$((misses + 1))
 fi
+# routing without rip-up that diverges too is stopped, and the seed fails
+if ! ( cd "$tree" && PATH=$tree/bin:$PATH PNR_FLOORPLAN=none PNR_RIPUP_LIMIT=20 ROUTE_DIVERGES=60 PNR_OUT=out timeout 120 bash syn/pnr.sh 1 ) > "$work.route_diverges.log" 2>&1 &&
+   grep -q "rip-up stopped after 20 router iterations" "$work.route_diverges.log" &&
+   grep -q "routing without rip-up stopped, diverged: [0-9]* overused wires at router iteration" "$work.route_diverges.log" &&
+   grep -q "no routed image" "$work.route_diverges.log" && [ ! -e "$tree/out/summary.txt" ] &&
+   ! pgrep -f "$tree/bin/nextpnr-ecp5" > /dev/null; then
+  echo "ok   diverging route without rip-up stopped and failed"
+else
+  echo "MISS diverging route without rip-up not stopped and failed (see $work.route_diverges.log)"; misses=$((misses + 1))
+fi
 
 # the region script is run by default: a missing script fails, and so does a
 # run whose log holds none of the lines the script prints for its boxes
