@@ -592,7 +592,8 @@ recorded in ``runs/2026-12-24-bc-toplevel``.
        word) and the retry timer on every word of a first-time BC frame, 228
        frames withdrawn and each message sent again next; map switches land
        on the BC word and both data words but never on the EDF (a listed
-       miss)
+       miss), which the switch's own NACK rules out (unit proof
+       ``link_switch_proof``)
    * - BR-2
      - Per-output round-robin with whole-message transfers deadlocks: with
        the pointers at output 0 on input 1, output 1 on input 2 and output 2

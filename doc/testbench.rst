@@ -368,17 +368,22 @@ neg_bc_faults                       the 12 planted checks      pass
 =================================== ========================== =========
 
 None of the 100 map switches taken inside first-time BC frames over the
-2,000 us sweep fell in the cycle in which the frame's EDF was selected. The
-receive switch probably comes with the router's own report and change
-rounds, during which the transmit pipeline does not advance, in which case
-that cycle cannot be reached from the pins. This has not been shown, and the
-EDF case of a map switch stays covered only below the top level, by the
-transmit pipeline model with a request in every cycle of a BC frame. The lane losses on the link into
-the router stayed below the fault-free bound, because partner 0 holds its
-messages while its own map changes and a message enters the router only when
-its EDF leaves the pins. The lost BC FCT waits for the BC turn of the FCT
-refresh from wherever that turn stands, so its figure varied from 2.5 to
-29.5 us between runs.
+2,000 us sweep fell in the cycle in which the frame's EDF was selected, and
+none can. The receiver requests NACK(E) in the same cycle as the resend of a
+switch, and the select stage takes a NACK request ahead of every frame word.
+A switch that finds the EDF due is therefore counted at the second data
+word, and its frame ends with an EDF_ABORT after the NACK, which
+``bc_faults_br1_withdraw`` checks. The unit proof ``link_switch_proof``
+shows this on the link layer with every input free
+(``runs/2026-12-25-br1-switch``). ``bc_faults_br1_switch`` keeps its
+expectation and stays a listed miss. The EDF case of a request is reached
+at the top level by NACKs and the retry timer only.
+
+The lane losses on the link into the router stayed below the fault-free
+bound, because partner 0 holds its messages while its own map changes and a
+message enters the router only when its EDF leaves the pins. The lost BC
+FCT waits for the BC turn of the FCT refresh from wherever that turn stands,
+so its figure varied from 2.5 to 29.5 us between runs.
 
 Self-test
 ~~~~~~~~~

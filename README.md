@@ -108,7 +108,7 @@ The image does not close yet (known issue 18).
 | Models gain BC frames, the whole-frame withdrawal and BC credits before the RTL | 15 new runs as expected (`runs/2026-12-24-bc-model`) | met |
 | Out of context at 100 MHz | link layer 103.12 and 100.57 MHz (seeds 1 and 2, ad04aa2; 119.10 and 110.89 on 30cf0ac), register file 118.6 MHz (seed 1, ad04aa2), link receive half 128.88 MHz, crossbar 123.27 and 119.26 MHz | met, the link layer by little (known issue 19) |
 | Whole design | 47,863 LUT4, 6,655 CCU2C, 36,565 flip-flops, 419 LUT RAMs, 99 block RAMs, no DSP block (ad04aa2) | LUTs above the estimate (known issue 6) |
-| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and eac59a1; every top-level scenario again on ad04aa2, `runs/2026-12-25-repair-layout`): all pass but the map switch in the cycle of a BC frame's EDF, which no run hit | one listed miss (known issue 18) |
+| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and eac59a1; every top-level scenario again on ad04aa2, `runs/2026-12-25-repair-layout`): all pass but the map switch in the cycle of a BC frame's EDF, which the link layer cannot produce (`runs/2026-12-25-br1-switch`) | one listed miss (known issue 18) |
 | Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450) on eac59a1 and ad04aa2 (2,349 on 99ad9d7); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 (ad04aa2) | as version 1.0 (known issue 3) |
 | Line coverage of the RTL, at least 90% | 98.0% (4,023 of 4,104 lines) on ad04aa2 over every scenario but the 16 rate scenarios (`doc/coverage.rst`); the full list was not run | met on the subset |
@@ -400,12 +400,16 @@ Open: see the known issues.
     leaf per unit (eac59a1), the event trace pop registered and the gutter
     alone (ad04aa2). The release run of version 2.0 is open. The broadcast
     scenarios pass, `bc_faults` as listed: it never lands a map switch in
-    the cycle of a BC frame's EDF (cause not found). The lane-loss case
-    into the router never delays a message past the fault-free bound; the
-    lost-FCT figure depends on where the refresh stands (2.5 to 29.5 us);
-    corruption on the link out of the router, the lost FCT on three lanes
-    and host messages under faults are not built; `bc_flood_rate` was never
-    seen to fail. The crossbar's own self-check (`tests/unit/xbar_bc_self`)
+    the cycle of a BC frame's EDF. That cycle cannot occur. The receiver
+    requests NACK(E) with every switch and the transmitter selects the NACK
+    ahead of the EDF, so the frame is withdrawn instead. A proof on the link
+    layer (`tests/unit/link_switch_proof`, run by hand, not in CI) shows it
+    (`runs/2026-12-25-br1-switch`). The check keeps its expectation until
+    it is restated. The lane-loss case into the router never delays a
+    message past the fault-free bound; the lost-FCT figure depends on
+    where the refresh stands (2.5 to 29.5 us); corruption on the link out
+    of the router, the lost FCT on three lanes and host messages under
+    faults are not built; `bc_flood_rate` was never seen to fail. The crossbar's own self-check (`tests/unit/xbar_bc_self`)
     is not in the suite list. `register_sweep` expected the register map
     of version 1.0 until 3b5dcec and failed on every design with broadcast.
 19. The link layer alone meets 100 MHz by little since each pick key of the
