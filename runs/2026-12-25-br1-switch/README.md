@@ -95,11 +95,34 @@ with its expectation unchanged. The case it looks for at the EDF is covered
 by `bc_faults_br1_withdraw`, since every switch request with the EDF due
 (23 in the trace run) must and did end its frame with an EDF_ABORT.
 
+## Restated check, tried and not committed
+
+Restated, the check would ask for map-switch requests with each of the first
+data word, the second data word and the EDF due (positions 1 to 3 of the
+monitor), and for none in the EDF's cycle. A copy of the testbench of
+8ad46e8 with that rule, outside the repository, ran `bc_faults` once, seed 1:
+
+| Run | `bc_faults_br1_switch` | Scenario |
+|---|---|---|
+| restated rule | pass, 5, 1, 2, 0 (the sweep ends after one round) | pass, 31 checks, 424 s wall |
+| restated rule, `+switch_edf_plant` (every request with the EDF due also counted in the EDF's cycle) | fail, 53, 31, 38, 38 | fail, that check alone, 692 s wall |
+
+The planted run kept the full 2,000 us sweep, and its other figures (NACKs
+40, 64, 58, 28, retry timer 1, 2, 1, 2, switches 53, 31, 38 before the
+plant's copies, 288 frames withdrawn) equal those of the rerun on eac59a1
+in `runs/2026-12-24-bc-toplevel`, so the committed check still
+sees what it saw there. Ending the sweep at the first hit of each word leaves
+a thin sample, so the restated check would also want a minimum count or the
+whole sweep.
+
 ## What is not shown
 
-- The full `bc_faults` scenario was not run again. Its figures are those of
-  `runs/2026-12-24-bc-toplevel` and `runs/2026-12-25-repair-layout`.
+- The committed `bc_faults` was not run again as it stands. Its figures are
+  those of `runs/2026-12-24-bc-toplevel` and
+  `runs/2026-12-25-repair-layout`, and the planted run above reproduces
+  the request figures of the rerun on eac59a1.
 - The proof covers the link layer alone, with the RAMs' read data free. It
   says nothing about the multi-lane layer beyond allowing it every
   behaviour at the link layer's ports.
-- The restated check is not built.
+- The restated check is not committed, and `neg_bc_faults` was not run
+  with it.
