@@ -95,7 +95,7 @@ coverage:
 
 # whole design
 synth:
-	scripts/stage.sh $(BUILD)/synth $(RTL) syn/synth.sh -- \
+	STAGE_TOOLS=yosys scripts/stage.sh $(BUILD)/synth $(RTL) syn/synth.sh -- \
 		bash syn/synth.sh $(BUILD)/synth $(RTL)
 	python3 scripts/synth_report.py $(BUILD)/synth/stat.txt
 
@@ -104,18 +104,19 @@ synth:
 pack: synth
 	python3 scripts/check_flow.py --synth $(BUILD)/synth
 	settings=$$(bash syn/pnr.sh --settings) && \
-	scripts/stage.sh $(BUILD)/pack $(BUILD)/synth/router.json $(LPF) syn/pnr.sh -- \
+	STAGE_TOOLS="nextpnr-ecp5 ecppack" scripts/stage.sh $(BUILD)/pack $(BUILD)/synth/router.json $(LPF) syn/pnr.sh -- \
 		env $$settings PNR_PACK_ONLY=1 PNR_OUT=$(BUILD)/pack PNR_JSON=$(BUILD)/synth/router.json bash syn/pnr.sh $(SEED)
 	python3 scripts/check_flow.py --pack $(BUILD)/pack --seed $(SEED)
 	BUILD=$(BUILD) bash tests/flow/pack_cases.sh
 
 # The settings that decide the image come from the environment, so each is
-# named on the stage's command line, which its hash covers. An image made with
+# named on the stage's command line, which its hash covers, as it covers the
+# tool versions. An image made with
 # other settings than the committed flow's is refused, and with it every
 # target that judges the image.
 pnr: synth
 	settings=$$(bash syn/pnr.sh --settings) && \
-	scripts/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/router.json $(LPF) syn/pnr.sh syn/floorplan.py \
+	STAGE_TOOLS="nextpnr-ecp5 ecppack" scripts/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/router.json $(LPF) syn/pnr.sh syn/floorplan.py \
 		$(filter-out none,$(PNR_FLOORPLAN)) -- \
 		env $$settings PNR_OUT=$(BUILD)/pnr/seed$(SEED) PNR_JSON=$(BUILD)/synth/router.json bash syn/pnr.sh $(SEED)
 	python3 scripts/pnr_settings.py $(BUILD)/pnr/seed$(SEED)

@@ -177,7 +177,8 @@ seed then has no routed image and fails.
 
 ``make pnr`` and ``make pack`` run the script through the stage cache with
 every setting named on its command line, so the stage hash covers them
-together with the netlist, the pins and ``syn/pnr.sh``, and for ``make pnr``
+together with the netlist, the pins, ``syn/pnr.sh`` and the versions of
+nextpnr-ecp5 and ecppack, and for ``make pnr``
 also ``syn/floorplan.py`` and a region script named in ``PNR_FLOORPLAN``. A
 change of any of them routes the seed again. ``PNR_OUT`` and ``PNR_JSON``
 only place the output and name the netlist, and the Makefile sets both. When

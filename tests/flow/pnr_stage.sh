@@ -20,7 +20,7 @@ cp "$root/syn/pnr.sh" "$root/syn/floorplan.py" "$tree/syn/"
 cp "$root/scripts/stage.sh" "$root/scripts/pnr_report.py" "$root/scripts/pnr_settings.py" "$tree/scripts/"
 cp "$root/constraints/pins.lpf" "$tree/constraints/"
 cp "$root/tests/cases/flow/stage/nextpnr-ecp5" "$tree/bin/"
-printf '#!/bin/bash\ntouch "${@: -1}"\n' > "$tree/bin/ecppack"
+printf '#!/bin/bash\n[ "$1" = --version ] && echo "ecppack stand-in" && exit 0\ntouch "${@: -1}"\n' > "$tree/bin/ecppack"
 chmod +x "$tree/bin/ecppack"
 : > "$tree/scripts/placement_png.py"
 echo "{}" > "$tree/build/synth/router.json"
@@ -60,6 +60,21 @@ if pnr kept && grep -q "inputs unchanged, kept" "$work/kept.log"; then
   verdict ok "unchanged stage kept" kept
 else
   verdict miss "unchanged stage not kept" kept
+fi
+
+# another nextpnr version routes again, and a tool without a version stops the stage
+if grep -q "stand-in 1" "$seed/tools.txt" &&
+   pnr other_version STAND_IN_VERSION=2 && ! grep -q "kept" "$work/other_version.log" &&
+   grep -q "stand-in 2" "$seed/tools.txt" && pnr other_kept STAND_IN_VERSION=2 && grep -q "kept" "$work/other_kept.log"; then
+  verdict ok "another tool version routed again and recorded" other_version
+else
+  verdict miss "another tool version not routed again or not recorded" other_version
+fi
+if ! pnr no_version STAND_IN_VERSION=none && grep -q "nextpnr-ecp5 gives no version" "$work/no_version.log" &&
+   ! grep -q "^run build/pnr/seed1" "$work/no_version.log"; then
+  verdict ok "a tool without a version stops the stage" no_version
+else
+  verdict miss "a tool without a version did not stop the stage" no_version
 fi
 
 # each setting that decides the image routes again, is recorded in the

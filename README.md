@@ -72,9 +72,10 @@ Full-size runs are make targets outside CI:
 | `make rate-model` | the cycle model of the crossbar and its buffers with one VC, the design and seven variants (about a minute) |
 | `make release` | all of the above from committed files, with its record in `runs/` (`scripts/release.sh`) |
 
-Stages whose inputs' content has not changed are kept in `build/`, which may
-be a link to a cache folder. The settings that decide a routed image (box
-set, region script, placer, rip-up limit) are part of its stage, its summary
+Stages whose inputs' content, command and tool versions (Yosys for
+synthesis, nextpnr-ecp5 and ecppack for packing and routing) have not
+changed are kept in `build/`, which may be a link to a cache folder. The settings that decide a routed image (box
+set, region script, placer, rip-up limit and divergence bound) are part of its stage, its summary
 records them, and `make seeds`, `make crossings`, `make hold` and the
 release refuse an image made with settings other than the committed ones in
 `syn/pnr.sh` (`doc/floorplan.rst`, Flow settings). The box sets of version
@@ -431,5 +432,4 @@ Open: see the known issues.
     every unmapped address below 0x800 on the register bus inside the core
     and six over SPI. The one-VC rate model makes a packet grantable 13
     cycles after it is complete; whether that matches the RTL, whose late
-    head takes n + 14 cycles (specification, One VC), was not checked. The stage hash of the place-and-route
-    flow does not cover the tool versions.
+    head takes n + 14 cycles (specification, One VC), was not checked.
