@@ -405,14 +405,14 @@ Open: see the known issues.
     the cycle of a BC frame's EDF. That cycle cannot occur. The receiver
     requests NACK(E) with every switch and the transmitter selects the NACK
     ahead of the EDF, so the frame is withdrawn instead. A proof on the link
-    layer (`tests/unit/link_switch_proof`, run by hand, not in CI) shows it
+    layer (`tests/unit/link_switch_proof`, a unit suite since 0efb0c1's successor) shows it
     (`runs/2026-12-25-br1-switch`). The check keeps its expectation until
     it is restated. The lane-loss case into the router never delays a
     message past the fault-free bound; the lost-FCT figure depends on
     where the refresh stands (2.5 to 29.5 us); corruption on the link out
     of the router, the lost FCT on three lanes and host messages under
     faults are not built; `bc_flood_rate` was never seen to fail. The crossbar's own self-check (`tests/unit/xbar_bc_self`)
-    is not in the suite list. `register_sweep` expected the register map
+    is a unit suite too. `register_sweep` expected the register map
     of version 1.0 until 3b5dcec and failed on every design with broadcast.
 19. The link layer alone meets 100 MHz by little since each pick key of the
     transmitter has its own round-robin pointer: 103.12 and 100.57 MHz on
