@@ -405,7 +405,7 @@ Open: see the known issues.
     the cycle of a BC frame's EDF. That cycle cannot occur. The receiver
     requests NACK(E) with every switch and the transmitter selects the NACK
     ahead of the EDF, so the frame is withdrawn instead. A proof on the link
-    layer (`tests/unit/link_switch_proof`, a unit suite since 0efb0c1's successor) shows it
+    layer (`tests/unit/link_switch_proof`, a unit suite since 5d81a2c) shows it
     (`runs/2026-12-25-br1-switch`). The check keeps its expectation until
     it is restated. The lane-loss case into the router never delays a
     message past the fault-free bound; the lost-FCT figure depends on
