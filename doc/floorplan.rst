@@ -210,8 +210,12 @@ port 2 right half) fail the analytic placer's legalisation too.
 Without port regions the placer puts port 0's link layer at the bottom of
 the die, about 58 rows from its multi-lane layer, and spreads port 2's link
 receiver over 60 columns. With the gutter alone on ad04aa2, seed 4 meets
-every clock but clk_core (74.49 MHz), whose worst path is 83% routing;
-seeds 2 and 3 diverge in timing-driven rip-up, and seed 1 ends its 300
-rip-up iterations unfinished and is routed again without rip-up at 70.58 MHz
-(``runs/2026-12-25-repair-layout``). Closure on the pins of version 1.0 is
-not shown.
+every clock but clk_core (74.49 MHz), whose worst path is 83% routing.
+Seed 1 ends its 300 rip-up iterations unfinished and is routed again
+without rip-up at 70.58 MHz, seed 2 diverges in rip-up and reaches
+62.61 MHz without it, and seed 3 diverges with and without rip-up and has
+no routed image (``runs/2026-12-25-repair-layout``,
+``runs/2026-12-25-seeds-judged``). The worst clk_core path of seeds 2 and 4
+is the same path of port 2's link receiver, from the received word to the
+enables of the frame stage. Closure on the pins of version 1.0 is not
+shown.

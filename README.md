@@ -123,7 +123,7 @@ The image does not close yet (known issue 18).
 | Unmapped addresses read zero and ignore writes (interface reference, Register map) | `register_decode`: none of 1,913 unmapped addresses reads nonzero and no mapped register changes; 112 and 117 on 8dcefa0 | met |
 | Messages dropped at a port reset are counted (interface reference, Concurrent requests) | `bc_reset_drops`: BC_DROPPED +4 and +8, the copies each port missed; +2 and +2 on 8dcefa0 | met |
 | Image checks judge the committed flow's image, crossings with the clock-tree allowance | settings in the stage hash and the summary, images made with other settings refused, 1 ns added to every skew and data figure (`tests/flow/pnr_stage.sh`, `tests/flow/crossings.sh`, which fail on the scripts of 8dcefa0) | met |
-| Image closes again on the same pins | committed flow (flip-flop gutter alone, static placer) on ad04aa2: seed 4 meets every clock but clk_core (74.49 MHz), with hold and crossings passing; seed 1 routed without rip-up at 70.58 MHz with clk_tx and two receive clocks missed; seeds 2 and 3 diverged in rip-up and were stopped (`runs/2026-12-25-repair-layout`). Every box set with a port region stalls in placement (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
+| Image closes again on the same pins | committed flow (flip-flop gutter alone, static placer, rip-up stopped at 300 iterations or once it diverges) on ad04aa2, every seed judged: seed 4 meets every clock but clk_core (74.49 MHz); seed 1 70.58 MHz with clk_tx and two receive clocks missed; seed 2 62.61 MHz with clk_rx[2] missed (130.21 MHz); seed 3 diverged in rip-up and again without it, and has no routed image. Hold and crossings pass on seeds 1, 2 and 4 (`runs/2026-12-25-seeds-judged`, on 8ad46e8 and 0f50806). Every box set with a port region stalls in placement (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
 `.ci/run` passed on a clean clone of 20007c6 in 1,769 s with an empty HOME:
 20 unit suites (the flow suite with its stage and allowance cases among
@@ -396,9 +396,14 @@ Open: see the known issues.
     spreads the others, and the worst paths are 80 to 85% routing. Best
     figures: clk_core 74.68 MHz (seed 3, 887684a), 74.29 MHz (seed 2,
     eac59a1) and 74.49 MHz (seed 4, ad04aa2, the committed flow, every
-    other clock, hold and crossings met). Seeds 2 and 3 of ad04aa2
-    diverged in timing-driven rip-up and seed 1 was routed without it at
-    70.58 MHz. The attempts so far: half-die and smaller boxes, one reset
+    other clock, hold and crossings met). Of the other seeds of
+    ad04aa2, seed 1 reaches 70.58 MHz and seed 2 62.61 MHz, both routed
+    again without rip-up, and seed 3 diverges with and without rip-up and
+    has no routed image (`runs/2026-12-25-seeds-judged`). The worst
+    clk_core path of seeds 2 and 4 is the same, in port 2's link receiver
+    from the received word through the CRC, sequence and broadcast commit
+    to the frame stage's enables, 82 to 83% routing; registering that
+    commit decision is the next attempt, not made. The attempts so far: half-die and smaller boxes, one reset
     leaf per unit (eac59a1), the event trace pop registered and the gutter
     alone (ad04aa2). The release run of version 2.0 is open. The broadcast
     scenarios pass, `bc_faults` as listed: it never lands a map switch in
