@@ -102,13 +102,15 @@ Results
 -------
 
 Version 2.0 was measured on the RTL of ad04aa2 with the testbench of
-20007c6 (run from 3b5dcec with that commit's two testbench changes in the
-copied tree), over every scenario of the top-level list but the 16 rate
-scenarios (``rate*`` and ``standard*``), 58 scenarios eight side by side,
-6,081 s wall. It covers 4,023 of 4,104 lines, **98.0%**. The rate scenarios
-were left out so that the run would end in time, so the figure over every
-scenario, which the release takes, was not measured for version 2.0. The
-uncovered lines by file:
+5ab0a1c over all 74 scenarios of that commit's top-level list, seven side by
+side, 10,583 s wall. It covers 4,023 of 4,104 lines, **98.0%**. Every
+scenario passed but six, which failed exactly their listed checks
+(``rate1024_vc1``, ``standard_vc1`` and their ``_bc`` versions,
+``resend_corrupted`` and ``bc_faults``). An earlier run over the 58
+scenarios other than the rate scenarios, with the testbench of 20007c6,
+covered the same lines of every file, so the rate scenarios reach no line
+that the others miss. ``init_training_default`` and ``qos_priority``, added
+to the list later, were not measured. The uncovered lines by file:
 
 ================================ ===========================================
 File                             Uncovered lines

@@ -65,7 +65,7 @@ Full-size runs are make targets outside CI:
 | `make model` | the Murphi models of the link protocol; each run is limited to 300 s of checker time on each of its two threads (6,885 s wall for all 66 runs in the release run of e09e391) |
 | `make fourstate` | the whole design in Icarus, four-state, from reset to 40 us |
 | `make netlist` | the smoke scenario on the synthesized netlist (about 60 minutes on a shared machine, `runs/2026-12-23-netlist-speed`), after a short run with a planted fault at its SPI output that must fail |
-| `make coverage` | line coverage of the RTL by every top-level scenario (about 30 minutes) |
+| `make coverage` | line coverage of the RTL by every top-level scenario (10,583 s on ad04aa2 with seven side by side, `COVERAGE_JOBS=7`, beside other runs; five by default) |
 | `make top-all` | every top-level scenario, seven side by side (`TB_JOBS` in `tb/top/run.sh`) |
 | `make rates` | the rate scenarios (64, 65 and 1,024 bytes and the standard sizes, eight VCs and one) with 2,000 us windows, and their table |
 | `make rates-table` | the same table from the logs of `make top-all`, as the release makes it |
@@ -112,7 +112,7 @@ The image does not close yet (known issue 18).
 | Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and eac59a1; every top-level scenario again on ad04aa2, `runs/2026-12-25-repair-layout`): all pass but the map switch in the cycle of a BC frame's EDF, which the link layer cannot produce (`runs/2026-12-25-br1-switch`) | one listed miss (known issue 18) |
 | Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450) on eac59a1 and ad04aa2 (2,349 on 99ad9d7); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 (ad04aa2) | as version 1.0 (known issue 3) |
-| Line coverage of the RTL, at least 90% | 98.0% (4,023 of 4,104 lines) on ad04aa2 over every scenario but the 16 rate scenarios (`doc/coverage.rst`); the full list was not run | met on the subset |
+| Line coverage of the RTL, at least 90% | 98.0% (4,023 of 4,104 lines) on ad04aa2 over all 74 scenarios of the list of 5ab0a1c, 10,583 s wall seven side by side (`doc/coverage.rst`); the two scenarios added since were not measured | met |
 | Top level, netlist, four-state run, pack | on ad04aa2: 62 of 70 scenarios pass, 6 as listed misses; `register_sweep` and `neg_double_faults` failed with the testbench of ad04aa2 and pass with those of 3b5dcec and 20007c6; the smoke test passes on the netlist (3,258 s), `make fourstate` and `make pack` pass | met but the listed misses |
 | Each reset in mid-broadcast, host send and last message, counters and trace | `bc_reset_<kind>`, `bc_host` pass | met |
 | NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench checks it too (known issue 4) |
@@ -308,8 +308,8 @@ Open: see the known issues.
    61,173 (47,863 LUT4 and 6,655 CCU2C on ad04aa2), which fills 69,419 of
    the 83,640 slice LUTs (83%) once placed. The design was neither padded nor cut to the
    estimates. Block RAMs are 99 against 110.
-7. Line coverage leaves 81 lines on ad04aa2 (98.0%, every scenario but the
-   rate scenarios) and left 77 in the release run of e09e391 (97.9%),
+7. Line coverage leaves 81 lines on ad04aa2 (98.0%, all 74 scenarios of
+   5ab0a1c) and left 77 in the release run of e09e391 (97.9%),
    listed with their causes in `doc/coverage.rst`: functions that Verilator
    does not count (45 lines), lane training that goes wrong, SPI accesses
    cut by a core reset, malformed headers, a self-test generator stopped
