@@ -11,7 +11,9 @@ import random
 
 CORE_MHZ = 75.0
 DATA_WORDS = {4: 57.02, 3: 42.70}      # M data words/s after the line overheads
-HEAD_LATENCY = 13                      # complete in the RX VC buffer to grantable
+# last word written to the RX VC buffer to its grant on an idle input, for a
+# packet that ends its frame: 1 cycle to the boundary, 5 to the head, 10 in the crossbar.
+HEAD_LATENCY = 16
 ROOM_LATENCY = 12                      # word read by the framer to room at the crossbar
 
 

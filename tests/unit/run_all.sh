@@ -15,7 +15,7 @@ logs=$root/build/unit
 mkdir -p "$logs"
 
 # longest first, so that the last to start are short
-suites=(link_tx_smoke bc_link bc_xbar selftest_smoke phy_smoke link_rx_smoke common xbar_smoke regs_smoke xbar_bc_self link_smoke clock_smoke flow regs ml_smoke link partner ml xbar selftest link_switch_proof pins)
+suites=(link_tx_smoke bc_link bc_xbar selftest_smoke phy_smoke link_rx_smoke common xbar_smoke regs_smoke xbar_bc_self link_smoke clock_smoke flow regs ml_smoke link partner ml xbar head_latency selftest link_switch_proof pins)
 
 run_suite() {
   local name=$1 script
