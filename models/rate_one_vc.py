@@ -102,8 +102,10 @@ def simulate(lanes, size, cycles, seed, rx_words=1024, tx_words=512, speedup=1, 
                                   if all(q.output != p.output for q in candidates[:i])][:2]
                 else:
                     candidates = candidates[:1]
+                # Room comes back in fractions of a word and can settle just under 512, so
+                # it is compared with an allowance or a 512-word head would wait forever.
                 packet = next((p for p in candidates if p.output == output and p.ready <= cycle
-                               and room[output] >= p.words), None)
+                               and room[output] + 1e-6 >= p.words), None)
                 if packet is None:
                     continue
                 length = -(-packet.words // speedup)
