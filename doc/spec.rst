@@ -143,12 +143,19 @@ output has nothing to send.
 
 The one-VC rate model (``models/rate_one_vc.py``, ``make rate-model``) plays
 these rules cycle by cycle at full offered load under the uniform pattern:
-RX VC buffers of 1,024 words filled at the line rate, a packet grantable 13
-cycles after it is complete, one word per cycle per transfer, round-robin
-grants only with room for the whole packet, and room back at the crossbar
-12 cycles after the framer reads the word. Each figure below is the lowest
-in or out rate of the three ports over seeds 1 to 4, each 2,000 us long, as
-in the testbench. Each variant changes one rule or one size.
+RX VC buffers of 1,024 words filled at the line rate, a packet grantable 16
+cycles after its last word is written, one word per cycle per transfer,
+round-robin grants only with room for the whole packet, and room back at the
+crossbar 12 cycles after the framer reads the word. The 16 cycles are those
+of a packet that ends its frame on an idle input: 1 to the boundary, 5 until
+the head is shown and 10 in the crossbar (``tests/unit/head_latency``). The
+model has no frames, so a packet never waits for the end of its frame, and
+it has no late head. The link layer reads the header after the offered one
+only at AHEAD and at the end of each stream, so a packet that completes
+after that read is shown only once its predecessor has streamed, and is
+granted n + 14 cycles after the predecessor's grant. Each figure below is
+the lowest in or out rate of the three ports over seeds 1 to 4, each
+2,000 us long, as in the testbench. Each variant changes one rule or one size.
 
 =========================== ======== ======== ======== ======== ======== ========
 Gb/s                        4 lanes                    3 lanes
@@ -156,36 +163,37 @@ Gb/s                        4 lanes                    3 lanes
 Variant                     65 B     1,024 B  standard 65 B     1,024 B  standard
 =========================== ======== ======== ======== ======== ======== ========
 Testbench, this design      1.617    1.548    1.346    1.211    1.056    1.057
-Model, this design          1.603    1.502    1.392    1.197    1.151    0.957
+Model, this design          1.602    1.502    1.439    1.197    1.151    1.035
 Testbench, idle cycle       1.566    1.545    1.405    1.215    1.083    1.040
-Model, idle cycle           1.495    1.506    1.395    1.195    1.151    1.021
-Crossbar twice as fast      1.605    1.516    1.510    1.200    1.120    0.787
-Two heads per input         1.612    1.584    1.464    1.203    1.161    1.114
-TX VC buffer 1,024 words    1.597    1.625    1.525    1.214    1.124    1.098
-TX VC buffer 4,096 words    1.610    1.634    1.601    1.217    1.224    1.199
-TX VC buffer 8,192 words    1.610    1.547    1.601    1.217    1.261    1.232
-4,096 words, two heads, x2  1.622    1.725    1.607    1.217    1.252    1.212
+Model, idle cycle           1.516    1.484    1.395    1.196    1.151    1.015
+Crossbar twice as fast      1.606    1.516    1.396    1.200    1.120    1.042
+Two heads per input         1.613    1.584    1.449    1.205    1.161    1.070
+TX VC buffer 1,024 words    1.604    1.602    1.539    1.214    1.183    1.159
+TX VC buffer 4,096 words    1.603    1.629    1.614    1.217    1.224    1.205
+TX VC buffer 8,192 words    1.603    1.547    1.598    1.217    1.261    1.232
+4,096 words, two heads, x2  1.622    1.725    1.651    1.217    1.252    1.183
 Target                      1.6      1.6      1.6      1.2      1.2      1.2
 =========================== ======== ======== ======== ======== ======== ========
 
 "Idle cycle" is the crossbar with one idle cycle at an input after every
-transfer, as it was built before the n turn. The model reads between 9.5%
+transfer, as it was built before the n turn. The model reads between 3.9%
 below and 9.0% above the testbench, and the lowest rate of a window moves
 by a few percent with the seed, because the uniform pattern draws each
 destination at random. "Two heads per input" lets an input send the first
 packet for its other output past a blocked head, which keeps the order of
 each flow but not of the VC.
 
-The 65-byte case on four lanes was limited by the slots of the crossbar,
-and the n turn meets it. The 1,024-byte and standard cases are limited by
-room. They need more transmit buffer for the one VC than the 4,096 words
-that a port has for all eight (Buffers, below), and the standard load on
-four lanes reaches 1.6 Gb/s only with that buffer, two heads per input and
-a crossbar twice as fast together. With the buffers of this specification
-one VC under the uniform pattern therefore misses the rate target at 1,024
-bytes and under the standard load, whatever the crossbar does. Eight VCs
-meet it, because every VC has its own head at each input and its own TX VC
-buffer at each output.
+The 65-byte case on four lanes was limited by the slots of the crossbar, and
+the n turn meets it. The 1,024-byte and standard cases are limited by room.
+They need more transmit buffer for the one VC than the 4,096 words that a
+port has for all eight (Buffers, below). With 4,096 words for the one VC the
+model meets all six cases, the standard load by 0.9% on four lanes and 0.4%
+on three. That is within the spread between seeds, so neither that row nor
+the rows with a crossbar change added settle those two cases. With the
+buffers of this specification one VC under the uniform pattern therefore
+misses the rate target at 1,024 bytes and under the standard load, whatever
+the crossbar does. Eight VCs meet it, because every VC has its own head at
+each input and its own TX VC buffer at each output.
 
 
 Words and codes
