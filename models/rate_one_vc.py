@@ -11,7 +11,9 @@ import random
 
 CORE_MHZ = 75.0
 DATA_WORDS = {4: 57.02, 3: 42.70}      # M data words/s after the line overheads
-HEAD_LATENCY = 13                      # complete in the RX VC buffer to grantable
+# last word written to the RX VC buffer to its grant on an idle input, for a
+# packet that ends its frame: 1 cycle to the boundary, 5 to the head, 10 in the crossbar.
+HEAD_LATENCY = 16
 ROOM_LATENCY = 12                      # word read by the framer to room at the crossbar
 
 
@@ -100,8 +102,10 @@ def simulate(lanes, size, cycles, seed, rx_words=1024, tx_words=512, speedup=1, 
                                   if all(q.output != p.output for q in candidates[:i])][:2]
                 else:
                     candidates = candidates[:1]
+                # Room comes back in fractions of a word and can settle just under 512, so
+                # it is compared with an allowance or a 512-word head would wait forever.
                 packet = next((p for p in candidates if p.output == output and p.ready <= cycle
-                               and room[output] >= p.words), None)
+                               and room[output] + 1e-6 >= p.words), None)
                 if packet is None:
                     continue
                 length = -(-packet.words // speedup)
