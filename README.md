@@ -69,7 +69,7 @@ Full-size runs are make targets outside CI:
 | `make top-all` | every top-level scenario, seven side by side (`TB_JOBS` in `tb/top/run.sh`) |
 | `make rates` | the rate scenarios (64, 65 and 1,024 bytes and the standard sizes, eight VCs and one) with 2,000 us windows, and their table |
 | `make rates-table` | the same table from the logs of `make top-all`, as the release makes it |
-| `make rate-model` | the cycle model of the crossbar and its buffers with one VC, the design and seven variants (about a minute) |
+| `make rate-model` | the cycle model of the crossbar and its buffers with one VC, the design and seven variants (about three minutes) |
 | `make release` | all of the above from committed files, with its record in `runs/` (`scripts/release.sh`) |
 
 Stages whose inputs' content, command and tool versions (Yosys for
@@ -246,16 +246,16 @@ Open: see the known issues.
    1.346 and 1.057. With one VC each input has one head, and a head for a busy output,
    or for a TX VC buffer without room for all of it, blocks the packets
    behind it. The one-VC rate model (`make rate-model`,
-   `runs/2026-12-23-rate-model`, within 9.5% of the testbench) separates two
-   limits. The 65-byte case on four lanes was limited by the crossbar's
+   `runs/2026-12-23-rate-model`, `runs/2026-12-25-rate-model-head`, 3.9%
+   below to 9.0% above the testbench) separates two limits. The 65-byte case on four lanes was limited by the crossbar's
    slots and is met since the crossbar turns an input in n cycles (1.617,
    was 1.566). The 1,024-byte and standard cases are limited by room in the
    one TX VC buffer. No crossbar change moves them past the target in the
    model; they need more transmit buffer for the one VC than the 4,096
-   words a port has for all eight VCs, and the standard load on four lanes
-   reaches 1.6 Gb/s in the model only with 4,096 words for the one VC, two
-   heads per input and a crossbar twice as fast together. With the buffers
-   of the specification these cases stay missed. On eight VCs and under the
+   words a port has for all eight VCs. With 4,096 words for the one VC the
+   model meets all six cases, the standard load by under 1%, within the
+   spread between seeds. With the buffers of the specification these cases
+   stay missed. On eight VCs and under the
    permutation every case is met.
 4. The partner's resend of frame E hit in its EDF after the router
    declared a lane failed (review row NR-6, `resend_corrupted`, router
@@ -435,6 +435,11 @@ Open: see the known issues.
     the crossbar's edge register at a port reset is not shown; and the
     scenarios start from preloaded capture taps. The register sweep covers
     every unmapped address below 0x800 on the register bus inside the core
-    and six over SPI. The one-VC rate model makes a packet grantable 13
-    cycles after it is complete; whether that matches the RTL, whose late
-    head takes n + 14 cycles (specification, One VC), was not checked.
+    and six over SPI. The one-VC rate model takes the RTL's 16 cycles
+    from a packet's last word to its grant, measured on an idle input by
+    `tests/unit/head_latency` (`runs/2026-12-25-rate-model-head`; it had 13
+    before, and a fractional room count stopped a 512-word packet for good,
+    which had set two figures of its table). It models neither the late
+    head (n + 14 after the predecessor's grant) nor a packet's wait for its
+    frame's EDF; a trial of the late head moved the design's lowest figures
+    by -5.9% to +4.5% and left the misses of known issue 3 as they are.
