@@ -441,5 +441,7 @@ Open: see the known issues.
     before, and a fractional room count stopped a 512-word packet for good,
     which had set two figures of its table). It models neither the late
     head (n + 14 after the predecessor's grant) nor a packet's wait for its
-    frame's EDF; a trial of the late head moved the design's lowest figures
-    by -5.9% to +4.5% and left the misses of known issue 3 as they are.
+    frame's EDF; a trial of the late head, not committed, moved the design's
+    lowest figures by -5.9% to +4.5%, left the misses of known issue 3 as
+    they are, and put 65 bytes on four lanes at 1.596 Gb/s, under the
+    target that the testbench meets there (1.617).
