@@ -16,6 +16,7 @@
   localparam int BC_PLANT_OTHER_MESSAGE = 3;
   localparam int BC_PLANT_NO_FAULT_MARGIN = 4;
   localparam int BC_PLANT_NO_DROP_EXPECTED = 5;
+  localparam int BC_PLANT_SWITCH_EDF_CYCLE = 6;
   int bc_fault_plant = BC_PLANT_NONE;
 
   // Resend requests met by first-time BC frames, by port, kind (0 NACK, 1 map
@@ -96,6 +97,105 @@
     end
   end
 
+  // Map-switch requests met by first-time BC frames, by the word due when the
+  // request was taken: 1 the first data word, 2 the second, 3 the EDF. Bin 4
+  // holds requests in the EDF's own cycle and bin 0 those in the BC word's
+  // cycle or with the EDF_ABORT already due. A frame with such a request
+  // must be withdrawn whole, so the next new frame reuses its sequence
+  // number, retry write address and message.
+  localparam int BC_SWITCH_DUE_MINIMUM = 10;
+
+  int    bc_switch_due [3][5];
+  int    bc_switch_withdrawn [3];
+  int    bc_switch_resent [3];
+  int    bc_switch_unresolved [3];
+  int    bc_switch_errors [3];
+  string bc_switch_first [3];
+
+  function automatic void bc_switch_error(int port, string text);
+    if (bc_switch_errors[port] == 0) bc_switch_first[port] = $sformatf("%s at %0.3f us", text, now_us());
+    bc_switch_errors[port]++;
+  endfunction
+
+  for (genvar p = 0; p < 3; p++) begin : g_bc_switch_due
+    bit          switch_taken = 0;
+    bit          resend_due = 0;
+    logic [71:0] frame_message, withdrawn_message;
+    logic [7:0]  withdrawn_seq;
+    logic [10:0] withdrawn_start;
+
+    always @(posedge `TB_CLK_CORE) begin
+      int due;
+      bit first_time_bc, bc_word, new_frame, end_edf, end_abort;
+      if (!bc_withdraw_watch || `TB_LINK(p).transmit.clearing || !`TB_LINK(p).up) begin
+        if (resend_due) bc_switch_unresolved[p]++;
+        switch_taken = 0;
+        resend_due = 0;
+      end else begin
+        first_time_bc = `TB_LINK(p).transmit.frame_active && `TB_LINK(p).transmit.frame_bc && !`TB_LINK(p).transmit.frame_resend;
+        new_frame = `TB_LINK(p).transmit.advance && `TB_LINK(p).transmit.pick == 4'd5 && `TB_LINK(p).transmit.pick_first;
+        bc_word = new_frame && `TB_LINK(p).transmit.pick_code == 8'hFD;
+        end_edf = first_time_bc && `TB_LINK(p).transmit.advance && `TB_LINK(p).transmit.pick == 4'd7;
+        end_abort = first_time_bc && `TB_LINK(p).transmit.advance && `TB_LINK(p).transmit.pick == 4'd8;
+
+        // first new frame after a withdrawal
+        if (new_frame && resend_due) begin
+          if (!bc_word || `TB_LINK(p).transmit.pick_byte2 != withdrawn_seq ||
+              `TB_LINK(p).transmit.write_address != withdrawn_start || `TB_LINK(p).transmit.bc_head != withdrawn_message)
+            bc_switch_error(p, $sformatf("port %0d: withdrawn frame seq %0d at %0d with %018h followed by code %02h seq %0d at %0d with %018h",
+                                         p, withdrawn_seq, withdrawn_start, withdrawn_message, `TB_LINK(p).transmit.pick_code,
+                                         `TB_LINK(p).transmit.pick_byte2, `TB_LINK(p).transmit.write_address,
+                                         `TB_LINK(p).transmit.bc_head));
+          else
+            bc_switch_resent[p]++;
+          resend_due = 0;
+        end
+        if (bc_word) begin
+          frame_message = `TB_LINK(p).transmit.bc_head;
+          switch_taken = 0;
+        end
+
+        // class of the request by the word due
+        if (`TB_LINK(p).transmit.resend_now && `TB_LINK(p).transmit.resend_request && !`TB_LINK(p).transmit.timer_expired &&
+            (first_time_bc || bc_word)) begin
+          if (end_edf) due = 4;
+          else if (bc_word || `TB_LINK(p).transmit.abort) due = 0;
+          else due = `TB_LINK(p).transmit.frame_issued + 1;
+          if (due > 4) due = 0;
+          bc_switch_due[p][due]++;
+          if (due == 3 && bc_fault_plant == BC_PLANT_SWITCH_EDF_CYCLE) bc_switch_due[p][4]++;
+          if (!end_edf) switch_taken = 1;
+        end
+
+        if (end_edf) begin
+          if (switch_taken) bc_switch_error(p, $sformatf("port %0d: BC frame seq %0d completed after a map-switch request",
+                                                         p, `TB_LINK(p).transmit.frame_seq));
+          switch_taken = 0;
+        end else if (end_abort && switch_taken) begin
+          bc_switch_withdrawn[p]++;
+          withdrawn_seq = `TB_LINK(p).transmit.frame_seq;
+          withdrawn_start = `TB_LINK(p).transmit.frame_start;
+          withdrawn_message = frame_message;
+          resend_due = 1;
+          switch_taken = 0;
+        end else if (end_abort)
+          switch_taken = 0;
+      end
+    end
+  end
+
+  function automatic int bc_switch_total(int bin);
+    int total = 0;
+    for (int port = 0; port < 3; port++) total += bc_switch_due[port][bin];
+    return total;
+  endfunction
+
+  function automatic bit bc_switch_due_covered();
+    for (int bin = 1; bin <= 3; bin++)
+      if (bc_switch_total(bin) < BC_SWITCH_DUE_MINIMUM) return 0;
+    return 1;
+  endfunction
+
   function automatic int bc_hits(int kind, int position);
     int total = 0;
     for (int port = 0; port < 3; port++) total += bc_request_hits[port][kind][position];
@@ -121,17 +221,44 @@
       bc_rule_first[port] = "none";
       for (int kind = 0; kind < 3; kind++)
         for (int position = 0; position < 5; position++) bc_request_hits[port][kind][position] = 0;
+      for (int bin = 0; bin < 5; bin++) bc_switch_due[port][bin] = 0;
+      bc_switch_withdrawn[port] = 0;
+      bc_switch_resent[port] = 0;
+      bc_switch_unresolved[port] = 0;
+      bc_switch_errors[port] = 0;
+      bc_switch_first[port] = "none";
     end
   endfunction
 
+  // map switches with each word due, none in the EDF's cycle, each frame withdrawn whole and sent again next
+  task automatic bc_switch_due_verdict(string name);
+    int withdrawn = 0, resent = 0, unresolved = 0, errors = 0;
+    string first = "none";
+    for (int port = 0; port < 3; port++) begin
+      withdrawn += bc_switch_withdrawn[port];
+      resent += bc_switch_resent[port];
+      unresolved += bc_switch_unresolved[port];
+      errors += bc_switch_errors[port];
+      if (bc_switch_errors[port] > 0 && first == "none") first = bc_switch_first[port];
+    end
+    verdict({name, "_switch_due"}, bc_switch_due_covered() && bc_switch_total(4) == 0 && errors == 0 && withdrawn > 0,
+            $sformatf({"map-switch requests with the first data word due %0d, second data word %0d, EDF %0d (at least %0d each), ",
+                       "in the EDF's cycle %0d, in the BC word's cycle or with the EDF_ABORT due %0d; %0d frames withdrawn, ",
+                       "%0d sent again next with their number, start and message, %0d cut by a session clear or the window's end, ",
+                       "%0d errors, first: %s"},
+                      bc_switch_total(1), bc_switch_total(2), bc_switch_total(3), BC_SWITCH_DUE_MINIMUM, bc_switch_total(4),
+                      bc_switch_total(0), withdrawn, resent, unresolved, errors, first));
+  endtask
+
   // every kind of request on every word, and the withdrawal rule kept
-  task automatic bc_withdraw_verdicts(string name, int kinds_mask = 3'b111);
+  task automatic bc_withdraw_verdicts(string name, int kinds_mask = 3'b111, bit word_checks = 1);
     string kind_names[3] = '{"nack", "switch", "timer"};
     int withdrawals = 0, same = 0, errors = 0;
     string first = "none";
     for (int kind = 0; kind < 3; kind++)
-      if (kinds_mask[kind])
+      if (kinds_mask[kind] && word_checks)
         verdict({name, "_", kind_names[kind]}, bc_kind_covered(kind), bc_hits_text(kind));
+    if (kinds_mask[BC_REQUEST_SWITCH]) bc_switch_due_verdict(name);
     for (int port = 0; port < 3; port++) begin
       withdrawals += bc_withdrawals[port];
       same += bc_same_message[port];
@@ -159,7 +286,7 @@
   // queue holds messages while data frames take their share of the line, so
   // a packet that enters after a queued message can leave before it, which
   // the scoreboard would count as a message overtaken.
-  task automatic bc_withdraw_sweep(string name, int kinds_mask = 3'b111);
+  task automatic bc_withdraw_sweep(string name, int kinds_mask = 3'b111, bit word_checks = 1);
     bit up;
     real start;
     bc_withdraw_clear();
@@ -179,7 +306,7 @@
     // map switches: a lane lost and restored at every partner's transmitter, then at its receiver
     start = now_us();
     if (kinds_mask[BC_REQUEST_SWITCH] && bc_fault_plant != BC_PLANT_NO_REQUESTS)
-      for (int round = 0; !bc_kind_covered(BC_REQUEST_SWITCH) && now_us() - start < 2000; round++) begin
+      for (int round = 0; !(bc_kind_covered(BC_REQUEST_SWITCH) && bc_switch_due_covered()) && now_us() - start < 2000; round++) begin
         for (int port = 0; port < 3; port++) partner_set(port, round % 2 ? "rx_kill" : "kill", (round / 2) % 4, 1);
         run_us(25);
         for (int port = 0; port < 3; port++) partner_set(port, round % 2 ? "rx_kill" : "kill", (round / 2) % 4, 0);
@@ -207,7 +334,7 @@
 
     bc_withdraw_watch = 0;
     bc_settle();
-    bc_withdraw_verdicts(name, kinds_mask);
+    bc_withdraw_verdicts(name, kinds_mask, word_checks);
   endtask
 
   // worst latency at the given ports of the messages sent in one window
@@ -590,13 +717,20 @@
     logic [31:0] start[3], finish[3];
     bc_fault_start();
 
-    // no request at all, every EDF taken as a cut frame, another message expected after a withdrawal
+    // No request at all, map switches with the EDF due counted in the EDF's
+    // cycle as well, every EDF taken as a cut frame, another message
+    // expected after a withdrawal. The switch sweep runs before the timer
+    // sweeps turn data on, because its check wants a BC frame next after each
+    // withdrawal.
     bc_fault_plant = BC_PLANT_NO_REQUESTS;
     bc_withdraw_sweep("neg_bc_br1_idle");
+    bc_fault_plant = BC_PLANT_SWITCH_EDF_CYCLE;
+    bc_withdraw_sweep("neg_bc_br1_due", 3'b010, 0);
     bc_fault_plant = BC_PLANT_EDF_AS_CUT;
     bc_withdraw_sweep("neg_bc_br1_edf", 3'b100);
     bc_fault_plant = BC_PLANT_OTHER_MESSAGE;
     bc_withdraw_sweep("neg_bc_br1_message", 3'b100);
+
 
     // the bounds without the figure of the fault
     bc_fault_plant = BC_PLANT_NO_FAULT_MARGIN;

@@ -74,8 +74,8 @@ run_one() {
     selftest_order_p0_counts selftest_order_p1_counts selftest_order_p2_counts selftest_order_events selftest_crossbar_p1_counts"
   [ "$scenario" = neg_broadcast ] && expected="neg_bc_drop_delivered neg_bc_duplicate_once neg_bc_reorder_order neg_bc_latency_latency
     neg_bc_overtake_overtake neg_broadcast_bc_scoreboard"
-  [ "$scenario" = neg_bc_faults ] && expected="neg_bc_br1_idle_nack neg_bc_br1_idle_switch neg_bc_br1_idle_timer neg_bc_br1_idle_withdraw
-    neg_bc_br1_edf_withdraw neg_bc_br1_message_withdraw neg_bc_corrupt neg_bc_fct_lost neg_bc_lane_lost_4_lanes_from_router
+  [ "$scenario" = neg_bc_faults ] && expected="neg_bc_br1_idle_nack neg_bc_br1_idle_switch neg_bc_br1_idle_switch_due neg_bc_br1_idle_timer neg_bc_br1_idle_withdraw
+    neg_bc_br1_due_switch_due neg_bc_br1_edf_withdraw neg_bc_br1_message_withdraw neg_bc_corrupt neg_bc_fct_lost neg_bc_lane_lost_4_lanes_from_router
     neg_bc_reset_port_counted neg_bc_stall_lanes_dropped neg_bc_stall_credit_dropped"
   listed=$(awk -v s="$scenario" '$1 == s { print $2 }' "$misses" | sort | xargs)
   if [ -n "$expected" ]; then
