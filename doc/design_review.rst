@@ -593,7 +593,10 @@ recorded in ``runs/2026-12-24-bc-toplevel``.
        frames withdrawn and each message sent again next; map switches land
        on the BC word and both data words but never on the EDF (a listed
        miss), which the switch's own NACK rules out (unit proof
-       ``link_switch_proof``)
+       ``link_switch_proof``); ``bc_faults_br1_switch_due``: map switches
+       with each data word and the EDF due (53, 31 and 38, at least 10
+       each), none in the EDF's cycle, and each of their 122 frames
+       withdrawn whole and sent again next
    * - BR-2
      - Per-output round-robin with whole-message transfers deadlocks: with
        the pointers at output 0 on input 1, output 1 on input 2 and output 2

@@ -302,6 +302,25 @@ A request up to the second data word must end the frame with an EDF_ABORT,
 and the next first-time BC frame must carry the same message. A request in
 the EDF's cycle must find the frame complete.
 
+A second monitor classes each map-switch request taken during a first-time
+BC frame by the word that was due, which the transmitter's count of the
+frame's issued data words gives (``frame_issued`` in ``link_tx``): the
+first data word, the second data word or the EDF. The cycle in which the
+EDF is itself selected is counted apart, and so are requests in the BC
+word's cycle or with the EDF_ABORT already due. ``bc_faults_br1_switch_due``
+passes when each of the three words was due at 10 requests or more, no
+request fell in the EDF's cycle, and every frame with such a request ended
+with an EDF_ABORT and was followed by a first-time BC frame with the same
+sequence number, retry write address and message. The switch part of the
+sweep runs until both switch checks are covered or for 2,000 us, so it
+takes the whole 2,000 us while the EDF's cycle stays empty.
+
+The minimum of 10 comes from the smallest class seen so far, 23 requests
+with the EDF due over the 2,000 us sweep (the other runs gave 28 and 38
+there). Requests land on the words of the frame at random phases of the
+lane cuts, so a class with a mean of 23 falls below 10 with a probability
+of about 0.1%. A class that only a chance hit or two reaches fails.
+
 ================================ ====================== ==============
 Check                            Fault                  Bound
 ================================ ====================== ==============
@@ -326,9 +345,12 @@ traced, and ports 0 and 2 must keep the fault-free bound. A lane reset must
 lose no message, and a port reset must count the messages it drops in the
 port's BC_DROPPED.
 
-In ``neg_bc_faults`` the request sweep runs without requests, with the EDF
-cycle taken as one that withdraws the frame, and with another message
-expected after a withdrawal. The latency cases (a corrupted frame ahead, the
+In ``neg_bc_faults`` the request sweep runs without requests, with map
+switches alone and every request with the EDF due counted in the EDF's
+cycle as well, with the EDF cycle taken as one that withdraws the frame,
+and with another message expected after a withdrawal. The switch sweep
+runs before the others turn data traffic on, so that a BC frame is the
+next new frame after each withdrawal. The latency cases (a corrupted frame ahead, the
 lost BC FCT and the lane lost on the link out of the router) run against the
 fault-free bound alone, the reset count is read without a reset, and the
 stall drops are looked for on the wrong port. The run script passes the case
@@ -349,6 +371,11 @@ bc_faults_br1_timer                 2, 4, 3, 3                 pass
 bc_faults_br1_switch                37, 35, 28, 0              fail
 bc_faults_br1_withdraw              228 frames withdrawn, each pass
                                     message sent again next
+bc_faults_br1_switch_due            first data word, second    pass
+                                    data word and EDF due 53,
+                                    31, 38 (at least 10), EDF
+                                    cycle 0, 122 frames
+                                    withdrawn and sent again
 bc_faults_corrupt_4_lanes_*         1.68 to 3.35 us (5.00)     pass
 bc_faults_corrupt_3_lanes_*         2.42 to 4.22 us (5.74)     pass
 bc_faults_fct_lost_4_lanes          16.08 us (38.08)           pass
@@ -363,9 +390,19 @@ bc_stall_credit_dropped             39 dropped, 39 traced      pass
 bc_reset_<kind>                     every check of the five    pass
                                     resets; port reset 3
                                     dropped, lane reset none
-neg_bc_faults                       the 12 planted checks      pass
+neg_bc_faults                       the 14 planted checks      pass
                                     failed, no other
 =================================== ========================== =========
+
+The rows of ``bc_faults_br1_switch_due`` and ``neg_bc_faults`` come from a
+later run of the same scenarios (``runs/2026-12-25-br1-switch``), in which
+the other request checks gave NACKs 40, 64, 58, 28, the retry timer 1, 2,
+1, 2, map switches 53, 31, 38, 0 and 288 frames withdrawn. Its map-switch
+counts by the word due equal those of ``bc_faults_br1_switch`` at the BC
+word and the two data words, because no switch came with the EDF_ABORT
+already due. With the planted count, ``neg_bc_br1_due_switch_due`` saw 35
+requests in the EDF's cycle and failed, while ``neg_bc_br1_due_withdraw``
+passed on its 221 frames.
 
 None of the 100 map switches taken inside first-time BC frames over the
 2,000 us sweep fell in the cycle in which the frame's EDF was selected, and

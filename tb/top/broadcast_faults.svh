@@ -241,13 +241,15 @@
       errors += bc_switch_errors[port];
       if (bc_switch_errors[port] > 0 && first == "none") first = bc_switch_first[port];
     end
+    // one format string per call, because Verilator takes a concatenated format for a number
     verdict({name, "_switch_due"}, bc_switch_due_covered() && bc_switch_total(4) == 0 && errors == 0 && withdrawn > 0,
-            $sformatf({"map-switch requests with the first data word due %0d, second data word %0d, EDF %0d (at least %0d each), ",
-                       "in the EDF's cycle %0d, in the BC word's cycle or with the EDF_ABORT due %0d; %0d frames withdrawn, ",
-                       "%0d sent again next with their number, start and message, %0d cut by a session clear or the window's end, ",
-                       "%0d errors, first: %s"},
-                      bc_switch_total(1), bc_switch_total(2), bc_switch_total(3), BC_SWITCH_DUE_MINIMUM, bc_switch_total(4),
-                      bc_switch_total(0), withdrawn, resent, unresolved, errors, first));
+            {$sformatf("map-switch requests with the first data word due %0d, second data word %0d, EDF %0d (at least %0d each), ",
+                       bc_switch_total(1), bc_switch_total(2), bc_switch_total(3), BC_SWITCH_DUE_MINIMUM),
+             $sformatf("in the EDF's cycle %0d, in the BC word's cycle or with the EDF_ABORT due %0d; %0d frames withdrawn, ",
+                       bc_switch_total(4), bc_switch_total(0), withdrawn),
+             $sformatf("%0d sent again next with their number, start and message, %0d cut by a session clear or the window's end, ",
+                       resent, unresolved),
+             $sformatf("%0d errors, first: %s", errors, first)});
   endtask
 
   // every kind of request on every word, and the withdrawal rule kept

@@ -126,3 +126,56 @@ whole sweep.
   behaviour at the link layer's ports.
 - The restated check is not committed, and `neg_bc_faults` was not run
   with it.
+
+## Restated check committed beside the listed one
+
+`bc_faults_br1_switch` stays as it was, a listed miss. Beside it,
+`bc_faults_br1_switch_due` classes every map-switch request taken during a
+first-time BC frame by the word due, read from `frame_issued` of
+`link_tx` (0 the first data word, 1 the second, 2 the EDF), and counts the
+cycle in which the EDF is selected apart. It passes when each word was due
+at 10 requests or more, the EDF's cycle saw none, and every frame with such
+a request ended with an EDF_ABORT and was followed by a first-time BC frame
+with the same sequence number, retry write address and message. The switch
+sweep now also runs until this check is covered, which changes nothing while
+the EDF's cycle stays empty. The minimum is derived in the testbench
+document.
+
+`neg_bc_faults` gained a switch sweep (`neg_bc_br1_due`) in which every
+request with the EDF due is also counted in the EDF's cycle, and its
+request-free sweep now also yields `neg_bc_br1_idle_switch_due`. Both are
+in the run script's planted set, which grows from 12 to 14 checks.
+
+Build and runs on the testbench of this branch, seed 1, `bc_faults` and
+`neg_bc_faults` side by side. Each build took 15 min on two cores.
+
+| Run | Check | Figures | Result |
+|---|---|---|---|
+| `bc_faults` | `bc_faults_br1_switch` | 53, 31, 38, 0 | fail, listed |
+| | `bc_faults_br1_switch_due` | due 53, 31, 38, EDF's cycle 0, 122 frames withdrawn and sent again next | pass |
+| | `bc_faults_br1_withdraw` | 288 frames withdrawn, 0 errors | pass |
+| | scenario | 1 of 32 checks failed at 4061.1 us | miss as listed, 834 s and 751 s wall (first and second build) |
+| `neg_bc_faults` | `neg_bc_br1_due_switch_due` | due 48, 38, 35, EDF's cycle 35 (the planted copies), 121 frames withdrawn and sent again next | fail, planted |
+| | `neg_bc_br1_due_withdraw` | 221 frames withdrawn, 0 errors | pass |
+| | `neg_bc_br1_idle_switch_due` | 0, 0, 0, no frame withdrawn | fail, planted |
+| | scenario | 14 of 35 checks failed at 18856.3 us, exactly the planted set | pass as a negative case, 3296 s wall |
+
+    PASS bc_faults_br1_switch_due: map-switch requests with the first data word due 53, second data word 31, EDF 38 (at least 10 each), in the EDF's cycle 0, in the BC word's cycle or with the EDF_ABORT due 0; 122 frames withdrawn, 122 sent again next with their number, start and message, 0 cut by a session clear or the window's end, 0 errors, first: none
+
+The counts by the word due equal the scenario's own classes at the BC word
+and both data words, since no switch found the EDF_ABORT already due, and
+they reproduce the rerun on eac59a1. The other 166 withdrawn frames were
+withdrawn for NACKs and the retry timer.
+
+The first build printed the new verdict's figures as a long number, because
+Verilator took a format string built by concatenation for an integer. The
+counts were read from the columns that followed. The verdict now joins one
+`$sformatf` per part, and the second build printed the line above with the
+same counts (751 s wall against 834 s for the first). The `neg_bc_faults`
+figures are those of the first build, whose checks are the same. Its run
+took 3296 s wall, with up to three simulations of this branch and other
+jobs on the machine.
+
+What is not shown: the BC credit of a withdrawn frame is not compared
+directly, only through the message leaving again. The minimum rests on
+the counts of the earlier runs and this one, and no other seed was run.
