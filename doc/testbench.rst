@@ -350,11 +350,11 @@ switches alone and every request with the EDF due counted in the EDF's
 cycle as well, with the EDF cycle taken as one that withdraws the frame,
 and with another message expected after a withdrawal. The switch sweep
 runs before the others turn data traffic on, so that a BC frame is the
-next new frame after each withdrawal. The latency cases (a corrupted frame ahead, the
-lost BC FCT and the lane lost on the link out of the router) run against the
-fault-free bound alone, the reset count is read without a reset, and the
-stall drops are looked for on the wrong port. The run script passes the case
-only when exactly these checks fail.
+next new frame after each withdrawal. The latency cases (a corrupted frame
+ahead, the lost BC FCT and the lane lost on the link out of the router) run
+against the fault-free bound alone, the reset count is read without a
+reset, and the stall drops are looked for on the wrong port. The run script
+passes the case only when exactly these checks fail.
 
 
 The run of these scenarios on the testbench of this subsection gave the
