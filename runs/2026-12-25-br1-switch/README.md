@@ -158,7 +158,7 @@ Build and runs on the testbench of this branch, seed 1, `bc_faults` and
 | `neg_bc_faults` | `neg_bc_br1_due_switch_due` | due 48, 38, 35, EDF's cycle 35 (the planted copies), 121 frames withdrawn and sent again next | fail, planted |
 | | `neg_bc_br1_due_withdraw` | 221 frames withdrawn, 0 errors | pass |
 | | `neg_bc_br1_idle_switch_due` | 0, 0, 0, no frame withdrawn | fail, planted |
-| | scenario | 14 of 35 checks failed at 18856.3 us, exactly the planted set | pass as a negative case, 3296 s wall |
+| | scenario | 14 of 35 checks failed at 18856.3 us, exactly the planted set | pass as a negative case, 3296 s and 3014 s wall |
 
     PASS bc_faults_br1_switch_due: map-switch requests with the first data word due 53, second data word 31, EDF 38 (at least 10 each), in the EDF's cycle 0, in the BC word's cycle or with the EDF_ABORT due 0; 122 frames withdrawn, 122 sent again next with their number, start and message, 0 cut by a session clear or the window's end, 0 errors, first: none
 
@@ -171,10 +171,12 @@ The first build printed the new verdict's figures as a long number, because
 Verilator took a format string built by concatenation for an integer. The
 counts were read from the columns that followed. The verdict now joins one
 `$sformatf` per part, and the second build printed the line above with the
-same counts (751 s wall against 834 s for the first). The `neg_bc_faults`
-figures are those of the first build, whose checks are the same. Its run
-took 3296 s wall, with up to three simulations of this branch and other
-jobs on the machine.
+same counts (751 s wall against 834 s for the first). `neg_bc_faults`
+failed exactly its 14 planted checks on both builds (3296 s and 3014 s
+wall, with up to three simulations of this branch and other jobs on the
+machine), and the second printed:
+
+    FAIL neg_bc_br1_due_switch_due: map-switch requests with the first data word due 48, second data word 38, EDF 35 (at least 10 each), in the EDF's cycle 35, in the BC word's cycle or with the EDF_ABORT due 0; 121 frames withdrawn, 121 sent again next with their number, start and message, 0 cut by a session clear or the window's end, 0 errors, first: none
 
 What is not shown: the BC credit of a withdrawn frame is not compared
 directly, only through the message leaving again. The minimum rests on
