@@ -109,7 +109,7 @@ The image does not close yet (known issue 18).
 | Models gain BC frames, the whole-frame withdrawal and BC credits before the RTL | 15 new runs as expected (`runs/2026-12-24-bc-model`) | met |
 | Out of context at 100 MHz | link layer 103.12 and 100.57 MHz (seeds 1 and 2, ad04aa2; 119.10 and 110.89 on 30cf0ac), register file 118.6 MHz (seed 1, ad04aa2), link receive half 128.88 MHz, crossbar 123.27 and 119.26 MHz | met, the link layer by little (known issue 19) |
 | Whole design | 47,863 LUT4, 6,655 CCU2C, 36,565 flip-flops, 419 LUT RAMs, 99 block RAMs, no DSP block (ad04aa2) | LUTs above the estimate (known issue 6) |
-| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and eac59a1; every top-level scenario again on ad04aa2, `runs/2026-12-25-repair-layout`): all pass but the map switch in the cycle of a BC frame's EDF, which the link layer cannot produce (`runs/2026-12-25-br1-switch`) | one listed miss (known issue 18) |
+| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and eac59a1; every top-level scenario again on ad04aa2, `runs/2026-12-25-repair-layout`): all pass but the map switch in the cycle of a BC frame's EDF, which the link layer cannot produce (`runs/2026-12-25-br1-switch`, proof `link_switch_proof`); beside it `bc_faults_br1_switch_due` passes: map switches with each data word and the EDF due (53, 31, 38, at least 10 each), none in the EDF's cycle, and each of their 122 frames withdrawn whole and sent again next (on 8ad46e8's RTL, ad04aa2) | one listed miss (known issue 18) |
 | Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450) on eac59a1 and ad04aa2 (2,349 on 99ad9d7); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 (ad04aa2) | as version 1.0 (known issue 3) |
 | Line coverage of the RTL, at least 90% | 98.0% (4,023 of 4,104 lines) on ad04aa2 over all 74 scenarios of the list of 5ab0a1c, 10,583 s wall seven side by side (`doc/coverage.rst`); the two scenarios added since were not measured | met |
@@ -411,8 +411,12 @@ Open: see the known issues.
     requests NACK(E) with every switch and the transmitter selects the NACK
     ahead of the EDF, so the frame is withdrawn instead. A proof on the link
     layer (`tests/unit/link_switch_proof`, a unit suite since 5d81a2c) shows it
-    (`runs/2026-12-25-br1-switch`). The check keeps its expectation until
-    it is restated. The lane-loss case into the router never delays a
+    (`runs/2026-12-25-br1-switch`). The check keeps its expectation and
+    stays listed. `bc_faults_br1_switch_due` beside it classes the switches
+    by the word due and passes (53, 31 and 38 with the data words and the
+    EDF due, none in the EDF's cycle); its resend part (same sequence,
+    write address and message after a withdrawal) was not seen to fail on
+    a bad input. The lane-loss case into the router never delays a
     message past the fault-free bound; the lost-FCT figure depends on
     where the refresh stands (2.5 to 29.5 us); corruption on the link out
     of the router, the lost FCT on three lanes and host messages under
