@@ -109,7 +109,7 @@ The image does not close yet (known issue 18).
 | Models gain BC frames, the whole-frame withdrawal and BC credits before the RTL | 15 new runs as expected (`runs/2026-12-24-bc-model`) | met |
 | Out of context at 100 MHz | link layer 103.12 and 100.57 MHz (seeds 1 and 2, ad04aa2; 119.10 and 110.89 on 30cf0ac), register file 118.6 MHz (seed 1, ad04aa2), link receive half 128.88 MHz, crossbar 123.27 and 119.26 MHz | met, the link layer by little (known issue 19) |
 | Whole design | 47,863 LUT4, 6,655 CCU2C, 36,565 flip-flops, 419 LUT RAMs, 99 block RAMs, no DSP block (ad04aa2) | LUTs above the estimate (known issue 6) |
-| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and eac59a1; every top-level scenario again on ad04aa2, `runs/2026-12-25-repair-layout`): all pass but the map switch in the cycle of a BC frame's EDF, which the link layer cannot produce (`runs/2026-12-25-br1-switch`, proof `link_switch_proof`); beside it `bc_faults_br1_switch_due` passes: map switches with each data word and the EDF due (53, 31, 38, at least 10 each), none in the EDF's cycle, and each of their 122 frames withdrawn whole and sent again next (on 8ad46e8's RTL, ad04aa2) | one listed miss (known issue 18) |
+| Review findings BR-1 to BR-5 at the top level | `bc_faults`, `bc_flood`, `bc_stall`, `bc_legacy`, `bc_overtake` (`runs/2026-12-24-bc-toplevel`, on the RTL of 99ad9d7 and eac59a1; every top-level scenario again on ad04aa2, `runs/2026-12-25-repair-layout`): all pass but the map switch in the cycle of a BC frame's EDF, which the link layer cannot produce (`runs/2026-12-25-br1-switch`, proof `link_switch_proof`); beside it `bc_faults_br1_switch_due` passes: map switches with each data word and the EDF due (53, 31, 38, at least 10 each), none in the EDF's cycle, and each of their 122 frames withdrawn whole and sent again next (RTL of ad04aa2) | one listed miss (known issue 18) |
 | Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450) on eac59a1 and ad04aa2 (2,349 on 99ad9d7); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 (ad04aa2) | as version 1.0 (known issue 3) |
 | Line coverage of the RTL, at least 90% | 98.0% (4,023 of 4,104 lines) on ad04aa2 over all 74 scenarios of the list of 5ab0a1c, 10,583 s wall seven side by side (`doc/coverage.rst`); the two scenarios added since were not measured | met |
@@ -122,7 +122,7 @@ The image does not close yet (known issue 18).
 | QoS: reservation first, then round-robin (specification, QoS) | `qos_reserved`: the reserved VC 2,440 and 2,304 words (floor 1,211), the five others 448 to 512 words each (spread 64, allowed 128); spread 512 on 8dcefa0 | met |
 | Unmapped addresses read zero and ignore writes (interface reference, Register map) | `register_decode`: none of 1,913 unmapped addresses reads nonzero and no mapped register changes; 112 and 117 on 8dcefa0 | met |
 | Messages dropped at a port reset are counted (interface reference, Concurrent requests) | `bc_reset_drops`: BC_DROPPED +4 and +8, the copies each port missed; +2 and +2 on 8dcefa0 | met |
-| Image checks judge the committed flow's image, crossings with the clock-tree allowance | settings in the stage hash and the summary, images made with other settings refused, 1 ns added to every skew and data figure (`tests/flow/pnr_stage.sh`, `tests/flow/crossings.sh`, which fail on the scripts of 8dcefa0) | met |
+| Image checks judge the committed flow's image, crossings with the clock-tree allowance | settings in the stage hash and the summary, images made with other settings refused, 1 ns added to every skew and data figure (`tests/flow/pnr_stage.sh`, `tests/flow/crossings.sh`, which fail on the scripts of 8dcefa0); a diverging rip-up or route is stopped at 500 overused wires after iteration 40, and the tool versions are part of the stage hashes (`tests/flow/run.sh`, `tests/flow/pnr_stage.sh`, whose new cases fail on the scripts before them) | met |
 | Image closes again on the same pins | committed flow (flip-flop gutter alone, static placer, rip-up stopped at 300 iterations or once it diverges) on ad04aa2, every seed judged: seed 4 meets every clock but clk_core (74.49 MHz); seed 1 70.58 MHz with clk_tx and two receive clocks missed; seed 2 62.61 MHz with clk_rx[2] missed (130.21 MHz); seed 3 diverged in rip-up and again without it, and has no routed image. Hold and crossings pass on seeds 1, 2 and 4 (`runs/2026-12-25-seeds-judged`, on 8ad46e8 and 0f50806). Every box set with a port region stalls in placement (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
 `.ci/run` passed on a clean clone of 20007c6 in 1,769 s with an empty HOME:
