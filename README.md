@@ -125,12 +125,13 @@ The image does not close yet (known issue 18).
 | Image checks judge the committed flow's image, crossings with the clock-tree allowance | settings in the stage hash and the summary, images made with other settings refused, 1 ns added to every skew and data figure (`tests/flow/pnr_stage.sh`, `tests/flow/crossings.sh`, which fail on the scripts of 8dcefa0); a diverging rip-up or route is stopped at 500 overused wires after iteration 40, and the tool versions are part of the stage hashes (`tests/flow/run.sh`, `tests/flow/pnr_stage.sh`, whose new cases fail on the scripts before them) | met |
 | Image closes again on the same pins | committed flow (flip-flop gutter alone, static placer, rip-up stopped at 300 iterations or once it diverges) on ad04aa2, every seed judged: seed 4 meets every clock but clk_core (74.49 MHz); seed 1 70.58 MHz with clk_tx and two receive clocks missed; seed 2 62.61 MHz with clk_rx[2] missed (130.21 MHz); seed 3 diverged in rip-up and again without it, and has no routed image. Hold and crossings pass on seeds 1, 2 and 4 (`runs/2026-12-25-seeds-judged`, on 8ad46e8 and 0f50806). Every box set with a port region stalls in placement (`runs/2026-12-24-bc-closure`) | not met (known issue 18) |
 
-`.ci/run` passed on a clean clone of 20007c6 in 1,769 s with an empty HOME:
-20 unit suites (the flow suite with its stage and allowance cases among
-them), 20 planted faults caught and rows 22 and 23 as listed misses,
-`smoke` and `bc_smoke` at the top level. The machine was running a coverage
-run of eight scenarios side by side beside it (known issue 14). Later
-commits change documents and run records only.
+`.ci/run` passed on a clean clone of 72292a9 in 1,385 s with an empty HOME
+on an otherwise idle machine: 23 unit suites (the flow suite with its stage,
+allowance and divergence cases, the link-layer proof of the map switch at a
+BC frame's EDF, the crossbar's broadcast self-check and the head-latency
+bench among them), 20 planted faults caught and rows 22 and 23 as listed
+misses, `smoke` and `bc_smoke` at the top level. Later commits change
+documents and run records only.
 
 ### Version 1.0
 
@@ -353,9 +354,8 @@ Open: see the known issues.
     swap costs three), and generator 0's stream crosses the crossbar into
     checker 1 with one altered word reported; `neg_selftest_order` blinds
     the checkers and fails its 14 checks.
-14. `.ci/run` took 1,769 s on 20007c6 beside a coverage run (2,067 s on
-    b692285 beside other runs); it was not timed on an idle machine since
-    broadcast. Before broadcast it passed on a clean clone of 41a684b in 1,302 s with the
+14. `.ci/run` took 1,385 s on 72292a9 on an otherwise idle machine, above
+    the aim of 1,200 s (1,747 s on 4bb8370 beside a coverage run). Before broadcast it passed on a clean clone of 41a684b in 1,302 s with the
     machine otherwise idle, above the aim of 1,200 s (1,802 s on 2f0937d,
     before the unit suites and planted faults ran wider). The unit stage,
     bounded by link_tx_smoke (about 780 s), and the planted faults after it
