@@ -58,8 +58,8 @@ request does reach a first-time BC frame with its EDF due.
 | `rx_no_nack` | `word_switch` removed from `nack_now` | `rx_nack_with_switch` fails at step 8 |
 | `tx_nack_late` | `nack_request` removed from `nack_wanted` | `tx_no_bc_edf_with_switch` fails at step 15 |
 
-The suite takes about a minute and is not in `tests/unit/run_all.sh`, so CI
-does not run it.
+The suite takes under a minute. It joined the unit suites, and with them
+CI, in 5d81a2c.
 
 ## Trace
 
