@@ -113,7 +113,7 @@ The image does not close yet (known issue 18).
 | Latency under full load | worst 1,949 ns on four lanes (bound 2,080) and 2,283 ns on three (bound 2,450) on eac59a1 and ad04aa2 (2,349 on 99ad9d7); each single fault within its figure | met |
 | Rates with one message per 100 us into each port | the six cases that version 1.0 meets are met; `rate1024_vc1_bc` and `standard_vc1_bc` miss as in version 1.0 (ad04aa2) | as version 1.0 (known issue 3) |
 | Line coverage of the RTL, at least 90% | 98.0% (4,023 of 4,104 lines) on ad04aa2 over all 74 scenarios of the list of 5ab0a1c, 10,583 s wall seven side by side (`doc/coverage.rst`); the two scenarios added since were not measured | met |
-| Top level, netlist, four-state run, pack | on ad04aa2 with the testbench of 5ab0a1c, in the coverage run: 68 of 74 scenarios pass and 6 fail exactly their listed checks; `init_training_default` and `qos_priority`, added later, pass (`runs/2026-12-25-rule-extras`); the smoke test passes on the netlist (3,258 s), `make fourstate` and `make pack` pass | met but the listed misses |
+| Top level, netlist, four-state run, pack | on ad04aa2 with the testbench of 5ab0a1c, in the coverage run: 68 of 74 scenarios pass and 6 fail exactly their listed checks; `init_training_default` and `qos_priority`, added later, pass (`runs/2026-12-25-rule-extras`); the smoke test passes on the netlist (3,258 s; again with the testbench of 390c60c, 11 checks and 4,372 packets, 2,982 s after a build of 1,027 s), `make fourstate` and `make pack` pass | met but the listed misses |
 | Each reset in mid-broadcast, host send and last message, counters and trace | `bc_reset_<kind>`, `bc_host` pass | met |
 | NACK-again rule (NE-8) | `burst255` ends with no retry timeout (29 NACKs, 29 frames resent, against one timeout before); link_rx bench checks the repeat, its 48-cycle hold-off and its planted faults | met; the link pair bench checks it too (known issue 4) |
 | Training on the eye the budget needs | 10 taps, 9 fail and 10 pass in the phy bench | met |
